@@ -4,7 +4,6 @@
 # and the shift paths.
 source constraints/core_clock.sdc
 source constraints/niu_lane.sdc
-source constraints/scan_ports.sdc
 
 # Time scan enable at the shift clock
 # scan_en is held low in functional mode and changes only between shift

@@ -6,4 +6,3 @@ source constraints/core_clock.sdc
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/niu_lane.sdc
-source constraints/scan_ports.sdc

@@ -5,7 +5,6 @@
 source constraints/core_clock.sdc
 source constraints/cfg_clock.sdc
 source constraints/niu_top.sdc
-source constraints/scan_ports.sdc
 
 # Time scan enable at the shift clock
 # scan_en is held low in functional mode and changes only between shift

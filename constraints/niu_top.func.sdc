@@ -7,4 +7,3 @@ source constraints/cfg_clock.sdc
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/niu_top.sdc
-source constraints/scan_ports.sdc

@@ -129,6 +129,15 @@ proc stitch_scan_chains {} {
       $input disconnect
       $input connect $net
 
+      # Put the buffer beside its pin
+      # Global placement left it by the old last flop, which can be far
+      # from both ends of the new hop.
+      set pin_box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}]
+      set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 2000)}]
+      $driver setLocation $x $y
+
       set length [llength $order]
       lappend lines [format "chain %2d  %-8s %5d flops%s" $index $clock $length \
         [expr {$length > $scan_chain_limit ? "  (over $scan_chain_limit)" : ""}]]
