@@ -155,8 +155,9 @@ From the L2:
 * It ties the AXI4 fields that the NIU does not drive (lock, cache,
   protection, QoS, region and user) to the values of a normal data access.
 * For full reinjection rate from memory, the refill round trip must stay
-  within 32 cycles, which limits the L2's read latency (Accentor-NIU Design
-  Plan, section Budgets).
+  within 48 cycles. The NIU's own part is 34 cycles for lane 0, so the L2
+  can take about 14 cycles to answer a read (Accentor-NIU Design Plan,
+  section Staging and rates).
 
 From software:
 

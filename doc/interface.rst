@@ -329,13 +329,13 @@ tail is full stops ejection for the whole cluster.
 AXI4 use
 ========
 
-Every transfer is one block: an INCR burst of two 32-byte beats at a
-64-byte aligned address, with all write strobes set. A write carries the ring
-number as its ID, so the writes of one ring complete in issue order. A read
-carries the index of its reorder buffer block slot (0 to 31, eight for each
-lane) as its ID, so the L2 can return reads in any order and interleave their
-beats. At most 32 reads are outstanding. Write data follow the order of the write addresses
-without interleaving.
+Every transfer is one block: an INCR burst of two 32-byte beats at a 64-byte
+aligned address, with all write strobes set. A write carries the ring number
+as its ID, so the writes of one ring complete in issue order. A read carries
+the index of its reorder buffer block slot (16n to 16n + 11 for lane n) as its
+ID, so the L2 can return reads in any order and interleave their beats. At
+most 48 reads are outstanding. Write data follow the order of the write
+addresses without interleaving.
 
 The NIU reads a block only after the write response for it has returned, and
 it writes a block's ring space again only after the read of that block has

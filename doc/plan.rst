@@ -146,13 +146,21 @@ flits), so it never wraps.
 Staging regions
 ---------------
 
-Staging is B banks of 256 words of 128 bits, one ``niu_sram_sp_256x128``
-macro each. Every queue owns a fixed region of 16B slots (64 with four
-banks): a head region H of 8B slots, which receives refills, and a tail
-region T of 8B slots, which receives spills. Slot s of queue q lies in bank
-(s + q) mod B at word 16q + (s div B), so consecutive slots fall in
-consecutive banks. Each region is a circular buffer of whole blocks, and T
-holds 2B blocks.
+Staging is B banks of 256 words of 128 bits, one ``niu_sram_sp_256x128`` macro
+each. Every queue owns a fixed region of 16B slots (64 with four banks): a
+head region H of 8B slots, which receives refills, and a tail region T of 8B
+slots, which receives spills. Slot s of queue q lies in bank (s + q) mod B at
+word 16q + (s div B), so consecutive slots fall in consecutive banks. Each
+region is a circular buffer of whole blocks, and T holds 2B blocks. With four
+banks, T can lend one of its two halves to H. This happens when T holds fewer
+than 8 flits, none of them requested for drain and none at the end of their
+half, and the queue has committed blocks in memory and core credits. T then
+works as a ring of 16 slots in the half that holds its flits. When the H
+writer reaches the end of H, it can continue into the lent half, so H holds up
+to 48 flits. The reader follows the writer through the lent half and back to
+the start of H. T takes the lent half back when it holds 8 flits or more, once
+H has left the lent half and while no flit of T sits at the end of its half.
+Spills never write into H, so each queue keeps its own 32-slot refill reserve.
 
 The oldest flits of a queue are in H, then in its memory ring M, then in T.
 Because every queue owns its head region, which is its refill reserve, a
@@ -172,6 +180,8 @@ The requesters use their banks as follows:
 * DR reads the four flits of a block in any order. A block covers four
   consecutive slots and therefore every bank once.
 * RW keeps up to 4 flits (two beats) and writes any one whose bank it owns.
+  When two of its flits want the same bank, it writes the one of the block
+  that lands next.
 * RR reads sequential slots, which the rotation serves at one per cycle once
   the stream is aligned.
 
@@ -212,11 +222,11 @@ Refill
 ------
 
 The lane requests a refill of queue q when at least one committed block of q
-has not been requested and H has 4 free slots that are not reserved. The
-request reserves them. A lane keeps at most 8 refill requests outstanding,
-and a request stays outstanding until its second beat has arrived. A block
-counts as being in memory from its drain request until its refill has landed
-in H.
+has not been requested and the next block of H is free. That block is in the
+lent half of T when the writer enters it. The request reserves the block. A
+lane keeps at most 12 refill requests outstanding, and a request stays
+outstanding until its block has landed in H. A block counts as being in memory
+from its drain request until its refill has landed in H.
 
 The engine returns each block as two beats on the refill bus, at most one
 beat to any lane in any two consecutive cycles, because the lane stores a
@@ -286,15 +296,16 @@ so the address is not issued at the grant. No burst interleaves. A write
 response, OKAY or not, sends COMMIT to the lane. A response other than OKAY
 also sets the ring's error bit and the write error status.
 
-The four ``niu_sram_2p_128x64`` macros hold 128 entries of 256 bits. Entries
-0 to 63 are the refill reorder buffer and entries 64 to 127 the drain write
-data buffer. A refill reads one block into two reorder entries of its lane
-(lane n owns slot pairs 8n to 8n + 7, and the ARID is the slot pair). Beats
-are written at their entry as they return and leave in allocation order
-within each lane. The lanes are served independently, because a global order
-would hold one lane's beats behind another's late read. A read response
-other than OKAY sets the ring's error bit and the read error status, and the
-data are delivered anyway.
+The four ``niu_sram_2p_128x64`` macros hold 128 entries of 256 bits. Each lane
+owns 32 of the 128 entries. Its first 24 entries hold its 12 block slots of
+the refill reorder buffer, and its last 8 entries are part of the drain write
+data buffer, which holds 32 beats in all. A refill reads one block into two
+reorder entries of its lane (lane n owns slots 16n to 16n + 11, and the ARID
+is the slot). Beats are written at their entry as they return and leave in
+allocation order within each lane. The lanes are served independently, because
+a global order would hold one lane's beats behind another's late read. A read
+response other than OKAY sets the ring's error bit and the read error status,
+and the data are delivered anyway.
 
 Refill reads only blocks whose write has been committed, and ring space is
 freed for drain only after the refill has left the reorder buffer. A read
@@ -570,15 +581,26 @@ banks whose owners are idle. These are the bars restated for fewer banks.
 
 The drain threshold of 8 flits plus a round trip of about 20 cycles at one
 flit per cycle puts at most 28 flits in T, which holds 32 with four banks.
+While T lends a half it holds 16 flits, so a queue that spills at full rate
+gets the whole of T back before its spill rate is limited.
 
-A lane keeps at most 8 refill requests of 4 flits outstanding, and H holds 32
-flits. Reinjection from memory at one flit per cycle therefore needs the whole
-refill round trip (request through the chain, engine pipeline, AXI read
-latency of the L2, reorder buffer and refill bus) within 32 cycles. The
-refill bus and the AXI read channel carry one beat, two flits, per cycle for
-the cluster, so at most two lanes can reinject from memory at full rate at
-once. The drain chain carries 256 bits per cycle, twice the cluster's
-highest spill rate.
+A lane keeps at most 12 refill requests of 4 flits outstanding, and H holds 48
+flits while T lends a half. Reinjection from memory at one flit per cycle
+therefore needs the whole refill round trip (request through the chain, engine
+pipeline, AXI read latency of the L2, reorder buffer and refill bus, landing
+in H and the reinjection pick) within 48 cycles. The round trip for lane 0 is
+34 cycles with an idle L2 that answers at once. The refill bus and the AXI
+read channel carry one beat, two flits, per cycle for the cluster, so at most
+two lanes can reinject from memory at full rate at once. Drain beats and read
+beats share the write port of the reorder buffer. A drain beat that goes
+straight to W is not written into the buffer. A read beat that meets a drain
+beat written into the buffer waits in a hold register, and ``axi_rready`` is held
+low only when the capture and hold registers may both be full at a drain
+arrival. Reinjection from memory at one flit per cycle can therefore run while
+the cluster spills at one flit per cycle.
+
+The drain chain carries 256 bits per
+cycle, twice the cluster's highest spill rate.
 
 ECO and threshold voltage
 -------------------------

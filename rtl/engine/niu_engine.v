@@ -197,11 +197,11 @@ module niu_engine (
   );
 
   // Schedule drains and write
-  wire         arrive;
-  wire [5:0]   arrive_entry;
-  wire         arrive_soon;
+  wire         store;
+  wire [4:0]   arrive_entry;
+  wire         arrive_next;
   wire         w_read_request;
-  wire [5:0]   w_read_entry;
+  wire [4:0]   w_read_entry;
   wire         w_read_grant;
   wire [255:0] buffer_read_data;
 
@@ -216,10 +216,10 @@ module niu_engine (
     .push_ring          (push_ring),
     .block_address      (block_address),
     .answer_count       (answer_count),
-    .arrive             (arrive),
+    .store              (store),
     .arrive_entry       (arrive_entry),
     .arrive_data        (chain_data),
-    .arrive_soon        (arrive_soon),
+    .arrive_next        (arrive_next),
     .w_read_request     (w_read_request),
     .w_read_entry       (w_read_entry),
     .w_read_grant       (w_read_grant),
@@ -246,10 +246,10 @@ module niu_engine (
 
   // Read and deliver refills
   wire         r_write;
-  wire [5:0]   r_write_entry;
+  wire [6:0]   r_write_entry;
   wire [255:0] r_write_data;
   wire         refill_read_request;
-  wire [5:0]   refill_read_entry;
+  wire [6:0]   refill_read_entry;
   wire         refill_read_grant;
 
   niu_engine_refill #(
@@ -272,7 +272,8 @@ module niu_engine (
     .axi_rdata           (axi_rdata),
     .axi_rresp           (axi_rresp),
     .axi_rlast           (axi_rlast),
-    .arrive_soon         (arrive_soon),
+    .store               (store),
+    .arrive_next         (arrive_next),
     .r_write             (r_write),
     .r_write_entry       (r_write_entry),
     .r_write_data        (r_write_data),
@@ -295,7 +296,7 @@ module niu_engine (
   niu_engine_buffer u_buffer (
     .clk                 (core_clk),
     .rst_n               (reset_q),
-    .arrive              (arrive),
+    .store               (store),
     .arrive_entry        (arrive_entry),
     .arrive_data         (chain_data),
     .r_write             (r_write),

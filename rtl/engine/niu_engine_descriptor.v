@@ -52,7 +52,7 @@ module niu_engine_descriptor #(
   wire [5:0] drain_count;
   wire       refill_head_valid;
   wire [5:0] refill_head_ring;
-  wire [5:0] refill_count;
+  wire [6:0] refill_count;
   /* verilator lint_on UNUSEDSIGNAL */
   wire       complete_head_valid;
   wire [5:0] complete_head_ring;
@@ -61,7 +61,7 @@ module niu_engine_descriptor #(
   wire       issue_refill;
   wire       issue_complete;
 
-  // Size both request queues for the 32 requests of each kind that the lanes can have outstanding
+  // Size the request queues for what the lanes can have outstanding, 32 drains and 48 refills
   niu_engine_queue #(
     .WIDTH       (6),
     .DEPTH       (32),
@@ -80,8 +80,8 @@ module niu_engine_descriptor #(
 
   niu_engine_queue #(
     .WIDTH       (6),
-    .DEPTH       (32),
-    .COUNT_WIDTH (6)
+    .DEPTH       (64),
+    .COUNT_WIDTH (7)
   ) u_refill_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -248,6 +248,8 @@ module niu_engine_descriptor #(
     c_raw <= macro_read_data;
   end
 
+  reg  [255:0] outstanding;
+
   // Look up the outstanding reads a stage early
   // The operation in stage C may change the same ring's count in this
   // cycle, so its new count is forwarded.
@@ -302,7 +304,6 @@ module niu_engine_descriptor #(
   // Look up the ring flops
   reg  [63:0]  ring_valid;
   reg  [63:0]  ring_error;
-  reg  [255:0] outstanding;
   wire         valid_now;
   wire         error_now;
   wire [3:0]   outstanding_now;

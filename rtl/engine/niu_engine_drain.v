@@ -14,13 +14,13 @@ module niu_engine_drain #(
   input  wire [33:0]  block_address,
   output wire [2:0]   answer_count,
 
-  output wire         arrive,
-  output wire [5:0]   arrive_entry,
+  output wire         store,
+  output wire [4:0]   arrive_entry,
   input  wire [255:0] arrive_data,
-  output wire         arrive_soon,
+  output wire         arrive_next,
 
   output wire         w_read_request,
-  output wire [5:0]   w_read_entry,
+  output wire [4:0]   w_read_entry,
   input  wire         w_read_grant,
   input  wire [255:0] buffer_read_data,
 
@@ -48,7 +48,7 @@ module niu_engine_drain #(
 
   // A beat reserved at index j of the arrival map is in the engine's chain input register j cycles from now.
   localparam RESERVE_SLOTS = 17;
-  localparam W_ENTRIES     = 64;
+  localparam W_ENTRIES     = 32;
   localparam TAGS          = 8;
 
   localparam [1:0] MSG_GO     = 2'd0;
@@ -154,7 +154,7 @@ module niu_engine_drain #(
   reg  [RESERVE_SLOTS-1:0] reserve_first;
   reg  [3*RESERVE_SLOTS-1:0] reserve_tag;
   reg  [1:0]               lane_wait [0:3];
-  reg  [6:0]               w_count;
+  reg  [5:0]               w_count;
   reg  [TAGS-1:0]          tag_busy;
   reg  [3:0]               tags_used;
   reg  [4:0]               go_offset;
@@ -328,12 +328,12 @@ module niu_engine_drain #(
     end
   end
 
-  // Warn the R side two cycles ahead of an arrival
-  assign arrive_soon = reserve_valid[2];
+  // Warn the R side a cycle ahead of an arrival
+  assign arrive_next = reserve_valid[1];
 
   // Land every reserved beat in the write data buffer
-  reg  [6:0] w_write;
-  reg  [6:0] w_read;
+  reg  [5:0] w_write;
+  reg  [5:0] w_read;
   reg        w_read_pending;
   reg        w_read_last;
   reg        out_valid;
@@ -341,39 +341,42 @@ module niu_engine_drain #(
   reg        skid_valid;
   reg        skid_last;
   reg        w_pop_q;
+  wire       arrive;
   wire       fifo_empty;
   wire       bypass;
   wire [1:0] stage_used;
 
   assign arrive       = reserve_valid[0];
-  assign arrive_entry = w_write[5:0];
+  assign arrive_entry = w_write[4:0];
   assign fifo_empty   = (w_write == w_read);
   assign stage_used   = {1'b0, out_valid} + {1'b0, skid_valid} + {1'b0, w_read_pending};
 
   // Send the beat straight to W when nothing older waits and the output stage has room
+  // Only a beat that waits is written into the buffer.
   assign bypass = arrive & fifo_empty & ~w_read_pending & ~skid_valid;
+  assign store  = arrive & ~bypass;
 
   // Read the oldest waiting beat
-  assign w_read_entry   = w_read[5:0];
+  assign w_read_entry   = w_read[4:0];
   assign w_read_request = ~fifo_empty & (stage_used <= 2'd1);
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      w_write        <= 7'd0;
-      w_read         <= 7'd0;
+      w_write        <= 6'd0;
+      w_read         <= 6'd0;
       w_read_pending <= 1'b0;
-      w_count        <= 7'd0;
+      w_count        <= 6'd0;
       w_pop_q        <= 1'b0;
     end else begin
       if (arrive) begin
-        w_write <= w_write + 7'd1;
+        w_write <= w_write + 6'd1;
       end
       if (bypass | w_read_grant) begin
-        w_read <= w_read + 7'd1;
+        w_read <= w_read + 6'd1;
       end
       w_read_pending <= w_read_grant;
       w_pop_q        <= out_valid & axi_wready;
-      w_count        <= w_count + {5'd0, send_go, 1'b0} - {6'd0, w_pop_q};
+      w_count        <= w_count + {4'd0, send_go, 1'b0} - {5'd0, w_pop_q};
     end
   end
 

@@ -24,14 +24,15 @@ module niu_engine_refill #(
   input  wire [255:0] axi_rdata,
   input  wire [1:0]   axi_rresp,
   input  wire         axi_rlast,
-  input  wire         arrive_soon,
+  input  wire         store,
+  input  wire         arrive_next,
 
   output wire         r_write,
-  output wire [5:0]   r_write_entry,
-  output reg  [255:0] r_write_data,
+  output wire [6:0]   r_write_entry,
+  output wire [255:0] r_write_data,
 
   output wire         refill_read_request,
-  output wire [5:0]   refill_read_entry,
+  output wire [6:0]   refill_read_entry,
   input  wire         refill_read_grant,
   input  wire [255:0] buffer_read_data,
 
@@ -49,13 +50,16 @@ module niu_engine_refill #(
 );
 
   // Allocate the lane's next block slot and queue the read
-  // Lane n owns slots 8n to 8n+7 (ARID 0 to 31). A lane keeps at most 8 refills outstanding and its slots cannot run out.
-  reg  [2:0]   allocate_pointer [0:3];
-  reg  [127:0] slot_queue;
+  // Lane n owns slots 16n to 16n+11, and the slot number is the ARID. A lane keeps at most 12 refills
+  // outstanding, so its slots cannot run out.
+  localparam [3:0] LANE_SLOTS = 4'd12;
+
+  reg  [3:0]   allocate_pointer [0:3];
+  reg  [255:0] slot_queue;
   wire [1:0]   push_lane;
-  wire [4:0]   push_slot;
+  wire [5:0]   push_slot;
   wire         ar_head_valid;
-  wire [38:0]  ar_head;
+  wire [39:0]  ar_head;
   integer      lane;
   integer      slot;
 
@@ -63,7 +67,7 @@ module niu_engine_refill #(
   assign push_slot = {push_lane, allocate_pointer[push_lane]};
 
   niu_engine_queue #(
-    .WIDTH         (39),
+    .WIDTH         (40),
     .DEPTH         (AR_DEPTH),
     .COUNT_WIDTH   (3),
     .DELAYED_COUNT (1)
@@ -80,7 +84,7 @@ module niu_engine_refill #(
   );
 
   assign axi_arvalid = ar_head_valid;
-  assign axi_arid    = {1'b0, ar_head[38:34]};
+  assign axi_arid    = ar_head[39:34];
   assign axi_araddr  = {ar_head[33:0], 6'd0};
 
   // Store the ring per slot
@@ -88,40 +92,59 @@ module niu_engine_refill #(
   // part-select store back as a select at a negative offset, and the
   // simulator of the testbench then reads it without the offset.
   always @(posedge clk) begin
-    for (slot = 0; slot < 32; slot = slot + 1) begin
-      if (ar_push & (push_slot == slot[4:0])) begin
+    for (slot = 0; slot < 64; slot = slot + 1) begin
+      if (ar_push & (push_slot == slot[5:0]) & (slot[3:0] < LANE_SLOTS)) begin
         slot_queue[slot*4 +: 4] <= push_ring[3:0];
       end
     end
   end
 
-  // Capture R beats at the pin
-  // Drop rready one cycle ahead of each drain arrival, because the captured R beat would meet the drain beat at the buffer write port.
-  reg        r_valid;
-  reg  [4:0] r_slot;
-  reg        r_last;
-  reg        r_error;
-  wire       r_take;
-  wire       r_clk;
+  // Capture R beats at the pin and park one behind a stored drain beat
+  // A drain beat that goes straight to W leaves the buffer write port free, so R beats are taken
+  // in every cycle. A captured beat that meets a stored drain beat waits in the hold register, and
+  // rready drops only when both registers may be full at a drain arrival.
+  reg          r_valid;
+  reg  [5:0]   r_slot;
+  reg          r_last;
+  reg          r_error;
+  reg  [255:0] r_data;
+  reg          hold_valid;
+  reg  [5:0]   hold_slot;
+  reg          hold_last;
+  reg          hold_error;
+  reg  [255:0] hold_data;
+  wire         r_take;
+  wire         port_free;
+  wire         write_hold;
+  wire         write_capture;
+  wire         stuck;
+  wire         park;
+  wire         hold_next;
+  wire         capture_next;
+  wire         r_clk;
+  wire         hold_clk;
 
-  assign r_take = axi_rvalid & axi_rready;
+  assign r_take        = axi_rvalid & axi_rready;
+  assign port_free     = ~store;
+  assign write_hold    = hold_valid & port_free;
+  assign write_capture = r_valid & port_free & ~hold_valid;
+  assign stuck         = hold_valid & r_valid & ~port_free;
+  assign park          = r_valid & ~stuck & ~write_capture;
+  assign hold_next     = (hold_valid & ~write_hold) | park;
+  assign capture_next  = r_take | stuck;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       axi_rready        <= 1'b0;
       r_valid           <= 1'b0;
+      hold_valid        <= 1'b0;
       status_read_error <= 1'b0;
     end else begin
-      axi_rready        <= ~arrive_soon;
-      r_valid           <= r_take;
-      status_read_error <= r_valid & r_error;
+      axi_rready        <= ~(hold_next & capture_next & arrive_next);
+      r_valid           <= capture_next;
+      hold_valid        <= hold_next;
+      status_read_error <= read_error_valid;
     end
-  end
-
-  always @(posedge clk) begin
-    r_slot  <= axi_rid[4:0];
-    r_last  <= axi_rlast;
-    r_error <= (axi_rresp != 2'b00);
   end
 
   niu_clock_gate u_r_gate (
@@ -132,28 +155,51 @@ module niu_engine_refill #(
   );
 
   always @(posedge r_clk) begin
-    r_write_data <= axi_rdata;
+    r_slot  <= axi_rid;
+    r_last  <= axi_rlast;
+    r_error <= (axi_rresp != 2'b00);
+    r_data  <= axi_rdata;
   end
 
-  // Write each beat at its entry
-  // Beats of one burst return in order and rlast marks the second entry of the slot.
-  assign r_write       = r_valid;
-  assign r_write_entry = {r_slot, r_last};
+  niu_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (park),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
 
-  assign read_error_valid = r_valid & r_error;
-  assign read_error_ring  = {r_slot[4:3], slot_queue[r_slot*4 +: 4]};
+  always @(posedge hold_clk) begin
+    hold_slot  <= r_slot;
+    hold_last  <= r_last;
+    hold_error <= r_error;
+    hold_data  <= r_data;
+  end
+
+  // Write each beat at its entry, the parked one first
+  // Beats of one burst return in order and rlast marks the second entry of the slot.
+  wire [5:0] write_slot;
+  wire       write_error;
+
+  assign r_write       = write_hold | write_capture;
+  assign write_slot    = write_hold ? hold_slot : r_slot;
+  assign write_error   = write_hold ? hold_error : r_error;
+  assign r_write_entry = {write_slot, write_hold ? hold_last : r_last};
+  assign r_write_data  = write_hold ? hold_data : r_data;
+
+  assign read_error_valid = r_write & write_error;
+  assign read_error_ring  = {write_slot[5:4], slot_queue[write_slot*4 +: 4]};
 
   // Offer each lane's oldest beat in allocation order
   // Order is kept within a lane only. A lane takes at most one beat in two cycles.
-  reg  [63:0] arrived;
-  reg  [2:0]  deliver_pointer [0:3];
+  reg  [127:0] arrived;
+  reg  [3:0]  deliver_pointer [0:3];
   reg  [3:0]  deliver_beat;
   reg  [1:0]  round_robin;
-  reg  [5:0]  lane_entry [0:3];
+  reg  [6:0]  lane_entry [0:3];
   reg  [3:0]  lane_ready;
   reg         offer_valid;
   reg  [1:0]  offer_lane;
-  reg  [5:0]  offer_entry;
+  reg  [6:0]  offer_entry;
   reg         offer_last;
   reg  [5:0]  offer_ring;
 
@@ -166,7 +212,7 @@ module niu_engine_refill #(
   always @(*) begin
     for (candidate = 0; candidate < 4; candidate = candidate + 1) begin
       lane_entry[candidate] = {candidate[1:0], deliver_pointer[candidate], deliver_beat[candidate]};
-      lane_ready[candidate] = (arrived[lane_entry[candidate]] | (r_valid & (r_write_entry == lane_entry[candidate])))
+      lane_ready[candidate] = (arrived[lane_entry[candidate]] | (r_write & (r_write_entry == lane_entry[candidate])))
                             & ~(offer_valid & (offer_lane == candidate[1:0]))
                             & (~deliver_beat[candidate] | complete_ready);
     end
@@ -176,7 +222,7 @@ module niu_engine_refill #(
   reg  [3:0] ready_rotated;
   reg  [1:0] pick_offset;
   wire [1:0] pick;
-  wire [4:0] pick_slot;
+  wire [5:0] pick_slot;
   wire       pick_valid;
   wire       offer_load;
   wire       pick_take;
@@ -223,26 +269,36 @@ module niu_engine_refill #(
   assign complete_ring       = offer_ring;
 
   // Step the pointers
-  wire [63:0] arrive_select;
-  wire [63:0] leave_select;
+  wire [127:0] arrive_select;
+  wire [127:0] leave_select;
   wire [3:0]  lane_select;
 
-  assign arrive_select = {63'd0, r_valid} << r_write_entry;
-  assign leave_select  = {63'd0, pick_take} << lane_entry[pick];
+  assign arrive_select = r_write ? (128'd1 << r_write_entry) : 128'd0;
+  assign leave_select  = pick_take ? (128'd1 << lane_entry[pick]) : 128'd0;
+
+  // Keep arrival flags only for the entries of real slots
+  wire [127:0] slot_entries;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 128; entry = entry + 1) begin : slot_entry
+      assign slot_entries[entry] = (entry % 32) < 2 * LANE_SLOTS;
+    end
+  endgenerate
   assign lane_select   = {3'd0, pick_take} << pick;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      arrived      <= 64'd0;
+      arrived      <= 128'd0;
       deliver_beat <= 4'd0;
       offer_valid  <= 1'b0;
       round_robin  <= 2'd0;
       for (lane = 0; lane < 4; lane = lane + 1) begin
-        allocate_pointer[lane] <= 3'd0;
-        deliver_pointer[lane]  <= 3'd0;
+        allocate_pointer[lane] <= 4'd0;
+        deliver_pointer[lane]  <= 4'd0;
       end
     end else begin
-      arrived <= (arrived | arrive_select) & ~leave_select;
+      arrived <= (arrived | arrive_select) & ~leave_select & slot_entries;
       if (offer_load) begin
         offer_valid <= pick_valid;
       end
@@ -251,12 +307,12 @@ module niu_engine_refill #(
       end
       for (lane = 0; lane < 4; lane = lane + 1) begin
         if (ar_push & (push_lane == lane[1:0])) begin
-          allocate_pointer[lane] <= allocate_pointer[lane] + 3'd1;
+          allocate_pointer[lane] <= (allocate_pointer[lane] == LANE_SLOTS - 4'd1) ? 4'd0 : allocate_pointer[lane] + 4'd1;
         end
         if (lane_select[lane]) begin
           deliver_beat[lane] <= ~deliver_beat[lane];
           if (deliver_beat[lane]) begin
-            deliver_pointer[lane] <= deliver_pointer[lane] + 3'd1;
+            deliver_pointer[lane] <= (deliver_pointer[lane] == LANE_SLOTS - 4'd1) ? 4'd0 : deliver_pointer[lane] + 4'd1;
           end
         end
       end

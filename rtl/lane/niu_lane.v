@@ -223,6 +223,7 @@ module niu_lane #(
   wire [11:0]                  rw_tag;
   wire                         rw_alloc;
   wire [2:0]                   rw_alloc_tag;
+  wire [2:0]                   rw_land_tag;
   wire [1:0]                   rw_bank_low;
   wire [1:0]                   rw_bank_high;
   wire [7:0]                   rw_word_low;
@@ -294,6 +295,7 @@ module niu_lane #(
     .rw_tag               (rw_tag),
     .rw_alloc             (rw_alloc),
     .rw_alloc_tag         (rw_alloc_tag),
+    .rw_land_tag          (rw_land_tag),
     .rw_bank_low          (rw_bank_low),
     .rw_bank_high         (rw_bank_high),
     .rw_word_low          (rw_word_low),
@@ -353,6 +355,7 @@ module niu_lane #(
     .rw_alloc       (rw_alloc),
     .rw_data        (refill_beat_data_in),
     .rw_alloc_tag   (rw_alloc_tag),
+    .rw_land_tag    (rw_land_tag),
     .rw_bank_low    (rw_bank_low),
     .rw_bank_high   (rw_bank_high),
     .rw_word_low    (rw_word_low),

@@ -36,6 +36,7 @@ module niu_lane_control #(
   input  wire [11:0]  rw_tag,
   output wire         rw_alloc,
   output wire [2:0]   rw_alloc_tag,
+  output wire [2:0]   rw_land_tag,
   output wire [1:0]   rw_bank_low,
   output wire [1:0]   rw_bank_high,
   output wire [7:0]   rw_word_low,
@@ -79,9 +80,11 @@ module niu_lane_control #(
 );
 
   localparam       PREFETCH     = STAGING_BANKS < 4;
+  localparam       LEND         = !PREFETCH;
   localparam [2:0] BANK_COUNT   = STAGING_BANKS;
   localparam [6:0] REGION       = 8 * STAGING_BANKS;
-  localparam [3:0] REFILL_LIMIT = PREFETCH ? 4'd1 : 4'd8;
+  localparam [3:0] HOME_BLOCKS  = 2 * STAGING_BANKS;
+  localparam [3:0] REFILL_LIMIT = PREFETCH ? 4'd1 : 4'd12;
 
   // Add a step below one region to a slot number
   function automatic [4:0] slot_add;
@@ -94,6 +97,42 @@ module niu_lane_control #(
         sum = sum - REGION;
       end
       slot_add = sum[4:0];
+    end
+  endfunction
+
+  // Add a step to a tail slot, staying in the own half of T while the other half is lent
+  function automatic [4:0] tail_add;
+    input [4:0] slot;
+    input [5:0] step;
+    input       half;
+    reg   [4:0] sum;
+    begin
+      sum      = slot_add(slot, step);
+      tail_add = {half ? slot[4] : sum[4], sum[3:0]};
+    end
+  endfunction
+
+  // Step a head slot, passing through the lent half of T only when the writer went there
+  function automatic [5:0] head_step;
+    input [5:0] slot;
+    input       link;
+    begin
+      if (slot == REGION[5:0] - 6'd1) begin
+        head_step = link ? 6'd32 : 6'd0;
+      end else if (slot == 6'd47) begin
+        head_step = 6'd0;
+      end else begin
+        head_step = slot + 6'd1;
+      end
+    end
+  endfunction
+
+  // Place a head slot in the region, as {tail, slot}
+  function automatic [5:0] head_place;
+    input [5:0] slot;
+    input       kept;
+    begin
+      head_place = slot[5] ? {1'b1, !kept, slot[3:0]} : {1'b0, slot[4:0]};
     end
   endfunction
 
@@ -174,8 +213,8 @@ module niu_lane_control #(
   wire [79:0] tail_write_all;
   wire [95:0] tail_count_all;
   wire [63:0] requested_all;
-  wire [79:0] head_read_all;
-  wire [95:0] head_reserved_all;
+  wire [95:0] refill_place_all;
+  wire [15:0] tail_half_all;
   wire [31:0] write_bank_all;
   wire [15:0] in_drain;
 
@@ -276,6 +315,7 @@ module niu_lane_control #(
   wire [4:0]  nominee_block;
   wire [3:0]  nominee_pending;
   wire [5:0]  nominee_least;
+  wire        nominee_half;
   wire        nominee_check;
   wire        nominee_retry;
   wire        nominee_ok;
@@ -287,16 +327,21 @@ module niu_lane_control #(
   // Check the nominee against the spill writer, so no flit of its block is still pending
   assign nominee_count   = tail_count_all[nominee*6 +: 6];
   assign nominee_claimed = {requested_all[nominee*4 +: 4], 2'b00} + {3'd0, in_drain[nominee], 2'b00};
-  assign nominee_block   = slot_add(tail_read_all[nominee*5 +: 5], nominee_claimed);
+  assign nominee_half    = tail_half_all[nominee];
+  assign nominee_block   = tail_add(tail_read_all[nominee*5 +: 5], nominee_claimed, nominee_half);
 
   generate
     for (e = 0; e < 4; e = e + 1) begin : nominee_check_entry
       wire [4:0] slot;
+      wire [5:0] distance_full;
+      wire [4:0] distance_half;
       wire [5:0] distance;
 
-      assign slot     = sw_slot[e*5 +: 5];
-      assign distance = (slot >= nominee_block) ? ({1'b0, slot} - {1'b0, nominee_block}) :
-                                                  ({1'b0, slot} + REGION[5:0] - {1'b0, nominee_block});
+      assign slot          = sw_slot[e*5 +: 5];
+      assign distance_full = (slot >= nominee_block) ? ({1'b0, slot} - {1'b0, nominee_block}) :
+                                                       ({1'b0, slot} + REGION[5:0] - {1'b0, nominee_block});
+      assign distance_half = slot - nominee_block;
+      assign distance      = nominee_half ? {2'b00, distance_half[3:0]} : distance_full;
       assign nominee_pending[e] = sw_valid[e] && (sw_queue[e*4 +: 4] == nominee) && (distance < 6'd4);
     end
   endgenerate
@@ -413,12 +458,14 @@ module niu_lane_control #(
   // Locate the block that the drain reader fetches
   wire [3:0] start_queue;
   wire [4:0] start_slot;
+  wire       start_half;
   wire       go_start;
 
   assign go_start    = msg_go && drain_accept && drain_room;
   assign start_queue = PREFETCH ? nominee : msg_queue;
+  assign start_half  = tail_half_all[start_queue];
   assign start_slot  = PREFETCH ? nominee_block :
-                       slot_add(tail_read_all[msg_queue*5 +: 5], {3'd0, in_drain[msg_queue], 2'b00});
+                       tail_add(tail_read_all[msg_queue*5 +: 5], {3'd0, in_drain[msg_queue], 2'b00}, start_half);
 
   assign drain_start       = PREFETCH ? claim : go_start;
   assign drain_start_queue = start_queue;
@@ -428,7 +475,7 @@ module niu_lane_control #(
       localparam [5:0] OFFSET = e;
       wire       [4:0] slot;
 
-      assign slot                       = slot_add(start_slot, OFFSET);
+      assign slot                       = tail_add(start_slot, OFFSET, start_half);
       assign drain_start_bank[e*2 +: 2] = bank_of(slot, start_queue);
       assign drain_start_word[e*8 +: 8] = word_of(start_queue, 1'b1, slot);
     end
@@ -446,8 +493,8 @@ module niu_lane_control #(
   endgenerate
 
   // Outstanding refills, in request order
-  reg  [3:0] fifo_queue [0:7];
-  reg  [4:0] fifo_slot [0:7];
+  reg  [3:0] fifo_queue [0:15];
+  reg  [5:0] fifo_slot [0:15];
   reg        beat_half;
   reg        beat_previous;
   wire       beat_here;
@@ -455,29 +502,30 @@ module niu_lane_control #(
   wire       beat_accept;
   wire       beat_bad;
   wire [3:0] arrive_queue;
-  wire [4:0] beat_slot;
-  wire [4:0] beat_slot_high;
-  wire [4:0] refill_slot;
+  wire [5:0] beat_slot;
+  wire [5:0] beat_slot_high;
+  wire [5:0] refill_slot;
   wire [3:0] land_hit;
   wire       land_now;
   wire [3:0] land_queue;
 
-  assign refill_slot = slot_add(head_read_all[refill_queue*5 +: 5], head_reserved_all[refill_queue*6 +: 6]);
+  assign refill_slot = refill_place_all[refill_queue*6 +: 6];
 
   assign beat_here      = refill_beat_valid && (refill_beat_ring[5:4] == lane_id);
-  assign arrive_queue   = fifo_queue[refill_arrive[2:0]];
+  assign arrive_queue   = fifo_queue[refill_arrive];
   assign beat_expected  = (refill_arrive != refill_alloc) && (refill_beat_ring[3:0] == arrive_queue);
   assign beat_accept    = beat_here && beat_expected && !beat_previous;
   assign beat_bad       = beat_here && !beat_accept;
-  assign beat_slot      = slot_add(fifo_slot[refill_arrive[2:0]], {4'd0, beat_half, 1'b0});
-  assign beat_slot_high = slot_add(beat_slot, 6'd1);
+  assign beat_slot      = {fifo_slot[refill_arrive][5:2], beat_half, 1'b0};
+  assign beat_slot_high = {fifo_slot[refill_arrive][5:2], beat_half, 1'b1};
 
   assign rw_alloc     = beat_accept;
   assign rw_alloc_tag = refill_arrive[2:0];
-  assign rw_bank_low  = bank_of(beat_slot, arrive_queue);
-  assign rw_bank_high = bank_of(beat_slot_high, arrive_queue);
-  assign rw_word_low  = word_of(arrive_queue, 1'b0, beat_slot);
-  assign rw_word_high = word_of(arrive_queue, 1'b0, beat_slot_high);
+  assign rw_land_tag  = refill_land[2:0];
+  assign rw_bank_low  = bank_of(beat_slot[4:0], arrive_queue);
+  assign rw_bank_high = bank_of(beat_slot_high[4:0], arrive_queue);
+  assign rw_word_low  = word_of(arrive_queue, beat_slot[5], beat_slot[4:0]);
+  assign rw_word_high = word_of(arrive_queue, beat_slot_high[5], beat_slot_high[4:0]);
 
   // Land a block once both beats are in and the refill writer holds none of its flits
   generate
@@ -487,7 +535,7 @@ module niu_lane_control #(
   endgenerate
 
   assign land_now   = (refill_land != refill_arrive) && (land_hit == 4'd0);
-  assign land_queue = fifo_queue[refill_land[2:0]];
+  assign land_queue = fifo_queue[refill_land];
   assign ev_land    = land_now ? (16'd1 << land_queue) : 16'd0;
 
   always @(posedge clk) begin
@@ -516,8 +564,8 @@ module niu_lane_control #(
 
   always @(posedge clk) begin
     if (refill_issue) begin
-      fifo_queue[refill_alloc[2:0]] <= refill_queue;
-      fifo_slot[refill_alloc[2:0]]  <= refill_slot;
+      fifo_queue[refill_alloc] <= refill_queue;
+      fifo_slot[refill_alloc]  <= refill_slot;
     end
   end
 
@@ -531,27 +579,25 @@ module niu_lane_control #(
   wire [15:0] reinject_next;
   wire [15:0] reinject_next_head;
   wire [15:0] reinject_grant;
-  wire [79:0] reinject_slot_all;
+  wire [95:0] reinject_place_all;
   wire        pick;
   reg  [3:0]  pick_queue;
-  reg  [4:0]  pick_slot;
-  wire        pick_head;
+  reg  [5:0]  pick_place;
   wire [1:0]  phase_next;
   integer     n;
 
   assign phase_next     = phase + 2'd1;
   assign reinject_grant = round_robin_grant(reinject_ready, reinject_pointer);
   assign pick           = (reinject_ready != 16'd0) && (turn_reinject || !eq_backlog);
-  assign pick_head      = |(reinject_grant & reinject_head);
   assign ev_pick_head   = pick ? (reinject_grant & reinject_head) : 16'd0;
   assign ev_pick_tail   = pick ? (reinject_grant & ~reinject_head) : 16'd0;
 
   always @(*) begin
     pick_queue = 4'd0;
-    pick_slot  = 5'd0;
+    pick_place = 6'd0;
     for (n = 0; n < 16; n = n + 1) begin
       pick_queue = pick_queue | ({4{reinject_grant[n]}} & n[3:0]);
-      pick_slot  = pick_slot | ({5{reinject_grant[n]}} & reinject_slot_all[n*5 +: 5]);
+      pick_place = pick_place | ({6{reinject_grant[n]}} & reinject_place_all[n*6 +: 6]);
     end
   end
 
@@ -580,7 +626,7 @@ module niu_lane_control #(
 
   always @(posedge clk) begin
     rr_bank       <= phase;
-    rr_word       <= word_of(pick_queue, !pick_head, pick_slot);
+    rr_word       <= word_of(pick_queue, pick_place[5], pick_place[4:0]);
     rr_queue      <= pick_queue;
     rr_done_bank  <= rr_bank;
     rr_done_queue <= rr_queue;
@@ -604,9 +650,12 @@ module niu_lane_control #(
       reg  [3:0]  requested;
       reg  [15:0] gone;
       reg  [15:0] committed;
-      reg  [4:0]  head_read;
+      reg  [5:0]  head_read;
       reg  [5:0]  head_reserved;
       reg  [5:0]  head_landed;
+      reg  [3:0]  head_block;
+      reg  [1:0]  head_laps;
+      reg         tail_half;
       reg  [1:0]  hold;
       wire [17:0] spilled_more;
       wire [17:0] spilled_less;
@@ -622,6 +671,49 @@ module niu_lane_control #(
       assign spilled_more = spilled + 18'd1;
       assign spilled_less = spilled - 18'd1;
       assign tail_step    = ev_pick_tail[q] ? 6'd1 : (ev_free[q] ? 6'd4 : 6'd0);
+
+      // Lend one half of T to H while T is quiet and the queue reinjects from memory
+      // T keeps the half that holds its flits and works as a ring of 16 slots there. It takes the lent
+      // half back once it fills again, after H has left the lent half and while its flits sit clear of
+      // the end of the own half, so its pointers need no change. The pointers move in the new mode in
+      // the cycle of a change.
+      wire       tail_busy;
+      wire       tail_clear;
+      wire       lend_start;
+      wire       lend_end;
+      wire       half_next;
+
+      assign tail_busy   = tail_count >= 6'd8;
+      assign tail_clear  = ({2'b00, tail_read[3:0]} + tail_count) < 6'd16;
+      assign lend_start  = LEND && !tail_half && tail_clear && (committed != 16'd0) && (credit != 7'd0) &&
+                           (tail_count < 6'd8) && (requested == 4'd0) && !in_drain[q];
+      assign lend_end    = tail_half && tail_clear && tail_busy && (head_laps == 2'd0);
+      assign half_next   = lend_start || (tail_half && !lend_end);
+
+      // Choose the next head block, entering the lent half only from the end of H
+      // The count of laps through the lent half tells the reader at the end of H where the writer went.
+      // A first lap starts only while the reader is short of the last slot of H, so it sees the count.
+      wire       lend_open;
+      wire       block_lent;
+      wire [3:0] block_next;
+      wire       head_free;
+      wire       head_nearly;
+
+      assign lend_open   = LEND && tail_half && !tail_busy &&
+                           ((head_laps == 2'd0) ? ((head_reserved != 6'd0) && (head_read != REGION[5:0] - 6'd1)) :
+                                                  ((head_laps == 2'd1) && (head_reserved <= 6'd44)));
+      assign block_lent  = (head_block == HOME_BLOCKS) && lend_open;
+      assign block_next  = ((head_block == HOME_BLOCKS) && !lend_open) ? 4'd0 : head_block;
+
+      // Check that the next head block is free, in a ring of 48 slots while a lap through the lent half is open
+      assign head_free   = block_lent ||
+                           ((head_laps == 2'd0) && (head_reserved <= REGION[5:0] - 6'd4)) ||
+                           ((head_laps != 2'd0) && (head_block != HOME_BLOCKS) && (head_reserved <= 6'd44));
+      assign head_nearly = block_lent ||
+                           ((head_laps == 2'd0) && (head_reserved <= REGION[5:0] - 6'd3)) ||
+                           ((head_laps != 2'd0) && (head_block != HOME_BLOCKS) && (head_reserved <= 6'd45));
+
+      assign refill_place_all[q*6 +: 6] = head_place({block_next, 2'b00}, tail_read[4]);
 
       assign credit_kept  = (ev_pick_head[q] || ev_pick_tail[q]) ? (ev_credit[q] ? credit : credit - 7'd1) :
                                                                    (ev_credit[q] ? credit + 7'd1 : credit);
@@ -645,9 +737,12 @@ module niu_lane_control #(
           requested     <= 4'd0;
           gone          <= 16'd0;
           committed     <= 16'd0;
-          head_read     <= 5'd0;
+          head_read     <= 6'd0;
           head_reserved <= 6'd0;
           head_landed   <= 6'd0;
+          head_block    <= 4'd0;
+          head_laps     <= 2'd0;
+          tail_half     <= 1'b0;
           hold          <= 2'd0;
         end else begin
           if (ev_spill[q] && !ev_reinject_done[q]) begin
@@ -659,10 +754,11 @@ module niu_lane_control #(
           direct <= direct_new;
           credit <= ev_direct[q] ? credit_taken : credit_kept;
 
-          tail_read  <= slot_add(tail_read, tail_step);
+          tail_read  <= tail_add(tail_read, tail_step, half_next);
           tail_count <= ev_spill[q] ? tail_added : tail_kept;
+          tail_half  <= half_next;
           if (ev_spill[q]) begin
-            tail_write <= slot_add(tail_write, 6'd1);
+            tail_write <= tail_add(tail_write, 6'd1, half_next);
           end
 
           requested <= requested + {3'd0, ev_claim[q]} - {3'd0, ev_go[q] || ev_retry[q]};
@@ -670,8 +766,13 @@ module niu_lane_control #(
           committed <= committed + {15'd0, ev_commit[q]} - {15'd0, ev_refill_request[q]};
 
           if (ev_pick_head[q]) begin
-            head_read <= slot_add(head_read, 6'd1);
+            head_read <= head_step(head_read, head_laps != 2'd0);
           end
+          if (ev_refill_request[q]) begin
+            head_block <= (block_next == HOME_BLOCKS + 4'd3) ? 4'd0 : block_next + 4'd1;
+          end
+          head_laps <= head_laps + {1'b0, ev_refill_request[q] && block_lent} -
+                       {1'b0, ev_pick_head[q] && (head_read == 6'd47)};
           head_reserved <= head_reserved + (ev_refill_request[q] ? 6'd4 : 6'd0) - {5'd0, ev_pick_head[q]};
           head_landed   <= head_landed + (ev_land[q] ? 6'd4 : 6'd0) - {5'd0, ev_pick_head[q]};
 
@@ -686,7 +787,7 @@ module niu_lane_control #(
       // Predict readiness for the next phase from this cycle's state and events
       // A retry, the end of a drain read and H running empty are seen a cycle late, which only delays a pick.
       // A direct flit is left out because it leaves the queue with no spilled flit to read.
-      wire [4:0] head_after;
+      wire [5:0] head_after;
       wire [4:0] tail_after;
       wire       picked;
       wire       credit_next;
@@ -701,15 +802,15 @@ module niu_lane_control #(
       wire       tail_direct_next;
       wire       head_next;
 
-      assign head_after = slot_add(head_read, 6'd1);
-      assign tail_after = slot_add(tail_read, 6'd1);
+      assign head_after = head_step(head_read, head_laps != 2'd0);
+      assign tail_after = tail_add(tail_read, 6'd1, tail_half);
       assign picked     = ev_pick_head[q] || ev_pick_tail[q];
 
       assign credit_next    = ev_credit[q] || (picked ? (credit > 7'd1) : (credit != 7'd0));
       assign direct_next    = (direct == 7'd0) || ((direct == 7'd1) && eq_out_valid && (eq_out_queue == q));
       assign landed_next    = ev_land[q] || (ev_pick_head[q] ? (head_landed > 6'd1) : (head_landed != 6'd0));
-      assign head_bank_next = ev_pick_head[q] ? (bank_of(head_after, q) == phase_next) :
-                                                (bank_of(head_read, q) == phase_next);
+      assign head_bank_next = ev_pick_head[q] ? (bank_of(head_after[4:0], q) == phase_next) :
+                                                (bank_of(head_read[4:0], q) == phase_next);
       assign tail_bank_next = ev_pick_tail[q] ? (bank_of(tail_after, q) == phase_next) :
                                                 (bank_of(tail_read, q) == phase_next);
       assign count_next     = ev_pick_tail[q] ? (tail_count > 6'd1) : (tail_count != 6'd0);
@@ -735,12 +836,12 @@ module niu_lane_control #(
       assign reinject_next_head[q] = head_next;
       assign reinject_next[q]      = head_next || (credit_next && direct_next && tail_direct_next && tail_bank_next);
 
-      assign reinject_slot_all[q*5 +: 5] = reinject_head[q] ? head_read : tail_read;
+      assign reinject_place_all[q*6 +: 6] = reinject_head[q] ? head_place(head_read, tail_read[4]) : {1'b1, tail_read};
 
       assign spilled_zero[q]      = spilled == 18'd0;
       assign spilled_one[q]       = spilled == 18'd1;
       assign credit_nonzero[q]    = credit != 7'd0;
-      assign tail_room[q]         = tail_count != REGION[5:0];
+      assign tail_room[q]         = tail_count != (tail_half ? 6'd16 : REGION[5:0]);
       assign requested_nonzero[q] = requested != 4'd0;
       assign gone_nonzero[q]      = gone != 16'd0;
       assign hold_clear[q]        = hold == 2'd0;
@@ -749,15 +850,14 @@ module niu_lane_control #(
       assign tail_claimed        = {requested, 2'b00} + {3'd0, in_drain[q], 2'b00};
       assign drain_candidate[q]  = hold_clear[q] && (tail_count >= 6'd8) && (tail_count >= tail_claimed + 6'd4) &&
                                    (!PREFETCH || (requested == 4'd0));
-      assign refill_candidate[q] = (committed != 16'd0) && (head_reserved <= REGION[5:0] - 6'd3);
-      assign head_fits[q]        = head_reserved <= REGION[5:0] - 6'd4;
+      assign refill_candidate[q] = (committed != 16'd0) && head_nearly;
+      assign head_fits[q]        = head_free;
 
       assign tail_read_all[q*5 +: 5]     = tail_read;
       assign tail_write_all[q*5 +: 5]    = tail_write;
       assign tail_count_all[q*6 +: 6]    = tail_count;
       assign requested_all[q*4 +: 4]     = requested;
-      assign head_read_all[q*5 +: 5]     = head_read;
-      assign head_reserved_all[q*6 +: 6] = head_reserved;
+      assign tail_half_all[q]            = tail_half;
       assign write_bank_all[q*2 +: 2]    = bank_of(tail_write, q);
     end
   endgenerate

@@ -22,6 +22,7 @@ module niu_lane_staging #(
   input  wire                         rw_alloc,
   input  wire [255:0]                 rw_data,
   input  wire [2:0]                   rw_alloc_tag,
+  input  wire [2:0]                   rw_land_tag,
   input  wire [1:0]                   rw_bank_low,
   input  wire [1:0]                   rw_bank_high,
   input  wire [7:0]                   rw_word_low,
@@ -61,6 +62,8 @@ module niu_lane_staging #(
   wire [1:0]   rw_own_bank;
   wire         rw_own_exists;
   wire [3:0]   rw_match;
+  wire [3:0]   rw_oldest;
+  wire [3:0]   rw_choice;
   wire [3:0]   rw_write;
   wire         rw_write_any;
   reg  [127:0] rw_write_data;
@@ -102,17 +105,21 @@ module niu_lane_staging #(
   assign rw_own_bank   = phase + 2'd2;
   assign rw_own_exists = {1'b0, rw_own_bank} < BANK_COUNT;
 
-  // Write the first refill flit that lies in the own bank
+  // Write a refill flit that lies in the own bank, preferring one of the block that lands next
+  // Two entries can want the same bank. Serving the next block first keeps a younger block from holding
+  // the landing of an older one back by a whole rotation.
   generate
     for (i = 0; i < 4; i = i + 1) begin : rw_select
-      assign rw_match[i] = rw_valid[i] && rw_own_exists && (rw_bank[i] == rw_own_bank);
+      assign rw_match[i]  = rw_valid[i] && rw_own_exists && (rw_bank[i] == rw_own_bank);
+      assign rw_oldest[i] = rw_match[i] && (rw_tag[i] == rw_land_tag);
     end
   endgenerate
 
-  assign rw_write[0]  = rw_match[0];
-  assign rw_write[1]  = rw_match[1] && !rw_match[0];
-  assign rw_write[2]  = rw_match[2] && !(|rw_match[1:0]);
-  assign rw_write[3]  = rw_match[3] && !(|rw_match[2:0]);
+  assign rw_choice    = (rw_oldest != 4'd0) ? rw_oldest : rw_match;
+  assign rw_write[0]  = rw_choice[0];
+  assign rw_write[1]  = rw_choice[1] && !rw_choice[0];
+  assign rw_write[2]  = rw_choice[2] && !(|rw_choice[1:0]);
+  assign rw_write[3]  = rw_choice[3] && !(|rw_choice[2:0]);
   assign rw_write_any = |rw_match;
 
   always @(*) begin
