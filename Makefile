@@ -30,7 +30,7 @@ OPENROAD := taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS)
 OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -no_init -no_splash
 SHOW := grep --line-buffered -E '^(==|\[ERROR|Error|ERROR)' || true
 
-.PHONY: libs synth floorplan place abstract place-all ci ci-flow check-floorplan \
+.PHONY: libs synth floorplan place cts route final abstract place-all ci ci-flow check-floorplan \
         check-floorplan-selftest bank-count images clean-level model model-faults top-paths FORCE
 .DELETE_ON_ERROR:
 
@@ -59,7 +59,8 @@ $(LIB_DIR)/%.lib:
 # A stage reruns when the hash of its inputs and settings changes, not on
 # file dates. The stamp is rewritten only when its content differs.
 COMMON_TCL := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/report.tcl
-BLOCK_TCL := $(wildcard flow/blocks/$(LEVEL)/*.tcl)
+BLOCK_TCL := $(sort $(wildcard flow/blocks/$(LEVEL)/floorplan.tcl flow/blocks/$(LEVEL)/setup.tcl))
+CLOCK_TCL := $(wildcard flow/blocks/$(LEVEL)/clock.tcl)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 VIEWS := $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/views/$(part).lef \
   $(foreach corner,SS FF TT,$(BUILD_ROOT)/$(part)/views/$(part)_$(corner).lib))
@@ -70,7 +71,12 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(COMMON_TCL) flow/lib/floorplan.tcl 
   flow/lib/power.tcl $(BLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(COMMON_TCL) flow/lib/place.tcl \
   flow/lib/scan.tcl $(BLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
-ABSTRACT_INPUTS := $(BUILD_DIR)/3_place.odb $(COMMON_TCL) flow/lib/abstract.tcl $(SDC_FILES)
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(COMMON_TCL) flow/lib/clock.tcl $(BLOCK_TCL) $(CLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
+ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) flow/lib/route.tcl $(BLOCK_TCL) $(CLOCK_TCL) \
+  $(SDC_FILES) $(LEVEL_VIEWS)
+FINAL_INPUTS := $(BUILD_DIR)/5_route.odb $(COMMON_TCL) flow/lib/final.tcl $(BLOCK_TCL) $(SDC_FILES) \
+  $(LEVEL_VIEWS)
+ABSTRACT_INPUTS := $(BUILD_DIR)/6_final.odb $(COMMON_TCL) flow/lib/abstract.tcl $(SDC_FILES)
 SETTINGS := LEVEL=$(LEVEL) RTL_DIRS=$(RTL_DIRS) BLACK_BOX_DIRS=$(BLACK_BOX_DIRS) STAGING_BANKS=$(STAGING_BANKS)
 
 define stamp
@@ -85,7 +91,13 @@ $(STAMPS)/floorplan: $(BUILD_DIR)/1_synth.v $(LEVEL_VIEWS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 $(STAMPS)/place: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
-$(STAMPS)/abstract: $(BUILD_DIR)/3_place.odb FORCE
+$(STAMPS)/cts: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(STAMPS)/route: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+$(STAMPS)/final: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(FINAL_INPUTS))
+$(STAMPS)/abstract: $(BUILD_DIR)/6_final.odb FORCE
 	$(call stamp,$(ABSTRACT_INPUTS))
 
 # Stages
@@ -113,6 +125,49 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/place | $(LIBS)
 	@STAGE=3_place $(OPENROAD_IMAGE) -exit flow/lib/image.tcl > $(BUILD_DIR)/logs/3_image.log 2>&1 \
 	  || echo "$(LEVEL): placement picture failed"
 
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts | $(LIBS)
+	@echo "$(LEVEL): clock tree"
+	@start=$$(date +%s); \
+	 $(OPENROAD) -exit flow/lib/clock.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_cts.log | { $(SHOW); }; \
+	 echo "$(LEVEL): clock tree took $$(( $$(date +%s) - start )) s"
+	@STAGE=4_cts $(OPENROAD_IMAGE) -exit flow/lib/image.tcl > $(BUILD_DIR)/logs/4_image.log 2>&1 \
+	  || echo "$(LEVEL): clock tree picture failed"
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route | $(LIBS)
+	@echo "$(LEVEL): routing"
+	@start=$$(date +%s); \
+	 $(OPENROAD) -exit flow/lib/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_route.log | { $(SHOW); }; \
+	 echo "$(LEVEL): routing took $$(( $$(date +%s) - start )) s"
+
+# Fill, then the GDS from the DEF
+# The technology file for klayout is generated in the build folder, since
+# its LEF paths count from the DEF's folder. The kit's memories have no
+# layout, so their cells stay empty in the GDS.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(KIT)/lef/$(macro).lef)
+KIT_GDS := $(foreach tag,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+LEVEL_LEFS := $(if $(filter niu_top,$(LEVEL)),$(foreach part,$(PARTITIONS),$(abspath $(BUILD_ROOT)/$(part)/views/$(part).lef)))
+LEVEL_GDS := $(if $(filter niu_top,$(LEVEL)),$(foreach part,$(PARTITIONS),$(abspath $(BUILD_ROOT)/$(part)/6_final.gds)))
+PYTHON_EXE ?= python3
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final | $(LIBS)
+	@echo "$(LEVEL): fill and final files"
+	@start=$$(date +%s); \
+	 $(OPENROAD) -exit flow/lib/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_final.log | { $(SHOW); }; \
+	 echo "$(LEVEL): final took $$(( $$(date +%s) - start )) s"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(KIT_LEFS) $(LEVEL_LEFS) \
+	  --reference-dir $(BUILD_DIR) > $(BUILD_DIR)/logs/6_klayout_tech.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(KIT_GDS) $(LEVEL_GDS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/6_final.gds \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+	@echo "$(LEVEL): wrote $(BUILD_DIR)/6_final.gds"
+	@STAGE=6_final $(OPENROAD_IMAGE) -exit flow/lib/image.tcl > $(BUILD_DIR)/logs/6_image.log 2>&1 \
+	  || echo "$(LEVEL): final picture failed"
+
 # Abstracts, one session for each corner
 $(BUILD_DIR)/views/$(LEVEL).lef: $(STAMPS)/abstract | $(LIBS)
 	@mkdir -p $(BUILD_DIR)/views
@@ -134,6 +189,9 @@ libs: $(LIBS)
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.odb
 abstract: $(BUILD_DIR)/views/$(LEVEL).lef
 
 # Partitions side by side, then the top on their abstracts
@@ -194,6 +252,56 @@ model:
 	$(MAKE) -C model BUILD_DIR=$(abspath $(BUILD_ROOT))/model
 model-faults:
 	$(MAKE) -C model faults BUILD_DIR=$(abspath $(BUILD_ROOT))/model
+
+# Scan shift simulation on the routed database, or the placed one before routing
+SIM_CPUS ?= 12-14
+SCAN_DB ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.odb) $(BUILD_DIR)/3_place.odb)
+SCAN_LANE_DB ?= $(firstword $(wildcard $(BUILD_ROOT)/niu_lane/6_final.odb) $(BUILD_ROOT)/niu_lane/3_place.odb)
+SCAN_ENGINE_DB ?= $(firstword $(wildcard $(BUILD_ROOT)/niu_engine/6_final.odb) $(BUILD_ROOT)/niu_engine/3_place.odb)
+SCAN_SHIFT := LEVEL=$(LEVEL) SCAN_DB=$(SCAN_DB) SCAN_LANE_DB=$(SCAN_LANE_DB) SCAN_ENGINE_DB=$(SCAN_ENGINE_DB) \
+  taskset -c $(SIM_CPUS) bash scripts/scan_shift.sh
+
+.PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest
+
+scan-shift:
+	SCAN_OUT=$(BUILD_DIR)/scan_shift $(SCAN_SHIFT)
+
+# The simulation must fail on a netlist with one chain cut
+scan-shift-selftest:
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "$(LEVEL): scan shift on a netlist with one SI pin tied low"
+	@if SCAN_OUT=$(BUILD_DIR)/scan_shift_selftest SCAN_BREAK=1 $(SCAN_SHIFT) \
+	     > $(BUILD_DIR)/logs/scan_shift_selftest.log 2>&1; then \
+	   echo "$(LEVEL): scan shift passed a cut chain"; exit 1; \
+	 elif grep -qE '^scan: FAIL [0-9]+ of [0-9]+ chains' $(BUILD_DIR)/logs/scan_shift_selftest.log; then \
+	   grep -E '^scan: (SI of|[0-9]+ .*FAIL|FAIL)' $(BUILD_DIR)/logs/scan_shift_selftest.log; \
+	   echo "$(LEVEL): scan shift failed the cut chain, as it must"; \
+	 else \
+	   tail -5 $(BUILD_DIR)/logs/scan_shift_selftest.log; \
+	   echo "$(LEVEL): scan shift self-test stopped before any chain was judged"; exit 1; \
+	 fi
+
+# Four-state reset simulation of the RTL and the synthesized netlists
+XCHECK_NETLISTS ?= $(foreach level,niu_top niu_lane niu_engine,$(BUILD_ROOT)/$(level)/1_synth.v)
+
+xcheck:
+	XCHECK_OUT=$(BUILD_ROOT)/xcheck XCHECK_NETLISTS="$(XCHECK_NETLISTS)" \
+	  taskset -c $(SIM_CPUS) bash scripts/xcheck.sh
+
+# The simulation must fail on RTL with the reset of an AXI valid removed
+xcheck-selftest:
+	@mkdir -p $(BUILD_ROOT)/xcheck_selftest
+	@echo "xcheck on RTL without the reset of the AXI slice's out_valid"
+	@if XCHECK_OUT=$(BUILD_ROOT)/xcheck_selftest XCHECK_BREAK=1 taskset -c $(SIM_CPUS) bash scripts/xcheck.sh \
+	     > $(BUILD_ROOT)/xcheck_selftest.log 2>&1; then \
+	   echo "xcheck passed RTL with a reset removed"; exit 1; \
+	 elif grep -q "^xcheck: FAIL axi_arvalid unknown" $(BUILD_ROOT)/xcheck_selftest.log; then \
+	   grep -E '^xcheck: (reset of|FAIL)' $(BUILD_ROOT)/xcheck_selftest.log; \
+	   echo "xcheck failed the RTL with a reset removed, as it must"; \
+	 else \
+	   tail -5 $(BUILD_ROOT)/xcheck_selftest.log; \
+	   echo "xcheck self-test did not find the removed reset"; exit 1; \
+	 fi
 
 clean-level:
 	rm -rf $(BUILD_DIR)

@@ -5,11 +5,11 @@ source flow/blocks/$level/setup.tcl
 set corner $::env(CORNER)
 file mkdir $build_dir/views
 
-# Read the placed partition at one corner
+# Read the finished partition at one corner
 # Each corner has its own session, because with several corners loaded
 # every view gets the slow clock-to-output.
 puts "== abstract: $level at $corner"
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 foreach file [concat [cell_liberty $corner $place_vts] $macro_libs] {
   read_liberty $file
 }
@@ -17,10 +17,10 @@ foreach file [concat [cell_liberty $corner $place_vts] $macro_libs] {
 # Time the functional mode
 # The clock port's driving cell is taken off, because write_timing_model
 # would count its delay into every arc of the view.
+set ::clock_tree_built 1
 read_sdc_strict constraints/$level.func.sdc
 set_drive 0 [get_ports core_clk]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $build_dir/6_final.spef
 
 # Write the timing view
 write_timing_model -library_name ${level}_$corner -cell_name $level \

@@ -138,3 +138,20 @@ proc read_kit {} {
     }
   }
 }
+
+# Read the kit at several corners for repair
+# The memories' one typical view serves every corner, derated by the SDC.
+proc read_corners {corners} {
+  global place_vts macro_libs level
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat [cell_liberty $corner $place_vts] $macro_libs] {
+      read_liberty -corner $corner $file
+    }
+    if {$level eq "niu_top"} {
+      foreach part {niu_lane niu_engine} {
+        read_liberty -corner $corner build/$part/views/${part}_$corner.lib
+      }
+    }
+  }
+}

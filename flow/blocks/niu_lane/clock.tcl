@@ -1,0 +1,25 @@
+# Clock tree settings
+
+# Buffers
+# LVT buffers keep the insertion inside the partition near 280 ps. The
+# leaves cluster a few dozen flops each.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 40
+
+# Hold margin at both corners, in ps
+set hold_margin 10
+
+# Clock gate feeds
+set clock_gate_root_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_feed_buffer BUFx8_ASAP7_75t_L
+set clock_gate_group_size 4
+set clock_gate_group_diameter 30
+
+# Branch padding, one buffer step in ps
+set clock_pad_buffer BUFx2_ASAP7_75t_R
+set clock_pad_step 25
+
+# Hold margin after global route, in ps
+set route_hold_margin 10

@@ -1,0 +1,395 @@
+# Clock tree
+
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/blocks/$level/setup.tcl
+source flow/blocks/$level/clock.tcl
+
+# Detach memory clock pins, returning each pin with its net
+proc detach_macro_clocks {} {
+  global macro_masters
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend detached [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# Nets at the bottom of the tree that the builder made below one net
+proc clock_leaves {net} {
+  set leaves {}
+  set below 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set below 1
+    foreach out [$inst getITerms] {
+      if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+        lappend leaves {*}[clock_leaves [$out getNet]]
+      }
+    }
+  }
+  if {!$below} {
+    foreach iterm [$net getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        return [list $net]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Connect each memory clock pin to the nearest leaf of its old net
+proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set longest 0.0
+  foreach entry $detached {
+    lassign $entry iterm name
+    set leaves [clock_leaves [$block findNet $name]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      foreach driver [$leaf getITerms] {
+        if {[$driver getIoType] ne "OUTPUT"} continue
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    $iterm connect $best
+    set longest [expr {max($longest, [ord::dbu_to_microns $best_distance])}]
+  }
+  puts [format "== clock: %d macro clock pins on leaf nets, farthest %.1f um from its buffer" \
+    [llength $detached] $longest]
+}
+
+# Count register clock pins below a net
+proc clock_sinks_below {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        incr count [clock_sinks_below $out]
+      }
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Remove tree buffers left without a load
+proc remove_idle_clock_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Take out the tree builder's delay buffers
+# They pad the register tree to the latency of the clock gates' own tree,
+# which the gate feeds below replace.
+proc remove_clock_delay_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}
+
+# Feed the clock gates from the root
+# The tree builder puts clock gates on a tree of their own, as deep as the
+# register tree, so every gated branch arrived a whole subtree late. Each
+# gate's clock pin moves to one root buffer at the clock pin, and from it
+# through one buffer for each small group of nearby gates.
+proc feed_clock_gates {port} {
+  global clock_gate_root_buffer clock_gate_feed_buffer clock_gate_group_size clock_gate_group_diameter
+  set block [ord::get_db_block]
+
+  # Move every gate onto the clock port, behind a root buffer of its own
+  set port_net [$block findNet $port]
+  set gates {}
+  set gate_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $port_net
+    lassign [$inst getLocation] x y
+    lappend gates [list $inst $x $y]
+    lappend gate_pins [$inst getName]/CLK
+  }
+  set removed [remove_idle_clock_buffers]
+  set driver [lindex [$port_net getBTerms] 0]
+  set pin_box [[lindex [$driver getBPins] 0] getBBox]
+  insert_buffer -buffer_cell $clock_gate_root_buffer -net $port \
+    -load_pins [get_pins $gate_pins] \
+    -location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMax]]] \
+    -buffer_name clkgate_root -net_name clkgate_root_net
+  set source [[[lindex $gates 0 0] findITerm CLK] getNet]
+
+  # Group nearby gates behind one buffer each
+  set limit [ord::microns_to_dbu $clock_gate_group_diameter]
+  set feeds 0
+  while {[llength $gates]} {
+    lassign [lindex $gates 0] first fx fy
+    set group [list $first]
+    set rest {}
+    set sum_x $fx
+    set sum_y $fy
+    foreach entry [lrange $gates 1 end] {
+      lassign $entry inst x y
+      if {[llength $group] < $clock_gate_group_size && abs($x - $fx) + abs($y - $fy) <= $limit} {
+        lappend group $inst
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      } else {
+        lappend rest $entry
+      }
+    }
+    set gates $rest
+    set pins {}
+    foreach inst $group {
+      lappend pins [$inst getName]/CLK
+    }
+    set cx [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+    set cy [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+    insert_buffer -buffer_cell $clock_gate_feed_buffer -net [$source getName] \
+      -load_pins [get_pins $pins] -location [list $cx $cy] \
+      -buffer_name clkgate_feed_$feeds -net_name clkgate_feed_net_$feeds
+    incr feeds
+  }
+  puts "== clock: [llength $gate_pins] clock gates fed through $feeds buffers, $removed gate tree buffers removed"
+}
+
+# Take out buffers that placement repair put on the clock port's net
+proc remove_port_clock_buffers {port} {
+  set block [ord::get_db_block]
+  set port_net [$block findNet $port]
+  set removed 0
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    foreach load [$output getITerms] {
+      $load disconnect
+      $load connect $port_net
+    }
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}
+
+# Mean clock arrival at the registers below a net, in ps
+proc branch_mean_arrival {net} {
+  set sum 0.0
+  set count 0
+  foreach leaf [clock_leaves $net] {
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Pad early branches to the latest one
+# Each clock gate and the ungated register tree form one branch. A branch
+# that arrives early gets a chain of buffers at its head, so that every
+# flop of the partition sees about the same latency and the port registers
+# stay near the mean arrival that the port budgets count from. A second
+# pass, after legalization, tops up what the first left short.
+proc pad_clock_branches {port {target {}}} {
+  global clock_pad_buffer clock_pad_step
+  set block [ord::get_db_block]
+  repair_clock_nets
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Find each branch's head pin and mean arrival
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set branch_net [[$inst findITerm GCLK] getNet]
+    lappend heads [list [$inst getName]/CLK [branch_mean_arrival $branch_net] [$branch_net getName]]
+  }
+  set register_root ""
+  set most 0
+  foreach iterm [[$block findNet $port] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set count [clock_sinks_below [[$inst findITerm Y] getNet]]
+    if {$count > $most} {
+      set most $count
+      set register_root $inst
+    }
+  }
+  if {$register_root eq ""} {
+    error "no register tree below $port"
+  }
+  set branch_net [[$register_root findITerm Y] getNet]
+  lappend heads [list [$register_root getName]/A [branch_mean_arrival $branch_net] [$branch_net getName]]
+  if {$target eq ""} {
+    set target 0.0
+    foreach head $heads {
+      set target [expr {max($target, [lindex $head 1])}]
+    }
+  }
+
+  # Take back pads from branches that came out late
+  set removed 0
+  foreach head $heads {
+    lassign $head pin arrival
+    set late [expr {int(($arrival - $target) / $clock_pad_step + 0.5)}]
+    set head_iterm [$block findITerm $pin]
+    for {set step 0} {$step < $late} {incr step} {
+      set pad_net [$head_iterm getNet]
+      set pad [[lindex [lsearch -all -inline -not [$pad_net getITerms] $head_iterm] 0] getInst]
+      if {![string match clkpad_* [$pad getName]]} break
+      set input_net [[$pad findITerm A] getNet]
+      $head_iterm disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      $head_iterm connect $input_net
+      incr removed
+    }
+  }
+
+  # Insert whole buffer steps, rounding down
+  set inserted 0
+  foreach head $heads {
+    lassign $head pin arrival
+    set steps [expr {int(($target - $arrival) / $clock_pad_step)}]
+    for {set step 0} {$step < $steps} {incr step} {
+      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      insert_buffer -buffer_cell $clock_pad_buffer -net $net -load_pins [get_pins $pin] \
+        -buffer_name clkpad_$::clock_pad_count -net_name clkpad_net_$::clock_pad_count
+      incr ::clock_pad_count
+      incr inserted
+    }
+  }
+  puts [format "== clock: %d branches padded toward %.1f ps with %d buffers, %d taken back" \
+    [llength $heads] $target $inserted $removed]
+  return $target
+}
+
+# Write clock arrival and skew at every register and memory clock pin
+proc report_clock_latency_summary {file} {
+  report_clock_latency -digits 1 > $file
+  report_clock_skew -setup -digits 1 >> $file
+  report_clock_skew -hold -digits 1 >> $file
+}
+
+# Read the placed block at both timing corners
+# Setup is repaired at SS and hold at SS and FF together.
+puts "== clock: reading $level"
+read_db $build_dir/3_place.odb
+read_corners {SS FF}
+read_flow_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+# Estimate clock wires on M5
+# The platform's clock wire resistance is that of the thin layers, while
+# the tree is routed on M4 to M6.
+set_wire_rc -clock -layer M5
+
+# Take the memories off the clock
+# The tree builder would give them a macro tree of their own, balanced
+# apart from the flops. They are hung on the register tree afterwards.
+set detached [detach_macro_clocks]
+puts "== clock: [llength $detached] macro clock pins detached"
+puts "== clock: [remove_port_clock_buffers core_clk] placement buffers removed from the clock port"
+
+# Build the tree
+puts "== clock: clock_tree_synthesis"
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
+  -dont_use_dummy_load
+
+# Feed the clock gates near the root
+puts "== clock: [remove_clock_delay_buffers] delay buffers removed"
+feed_clock_gates core_clk
+
+# Hang each memory on the nearest leaf of its own branch
+attach_macro_clocks $detached
+set_propagated_clock [all_clocks]
+set clock_pad_count 0
+set target [pad_clock_branches core_clk]
+pad_clock_branches core_clk $target
+set_propagated_clock [all_clocks]
+repair_clock_nets
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency_summary $build_dir/reports/4_cts_latency.txt
+report_stage 4_1_tree
+
+# Time the ports from the built tree
+# The port budgets count from the mean clock arrival at the registers,
+# which the constraints measure once the tree exists.
+set ::clock_tree_built 1
+read_flow_sdc
+
+# Repair setup, then hold at both corners
+# Flat timing of the levels together reads hold inside a partition a few
+# picoseconds worse than the partition alone, so hold keeps a margin.
+puts "== clock: repair_timing"
+repair_timing -setup -repair_tns 100 -max_passes 6
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+check_supplies
+estimate_parasitics -placement
+report_clock_latency_summary $build_dir/reports/4_cts_latency.txt
+report_stage 4_cts
+write_db $build_dir/4_cts.odb
+puts "== clock: wrote $build_dir/4_cts.odb"

@@ -1,0 +1,38 @@
+# Fill and hand-off files
+
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/blocks/$level/setup.tcl
+
+# Read the routed block
+puts "== final: reading $level"
+read_db $build_dir/5_route.odb
+read_corners {SS}
+set ::clock_tree_built 1
+read_flow_sdc
+source $platform_dir/setRC.tcl
+
+# Fill the rows
+# Decaps go first where they fit, then plain fillers close the gaps.
+set fill_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+filler_placement $fill_cells
+global_connect
+check_supplies
+check_placement
+
+# Report the routed timing from extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+report_stage 6_final
+
+# Write the database, netlist and DEF for the GDS
+write_db $build_dir/6_final.odb
+write_verilog $build_dir/6_final.v
+write_def $build_dir/6_final.def
+puts "== final: wrote $build_dir/6_final.odb"

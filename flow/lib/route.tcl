@@ -1,0 +1,54 @@
+# Routing
+
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/blocks/$level/setup.tcl
+source flow/blocks/$level/clock.tcl
+
+# Read the clocked block
+puts "== route: reading $level"
+read_db $build_dir/4_cts.odb
+read_corners {SS FF}
+set ::clock_tree_built 1
+read_flow_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+# Route globally
+# A quarter of every layer is held back for the detailed router, and half
+# of M2, whose tracks the cell pins crowd.
+puts "== route: global route"
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer 0.5
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_global
+write_db $build_dir/5_1_global.odb
+
+# Repair on the global route's parasitics
+puts "== route: repair on global route"
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 6
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_congestion.rpt
+check_placement
+estimate_parasitics -global_routing
+report_stage 5_2_repair
+
+# Route in detail
+# The kit's technology file has no antenna rules, so there is nothing to
+# repair on that account.
+puts "== route: detailed route"
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_end_iter 64 -verbose 0
+set violations [drt::detailed_route_num_drvs]
+puts "== route: $violations violations after detailed route"
+write_db $build_dir/5_route.odb
+puts "== route: wrote $build_dir/5_route.odb"
