@@ -52,6 +52,7 @@ module niu_l2_model (
   int r_delay_min;
   int r_delay_max;
   bit interleave_reads;
+  bit hold_responses;
   int write_errors_pending;
   int read_errors_pending;
 
@@ -94,6 +95,7 @@ module niu_l2_model (
     r_delay_min = 0;
     r_delay_max = 20;
     interleave_reads = 0;
+    hold_responses = 0;
     write_errors_pending = 0;
     read_errors_pending = 0;
     write_bursts = 0;
@@ -255,7 +257,7 @@ module niu_l2_model (
   function automatic int pick_b();
     int start;
     int id;
-    if (b_total == 0) begin
+    if (b_total == 0 || hold_responses) begin
       return -1;
     end
     start = $urandom_range(63);

@@ -22,7 +22,7 @@
     step(settle);
   endtask
 
-  // Throughput: every flit spilling while core 0 drains a memory backlog at full rate
+  // Throughput: every flit spilling while core 0 drains a memory backlog at full rate, then each other lane
   task automatic run_workload();
     int latency;
     int worst;
@@ -30,7 +30,8 @@
     int unsigned reinjected_start;
     int eject_rate;
     int reinject_rate;
-    watchdog_limit = 50000;
+    int lane_rate;
+    watchdog_limit = 60000;
 
     // Measure the bypass on every lane
     progress("bypass latency probes");
@@ -83,12 +84,7 @@
     eject_rate = (u_reference.accepted_total - accepted_start) / 5;
     reinject_rate = (delivered(0, 9) - reinjected_start) / 5;
     stream_off();
-    $display("FIGURE eject_flits_per_kcycle %0d", eject_rate);
-    $display("FIGURE reinject_flits_per_kcycle %0d", reinject_rate);
-    $display("FIGURE bypass_latency_cycles %0d", worst);
-    if (eject_rate < RATE_BAR || reinject_rate < RATE_BAR) begin
-      progress($sformatf("below the bar of %0d flits per 1000 cycles", RATE_BAR));
-    end
+    progress($sformatf("core 0 reinjected %0d flits per 1000 cycles", reinject_rate));
 
     // Deliver the queue 3 backlog
     progress("draining queue 3");
@@ -98,6 +94,39 @@
     core_hold(0, 3, 0);
     core_depth(0, 3, 32);
     wait_quiet(20000, "queue 3 backlog");
+
+    // Measure the other lanes from memory in turn while core 0 takes direct flits
+    core_depth(0, 1, 64);
+    for (int core = 1; core < 4; core++) begin
+      configure_ring(16 * core, 11, 0);
+      core_depth(core, 0, 32);
+      fill_queue(core, 0, 1600, 100);
+      core_hold(core, 0, 0);
+      stream_rotate(0, 16'h0002, 100);
+      step(300);
+      reinjected_start = delivered(core, 0);
+      step(1000);
+      stream_off();
+      lane_rate = delivered(core, 0) - reinjected_start;
+      progress($sformatf("core %0d reinjected %0d flits per 1000 cycles", core, lane_rate));
+      if (lane_rate < reinject_rate) begin
+        reinject_rate = lane_rate;
+      end
+      wait_quiet(4000, "lane backlog");
+    end
+
+    $display("FIGURE eject_flits_per_kcycle %0d", eject_rate);
+    $display("FIGURE reinject_flits_per_kcycle %0d", reinject_rate);
+    $display("FIGURE bypass_latency_cycles %0d", worst);
+    if (eject_rate < RATE_BAR) begin
+      u_reference.fail($sformatf("ejection %0d flits per 1000 cycles, bar %0d", eject_rate, RATE_BAR));
+    end
+    if (reinject_rate < RATE_BAR) begin
+      u_reference.fail($sformatf("reinjection of the slowest lane %0d flits per 1000 cycles, bar %0d", reinject_rate, RATE_BAR));
+    end
+    if (worst > BYPASS_CYCLES + 1) begin
+      u_reference.fail($sformatf("bypass latency %0d cycles, bar %0d", worst, BYPASS_CYCLES + 1));
+    end
     check_status("workload", 0);
   endtask
 
@@ -212,7 +241,107 @@
     wait_quiet(1000, "staging-only spill");
     step(6);
     probe_latency(3, 6, latency);
+
+    // Spill four flits of every queue into staging only, below the drain threshold
+    progress("staging-only spill on every queue");
+    for (int core = 0; core < 4; core++) begin
+      for (int queue = 0; queue < 16; queue++) begin
+        core_depth(core, queue, 8);
+      end
+    end
+    step(200);
+
+    // Hold every queue with eight credits and send twelve flits to each
+    for (int core = 0; core < 4; core++) begin
+      for (int queue = 0; queue < 16; queue++) begin
+        core_hold(core, queue, 1);
+      end
+    end
+    for (int index = 0; index < 12; index++) begin
+      for (int core = 0; core < 4; core++) begin
+        for (int queue = 0; queue < 16; queue++) begin
+          send(core, queue, 1);
+        end
+      end
+    end
+    wait_sent();
+    step(100);
+
+    // Release the cores and expect every spilled flit
+    release_all_cores();
+    wait_quiet(2000, "staging-only spill on every queue");
     check_status("ordering", 0);
+  endtask
+
+  // Overflow one queue of two lanes into memory at a time, then time the reinjection of its spilled flits
+  // Two lanes at once is the most that the refill bus serves at one flit per cycle each.
+  task automatic sweep_queues();
+    int spilled;
+    int window_bar;
+    int unsigned base [2];
+    int unsigned mark [2];
+    int window [2];
+    int cores [2];
+    int waited;
+    bit done;
+    for (int queue = 0; queue < 16; queue++) begin
+
+      // Vary the split between H and T, and allow half a flit per cycle for the change from H to T
+      spilled = 40 + 8 * (queue % 3);
+      window_bar = (spilled - 20) * 2;
+      for (int pair = 0; pair < 2; pair++) begin
+        cores = '{2 * pair, 2 * pair + 1};
+        for (int pick = 0; pick < 2; pick++) begin
+          if (!u_reference.ring_valid[16 * cores[pick] + queue]) begin
+            configure_ring(16 * cores[pick] + queue, 2, 1);
+          end
+          core_depth(cores[pick], queue, 16);
+          core_hold(cores[pick], queue, 1);
+        end
+
+        // Fill both queues, then let their spilled flits through memory and staging
+        for (int index = 0; index < 16 + spilled; index++) begin
+          send(cores[0], queue, 1);
+          send(cores[1], queue, 1);
+        end
+        wait_sent();
+        step(60);
+        for (int pick = 0; pick < 2; pick++) begin
+          base[pick] = delivered(cores[pick], queue);
+          window[pick] = -1;
+          core_hold(cores[pick], queue, 0);
+        end
+
+        // Time the flits from the 20th spilled one to the last
+        waited = 0;
+        done = 0;
+        while (!done && waited < 2000) begin
+          step(1);
+          waited++;
+          done = 1;
+          for (int pick = 0; pick < 2; pick++) begin
+            if (delivered(cores[pick], queue) - base[pick] == 20) begin
+              mark[pick] = cycle;
+            end
+            if (window[pick] < 0 && delivered(cores[pick], queue) - base[pick] == spilled) begin
+              window[pick] = cycle - mark[pick];
+            end
+            if (window[pick] < 0) begin
+              done = 0;
+            end
+          end
+        end
+        progress($sformatf("queue %0d: last %0d spilled flits took %0d cycles on core %0d and %0d on core %0d",
+                           queue, spilled - 20, window[0], cores[0], window[1], cores[1]));
+        for (int pick = 0; pick < 2; pick++) begin
+          if (window[pick] < 0 || window[pick] > window_bar) begin
+            u_reference.fail($sformatf("core %0d queue %0d: %0d spilled flits reinjected in %0d cycles, limit %0d",
+                                       cores[pick], queue, spilled - 20, window[pick], window_bar));
+          end
+        end
+        wait_quiet(2000, "queue sweep");
+      end
+    end
   endtask
 
   // Spill into four queues of core 0 while core 1 reinjects four queues from memory
@@ -221,7 +350,7 @@
     int unsigned reinjected_start;
     int eject_rate;
     int reinject_rate;
-    watchdog_limit = 30000;
+    watchdog_limit = 60000;
     u_l2.r_delay_max = 4;
 
     // Configure rings for queues 0 to 3 of cores 0 and 1
@@ -270,6 +399,10 @@
       core_depth(0, queue, 16);
     end
     wait_quiet(12000, "interleave backlog");
+
+    // Every queue of every lane through memory
+    progress("each queue in turn through staging and memory");
+    sweep_queues();
     check_status("interleave", 0);
   endtask
 
@@ -310,6 +443,69 @@
     step(40);
   endtask
 
+  // Hold the write responses while four queues drain, then return them back to back
+  task automatic axi_response_burst();
+    logic [15:0] masks [4];
+    for (int core = 0; core < 4; core++) begin
+      configure_ring(16 * core + 6, 6, 0);
+      core_depth(core, 6, 2);
+      core_hold(core, 6, 1);
+      masks[core] = 16'h0040;
+    end
+    u_l2.hold_responses = 1;
+    stream_random(4'hF, masks, 100);
+    step(600);
+    progress($sformatf("%0d write responses held, releasing them", u_l2.b_total));
+    u_l2.hold_responses = 0;
+    step(400);
+    stream_off();
+    for (int core = 0; core < 4; core++) begin
+      core_hold(core, 6, 0);
+    end
+    wait_quiet(8000, "held write responses");
+    wait_axi_idle(2000);
+    step(40);
+  endtask
+
+  // Spill into core 0 at full rate while three lanes reinject memory backlogs and fill the refill bus
+  task automatic axi_read_port_contention(int backlog, int stall_bar);
+    int longest;
+    for (int core = 0; core < 4; core++) begin
+      configure_ring(16 * core + 12, 6, 0);
+      core_depth(core, 12, core == 0 ? 2 : 8);
+      core_hold(core, 12, 1);
+    end
+    for (int index = 0; index < backlog; index++) begin
+      for (int core = 1; core < 4; core++) begin
+        send(core, 12, 1);
+      end
+    end
+    wait_sent();
+    step(200);
+
+    // Release the backlogs and watch ejection into core 0
+    stream_rotate(0, 16'h1000, 100);
+    for (int core = 1; core < 4; core++) begin
+      core_hold(core, 12, 0);
+    end
+    longest = 0;
+    repeat (800) begin
+      step(1);
+      if (u_router.stall_cycles > longest) begin
+        longest = u_router.stall_cycles;
+      end
+    end
+    stream_off();
+    progress($sformatf("longest ejection stall %0d cycles while three lanes reinjected", longest));
+    if (longest > stall_bar) begin
+      u_reference.fail($sformatf("ejection stalled for %0d cycles with ring space and W ready at %0d%%, limit %0d",
+                                 longest, u_l2.ready_rate, stall_bar));
+    end
+    core_hold(0, 12, 0);
+    wait_quiet(8000, "buffer read port contention");
+    wait_axi_idle(2000);
+  endtask
+
   // AXI: late write responses, reads out of order and error responses
   task automatic run_axi();
     logic [31:0] value;
@@ -335,6 +531,15 @@
     axi_episodes(12);
     progress($sformatf("%0d write and %0d read bursts", u_l2.write_bursts, u_l2.read_bursts));
     check_status("OKAY responses", 2);
+
+    // Check that write data keep their share of the buffer read port while refills fill it
+    progress("spill into core 0 while three lanes reinject from memory");
+    axi_read_port_contention(300, 40);
+
+    // Write responses returned in one burst
+    progress("write responses held, then returned back to back");
+    axi_response_burst();
+    check_status("response burst", 2);
 
     // Episodes with error responses
     progress("spill episodes with error responses");
