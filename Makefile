@@ -30,7 +30,7 @@ OPENROAD := taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS)
 OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -no_init -no_splash
 SHOW := grep --line-buffered -E '^(==|\[ERROR|Error|ERROR)' || true
 
-.PHONY: libs synth floorplan place cts route final abstract place-all ci ci-flow check-floorplan \
+.PHONY: libs synth floorplan place cts global-route route final abstract place-all ci ci-flow check-floorplan \
         check-floorplan-selftest bank-count images clean-level model model-faults top-paths FORCE
 .DELETE_ON_ERROR:
 
@@ -62,7 +62,7 @@ COMMON_TCL := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/report.tcl
 BLOCK_TCL := $(sort $(wildcard flow/blocks/$(LEVEL)/floorplan.tcl flow/blocks/$(LEVEL)/setup.tcl))
 CLOCK_TCL := $(wildcard flow/blocks/$(LEVEL)/clock.tcl)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-VIEWS := $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/views/$(part).lef \
+VIEWS := $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/views/$(part).lef $(BUILD_ROOT)/$(part)/views/$(part)_clock.txt \
   $(foreach corner,SS FF TT,$(BUILD_ROOT)/$(part)/views/$(part)_$(corner).lib))
 LEVEL_VIEWS := $(if $(filter niu_top,$(LEVEL)),$(VIEWS))
 
@@ -72,7 +72,9 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(COMMON_TCL) flow/lib/floorplan.tcl 
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(COMMON_TCL) flow/lib/place.tcl \
   flow/lib/scan.tcl $(BLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(COMMON_TCL) flow/lib/clock.tcl $(BLOCK_TCL) $(CLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
-ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) flow/lib/route.tcl $(BLOCK_TCL) $(CLOCK_TCL) \
+GLOBAL_INPUTS := $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) flow/lib/global_route.tcl $(BLOCK_TCL) \
+  $(CLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
+ROUTE_INPUTS := $(BUILD_DIR)/5_1_global.odb $(COMMON_TCL) flow/lib/route.tcl $(BLOCK_TCL) $(CLOCK_TCL) \
   $(SDC_FILES) $(LEVEL_VIEWS)
 FINAL_INPUTS := $(BUILD_DIR)/5_route.odb $(COMMON_TCL) flow/lib/final.tcl $(BLOCK_TCL) $(SDC_FILES) \
   $(LEVEL_VIEWS)
@@ -93,7 +95,9 @@ $(STAMPS)/place: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
 $(STAMPS)/cts: $(BUILD_DIR)/3_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS))
-$(STAMPS)/route: $(BUILD_DIR)/4_cts.odb FORCE
+$(STAMPS)/global: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$(GLOBAL_INPUTS))
+$(STAMPS)/route: $(BUILD_DIR)/5_1_global.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 $(STAMPS)/final: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
@@ -133,11 +137,17 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts | $(LIBS)
 	@STAGE=4_cts $(OPENROAD_IMAGE) -exit flow/lib/image.tcl > $(BUILD_DIR)/logs/4_image.log 2>&1 \
 	  || echo "$(LEVEL): clock tree picture failed"
 
+$(BUILD_DIR)/5_1_global.odb: $(STAMPS)/global | $(LIBS)
+	@echo "$(LEVEL): global route"
+	@start=$$(date +%s); \
+	 $(OPENROAD) -exit flow/lib/global_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_1_global.log | { $(SHOW); }; \
+	 echo "$(LEVEL): global route took $$(( $$(date +%s) - start )) s"
+
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route | $(LIBS)
-	@echo "$(LEVEL): routing"
+	@echo "$(LEVEL): detailed route"
 	@start=$$(date +%s); \
 	 $(OPENROAD) -exit flow/lib/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_route.log | { $(SHOW); }; \
-	 echo "$(LEVEL): routing took $$(( $$(date +%s) - start )) s"
+	 echo "$(LEVEL): detailed route took $$(( $$(date +%s) - start )) s"
 
 # Fill, then the GDS from the DEF
 # The technology file for klayout is generated in the build folder, since
@@ -190,6 +200,7 @@ synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
+global-route: $(BUILD_DIR)/5_1_global.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb
 abstract: $(BUILD_DIR)/views/$(LEVEL).lef

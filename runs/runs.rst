@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run is at SS with 5% OCV, 30 ps setup uncertainty and ideal clocks,
-against the 1000 ps implementation period. Figures that rest on the SRAMs'
-typical-only views, or at the top on the partitions' abstracts, are
-estimates. Overflow is left blank because no run has reached global
-routing yet.
+Every run is at SS with 5% OCV and 30 ps setup uncertainty, against the
+1000 ps implementation period, with ideal clocks up to placement and
+propagated clocks from the clock tree on. Hold is the worst of SS and FF
+from the clock tree on. Figures that rest on the SRAMs' typical-only
+views, or at the top on the partitions' abstracts, are estimates, and
+global route figures rest on the router's own parasitic estimate.
 
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 Run    Date       Level        Stage      WNS (ps) TNS (ns)   Hold     Overflow  Cells   Cell area  Utilization
@@ -27,12 +28,26 @@ T2     2026-12-22 niu_top      placement  +2.0     0.0        20.0              
 L5     2026-12-22 niu_lane     placement  +3.0     0.0        18.5               40,046  5,502      54.3%
 E6     2026-12-22 niu_engine   placement  +6.9     0.0        18.4               19,058  2,834      56.7%
 T3     2026-12-22 niu_top      placement  -48.9               19.4               18,057             15.7%
+L6     2026-12-23 niu_lane     placement  +0.7     0.0        18.7               43,163  5,767      55.5%
+E7     2026-12-23 niu_engine   placement  +1.5     0.0        18.4               21,765  3,237      57.2%
+K5     2026-12-23 niu_engine   clock tree -20.4    -0.1       6.8                24,989             66.0%
+K6     2026-12-23 niu_engine   clock tree -44.6    -0.1       7.7                28,119  3,748      66.0%
+G1     2026-12-23 niu_engine   global                                  511                                
+K7     2026-12-23 niu_lane     clock tree -3.7     -0.0       3.2                50,474  6,404      61.5%
+R1     2026-12-23 niu_lane     global     -85.5    -6.5       -23.4    0         50,474             61.5%
+R1     2026-12-23 niu_lane     repair     -140.7   -0.4       -10.4              51,354             62.2%
+K8     2026-12-23 niu_engine   clock tree -130.0   -0.9       7.1                27,257             65.1%
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
 leave out taps and fill. Runs L5, E6 and T3 place the timing-closed RTL
 at the partition height of 198.18 um, and T3's slack covers the top's own
-paths only. The records of the runs that decided something are in
+paths only. Runs L6 and E7 place the RTL that reinjects at full rate. K5
+clocks E6, K6 and K7 clock E7 and L6. K8 clocks E7 again with its AXI
+pins spread by a script whose pin size pushed 250 of them past the north
+end of the die, so its slack is not a finding and its global route stopped
+(GRT-0209). G1 is the first global route of K6 and R1
+the lane's route of K7 (``clock_tree.rst``, ``routing.rst``). The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and
 pictures of every level's floorplan and placement in ``images/``.

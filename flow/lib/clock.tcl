@@ -68,10 +68,22 @@ proc attach_macro_clocks {detached} {
         }
       }
     }
+    # Clock the memory one buffer early
+    # Its read data leave about 240 ps after the clock, and its inputs need
+    # about 50 ps of hold, so an early clock helps both.
+    set leaf_driver ""
+    foreach driver [$best getITerms] {
+      if {[$driver getIoType] eq "OUTPUT"} {
+        set leaf_driver [$driver getInst]
+      }
+    }
+    if {$leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+      set best [[$leaf_driver findITerm A] getNet]
+    }
     $iterm connect $best
     set longest [expr {max($longest, [ord::dbu_to_microns $best_distance])}]
   }
-  puts [format "== clock: %d macro clock pins on leaf nets, farthest %.1f um from its buffer" \
+  puts [format "== clock: %d macro clock pins one level above a leaf, farthest %.1f um from its leaf" \
     [llength $detached] $longest]
 }
 
@@ -235,15 +247,40 @@ proc branch_mean_arrival {net} {
   return [expr {$count ? $sum / $count : 0.0}]
 }
 
+# Put one buffer in front of a clock pin
+# The buffer is made in the database directly, because the resizer's
+# insert_buffer stops on its own parasitics after a legalization.
+proc add_clock_pad {iterm} {
+  global clock_pad_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $clock_pad_buffer]
+  set name clkpad_$::clock_pad_count
+  incr ::clock_pad_count
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $old_net
+  [$buffer findITerm Y] connect $net
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Pad early branches to the latest one
 # Each clock gate and the ungated register tree form one branch. A branch
 # that arrives early gets a chain of buffers at its head, so that every
 # flop of the partition sees about the same latency and the port registers
 # stay near the mean arrival that the port budgets count from. A second
-# pass, after legalization, tops up what the first left short.
+# pass, after legalization, tops up what the first left short. Pads are
+# never taken out again, since removing cells by hand upsets the
+# resizer's parasitics.
 proc pad_clock_branches {port {target {}}} {
-  global clock_pad_buffer clock_pad_step
+  global clock_pad_buffer clock_pad_step partition_clock_latency
   set block [ord::get_db_block]
+  estimate_parasitics -placement
   repair_clock_nets
   detailed_placement
   estimate_parasitics -placement
@@ -271,47 +308,44 @@ proc pad_clock_branches {port {target {}}} {
   }
   set branch_net [[$register_root findITerm Y] getNet]
   lappend heads [list [$register_root getName]/A [branch_mean_arrival $branch_net] [$branch_net getName]]
-  if {$target eq ""} {
+
+  # Count a partition's own latency into its clock pin's arrival
+  if {[info exists partition_clock_latency]} {
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $partition_clock_latency $master]} continue
+      set pin [$inst getName]/core_clk
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      lappend heads [list $pin [expr {$arrival + [dict get $partition_clock_latency $master]}] ""]
+    }
+  }
+  set first_pass [expr {$target eq ""}]
+  if {$first_pass} {
     set target 0.0
     foreach head $heads {
       set target [expr {max($target, [lindex $head 1])}]
     }
   }
 
-  # Take back pads from branches that came out late
-  set removed 0
-  foreach head $heads {
-    lassign $head pin arrival
-    set late [expr {int(($arrival - $target) / $clock_pad_step + 0.5)}]
-    set head_iterm [$block findITerm $pin]
-    for {set step 0} {$step < $late} {incr step} {
-      set pad_net [$head_iterm getNet]
-      set pad [[lindex [lsearch -all -inline -not [$pad_net getITerms] $head_iterm] 0] getInst]
-      if {![string match clkpad_* [$pad getName]]} break
-      set input_net [[$pad findITerm A] getNet]
-      $head_iterm disconnect
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $pad_net
-      $head_iterm connect $input_net
-      incr removed
-    }
-  }
-
   # Insert whole buffer steps, rounding down
+  # The first pass stops a step short on long chains, because a chain's
+  # buffers come out slower than one step each once legalized.
   set inserted 0
   foreach head $heads {
     lassign $head pin arrival
     set steps [expr {int(($target - $arrival) / $clock_pad_step)}]
+    if {$first_pass && $steps > 1} {
+      incr steps -1
+    }
+    set head_iterm [$block findITerm $pin]
     for {set step 0} {$step < $steps} {incr step} {
-      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-      insert_buffer -buffer_cell $clock_pad_buffer -net $net -load_pins [get_pins $pin] \
-        -buffer_name clkpad_$::clock_pad_count -net_name clkpad_net_$::clock_pad_count
-      incr ::clock_pad_count
+      add_clock_pad $head_iterm
       incr inserted
     }
   }
-  puts [format "== clock: %d branches padded toward %.1f ps with %d buffers, %d taken back" \
-    [llength $heads] $target $inserted $removed]
+  estimate_parasitics -placement
+  puts [format "== clock: %d branches padded toward %.1f ps with %d buffers" \
+    [llength $heads] $target $inserted]
   return $target
 }
 

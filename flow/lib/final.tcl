@@ -31,6 +31,14 @@ write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
 report_stage 6_final
 
+# Record the mean clock arrival at the registers
+# The top pads each partition's clock branch by this latency, so that the
+# partition's flops and the top's own arrive together.
+file mkdir $build_dir/views
+set handle [open $build_dir/views/${level}_clock.txt w]
+puts $handle [format "core_clk %.1f" [mean_clock_arrival core_clk]]
+close $handle
+
 # Write the database, netlist and DEF for the GDS
 write_db $build_dir/6_final.odb
 write_verilog $build_dir/6_final.v

@@ -1,4 +1,4 @@
-# Routing
+# Repair and detailed routing
 
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
@@ -6,9 +6,9 @@ source flow/lib/report.tcl
 source flow/blocks/$level/setup.tcl
 source flow/blocks/$level/clock.tcl
 
-# Read the clocked block
+# Read the globally routed block
 puts "== route: reading $level"
-read_db $build_dir/4_cts.odb
+read_db $build_dir/5_1_global.odb
 read_corners {SS FF}
 set ::clock_tree_built 1
 read_flow_sdc
@@ -16,25 +16,21 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
-
-# Route globally
-# A quarter of every layer is held back for the detailed router, and half
-# of M2, whose tracks the cell pins crowd.
-puts "== route: global route"
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set_global_routing_layer_adjustment $min_routing_layer 0.5
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
-report_stage 5_1_global
-write_db $build_dir/5_1_global.odb
 
 # Repair on the global route's parasitics
+# Slew and load repair is left to the placement and clock stages: run here
+# on the lane it cost 79 ps of setup and 15 ps of hold.
 puts "== route: repair on global route"
 global_route -start_incremental
-repair_design
 repair_timing -setup -repair_tns 100 -max_passes 6
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5
+# Hold repair may stop at its buffer limit, and what it leaves is reported
+# with the stage and judged at sign-off.
+if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 2} message]} {
+  puts "== route: hold repair stopped: $message"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_congestion.rpt
 check_placement
@@ -45,9 +41,7 @@ report_stage 5_2_repair
 # The kit's technology file has no antenna rules, so there is nothing to
 # repair on that account.
 puts "== route: detailed route"
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -droute_end_iter 64 -verbose 0
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 0
 set violations [drt::detailed_route_num_drvs]
 puts "== route: $violations violations after detailed route"
 write_db $build_dir/5_route.odb

@@ -98,7 +98,27 @@ proc stitch_scan_chains {} {
         lappend slab [lindex $entry 0]
       }
       set located [lrange $located $per_chain end]
-      set order [serpentine $slab 8]
+      # Keep each clock branch together
+      # A hop between two branches sees their skew as a hold miss, so the
+      # flops of one gated clock are stitched in a run of their own.
+      set groups [dict create]
+      foreach flop $slab {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+      }
+      set runs {}
+      dict for {clock_net members} $groups {
+        set sum 0
+        foreach flop $members {
+          incr sum [lindex [$flop getLocation] 0]
+        }
+        lappend runs [list [expr {$sum / [llength $members]}] $members]
+      }
+      set order {}
+      foreach run [lsort -integer -index 0 $runs] {
+        set members [lindex $run 1]
+        set columns [expr {max(1, round(8.0 * [llength $members] / [llength $slab]))}]
+        lappend order {*}[serpentine $members $columns]
+      }
 
       # Keep a synchronizer's first stage off the end of the chain
       if {[llength $order] > 1 && [string match $sync_first_stage [[lindex $order end] getName]]} {

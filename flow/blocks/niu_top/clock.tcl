@@ -1,0 +1,32 @@
+# Clock tree settings
+
+# Buffers
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 30
+set clock_cluster_diameter 40
+
+# Clock gate feeds
+set clock_gate_root_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_feed_buffer BUFx8_ASAP7_75t_L
+set clock_gate_group_size 4
+set clock_gate_group_diameter 30
+
+# Branch padding, one buffer step in ps
+set clock_pad_buffer BUFx2_ASAP7_75t_R
+set clock_pad_step 25
+
+# Partition branches
+# Each partition's clock pin is padded to the common target less the
+# mean arrival inside that partition, so that flops of every level arrive
+# together, lane 3 and the engine included.
+set partition_clock_latency {}
+foreach part {niu_lane niu_engine} {
+  set handle [open build/$part/views/${part}_clock.txt]
+  dict set partition_clock_latency $part [lindex [gets $handle] 1]
+  close $handle
+}
+
+# Hold margins at both corners, in ps
+set hold_margin 10
+set route_hold_margin 10

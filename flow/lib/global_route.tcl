@@ -1,0 +1,32 @@
+# Global routing
+
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/blocks/$level/setup.tcl
+source flow/blocks/$level/clock.tcl
+
+# Read the clocked block
+puts "== route: reading $level"
+read_db $build_dir/4_cts.odb
+read_corners {SS FF}
+set ::clock_tree_built 1
+read_flow_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+# Route globally
+# A quarter of every layer is held back for the detailed router, and half
+# of M2, whose tracks the cell pins crowd.
+puts "== route: global route"
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer 0.5
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $build_dir/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_global
+write_db $build_dir/5_1_global.odb
+puts "== route: wrote $build_dir/5_1_global.odb"
+

@@ -1,0 +1,86 @@
+Partition clock trees
+=====================
+
+Every partition builds its own tree from its ``core_clk`` pin on the south
+edge. A quarter to a half of a partition's flops sit behind clock gates
+(``niu_clock_gate`` on ICGx1), and most port registers are among them: the
+drain chain, the refill beat and the AXI registers of the engine each have a
+gate of their own. The port budgets count from the mean clock arrival at the
+registers, and sign-off holds every port register to a few tens of
+picoseconds of that mean, so the gated branches must arrive with the rest.
+
+Trials K1 to K4 were run on the placed engine of run E6 with
+``flow/lib/clock.tcl`` stopped after the tree, and the arrivals read at SS
+with the 5% late derate for every register clock pin, grouped by branch.
+
+The stock tree (K1)
+-------------------
+
+The tree builder puts the 27 clock gates on a tree of their own and
+balances it against the register tree by padding the register tree::
+
+  [INFO CTS-0011]  Clock net "core_clk" for macros has 27 sinks.
+  [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 1837 sinks.
+  [INFO CTS-0033] Balancing latency for clock core_clk
+  [INFO CTS-0036]  inserted 24 delay buffers
+
+A gate then sits at a leaf of the gate tree, three levels down and driven
+with a 209 ps slew, and its own subtree adds three more levels. Arrivals
+ran from 122 ps (a memory) to 459 ps (the refill beat registers), and the
+flops behind the gates came 200 ps after the rest. ``-balance_levels`` gave
+the same tree, and a gate cluster size of one stopped the tool.
+
+The fix
+-------
+
+``flow/lib/clock.tcl`` now rebuilds the top of the tree after the tool has
+run:
+
+* The tool's delay buffers are taken out, and the gate tree with them.
+* Every clock gate hangs on one root buffer at the clock pin, through one
+  feed buffer for each group of up to four gates within 30 um.
+* Each branch (a gate and its subtree, or the ungated register tree) is
+  padded at its head with BUFx2 steps of about 25 ps toward the latest
+  branch's mean arrival. A second pass after legalization tops up what the
+  first left short.
+* The memories' clock pins are taken off before the tree and hung on the
+  nearest leaf of their own branch afterwards, so that they sit on the
+  register tree.
+
+============ ====================================== ================ ===========
+Trial        Tree                                   Arrival at SS    Spread
+============ ====================================== ================ ===========
+K1           stock                                  122 to 459 ps    337 ps
+K2           gates fed from the root                158 to 338 ps    180 ps
+K3           one pad at a time, target re-read      314 to 394 ps    80 ps
+K4           two passes, whole steps                248 to 334 ps    86 ps
+K6           as K4, first pass a step short (E7)    317 to 381 ps    64 ps
+============ ====================================== ================ ===========
+
+K3 re-timed the block after every buffer and took 9 minutes, yet its small
+branches (40 flops on one gate) still came out 50 ps late once legalized,
+so the first pass now stops a step short on long chains. Pads are never
+taken out again: removing cells by hand left the resizer's parasitics
+inconsistent (EST-0104) at the next ``repair_clock_nets``.
+
+The insertion inside a partition is about 320 to 380 ps against the 280 ps
+that the Design Plan gives it, because the 256-flop gated branches (the
+drain chain and refill beat registers) need a feed buffer, the gate and
+three levels below it. That leaves the top about 190 to 250 ps to each
+partition pin within the 570 ps nominal limit. It is open until the flat
+timing of the levels measures it.
+
+After the tree, the constraints are read again with the tree built, so
+that the port delays count from the mean arrival. Before this was added the
+first repair of the engine chased port paths 300 ps short and stopped at
+its buffer limit (RSZ-0060).
+
+Hold
+----
+
+The engine's first full clock stage on the E6 netlist (K5) met setup
+within 21 ps and hold at both corners, but needed 2,484 hold buffers and
+took the block from 19,423 to 24,989 cells, 66% of its free area. Most of
+them sit on the memories' inputs, which need about 50 ps of hold, and on
+scan hops between branches. Its global route did not clear its overflow in
+80 iterations and was stopped; see the routing record.
