@@ -41,8 +41,15 @@ report_stage 5_2_repair
 # The kit's technology file has no antenna rules, so there is nothing to
 # repair on that account.
 puts "== route: detailed route"
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 0
+# A net that the router cannot finish stops the command. The database is
+# still written, so that the layout can be read, and the stage then fails.
+set failed [catch {detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
+  -droute_end_iter 64 -verbose 0} message]
 set violations [drt::detailed_route_num_drvs]
 puts "== route: $violations violations after detailed route"
+if {$failed} {
+  write_db $build_dir/5_route_failed.odb
+  error "detailed route stopped: $message"
+}
 write_db $build_dir/5_route.odb
 puts "== route: wrote $build_dir/5_route.odb"

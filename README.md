@@ -14,36 +14,42 @@ hardened), with 29 SRAM macros.
 
 ![Top level placed on the partitions' abstracts](runs/images/niu_top_3_place.png)
 
-The design is not signed off. This is the trial netlist: every level is
-placed at full size, and routing, clock trees and sign-off are still to come.
+The design is not signed off. RTL, testbench and constraints are complete
+and the testbench passes with its mutant check. The partitions are taken
+through clock tree and routing; the top is placed on the partitions' views
+but not yet clocked or routed.
 
 ## Targets and results
 
 Run names refer to the table in `runs/runs.rst` and to the testbench runs
-(`test=NAME`) of the sign-off command's bench check on the RTL as committed. Figures that rest on the SRAMs' typical-only views, or at the
+(`test=NAME`) of the sign-off command's bench check on the RTL as
+committed. Figures that rest on the SRAMs' typical-only views, or at the
 top on the partitions' abstracts, are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +3.0 ps, engine +6.9 ps, top -48.9 ps on its own paths (estimates; the top's boundary paths are not judged yet) | L5, E6, T3 |
-| Cells, placed, without taps | about 110,000 in all; each level at most twice its estimate | lane 40,046 (cap 40,000), engine 19,058, top 18,057; total 197,299 | L5, E6, T3 |
-| SRAM macros | 29 | 29 (16 staging banks, 8 ejection queue halves, 1 descriptor, 4 reorder buffer) | L5, E6 |
-| Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.9%, engine 53.8% | L5, E6 |
-| Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 11.1 um, strips 11.88 um | T3 |
-| SLVT share | at most 22% in the base | 0% at every level | L5, E6, T3 |
+| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.7 ps, engine +1.5 ps; top -48.9 ps on its own paths on the previous RTL (estimates) | L6, E7, T3 |
+| WNS after the clock tree, propagated clocks | at least -50 ps | lane -3.7 ps, engine -44.6 ps (estimates) | K7, K9 |
+| Cells, placed, without taps | about 110,000 in all; sign-off holds each level's synthesized logic cells to 1.5 times its cap | lane 43,163, engine 21,765; logic cells at synthesis lane 37,585, engine 18,569, top 13,198 (caps 60,000, 60,000, 30,000) | L6, E7, `signoff run --only size` |
+| SRAM macros | 29 | 29 (16 staging banks, 8 ejection queue halves, 1 descriptor, 4 reorder buffer) | L6, E7 |
+| Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.9%, engine 54.0% | L6, E7 |
+| Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 11.1 um, strips 11.88 um (previous RTL) | T3 |
+| SLVT share | at most 22% in the base | 0% at every level | L6, E7, K7 |
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
-| Reinjection rate from memory | at least 1000 flits per 1000 cycles | 780 (not met) | `test=workload` |
-| Staging banks per lane | the plan's rule selects 2 (every count misses 110,000 cells) | kept at 4, listed open | S1, `make bank-count` |
-| Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 760 (not met) | `test=interleave` |
+| Reinjection rate from memory, slowest lane | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
+| Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
-| Clock insertion and skew, routing, IR drop, DRC, LVS | see the Design Plan, Budgets | not run yet | |
+| Mutants caught | 85% of all, 70% of control | 86.7% and 80% (top); lane and engine pass | `signoff run --only mutants` |
+| Staging banks per lane | the plan's rule selects 2 (every count misses 110,000 cells) | kept at 4, listed open | S1, `make bank-count` |
+| Clock insertion inside a partition | about 280 ps of the 570 ps nominal | 320 to 370 ps at SS (estimates) | K6, K7 |
+| Routing, IR drop, DRC, LVS, full sign-off | see the Design Plan, Budgets | partitions in progress, top not started | |
 
 ## Running it
 
 The required tools are the installed sign-off command `signoff` (the
 project's sign-off: only SIGNOFF PASS counts as signed off), Yosys with
-`read_slang`, OpenROAD, Verilator, and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs
+`read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, and the ASAP7
+platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs
 the Debian package `rumur`.
 
 The test command is `make ci`. It runs, side by side, `signoff run --only
@@ -57,8 +63,14 @@ lane's placed database and on the engine's and top's synthesized netlists.
 | `make synth LEVEL=L` | synthesis with scan flops (`L` is `niu_lane`, `niu_engine` or `niu_top`) |
 | `make floorplan LEVEL=L` | floorplan, macros, pins and power grid |
 | `make place LEVEL=L` | global and detailed placement with repair at 1000 ps |
-| `make abstract LEVEL=L` | LEF and one Liberty view for each corner of a placed partition |
-| `make place-all` | both partitions side by side, then the top on their abstracts |
+| `make cts LEVEL=L` | clock tree, with the clock gates fed from the root and every branch padded to the latest |
+| `make global-route LEVEL=L` | global route |
+| `make route LEVEL=L` | repair on the global route and detailed route |
+| `make final LEVEL=L` | fill, extraction, final database, netlist, DEF and GDS |
+| `make abstract LEVEL=L` | LEF and one Liberty view for each corner of a finished partition |
+| `make place-all` | both partitions to their views, then the top placed on them |
+| `make scan-shift LEVEL=L` | shifts a pattern through every scan chain of a level's netlist (Icarus), with `scan-shift-selftest` |
+| `make xcheck` | four-state reset simulation of the RTL and the synthesized netlists (Icarus), with `xcheck-selftest` |
 | `make check-floorplan LEVEL=L` | holds a placed database to the floorplan and scan targets |
 | `make bank-count` | lane cell counts at each legal `STAGING_BANKS` |
 | `make top-paths` | the placed top's own paths, with the partition boundaries left out |
@@ -85,7 +97,5 @@ want it outside the checkout.
 ## Open items
 
 What is not met yet is listed in `signoff/pending`, each with its figure.
-The main ones are the reinjection rate from memory (the refill round trip
-is longer than a queue's 32-flit head region covers), the mutant check,
-which can't be judged while that run fails, the bank count, the scan chain
-length and the lane's size against its cap.
+The main ones are the bank count, the scan chain length, the clock
+insertion inside the partitions, and everything after placement at the top.
