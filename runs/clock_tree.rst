@@ -44,8 +44,10 @@ run:
   branch's mean arrival. A second pass after legalization tops up what the
   first left short.
 * The memories' clock pins are taken off before the tree and hung on the
-  nearest leaf of their own branch afterwards, so that they sit on the
-  register tree.
+  register tree of their own branch afterwards, one buffer above the
+  nearest leaf (from run K8 on). Their read data leave about 240 ps after
+  the clock and their inputs need about 50 ps of hold, so an early clock
+  helps both.
 
 ============ ====================================== ================ ===========
 Trial        Tree                                   Arrival at SS    Spread
@@ -77,6 +79,15 @@ its buffer limit (RSZ-0060).
 
 Hold
 ----
+
+The scan chains were stitched by location across clock branches, so most
+hops from one flop's output to the next one's scan input crossed a branch
+and saw the skew between the two as a hold miss. From run K8 on, each
+slab of a chain takes the flops of one clock branch in a run of their
+own. On the engine this took the hold endpoints before repair from 2,411
+to 1,428 (K6 against K9, both corners). In a trial tree just before the
+change, the endpoints within 10 ps of a hold miss split into 889 scan
+hops, 562 input ports and 341 memory inputs.
 
 The engine's first full clock stage on the E6 netlist (K5) met setup
 within 21 ps and hold at both corners, but needed 2,484 hold buffers and

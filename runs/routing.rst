@@ -37,3 +37,39 @@ that followed (``repair_design``, then setup and hold repair) made both
 worse, -164.3 ps and -38.8 ps, so the detailed route now starts from the
 global route with setup and hold repair alone, and hold may add at most 2%
 of the cells there.
+
+Lane: macro pins on the router's worker boundaries (R1)
+-------------------------------------------------------
+
+The detailed route of R1 ran for 50 minutes on 4 threads and stopped::
+
+  Failed to find a path between pin u_staging.bank\[2\].u_bank.u_macro/rd_out[0] and source aps:
+  [ERROR DRT-0255] Maze Route cannot find path of net u_staging.bank\[2\].u_bank.read_data\[0\]
+    in worker of routeBox ( 67830 0 ) ( 71820 3990 ).
+  Error: route.tcl, 40 DRT-0255
+
+All 31 failing pins belong to the two east banks (21) and the two
+ejection queue halves (8) plus two clock leaves beside them, and every one
+lies at x = 67.83 um or 35.91 um, which are exactly 17 and 9 routing cells
+of 3.99 um from the die's corner. The west banks, mirrored, have their pin
+column at 17.8 um and routed. The lane's routing grid now starts 1 um in
+from the corner (``flow/blocks/niu_lane/route.tcl``), so that every macro
+pin column lies inside a routing cell, and a detailed route that stops
+still writes its database (``5_route_failed.odb``) before the stage fails.
+
+Engine: a connectivity check stops the router (G2)
+--------------------------------------------------
+
+The engine's global route after the AXI pins were spread (G2) had no
+overflow. Repair on its parasitics took setup from -123.3 ps to -76.1 ps
+and hold from -47.4 ps to -22.5 ps, where hold repair reached its limit
+of 2% added cells (RSZ-0060). The detailed route on 4 threads then
+stopped in its last step::
+
+  INSTTERM: (INST/CELL/TERM/NET) u_descriptor.u_descriptors.u_macro_4453 TIEHIx1_ASAP7_75t_R H net4451
+  [ERROR DRT-0206] checkConnectivity error.
+  Error: checkConnectivity break, net net4451
+
+The broken net is a tie cell's output to a pin of the descriptor memory,
+0.1 um from the memory's west edge. The router was run again on 8
+threads from the same global route.

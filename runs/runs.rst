@@ -37,6 +37,10 @@ K7     2026-12-23 niu_lane     clock tree -3.7     -0.0       3.2               
 R1     2026-12-23 niu_lane     global     -85.5    -6.5       -23.4    0         50,474             61.5%
 R1     2026-12-23 niu_lane     repair     -140.7   -0.4       -10.4              51,354             62.2%
 K8     2026-12-23 niu_engine   clock tree -130.0   -0.9       7.1                27,257             65.1%
+E8     2026-12-23 niu_engine   placement  +3.2     0.0        18.4               21,708  3,234      57.1%
+K9     2026-12-23 niu_engine   clock tree -44.6    -0.7       -40.8              26,406             64.0%
+G2     2026-12-23 niu_engine   global     -123.3   -19.1      -47.4    0         26,406             64.0%
+G2     2026-12-23 niu_engine   repair     -76.1    -3.9       -22.5              27,007             64.8%
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
@@ -46,7 +50,8 @@ paths only. Runs L6 and E7 place the RTL that reinjects at full rate. K5
 clocks E6, K6 and K7 clock E7 and L6. K8 clocks E7 again with its AXI
 pins spread by a script whose pin size pushed 250 of them past the north
 end of the die, so its slack is not a finding and its global route stopped
-(GRT-0209). G1 is the first global route of K6 and R1
+(GRT-0209). E8 places E7's netlist with the AXI pins spread correctly over the east
+edge, K9 clocks it, and G2 is its global route. G1 is the first global route of K6 and R1
 the lane's route of K7 (``clock_tree.rst``, ``routing.rst``). The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and
