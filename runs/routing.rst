@@ -57,6 +57,11 @@ from the corner (``flow/blocks/niu_lane/route.tcl``), so that every macro
 pin column lies inside a routing cell, and a detailed route that stops
 still writes its database (``5_route_failed.odb``) before the stage fails.
 
+The second global route (R2) with the shifted grid again had no overflow
+and the same -85.5 ps on its parasitics. Repair took setup to -90.1 ps
+and hold to -55.7 ps, where hold repair reached its 2% limit. Its detailed
+route was still running when this record was written.
+
 Engine: a connectivity check stops the router (G2)
 --------------------------------------------------
 
@@ -70,6 +75,12 @@ stopped in its last step::
   [ERROR DRT-0206] checkConnectivity error.
   Error: checkConnectivity break, net net4451
 
-The broken net is a tie cell's output to a pin of the descriptor memory,
-0.1 um from the memory's west edge. The router was run again on 8
-threads from the same global route.
+The broken net ties ``wmask_in[49]`` of the descriptor memory high. Its
+tie cell stands 4.6 um west of the memory, and the break is at the via
+stack that reaches the pin, 0.1 um inside the memory's west edge. The
+router was run again on 8 threads from the same global route and stopped
+on the same net, so it is not a matter of threading. The memory's write
+mask inputs are all tied high through 64 tie cells; the next step is to
+find why this one pin has no clean access, and to keep ties off the
+memory's pin column if that is the cause. The engine has no routed
+database yet.

@@ -41,6 +41,8 @@ E8     2026-12-23 niu_engine   placement  +3.2     0.0        18.4              
 K9     2026-12-23 niu_engine   clock tree -44.6    -0.7       -40.8              26,406             64.0%
 G2     2026-12-23 niu_engine   global     -123.3   -19.1      -47.4    0         26,406             64.0%
 G2     2026-12-23 niu_engine   repair     -76.1    -3.9       -22.5              27,007             64.8%
+R2     2026-12-23 niu_lane     global     -85.5    -6.5       -23.4    0         50,474             61.5%
+R2     2026-12-23 niu_lane     repair     -90.1    -0.7       -55.7              51,167             62.0%
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
@@ -51,7 +53,8 @@ clocks E6, K6 and K7 clock E7 and L6. K8 clocks E7 again with its AXI
 pins spread by a script whose pin size pushed 250 of them past the north
 end of the die, so its slack is not a finding and its global route stopped
 (GRT-0209). E8 places E7's netlist with the AXI pins spread correctly over the east
-edge, K9 clocks it, and G2 is its global route. G1 is the first global route of K6 and R1
+edge, K9 clocks it, and G2 is its global route, whose detailed route
+stopped (DRT-0206). R2 routes K7 again with the routing grid shifted. G1 is the first global route of K6 and R1
 the lane's route of K7 (``clock_tree.rst``, ``routing.rst``). The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and

@@ -45,11 +45,10 @@ puts "== route: detailed route"
 # still written, so that the layout can be read, and the stage then fails.
 set failed [catch {detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
   -droute_end_iter 64 -verbose 0} message]
-set violations [drt::detailed_route_num_drvs]
-puts "== route: $violations violations after detailed route"
 if {$failed} {
   write_db $build_dir/5_route_failed.odb
   error "detailed route stopped: $message"
 }
+puts "== route: [drt::detailed_route_num_drvs] violations after detailed route"
 write_db $build_dir/5_route.odb
 puts "== route: wrote $build_dir/5_route.odb"
