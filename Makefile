@@ -61,7 +61,6 @@ $(LIB_DIR)/%.lib:
 COMMON_TCL := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/report.tcl
 BLOCK_TCL := $(sort $(wildcard flow/blocks/$(LEVEL)/floorplan.tcl flow/blocks/$(LEVEL)/setup.tcl))
 CLOCK_TCL := $(wildcard flow/blocks/$(LEVEL)/clock.tcl)
-ROUTE_TCL := $(wildcard flow/blocks/$(LEVEL)/route.tcl)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 VIEWS := $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/views/$(part).lef $(BUILD_ROOT)/$(part)/views/$(part)_clock.txt \
   $(foreach corner,SS FF TT,$(BUILD_ROOT)/$(part)/views/$(part)_$(corner).lib))
@@ -74,7 +73,7 @@ PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(COMMON_TCL) flow/lib/place.tcl \
   flow/lib/scan.tcl $(BLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(COMMON_TCL) flow/lib/clock.tcl $(BLOCK_TCL) $(CLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
 GLOBAL_INPUTS := $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) flow/lib/global_route.tcl $(BLOCK_TCL) \
-  $(CLOCK_TCL) $(ROUTE_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
+  $(CLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_global.odb $(COMMON_TCL) flow/lib/route.tcl $(BLOCK_TCL) $(CLOCK_TCL) \
   $(SDC_FILES) $(LEVEL_VIEWS)
 FINAL_INPUTS := $(BUILD_DIR)/5_route.odb $(COMMON_TCL) flow/lib/final.tcl $(BLOCK_TCL) $(SDC_FILES) \

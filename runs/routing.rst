@@ -52,15 +52,22 @@ All 31 failing pins belong to the two east banks (21) and the two
 ejection queue halves (8) plus two clock leaves beside them, and every one
 lies at x = 67.83 um or 35.91 um, which are exactly 17 and 9 routing cells
 of 3.99 um from the die's corner. The west banks, mirrored, have their pin
-column at 17.8 um and routed. The lane's routing grid now starts 1 um in
-from the corner (``flow/blocks/niu_lane/route.tcl``), so that every macro
-pin column lies inside a routing cell, and a detailed route that stops
-still writes its database (``5_route_failed.odb``) before the stage fails.
+column at 17.8 um and routed. A detailed route that stops now still writes its database
+(``5_route_failed.odb``) before the stage fails.
 
-The second global route (R2) with the shifted grid again had no overflow
-and the same -85.5 ps on its parasitics. Repair took setup to -90.1 ps
-and hold to -55.7 ps, where hold repair reached its 2% limit. Its detailed
-route was still running when this record was written.
+The second route (R2) moved the routing grid's origin 1 um into the die,
+so that every memory pin column would lie inside a routing cell. Its
+global route again had no overflow and the same -85.5 ps on its
+parasitics, and repair took setup to -90.1 ps and hold to -55.7 ps, where
+hold repair reached its 2% limit. The detailed route then stopped at
+once, because the shifted grid left the pins on the die's edges outside
+every routing cell::
+
+  [ERROR DRT-0218] Guide is not connected to design for net ej_flit[105]
+
+The shift is taken out again. The next attempt moves the east bank stack
+and the ejection queue off the router's 3.99 um worker boundaries in the
+lane's floorplan instead.
 
 Engine: a connectivity check stops the router (G2)
 --------------------------------------------------

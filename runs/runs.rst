@@ -54,7 +54,8 @@ pins spread by a script whose pin size pushed 250 of them past the north
 end of the die, so its slack is not a finding and its global route stopped
 (GRT-0209). E8 places E7's netlist with the AXI pins spread correctly over the east
 edge, K9 clocks it, and G2 is its global route, whose detailed route
-stopped (DRT-0206). R2 routes K7 again with the routing grid shifted. G1 is the first global route of K6 and R1
+stopped (DRT-0206). R2 routes K7 again with the routing grid shifted, and its detailed route
+stopped at once (DRT-0218). G1 is the first global route of K6 and R1
 the lane's route of K7 (``clock_tree.rst``, ``routing.rst``). The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and

@@ -5,9 +5,6 @@ source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/blocks/$level/setup.tcl
 source flow/blocks/$level/clock.tcl
-if {[file exists flow/blocks/$level/route.tcl]} {
-  source flow/blocks/$level/route.tcl
-}
 
 # Read the clocked block
 puts "== route: reading $level"
@@ -26,11 +23,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 puts "== route: global route"
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set_global_routing_layer_adjustment $min_routing_layer 0.5
-set grid_args {}
-if {[info exists grid_origin]} {
-  set grid_args [list -grid_origin [lmap value $grid_origin {ord::microns_to_dbu $value}]]
-}
-global_route -congestion_iterations 30 -allow_congestion -verbose {*}$grid_args \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_global

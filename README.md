@@ -43,7 +43,7 @@ top on the partitions' abstracts, are estimates.
 | Mutants caught | 85% of all, 70% of control | 86.7% and 80% (top); lane and engine pass | `signoff run --only mutants` |
 | Staging banks per lane | the plan's rule selects 2 (every count misses 110,000 cells) | kept at 4, listed open | S1, `make bank-count` |
 | Clock insertion inside a partition | about 280 ps of the 570 ps nominal | 320 to 370 ps at SS (estimates) | K6, K7 |
-| Routing, IR drop, DRC, LVS, full sign-off | see the Design Plan, Budgets | global route of both partitions without overflow; detailed route not finished (lane R1 and engine G2 stopped on memory pins, see `runs/routing.rst`); top not started | R1, R2, G2 |
+| Routing, IR drop, DRC, LVS, full sign-off | see the Design Plan, Budgets | global route of both partitions without overflow; detailed route not finished (lane R1 and R2 and engine G2 stopped, see `runs/routing.rst`); top not started | R1, R2, G2 |
 
 ## Running it
 
