@@ -9,7 +9,7 @@ gate of their own. The port budgets count from the mean clock arrival at the
 registers, and sign-off holds every port register to a few tens of
 picoseconds of that mean, so the gated branches must arrive with the rest.
 
-Trials K1 to K4 were run on the placed engine of run E6 with
+Trials K1 to K4 were run on the placed engine of run E6, and K4b on E7, with
 ``flow/lib/clock.tcl`` stopped after the tree, and the arrivals read at SS
 with the 5% late derate for every register clock pin, grouped by branch.
 
@@ -56,7 +56,7 @@ K1           stock                                  122 to 459 ps    337 ps
 K2           gates fed from the root                158 to 338 ps    180 ps
 K3           one pad at a time, target re-read      314 to 394 ps    80 ps
 K4           two passes, whole steps                248 to 334 ps    86 ps
-K6           as K4, first pass a step short (E7)    317 to 381 ps    64 ps
+K4b          as K4, first pass a step short (E7)    317 to 381 ps    64 ps
 ============ ====================================== ================ ===========
 
 K3 re-timed the block after every buffer and took 9 minutes, yet its small
@@ -66,11 +66,11 @@ taken out again: removing cells by hand left the resizer's parasitics
 inconsistent (EST-0104) at the next ``repair_clock_nets``.
 
 The insertion inside a partition is about 320 to 380 ps against the 280 ps
-that the Design Plan gives it, because the 256-flop gated branches (the
-drain chain and refill beat registers) need a feed buffer, the gate and
-three levels below it. That leaves the top about 190 to 250 ps to each
-partition pin within the 570 ps nominal limit. It is open until the flat
-timing of the levels measures it.
+that the Design Plan gives it (runs K6, K7 and trial K4b), because the
+256-flop gated branches (the drain chain and refill beat registers) need a
+feed buffer, the gate and three levels below it. That leaves the top about
+190 to 250 ps to each partition pin within the 570 ps nominal limit. It is
+open until the flat timing of the levels measures it.
 
 After the tree, the constraints are read again with the tree built, so
 that the port delays count from the mean arrival. Before this was added the
