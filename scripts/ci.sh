@@ -41,7 +41,7 @@ make -s libs
 
 # Check the function of every level
 for level in niu_lane niu_engine niu_top; do
-  start "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/signoff/ci_$level"
+  start "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage --out "build/signoff/ci_$level"
 done
 
 # Take the lane through global placement, hold it to the floorplan targets and judge it

@@ -24,6 +24,13 @@ global_connect
 check_supplies
 check_placement
 
+# Write the database, netlist and DEF for the GDS
+# They are written ahead of extraction, which drops the router's patches.
+write_db $build_dir/6_final.odb
+write_verilog $build_dir/6_final.v
+write_def $build_dir/6_final.def
+puts "== final: wrote $build_dir/6_final.odb"
+
 # Report the routed timing from extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -39,8 +46,3 @@ set handle [open $build_dir/views/${level}_clock.txt w]
 puts $handle [format "core_clk %.1f" [mean_clock_arrival core_clk]]
 close $handle
 
-# Write the database, netlist and DEF for the GDS
-write_db $build_dir/6_final.odb
-write_verilog $build_dir/6_final.v
-write_def $build_dir/6_final.def
-puts "== final: wrote $build_dir/6_final.odb"

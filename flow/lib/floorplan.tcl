@@ -68,9 +68,141 @@ proc core_box {} {
 }
 
 # Place one macro by its lower-left corner
+# The corner is then moved by a few nanometres so that the macro's pins lie
+# on the routing tracks and off the detailed router's worker boundaries
+# (align_macro).
 proc put_macro {name x y orientation} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  puts [format "== floorplan: %-40s %-3s at %8.3f %8.3f" $name $orientation $x $y]
+  align_macro $name
+  set location [[[ord::get_db_block] findInst $name] getLocation]
+  puts [format "== floorplan: %-40s %-3s at %8.3f %8.3f (asked %8.3f %8.3f)" $name $orientation \
+    [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]] $x $y]
+}
+
+# Track positions of a layer across its preferred direction
+# Returns the grid patterns {origin count step} in database units: y for a
+# horizontal layer, x for a vertical one.
+proc track_patterns {layer} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set patterns {}
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} {
+      lappend patterns [$grid getGridPatternY $i]
+    }
+  } else {
+    for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} {
+      lappend patterns [$grid getGridPatternX $i]
+    }
+  }
+  return $patterns
+}
+
+proc on_track {coordinate patterns} {
+  foreach pattern $patterns {
+    lassign $pattern origin count step
+    set offset [expr {$coordinate - $origin}]
+    if {$offset >= 0 && $offset % $step == 0 && $offset / $step < $count} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move a placed macro onto the routing tracks
+# A pin whose centre lies between two tracks of its layer has no access
+# point (DRT-0418), and the router then loses the net (run G2, DRT-0206).
+# The macro moves the least distance, in x and in y separately, that puts
+# every pin centre on a track of its own layer. A macro whose pins stand
+# in one column is also kept 0.1 um off the detailed router's worker
+# boundaries, every 3.99 um from the die's corner, where the router found
+# no path to its pins (run R1, DRT-0255). The macro stays inside the core
+# and off the macros already placed.
+set router_worker_pitch 3.99
+proc align_macro {name} {
+  global router_worker_pitch
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x0 y0
+  set needs {x {} y {}}
+  set columns {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set mpins [$mterm getMPins]
+    if {[llength $mpins] == 0} continue
+    set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      dict lappend needs y [list [expr {([$box yMin] + [$box yMax]) / 2 - $y0}] [track_patterns $layer]]
+    } else {
+      dict lappend needs x [list [expr {([$box xMin] + [$box xMax]) / 2 - $x0}] [track_patterns $layer]]
+    }
+    lappend columns [list [expr {[$box xMin] - $x0}] [expr {[$box xMax] - $x0}]]
+  }
+  set columns [lsort -unique $columns]
+  set worker [expr {round($router_worker_pitch * [$block getDbUnitsPerMicron])}]
+  set keep [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+    lassign [list $height $width] width height
+  }
+  set others {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [[$other getMaster] isBlock] && [$other isPlaced]} {
+      lappend others [$other getBBox]
+    }
+  }
+  set found {}
+  foreach axis {x y} origin [list $x0 $y0] {
+    set best ""
+    for {set step 0} {$step <= 2000 && $best eq ""} {incr step} {
+      foreach shift [list $step [expr {-$step}]] {
+        set position [expr {$origin + $shift}]
+        set ok 1
+        foreach need [dict get $needs $axis] {
+          lassign $need offset patterns
+          if {![on_track [expr {$position + $offset}] $patterns]} {
+            set ok 0
+            break
+          }
+        }
+        if {$ok && $axis eq "x" && [llength $columns] == 1} {
+          lassign [lindex $columns 0] lo hi
+          set lo [expr {$position + $lo - $keep}]
+          set hi [expr {$position + $hi + $keep}]
+          if {$hi / $worker > $lo / $worker || $lo % $worker == 0} {
+            set ok 0
+          }
+        }
+        if {$ok && $axis eq "x"} {
+          set ok [expr {$position >= [$core xMin] && $position + $width <= [$core xMax]}]
+        }
+        if {$ok && $axis eq "y"} {
+          set ok [expr {$position >= [$core yMin] && $position + $height <= [$core yMax]}]
+        }
+        if {$ok} {
+          set best $position
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "align_macro: no position on the tracks for $name within 2 um in $axis"
+    }
+    lappend found $best
+  }
+  lassign $found x y
+  foreach box $others {
+    if {$x < [$box xMax] && $x + $width > [$box xMin] && $y < [$box yMax] && $y + $height > [$box yMin]} {
+      error "align_macro: $name would overlap another macro at $x $y"
+    }
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
 }
 
 # Drain chain pins at matching heights

@@ -41,6 +41,7 @@ top on the partitions' abstracts, are estimates.
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
 | Mutants caught | 85% of all, 70% of control | 86.7% and 80% (top); lane and engine pass | `signoff run --only mutants` |
+| Coverage of lines and branches, all benches together | at least 90% each | top 98.9% and 98.3%, lane 99.6% and 99.3%, engine 98.4% and 96.6% | `signoff run --only coverage` |
 | Staging banks per lane | the plan's rule selects 2 (every count misses 110,000 cells) | kept at 4, listed open | S1, `make bank-count` |
 | Clock insertion inside a partition | about 280 ps of the 570 ps nominal | 320 to 370 ps at SS (estimates) | K6, K7 |
 | Routing, IR drop, DRC, LVS, full sign-off | see the Design Plan, Budgets | global route of both partitions without overflow; detailed route not finished (lane R1 and R2 and engine G2 stopped, see `runs/routing.rst`); top not started | R1, R2, G2 |
@@ -54,7 +55,7 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` 
 the Debian package `rumur`.
 
 The test command is `make ci`. It runs, side by side, `signoff run --only
-lock,design,bench,mutants` for every level, the lane through global placement
+lock,design,bench,mutants,coverage` for every level, the lane through global placement
 with the floorplan check and its self-test, and `signoff run --early` on the
 lane's placed database and on the engine's and top's synthesized netlists.
 `.ci/run` installs what it needs and calls it.
