@@ -12,6 +12,8 @@ BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
 endif
 LIB_DIR := $(BUILD_ROOT)/lib
 STAMPS := $(BUILD_DIR)/stamps
+# The final stage takes the ECO's database, or the routed one by choice
+FINAL_FROM ?= 5_3_eco
 PARTITIONS := niu_lane niu_engine
 
 # Cores for each level, so that two levels can run side by side
@@ -20,7 +22,7 @@ CPUS_niu_engine := 4-7
 CPUS_niu_top := 8-11
 CPUS ?= $(CPUS_$(LEVEL))
 
-export LEVEL BUILD_DIR LIB_DIR THREADS RTL_ROOT FLOW_HOME STAGING_BANKS
+export LEVEL BUILD_DIR LIB_DIR THREADS RTL_ROOT FLOW_HOME STAGING_BANKS FINAL_FROM
 export TMPDIR := /tmp
 
 SHELL := /bin/bash
@@ -30,7 +32,7 @@ OPENROAD := taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS)
 OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -no_init -no_splash
 SHOW := grep --line-buffered -E '^(==|\[ERROR|Error|ERROR)' || true
 
-.PHONY: libs synth floorplan place cts global-route route final abstract place-all ci ci-flow check-floorplan \
+.PHONY: libs synth floorplan place cts global-route route eco final abstract place-all ci ci-flow check-floorplan \
         check-floorplan-selftest bank-count images clean-level model model-faults top-paths FORCE
 .DELETE_ON_ERROR:
 
@@ -76,7 +78,9 @@ GLOBAL_INPUTS := $(BUILD_DIR)/4_cts.odb $(COMMON_TCL) flow/lib/global_route.tcl 
   $(CLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_global.odb $(COMMON_TCL) flow/lib/route.tcl $(BLOCK_TCL) $(CLOCK_TCL) \
   $(SDC_FILES) $(LEVEL_VIEWS)
-FINAL_INPUTS := $(BUILD_DIR)/5_route.odb $(COMMON_TCL) flow/lib/final.tcl $(BLOCK_TCL) $(SDC_FILES) \
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(COMMON_TCL) flow/lib/eco.tcl $(BLOCK_TCL) $(CLOCK_TCL) \
+  $(SDC_FILES) $(LEVEL_VIEWS)
+FINAL_INPUTS := $(BUILD_DIR)/$(FINAL_FROM).odb $(COMMON_TCL) flow/lib/final.tcl $(BLOCK_TCL) $(SDC_FILES) \
   $(LEVEL_VIEWS)
 ABSTRACT_INPUTS := $(BUILD_DIR)/6_final.odb $(COMMON_TCL) flow/lib/abstract.tcl $(SDC_FILES)
 SETTINGS := LEVEL=$(LEVEL) RTL_DIRS=$(RTL_DIRS) BLACK_BOX_DIRS=$(BLACK_BOX_DIRS) STAGING_BANKS=$(STAGING_BANKS)
@@ -99,7 +103,9 @@ $(STAMPS)/global: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call stamp,$(GLOBAL_INPUTS))
 $(STAMPS)/route: $(BUILD_DIR)/5_1_global.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
-$(STAMPS)/final: $(BUILD_DIR)/5_route.odb FORCE
+$(STAMPS)/eco: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+$(STAMPS)/final: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
 $(STAMPS)/abstract: $(BUILD_DIR)/6_final.odb FORCE
 	$(call stamp,$(ABSTRACT_INPUTS))
@@ -148,6 +154,12 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route | $(LIBS)
 	@start=$$(date +%s); \
 	 $(OPENROAD) -exit flow/lib/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_route.log | { $(SHOW); }; \
 	 echo "$(LEVEL): detailed route took $$(( $$(date +%s) - start )) s"
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
+	@echo "$(LEVEL): timing ECO"
+	@start=$$(date +%s); \
+	 $(OPENROAD) -exit flow/lib/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_eco.log | { $(SHOW); }; \
+	 echo "$(LEVEL): timing ECO took $$(( $$(date +%s) - start )) s"
 
 # Fill, then the GDS from the DEF
 # The technology file for klayout is generated in the build folder, since
@@ -202,6 +214,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 global-route: $(BUILD_DIR)/5_1_global.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 abstract: $(BUILD_DIR)/views/$(LEVEL).lef
 
@@ -257,6 +270,24 @@ top-paths:
 	@mkdir -p $(BUILD_ROOT)/niu_top/reports
 	LEVEL=niu_top BUILD_DIR=$(BUILD_ROOT)/niu_top $(OPENROAD) -exit flow/lib/top_paths.tcl 2>&1 \
 	  | tee $(BUILD_ROOT)/niu_top/reports/3_place_top_paths.txt | { $(SHOW); }
+
+# Use of the top's strips after global route (DR10)
+STRIP_DB ?= $(BUILD_ROOT)/niu_top/5_1_global.odb
+.PHONY: strip-usage strip-usage-selftest
+strip-usage:
+	@mkdir -p $(BUILD_ROOT)/niu_top/reports
+	CHECK_DB=$(STRIP_DB) LEVEL=niu_top BUILD_DIR=$(BUILD_ROOT)/niu_top $(OPENROAD) -exit flow/checks/strip_usage.tcl 2>&1 \
+	  | tee $(BUILD_ROOT)/niu_top/reports/5_1_strip_usage.txt
+
+# The check must fail on a top that has no global route
+strip-usage-selftest:
+	@if CHECK_DB=$(BUILD_ROOT)/niu_top/3_place.odb LEVEL=niu_top BUILD_DIR=$(BUILD_ROOT)/niu_top \
+	     $(OPENROAD) -exit flow/checks/strip_usage.tcl > $(BUILD_ROOT)/niu_top/logs/strip_usage_selftest.log 2>&1; then \
+	   echo "niu_top: strip check passed a top without global route"; exit 1; \
+	 else \
+	   grep -E '^FAIL' $(BUILD_ROOT)/niu_top/logs/strip_usage_selftest.log | head -3; \
+	   echo "niu_top: strip check failed the unrouted top, as it must"; \
+	 fi
 
 # Protocol models, outside CI
 model:

@@ -68,9 +68,10 @@ proc attach_macro_clocks {detached} {
         }
       }
     }
-    # Clock the memory one buffer early
-    # Its read data leave about 240 ps after the clock, and its inputs need
-    # about 50 ps of hold, so an early clock helps both.
+    # Clock the memory through a buffer of its own beside its leaf
+    # The buffer hangs on the net above the leaf, so the memory's clock
+    # arrives about with the flops'. Joined to that net directly, the
+    # memory's wire slowed every leaf below it by up to 150 ps (run K12).
     set leaf_driver ""
     foreach driver [$best getITerms] {
       if {[$driver getIoType] eq "OUTPUT"} {
@@ -78,12 +79,23 @@ proc attach_macro_clocks {detached} {
       }
     }
     if {$leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
-      set best [[$leaf_driver findITerm A] getNet]
+      set parent [[$leaf_driver findITerm A] getNet]
+      set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkmacro_*]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_macro_buffer] clkmacro_$index]
+      set net [odb::dbNet_create $block clknet_macro_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      lassign [$leaf_driver getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $iterm connect $net
+    } else {
+      $iterm connect $best
     }
-    $iterm connect $best
     set longest [expr {max($longest, [ord::dbu_to_microns $best_distance])}]
   }
-  puts [format "== clock: %d macro clock pins one level above a leaf, farthest %.1f um from its leaf" \
+  puts [format "== clock: %d macro clock pins on buffers of their own, farthest %.1f um from its leaf" \
     [llength $detached] $longest]
 }
 
@@ -124,6 +136,51 @@ proc remove_idle_clock_buffers {} {
     }
   }
   return $removed
+}
+
+# Move far sinks to a nearer leaf of their own tree
+# The tree builder's clusters can reach well past their diameter: on the
+# lane one leaf fed the ejection registers and, 50 um south, a run of drain
+# chain registers, which then arrived 260 ps late (run K10). A sink farther
+# than the reach from its leaf buffer moves to the nearest leaf buffer of
+# the same tree when that one is at most half as far.
+proc rehang_far_sinks {reach} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
+      dict lappend leaves $root $inst
+    }
+  }
+  set moved 0
+  dict for {root buffers} $leaves {
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set net [[$buffer findITerm Y] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set distance [expr {abs($sink_x - $buffer_x) + abs($sink_y - $buffer_y)}]
+        if {$distance <= $reach} continue
+        set best ""
+        set best_distance $distance
+        foreach other $buffers {
+          lassign [$other getLocation] other_x other_y
+          set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+          if {$other_distance < $best_distance} {
+            set best $other
+            set best_distance $other_distance
+          }
+        }
+        if {$best eq "" || 2 * $best_distance > $distance} continue
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        incr moved
+      }
+    }
+  }
+  return $moved
 }
 
 # Take out the tree builder's delay buffers
@@ -381,10 +438,13 @@ puts "== clock: [remove_port_clock_buffers core_clk] placement buffers removed f
 
 # Build the tree
 puts "== clock: clock_tree_synthesis"
+# Its wires are buffered every few tens of microns: left unbuffered, a
+# 60 um branch of the lane's tree took 230 ps on its wire alone (run K10).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -distance_between_buffers $clock_buffer_distance -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
   -dont_use_dummy_load
+puts "== clock: [rehang_far_sinks $clock_sink_reach] sinks moved to a nearer leaf"
 
 # Feed the clock gates near the root
 puts "== clock: [remove_clock_delay_buffers] delay buffers removed"

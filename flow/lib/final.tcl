@@ -7,7 +7,7 @@ source flow/blocks/$level/setup.tcl
 
 # Read the routed block
 puts "== final: reading $level"
-read_db $build_dir/5_route.odb
+read_db $build_dir/$::env(FINAL_FROM).odb
 read_corners {SS}
 set ::clock_tree_built 1
 read_flow_sdc

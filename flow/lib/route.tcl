@@ -44,7 +44,7 @@ puts "== route: detailed route"
 # A net that the router cannot finish stops the command. The database is
 # still written, so that the layout can be read, and the stage then fails.
 set failed [catch {detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
-  -droute_end_iter 64 -verbose 0} message]
+  -droute_end_iter 64 -verbose 1} message]
 if {$failed} {
   write_db $build_dir/5_route_failed.odb
   error "detailed route stopped: $message"

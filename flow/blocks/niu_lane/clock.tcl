@@ -7,6 +7,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 30
 set clock_cluster_diameter 40
+set clock_sink_reach 30
+set clock_buffer_distance 40
+set clock_macro_buffer BUFx4_ASAP7_75t_L
 
 # Hold margin at both corners, in ps
 set hold_margin 10
@@ -18,8 +21,8 @@ set clock_gate_group_size 4
 set clock_gate_group_diameter 30
 
 # Branch padding, one buffer step in ps
-set clock_pad_buffer BUFx2_ASAP7_75t_R
-set clock_pad_step 25
+set clock_pad_buffer BUFx2_ASAP7_75t_L
+set clock_pad_step 20
 
 # Hold margin after global route, in ps
 set route_hold_margin 10
