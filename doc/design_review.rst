@@ -222,3 +222,33 @@ Second review of the plan
        cycles in the core domain, and ``cfg_rst_n`` lasts at least 3
        ``cfg_clk`` cycles.
      - ``test=cfg_reset``
+
+Findings during implementation
+==============================
+
+The tail region's lending to the head region was added during implementation
+to reach the full reinjection rate from memory. It has had no review of the
+plan of its own. Its rules were checked in the lending variant of the message
+model, which found no error in them (Accentor-NIU Design Plan, Protocol
+models).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - IM1
+     - T takes its lent half back while the last block of a lap still waits
+       for a refill beat or for the reader. The next spills of the queue wrap
+       into that half and overwrite the block.
+     - high
+     - T takes the half back only when no lap is open. The lane counts a lap
+       from the refill request into the first lent block until the reader
+       takes the last lent slot, and opens a first lap only behind a flit of
+       H.
+     - Murphi message model, lending variant, with its two fault variants;
+       no directed testbench case yet

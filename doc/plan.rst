@@ -147,24 +147,68 @@ Staging regions
 ---------------
 
 Staging is B banks of 256 words of 128 bits, one ``niu_sram_sp_256x128`` macro
-each. Every queue owns a fixed region of 16B slots (64 with four banks): a
-head region H of 8B slots, which receives refills, and a tail region T of 8B
-slots, which receives spills. Slot s of queue q lies in bank (s + q) mod B at
-word 16q + (s div B), so consecutive slots fall in consecutive banks. Each
-region is a circular buffer of whole blocks, and T holds 2B blocks. With four
-banks, T can lend one of its two halves to H. This happens when T holds fewer
-than 8 flits, none of them requested for drain and none at the end of their
-half, and the queue has committed blocks in memory and core credits. T then
-works as a ring of 16 slots in the half that holds its flits. When the H
-writer reaches the end of H, it can continue into the lent half, so H holds up
-to 48 flits. The reader follows the writer through the lent half and back to
-the start of H. T takes the lent half back when it holds 8 flits or more, once
-H has left the lent half and while no flit of T sits at the end of its half.
-Spills never write into H, so each queue keeps its own 32-slot refill reserve.
+each. Every queue owns a fixed region of 16B slots (64 with four banks): a head
+region H of 8B slots, which receives refills, and a tail region T of 8B slots,
+which receives spills. Slot s of queue q lies in bank (s + q) mod B at word 16q
++ (s div B), so consecutive slots fall in consecutive banks. Each region is a
+circular buffer of whole blocks, and T holds 2B blocks. With four banks, T can
+lend one of its two halves to H, as described below. Spills never write into H,
+so each queue keeps its own 32-slot refill reserve.
 
 The oldest flits of a queue are in H, then in its memory ring M, then in T.
 Because every queue owns its head region, which is its refill reserve, a
 blocked queue can never take another queue's refill space.
+
+Lending of the tail region
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tail region T of a queue can lend one of its two halves
+of 16 slots to the head region H. T keeps the half that holds its read
+pointer and works as a ring of 16 slots there, and H becomes a ring of up to
+48 slots that runs through the lent half. With two or three banks T never
+lends.
+
+T lends its other half in the first cycle in which all of these hold:
+
+* T holds fewer than 8 flits.
+* No block of T is requested for drain or being read by the drain reader.
+* The flits of T and its next write slot lie in its own half, that is, the
+  position of the read pointer in its half plus the flit count is below 16.
+* The queue has a committed block that is not yet requested for refill, and
+  at least one core credit.
+
+While the half is lent, spills write only the own half of T. A flit that
+finds those 16 slots full waits in the decision register and stops the lane
+input, as it does when T is full without a loan. Drains go on at the
+threshold of 8 flits.
+
+H writes the lent half only with whole refill blocks, in request order. The
+writer enters the lent half only from the end of H, at the refill request
+that follows slot 31, and only while T holds fewer than 8 flits and one of
+these holds:
+
+* No lap is open, H holds at least one flit or reserved slot, and the
+  reinjection reader is not on slot 31.
+* One lap is open and H holds at most 44 flits and reserved slots. This opens
+  a second lap behind a reader that is still in the first one.
+
+Otherwise the writer wraps to the start of H, except that with a lap open it
+waits at the end of H until that lap closes. Once inside, the writer fills
+the other three blocks of the lent half whenever the 48-slot ring has room,
+without a new check of T, and then wraps to the start of H. A lap is counted
+from its first refill request into the lent half until the reader takes the
+last slot of the lent half. The reader steps from slot 31 into the lent half
+while a lap is open and to slot 0 otherwise. The lent half is always the half
+that does not hold the read pointer of T, both at the refill request and at
+the read.
+
+T takes the half back in the first cycle in which it holds 8 flits or more,
+no lap is open, and its flits and next write slot lie in its own half. The
+pointers of T need no change then. Because no lap is open, every refill into
+the lent half has landed and has been read, and a refill still in flight can
+only target H. The return does not touch core credits or the count of
+outstanding refill requests. Spills never write into H, so each queue keeps
+its own 32-slot refill reserve.
 
 Four requesters share the banks through a crossbar: spill write (SW, k = 0),
 drain read (DR, k = 1), refill write (RW, k = 2) and reinjection read (RR,
@@ -581,8 +625,9 @@ banks whose owners are idle. These are the bars restated for fewer banks.
 
 The drain threshold of 8 flits plus a round trip of about 20 cycles at one
 flit per cycle puts at most 28 flits in T, which holds 32 with four banks.
-While T lends a half it holds 16 flits, so a queue that spills at full rate
-gets the whole of T back before its spill rate is limited.
+While T lends a half it holds 16 flits. A queue that spills at full rate gets
+the whole of T back once the open lap of H has been read, so a queue whose
+core is slow keeps T at 16 slots until then.
 
 A lane keeps at most 12 refill requests of 4 flits outstanding, and H holds 48
 flits while T lends a half. Reinjection from memory at one flit per cycle
@@ -756,6 +801,84 @@ reach the core from every reachable state, which is how a deadlock shows.
    message                       3,853,288    132        no error
    pipeline                      4,290        below 1    no error
    ============================= ============ ========== ======================
+
+The message model has a lending variant (``message-lend``), in which queue 0
+lends as above and queue 1 receives no flits. Staging slots are modelled by
+position. A spill or refill beat that hits a written slot, and a read of an
+unwritten slot, is an error. The model also checks that the written slots
+match the flit counts of H and T.
+
+.. list-table:: Lending variant
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Size
+   * - Regions
+     - blocks of 2 flits, H of 1 block, T of 4 blocks in halves of 2 blocks
+   * - Thresholds
+     - drain at 2 blocks, lend and return at 3 flits, which is more than the
+       block that a drain leaves behind and less than a half, as 8 is in the
+       lane
+   * - Other sizes
+     - ring of 2 blocks, core depth 2, ejection queue 1, 2 entries in every
+       channel
+
+.. table:: Model runs (2 threads)
+
+   ============================= ============ ========== ======================
+   Run                           States       Time (s)   Result
+   ============================= ============ ========== ======================
+   message                       3,853,288    254        no error
+   message-lend                  652,798      44         no error
+   pipeline                      4,290        below 1    no error
+   ============================= ============ ========== ======================
+
+The lending variant reaches every case that the rules above separate: a
+first and a second lap, a refill in flight into the lent half while T holds 8
+flits or more, a drain while T lends, a spill that waits for a full own half,
+and a return while H still holds flits and T then spills into the former lent
+half. It found no error in the lane's rules. Each fault variant below stops at
+its first error, so its state count depends on the thread count.
+
+.. list-table:: Fault variants of lending
+   :header-rows: 1
+   :widths: 24 50 12 14
+
+   * - Variant
+     - Violation found
+     - States
+     - Testbench case
+   * - message-lend, lap closed one read early
+     - Staging slot overwritten. The reader takes the first flit of the last
+       lent block while its second refill beat is still in the reorder buffer,
+       and T takes the half back. Five spills then wrap T into the former
+       lent half, and the late beat lands on a spilled flit.
+     - 291,123
+     - to be added: core slow during a lap, spills resuming
+   * - message-lend, first lap opened with H empty
+     - Staging slot read before written. T lends, H is empty with its writer
+       at the end of H, and the next refill goes to the lent half while the
+       reader waits at slot 0.
+     - 30,279
+     - to be added: refill into an empty H after a loan starts
+
+The lending variant leaves out the following. Queue 1 receives no flits, so
+two queues lending at once and their messages interleaved on the chain and
+the refill bus are not covered. The message model without lending covers the
+interleaving, and the loan state is per queue. The model takes the loan and
+the return as free steps, whereas the lane takes them in the first cycle in
+which they are allowed, so it checks a superset. Steps are atomic, so the
+cases that exist only within one cycle are not covered: a first lap opened
+while the reader takes slot 31, the read of slot 47 one cycle after the lap
+count drops, and the pointer moves in the cycle of a loan or return. A spill
+decided in the cycle of the return takes a slot in the own half, and the
+first slot of the former lent half is written two cycles after the pick of
+slot 47 at the earliest, so the last case is safe by construction. As in the
+model without lending, T frees space by whole blocks and drains aligned
+blocks only, whereas the lane frees each slot at its read and drains the four
+oldest flits from any read position. H holds one block, so the reader is
+never inside H when a first lap opens.
 
 The message model was first run with a ring of 2 blocks, a core depth of 2
 and a two-entry ejection queue. It had explored 22.7 million states when it

@@ -12,17 +12,21 @@ SHELL := /bin/bash
 .SHELLFLAGS := -e -o pipefail -c
 
 # Variants are named model-fault, and fault 0 is the design as specified
-CORRECT := message-0 pipeline-0
-FAULTS := message-1 message-2 message-3 pipeline-1
+# A message variant named with -lend- models a lane with four banks, whose tail region lends half to the head region.
+CORRECT := message-0 message-lend-0 pipeline-0
+FAULTS := message-1 message-2 message-3 message-lend-4 message-lend-5 pipeline-1
 
 # Violation each fault must find
 EXPECT_message-1 := property "accepted flits reach the core" violated
 EXPECT_message-2 := invariant "spilled count matches held flits" failed
 EXPECT_message-3 := property "accepted flits reach the core" violated
+EXPECT_message-lend-4 := staging slot overwritten
+EXPECT_message-lend-5 := staging slot read before written
 EXPECT_pipeline-1 := flit delivered out of order
 
 model_of = $(firstword $(subst -, ,$1))
 fault_of = $(lastword $(subst -, ,$1))
+lend_of = $(if $(findstring -lend-,$1),true,false)
 
 .PHONY: all faults clean
 .DELETE_ON_ERROR:
@@ -33,11 +37,13 @@ all: $(CORRECT:%=$(BUILD_DIR)/%.pass)
 
 faults: $(FAULTS:%=$(BUILD_DIR)/%.found)
 
-# Set the fault constant
+# Set the fault and lending constants
 $(BUILD_DIR)/%.m: $$(call model_of,$$*).m
 	@mkdir -p $(@D)
-	sed 's/^  FAULT : 0;/  FAULT : $(call fault_of,$*);/' $< > $@
+	sed -e 's/^  FAULT : 0;/  FAULT : $(call fault_of,$*);/' \
+	    -e 's/^  LEND : false;/  LEND : $(call lend_of,$*);/' $< > $@
 	grep -q '^  FAULT : $(call fault_of,$*);' $@
+	$(if $(findstring -lend-,$*),grep -q '^  LEND : true;' $@)
 
 # Generate and compile the verifier
 $(BUILD_DIR)/%.c: $(BUILD_DIR)/%.m

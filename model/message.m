@@ -1,11 +1,17 @@
 -- Lane and engine message model
 
 const
-  CORE_DEPTH : 1;
+  -- Lend half of the tail region to the head region, as a lane with four banks
+  -- does. The lending tail region holds four blocks, so that a block left
+  -- behind by a drain fits in its half short of the end. Only queue 0 receives
+  -- flits then, which leaves room for a ring of two blocks and a core depth of 2.
+  LEND : false;
+
+  CORE_DEPTH : LEND ? 2 : 1;
   BLOCK_FLITS : 2;
   HEAD_BLOCKS : 1;
-  TAIL_BLOCKS : 2;
-  RING_BLOCKS : 1;
+  TAIL_BLOCKS : LEND ? 4 : 2;
+  RING_BLOCKS : LEND ? 2 : 1;
   EJECT_DEPTH : 1;
   REQUEST_DEPTH : 2;
   BEAT_DEPTH : 2;
@@ -17,21 +23,39 @@ const
   DRAIN_THRESHOLD : 2 * BLOCK_FLITS;
 
   -- Select a fault: 0 none, 1 shared refill reserve, 2 decrement when the
-  -- refill lands, 3 refills take tail space
+  -- refill lands, 3 refills take tail space, 4 lent half returned one read
+  -- early, 5 first lap opened with the head region empty
   FAULT : 0;
   SHARED_RESERVE : FAULT = 1;
   EARLY_DECREMENT : FAULT = 2;
   NO_RESERVE : FAULT = 3;
+  EARLY_RETURN : FAULT = 4;
+  EMPTY_LAP : FAULT = 5;
 
   HEAD_FLITS : HEAD_BLOCKS * BLOCK_FLITS;
   TAIL_FLITS : TAIL_BLOCKS * BLOCK_FLITS;
+  HALF_BLOCKS : TAIL_BLOCKS / 2;
+  HALF_FLITS : HALF_BLOCKS * BLOCK_FLITS;
+  REGION_BLOCKS : HEAD_BLOCKS + (LEND ? HALF_BLOCKS : 0);
+  REGION_FLITS : REGION_BLOCKS * BLOCK_FLITS;
   HELD_MAX : CORE_DEPTH + EJECT_DEPTH + HEAD_FLITS + RING_BLOCKS * BLOCK_FLITS + TAIL_FLITS;
+
+  -- The lane starts and ends a loan at 8 flits, more than the block that a
+  -- drain leaves behind and less than a lent half. Three flits keep both.
+  LEND_THRESHOLD : BLOCK_FLITS + 1;
+
+  -- Rotate the tail region by whole halves where it can lend, by blocks otherwise
+  ROTATE_FLITS : LEND ? HALF_FLITS : BLOCK_FLITS;
 
 type
   queue_id : 0..1;
   seq_number : 0..HELD_MAX - 1;
   flit_count : 0..HELD_MAX;
   block_index : 0..BLOCK_FLITS - 1;
+  tail_slot : 0..TAIL_FLITS - 1;
+  head_slot : 0..REGION_FLITS - 1;
+  region_block : 0..REGION_BLOCKS - 1;
+  place : 0..HEAD_FLITS + TAIL_FLITS - 1;
   ring_slot : 0..RING_BLOCKS - 1;
   ring_count : 0..RING_BLOCKS;
 
@@ -52,18 +76,23 @@ type
 
   block_data : array [block_index] of seq_number;
 
+  -- Slots are physical. A head slot at or above HEAD_FLITS lies in the lent half.
   tail_region : record
-    slot : array [0..TAIL_FLITS - 1] of seq_number;
+    slot : array [tail_slot] of seq_number;
+    read : tail_slot;
     count : 0..TAIL_FLITS;
-    offset : block_index;
     requested : 0..TAIL_BLOCKS;
+    lent : boolean;
   end;
 
   head_region : record
     slot : array [0..HEAD_FLITS - 1] of seq_number;
-    count : 0..HEAD_FLITS;
-    offset : block_index;
-    reserved : 0..HEAD_FLITS;
+    read : head_slot;
+    count : 0..REGION_FLITS;
+    reserved : 0..REGION_FLITS;
+    block : region_block;
+    laps : 0..2;
+    landing : array [region_block] of place;
   end;
 
   request_kind : enum { DRAIN_REQUEST, REFILL_REQUEST };
@@ -147,15 +176,109 @@ var
   -- delivered flit must carry 0 and every held flit of its queue then moves down by one.
   outstanding : array [queue_id] of flit_count;
 
--- Count staging blocks
-function tail_used_blocks(q : queue_id) : 0..TAIL_BLOCKS;
+-- Find the queues that receive flits
+function arrives(q : queue_id) : boolean;
 begin
-  return (tail[q].count + tail[q].offset + BLOCK_FLITS - 1) / BLOCK_FLITS;
+  return !LEND | q = 0;
 end;
 
-function head_used_blocks(q : queue_id) : 0..HEAD_BLOCKS;
+-- Step a tail slot, staying in the own half while the other half is lent
+function tail_add(q : queue_id; s : tail_slot; step : 0..TAIL_FLITS) : tail_slot;
 begin
-  return (head[q].count + head[q].reserved + head[q].offset + BLOCK_FLITS - 1) / BLOCK_FLITS;
+  if tail[q].lent then
+    return s - s % HALF_FLITS + (s % HALF_FLITS + step) % HALF_FLITS;
+  end;
+  return (s + step) % TAIL_FLITS;
+end;
+
+-- Step a head slot, entering the lent half only while a lap is open
+function head_step(s : head_slot; link : boolean) : head_slot;
+begin
+  if s = HEAD_FLITS - 1 then
+    if link then
+      return HEAD_FLITS;
+    end;
+    return 0;
+  end;
+  if s = REGION_FLITS - 1 then
+    return 0;
+  end;
+  return s + 1;
+end;
+
+-- Place a head slot, taking the half that the tail region does not hold
+function head_place(q : queue_id; s : head_slot) : place;
+begin
+  if s < HEAD_FLITS then
+    return s;
+  end;
+  if tail[q].read < HALF_FLITS then
+    return s + HALF_FLITS;
+  end;
+  return s;
+end;
+
+-- Count staging blocks
+function tail_offset(q : queue_id) : block_index;
+begin
+  return tail[q].read % BLOCK_FLITS;
+end;
+
+function head_offset(q : queue_id) : block_index;
+begin
+  return head[q].read % BLOCK_FLITS;
+end;
+
+function tail_used_blocks(q : queue_id) : 0..TAIL_BLOCKS;
+begin
+  return (tail[q].count + tail_offset(q) + BLOCK_FLITS - 1) / BLOCK_FLITS;
+end;
+
+function head_used_blocks(q : queue_id) : 0..REGION_BLOCKS;
+begin
+  return (head[q].count + head[q].reserved + head_offset(q) + BLOCK_FLITS - 1) / BLOCK_FLITS;
+end;
+
+-- Check the lending conditions
+function tail_clear(q : queue_id) : boolean;
+begin
+  return tail[q].read % HALF_FLITS + tail[q].count < HALF_FLITS;
+end;
+
+function tail_busy(q : queue_id) : boolean;
+begin
+  return tail[q].count >= LEND_THRESHOLD;
+end;
+
+-- Open a lap through the lent half
+-- A first lap needs a flit or a reserved block in the head region, because the
+-- reader of an empty head region waits at its start. The reader must also be
+-- short of the last head slot, since it steps there on the old lap count when
+-- both happen in one cycle. A second lap follows a reader still in the first.
+function lend_open(q : queue_id) : boolean;
+begin
+  if !LEND | !tail[q].lent | tail_busy(q) then
+    return false;
+  end;
+  alias h : head[q] do
+    if h.laps = 0 then
+      return (h.count + h.reserved != 0 | EMPTY_LAP) & h.read != HEAD_FLITS - 1;
+    end;
+    return h.laps = 1 & h.count + h.reserved <= REGION_FLITS - BLOCK_FLITS;
+  end;
+end;
+
+function block_lent(q : queue_id) : boolean;
+begin
+  return head[q].block = HEAD_BLOCKS & lend_open(q);
+end;
+
+function next_block(q : queue_id) : region_block;
+begin
+  if head[q].block = HEAD_BLOCKS & !lend_open(q) then
+    return 0;
+  end;
+  return head[q].block;
 end;
 
 -- Without the reserve, a refill takes its block from the tail region, which
@@ -163,9 +286,12 @@ end;
 function tail_has_room(q : queue_id) : boolean;
 begin
   if NO_RESERVE then
-    return tail[q].count + tail[q].offset + head_used_blocks(q) * BLOCK_FLITS < TAIL_FLITS;
+    return tail[q].count + tail_offset(q) + head_used_blocks(q) * BLOCK_FLITS < TAIL_FLITS;
   end;
-  return tail[q].count + tail[q].offset < TAIL_FLITS;
+  if tail[q].lent then
+    return tail[q].count + tail_offset(q) < HALF_FLITS;
+  end;
+  return tail[q].count + tail_offset(q) < TAIL_FLITS;
 end;
 
 function head_has_room(q : queue_id) : boolean;
@@ -177,12 +303,39 @@ begin
     return head_used_blocks(q) < HEAD_BLOCKS
            & head_used_blocks(q) + tail_used_blocks(q) < TAIL_BLOCKS;
   end;
-  return head_used_blocks(q) < HEAD_BLOCKS;
+  alias h : head[q] do
+    if block_lent(q) then
+      return true;
+    end;
+    if h.laps = 0 then
+      return h.count + h.reserved <= HEAD_FLITS - BLOCK_FLITS;
+    end;
+    return h.block != HEAD_BLOCKS & h.count + h.reserved <= REGION_FLITS - BLOCK_FLITS;
+  end;
 end;
 
 function in_memory(q : queue_id) : 0..16;
 begin
   return tail[q].requested + uncommitted[q] + committed[q] + head[q].reserved;
+end;
+
+-- Count written staging slots
+function staged(q : queue_id) : 0..64;
+var
+  n : 0..64;
+begin
+  n := 0;
+  for i := 0 to HEAD_FLITS - 1 do
+    if !isundefined(head[q].slot[i]) then
+      n := n + 1;
+    end;
+  end;
+  for i : tail_slot do
+    if !isundefined(tail[q].slot[i]) then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 function spill_held(q : queue_id) : 0..64;
@@ -253,13 +406,13 @@ begin
       lower_seq(eject.entry[i].seq);
     end;
   end;
-  for i := 0 to TAIL_FLITS - 1 do
-    if i < tail[q].count then
+  for i : tail_slot do
+    if !isundefined(tail[q].slot[i]) then
       lower_seq(tail[q].slot[i]);
     end;
   end;
   for i := 0 to HEAD_FLITS - 1 do
-    if i < head[q].count then
+    if !isundefined(head[q].slot[i]) then
       lower_seq(head[q].slot[i]);
     end;
   end;
@@ -388,29 +541,100 @@ begin
   undefine reorder.entry[reorder.count];
 end;
 
--- Take the oldest flit of a region
-procedure pop_tail(q : queue_id);
+-- Write and read staging slots
+procedure stage_write(q : queue_id; p : place; s : seq_number);
 begin
-  for i := 0 to TAIL_FLITS - 1 do
-    if i + 1 < tail[q].count then
-      tail[q].slot[i] := tail[q].slot[i + 1];
+  if p < HEAD_FLITS then
+    if !isundefined(head[q].slot[p]) then
+      error "staging slot overwritten";
     end;
+    head[q].slot[p] := s;
+  else
+    if !isundefined(tail[q].slot[p - HEAD_FLITS]) then
+      error "staging slot overwritten";
+    end;
+    tail[q].slot[p - HEAD_FLITS] := s;
   end;
-  tail[q].count := tail[q].count - 1;
-  undefine tail[q].slot[tail[q].count];
-  tail[q].offset := (tail[q].offset + 1) % BLOCK_FLITS;
 end;
 
-procedure pop_head(q : queue_id);
+procedure stage_take(q : queue_id; p : place; var s : seq_number);
 begin
-  for i := 0 to HEAD_FLITS - 1 do
-    if i + 1 < head[q].count then
-      head[q].slot[i] := head[q].slot[i + 1];
+  if p < HEAD_FLITS then
+    if isundefined(head[q].slot[p]) then
+      error "staging slot read before written";
+    end;
+    s := head[q].slot[p];
+    undefine head[q].slot[p];
+  else
+    if isundefined(tail[q].slot[p - HEAD_FLITS]) then
+      error "staging slot read before written";
+    end;
+    s := tail[q].slot[p - HEAD_FLITS];
+    undefine tail[q].slot[p - HEAD_FLITS];
+  end;
+end;
+
+-- Rotate the tail region so that its read slot lies in the first rotation step
+-- Only the position of the tail region relative to its halves matters, and
+-- head slots in the lent half follow the rotation, so this merges equal states.
+procedure rotate_tail(q : queue_id);
+var
+  shift : 0..TAIL_FLITS - 1;
+  moved : array [tail_slot] of seq_number;
+begin
+  shift := tail[q].read - tail[q].read % ROTATE_FLITS;
+  if shift > 0 then
+    undefine moved;
+    for i : tail_slot do
+      if !isundefined(tail[q].slot[(i + shift) % TAIL_FLITS]) then
+        moved[i] := tail[q].slot[(i + shift) % TAIL_FLITS];
+      end;
+    end;
+    for i : tail_slot do
+      if isundefined(moved[i]) then
+        undefine tail[q].slot[i];
+      else
+        tail[q].slot[i] := moved[i];
+      end;
+    end;
+    tail[q].read := tail[q].read - shift;
+    for i : region_block do
+      if !isundefined(head[q].landing[i]) then
+        if head[q].landing[i] >= HEAD_FLITS then
+          head[q].landing[i] := HEAD_FLITS + (head[q].landing[i] - HEAD_FLITS + TAIL_FLITS - shift) % TAIL_FLITS;
+        end;
+      end;
     end;
   end;
-  head[q].count := head[q].count - 1;
-  undefine head[q].slot[head[q].count];
-  head[q].offset := (head[q].offset + 1) % BLOCK_FLITS;
+end;
+
+-- Take the oldest flit of a region
+procedure pop_tail(q : queue_id; var s : seq_number);
+begin
+  stage_take(q, HEAD_FLITS + tail[q].read, s);
+  tail[q].read := tail_add(q, tail[q].read, 1);
+  tail[q].count := tail[q].count - 1;
+  rotate_tail(q);
+end;
+
+-- The lap through the lent half closes when the reader leaves its last slot.
+procedure pop_head(q : queue_id; var s : seq_number);
+var
+  lap_end : boolean;
+begin
+  alias h : head[q] do
+    stage_take(q, head_place(q, h.read), s);
+    if EARLY_RETURN then
+      lap_end := h.read >= HEAD_FLITS & h.read = REGION_FLITS - 2;
+    else
+      lap_end := h.read >= HEAD_FLITS & h.read = REGION_FLITS - 1;
+    end;
+    h.read := head_step(h.read, h.laps != 0);
+    if lap_end then
+      h.laps := h.laps - 1;
+    end;
+    h.count := h.count - 1;
+  end;
 end;
 
 startstate "reset"
@@ -431,12 +655,15 @@ begin
     credit[q] := CORE_DEPTH;
     direct[q] := 0;
     spilled[q] := 0;
+    tail[q].read := 0;
     tail[q].count := 0;
-    tail[q].offset := 0;
     tail[q].requested := 0;
+    tail[q].lent := false;
+    head[q].read := 0;
     head[q].count := 0;
-    head[q].offset := 0;
     head[q].reserved := 0;
+    head[q].block := 0;
+    head[q].laps := 0;
     uncommitted[q] := 0;
     committed[q] := 0;
     ring[q].head := 0;
@@ -462,7 +689,7 @@ ruleset q : queue_id do
 
   -- Spill decision
   rule "flit goes direct"
-    spilled[q] = 0 & credit[q] > 0 & eject.count < EJECT_DEPTH
+    arrives(q) & spilled[q] = 0 & credit[q] > 0 & eject.count < EJECT_DEPTH
   ==>
   begin
     credit[q] := credit[q] - 1;
@@ -474,12 +701,14 @@ ruleset q : queue_id do
   end;
 
   rule "flit spills to tail"
-    !(spilled[q] = 0 & credit[q] > 0 & eject.count < EJECT_DEPTH)
+    arrives(q) & !(spilled[q] = 0 & credit[q] > 0 & eject.count < EJECT_DEPTH)
     & tail_has_room(q)
   ==>
   begin
-    tail[q].slot[tail[q].count] := outstanding[q];
-    tail[q].count := tail[q].count + 1;
+    alias t : tail[q] do
+      stage_write(q, HEAD_FLITS + tail_add(q, t.read, t.count), outstanding[q]);
+      t.count := t.count + 1;
+    end;
     spilled[q] := spilled[q] + 1;
     outstanding[q] := outstanding[q] + 1;
   end;
@@ -492,8 +721,7 @@ ruleset q : queue_id do
   var
     s : seq_number;
   begin
-    s := head[q].slot[0];
-    pop_head(q);
+    pop_head(q, s);
     credit[q] := credit[q] - 1;
     if !EARLY_DECREMENT then
       spilled[q] := spilled[q] - 1;
@@ -508,8 +736,7 @@ ruleset q : queue_id do
   var
     s : seq_number;
   begin
-    s := tail[q].slot[0];
-    pop_tail(q);
+    pop_tail(q, s);
     credit[q] := credit[q] - 1;
     if !EARLY_DECREMENT then
       spilled[q] := spilled[q] - 1;
@@ -519,7 +746,7 @@ ruleset q : queue_id do
 
   -- Drain and refill requests
   rule "request drain"
-    tail[q].offset = 0
+    tail_offset(q) = 0
     & tail[q].count >= (tail[q].requested + 1) * BLOCK_FLITS
     & tail[q].count >= DRAIN_THRESHOLD
     & requests.count < REQUEST_DEPTH
@@ -532,10 +759,36 @@ ruleset q : queue_id do
   rule "request refill"
     committed[q] > 0 & head_has_room(q) & requests.count < REQUEST_DEPTH
   ==>
+  var
+    b : region_block;
   begin
+    alias h : head[q] do
+      b := next_block(q);
+      if block_lent(q) then
+        h.laps := h.laps + 1;
+      end;
+      h.landing[(h.reserved + BLOCK_FLITS - 1) / BLOCK_FLITS] := head_place(q, b * BLOCK_FLITS);
+      h.block := (b + 1) % REGION_BLOCKS;
+      h.reserved := h.reserved + BLOCK_FLITS;
+    end;
     committed[q] := committed[q] - 1;
-    head[q].reserved := head[q].reserved + BLOCK_FLITS;
     push_request(REFILL_REQUEST, q);
+  end;
+
+  -- Lending
+  rule "tail lends half"
+    LEND & !tail[q].lent & tail_clear(q) & tail[q].count < LEND_THRESHOLD
+    & tail[q].requested = 0 & committed[q] > 0 & credit[q] > 0
+  ==>
+  begin
+    tail[q].lent := true;
+  end;
+
+  rule "tail takes half back"
+    tail[q].lent & tail_clear(q) & tail_busy(q) & head[q].laps = 0
+  ==>
+  begin
+    tail[q].lent := false;
   end;
 
   -- Memory write response
@@ -563,7 +816,7 @@ ruleset q : queue_id do
   end;
 
   rule "core waits for other queue"
-    !holding & outstanding[1 - q] > 0
+    arrives(q) & arrives(1 - q) & !holding & outstanding[1 - q] > 0
   ==>
   begin
     holding := true;
@@ -592,6 +845,7 @@ rule "lane takes message"
 ==>
 var
   m : message;
+  s : seq_number;
 begin
   m := messages.entry[0];
   pop_message();
@@ -601,10 +855,10 @@ begin
       if t.requested = 0 then
         error "DRAIN_GO without a drain request";
       end;
-      assert t.offset = 0 & t.count >= BLOCK_FLITS "drained block not whole in tail";
+      assert tail_offset(m.queue) = 0 & t.count >= BLOCK_FLITS "drained block not whole in tail";
       for i : block_index do
-        push_beat(drain_beats, m.queue, t.slot[0]);
-        pop_tail(m.queue);
+        pop_tail(m.queue, s);
+        push_beat(drain_beats, m.queue, s);
       end;
       t.requested := t.requested - 1;
       uncommitted[m.queue] := uncommitted[m.queue] + 1;
@@ -629,6 +883,7 @@ rule "refill beat lands in head"
 ==>
 var
   f : flit;
+  landed : block_index;
 begin
   f := refill_beats.entry[0];
   pop_beat(refill_beats);
@@ -636,9 +891,20 @@ begin
     if h.reserved = 0 then
       error "refill beat without a refill request";
     end;
-    h.slot[h.count] := f.seq;
+    landed := (BLOCK_FLITS - h.reserved % BLOCK_FLITS) % BLOCK_FLITS;
+    stage_write(f.queue, h.landing[0] + landed, f.seq);
     h.count := h.count + 1;
     h.reserved := h.reserved - 1;
+
+    -- Move to the next reserved block
+    if h.reserved % BLOCK_FLITS = 0 then
+      for i : region_block do
+        if i < h.reserved / BLOCK_FLITS then
+          h.landing[i] := h.landing[i + 1];
+        end;
+      end;
+      undefine h.landing[h.reserved / BLOCK_FLITS];
+    end;
   end;
   if EARLY_DECREMENT then
     spilled[f.queue] := spilled[f.queue] - 1;
@@ -767,6 +1033,9 @@ ruleset q : queue_id do
 
   invariant "no flit lost or duplicated"
     outstanding[q] = direct[q] + spill_held(q);
+
+  invariant "staging slots hold the counted flits"
+    staged(q) = tail[q].count + head[q].count;
 
   invariant "lane and engine agree on ring blocks"
     tail[q].requested + uncommitted[q] + committed[q] + (head[q].reserved + BLOCK_FLITS - 1) / BLOCK_FLITS
