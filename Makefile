@@ -63,7 +63,10 @@ $(LIB_DIR)/%.lib:
 COMMON_TCL := flow/lib/setup.tcl flow/lib/checks.tcl flow/lib/report.tcl
 BLOCK_TCL := $(sort $(wildcard flow/blocks/$(LEVEL)/floorplan.tcl flow/blocks/$(LEVEL)/setup.tcl))
 CLOCK_TCL := $(wildcard flow/blocks/$(LEVEL)/clock.tcl)
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+# Constraints that the level reads
+SDC_SHARED := constraints/core_clock.sdc constraints/cfg_clock.sdc constraints/derates.sdc
+SDC_FILES := $(sort $(SDC_SHARED) $(wildcard constraints/$(LEVEL).*sdc) \
+  $(if $(filter niu_top,$(LEVEL)),,constraints/partition_ports.sdc))
 VIEWS := $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/views/$(part).lef $(BUILD_ROOT)/$(part)/views/$(part)_clock.txt \
   $(foreach corner,SS FF TT,$(BUILD_ROOT)/$(part)/views/$(part)_$(corner).lib))
 LEVEL_VIEWS := $(if $(filter niu_top,$(LEVEL)),$(VIEWS))
@@ -217,6 +220,29 @@ route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 abstract: $(BUILD_DIR)/views/$(LEVEL).lef
+
+# Every level to GDS, then sign-off and the project's own checks
+# This runs outside CI, from a clean checkout, in about three hours.
+.PHONY: signoff signoff-levels
+signoff-levels:
+	$(MAKE) -j2 abstract-niu_lane abstract-niu_engine
+	$(MAKE) final LEVEL=niu_top
+signoff: signoff-levels
+	@status=0; \
+	 for level in niu_lane niu_engine niu_top; do \
+	   signoff run signoff/$$level.toml --out $(BUILD_ROOT)/signoff/$$level || status=1; \
+	   $(MAKE) scan-shift LEVEL=$$level || status=1; \
+	   $(MAKE) dr12 LEVEL=$$level || status=1; \
+	 done; \
+	 $(MAKE) flat-timing CORNER=SS || status=1; \
+	 $(MAKE) flat-timing CORNER=FF || status=1; \
+	 $(MAKE) flat-timing-selftest || status=1; \
+	 $(MAKE) strip-usage LEVEL=niu_top || status=1; \
+	 $(MAKE) strip-usage-selftest LEVEL=niu_top || status=1; \
+	 $(MAKE) xcheck || status=1; \
+	 $(MAKE) scan-shift-selftest LEVEL=niu_lane || status=1; \
+	 $(MAKE) xcheck-selftest || status=1; \
+	 exit $$status
 
 # Partitions side by side, then the top on their abstracts
 place-all:

@@ -50,8 +50,14 @@ set_port_budget core_rst_n core_clk 400
 set_port_budget cfg_rst_n cfg_clk 3500
 
 # Scan, south edge
-# Chains 0 to 23 shift on core_clk and chain 24 on cfg_clk.
-set_port_budget {scan_mode scan_en scan_in[*] scan_out[*]} core_clk 400
+# Chains 0 to 23 shift on core_clk and chain 24 on cfg_clk. Each port
+# takes one budget only, since a second input delay on a port with a
+# reference pin is refused once the tree is built.
+set core_chains {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_port_budget [concat scan_mode scan_en $core_chains] core_clk 400
 set_port_budget {scan_in[24] scan_out[24]} cfg_clk 400
 
 # Clock domain crossings

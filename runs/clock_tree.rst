@@ -95,3 +95,45 @@ took the block from 19,423 to 24,989 cells, 66% of its free area. Most of
 them sit on the memories' inputs, which need about 50 ps of hold, and on
 scan hops between branches. Its global route did not clear its overflow in
 80 iterations and was stopped; see the routing record.
+
+Memories on buffers of their own (K10 to K15)
+---------------------------------------------
+
+The lane placed again after the memories were put on the routing tracks
+(run L7) and its first tree (K10) missed hold by 133 ps after repair,
+against +3.2 ps for K7. Its arrivals at SS ran from 127 to 505 ps. The
+late end was one leaf on the ejection registers at the north edge::
+
+     9   99.2   34.9   30.3 1194.8 ^ clkbuf_3_5_0_core_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+    30   24.8   64.1  261.4 1456.2 ^ clkbuf_leaf_24_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+
+The net above that leaf also fed three memory clock pins up to 33 um away,
+which the memories had been joined to directly, one level above their
+nearest leaf. Its 99 fF took 230 ps on the wire, and after ``repair_clock_nets``
+buffered it (K12) the same leaf still came three buffers late. Right after
+the tree builder, before the memories were joined, the same register tree
+spread only 321 to 359 ps at SS.
+
+Each memory clock pin now has a BUFx4 of its own, placed beside its
+nearest leaf and fed from the net above that leaf, so the memory's wire
+loads only its own buffer. The tree builder also buffers its wires every
+40 um, a sink farther than 30 um from its leaf moves to a nearer leaf of
+the same tree (26 on the lane), and the branch pads are LVT buffers like
+the tree. The pads had been RVT, which speed up more than LVT from SS to
+FF, so padded branches arrived 83 ps ahead of the register tree at FF
+and the port inputs took nine hold buffers each (K12, setup -118 ps).
+
+================ ==================================== ============= ============ ========
+Run              Tree                                 Setup (ps)    Hold (ps)    Cells
+================ ==================================== ============= ============ ========
+K10, lane        as K7                                -31.7         -132.7       50,655
+K12, lane        far sinks moved, wires buffered      -118.1        +8.0         48,409
+K13, engine      as K9                                -33.9         -30.6        26,591
+K14, engine      memories on own buffers, LVT pads    -25.7         +3.9         26,319
+K15, lane        memories on own buffers, LVT pads    -4.5          +5.8         47,122
+================ ==================================== ============= ============ ========
+
+Before timing repair, the trial tree of K15 spread 298 to 352 ps at SS
+and 162 to 210 ps at FF over all 6,319 register and memory clock pins
+(SS and FF read in sessions of their own), and K15 came out 3,352 cells
+smaller than K7, most of the difference being hold buffers.

@@ -91,3 +91,20 @@ mask inputs are all tied high through 64 tie cells; the next step is to
 find why this one pin has no clean access, and to keep ties off the
 memory's pin column if that is the cause. The engine has no routed
 database yet.
+
+Memory pins on the routing tracks
+---------------------------------
+
+The detailed router warned that 208 to 267 pins of some memories had no
+pin on the routing grid (DRT-0418): every memory that stood with its
+corner on the core's lower edge, 1.08 um up, or at a height the stack
+arithmetic gave. The memories' pins are 24 nm squares on M4 every 48 nm,
+so they meet the M4 tracks (pitch 48 nm, offset 12 nm) only when the
+memory's corner stands on a multiple of 48 nm. The tie net that stopped
+run G2 went to one of them, and the two east banks of R1 were of the same
+kind. The floorplan now moves each macro the least distance, at most a
+few tens of nanometres, that puts every pin centre on a track of its own
+layer, and keeps a memory's pin column 0.1 um off the router's worker
+boundaries (multiples of 3.99 um). At the top the same step puts the
+partitions' M5 and M6 pins on the top's tracks. No memory pin has been
+reported off the grid since.
