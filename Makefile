@@ -12,8 +12,9 @@ BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
 endif
 LIB_DIR := $(BUILD_ROOT)/lib
 STAMPS := $(BUILD_DIR)/stamps
-# The final stage takes the ECO's database, or the routed one by choice
-FINAL_FROM ?= 5_3_eco
+# The final stage takes the routed database, or with FINAL_FROM=5_3_eco the
+# timing ECO's
+FINAL_FROM ?= 5_route
 PARTITIONS := niu_lane niu_engine
 
 # Cores for each level, so that two levels can run side by side
@@ -177,6 +178,7 @@ LEVEL_GDS := $(if $(filter niu_top,$(LEVEL)),$(foreach part,$(PARTITIONS),$(absp
 PYTHON_EXE ?= python3
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final | $(LIBS)
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	@echo "$(LEVEL): fill and final files"
 	@start=$$(date +%s); \
 	 $(OPENROAD) -exit flow/lib/final.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_final.log | { $(SHOW); }; \

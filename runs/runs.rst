@@ -43,6 +43,19 @@ G2     2026-12-23 niu_engine   global     -123.3   -19.1      -47.4    0        
 G2     2026-12-23 niu_engine   repair     -76.1    -3.9       -22.5              27,007             64.8%
 R2     2026-12-23 niu_lane     global     -85.5    -6.5       -23.4    0         50,474             61.5%
 R2     2026-12-23 niu_lane     repair     -90.1    -0.7       -55.7              51,167             62.0%
+L7     2026-12-23 niu_lane     placement  +1.4     0.0        18.6               43,100             55.0%
+E9     2026-12-23 niu_engine   placement  +6.7     0.0        18.4               21,588             56.9%
+K10    2026-12-23 niu_lane     clock tree -31.7    -0.1       -132.7             50,655             61.2%
+K12    2026-12-23 niu_lane     clock tree -118.1   -2.5       8.0                48,409             59.7%
+K13    2026-12-23 niu_engine   clock tree -33.9    -0.8       -30.6              26,591             64.2%
+G3     2026-12-23 niu_engine   global     -87.5    -10.1      -55.0    0         26,591             64.2%
+G3     2026-12-23 niu_engine   repair     -82.2    -5.4       -14.0              27,183             65.0%
+K14    2026-12-23 niu_engine   clock tree -25.7    -0.1       3.9                26,319             63.8%
+G4     2026-12-23 niu_engine   global     -72.4    -8.0       -26.1    0         26,319             63.8%
+G4     2026-12-23 niu_engine   repair     -31.4    -0.2       8.0                26,848             64.5%
+K15    2026-12-23 niu_lane     clock tree -4.5     -0.0       5.8                47,122             58.6%
+R3     2026-12-23 niu_lane     global     -127.9   -5.2       -23.7    0         47,122             58.6%
+R3     2026-12-23 niu_lane     repair     -14.5    -0.2       6.0                48,027             59.3%
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
@@ -56,7 +69,13 @@ end of the die, so its slack is not a finding and its global route stopped
 edge, K9 clocks it, and G2 is its global route, whose detailed route
 stopped (DRT-0206). R2 routes K7 again with the routing grid shifted, and its detailed route
 stopped at once (DRT-0218). G1 is the first global route of K6 and R1
-the lane's route of K7 (``clock_tree.rst``, ``routing.rst``). The records of the runs that decided something are in
+the lane's route of K7 (``clock_tree.rst``, ``routing.rst``). L7 and E9
+place the same netlists with every memory on the routing tracks. K10 and
+K12 clock L7 before the memories had clock buffers of their own, K13 clocks
+E9 with the tree of K9, and G3 is its route, whose detailed route was
+stopped unfinished once K14 had replaced that tree. K14 and K15 clock E9
+and L7 with the memories on their own buffers, and G4 and R3 are their
+routes. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and
 pictures of every level's floorplan and placement in ``images/``.

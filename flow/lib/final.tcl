@@ -14,10 +14,14 @@ read_flow_sdc
 source $platform_dir/setRC.tcl
 
 # Fill the rows
-# Decaps go first where they fit, then plain fillers close the gaps.
-set fill_cells {
-  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Decaps go first where they fit, then plain fillers close the gaps. Each
+# threshold voltage has its own fill, because the placer keeps implants
+# apart.
+set fill_cells {}
+foreach tag {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
 }
 filler_placement $fill_cells
 global_connect
