@@ -48,12 +48,13 @@ if {!$no_spef} {
 set sdc_file constraints/$level.flow.sdc
 if {[info exists ::env(DR12_SDC)] && $::env(DR12_SDC) ne "" && $::env(DR12_SDC) ne $sdc_file} {
   set sdc_file [input_file DR12_SDC $sdc_file]
-  set development "constraints from $sdc_file"
+  lappend development "constraints from $sdc_file"
 }
 if {$no_spef} {
-  set development "placement estimates instead of extracted parasitics (DR12_NO_SPEF=1)"
+  lappend development "placement estimates instead of extracted parasitics (DR12_NO_SPEF=1)"
 }
 if {[info exists development]} {
+  set development [join $development ", "]
   puts "******** DEVELOPMENT RUN: $development ********"
   puts "******** The figures below are not sign-off figures, and the run will fail. ********"
 }
@@ -83,6 +84,7 @@ progress "reading $sdc_file at $::core_clk_period ps"
 if {[catch {read_sdc_strict $sdc_file} message]} {
   stop "constraints: $message"
 }
+set_propagated_clock [all_clocks]
 
 # Read the parasitics
 if {$no_spef} {

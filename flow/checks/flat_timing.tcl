@@ -51,12 +51,11 @@ if {$corner ni {SS FF}} {
 }
 puts "flat timing: niu_top at $corner"
 set netlists [dict create]
-set spefs [dict create]
 foreach {name level} {TOP niu_top LANE niu_lane ENGINE niu_engine} {
   dict set netlists $level [input_file FLAT_NETLIST_$name build/$level/6_final.v]
-  if {!$no_spef} {
-    dict set spefs $level [input_file FLAT_SPEF_$name build/$level/6_final_$corner.spef]
-  }
+}
+if {!$no_spef} {
+  set spef_file [input_file FLAT_SPEF build/niu_top/flat_timing/niu_top_$corner.spef]
 }
 set sdc_file constraints/niu_top.func.sdc
 if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne "" && $::env(FLAT_SDC) ne $sdc_file} {
@@ -134,15 +133,14 @@ foreach master $macro_masters {
   }
 }
 
-# Read the parasitics of every level
+# Read the flat parasitics
+# The levels' files are joined into one SPEF beforehand, so that a net
+# across a partition pin is one network from its driver to the loads on
+# both sides, and nothing rests on how the timer attaches a file read
+# with -path to the net above it.
 if {!$no_spef} {
-  progress "reading [dict get $spefs niu_top]"
-  read_spef [dict get $spefs niu_top]
-  foreach inst $instances {
-    set level [expr {$inst eq "u_engine" ? "niu_engine" : "niu_lane"}]
-    progress "reading [dict get $spefs $level] into $inst"
-    read_spef -path $inst [dict get $spefs $level]
-  }
+  progress "reading $spef_file"
+  read_spef $spef_file
 }
 
 # Count the nets left without parasitics
@@ -204,6 +202,67 @@ proc group_of {name} {
   return top
 }
 
+# Check the wire behind every partition pin
+# A load that the driver's network does not reach gets no wire delay, so
+# a zero delay marks a side of the boundary that is missing from the SPEF.
+progress "checking the nets across the partition pins"
+set boundary_inputs 0
+set boundary_outputs 0
+set boundary_nets [dict create]
+foreach pin [get_pins -of_objects [get_cells $instances]] {
+  set nets [get_nets -quiet -of_objects $pin]
+  if {$nets eq ""} continue
+  if {[get_property $pin direction] eq "output"} {
+    incr boundary_outputs
+  } else {
+    incr boundary_inputs
+  }
+  set net [[lindex $nets 0] highest_connected_net]
+  dict set boundary_nets [get_full_name $net] $net
+}
+set crossing_loads 0
+set reached 0
+set unreached {}
+dict for {name net} $boundary_nets {
+  set drivers {}
+  set others [$net connected_pin_iterator]
+  while {[$others has_next]} {
+    set other [$others next]
+    if {[$other is_driver] && ([$other is_leaf] || [$other is_top_level_port])} {
+      lappend drivers $other
+    }
+  }
+  $others finish
+  foreach driver $drivers {
+    set edges [[lindex [$driver vertices] end] out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ne "wire"} continue
+      set load [$edge to_pin]
+      set delay 0.0
+      foreach arc [$edge timing_arcs] {
+        foreach value [$edge arc_delays $arc] {
+          set delay [expr {max($delay, $value)}]
+        }
+      }
+      if {$delay > 0.0} {
+        incr reached
+      } else {
+        lappend unreached "[get_full_name $driver] -> [get_full_name $load]"
+      }
+      if {[group_of [get_full_name $driver]] ne [group_of [get_full_name $load]]} {
+        incr crossing_loads
+      }
+    }
+    $edges finish
+  }
+}
+progress "[dict size $boundary_nets] nets on $boundary_outputs partition output and $boundary_inputs input pins,\
+  $reached loads reached from their driver ($crossing_loads across a partition pin), [llength $unreached] not"
+foreach entry [lrange $unreached 0 9] {
+  puts "  no wire $entry"
+}
+
 # Collect the worst slack of every endpoint
 progress [format "setup wns %.1f ps, hold wns %.1f ps, collecting endpoint slacks" $setup_wns $hold_wns]
 foreach group $groups {
@@ -254,8 +313,9 @@ foreach master $macro_masters {
 set macro_pins [expr {[llength $clock_pins] - $flop_pins}]
 
 # Find the latest core_clk arrival at each pin
-# The arrival counts from the clock edge at the source, so an inverted
-# branch reads its true insertion rather than half a period more.
+# Every flop and memory here captures on the rising edge at its pin. The
+# arrival counts from the clock edge at the source, so an inverted branch
+# reads its true insertion rather than half a period more.
 set arrivals {}
 set unclocked {}
 foreach pin $clock_pins {
@@ -263,24 +323,22 @@ foreach pin $clock_pins {
   set vertex [lindex [$pin vertices] 0]
   set latest ""
   set clocked 0
-  foreach edge {rise fall} {
-    set paths [$vertex path_iterator $edge max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> clock mark kind]} continue
-      set clocked 1
-      if {$clock ne "core_clk"} continue
-      if {$kind ne "prop"} {
-        stop "core_clk is ideal at $name"
-      }
-      set source [expr {$mark eq "^" ? "rise" : "fall"}]
-      set time [expr {[$path arrival] - [[sta::find_clock $clock] time $source]}]
-      if {$latest eq "" || $time > $latest} {
-        set latest $time
-      }
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> clock mark kind]} continue
+    set clocked 1
+    if {$clock ne "core_clk"} continue
+    if {$kind ne "prop"} {
+      stop "core_clk is ideal at $name"
     }
-    $paths finish
+    set source [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {[$path arrival] - [[sta::find_clock $clock] time $source]}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
   }
+  $paths finish
   if {$latest ne ""} {
     lappend arrivals [list $latest $name]
   } elseif {!$clocked} {
@@ -342,6 +400,10 @@ judge annotation [expr {!$no_spef && [llength $unannotated] <= $unannotated_limi
 judge coverage [expr {![llength $empty] && ![llength $unclocked] && $macro_pins > 0}] \
   "[llength $arrivals] core_clk pins, $macro_pins memory pins, [llength $unclocked] unclocked,\
   [expr {[llength $empty] ? "no pins or endpoints in [join $empty {, }]" : "every instance timed"}]"
+judge boundary [expr {!$no_spef && $reached > 0 && ![llength $unreached]}] \
+  [expr {$no_spef ? "no parasitics read" :
+    "$reached loads on [dict size $boundary_nets] nets across partition pins have wire from their driver,\
+    [llength $unreached] have none"}]
 judge setup [expr {$setup_wns >= 0}] [format "wns %.1f ps, tns %.1f ps" $setup_wns $setup_tns]
 judge hold [expr {$hold_wns >= 0}] [format "wns %.1f ps, tns %.1f ps" $hold_wns $hold_tns]
 if {[llength $sorted]} {

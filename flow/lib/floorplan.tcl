@@ -235,7 +235,7 @@ proc place_chain_pins {prefix edge} {
       set y [expr {$y + 0.064}]
     }
     place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $x $y] \
-      -pin_size {0.064 0.4} -force_to_die_boundary
+      -pin_size {0.4 0.032} -force_to_die_boundary
     set y [expr {$y + $pitch}]
   }
   puts "== floorplan: [llength $names] $prefix pins on the $edge edge"
@@ -248,7 +248,7 @@ proc place_clock_pin {} {
   set die [[ord::get_db_block] getDieArea]
   set x [expr {0.012 + 0.048 * round([ord::dbu_to_microns [$die xMax]] / 2.0 / 0.048)}]
   place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $x 0] \
-    -pin_size {0.048 0.4} -force_to_die_boundary
+    -pin_size {0.024 0.4} -force_to_die_boundary
 }
 
 # Pins by edge

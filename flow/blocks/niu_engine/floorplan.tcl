@@ -29,7 +29,8 @@ foreach macro $stack {
 # Spread the pins of the AXI interface over the whole east edge
 # Pins are taken in name order and set at an even pitch on the M6 grid,
 # skipping the supply straps like the chain pins. Each pin is 0.4 um
-# long into the block and one M6 track wide.
+# long into the block and of M6 minimum width, the only width that the
+# layer allows for a wire that runs on from it.
 proc place_spread_pins {patterns edge} {
   global pin_layer_horizontal strap_pitch strap_offset strap_band
   set die [[ord::get_db_block] getDieArea]
@@ -69,7 +70,7 @@ proc place_spread_pins {patterns edge} {
   }
   foreach name $names y $heights {
     place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $x $y] \
-      -pin_size {0.4 0.064} -force_to_die_boundary
+      -pin_size {0.4 0.032} -force_to_die_boundary
   }
   puts [format "== floorplan: %d pins spread on the %s edge at %.3f um" [llength $names] $edge $pitch]
 }

@@ -40,7 +40,7 @@ foreach part [concat $lanes $engine] {
 
 # Clock pin at the southwest corner
 place_pin -pin_name core_clk -layer $pin_layer_vertical -location {2.0 0} \
-  -pin_size {0.048 0.4} -force_to_die_boundary
+  -pin_size {0.024 0.4} -force_to_die_boundary
 
 # Core ports above their lanes, in core order
 # Each core's ports are kept in one group over the lane that serves it.
