@@ -299,6 +299,63 @@ top-paths:
 	LEVEL=niu_top BUILD_DIR=$(BUILD_ROOT)/niu_top $(OPENROAD) -exit flow/lib/top_paths.tcl 2>&1 \
 	  | tee $(BUILD_ROOT)/niu_top/reports/3_place_top_paths.txt | { $(SHOW); }
 
+# Flat timing through both levels and the ECO room check
+
+.PHONY: flat-timing flat-timing-selftest dr12
+
+CORNER ?= SS
+FLAT_CPUS ?= 12-14
+FLAT_THREADS ?= 2
+FLAT_OUT ?= $(BUILD_ROOT)/niu_top/flat_timing
+
+# Routed netlists and parasitics of each level
+# The sign-off extraction at the corner is taken where it exists. The kit
+# has one set of extraction rules, so otherwise the flow's single
+# 6_final.spef serves both corners. The check joins the files into one
+# flat SPEF in FLAT_OUT before it runs. Name other files on the command
+# line.
+flat_spef = $(firstword $(wildcard $(BUILD_ROOT)/signoff/$(1)/parasitics/$(CORNER).spef) $(BUILD_ROOT)/$(1)/6_final.spef)
+FLAT_NETLIST_TOP ?= $(BUILD_ROOT)/niu_top/6_final.v
+FLAT_NETLIST_LANE ?= $(BUILD_ROOT)/niu_lane/6_final.v
+FLAT_NETLIST_ENGINE ?= $(BUILD_ROOT)/niu_engine/6_final.v
+FLAT_SPEF_TOP ?= $(call flat_spef,niu_top)
+FLAT_SPEF_LANE ?= $(call flat_spef,niu_lane)
+FLAT_SPEF_ENGINE ?= $(call flat_spef,niu_engine)
+
+FLAT_TIMING := CORNER=$(CORNER) FLAT_OUT=$(FLAT_OUT) THREADS=$(FLAT_THREADS) LIB_DIR=$(LIB_DIR) \
+  FLAT_NETLIST_TOP=$(FLAT_NETLIST_TOP) FLAT_NETLIST_LANE=$(FLAT_NETLIST_LANE) \
+  FLAT_NETLIST_ENGINE=$(FLAT_NETLIST_ENGINE) FLAT_SPEF_TOP=$(FLAT_SPEF_TOP) \
+  FLAT_SPEF_LANE=$(FLAT_SPEF_LANE) FLAT_SPEF_ENGINE=$(FLAT_SPEF_ENGINE) \
+  taskset -c $(FLAT_CPUS) bash scripts/flat_timing.sh
+
+flat-timing: | $(LIBS)
+	$(FLAT_TIMING)
+
+# The run must fail on a lane whose leaf clock buffer has its input tied
+flat-timing-selftest: | $(LIBS)
+	@mkdir -p $(FLAT_OUT)
+	@echo "flat timing at $(CORNER) on a lane netlist with one leaf clock buffer tied low"
+	@if FLAT_BREAK=1 $(FLAT_TIMING) > $(FLAT_OUT)/selftest_$(CORNER).out 2>&1; then \
+	   echo "flat timing passed a broken clock tree"; exit 1; \
+	 elif grep -qE '^FAIL coverage .* [1-9][0-9]* unclocked' $(FLAT_OUT)/selftest_$(CORNER).out; then \
+	   grep -E '^(flat timing: tied|FAIL coverage)' $(FLAT_OUT)/selftest_$(CORNER).out; \
+	   echo "flat timing failed the broken clock tree, as it must"; \
+	 else \
+	   grep -E '^FAIL' $(FLAT_OUT)/selftest_$(CORNER).out | head -5; \
+	   echo "flat timing self-test stopped before the broken tree was seen"; exit 1; \
+	 fi
+
+# Failing endpoints at 1000 ps against the ECO share, on the routed level
+DR12_DB ?= $(BUILD_DIR)/6_final.odb
+DR12_SPEF ?= $(firstword $(wildcard $(BUILD_DIR)/6_final_SS.spef) $(BUILD_DIR)/6_final.spef)
+
+dr12: | $(LIBS)
+	@mkdir -p $(BUILD_DIR)/reports
+	DR12_DB=$(DR12_DB) DR12_SPEF=$(DR12_SPEF) taskset -c $(FLAT_CPUS) \
+	  openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/checks/dr12.tcl 2>&1 \
+	  | grep --line-buffered -v 'STA-1212' | tee $(BUILD_DIR)/reports/dr12.txt
+	@grep -q "^dr12 $(LEVEL): PASS" $(BUILD_DIR)/reports/dr12.txt
+
 # Use of the top's strips after global route (DR10)
 STRIP_DB ?= $(BUILD_ROOT)/niu_top/5_1_global.odb
 .PHONY: strip-usage strip-usage-selftest

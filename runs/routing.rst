@@ -108,3 +108,18 @@ layer, and keeps a memory's pin column 0.1 um off the router's worker
 boundaries (multiples of 3.99 um). At the top the same step puts the
 partitions' M5 and M6 pins on the top's tracks. No memory pin has been
 reported off the grid since.
+
+Edge pins at their layer's width
+--------------------------------
+
+The first detailed routes after the memories were aligned (G3 on the
+engine and R3 on the lane) ended their first pass with 17,305 and 26,682
+violations, of which 2,658 and 1,509 were M6 rectangles-only markers
+(``Rect Only``) and few lay anywhere else on M6. The partition's M6 edge
+pins were drawn 64 nm tall, and the chain pins 400 nm tall and 64 nm
+wide, while the M6 width table allows 32, 160, 288, 416 and 544 nm. The
+32 nm wire that runs on from such a pin turns the union into an L or a T,
+which the router cannot repair. Both routes were stopped, and the pins
+on M6 are now 0.4 um long and 32 nm tall, the clock pins on M5 24 nm wide.
+The detailed route now stops after 24 passes, so that a block which does
+not converge still leaves a database to read.

@@ -85,7 +85,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_con
 
 # Route the changed nets in detail
 set failed [catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1} message]
+  -droute_end_iter 24 -verbose 1} message]
 if {$failed} {
   write_db $build_dir/5_3_eco_failed.odb
   error "detailed route after the ECO stopped: $message"

@@ -41,10 +41,12 @@ report_stage 5_2_repair
 # The kit's technology file has no antenna rules, so there is nothing to
 # repair on that account.
 puts "== route: detailed route"
-# A net that the router cannot finish stops the command. The database is
+# The router stops after 24 passes, so that a block which does not
+# converge still gives a database whose violations can be read. A net
+# that the router cannot finish stops the command. The database is
 # still written, so that the layout can be read, and the stage then fails.
 set failed [catch {detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1} message]
+  -droute_end_iter 24 -verbose 1} message]
 if {$failed} {
   write_db $build_dir/5_route_failed.odb
   error "detailed route stopped: $message"
