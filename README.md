@@ -68,6 +68,7 @@ lane's placed database and on the engine's and top's synthesized netlists.
 | `make cts LEVEL=L` | clock tree, with the clock gates fed from the root and every branch padded to the latest |
 | `make global-route LEVEL=L` | global route |
 | `make route LEVEL=L` | repair on the global route and detailed route |
+| `make eco LEVEL=L` | timing ECO on the routed database; `make final FINAL_FROM=5_3_eco` takes its result |
 | `make final LEVEL=L` | fill, extraction, final database, netlist, DEF and GDS |
 | `make abstract LEVEL=L` | LEF and one Liberty view for each corner of a finished partition |
 | `make place-all` | both partitions to their views, then the top placed on them |
@@ -77,6 +78,10 @@ lane's placed database and on the engine's and top's synthesized netlists.
 | `make bank-count` | lane cell counts at each legal `STAGING_BANKS` |
 | `make top-paths` | the placed top's own paths, with the partition boundaries left out |
 | `make model` | the two Murphi protocol models, and `make -C model faults` their fault variants |
+| `make flat-timing CORNER=SS` | flat timing of all levels together from their routed netlists and parasitics, with `flat-timing-selftest` (also `CORNER=FF`) |
+| `make dr12 LEVEL=L` | failing endpoints at 1000 ps and the cells on their worst paths against 3% of the level |
+| `make strip-usage` | M2, M4 and M6 use in the top's north and south strips after global route, with `strip-usage-selftest` |
+| `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks (outside CI, about three hours) |
 | `make ci` | the landing checks above |
 
 Each stage saves its database in `build/LEVEL/` and reruns only when the
