@@ -56,6 +56,14 @@ G4     2026-12-23 niu_engine   repair     -31.4    -0.2       8.0               
 K15    2026-12-23 niu_lane     clock tree -4.5     -0.0       5.8                47,122             58.6%
 R3     2026-12-23 niu_lane     global     -127.9   -5.2       -23.7    0         47,122             58.6%
 R3     2026-12-23 niu_lane     repair     -14.5    -0.2       6.0                48,027             59.3%
+E10    2026-12-23 niu_engine   placement  +3.2     0.0        18.3               21,623             57.0%
+L8     2026-12-23 niu_lane     placement  +0.8     0.0        18.6               42,865             55.3%
+K16    2026-12-23 niu_engine   clock tree -54.8    -0.2       6.6                26,793             64.3%
+G5     2026-12-23 niu_engine   global     -98.6    -14.4      -19.4    0         26,793             64.3%
+G5     2026-12-23 niu_engine   repair     -73.7    -0.3       -32.3              27,310             65.1%
+K17    2026-12-23 niu_lane     clock tree -10.1    -0.0       2.8                46,791             59.0%
+R4     2026-12-23 niu_lane     global     -257.7   -13.9      -31.2    0         46,791             59.0%
+R4     2026-12-23 niu_lane     repair     -37.8    -0.1       2.1                47,479             59.5%
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
@@ -75,7 +83,11 @@ K12 clock L7 before the memories had clock buffers of their own, K13 clocks
 E9 with the tree of K9, and G3 is its route, whose detailed route was
 stopped unfinished once K14 had replaced that tree. K14 and K15 clock E9
 and L7 with the memories on their own buffers, and G4 and R3 are their
-routes. The records of the runs that decided something are in
+routes, whose detailed routes were stopped for the edge pins' width
+(``routing.rst``). E10 and L8 place both partitions with edge pins at
+their layer's width, K16 and K17 clock them, and G5 and R4 are their
+routes, whose detailed routes had not finished when this table was last
+written. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and
 pictures of every level's floorplan and placement in ``images/``.

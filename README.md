@@ -15,10 +15,11 @@ hardened), with 29 SRAM macros.
 ![Top level placed on the partitions' abstracts](runs/images/niu_top_3_place.png)
 
 The design is not signed off. RTL, testbench and constraints are complete
-and the testbench passes with its mutant check. The partitions are taken
-through their clock trees and global route; their detailed routes have
-not finished yet, and the top is placed on earlier views of the
-partitions but not yet clocked or routed.
+and the testbench passes with its mutant and coverage checks. Both
+partitions are clocked with balanced trees and globally routed without
+overflow; their detailed routes are running and have not finished, so no
+level has a GDS or a full sign-off run yet, and the top is placed only on
+earlier views of the partitions.
 
 ## Targets and results
 
@@ -30,7 +31,8 @@ top on the partitions' abstracts, are estimates.
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.7 ps, engine +1.5 ps; top -48.9 ps on its own paths on the previous RTL (estimates) | L6, E7, T3 |
-| WNS after the clock tree, propagated clocks | at least -50 ps | lane -3.7 ps, engine -44.6 ps (estimates) | K7, K9 |
+| WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane -10.1 ps and +2.8 ps, engine -54.8 ps and +6.6 ps (estimates) | K17, K16 |
+| WNS and hold after repair on the global route | at least -50 ps, hold met | lane -37.8 ps and +2.1 ps, engine -73.7 ps and -32.3 ps (estimates) | R4, G5 |
 | Cells, placed, without taps | about 110,000 in all; sign-off holds each level's synthesized logic cells to 1.5 times its cap | lane 43,163, engine 21,765; logic cells at synthesis lane 37,585, engine 18,569, top 13,198 (caps 60,000, 60,000, 30,000) | L6, E7, `signoff run --only size` |
 | SRAM macros | 29 | 29 (16 staging banks, 8 ejection queue halves, 1 descriptor, 4 reorder buffer) | L6, E7 |
 | Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.9%, engine 54.0% | L6, E7 |
@@ -44,7 +46,7 @@ top on the partitions' abstracts, are estimates.
 | Coverage of lines and branches, all benches together | at least 90% each | top 98.9% and 98.3%, lane 99.6% and 99.3%, engine 98.4% and 96.6% | `signoff run --only coverage` |
 | Staging banks per lane | the plan's rule selects 2 (every count misses 110,000 cells) | kept at 4, listed open | S1, `make bank-count` |
 | Clock insertion inside a partition | about 280 ps of the 570 ps nominal | 320 to 370 ps at SS (estimates) | K6, K7 |
-| Routing, IR drop, DRC, LVS, full sign-off | see the Design Plan, Budgets | global route of both partitions without overflow; detailed route not finished (lane R1 and R2 and engine G2 stopped, see `runs/routing.rst`); top not started | R1, R2, G2 |
+| Routing, IR drop, DRC, LVS, full sign-off | see the Design Plan, Budgets | global route of both partitions without overflow; detailed route running (engine 2,840 and lane 3,358 violations in its third pass), see `runs/routing.rst`; top not started | R4, G5 |
 
 ## Running it
 
