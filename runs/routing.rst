@@ -123,3 +123,18 @@ which the router cannot repair. Both routes were stopped, and the pins
 on M6 are now 0.4 um long and 32 nm tall, the clock pins on M5 24 nm wide.
 The detailed route now stops after 24 passes, so that a block which does
 not converge still leaves a database to read.
+
+First routed partition (D1)
+---------------------------
+
+The engine's detailed route of G5 finished after 11 passes and 236
+minutes on 4 threads with no violation left (14,624 after the first
+pass, 9 from the ninth on). Fill, extraction and the stream to GDS
+followed (``make final``). On the extracted parasitics at SS and 1000 ps
+the engine reads -99.9 ps of setup and +4.7 ps of hold, with 27,310 cells
+at 65.1% utilization. The worst paths run from ``axi_arready`` and
+``axi_awready`` into the enable of a queue's head clock gate, the gating
+check already seen after the tree (K9), and are about 58 ps short of the
+sign-off period of 1041.6 ps. No sign-off run, timing ECO or abstract has
+been made from this database yet. The lane's route (R4) was in its eighth
+pass with 2 violations when this was written.

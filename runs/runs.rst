@@ -64,6 +64,7 @@ G5     2026-12-23 niu_engine   repair     -73.7    -0.3       -32.3             
 K17    2026-12-23 niu_lane     clock tree -10.1    -0.0       2.8                46,791             59.0%
 R4     2026-12-23 niu_lane     global     -257.7   -13.9      -31.2    0         46,791             59.0%
 R4     2026-12-23 niu_lane     repair     -37.8    -0.1       2.1                47,479             59.5%
+D1     2026-12-23 niu_engine   final      -99.9    -2.4       4.7                27,310             65.1%
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
@@ -86,8 +87,9 @@ and L7 with the memories on their own buffers, and G4 and R3 are their
 routes, whose detailed routes were stopped for the edge pins' width
 (``routing.rst``). E10 and L8 place both partitions with edge pins at
 their layer's width, K16 and K17 clock them, and G5 and R4 are their
-routes, whose detailed routes had not finished when this table was last
-written. The records of the runs that decided something are in
+routes. D1 is the engine routed without violations from G5, filled,
+extracted and streamed to GDS; the lane's route of R4 had not finished
+when this table was last written. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and
 pictures of every level's floorplan and placement in ``images/``.

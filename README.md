@@ -17,9 +17,9 @@ hardened), with 29 SRAM macros.
 The design is not signed off. RTL, testbench and constraints are complete
 and the testbench passes with its mutant and coverage checks. Both
 partitions are clocked with balanced trees and globally routed without
-overflow; their detailed routes are running and have not finished, so no
-level has a GDS or a full sign-off run yet, and the top is placed only on
-earlier views of the partitions.
+overflow. The engine is routed without violations and has a GDS; the
+lane's detailed route has not finished. No level has a full sign-off run
+yet, and the top is placed only on earlier views of the partitions.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ top on the partitions' abstracts, are estimates.
 | Coverage of lines and branches, all benches together | at least 90% each | top 98.9% and 98.3%, lane 99.6% and 99.3%, engine 98.4% and 96.6% | `signoff run --only coverage` |
 | Staging banks per lane | the plan's rule selects 2 (every count misses 110,000 cells) | kept at 4, listed open | S1, `make bank-count` |
 | Clock insertion inside a partition | about 280 ps of the 570 ps nominal | 320 to 370 ps at SS (estimates) | K6, K7 |
-| Routing, IR drop, DRC, LVS, full sign-off | see the Design Plan, Budgets | global route of both partitions without overflow; detailed route running (engine 2,840 and lane 3,358 violations in its third pass), see `runs/routing.rst`; top not started | R4, G5 |
+| Routing, IR drop, DRC, LVS, full sign-off | see the Design Plan, Budgets | global route of both partitions without overflow; engine routed without violations and streamed to GDS, -99.9 ps setup and +4.7 ps hold at 1000 ps on extracted parasitics; lane's detailed route not finished; no full sign-off run; top not started | D1, R4 |
 
 ## Running it
 
