@@ -229,6 +229,14 @@ abstract: $(BUILD_DIR)/views/$(LEVEL).lef
 signoff-levels:
 	$(MAKE) -j2 abstract-niu_lane abstract-niu_engine
 	$(MAKE) final LEVEL=niu_top
+	$(MAKE) power-sources
+
+# Feed points of the top's supplies, where the chip's M8 grid lands on its
+# M7 straps; the generated file is committed and included by the top's
+# sign-off configuration.
+.PHONY: power-sources
+power-sources: $(BUILD_ROOT)/niu_top/6_final.def
+	$(PYTHON_EXE) scripts/power_sources.py $< signoff/niu_top.sources.toml
 signoff: signoff-levels
 	@status=0; \
 	 for level in niu_lane niu_engine niu_top; do \

@@ -13,3 +13,9 @@ source constraints/niu_top.sdc
 # whole block to reach every SE pin in time.
 set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks core_clk]
 set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks core_clk]
+
+# scan_en into the register port's cfg_clk flops
+# The crossing bound from core_clk would hold scan_en to one core_clk
+# period counted from the tree's mean arrival. Like the paths above, these
+# settle between shift bursts, so they get the 10 ns of the shift clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk]

@@ -137,3 +137,43 @@ Before timing repair, the trial tree of K15 spread 298 to 352 ps at SS
 and 162 to 210 ps at FF over all 6,319 register and memory clock pins
 (SS and FF read in sessions of their own), and K15 came out 3,352 cells
 smaller than K7, most of the difference being hold buffers.
+
+The top's tree (K18 to K20)
+---------------------------
+
+The top was placed again on the views of the routed partitions (T4:
++5.2 ps and +19.7 ps hold, 17,836 cells, ideal clocks). Its first tree
+(K18) showed two faults of the flow:
+
+- The clock gates were all moved onto ``core_clk``'s root, the register
+  port's ``cfg_clk`` gates too, so that the response and held-request
+  registers were clocked from the wrong clock (-3,592 ps on
+  ``reg_rdata`` into its 3.5 ns budget). The flow now moves only the gates
+  whose clock traces back to the port that it feeds.
+- The tree builder put the partitions' clock pins on a tree rooted in the
+  middle of the die, with repair buffers across the lanes, and they
+  arrived 507 to 514 ps after the port before the partitions' own 280 to
+  351 ps. The pads then chased a target of 865 ps, and the first stage
+  stopped at its hold buffer limit (RSZ-0060).
+
+In K19 the partition pins were taken off the tree builder and put on a
+trunk of their own along the south channel, one BUFx12f below each pin
+in a chain from the southwest corner, as the Design Plan draws it. The
+port had driven 163 fF (a 576 ps edge and 158 ps at the pin), so its
+other loads now hang on a root buffer of their own beside the pin. The
+trunk then reached lane 0 at 354 ps and the engine at 334 ps before
+padding, each hop of about 96 um taking 66 to 70 ps at SS. The pads ran
+in three passes, each measuring what the last pass's pads took, but the
+latest branch moved between passes (684.7, 701.8 and 758.6 ps) as
+legalization spread the pads, and 8,599 hold buffers at 30% then crowded
+the east edge until legalization failed (DPL-0036).
+
+K20 is the same tree with hold repair held to 10% of the cells: -120.9 ps
+of setup and -97.2 ps of hold at 1000 ps, 21,778 cells, with 2,863 hold
+buffers and 5,133 hold endpoints found. The worst hold runs from the
+engine's AXI write data into the top's skid registers: the engine's pin
+arrives at 346 ps and the skid registers at 868 ps at SS, so the top's
+own flops stand about 170 ps after the engine's. The worst setup runs
+from ``mesh_ej_core[0]`` into the ejection counters. The top's tree is not
+balanced against the partitions, and the row ``top_clock_tree`` in
+``signoff/pending`` holds it open.

@@ -138,3 +138,35 @@ check already seen after the tree (K9), and are about 58 ps short of the
 sign-off period of 1041.6 ps. No sign-off run, timing ECO or abstract has
 been made from this database yet. The lane's route (R4) was in its eighth
 pass with 2 violations when this was written.
+
+Lane routed (R4, D2)
+--------------------
+
+The lane's detailed route of R4 finished in 13,394 s on 8 threads with 2
+violations, after 23,148 in the first pass, 6,526 in the second and 682
+in the fourth. The two left are an M3 spacing between a signal and VSS at
+(23.03, 189.00) um and an M5 spacing at the south edge between the clock
+pin and the wire that leaves the refill pin beside it (43.37 to 43.39 um).
+The router reached 17 to 18 GB on this block. Fill, extraction and the
+stream to GDS followed (run D2, ``make final``): -79.9 ps of setup and
++25.2 ps of hold at 1000 ps on extracted parasitics, 47,479 cells at
+59.5%. The worst path is the drain output mux of ``drain_select_fanout``
+in ``signoff/pending``: the select register drives about 220 loads through
+four buffers, and the last AOI22 drives 33 fF of wire with a 418 ps edge
+into the output register.
+
+Timing ECO on the routed partitions (X1, X2)
+--------------------------------------------
+
+``make eco`` on the lane's routed database (X1) repaired slew and load,
+then setup and hold on the extracted parasitics: setup went from -79.9 ps
+to +0.3 ps with 90 resized cells, and 249 hold buffers brought hold to the
+10 ps margin. Of the 709 nets whose pins changed, the detailed route found
+803,110 violations in its first pass, which ran like a full route (20
+minutes to half the die, 18.7 GB), and OpenROAD then stopped with a
+segmentation fault after ``checkConnectivity break`` on
+``drain_in_beat_data[35]``. No database was written. The same stage on the
+engine (X2) was stopped at once, since its route would have taken as
+long. Both partitions therefore stand as routed (D1, D2), and their misses
+are listed in ``signoff/pending``. The stage stays in the flow, with slew
+repair added ahead of setup repair.

@@ -41,3 +41,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+# Outputs that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_arlen", "axi_arsize", "axi_arburst",
+  "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every burst is one aligned 64-byte block: length, size, burst type and strobes are fixed, and the low six address bits are zero (Interface, AXI4 master)"
+
+[[allow]]
+what = "unread_input"
+names = ["drain_in_beat_ring", "drain_in_beat_last"]
+reason = "the drain chain's beat carries its ring and last flag for the lanes along the chain; the engine takes both from the drain request that the beat follows"

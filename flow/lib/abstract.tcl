@@ -15,11 +15,18 @@ foreach file [concat [cell_liberty $corner $place_vts] $macro_libs] {
 }
 
 # Time the functional mode
-# The clock port's driving cell is taken off, because write_timing_model
-# would count its delay into every arc of the view.
+# The constraints are read without their driving cells, because
+# write_timing_model would count a port's driving cell into every arc of
+# the view, and the top times its own drivers into the pins.
 set ::clock_tree_built 1
-read_sdc_strict constraints/$level.func.sdc
-set_drive 0 [get_ports core_clk]
+rename ::set_driving_cell ::abstract_set_driving_cell
+proc ::set_driving_cell {args} {}
+set failed [catch {read_sdc_strict constraints/$level.func.sdc} message]
+rename ::set_driving_cell {}
+rename ::abstract_set_driving_cell ::set_driving_cell
+if {$failed} {
+  error $message
+}
 read_spef $build_dir/6_final.spef
 
 # Write the timing view

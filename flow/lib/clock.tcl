@@ -204,6 +204,36 @@ proc remove_clock_delay_buffers {} {
   return $removed
 }
 
+# Clock port that drives a net, through buffers and clock gates
+proc clock_source_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$driver findITerm CLK]
+    } else {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # Feed the clock gates from the root
 # The tree builder puts clock gates on a tree of their own, as deep as the
 # register tree, so every gated branch arrived a whole subtree late. Each
@@ -213,13 +243,16 @@ proc feed_clock_gates {port} {
   global clock_gate_root_buffer clock_gate_feed_buffer clock_gate_group_size clock_gate_group_diameter
   set block [ord::get_db_block]
 
-  # Move every gate onto the clock port, behind a root buffer of its own
+  # Move every gate of this clock onto its port, behind a root buffer of
+  # its own. Gates of another clock keep the tree that the builder gave
+  # them: on the top, the register port's gates belong to cfg_clk.
   set port_net [$block findNet $port]
   set gates {}
   set gate_pins {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL" || [clock_source_port [$clock_pin getNet]] ne $port} continue
     $clock_pin disconnect
     $clock_pin connect $port_net
     lassign [$inst getLocation] x y
@@ -334,7 +367,7 @@ proc add_clock_pad {iterm} {
 # pass, after legalization, tops up what the first left short. Pads are
 # never taken out again, since removing cells by hand upsets the
 # resizer's parasitics.
-proc pad_clock_branches {port {target {}}} {
+proc pad_clock_branches {port {target {}} {fraction {}}} {
   global clock_pad_buffer clock_pad_step partition_clock_latency
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -346,6 +379,8 @@ proc pad_clock_branches {port {target {}}} {
   set heads {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [clock_source_port $clock_net] ne $port} continue
     set branch_net [[$inst findITerm GCLK] getNet]
     lappend heads [list [$inst getName]/CLK [branch_mean_arrival $branch_net] [$branch_net getName]]
   }
@@ -384,18 +419,50 @@ proc pad_clock_branches {port {target {}}} {
     }
   }
 
+  # Measure the step of the pads of earlier passes
+  # With a fraction given, each pass chases the latest branch as it now
+  # stands, and a pad counts at what the earlier passes' pads took on
+  # average once legalized, net of the latest branch's own shift.
+  set step $clock_pad_step
+  if {$fraction ne ""} {
+    if {[info exists ::clock_pad_history]} {
+      set shift [expr {$target - [dict get $::clock_pad_history target]}]
+      set delta 0.0
+      set pads 0
+      foreach head $heads {
+        lassign $head pin arrival
+        if {![dict exists $::clock_pad_history $pin]} continue
+        lassign [dict get $::clock_pad_history $pin] before count
+        if {$count == 0} continue
+        set delta [expr {$delta + $arrival - $before - $shift}]
+        incr pads $count
+      }
+      if {$pads} {
+        set step [expr {max($clock_pad_step, $delta / $pads)}]
+      }
+    }
+    set ::clock_pad_history [dict create target $target]
+    puts [format "== clock: pad step %.1f ps, pass at %.0f%% of the deficit" $step [expr {100 * $fraction}]]
+  }
+
   # Insert whole buffer steps, rounding down
   # The first pass stops a step short on long chains, because a chain's
   # buffers come out slower than one step each once legalized.
   set inserted 0
   foreach head $heads {
     lassign $head pin arrival
-    set steps [expr {int(($target - $arrival) / $clock_pad_step)}]
-    if {$first_pass && $steps > 1} {
-      incr steps -1
+    if {$fraction ne ""} {
+      set steps [expr {int($fraction * ($target - $arrival) / $step)}]
+      dict set ::clock_pad_history $pin [list $arrival $steps]
+    } else {
+      set steps [expr {int(($target - $arrival) / $clock_pad_step)}]
+      if {$first_pass && $steps > 1} {
+        incr steps -1
+      }
     }
+    puts [format "== clock: branch %-48s %7.1f ps, %d pads" $pin $arrival $steps]
     set head_iterm [$block findITerm $pin]
-    for {set step 0} {$step < $steps} {incr step} {
+    for {set pad 0} {$pad < $steps} {incr pad} {
       add_clock_pad $head_iterm
       incr inserted
     }
@@ -404,6 +471,82 @@ proc pad_clock_branches {port {target {}}} {
   puts [format "== clock: %d branches padded toward %.1f ps with %d buffers" \
     [llength $heads] $target $inserted]
   return $target
+}
+
+# Take the partitions' clock pins off the clock
+# Left to the tree builder, they joined a tree rooted in the middle of the
+# die and arrived 510 ps after the port, before the partitions' own 280 to
+# 351 ps (top run K18). They get a trunk of their own instead.
+proc detach_partition_clocks {port} {
+  global partition_clock_latency
+  set detached {}
+  if {![info exists partition_clock_latency]} {
+    return $detached
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $partition_clock_latency [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm $port]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    $iterm disconnect
+    lappend detached $iterm
+  }
+  return $detached
+}
+
+# Clock trunk along the south channel
+# One buffer for each partition stands in the south channel below its
+# clock pin, and the buffers form a chain from the port, west to east, so
+# that the partitions nearest the port are reached first and take the
+# most padding. Each buffer drives its partition's pin and the next one.
+proc build_partition_trunk {port pins} {
+  global clock_root_buffer
+  if {![llength $pins]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $clock_root_buffer]
+  set placed {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $iterm $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set source [$block findNet $port]
+
+  # Give the port's other loads a root buffer of their own at the pin
+  # Driven straight from the port, the tree's root wires and the trunk
+  # made 163 fF, with a 576 ps edge and 158 ps at the pin (run K18).
+  set bpin [lindex [[lindex [$source getBTerms] 0] getBPins] 0]
+  set box [$bpin getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkport_root]
+  set root_net [odb::dbNet_create $block clkport_root_net]
+  $root_net setSigType CLOCK
+  foreach iterm [$source getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $source
+  [$root findITerm Y] connect $root_net
+  $root setLocation $port_x $port_y
+  $root setPlacementStatus PLACED
+  set index 0
+  set offset [ord::microns_to_dbu 4.0]
+  foreach entry $placed {
+    lassign $entry iterm x y
+    set buffer [odb::dbInst_create $block $master clktrunk_$index]
+    set net [odb::dbNet_create $block clktrunk_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x [expr {$y - $offset}]
+    $buffer setPlacementStatus PLACED
+    $iterm connect $net
+    set source $net
+    incr index
+  }
+  puts "== clock: $index partition clock pins on a trunk of $index buffers"
 }
 
 # Write clock arrival and skew at every register and memory clock pin
@@ -434,6 +577,8 @@ set_wire_rc -clock -layer M5
 # apart from the flops. They are hung on the register tree afterwards.
 set detached [detach_macro_clocks]
 puts "== clock: [llength $detached] macro clock pins detached"
+set partition_pins [detach_partition_clocks core_clk]
+puts "== clock: [llength $partition_pins] partition clock pins detached"
 puts "== clock: [remove_port_clock_buffers core_clk] placement buffers removed from the clock port"
 
 # Build the tree
@@ -452,10 +597,20 @@ feed_clock_gates core_clk
 
 # Hang each memory on the nearest leaf of its own branch
 attach_macro_clocks $detached
+build_partition_trunk core_clk $partition_pins
 set_propagated_clock [all_clocks]
 set clock_pad_count 0
-set target [pad_clock_branches core_clk]
-pad_clock_branches core_clk $target
+if {[llength $partition_pins]} {
+  # The top pads toward its latest branch in three passes, each measuring
+  # the pads of the last: two passes at a nominal step overshot by up to
+  # 350 ps there (run K18).
+  foreach fraction {0.5 0.8 1.0} {
+    pad_clock_branches core_clk {} $fraction
+  }
+} else {
+  set target [pad_clock_branches core_clk]
+  pad_clock_branches core_clk $target
+}
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
@@ -464,6 +619,7 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latency_summary $build_dir/reports/4_cts_latency.txt
 report_stage 4_1_tree
+write_db $build_dir/4_1_tree.odb
 
 # Time the ports from the built tree
 # The port budgets count from the mean clock arrival at the registers,
@@ -476,7 +632,14 @@ read_flow_sdc
 # picoseconds worse than the partition alone, so hold keeps a margin.
 puts "== clock: repair_timing"
 repair_timing -setup -repair_tns 100 -max_passes 6
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+# Hold repair may stop at its buffer limit; what it leaves is reported
+# with the stage.
+if {![info exists clock_hold_buffer_percent]} {
+  set clock_hold_buffer_percent 30
+}
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $clock_hold_buffer_percent} message]} {
+  puts "== clock: hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement

@@ -37,9 +37,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair setup, then hold
+# Repair slew and load, then setup, then hold
+# Slew is repaired first: on the lane's routed database a gate drove
+# 33 fF of wire with a 418 ps edge into the worst endpoint (run D2).
 puts "== eco: repair on routed parasitics"
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100 -max_passes 6
 if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 1} message]} {
   puts "== eco: hold repair stopped: $message"

@@ -41,12 +41,15 @@ report_stage 5_2_repair
 # The kit's technology file has no antenna rules, so there is nothing to
 # repair on that account.
 puts "== route: detailed route"
-# The router stops after 24 passes, so that a block which does not
+# The router stops after 24 passes (a block may set fewer), so that a block which does not
 # converge still gives a database whose violations can be read. A net
 # that the router cannot finish stops the command. The database is
 # still written, so that the layout can be read, and the stage then fails.
+if {![info exists route_end_iter]} {
+  set route_end_iter 24
+}
 set failed [catch {detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
-  -droute_end_iter 24 -verbose 1} message]
+  -droute_end_iter $route_end_iter -verbose 1} message]
 if {$failed} {
   write_db $build_dir/5_route_failed.odb
   error "detailed route stopped: $message"

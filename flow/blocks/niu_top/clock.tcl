@@ -33,3 +33,14 @@ foreach part {niu_lane niu_engine} {
 # Hold margins at both corners, in ps
 set hold_margin 10
 set route_hold_margin 10
+
+# Hold buffers after the tree, as a share of the cells
+# At 30% the top's 8,600 hold buffers crowded the east edge's AXI
+# registers until legalization failed (DPL-0036, run K19).
+set clock_hold_buffer_percent 10
+
+# Detailed route passes
+# The top's route ends after eight passes, so that a route that does not
+# converge still gives its database, GDS and sign-off run in bounded time;
+# what it leaves is reported.
+set route_end_iter 8
