@@ -235,7 +235,9 @@ signoff-levels:
 # M7 straps; the generated file is committed and included by the top's
 # sign-off configuration.
 .PHONY: power-sources
-power-sources: $(BUILD_ROOT)/niu_top/6_final.def
+# The straps are drawn at the floorplan, so any later DEF gives the same.
+POWER_DEF ?= $(BUILD_ROOT)/niu_top/6_final.def
+power-sources: $(POWER_DEF)
 	$(PYTHON_EXE) scripts/power_sources.py $< signoff/niu_top.sources.toml
 signoff: signoff-levels
 	@status=0; \

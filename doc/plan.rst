@@ -545,6 +545,39 @@ example one row of four along the lane's south edge) so that the height is
 free again, and the die is closed to 2:1 with every channel at 12 um or less.
 The outline and pins are fixed at RTL freeze.
 
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that declares this subsection. It fixes
+the outline below, measured on the routed partitions (runs D1 and D2) and
+on the top's floorplan and placement (run T4). Later RTL changes need a
+reason from a report, a review finding or a failing test.
+
+=========================== ==============================================
+Item                        Size and place (um)
+=========================== ==============================================
+Die                         443.880 x 221.940, 2:1
+Lane (4 instances)          86.832 x 198.180, at x = 9.648, 106.176,
+                            202.656 and 299.184, y = 11.904
+Engine                      38.448 x 198.180, at x = 395.664, y = 11.904
+Side channels               9.648 (west), 9.648 to 9.696 between
+                            partitions, 9.768 (east)
+North strip, south channel  11.856 and 11.904
+=========================== ==============================================
+
+The partitions came out larger than the estimates above (lane 17,208 um2
+and engine 7,620 um2 of die, runs SO4 and SO3), so the die is wider than
+the 388 um first derived, and the channels are set by the die's 2:1 shape rather than by
+the 12 um bound.
+
+The runs at freeze call for no change of the RTL. The lane's drain output
+mux, whose select register drives about 220 loads, misses by 38.3 ps at
+the sign-off period (run SO4), and repair on the routed parasitics reached
++0.3 ps at 1000 ps without new logic (run X1), so it is left to the timing
+ECO; duplicating the select register stays the fallback. The engine's
+worst paths run from AXI ready inputs into clock-gate enables and miss by
+at most 35.7 ps (run SO3), a budget that repair can close as well.
+
 Channel tracks
 --------------
 

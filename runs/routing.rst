@@ -159,7 +159,8 @@ Timing ECO on the routed partitions (X1, X2)
 --------------------------------------------
 
 ``make eco`` on the lane's routed database (X1) repaired slew and load,
-then setup and hold on the extracted parasitics: setup went from -79.9 ps
+then setup and hold on the extracted parasitics: slew repair added 9 buffers
+on 13 nets, setup went from -79.9 ps
 to +0.3 ps with 90 resized cells, and 249 hold buffers brought hold to the
 10 ps margin. Of the 709 nets whose pins changed, the detailed route found
 803,110 violations in its first pass, which ran like a full route (20

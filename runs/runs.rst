@@ -65,6 +65,10 @@ K17    2026-12-23 niu_lane     clock tree -10.1    -0.0       2.8               
 R4     2026-12-23 niu_lane     global     -257.7   -13.9      -31.2    0         46,791             59.0%
 R4     2026-12-23 niu_lane     repair     -37.8    -0.1       2.1                47,479             59.5%
 D1     2026-12-23 niu_engine   final      -99.9    -2.4       4.7                27,310             65.1%
+D2     2026-12-23 niu_lane     final      -79.9    -1.8       25.2               47,479  6,186      59.5%
+T4     2026-12-23 niu_top      placement  +5.2     0.0        19.7               17,836  3,032      16.1%
+K20    2026-12-23 niu_top      clock tree -120.9   -2.6       -97.2              21,778             18.1%
+X1     2026-12-23 niu_lane     ECO        +0.3     0.0        10.0               47,737
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
@@ -88,8 +92,13 @@ routes, whose detailed routes were stopped for the edge pins' width
 (``routing.rst``). E10 and L8 place both partitions with edge pins at
 their layer's width, K16 and K17 clock them, and G5 and R4 are their
 routes. D1 is the engine routed without violations from G5, filled,
-extracted and streamed to GDS; the lane's route of R4 had not finished
-when this table was last written. The records of the runs that decided something are in
+extracted and streamed to GDS, and D2 the lane routed from R4 with two
+violations left (``routing.rst``). T4 places the top on the views of D1
+and D2, and K20 clocks it after the stopped trees K18 and K19
+(``clock_tree.rst``); its global route G6 had not finished. X1's figures
+are those of the timing ECO's repair on the lane's routed parasitics,
+before its detailed route failed, so no database holds them. The sign-off
+runs SO1 to SO4 are in ``signoff.rst``. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and
 pictures of every level's floorplan and placement in ``images/``.

@@ -1,5 +1,5 @@
 # Cluster network interface top sign-off
-include = "signoff/niu_top.limits.toml"
+include = ["signoff/niu_top.limits.toml", "signoff/niu_top.sources.toml"]
 design = "design.json"
 
 [files]

@@ -12,14 +12,28 @@ The design has three levels: the top (`niu_top`), four receive lanes
 (`niu_lane`, hardened, one per core) and the spill engine (`niu_engine`,
 hardened), with 29 SRAM macros.
 
-![Top level placed on the partitions' abstracts](runs/images/niu_top_3_place.png)
+![The receive lane routed, filled and streamed to GDS (run D2)](runs/images/niu_lane_6_final.png)
 
-The design is not signed off. RTL, testbench and constraints are complete
+The design is not signed off. RTL, testbench and constraints are complete,
 and the testbench passes with its mutant and coverage checks. Both
-partitions are clocked with balanced trees and globally routed without
-overflow. The engine is routed without violations and has a GDS; the
-lane's detailed route has not finished. No level has a full sign-off run
-yet, and the top is placed only on earlier views of the partitions.
+partitions are routed, filled and streamed to GDS (runs D1, D2), and each
+has a full sign-off run (SO3, SO4) whose misses are listed in
+`signoff/pending`: the last 36 to 38 ps of setup at the sign-off period,
+slew on a few dozen pins, and 1.6 to 1.9% of static drop at a memory
+against 1.5%. The top is placed on the routed partitions' views and
+clocked (T4, K20), but not routed: its clock tree is not yet balanced with
+the partitions, and its global route had not converged (G6).
+
+RTL freeze is declared: the RTL as committed is frozen, with the outline
+below (Design Plan, RTL freeze). Later RTL changes need a reason from a
+report, a review finding or a failing test.
+
+| Outline at RTL freeze | Size and place (um) |
+|---|---|
+| Die | 443.880 x 221.940 |
+| Lanes | 86.832 x 198.180 each, at x = 9.648, 106.176, 202.656, 299.184, y = 11.904 |
+| Engine | 38.448 x 198.180, at x = 395.664, y = 11.904 |
+| Channels | side 9.648 to 9.768, north strip 11.856, south channel 11.904 |
 
 ## Targets and results
 
@@ -30,13 +44,13 @@ top on the partitions' abstracts, are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.7 ps, engine +1.5 ps; top -48.9 ps on its own paths on the previous RTL (estimates) | L6, E7, T3 |
+| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.7 ps, engine +1.5 ps; top +5.2 ps on the routed partitions' views (estimates) | L6, E7, T4 |
 | WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane -10.1 ps and +2.8 ps, engine -54.8 ps and +6.6 ps (estimates) | K17, K16 |
 | WNS and hold after repair on the global route | at least -50 ps, hold met | lane -37.8 ps and +2.1 ps, engine -73.7 ps and -32.3 ps (estimates) | R4, G5 |
 | Cells, placed, without taps | about 110,000 in all; sign-off holds each level's synthesized logic cells to 1.5 times its cap | lane 43,163, engine 21,765; logic cells at synthesis lane 37,585, engine 18,569, top 13,198 (caps 60,000, 60,000, 30,000) | L6, E7, `signoff run --only size` |
 | SRAM macros | 29 | 29 (16 staging banks, 8 ejection queue halves, 1 descriptor, 4 reorder buffer) | L6, E7 |
 | Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.9%, engine 54.0% | L6, E7 |
-| Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 11.1 um, strips 11.88 um (previous RTL) | T3 |
+| Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 9.648 to 9.768 um, north strip 11.856 um, south channel 11.904 um | T4 |
 | SLVT share | at most 22% in the base | 0% at every level | L6, E7, K7 |
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Reinjection rate from memory, slowest lane | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
@@ -46,7 +60,13 @@ top on the partitions' abstracts, are estimates.
 | Coverage of lines and branches, all benches together | at least 90% each | top 98.9% and 98.3%, lane 99.6% and 99.3%, engine 98.4% and 96.6% | `signoff run --only coverage` |
 | Staging banks per lane | the plan's rule selects 2 (every count misses 110,000 cells) | kept at 4, listed open | S1, `make bank-count` |
 | Clock insertion inside a partition | about 280 ps of the 570 ps nominal | 320 to 370 ps at SS (estimates) | K6, K7 |
-| Routing, IR drop, DRC, LVS, full sign-off | see the Design Plan, Budgets | global route of both partitions without overflow; engine routed without violations and streamed to GDS, -99.9 ps setup and +4.7 ps hold at 1000 ps on extracted parasitics; lane's detailed route not finished; no full sign-off run; top not started | D1, R4 |
+| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | lane -38.3 ps setup on 1 endpoint, hold met; engine -35.7 ps setup on 5 endpoints, -14.9 ps hold on 2 | SO4, SO3 |
+| Routing and DRC | no violation | engine clean; lane 1 M3 spacing; kit DRC deck passes on both | SO3, SO4 |
+| Static IR drop | at most 1.5% | lane 1.91% (VSS), engine 1.79% (VDD), at a memory | SO4, SO3 |
+| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | pass on both partitions | SO3, SO4 |
+| Scan shift through every chain | every chain | 4 of 4 on each partition, 1,190 to 1,578 flops a chain | `make scan-shift`, D1, D2 |
+| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | lane 1,089 of 1,424, engine 755 of 819 | `make dr12`, D2, D1 |
+| Top clock tree and route | balanced with the partitions, routed | -120.9 ps setup, -97.2 ps hold after the tree; global route not converged | K20, G6 |
 
 ## Running it
 
@@ -83,6 +103,7 @@ lane's placed database and on the engine's and top's synthesized netlists.
 | `make flat-timing CORNER=SS` | flat timing of all levels together from their routed netlists and parasitics, with `flat-timing-selftest` (also `CORNER=FF`) |
 | `make dr12 LEVEL=L` | failing endpoints at 1000 ps and the cells on their worst paths against 3% of the level |
 | `make strip-usage` | M2, M4 and M6 use in the top's north and south strips after global route, with `strip-usage-selftest` |
+| `make power-sources` | the top's supply feed points where the chip's M8 grid crosses its M7 straps, into `signoff/niu_top.sources.toml` |
 | `make signoff` | every level to GDS, then `signoff run` on each and the project's own checks (outside CI, about three hours) |
 | `make ci` | the landing checks above |
 
@@ -106,5 +127,6 @@ want it outside the checkout.
 ## Open items
 
 What is not met yet is listed in `signoff/pending`, each with its figure.
-The main ones are the bank count, the scan chain length, the clock
-insertion inside the partitions, and everything after placement at the top.
+The main ones are the top's clock tree and route, the partitions' last
+setup, slew and IR misses, the timing ECO's route, the bank count, the
+scan chain length and the clock insertion inside the partitions.
