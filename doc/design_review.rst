@@ -252,3 +252,24 @@ models).
        H.
      - Murphi message model, lending variant, with its two fault variants;
        no directed testbench case yet
+   * - IM2
+     - The flow fed every clock gate from the ``core_clk`` root, the register
+       port's ``cfg_clk`` gates too, so the held request and the response
+       registers were clocked from the wrong clock after the tree.
+     - high
+     - Only the gates whose clock traces back to the port move to its root;
+       the others keep the tree that the builder gave them.
+     - top clock tree runs K18 (fault seen) and K20 (gates on their own
+       clocks); the register port's tests of the testbench run on the RTL,
+       not on this netlist
+   * - IM3
+     - The partitions' clock pins, left to the tree builder, arrived about
+       510 ps after the port, so the engine's flops came near 860 ps, far past
+       600 ps (DR11's limit).
+     - high
+     - The pins hang on a trunk of their own along the south channel, with
+       the port's other loads behind a root buffer; the engine's pin then
+       arrives at 334 ps. The engine's own 351 ps still take its flops past
+       600 ps, and the top's tree is not yet balanced with the partitions.
+     - top clock tree runs K18 and K19; open in the sign-off list
+       (clock_insertion, top_clock_tree)

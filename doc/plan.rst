@@ -570,6 +570,16 @@ and engine 7,620 um2 of die, runs SO4 and SO3), so the die is wider than
 the 388 um first derived, and the channels are set by the die's 2:1 shape rather than by
 the 12 um bound.
 
+The top's first global route (run G7) overflows by 166,036 track
+segments, nearly all in the cells of the routing grid just inside the
+partitions' outlines beside the side channels, while the north strip and
+the south channel stay within their tracks (peak use 89.5% on M4). The
+channels of 9.6 to 9.8 um carry too few vertical tracks for the
+partitions' side pins, and the top uses only 6.7% of M7. The partitions'
+outlines are fixed here; the die may still widen at 2:1, and the partition
+pins that feed the strips may move, if the top's route needs it. Neither
+changes the RTL.
+
 The runs at freeze call for no change of the RTL. The lane's drain output
 mux, whose select register drives about 220 loads, misses by 38.3 ps at
 the sign-off period (run SO4), and repair on the routed parasitics reached

@@ -171,3 +171,24 @@ engine (X2) was stopped at once, since its route would have taken as
 long. Both partitions therefore stand as routed (D1, D2), and their misses
 are listed in ``signoff/pending``. The stage stays in the flow, with slew
 repair added ahead of setup repair.
+
+Top global route (G6, G7)
+-------------------------
+
+The top's global route of K20 with 30 congestion iterations (G6) ran its
+overflow iterations for 110 minutes on one thread, round after round, and
+was stopped. The same route with two iterations (G7, six minutes) ends
+with 166,036 of overflow: 84,639 on M2, 35,767 on M3, 31,041 on M4, 7,115
+on M5, 7,395 on M6 and 79 on M7, with 30.5% of all resources used and M7
+at 6.7%. Sorted by place, nearly all of it lies in grid cells inside the
+partitions' outlines, where the abstracts leave no capacity below M7, and
+is spread from the outline up to 40 um in; the side channels, the north
+strip and the south channel themselves hold only about 1,100 of it. The
+strips stay within their tracks (``make strip-usage``: peak use 51.8%,
+89.5% and 75.7% of M2, M4 and M6 in the north strip, 38.3%, 78.2% and
+64.5% in the south channel). The side channels came out 9.6 to 9.8 um
+wide, against about 11.7 um in the Design Plan, and carry too few
+vertical tracks for the partitions' side pins whose nets run to the
+strips. Timing on this route is -467.3 ps setup and -219.6 ps hold, on
+the router's estimate through the overflow. Excerpts are in
+``reports/niu_top_5_1_global.txt``.
