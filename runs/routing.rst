@@ -192,3 +192,28 @@ vertical tracks for the partitions' side pins whose nets run to the
 strips. Timing on this route is -467.3 ps setup and -219.6 ps hold, on
 the router's estimate through the overflow. Excerpts are in
 ``reports/niu_top_5_1_global.txt``.
+
+A trial with wider channels (T5, K21, G8) placed, clocked and routed the
+top globally on a die widened at 2:1 to 457.92 x 228.96 um, which gives
+side channels of 11.988 um and strips of 15.39 um; the strip width of
+15.4 um was set in a scratch copy of the flow and is not committed, since
+it breaks the strips' 12 um. Placement gave +1.6 ps, the tree -160.2 ps
+and -167.4 ps, and the global route, with two congestion iterations,
+125,685 of overflow (M2 72,601, M3 20,046, M4 21,809). Widening the
+channels by 2.3 um took a quarter of the overflow away, so their width is
+not the main cause.
+
+The cause lies in the placement. The placer counts wire length straight
+across the partitions, while the top has no horizontal layer over them,
+and of the top's 21,778 cells about 10,800 (taps left out) stand in the
+side channels between the strips. On G7's database 803 of 25,081 nets
+have pins on both sides of a partition. One of them runs from an inverter
+in the channel between lanes 0 and 1, at (99.9, 107.1) um, to the output
+buffer of a mesh port on the west edge at (3.7, 95.2) um: its only legal
+way goes up a channel, along a strip and down the west channel, and the
+global route takes it through lane 0 instead. The candidate fix is to
+hold each of the top's units to its region of the Design Plan's
+floorplan (ejection and transmit in the north strip, the mesh ports'
+logic in the west channel, refill and the register port in the south
+channel, AXI in the east channel) by placement regions, and to judge it
+at global route.

@@ -70,6 +70,9 @@ T4     2026-12-23 niu_top      placement  +5.2     0.0        19.7              
 K20    2026-12-23 niu_top      clock tree -120.9   -2.6       -97.2              21,778             18.1%
 X1     2026-12-23 niu_lane     ECO        +0.3     0.0        10.0               47,737
 G7     2026-12-23 niu_top      global     -467.3   -50.3      -219.6   166,036   21,778             18.1%
+T5     2026-12-23 niu_top      placement  +1.6     0.0        21.2               17,813             12.6%
+K21    2026-12-23 niu_top      clock tree -160.2   -3.9       -167.4             21,750             14.1%
+G8     2026-12-23 niu_top      global     -471.5   -110.7     -274.1   125,685   21,750             14.1%
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
@@ -97,7 +100,10 @@ extracted and streamed to GDS, and D2 the lane routed from R4 with two
 violations left (``routing.rst``). T4 places the top on the views of D1
 and D2, and K20 clocks it after the stopped trees K18 and K19
 (``clock_tree.rst``); its global route G6 was stopped unconverged after
-110 minutes, and G7 is the same route with two congestion iterations. X1's figures
+110 minutes, and G7 is the same route with two congestion iterations.
+T5, K21 and G8 are a trial of the top on a die widened to 12 um side
+channels, with a strip width set outside the committed flow
+(``routing.rst``). X1's figures
 are those of the timing ECO's repair on the lane's routed parasitics,
 before its detailed route failed, so no database holds them. The sign-off
 runs SO1 to SO4 are in ``signoff.rst``. The records of the runs that decided something are in
