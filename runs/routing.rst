@@ -217,3 +217,12 @@ floorplan (ejection and transmit in the north strip, the mesh ports'
 logic in the west channel, refill and the register port in the south
 channel, AXI in the east channel) by placement regions, and to judge it
 at global route.
+
+A first try at those regions (T6) held the cells named after the top's
+units (1,117 of the ejection and injection units to the west channel,
+2,120 of the transmit buffers to the north strip, 107 to the south
+channel and 635 of the AXI slices to the east channel) by inclusive
+placement regions between the strips; unnamed gates stayed free. Global
+placement stopped with RePlAce divergence (GPL-0307), with and without
+its routability mode, so the trial has no placement to judge. It ran in a
+scratch copy, and the flow has no regions yet.

@@ -102,8 +102,9 @@ and D2, and K20 clocks it after the stopped trees K18 and K19
 (``clock_tree.rst``); its global route G6 was stopped unconverged after
 110 minutes, and G7 is the same route with two congestion iterations.
 T5, K21 and G8 are a trial of the top on a die widened to 12 um side
-channels, with a strip width set outside the committed flow
-(``routing.rst``). X1's figures
+channels, with a strip width set outside the committed flow, and T6 a
+trial of placement regions for the top's units that stopped in global
+placement (``routing.rst``). X1's figures
 are those of the timing ECO's repair on the lane's routed parasitics,
 before its detailed route failed, so no database holds them. The sign-off
 runs SO1 to SO4 are in ``signoff.rst``. The records of the runs that decided something are in
