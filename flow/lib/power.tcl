@@ -29,7 +29,9 @@ if {$level eq "niu_top"} {
 }
 
 # Memory macros
-# Their supply pins are M4 bars, reached from the M5 straps that cross them.
+# Their supply pins are M4 bars. The core's M5 straps at 5.4 um cross a
+# two-port macro only once or twice for each net, so the macro grid adds
+# M5 straps every 1.08 um over the memories.
 set memory_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -40,7 +42,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $memory_masters]} {
   define_pdn_grid -name memories -voltage_domains CORE -macro \
     -cells [lsort -unique $memory_masters] -halo [lrepeat 4 $macro_halo]
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
   add_pdn_connect -grid memories -layers {M4 M5}
+  add_pdn_connect -grid memories -layers {M5 M6}
 }
 
 # Partition blocks at the top
