@@ -8,8 +8,12 @@ file mkdir $build_dir/views
 # Read the finished partition at one corner
 # Each corner has its own session, because with several corners loaded
 # every view gets the slow clock-to-output.
-puts "== abstract: $level at $corner"
-read_db $build_dir/6_final.odb
+# A view taken from the clock tree (ABSTRACT_FROM=4_cts) lets the top's
+# floorplan and routing be tried before the partition is routed. Its
+# timing rests on estimated parasitics.
+set source [expr {[info exists ::env(ABSTRACT_FROM)] ? $::env(ABSTRACT_FROM) : "6_final"}]
+puts "== abstract: $level at $corner from $source"
+read_db $build_dir/$source.odb
 foreach file [concat [cell_liberty $corner $place_vts] $macro_libs] {
   read_liberty $file
 }
@@ -27,7 +31,15 @@ rename ::abstract_set_driving_cell ::set_driving_cell
 if {$failed} {
   error $message
 }
-read_spef $build_dir/6_final.spef
+if {$source eq "6_final"} {
+  read_spef $build_dir/6_final.spef
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set handle [open $build_dir/views/${level}_clock.txt w]
+  puts $handle [format "core_clk %.1f" [mean_clock_arrival core_clk]]
+  close $handle
+}
 
 # Write the timing view
 write_timing_model -library_name ${level}_$corner -cell_name $level \
