@@ -211,14 +211,42 @@ module niu_top (
     .pop          (tx_pop[3])
   );
 
+  // Merge the transmit heads from east to west
+  wire [2:0]   tx_select;
+  wire [128:0] tx_chain [0:3];
+
+  assign tx_chain[3] = {tx_head_last[3], tx_head_flit[511:384]};
+
+  niu_top_tx_merge u_tx_merge2 (
+    .select    (tx_select[2]),
+    .own_head  ({tx_head_last[2], tx_head_flit[383:256]}),
+    .chain_in  (tx_chain[3]),
+    .chain_out (tx_chain[2])
+  );
+
+  niu_top_tx_merge u_tx_merge1 (
+    .select    (tx_select[1]),
+    .own_head  ({tx_head_last[1], tx_head_flit[255:128]}),
+    .chain_in  (tx_chain[2]),
+    .chain_out (tx_chain[1])
+  );
+
+  niu_top_tx_merge u_tx_merge0 (
+    .select    (tx_select[0]),
+    .own_head  ({tx_head_last[0], tx_head_flit[127:0]}),
+    .chain_in  (tx_chain[1]),
+    .chain_out (tx_chain[0])
+  );
+
   // Arbitrate the mesh injection port
   niu_top_inject u_inject (
     .core_clk        (core_clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .head_valid      (tx_head_valid),
-    .head_flit       (tx_head_flit),
     .head_last       (tx_head_last),
+    .merged_head     (tx_chain[0]),
+    .select          (tx_select),
     .pop             (tx_pop),
     .mesh_inj_valid  (mesh_inj_valid),
     .mesh_inj_flit   (mesh_inj_flit),

@@ -4,8 +4,9 @@ module niu_top_inject (
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire [3:0]   head_valid,
-  input  wire [511:0] head_flit,
   input  wire [3:0]   head_last,
+  input  wire [128:0] merged_head,
+  output wire [2:0]   select,
   output wire [3:0]   pop,
   output reg          mesh_inj_valid,
   output reg  [127:0] mesh_inj_flit,
@@ -40,6 +41,12 @@ module niu_top_inject (
   end
 
   wire send = head_valid[winner] & (router_credit != 5'd0);
+
+  // Steer the merge chain to the winner
+  // Lane 3's head enters the chain's east end, so it needs no select.
+  assign select[0] = (winner == 2'd0);
+  assign select[1] = (winner == 2'd1);
+  assign select[2] = (winner == 2'd2);
 
   assign pop[0] = send & (winner == 2'd0);
   assign pop[1] = send & (winner == 2'd1);
@@ -85,8 +92,8 @@ module niu_top_inject (
   end
 
   always @(posedge output_clk) begin
-    mesh_inj_flit <= head_flit[winner*128 +: 128];
-    mesh_inj_last <= head_last[winner];
+    mesh_inj_flit <= merged_head[127:0];
+    mesh_inj_last <= merged_head[128];
   end
 
 endmodule

@@ -1,0 +1,16 @@
+// Transmit merge stage
+// Synthesis keeps each stage as a module of its own, so that one stage
+// stands beside each transmit buffer and a single flit bus runs along the
+// north strip to the injection port. Flattened, the four heads met in one
+// multiplexer and four flit buses crossed the strip.
+(* keep_hierarchy *)
+module niu_top_tx_merge (
+  input  wire         select,
+  input  wire [128:0] own_head,
+  input  wire [128:0] chain_in,
+  output wire [128:0] chain_out
+);
+
+  assign chain_out = select ? own_head : chain_in;
+
+endmodule
