@@ -29,6 +29,11 @@ puts "== place: global placement at density $place_density"
 global_placement -timing_driven -routability_driven -density $place_density
 puts "== place: global placement done"
 
+# Move the cells that the block places itself
+if {[info procs block_place_cells] ne ""} {
+  block_place_cells
+}
+
 # Order the scan chains by location
 stitch_scan_chains
 
