@@ -365,6 +365,13 @@ round-robin arbiter, which switches only after a flit with last set, drives
 the mesh injection port under the router's credits. The NIU's count of
 router credits starts at 0.
 
+The arbiter's choice reaches the buffers' heads through a chain of merge
+stages from core 3 in the east to core 0 in the west, one stage beside each
+buffer, so that a single 129-bit bus runs along the north strip to the
+injection port. A stage passes its own head when the arbiter selects its
+core and the chain from the east otherwise. The chain has no register, so
+the injection port's timing is that of a four-way multiplexer.
+
 Register port and configuration bus
 -----------------------------------
 
@@ -428,9 +435,10 @@ Region                           Contents
 ================================ ===================================================
 West channel                     ejection buffer, steering, injection output, mesh
                                  port registers
-North strip                      core port registers, transmit buffers and arbiter,
-                                 ejection bus to the lanes' north edges
-Channels between partitions      clock taps, drain chain hops, repeaters
+North strip                      core port registers, transmit merge chain and
+                                 arbiter, ejection bus to the lanes' north edges
+Channels between partitions      transmit buffer of the lane to the west (upper
+                                 end), clock taps, drain chain hops, repeaters
 South channel                    refill bus register, configuration bus, register
                                  port and synchronizers, clock trunk
 East channel                     AXI4 pin buffers
@@ -580,7 +588,14 @@ outlines are fixed here; the die may still widen at 2:1, and the partition
 pins that feed the strips may move, if the top's route needs it. Neither
 changes the RTL.
 
-The runs at freeze call for no change of the RTL. The lane's drain output
+One RTL change followed freeze, with its reason from a report: the
+transmit heads met in one 512-bit multiplexer at the injection port, so
+four flit buses ran along the north strip, and the top's global route
+overflowed there (runs G10 and G11 in the run records, 101,504 before and
+72,814 after). The merge chain of Transmit replaced it, with the same
+behaviour at the ports.
+
+The runs at freeze call for no other change of the RTL. The lane's drain output
 mux, whose select register drives about 220 loads, misses by 38.3 ps at
 the sign-off period (run SO4), and repair on the routed parasitics reached
 +0.3 ps at 1000 ps without new logic (run X1), so it is left to the timing

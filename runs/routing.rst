@@ -226,3 +226,81 @@ placement regions between the strips; unnamed gates stayed free. Global
 placement stopped with RePlAce divergence (GPL-0307), with and without
 its routability mode, so the trial has no placement to judge. It ran in a
 scratch copy, and the flow has no regions yet.
+
+Top placement against the strips (T7 to T16)
+--------------------------------------------
+
+These trials place the top on views of the rebuilt partitions' placements
+(L9 and E11, written with ``ABSTRACT_FROM=3_place``), so their timing is
+an estimate, and judge each change by a global route with three
+congestion iterations and no clock tree. Overflow is the router's total;
+the congestion report lists at most 20,000 grid cells, and the shares
+below are taken from that list.
+
+===== ===== ===================================================== ========== ==========
+Place Route Change                                                 Placed WNS Overflow
+===== ===== ===================================================== ========== ==========
+T7          hard placement blockages over the four channels        stopped    
+            between partitions (DPL-0036 on 27 repeaters)
+T8    G10   soft blockages instead                                 -34.2 ps   101,504
+T9    G11   transmit heads merged in a chain (RTL)                 -56.0 ps   72,814
+T10   G12   AXI ports level with the engine's pins, density 0.40   -120.7 ps  86,307
+T11   G13   core receive ports above their lane pins, density 0.62 -237.7 ps  62,378
+T12         transmit buffers held in the channels during global    stopped
+            placement (GPL-0305, four variants)
+T13   G15   transmit buffers moved into the channels after it      -392.4 ps  252,963
+T14   G16   and their ports over the channels, incremental         +3.9 ps    78,141
+            placement after the move
+T15   G17   merge stages moved into the channels too               -209.2 ps  106,844
+T16   G18   T14 as committed                                       +3.9 ps    78,106
+===== ===== ===================================================== ========== ==========
+
+With soft blockages the top's cells left the channels between
+partitions (143 repair buffers stayed there, against about 10,800 cells
+on G7), yet the route still overflowed inside the lanes. The nets that
+crossed most overflowing cells were ejection bus bits, whose only legal
+route runs along the north strip. Counting the nets that cross a line
+across the north strip on T11's placement gave 560 to 594 over lane 0
+and 486 to 556 over lane 1, against about 477 tracks after the router's
+reserve (half of 307 M2 tracks, three quarters of 247 M4 and 185 M6
+tracks). At x = 75 um on T11 they were the ejection bus (132), the
+transmit buffer of core 0 with its port inputs (289) and the merge chain
+(93).
+
+The transmit heads had met in one 512-bit multiplexer at the west edge,
+so four flit buses ran along the strip. The merge chain (T9) keeps one
+stage beside each buffer and took 28,690 off the overflow. Aligning the
+AXI ports with the engine's pins cleared the vertical overflow of the east
+channel and the engine (4,584 listed cells on G11, 0 on G12), but the
+lower density of T10 spread the strips' cells and was reverted in T11.
+
+The transmit buffers (530 cells a core) could not be held in the
+channels during global placement: with placement regions, and with the
+cells fixed beforehand, RePlAce diverged each time (GPL-0305), the
+overflow stalling at 0.245 while the penalty grew. Moving them after
+global placement works, but only with their ports above the channel and
+an incremental placement of the rest (T14), which also took placed slack
+from -237.7 to +3.9 ps. The read multiplexers of the buffer then gather
+at the channel's mouth, where M4 in the north strip needs 253 of its 247
+tracks at x = 99.8 um (``make strip-usage`` on G18; peak M2 64.5%, M6
+80.0%; south channel M2 43.2%, M4 80.6%, M6 65.6%). Moving the merge
+stages into the channels as well (T15) made the chain turn down and up
+again and was reverted.
+
+On G18 the overflow lies in the lanes within 10 um of their north edges
+(11,414 vertical, 4,884 horizontal of the listed cells) and deeper
+inside them (12,374), on the ejection bus and at the transmit buffers'
+channel mouths. The same placement routed with the router's reserve
+lowered to 10% above M2 and 30% on M2 overflows by 34,723, so the
+strip's tracks alone do not close it either. The flow's stages from the
+clock tree on have not been run on these placements, and the top stays
+without a route that DR10 accepts. The next changes to judge are letting
+the read multiplexers into the channel below the buffer, and the
+ejection bus's Steiner trunk, whose drops into each lane's pin band
+cross the transmit buffers' mouths.
+
+.. figure:: images/niu_top_3_place_north_strip.png
+
+   The north strip over lanes 0 and 1 (x = 40 to 160 um) on T16, with the
+   transmit buffer of core 0 stacked in the channel and its read
+   multiplexers gathered at the channel's mouth.

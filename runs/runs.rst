@@ -73,6 +73,30 @@ G7     2026-12-23 niu_top      global     -467.3   -50.3      -219.6   166,036  
 T5     2026-12-23 niu_top      placement  +1.6     0.0        21.2               17,813             12.6%
 K21    2026-12-23 niu_top      clock tree -160.2   -3.9       -167.4             21,750             14.1%
 G8     2026-12-23 niu_top      global     -471.5   -110.7     -274.1   125,685   21,750             14.1%
+L9     2026-12-23 niu_lane     placement  +0.4     0.0        18.6               42,887             55.4%
+E11    2026-12-23 niu_engine   placement  +4.5     0.0        18.3               21,635             57.0%
+K22    2026-12-23 niu_lane     clock tree -12.4    -0.0       2.1                47,012             59.1%
+K23    2026-12-23 niu_engine   clock tree -35.5    -0.1       7.0                26,673             64.2%
+R5     2026-12-23 niu_lane     global     -119.9   -19.9      -47.4    0         47,012             59.1%
+R5     2026-12-23 niu_lane     repair     -34.0    -0.1       -12.5              48,202             60.0%
+G9     2026-12-23 niu_engine   global     -108.5   -27.3      -30.4    0         26,673             64.2%
+G9     2026-12-23 niu_engine   repair     -83.3    -1.1       2.7                27,755             65.6%
+T8     2026-12-23 niu_top      placement  -34.2    -0.1       20.7               17,723             16.3%
+G10    2026-12-23 niu_top      global     -189.8   -14.4      3.4      101,504   17,723             16.3%
+T9     2026-12-23 niu_top      placement  -56.0    -0.1       21.0               18,641             16.5%
+G11    2026-12-23 niu_top      global     -201.3   -8.5       3.8      72,814    18,641             16.5%
+T10    2026-12-23 niu_top      placement  -120.7   -0.3       20.3               19,096             16.8%
+G12    2026-12-23 niu_top      global     -165.9   -14.3      3.1      86,307    19,096             16.8%
+T11    2026-12-23 niu_top      placement  -237.7   -1.0       20.1               18,539             16.2%
+G13    2026-12-23 niu_top      global     -438.2   -10.0      3.1      62,378    18,539             16.2%
+T13    2026-12-23 niu_top      placement  -392.4   -2.3       20.1               19,338             16.9%
+G15    2026-12-23 niu_top      global     -597.6   -21.6      3.1      252,963   19,338             16.9%
+T14    2026-12-23 niu_top      placement  +3.9     0.0        18.8               18,683             16.5%
+G16    2026-12-23 niu_top      global     -165.6   -7.5       1.9      78,141    18,683             16.5%
+T15    2026-12-23 niu_top      placement  -209.2   -12.6      18.8               18,685             16.5%
+G17    2026-12-23 niu_top      global                                 106,844   18,685             16.5%
+T16    2026-12-23 niu_top      placement  +3.9     0.0        18.8               18,677             16.5%
+G18    2026-12-23 niu_top      global     -165.4   -3.4       1.9      78,106    18,677             16.5%
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
@@ -104,7 +128,14 @@ and D2, and K20 clocks it after the stopped trees K18 and K19
 T5, K21 and G8 are a trial of the top on a die widened to 12 um side
 channels, with a strip width set outside the committed flow, and T6 a
 trial of placement regions for the top's units that stopped in global
-placement (``routing.rst``). X1's figures
+placement (``routing.rst``). L9, K22 and R5 (lane) and E11, K23 and G9 (engine) rebuild both
+partitions with M5 straps every 1.08 um over the memories; their detailed
+routes are recorded in ``routing.rst``. T7 to T16 are trials of the top's
+placement on views taken from L9 and E11 (``ABSTRACT_FROM=3_place``), and
+G10 to G18 their global routes with three congestion iterations and no
+clock tree (``routing.rst``, Top placement against the strips). T7 stopped
+in legalization (DPL-0036), and T12 in global placement (GPL-0305).
+X1's figures
 are those of the timing ECO's repair on the lane's routed parasitics,
 before its detailed route failed, so no database holds them. The sign-off
 runs SO1 to SO4 are in ``signoff.rst``. The records of the runs that decided something are in

@@ -20,13 +20,18 @@ partitions are routed, filled and streamed to GDS (runs D1, D2), and each
 has a full sign-off run (SO3, SO4) whose misses are listed in
 `signoff/pending`: the last 36 to 38 ps of setup at the sign-off period,
 slew on a few dozen pins, and 1.6 to 1.9% of static drop at a memory
-against 1.5%. The top is placed on the routed partitions' views and
-clocked (T4, K20), but not routed: its clock tree is not yet balanced with
-the partitions, and its global route overflows beside the side channels (G7).
+against 1.5%. The top is not routed. Its cells are now held to the
+strips and its transmit buffers to the channels, which took its global
+route overflow from 166,036 (G7) to 78,106 (G18, on views of the placed
+partitions), but the north strip is still over its M4 tracks at one
+transmit buffer, and the clock tree is not balanced with the partitions.
 
 RTL freeze is declared: the RTL as committed is frozen, with the outline
 below (Design Plan, RTL freeze). Later RTL changes need a reason from a
-report, a review finding or a failing test. The partitions' outlines are
+report, a review finding or a failing test. One has followed, for the
+top's global route: the transmit heads now meet in a chain of merge
+stages, one beside each buffer, with the same behaviour at the ports
+(G10 and G11). The partitions' outlines are
 fixed; the top's first global route overflows beside the narrow side
 channels (G7), so the die may still widen at 2:1 and the partitions' side
 pins may move, neither of which changes the RTL.
@@ -69,8 +74,8 @@ top on the partitions' abstracts, are estimates.
 | Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | pass on both partitions | SO3, SO4 |
 | Scan shift through every chain | every chain | 4 of 4 on each partition, 1,190 to 1,578 flops a chain | `make scan-shift`, D1, D2 |
 | DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | lane 1,089 of 1,424, engine 755 of 819 | `make dr12`, D2, D1 |
-| Top clock tree and route | balanced with the partitions, routed | -120.9 ps setup, -97.2 ps hold after the tree; global route overflow 166,036 | K20, G7 |
-| DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | overflow 166,036 (beside the side channels); strips within tracks, peak use M2 51.8%, M4 89.5%, M6 75.7% | G7, `make strip-usage` |
+| Top clock tree and route | balanced with the partitions, routed | placed at +3.9 ps on views of the placed partitions; not clocked or routed on the current flow (last tree K20: -120.9 ps setup, -97.2 ps hold) | T16, K20 |
+| DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | overflow 78,106 with three congestion iterations (166,036 on G7); north strip peak M2 64.5%, M4 102.4%, M6 80.0%, south channel 43.2%, 80.6%, 65.6% | G18, `make strip-usage` |
 
 ## Running it
 
