@@ -253,6 +253,8 @@ T14   G16   and their ports over the channels, incremental         +3.9 ps    78
             placement after the move
 T15   G17   merge stages moved into the channels too               -209.2 ps  106,844
 T16   G18   T14 as committed                                       +3.9 ps    78,106
+T17   G19   top 40 um of each channel left open for the read       -89.4 ps   76,657
+            multiplexers
 ===== ===== ===================================================== ========== ==========
 
 With soft blockages the top's cells left the channels between
@@ -285,7 +287,9 @@ at the channel's mouth, where M4 in the north strip needs 253 of its 247
 tracks at x = 99.8 um (``make strip-usage`` on G18; peak M2 64.5%, M6
 80.0%; south channel M2 43.2%, M4 80.6%, M6 65.6%). Moving the merge
 stages into the channels as well (T15) made the chain turn down and up
-again and was reverted.
+again and was reverted. Leaving the top 40 um of each channel open (T17)
+let the read multiplexers follow the buffer down, but took only 1,449 off
+the overflow and cost 93 ps of placed slack, so it was reverted too.
 
 On G18 the overflow lies in the lanes within 10 um of their north edges
 (11,414 vertical, 4,884 horizontal of the listed cells) and deeper
@@ -294,10 +298,10 @@ channel mouths. The same placement routed with the router's reserve
 lowered to 10% above M2 and 30% on M2 overflows by 34,723, so the
 strip's tracks alone do not close it either. The flow's stages from the
 clock tree on have not been run on these placements, and the top stays
-without a route that DR10 accepts. The next changes to judge are letting
-the read multiplexers into the channel below the buffer, and the
-ejection bus's Steiner trunk, whose drops into each lane's pin band
-cross the transmit buffers' mouths.
+without a route that DR10 accepts. The next change to judge is the
+ejection bus, whose 140 nets each drive all four lanes' pin bands from one
+buffer at the west end of the strip, and whose drops into each band cross
+the transmit buffers' mouths.
 
 .. figure:: images/niu_top_3_place_north_strip.png
 

@@ -97,6 +97,8 @@ T15    2026-12-23 niu_top      placement  -209.2   -12.6      18.8              
 G17    2026-12-23 niu_top      global                                 106,844   18,685             16.5%
 T16    2026-12-23 niu_top      placement  +3.9     0.0        18.8               18,677             16.5%
 G18    2026-12-23 niu_top      global     -165.4   -3.4       1.9      78,106    18,677             16.5%
+T17    2026-12-23 niu_top      placement  -89.4    -0.3       19.8               18,797             16.6%
+G19    2026-12-23 niu_top      global     -241.8   -12.1      3.2      76,657    18,797             16.6%
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
