@@ -298,10 +298,13 @@ channel mouths. The same placement routed with the router's reserve
 lowered to 10% above M2 and 30% on M2 overflows by 34,723, so the
 strip's tracks alone do not close it either. The flow's stages from the
 clock tree on have not been run on these placements, and the top stays
-without a route that DR10 accepts. The next change to judge is the
-ejection bus, whose 140 nets each drive all four lanes' pin bands from one
-buffer at the west end of the strip, and whose drops into each band cross
-the transmit buffers' mouths.
+without a route that DR10 accepts. The lane's north pins stand in 26 um
+of its 86.8 um edge (x = 28.6 to 54.6 um in the lane's LEF, the 128
+ejection flit pins in 12 um between them), so every one of the ejection
+bus's 140 nets drops into the same narrow band of each lane, with the
+receive nets rising beside it. Spreading the lanes' north pins over the
+whole edge is the next change to judge, and it needs the partitions
+placed and routed again.
 
 .. figure:: images/niu_top_3_place_north_strip.png
 
