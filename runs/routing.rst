@@ -255,6 +255,8 @@ T15   G17   merge stages moved into the channels too               -209.2 ps  10
 T16   G18   T14 as committed                                       +3.9 ps    78,106
 T17   G19   top 40 um of each channel left open for the read       -89.4 ps   76,657
             multiplexers
+T18   G20   T16 with the lane's north pins spread over its whole   +4.7 ps    81,424
+            edge in a copy of its LEF
 ===== ===== ===================================================== ========== ==========
 
 With soft blockages the top's cells left the channels between
@@ -302,9 +304,12 @@ without a route that DR10 accepts. The lane's north pins stand in 26 um
 of its 86.8 um edge (x = 28.6 to 54.6 um in the lane's LEF, the 128
 ejection flit pins in 12 um between them), so every one of the ejection
 bus's 140 nets drops into the same narrow band of each lane, with the
-receive nets rising beside it. Spreading the lanes' north pins over the
-whole edge is the next change to judge, and it needs the partitions
-placed and routed again.
+receive nets rising beside it. A trial with those pins spread evenly over
+the edge in a copy of the lane's LEF (T18, G20) overflowed by 81,424,
+so the narrow band is not the cause either, and the partitions keep their
+pins. All of these routes stop after three congestion iterations, and
+whether more iterations would clear what is left has not been measured
+on the current placement.
 
 .. figure:: images/niu_top_3_place_north_strip.png
 
