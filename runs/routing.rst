@@ -257,6 +257,7 @@ T17   G19   top 40 um of each channel left open for the read       -89.4 ps   76
             multiplexers
 T18   G20   T16 with the lane's north pins spread over its whole   +4.7 ps    81,424
             edge in a copy of its LEF
+T16   G21   T16 with ten congestion iterations                     +3.9 ps    71,920
 ===== ===== ===================================================== ========== ==========
 
 With soft blockages the top's cells left the channels between
@@ -307,9 +308,11 @@ bus's 140 nets drops into the same narrow band of each lane, with the
 receive nets rising beside it. A trial with those pins spread evenly over
 the edge in a copy of the lane's LEF (T18, G20) overflowed by 81,424,
 so the narrow band is not the cause either, and the partitions keep their
-pins. All of these routes stop after three congestion iterations, and
-whether more iterations would clear what is left has not been measured
-on the current placement.
+pins. The committed placement T16 routed with ten congestion iterations
+in place of three (G21, 16 minutes) still overflows by 71,920, so what is
+left is not a matter of the router's effort: the top's cells and nets
+still need more horizontal tracks in the north strip than it has, and
+the next trials are to be judged on that count before any route.
 
 .. figure:: images/niu_top_3_place_north_strip.png
 

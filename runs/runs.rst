@@ -99,6 +99,7 @@ T16    2026-12-23 niu_top      placement  +3.9     0.0        18.8              
 G18    2026-12-23 niu_top      global     -165.4   -3.4       1.9      78,106    18,677             16.5%
 T17    2026-12-23 niu_top      placement  -89.4    -0.3       19.8               18,797             16.6%
 G19    2026-12-23 niu_top      global     -241.8   -12.1      3.2      76,657    18,797             16.6%
+G21    2026-12-23 niu_top      global     -355.1   -11.6      1.9      71,920    18,677             16.5%
 T18    2026-12-23 niu_top      placement  +4.7     0.0        19.4               18,727             16.5%
 G20    2026-12-23 niu_top      global     -162.7   -7.4       2.7      81,424    18,727             16.5%
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
