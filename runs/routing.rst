@@ -227,6 +227,39 @@ placement stopped with RePlAce divergence (GPL-0307), with and without
 its routability mode, so the trial has no placement to judge. It ran in a
 scratch copy, and the flow has no regions yet.
 
+Partitions rebuilt with memory straps (D3, D4)
+----------------------------------------------
+
+The static drop of both partitions peaked at a memory (1.79% and 1.91% in
+SO3 and SO4), because the core's M5 straps, one pair every 5.4 um, crossed
+a two-port macro only once or twice for each net, and every milliampere of
+the memory went down through those few via stacks onto its M4 bars. The
+memory grid now adds M5 straps every 1.08 um over each memory and joins
+them to the M4 bars and the M6 straps (192 vias under the descriptor
+macro at the floorplan, against 23). Both partitions were rebuilt with it
+from synthesis.
+
+============ ========= ========= ========== ============ ==========
+Run          Level     Threads   Route      Violations   Setup, hold
+                                 time (s)   left         at 1000 ps
+============ ========= ========= ========== ============ ==========
+D2 (before)  lane      8         13,394     2            -79.9, +25.2
+D3           lane      8         11,047     1            -71.2, +22.3
+D1 (before)  engine    4         14,160     0            -99.9, +4.7
+D4           engine    4         15,508     0            -103.6, +12.6
+============ ========= ========= ========== ============ ==========
+
+The lane's remaining marker is the M5 spacing at its south edge between
+the clock pin and the refill pin beside it (43.42 um), which D2 also had;
+sign-off's own router check finds no violation on D3 (run SO5). The
+lane's drop fell to 0.50% on VDD and 0.48% on VSS at the ejection queue
+memory (SO5). Worst setup stayed within a few picoseconds of the earlier
+routes, but the total grew (lane -4.0 ns against -1.8, engine -5.2 against
+-2.4), and DR12 now fails on both (``make dr12``: lane 2,364 cells on the
+worst paths of 468 failing endpoints against 1,446, engine 1,305 on 273
+against 832). Scan shift passes through all four chains of each
+(``make scan-shift`` on D3 and D4).
+
 Top placement against the strips (T7 to T16)
 --------------------------------------------
 

@@ -81,6 +81,8 @@ R5     2026-12-23 niu_lane     global     -119.9   -19.9      -47.4    0        
 R5     2026-12-23 niu_lane     repair     -34.0    -0.1       -12.5              48,202             60.0%
 G9     2026-12-23 niu_engine   global     -108.5   -27.3      -30.4    0         26,673             64.2%
 G9     2026-12-23 niu_engine   repair     -83.3    -1.1       2.7                27,755             65.6%
+D3     2026-12-23 niu_lane     final      -71.2    -4.0       22.3               48,202             60.0%
+D4     2026-12-23 niu_engine   final      -103.6   -5.2       12.6               27,755             65.6%
 T8     2026-12-23 niu_top      placement  -34.2    -0.1       20.7               17,723             16.3%
 G10    2026-12-23 niu_top      global     -189.8   -14.4      3.4      101,504   17,723             16.3%
 T9     2026-12-23 niu_top      placement  -56.0    -0.1       21.0               18,641             16.5%
@@ -134,8 +136,9 @@ T5, K21 and G8 are a trial of the top on a die widened to 12 um side
 channels, with a strip width set outside the committed flow, and T6 a
 trial of placement regions for the top's units that stopped in global
 placement (``routing.rst``). L9, K22 and R5 (lane) and E11, K23 and G9 (engine) rebuild both
-partitions with M5 straps every 1.08 um over the memories; their detailed
-routes are recorded in ``routing.rst``. T7 to T16 are trials of the top's
+partitions with M5 straps every 1.08 um over the memories, and D3 and D4
+are their detailed routes, filled, extracted and streamed to GDS
+(``routing.rst``). T7 to T16 are trials of the top's
 placement on views taken from L9 and E11 (``ABSTRACT_FROM=3_place``), and
 G10 to G18 their global routes with three congestion iterations and no
 clock tree (``routing.rst``, Top placement against the strips). T7 stopped

@@ -21,15 +21,15 @@ niu_lane,bench_eject_flits_per_kcycle,1000
 niu_lane,bench_interleave_eject_flits_per_kcycle,1000
 niu_lane,bench_interleave_reinject_flits_per_kcycle,1000
 niu_lane,bench_reinject_flits_per_kcycle,1000
-niu_lane,cell_area_um2,6185.71
+niu_lane,cell_area_um2,6237.88
 niu_lane,core_area_um2,16597.4
 niu_lane,die_area_um2,17208.4
 niu_lane,excepted_endpoints,0
 niu_lane,exceptions,2
-niu_lane,hold_slack_ns,0.001802
+niu_lane,hold_slack_ns,-0.006364
 niu_lane,period_ns,1.0416
-niu_lane,power_mw,50.1421
-niu_lane,setup_slack_ns,-0.03826
+niu_lane,power_mw,50.2058
+niu_lane,setup_slack_ns,-0.029573
 niu_lane,synth_cells,39845
 niu_lane,timed_endpoints,27532
-niu_lane,wire_length_um,394071
+niu_lane,wire_length_um,401118

@@ -17,6 +17,9 @@ SO3       niu_engine   D1             FAIL: ir, slack, clocks, electrical (run w
                                       ``--record``, which wrote ``runs/signoff.csv``)
 SO4       niu_lane     D2             FAIL: routing, ir, slack, clocks, electrical (run
                                       with ``--record``)
+SO5       niu_lane     D3             FAIL: routing, ir (both only on pending rows that
+                                      nothing fails under any more); open: slack,
+                                      clocks, electrical (``--record``)
 ========= ============ ============== ==================================================
 
 SO1 failed ``structure`` on 70 constant outputs (the AXI burst fields, the
@@ -232,3 +235,97 @@ endpoints and 755 cells against 819; both pass. ``make scan-shift`` on each
 routed database: all four chains of the lane (1,577 to 1,578 flops) and of
 the engine (1,190 to 1,193) shift the pattern through with no wrong or
 unknown bit (``reports/niu_lane_dr12.txt`` and the others beside it).
+
+SO5, lane, rebuilt with memory straps
+-------------------------------------
+
+SO5 runs on D3, the lane rebuilt with M5 straps every 1.08 um over its
+memories (``routing.rst``). The static drop fell from 1.91% to 0.50% and
+the router check found no violation, so ``routing`` and ``ir`` fail only
+because their pending rows had nothing left to hold; those rows are
+removed. Setup misses by 29.6 ps on 4 endpoints, hold by 6.4 ps at FF on
+14 scan shift paths, 72 pins exceed the slew limit at SS and 11 clock pins
+the clock slew limit at TT; each stands in ``signoff/pending``.
+
+::
+
+   signoff 1.6d: niu_lane (block, asap7); logs in build/signoff/niu_lane
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 39 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  design       14 of 14 items passed, 79 s
+   PASS  crossings    2 of 2 items passed, 80 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   PASS  equiv        6 of 6 items passed, 185 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   PASS  parasitics   3 of 3 items passed, 195 s
+   OPEN  electrical   7 of 13 items passed, 197 s
+           fail slew/func/SS: 72 pins over; worst _48436_/A1 0.5904 ns (at most 0.32), place6743/A 0.5316 ns (at most 0.32) [open: 33 pins over the 320 ps slew limit at SS, worst 573 ps, 6 at TT and 1 at FF, run SO4; left for the timing ECO's slew repair]
+           fail slew/func/TT: 4 pins over; worst _48436_/A1 0.4216 ns (at most 0.32), _48523_/A1 0.3434 ns (at most 0.32) [open: 33 pins over the 320 ps slew limit at SS, worst 573 ps, 6 at TT and 1 at FF, run SO4; left for the timing ECO's slew repair]
+           fail slew/func/FF: 1 pins over; worst _48436_/A1 0.3429 ns (at most 0.32) [open: 33 pins over the 320 ps slew limit at SS, worst 573 ps, 6 at TT and 1 at FF, run SO4; left for the timing ECO's slew repair]
+           fail slew/shift/SS: 72 pins over; worst _48436_/A1 0.5904 ns (at most 0.32), place6743/A 0.5316 ns (at most 0.32) [open: 33 pins over the 320 ps slew limit at SS, worst 573 ps, 6 at TT and 1 at FF, run SO4; left for the timing ECO's slew repair]
+           fail slew/shift/TT: 4 pins over; worst _48436_/A1 0.4216 ns (at most 0.32), _48523_/A1 0.3434 ns (at most 0.32) [open: 33 pins over the 320 ps slew limit at SS, worst 573 ps, 6 at TT and 1 at FF, run SO4; left for the timing ECO's slew repair]
+           fail slew/shift/FF: 1 pins over; worst _48436_/A1 0.3429 ns (at most 0.32) [open: 33 pins over the 320 ps slew limit at SS, worst 573 ps, 6 at TT and 1 at FF, run SO4; left for the timing ECO's slew repair]
+           note: neither Liberty nor the SDC limits fanout
+   OPEN  slack        33 of 36 items passed, 208 s
+           fail setup/func/SS: -0.029573 ns (at least 0), u_drain.capture_bank[0]_reg/QN to drain_out_beat_data[254]_reg/D; 4 of 13354 endpoints miss, by 0.0436 ns in all [open: setup -38.3 ps at SS against 1041.6 ps on one endpoint, u_drain.schedule_buffer[5]_reg to drain_out_beat_data[245]_reg (row drain_select_fanout), run SO4; hold met]
+           fail hold/func/FF: -0.006364 ns (at least 0), u_ingress.entries[2].data[87]_reg/QN to u_ingress.entries[1].data[69]_reg/SI; 14 of 13354 endpoints miss, by 0.02256 ns in all [open: setup -38.3 ps at SS against 1041.6 ps on one endpoint, u_drain.schedule_buffer[5]_reg to drain_out_beat_data[245]_reg (row drain_select_fanout), run SO4; hold met]
+           fail hold/shift/FF: -0.006364 ns (at least 0), u_ingress.entries[2].data[87]_reg/QN to u_ingress.entries[1].data[69]_reg/SI; 14 of 13354 endpoints miss, by 0.02256 ns in all [open: setup -38.3 ps at SS against 1041.6 ps on one endpoint, u_drain.schedule_buffer[5]_reg to drain_out_beat_data[245]_reg (row drain_select_fanout), run SO4; hold met]
+           note: paths that touch fakeram_256x128, fakeregfile_64x64 are estimates: the timing views are typical only
+           note: the worst paths are in build/signoff/niu_lane/timing/MODE/CORNER/setup.rpt and hold.rpt
+   PASS  corners      11 of 11 items passed, 210 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  lvs          7 of 7 items passed, 364 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeregfile_64x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  coverage     3 of 3 items passed, 431 s
+           note: 15 points in constant functions, or in code that constants switch off, are not counted
+   PASS  bench        15 of 15 items passed, 629 s
+           note: tested through a level above, as niu_tb.dut.u_lane0, niu_tb.dut.u_lane1, niu_tb.dut.u_lane2, niu_tb.dut.u_lane3
+   PASS  macros       11 of 11 items passed, 717 s
+           note: fakeregfile_128x64 is not placed at this level, so its views were not compared
+   PASS  power        3 of 3 items passed, 1082 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeregfile_64x64, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   FAIL  routing      6 of 7 items passed, 1212 s
+           fail pending/*: nothing fails under the pending row niu_lane:routing: remove the row
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   FAIL  ir           2 of 3 items passed, 1242 s
+           fail pending/*: nothing fails under the pending row niu_lane:ir: remove the row
+           note: static, with ideal supplies: VDD over its 37 pin shapes on M6; VSS over its 37 pin shapes on M6
+   PASS  drc          3 of 3 items passed, 1486 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeregfile_64x64
+           note: the deck ran on 36 of the die's 180 windows; --seed draws others
+           note: 19865 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  gatesim      24 of 24 items passed, 1489 s
+   PASS  mutants      2 of 2 items passed, 1698 s
+           note: survivor 9 (all): rtl/lane/niu_lane_control.v:341: u_staging.sw_entries[3].slot[3] stuck at 0 in '{1'b0, slot} - {1'b0, nominee_block}', in the logic of u_control.nominee_check_entry[3].distance_full (Yosys's $sub, pin A, bit 3 of 5)
+           note: survivor 11 (all): rtl/lane/niu_lane_control.v:704: 'head_reserved <= 6'd44' stuck at 0, in the logic of u_control.queue_state[14].lend_open
+           note: survivor 18 (all): rtl/lane/niu_lane_staging.v:287: u_staging.sw_entries[2].slot[1] stuck at 1 (Yosys's $dff, pin Q, bit 1 of 5)
+           note: survivor 91 (control): rtl/lane/niu_lane_control.v:723: '!ev_direct_done[q]' stuck at 0 in 'ev_direct[q] && !ev_direct_done[q]', in the logic of u_control.queue_state[6].direct_new
+           note: survivor 99 (control): rtl/lane/niu_lane_eject_queue.v:28: '(count == 7'd1) && read_block' stuck at 0, in the logic of u_eject_queue.backlog
+           note: survivor 101 (control): rtl/lane/niu_lane.v:513: error stuck at 0
+           note: survivor 108 (control): rtl/lane/niu_lane_control.v:720: u_control.queue_state[1].credit[2] inverted in 'credit - 7'd1', in the logic of u_control.queue_state[1].credit_taken (Yosys's $sub, pin A, bit 2 of 7)
+           note: survivor 109 (control): rtl/lane/niu_lane_control.v:720: u_control.queue_state[10].credit[3] stuck at 0 in 'credit - 7'd1', in the logic of u_control.queue_state[10].credit_taken (Yosys's $sub, pin A, bit 3 of 7)
+   PASS  exceptions   3 of 3 items passed, 1821 s
+   OPEN  clocks       8 of 10 items passed, 1822 s
+           fail slew/func/TT: 67.866 ps (at most 60), u_staging.sw_data[1][62]_reg/CLK; 11 of 6311 pins over [open: clock slew at TT 82.7 ps against 60 ps at u_staging.sw_data[0][61]_reg/CLK, 28 of 6,311 clock pins over, run SO4]
+           fail slew/shift/TT: 67.866 ps (at most 60), u_staging.sw_data[1][62]_reg/CLK; 11 of 6311 pins over [open: clock slew at TT 82.7 ps against 60 ps at u_staging.sw_data[0][61]_reg/CLK, 28 of 6,311 clock pins over, run SO4]
+   PASS  constrained  19 of 19 items passed, 1822 s
+   PASS  sdc          20 of 20 items passed, 1824 s
+   PASS  rtl          6 of 6 items passed, 2001 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_eject_flits_per_kcycle=1000 bench_reinject_flits_per_kcycle=1000 bench_bypass_latency_cycles=4 bench_interleave_eject_flits_per_kcycle=1000 bench_interleave_reinject_flits_per_kcycle=1000 synth_cells=39845 die_area_um2=17208 core_area_um2=16597 cell_area_um2=6237.9 wire_length_um=4.0112e+05 power_mw=50.206 period_ns=1.0416 setup_slack_ns=-0.029573 hold_slack_ns=-0.006364 timed_endpoints=27532 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL niu_lane (not signed off): 22 passed; failed: routing, ir; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
