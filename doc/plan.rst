@@ -509,6 +509,13 @@ Partitions route signals and supplies up to M6, and the top up to M7.
 Static IR drop is computed with 4 mW for each 256x128 macro and 2 mW for each
 two-port macro, added to the logic's power on the workload run.
 
+The core's M5 and M6 straps stand in pairs every 5.4 um. A memory draws its
+current from M4 bars across its width, and at that pitch a two-port macro
+8.36 um wide is crossed by only one or two M5 straps of each net, which put
+the partitions' worst drop at a memory (1.8 to 1.9% in the first sign-off
+runs). Every memory therefore has M5 straps of its own every 1.08 um, joined
+to its M4 bars and to the M6 straps above (0.50% on the lane in run SO5).
+
 Budgets
 =======
 

@@ -146,7 +146,7 @@ in legalization (DPL-0036), and T12 in global placement (GPL-0305).
 X1's figures
 are those of the timing ECO's repair on the lane's routed parasitics,
 before its detailed route failed, so no database holds them. The sign-off
-runs SO1 to SO4 are in ``signoff.rst``. The records of the runs that decided something are in
+runs SO1 to SO6 are in ``signoff.rst``. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and
 pictures of every level's floorplan and placement in ``images/``.

@@ -20,6 +20,9 @@ SO4       niu_lane     D2             FAIL: routing, ir, slack, clocks, electric
 SO5       niu_lane     D3             FAIL: routing, ir (both only on pending rows that
                                       nothing fails under any more); open: slack,
                                       clocks, electrical (``--record``)
+SO6       niu_engine   D4             FAIL: ir (only on its pending row, which nothing
+                                      fails under any more); open: slack, clocks,
+                                      electrical (``--record``)
 ========= ============ ============== ==================================================
 
 SO1 failed ``structure`` on 70 constant outputs (the AXI burst fields, the
@@ -329,3 +332,87 @@ the clock slew limit at TT; each stands in ``signoff/pending``.
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    figures: bench_eject_flits_per_kcycle=1000 bench_reinject_flits_per_kcycle=1000 bench_bypass_latency_cycles=4 bench_interleave_eject_flits_per_kcycle=1000 bench_interleave_reinject_flits_per_kcycle=1000 synth_cells=39845 die_area_um2=17208 core_area_um2=16597 cell_area_um2=6237.9 wire_length_um=4.0112e+05 power_mw=50.206 period_ns=1.0416 setup_slack_ns=-0.029573 hold_slack_ns=-0.006364 timed_endpoints=27532 exceptions=2 excepted_endpoints=0
    SIGNOFF FAIL niu_lane (not signed off): 22 passed; failed: routing, ir; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+SO6, engine, rebuilt with memory straps
+---------------------------------------
+
+SO6 runs on D4, the engine rebuilt with the memory straps. The static drop
+fell from 1.79% to 0.47% on VDD and 0.49% on VSS, hold is met at every
+corner, and 20 pins exceed the slew limit against 77. Setup is worse than
+on D1: 67.3 ps short on 28 endpoints, the worst from ``axi_rdata[224]``
+through a hold buffer into the reorder buffer's input register, and the
+AXI write data outputs miss by 51.9 ps. Each stands in ``signoff/pending``.
+
+::
+
+   signoff 1.6d: niu_engine (block, asap7); logs in build/signoff/niu_engine
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 21 s
+   PASS  grid         7 of 7 items passed, 29 s
+   PASS  size         2 of 2 items passed, 36 s
+           note: the design has 18569 of the 40000 cells planned
+   PASS  structure    7 of 7 items passed, 45 s
+           note: constant outputs that are listed: 70
+           note: unread inputs that are listed: 7
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  equiv        6 of 6 items passed, 161 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   PASS  lvs          7 of 7 items passed, 217 s
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64, fakeregfile_64x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  macros       11 of 11 items passed, 251 s
+           note: fakeram_256x128 is not placed at this level, so its views were not compared
+   PASS  crossings    2 of 2 items passed, 267 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   PASS  routing      6 of 6 items passed, 426 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   OPEN  electrical   11 of 13 items passed, 511 s
+           fail slew/func/SS: 20 pins over; worst u_refill.deliver_pointer[3][2]_reg/SI 0.443 ns (at most 0.32), _22256_/A1 0.4082 ns (at most 0.32) [open: 77 pins over the 320 ps slew limit at SS, worst 447 ps at u_refill.hold_data[8]_reg/SI, 46 at TT and 37 at FF, run SO3; left for the timing ECO's slew repair]
+           fail slew/shift/SS: 20 pins over; worst u_refill.deliver_pointer[3][2]_reg/SI 0.443 ns (at most 0.32), _22256_/A1 0.4082 ns (at most 0.32) [open: 77 pins over the 320 ps slew limit at SS, worst 447 ps at u_refill.hold_data[8]_reg/SI, 46 at TT and 37 at FF, run SO3; left for the timing ECO's slew repair]
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 512 s
+   PASS  corners      11 of 11 items passed, 513 s
+           note: one set of RC rules serves the slow and the fast corner
+   OPEN  slack        34 of 36 items passed, 514 s
+           fail setup/func/SS: -0.06733 ns (at least 0), axi_rdata[224] to u_refill.r_data[224]_reg/D; 28 of 9964 endpoints miss, by 0.6091 ns in all [open: setup -35.7 ps at SS against 1041.6 ps (5 of 9,964 endpoints, axi_arready into the read queue's head clock-gate enable), output setup -8.8 ps (axi_wdata[19]), hold -14.9 ps at SS and -12.6 ps at FF (2 endpoints, axi_rdata[187] into its capture register), run SO3; left for the timing ECO]
+           fail output_setup/func/SS: -0.051928 ns (at least 0), axi_wdata[10]_reg/QN to axi_wdata[10]; 7 of 640 endpoints miss, by 0.2042 ns in all [open: setup -35.7 ps at SS against 1041.6 ps (5 of 9,964 endpoints, axi_arready into the read queue's head clock-gate enable), output setup -8.8 ps (axi_wdata[19]), hold -14.9 ps at SS and -12.6 ps at FF (2 endpoints, axi_rdata[187] into its capture register), run SO3; left for the timing ECO]
+           note: paths that touch fakeregfile_128x64, fakeregfile_64x64 are estimates: the timing views are typical only
+           note: the worst paths are in build/signoff/niu_engine/timing/MODE/CORNER/setup.rpt and hold.rpt
+   PASS  bench        15 of 15 items passed, 872 s
+           note: tested through a level above, as niu_tb.dut.u_engine
+   PASS  power        3 of 3 items passed, 912 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeregfile_128x64, fakeregfile_64x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   FAIL  ir           2 of 3 items passed, 1023 s
+           fail pending/*: nothing fails under the pending row niu_engine:ir: remove the row
+           note: static, with ideal supplies: VDD over its 38 pin shapes on M6; VSS over its 37 pin shapes on M6
+   PASS  exceptions   3 of 3 items passed, 1050 s
+   OPEN  clocks       8 of 10 items passed, 1051 s
+           fail slew/func/TT: 82.223 ps (at most 60), push_ring[0]_reg/CLK; 1 of 4769 pins over [open: clock slew at TT 106.2 ps against 60 ps at push_ring[0]_reg/CLK, 6 of 4,769 clock pins over, run SO3]
+           fail slew/shift/TT: 82.223 ps (at most 60), push_ring[0]_reg/CLK; 1 of 4769 pins over [open: clock slew at TT 106.2 ps against 60 ps at push_ring[0]_reg/CLK, 6 of 4,769 clock pins over, run SO3]
+   PASS  constrained  19 of 19 items passed, 1051 s
+   PASS  sdc          20 of 20 items passed, 1054 s
+   PASS  coverage     3 of 3 items passed, 1060 s
+   PASS  rtl          6 of 6 items passed, 1286 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   PASS  drc          3 of 3 items passed, 1443 s
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64, fakeregfile_64x64
+           note: the deck ran on 36 of the die's 80 windows; --seed draws others
+           note: 20075 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  gatesim      24 of 24 items passed, 1456 s
+   PASS  mutants      2 of 2 items passed, 1530 s
+           note: survivor 0 (all): rtl/engine/niu_engine_drain.v:213: '~&tag_busy' stuck at 1, in the logic of u_drain.go_ready
+           note: survivor 6 (all): rtl/engine/niu_engine.v:96: done_first stuck at 1
+           note: survivor 13 (all): rtl/engine/niu_engine_refill.v:215: u_buffer.r_write stuck at 0 in 'r_write & (r_write_entry == lane_entry[candidate])', in the logic of u_refill.lane_ready
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_eject_flits_per_kcycle=1000 bench_reinject_flits_per_kcycle=1000 bench_bypass_latency_cycles=4 bench_interleave_eject_flits_per_kcycle=1000 bench_interleave_reinject_flits_per_kcycle=1000 synth_cells=20021 die_area_um2=7619.6 core_area_um2=7113.2 cell_area_um2=3722.9 wire_length_um=2.2169e+05 power_mw=42.746 period_ns=1.0416 setup_slack_ns=-0.06733 hold_slack_ns=0.002813 timed_endpoints=21208 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL niu_engine (not signed off): 23 passed; failed: ir; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -12,15 +12,16 @@ The design has three levels: the top (`niu_top`), four receive lanes
 (`niu_lane`, hardened, one per core) and the spill engine (`niu_engine`,
 hardened), with 29 SRAM macros.
 
-![The receive lane routed, filled and streamed to GDS (run D2)](runs/images/niu_lane_6_final.png)
+![The receive lane routed, filled and streamed to GDS (run D3)](runs/images/niu_lane_6_final.png)
 
 The design is not signed off. RTL, testbench and constraints are complete,
 and the testbench passes with its mutant and coverage checks. Both
-partitions are routed, filled and streamed to GDS (runs D1, D2), and each
-has a full sign-off run (SO3, SO4) whose misses are listed in
-`signoff/pending`: the last 36 to 38 ps of setup at the sign-off period,
-slew on a few dozen pins, and 1.6 to 1.9% of static drop at a memory
-against 1.5%. The top is not routed. Its cells are now held to the
+partitions are routed, filled and streamed to GDS with M5 straps over
+their memories (runs D3, D4), and each has a full sign-off run (SO5, SO6)
+whose misses are listed in `signoff/pending`: 30 ps (lane) and 67 ps
+(engine) of setup at the sign-off period, 6 ps of hold on lane shift
+paths, and slew on 20 to 72 pins. Static drop is within its limit on
+both (0.50% and 0.49%, against 1.91% and 1.79% before the straps). The top is not routed. Its cells are now held to the
 strips and its transmit buffers to the channels, which took its global
 route overflow from 166,036 (G7) to 78,106 (G18, on views of the placed
 partitions), but the north strip is still over its M4 tracks at one
@@ -52,12 +53,12 @@ top on the partitions' abstracts, are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.7 ps, engine +1.5 ps; top +5.2 ps on the routed partitions' views (estimates) | L6, E7, T4 |
-| WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane -10.1 ps and +2.8 ps, engine -54.8 ps and +6.6 ps (estimates) | K17, K16 |
-| WNS and hold after repair on the global route | at least -50 ps, hold met | lane -37.8 ps and +2.1 ps, engine -73.7 ps and -32.3 ps (estimates) | R4, G5 |
-| Cells, placed, without taps | about 110,000 in all; sign-off holds each level's synthesized logic cells to 1.5 times its cap | lane 43,163, engine 21,765; logic cells at synthesis lane 37,585, engine 18,569, top 13,198 (caps 60,000, 60,000, 30,000) | L6, E7, `signoff run --only size` |
+| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.4 ps, engine +4.5 ps; top +3.9 ps on the placed partitions' views (estimates) | L9, E11, T16 |
+| WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane -12.4 ps and +2.1 ps, engine -35.5 ps and +7.0 ps (estimates) | K22, K23 |
+| WNS and hold after repair on the global route | at least -50 ps, hold met | lane -34.0 ps and -12.5 ps, engine -83.3 ps and +2.7 ps (estimates) | R5, G9 |
+| Cells, placed, without taps | about 110,000 in all; sign-off holds each level's synthesized logic cells to 1.5 times its cap | lane 42,887, engine 21,635; logic cells at synthesis lane 37,585, engine 18,569, top 13,198 (caps 60,000, 60,000, 30,000) | L9, E11, `signoff run --only size` |
 | SRAM macros | 29 | 29 (16 staging banks, 8 ejection queue halves, 1 descriptor, 4 reorder buffer) | L6, E7 |
-| Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.9%, engine 54.0% | L6, E7 |
+| Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.9%, engine 54.0% | L9, E11 |
 | Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 9.648 to 9.768 um, north strip 11.856 um, south channel 11.904 um | T4 |
 | SLVT share | at most 22% in the base | 0% at every level | L6, E7, K7 |
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
@@ -68,12 +69,12 @@ top on the partitions' abstracts, are estimates.
 | Coverage of lines and branches, all benches together | at least 90% each | top 98.9% and 98.3%, lane 99.6% and 99.3%, engine 98.4% and 96.6% | `signoff run --only coverage` |
 | Staging banks per lane | the plan's rule selects 2 (every count misses 110,000 cells) | kept at 4, listed open | S1, `make bank-count` |
 | Clock insertion inside a partition | about 280 ps of the 570 ps nominal | 320 to 370 ps at SS (estimates) | K6, K7 |
-| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | lane -38.3 ps setup on 1 endpoint, hold met; engine -35.7 ps setup on 5 endpoints, -14.9 ps hold on 2 | SO4, SO3 |
-| Routing and DRC | no violation | engine clean; lane 1 M3 spacing; kit DRC deck passes on both | SO3, SO4 |
-| Static IR drop | at most 1.5% | lane 1.91% (VSS), engine 1.79% (VDD), at a memory | SO4, SO3 |
-| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | pass on both partitions | SO3, SO4 |
-| Scan shift through every chain | every chain | 4 of 4 on each partition, 1,190 to 1,578 flops a chain | `make scan-shift`, D1, D2 |
-| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | lane 1,089 of 1,424, engine 755 of 819 | `make dr12`, D2, D1 |
+| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | lane -29.6 ps setup on 4 endpoints, -6.4 ps hold at FF on 14; engine -67.3 ps setup on 28 endpoints and -51.9 ps output setup on 7, hold met | SO5, SO6 |
+| Routing and DRC | no violation | sign-off router check clean on both; kit DRC deck passes on both | SO5, SO6 |
+| Static IR drop | at most 1.5% | lane 0.50% (VDD), engine 0.49% (VSS) | SO5, SO6 |
+| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | pass on both partitions | SO5, SO6 |
+| Scan shift through every chain | every chain | 4 of 4 on each partition, 1,190 to 1,578 flops a chain | `make scan-shift`, D3, D4 |
+| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | lane 2,364 of 1,446, engine 1,305 of 832 (both passed on the earlier routes D2, D1) | `make dr12`, D3, D4 |
 | Top clock tree and route | balanced with the partitions, routed | placed at +3.9 ps on views of the placed partitions; not clocked or routed on the current flow (last tree K20: -120.9 ps setup, -97.2 ps hold) | T16, K20 |
 | DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | overflow 78,106 with three congestion iterations (166,036 on G7); north strip peak M2 64.5%, M4 102.4%, M6 80.0%, south channel 43.2%, 80.6%, 65.6% | G18, `make strip-usage` |
 
