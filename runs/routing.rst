@@ -626,3 +626,70 @@ left of 804, and hold repair stopped at its limit of 689 cells at
 (``route_setup_repair_options``), while the tree stage keeps the stock
 moves, because the channels cannot hold the buffers that stay. No
 detailed route of the top was started on this database.
+
+Where the tree stage's overflow comes from (R9 to G53)
+------------------------------------------------------
+
+The committed route stage on G45 (R9, eight threads) spent 55 minutes in
+its incremental global route and was stopped before detailed routing.
+That route ran fifty congestion iterations, the command's default when
+none is given, so the route stage now passes the block's own count.
+
+Two global routes split the overflow of the tree stage by its steps.
+The placement T35 alone overflows by 5,076 (G49), and the tree of K34
+with its pads but before repair by 7,914 (G48, demand 826,920). After
+repair the same tree overflows by 64,046 (G43, demand 931,492). So
+repair, not the tree, adds most of it. Its last legalization moved
+cells by 24,487 um in all and raised the wire length by 7% (434,585 to
+463,834 um), because the 3,107 hold cells land on rows that the
+transmit buffers already fill.
+
+Most hold cells serve input ports. Before repair the ports miss hold at
+FF by 40 to 90 ps (median 43 ps on core 1's transmit flit, 81 ps on
+``axi_rdata``), for two reasons. The port budgets count from a
+reference register at the mean arrival, so the 5% derates act on its
+whole latency of about 420 ps at FF. And the far branches stand later
+at FF than near ones while they agree at SS, since their wire delay
+does not scale with the corner:
+
+========================= ========== ==========
+Registers (K34 tree)      SS (ps)    FF (ps)
+========================= ========== ==========
+``u_eject`` entries, west 662.1      381.2
+core 0 transmit entries   657.1      393.4
+core 1 transmit entries   654.7      417.6
+core 3 transmit entries   669.3      441.5
+AXI read slice, east      658.7      446.0
+========================= ========== ==========
+
+The kit's largest delay cell, HB4xp67, gives about 35 ps at FF and 70 ps
+at SS, so each port bit takes two or three. The tree's hold repair
+reaches its limit of 10% at about 3,100 cells in every trial below and
+leaves the rest to the route stage.
+
+============ ================================================ ========= ========== ==========
+Tree / route Change on K34's flow                             Hold      Overflow   Setup at
+                                                              cells                global (ps)
+============ ================================================ ========= ========== ==========
+K34 / G43    committed flow                                   3,107     64,046     -266.6
+K38 / G46    setup repair keeps buffers                       451       192,704    -470.5
+K39 / G47    as K38, input port registers lead by 45 ps       804       187,419    -260.3
+K40 / G50    only repaired cells legalized                    3,105     24,687     -365.1
+K41 / G51    as K40, setup repair keeps buffers               3,108     118,980    -570.9
+K42 / G52    as K40, hold margin 5 ps                         3,105     25,536     -308.9
+K43 / G53    as K42, input port registers lead by 45 ps       3,102     17,666     -293.9
+============ ================================================ ========= ========== ==========
+
+K38 and K39 failed their first legalization (DPL-0036 on 19 transmit
+entries and hold cells of channels 0 and 1) and passed with a reach of
+1,000 sites and 200 rows, which spread the cells. Keeping the
+placement's buffers in setup repair raised the wire length by about
+65,000 um in every such trial, so it was dropped. In K40 to K43 the
+cells that repair did not touch are locked while the new ones are
+legalized. Forty hold cells of the 3,333 new cells found no room within
+reach, and the second legalization of every cell then moved cells by
+1,800 um in all, against 24,487 um in K34. The lead of 45 ps keeps the
+input port registers within the 52 ps that the port skew limit allows
+and cut the overflow by another third, at the cost of more failing
+endpoints at global route (99.7 ns against 39.6 ns of TNS), which the
+route stage repairs. K43's settings are committed.

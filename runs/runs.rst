@@ -172,6 +172,21 @@ R7     2026-12-24 niu_top      repair     -253.8   -26.4      -47.8
 K37    2026-12-24 niu_top      clock tree -232.6   -3.8       -24.3              24,446             20.3%
 G45    2026-12-24 niu_top      global     -292.1   -48.8      -72.7    64,418    24,446             20.3%
 R8     2026-12-24 niu_top      repair     -234.7   -12.4      -51.8
+R9     2026-12-24 niu_top      route      stopped
+K38    2026-12-24 niu_top      clock tree -294.6   -296.3     -79.2              25,904             21.0%
+G46    2026-12-24 niu_top      global     -470.5   -694.7     -167.8   192,704   25,904             21.0%
+K39    2026-12-24 niu_top      clock tree -95.9    -25.5      -116.9             25,800             21.0%
+G47    2026-12-24 niu_top      global     -260.3   -61.8      -118.7   187,419   25,800             21.0%
+G48    2026-12-24 niu_top      global     -337.2   -80.4      -130.4   7,914     21,344             18.8%
+G49    2026-12-24 niu_top      global                                  5,076     19,886             17.6%
+K40    2026-12-24 niu_top      clock tree -236.8   -6.4       -24.2              24,439             20.3%
+G50    2026-12-24 niu_top      global     -365.1   -36.0      -51.4    24,687    24,439             20.3%
+K41    2026-12-24 niu_top      clock tree -141.2   -18.8      -12.8              25,767             21.0%
+G51    2026-12-24 niu_top      global     -570.9   -105.9     -62.0    118,980   25,767             21.0%
+K42    2026-12-24 niu_top      clock tree -236.8   -5.8       -24.2              24,439             20.3%
+G52    2026-12-24 niu_top      global     -308.9   -39.6      -55.7    25,536    24,439             20.3%
+K43    2026-12-24 niu_top      clock tree -236.8   -17.5      -59.2              24,409             20.3%
+G53    2026-12-24 niu_top      global     -293.9   -99.7      -69.0    17,666    24,409             20.3%
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
@@ -254,7 +269,13 @@ change committed and repeats K34 exactly, while its global route G45
 differs from G43 by 372 in overflow and 25.5 ps in slack, so the global
 router does not repeat exactly at four threads. R8 is the committed
 route stage's repair on G45, given like R7 before its incremental global
-route; its detailed route had not ended when this was written. The sign-off
+route; its detailed route had not ended when this was written. R9 is
+the committed route stage on G45 at eight threads, stopped in its
+incremental global route after 55 minutes. G48 routes K34's tree before
+its repair and G49 the placement T35, without timing figures since T35
+has no tree. K38 to K43 are trials of the tree's repair on T35 and G46
+to G53 their global routes (Partition routing, Where the tree stage's
+overflow comes from). The sign-off
 runs SO1 to SO6 are in ``signoff.rst``. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and

@@ -717,6 +717,7 @@ read_flow_sdc
 # Flat timing of the levels together reads hold inside a partition a few
 # picoseconds worse than the partition alone, so hold keeps a margin.
 puts "== clock: repair_timing"
+set masters [cell_masters]
 repair_timing -setup -repair_tns 100 -max_passes 6
 # Hold repair may stop at its buffer limit; what it leaves is reported
 # with the stage.
@@ -729,7 +730,7 @@ if {[info exists clock_hold_delay_cells]} {
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $clock_hold_buffer_percent} message]} {
   puts "== clock: hold repair stopped: $message"
 }
-detailed_placement
+legalize_after_repair $masters
 optimize_mirroring
 check_placement
 global_connect

@@ -25,6 +25,7 @@ estimate_parasitics -global_routing
 # on the lane it cost 79 ps of setup and 15 ps of hold.
 puts "== route: repair on global route"
 global_route -start_incremental
+set masters [cell_masters]
 if {![info exists route_setup_repair_options]} {
   set route_setup_repair_options {}
 }
@@ -34,8 +35,15 @@ repair_timing -setup -repair_tns 100 -max_passes 6 {*}$route_setup_repair_option
 if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 2} message]} {
   puts "== route: hold repair stopped: $message"
 }
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_2_congestion.rpt
+legalize_after_repair $masters
+# The incremental route takes the block's congestion iterations too, since
+# by default it runs fifty of them (over 55 minutes on the top, run R9).
+set iterations {}
+if {[info exists global_route_iterations]} {
+  set iterations [list -congestion_iterations $global_route_iterations]
+}
+global_route -end_incremental {*}$iterations -allow_congestion \
+  -congestion_report_file $build_dir/reports/5_2_congestion.rpt
 check_placement
 estimate_parasitics -global_routing
 report_stage 5_2_repair

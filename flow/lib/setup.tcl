@@ -161,3 +161,44 @@ proc read_corners {corners {vts {}}} {
     }
   }
 }
+
+# Note every cell's master before a repair
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  return $masters
+}
+
+# Legalize the cells that a repair added or resized
+# Cells that kept their master are locked meanwhile. Should a new cell find
+# no room within reach, every cell is legalized after all.
+proc legalize_repaired_cells {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [$inst getMaster]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "== legalize: [llength $locked] cells locked"
+  set failed [catch detailed_placement message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "== legalize: new cells found no room ($message), every cell legalized"
+    detailed_placement
+  }
+}
+
+# Legalize after a repair as the block asks
+proc legalize_after_repair {masters} {
+  if {[info exists ::legalize_repaired_only] && $::legalize_repaired_only} {
+    legalize_repaired_cells $masters
+  } else {
+    detailed_placement
+  }
+}

@@ -31,9 +31,12 @@ foreach part {niu_lane niu_engine} {
 }
 
 # Lead of the input ports' registers, in ps at SS
-# About 16 ps at FF, which their hold needs, and within the 52 ps that
-# port registers may stand from the mean arrival.
-set clock_port_register_lead 30
+# Before repair the input ports miss hold at FF by 40 to 90 ps, from the
+# 5% derates on about 420 ps of latency and from far branches that stand
+# late at FF (run K34). A lead of 45 ps keeps within the 52 ps that port
+# registers may stand from the mean arrival, and took the global route's
+# overflow from 25,536 to 17,666 (runs G52 and G53).
+set clock_port_register_lead 45
 
 # Branches that lead with the port registers
 # The transmit hold registers capture the entries through the read
@@ -47,13 +50,23 @@ set clock_lead_branches {u_tx_hold*}
 set clock_hold_delay_cells {HB*xp67_ASAP7_75t_R}
 
 # Hold margins at both corners, in ps
-set hold_margin 10
+# The tree's hold repair stops at its buffer limit at either margin (runs
+# K40 and K42), so the tree keeps the smaller one and the route stage the
+# partitions' 10 ps.
+set hold_margin 5
 set route_hold_margin 10
 
 # Hold buffers after the tree, as a share of the cells
 # At 30% the top's 8,600 hold buffers crowded the east edge's AXI
 # registers until legalization failed (DPL-0036, run K19).
 set clock_hold_buffer_percent 10
+
+# Legalization after repair
+# Only the cells that repair added or resized move. Legalizing every cell
+# after the tree's hold repair moved cells by 24,487 um in all and added 7%
+# to the wire length, and the global route overflowed by 64,046 (runs K34
+# and G43), against 24,687 with the other cells locked (runs K40 and G50).
+set legalize_repaired_only 1
 
 # Global route congestion iterations
 # The top's overflow is demand for the north strip's tracks, which more
