@@ -693,3 +693,31 @@ input port registers within the 52 ps that the port skew limit allows
 and cut the overflow by another third, at the cost of more failing
 endpoints at global route (99.7 ns against 39.6 ns of TNS), which the
 route stage repairs. K43's settings are committed.
+
+Slew ECO on the engine (X11)
+----------------------------
+
+The partitions' last sign-off misses are slew at SS (35 engine pins,
+worst 359 ps) and clock-pin slew at TT (21 engine pins, 85.7 ps, run
+SO10). A trial round on the engine's timing ECO database X10, written
+outside the committed flow, found three scan flops whose QN drives 90 to
+115 um of wire to the next SI pin, one BUFx6f with 129 loads, and clock
+leaves whose wires, not their drivers, set the slew
+(``push_ring[0]_reg/CLK`` reads 85.7 ps under a BUFx12f whose own output
+slew is 10 to 24 ps). It moved 22 of the 36 sinks of one leaf and 1 of 5
+of another to new buffers, upsized two memory clock buffers and let
+``repair_design -slew_margin 10`` add 9 buffers, 15 cells in all, after
+which the estimate showed no slew miss. Only the 32 changed nets were
+routed again, with every other net held as a special net. The router
+converged to 4 violations and then stopped with a segmentation fault
+while writing its access points back to the database::
+
+   drt::io::Writer::updateDbAccessPoints -> odb::dbITerm::setAccessPoint
+
+No database was written, so the round has no sign-off figures, and the
+lane was not tried. Incremental routing without held nets went back to
+passes over the whole block (60% of the first pass in 17 minutes), and
+skipping pin access stopped at once on the new cells (DRT-0218). The
+clock buffers had been upsized by ``swapMaster`` rather than through the
+resizer, which is the first suspect for the crash. The slew rows stay
+open in the sign-off pending list.

@@ -187,6 +187,10 @@ K42    2026-12-24 niu_top      clock tree -236.8   -5.8       -24.2             
 G52    2026-12-24 niu_top      global     -308.9   -39.6      -55.7    25,536    24,439             20.3%
 K43    2026-12-24 niu_top      clock tree -236.8   -17.5      -59.2              24,409             20.3%
 G53    2026-12-24 niu_top      global     -293.9   -99.7      -69.0    17,666    24,409             20.3%
+K44    2026-12-24 niu_top      clock tree -236.8   -16.1      -59.2              24,406             20.3%
+G54    2026-12-24 niu_top      global     -304.2   -46.7      -68.4    17,422    24,406             20.3%
+R10    2026-12-24 niu_top      repair     -317.8   -66.6      -201.0             25,243             20.7%
+X11    2026-12-24 niu_engine   ECO        stopped
 ====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
 
 Utilization is cells and taps over the core less its macros. Cell counts
@@ -275,7 +279,10 @@ incremental global route after 55 minutes. G48 routes K34's tree before
 its repair and G49 the placement T35, without timing figures since T35
 has no tree. K38 to K43 are trials of the tree's repair on T35 and G46
 to G53 their global routes (Partition routing, Where the tree stage's
-overflow comes from). The sign-off
+overflow comes from). K44, G54 and R10 run the committed flow with K43's
+settings at eight threads. X11 is a trial of a slew ECO on D8, outside
+the committed flow, stopped by a crash of the detailed router (Partition
+routing, Slew ECO on the engine). The sign-off
 runs SO1 to SO6 are in ``signoff.rst``. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and
