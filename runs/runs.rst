@@ -8,144 +8,144 @@ from the clock tree on. Figures that rest on the SRAMs' typical-only
 views, or at the top on the partitions' abstracts, are estimates, and
 global route figures rest on the router's own parasitic estimate.
 
-====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
-Run    Date       Level        Stage      WNS (ps) TNS (ns)   Hold     Overflow  Cells   Cell area  Utilization
-                                                              (ps)                       (um2)
-====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
-S1     2026-12-22 niu_lane     synthesis                                         34,676  4,732
-S1     2026-12-22 niu_engine   synthesis                                         14,631  2,156
-S1     2026-12-22 niu_top      synthesis                                         14,036  2,685
-S2     2026-12-22 niu_engine   synthesis                                         17,374  2,665
-E1     2026-12-22 niu_engine   placement  -219.8   -62.8      18.4               18,952             57.5%
-E3     2026-12-22 niu_engine   placement  -173.8   -33.7      18.4               19,016  2,809      57.5%
-E4     2026-12-22 niu_engine   placement  +1.3     0.0        18.4               18,739  2,803      56.5%
-E5     2026-12-22 niu_engine   placement  +2.7     0.0        18.4               18,924             55.9%
-L3     2026-12-22 niu_lane     placement  -133.9   -68.7      19.0               40,896  5,513      59.0%
-L4     2026-12-22 niu_lane     placement  +1.1     0.0        15.7               38,380             54.6%
-C1     2026-12-22 niu_lane     global     +1.7     0.0        -8.4               37,146             53.8%
-T1     2026-12-22 niu_top      placement  +9.6     0.0        -80728             17,743  3,068      18.2%
-T2     2026-12-22 niu_top      placement  +2.0     0.0        20.0               17,743  3,071      18.4%
-L5     2026-12-22 niu_lane     placement  +3.0     0.0        18.5               40,046  5,502      54.3%
-E6     2026-12-22 niu_engine   placement  +6.9     0.0        18.4               19,058  2,834      56.7%
-T3     2026-12-22 niu_top      placement  -48.9               19.4               18,057             15.7%
-L6     2026-12-23 niu_lane     placement  +0.7     0.0        18.7               43,163  5,767      55.5%
-E7     2026-12-23 niu_engine   placement  +1.5     0.0        18.4               21,765  3,237      57.2%
-K5     2026-12-23 niu_engine   clock tree -20.4    -0.1       6.8                24,989             66.0%
-K6     2026-12-23 niu_engine   clock tree -44.6    -0.1       7.7                28,119  3,748      66.0%
-G1     2026-12-23 niu_engine   global                                  511                                
-K7     2026-12-23 niu_lane     clock tree -3.7     -0.0       3.2                50,474  6,404      61.5%
-R1     2026-12-23 niu_lane     global     -85.5    -6.5       -23.4    0         50,474             61.5%
-R1     2026-12-23 niu_lane     repair     -140.7   -0.4       -10.4              51,354             62.2%
-K8     2026-12-23 niu_engine   clock tree -130.0   -0.9       7.1                27,257             65.1%
-E8     2026-12-23 niu_engine   placement  +3.2     0.0        18.4               21,708  3,234      57.1%
-K9     2026-12-23 niu_engine   clock tree -44.6    -0.7       -40.8              26,406             64.0%
-G2     2026-12-23 niu_engine   global     -123.3   -19.1      -47.4    0         26,406             64.0%
-G2     2026-12-23 niu_engine   repair     -76.1    -3.9       -22.5              27,007             64.8%
-R2     2026-12-23 niu_lane     global     -85.5    -6.5       -23.4    0         50,474             61.5%
-R2     2026-12-23 niu_lane     repair     -90.1    -0.7       -55.7              51,167             62.0%
-L7     2026-12-23 niu_lane     placement  +1.4     0.0        18.6               43,100             55.0%
-E9     2026-12-23 niu_engine   placement  +6.7     0.0        18.4               21,588             56.9%
-K10    2026-12-23 niu_lane     clock tree -31.7    -0.1       -132.7             50,655             61.2%
-K12    2026-12-23 niu_lane     clock tree -118.1   -2.5       8.0                48,409             59.7%
-K13    2026-12-23 niu_engine   clock tree -33.9    -0.8       -30.6              26,591             64.2%
-G3     2026-12-23 niu_engine   global     -87.5    -10.1      -55.0    0         26,591             64.2%
-G3     2026-12-23 niu_engine   repair     -82.2    -5.4       -14.0              27,183             65.0%
-K14    2026-12-23 niu_engine   clock tree -25.7    -0.1       3.9                26,319             63.8%
-G4     2026-12-23 niu_engine   global     -72.4    -8.0       -26.1    0         26,319             63.8%
-G4     2026-12-23 niu_engine   repair     -31.4    -0.2       8.0                26,848             64.5%
-K15    2026-12-23 niu_lane     clock tree -4.5     -0.0       5.8                47,122             58.6%
-R3     2026-12-23 niu_lane     global     -127.9   -5.2       -23.7    0         47,122             58.6%
-R3     2026-12-23 niu_lane     repair     -14.5    -0.2       6.0                48,027             59.3%
-E10    2026-12-23 niu_engine   placement  +3.2     0.0        18.3               21,623             57.0%
-L8     2026-12-23 niu_lane     placement  +0.8     0.0        18.6               42,865             55.3%
-K16    2026-12-23 niu_engine   clock tree -54.8    -0.2       6.6                26,793             64.3%
-G5     2026-12-23 niu_engine   global     -98.6    -14.4      -19.4    0         26,793             64.3%
-G5     2026-12-23 niu_engine   repair     -73.7    -0.3       -32.3              27,310             65.1%
-K17    2026-12-23 niu_lane     clock tree -10.1    -0.0       2.8                46,791             59.0%
-R4     2026-12-23 niu_lane     global     -257.7   -13.9      -31.2    0         46,791             59.0%
-R4     2026-12-23 niu_lane     repair     -37.8    -0.1       2.1                47,479             59.5%
-D1     2026-12-23 niu_engine   final      -99.9    -2.4       4.7                27,310             65.1%
-D2     2026-12-23 niu_lane     final      -79.9    -1.8       25.2               47,479  6,186      59.5%
-T4     2026-12-23 niu_top      placement  +5.2     0.0        19.7               17,836  3,032      16.1%
-K20    2026-12-23 niu_top      clock tree -120.9   -2.6       -97.2              21,778             18.1%
-X1     2026-12-23 niu_lane     ECO        +0.3     0.0        10.0               47,737
-G7     2026-12-23 niu_top      global     -467.3   -50.3      -219.6   166,036   21,778             18.1%
-T5     2026-12-23 niu_top      placement  +1.6     0.0        21.2               17,813             12.6%
-K21    2026-12-23 niu_top      clock tree -160.2   -3.9       -167.4             21,750             14.1%
-G8     2026-12-23 niu_top      global     -471.5   -110.7     -274.1   125,685   21,750             14.1%
-L9     2026-12-23 niu_lane     placement  +0.4     0.0        18.6               42,887             55.4%
-E11    2026-12-23 niu_engine   placement  +4.5     0.0        18.3               21,635             57.0%
-K22    2026-12-23 niu_lane     clock tree -12.4    -0.0       2.1                47,012             59.1%
-K23    2026-12-23 niu_engine   clock tree -35.5    -0.1       7.0                26,673             64.2%
-R5     2026-12-23 niu_lane     global     -119.9   -19.9      -47.4    0         47,012             59.1%
-R5     2026-12-23 niu_lane     repair     -34.0    -0.1       -12.5              48,202             60.0%
-G9     2026-12-23 niu_engine   global     -108.5   -27.3      -30.4    0         26,673             64.2%
-G9     2026-12-23 niu_engine   repair     -83.3    -1.1       2.7                27,755             65.6%
-D3     2026-12-23 niu_lane     final      -71.2    -4.0       22.3               48,202             60.0%
-D4     2026-12-23 niu_engine   final      -103.6   -5.2       12.6               27,755             65.6%
-T8     2026-12-23 niu_top      placement  -34.2    -0.1       20.7               17,723             16.3%
-G10    2026-12-23 niu_top      global     -189.8   -14.4      3.4      101,504   17,723             16.3%
-T9     2026-12-23 niu_top      placement  -56.0    -0.1       21.0               18,641             16.5%
-G11    2026-12-23 niu_top      global     -201.3   -8.5       3.8      72,814    18,641             16.5%
-T10    2026-12-23 niu_top      placement  -120.7   -0.3       20.3               19,096             16.8%
-G12    2026-12-23 niu_top      global     -165.9   -14.3      3.1      86,307    19,096             16.8%
-T11    2026-12-23 niu_top      placement  -237.7   -1.0       20.1               18,539             16.2%
-G13    2026-12-23 niu_top      global     -438.2   -10.0      3.1      62,378    18,539             16.2%
-T13    2026-12-23 niu_top      placement  -392.4   -2.3       20.1               19,338             16.9%
-G15    2026-12-23 niu_top      global     -597.6   -21.6      3.1      252,963   19,338             16.9%
-T14    2026-12-23 niu_top      placement  +3.9     0.0        18.8               18,683             16.5%
-G16    2026-12-23 niu_top      global     -165.6   -7.5       1.9      78,141    18,683             16.5%
-T15    2026-12-23 niu_top      placement  -209.2   -12.6      18.8               18,685             16.5%
-G17    2026-12-23 niu_top      global                                  106,844   18,685             16.5%
-T16    2026-12-23 niu_top      placement  +3.9     0.0        18.8               18,677             16.5%
-G18    2026-12-23 niu_top      global     -165.4   -3.4       1.9      78,106    18,677             16.5%
-T17    2026-12-23 niu_top      placement  -89.4    -0.3       19.8               18,797             16.6%
-G19    2026-12-23 niu_top      global     -241.8   -12.1      3.2      76,657    18,797             16.6%
-G21    2026-12-23 niu_top      global     -355.1   -11.6      1.9      71,920    18,677             16.5%
-T18    2026-12-23 niu_top      placement  +4.7     0.0        19.4               18,727             16.5%
-G20    2026-12-23 niu_top      global     -162.7   -7.4       2.7      81,424    18,727             16.5%
-T19    2026-12-24 niu_top      placement  +2.3     0.0        18.6               19,083             16.7%
-G22    2026-12-24 niu_top      global     -110.2   -8.1       -48.8    32,960    19,083             16.7%
-T20    2026-12-24 niu_top      placement  -264.6   -18.1      18.6               19,032             16.7%
-G23    2026-12-24 niu_top      global     -390.6   -32.3      -48.8    46,370    19,032             16.7%
-T21    2026-12-24 niu_top      placement  -320.4   -19.8      18.6               19,040             16.7%
-G24    2026-12-24 niu_top      global     -454.6   -33.5      -48.8    48,682    19,040             16.7%
-X3     2026-12-24 niu_lane     ECO        +0.2     0.0        0.4                48,202             60.0%
-X4     2026-12-24 niu_engine   ECO        -39.7    -0.0       2.8                27,755             65.6%
-T22    2026-12-24 niu_top      placement  +2.3     0.0        18.6               19,085             16.7%
-K24    2026-12-24 niu_top      clock tree -56.2    -2.3       -25.7              29,193             20.9%
-G25    2026-12-24 niu_top      global     -1121.0  -176.0     -253.4   153,322   29,193             20.9%
-X5     2026-12-24 niu_lane     ECO        +0.2     0.0        0.4                48,202             60.0%
-D5     2026-12-24 niu_lane     final      -0.9     -0.0       24.2               48,202             60.0%
-X6     2026-12-24 niu_engine   ECO        -39.7    -0.0       2.8                27,755             65.6%
-D6     2026-12-24 niu_engine   final      -31.1    -0.2       12.6               27,755             65.6%
-G26    2026-12-24 niu_top      global     -139.8   -7.7       -48.8    32,723    19,085             16.7%
-T23    2026-12-24 niu_top      placement  +3.1     0.0        19.4               19,103             16.7%
-K25    2026-12-24 niu_top      clock tree -33.5    -0.1       -101.8             23,210             18.8%
-G27    2026-12-24 niu_top      global     -753.1   -136.7     -297.6   137,295   23,210             18.8%
-K26    2026-12-24 niu_top      clock tree -77.2    -1.6       -8.7               27,079             20.2%
-G28    2026-12-24 niu_top      global     -989.8   -266.4     -240.0   162,573   27,079             20.2%
-K27    2026-12-24 niu_top      clock tree -35.1    -0.2       -17.7              26,871             20.1%
-G29    2026-12-24 niu_top      global     -1088.6  -121.8     -192.4   152,804   26,871             20.1%
-K28    2026-12-24 niu_top      clock tree -53.5    -0.8       -81.7              23,342             18.8%
-K29    2026-12-24 niu_top      clock tree -38.6    -0.2       -83.8              23,203             18.8%
-K30    2026-12-24 niu_top      clock tree -8.4     -0.0       -5.3               22,693             19.0%
-G30    2026-12-24 niu_top      global     -670.5   -92.9      -173.2   97,731    22,693             19.0%
+====== ========== ============ ========== ======== ========== ======== ========= ======== ======= ========== ===========
+Run    Date       Level        Stage      WNS (ps) TNS (ns)   Hold     Overflow  DRC      Cells   Cell area  Utilization
+                                                              (ps)                                (um2)
+====== ========== ============ ========== ======== ========== ======== ========= ======== ======= ========== ===========
+S1     2026-12-22 niu_lane     synthesis                                                  34,676  4,732
+S1     2026-12-22 niu_engine   synthesis                                                  14,631  2,156
+S1     2026-12-22 niu_top      synthesis                                                  14,036  2,685
+S2     2026-12-22 niu_engine   synthesis                                                  17,374  2,665
+E1     2026-12-22 niu_engine   placement  -219.8   -62.8      18.4                        18,952             57.5%
+E3     2026-12-22 niu_engine   placement  -173.8   -33.7      18.4                        19,016  2,809      57.5%
+E4     2026-12-22 niu_engine   placement  +1.3     0.0        18.4                        18,739  2,803      56.5%
+E5     2026-12-22 niu_engine   placement  +2.7     0.0        18.4                        18,924             55.9%
+L3     2026-12-22 niu_lane     placement  -133.9   -68.7      19.0                        40,896  5,513      59.0%
+L4     2026-12-22 niu_lane     placement  +1.1     0.0        15.7                        38,380             54.6%
+C1     2026-12-22 niu_lane     global     +1.7     0.0        -8.4                        37,146             53.8%
+T1     2026-12-22 niu_top      placement  +9.6     0.0        -80728                      17,743  3,068      18.2%
+T2     2026-12-22 niu_top      placement  +2.0     0.0        20.0                        17,743  3,071      18.4%
+L5     2026-12-22 niu_lane     placement  +3.0     0.0        18.5                        40,046  5,502      54.3%
+E6     2026-12-22 niu_engine   placement  +6.9     0.0        18.4                        19,058  2,834      56.7%
+T3     2026-12-22 niu_top      placement  -48.9               19.4                        18,057             15.7%
+L6     2026-12-23 niu_lane     placement  +0.7     0.0        18.7                        43,163  5,767      55.5%
+E7     2026-12-23 niu_engine   placement  +1.5     0.0        18.4                        21,765  3,237      57.2%
+K5     2026-12-23 niu_engine   clock tree -20.4    -0.1       6.8                         24,989             66.0%
+K6     2026-12-23 niu_engine   clock tree -44.6    -0.1       7.7                         28,119  3,748      66.0%
+G1     2026-12-23 niu_engine   global                                  511
+K7     2026-12-23 niu_lane     clock tree -3.7     -0.0       3.2                         50,474  6,404      61.5%
+R1     2026-12-23 niu_lane     global     -85.5    -6.5       -23.4    0                  50,474             61.5%
+R1     2026-12-23 niu_lane     repair     -140.7   -0.4       -10.4                       51,354             62.2%
+K8     2026-12-23 niu_engine   clock tree -130.0   -0.9       7.1                         27,257             65.1%
+E8     2026-12-23 niu_engine   placement  +3.2     0.0        18.4                        21,708  3,234      57.1%
+K9     2026-12-23 niu_engine   clock tree -44.6    -0.7       -40.8                       26,406             64.0%
+G2     2026-12-23 niu_engine   global     -123.3   -19.1      -47.4    0                  26,406             64.0%
+G2     2026-12-23 niu_engine   repair     -76.1    -3.9       -22.5                       27,007             64.8%
+R2     2026-12-23 niu_lane     global     -85.5    -6.5       -23.4    0                  50,474             61.5%
+R2     2026-12-23 niu_lane     repair     -90.1    -0.7       -55.7                       51,167             62.0%
+L7     2026-12-23 niu_lane     placement  +1.4     0.0        18.6                        43,100             55.0%
+E9     2026-12-23 niu_engine   placement  +6.7     0.0        18.4                        21,588             56.9%
+K10    2026-12-23 niu_lane     clock tree -31.7    -0.1       -132.7                      50,655             61.2%
+K12    2026-12-23 niu_lane     clock tree -118.1   -2.5       8.0                         48,409             59.7%
+K13    2026-12-23 niu_engine   clock tree -33.9    -0.8       -30.6                       26,591             64.2%
+G3     2026-12-23 niu_engine   global     -87.5    -10.1      -55.0    0                  26,591             64.2%
+G3     2026-12-23 niu_engine   repair     -82.2    -5.4       -14.0                       27,183             65.0%
+K14    2026-12-23 niu_engine   clock tree -25.7    -0.1       3.9                         26,319             63.8%
+G4     2026-12-23 niu_engine   global     -72.4    -8.0       -26.1    0                  26,319             63.8%
+G4     2026-12-23 niu_engine   repair     -31.4    -0.2       8.0                         26,848             64.5%
+K15    2026-12-23 niu_lane     clock tree -4.5     -0.0       5.8                         47,122             58.6%
+R3     2026-12-23 niu_lane     global     -127.9   -5.2       -23.7    0                  47,122             58.6%
+R3     2026-12-23 niu_lane     repair     -14.5    -0.2       6.0                         48,027             59.3%
+E10    2026-12-23 niu_engine   placement  +3.2     0.0        18.3                        21,623             57.0%
+L8     2026-12-23 niu_lane     placement  +0.8     0.0        18.6                        42,865             55.3%
+K16    2026-12-23 niu_engine   clock tree -54.8    -0.2       6.6                         26,793             64.3%
+G5     2026-12-23 niu_engine   global     -98.6    -14.4      -19.4    0                  26,793             64.3%
+G5     2026-12-23 niu_engine   repair     -73.7    -0.3       -32.3                       27,310             65.1%
+K17    2026-12-23 niu_lane     clock tree -10.1    -0.0       2.8                         46,791             59.0%
+R4     2026-12-23 niu_lane     global     -257.7   -13.9      -31.2    0                  46,791             59.0%
+R4     2026-12-23 niu_lane     repair     -37.8    -0.1       2.1                         47,479             59.5%
+D1     2026-12-23 niu_engine   final      -99.9    -2.4       4.7                0        27,310             65.1%
+D2     2026-12-23 niu_lane     final      -79.9    -1.8       25.2               2        47,479  6,186      59.5%
+T4     2026-12-23 niu_top      placement  +5.2     0.0        19.7                        17,836  3,032      16.1%
+K20    2026-12-23 niu_top      clock tree -120.9   -2.6       -97.2                       21,778             18.1%
+X1     2026-12-23 niu_lane     ECO        +0.3     0.0        10.0                        47,737
+G7     2026-12-23 niu_top      global     -467.3   -50.3      -219.6   166,036            21,778             18.1%
+T5     2026-12-23 niu_top      placement  +1.6     0.0        21.2                        17,813             12.6%
+K21    2026-12-23 niu_top      clock tree -160.2   -3.9       -167.4                      21,750             14.1%
+G8     2026-12-23 niu_top      global     -471.5   -110.7     -274.1   125,685            21,750             14.1%
+L9     2026-12-23 niu_lane     placement  +0.4     0.0        18.6                        42,887             55.4%
+E11    2026-12-23 niu_engine   placement  +4.5     0.0        18.3                        21,635             57.0%
+K22    2026-12-23 niu_lane     clock tree -12.4    -0.0       2.1                         47,012             59.1%
+K23    2026-12-23 niu_engine   clock tree -35.5    -0.1       7.0                         26,673             64.2%
+R5     2026-12-23 niu_lane     global     -119.9   -19.9      -47.4    0                  47,012             59.1%
+R5     2026-12-23 niu_lane     repair     -34.0    -0.1       -12.5                       48,202             60.0%
+G9     2026-12-23 niu_engine   global     -108.5   -27.3      -30.4    0                  26,673             64.2%
+G9     2026-12-23 niu_engine   repair     -83.3    -1.1       2.7                         27,755             65.6%
+D3     2026-12-23 niu_lane     final      -71.2    -4.0       22.3               1        48,202             60.0%
+D4     2026-12-23 niu_engine   final      -103.6   -5.2       12.6               0        27,755             65.6%
+T8     2026-12-23 niu_top      placement  -34.2    -0.1       20.7                        17,723             16.3%
+G10    2026-12-23 niu_top      global     -189.8   -14.4      3.4      101,504            17,723             16.3%
+T9     2026-12-23 niu_top      placement  -56.0    -0.1       21.0                        18,641             16.5%
+G11    2026-12-23 niu_top      global     -201.3   -8.5       3.8      72,814             18,641             16.5%
+T10    2026-12-23 niu_top      placement  -120.7   -0.3       20.3                        19,096             16.8%
+G12    2026-12-23 niu_top      global     -165.9   -14.3      3.1      86,307             19,096             16.8%
+T11    2026-12-23 niu_top      placement  -237.7   -1.0       20.1                        18,539             16.2%
+G13    2026-12-23 niu_top      global     -438.2   -10.0      3.1      62,378             18,539             16.2%
+T13    2026-12-23 niu_top      placement  -392.4   -2.3       20.1                        19,338             16.9%
+G15    2026-12-23 niu_top      global     -597.6   -21.6      3.1      252,963            19,338             16.9%
+T14    2026-12-23 niu_top      placement  +3.9     0.0        18.8                        18,683             16.5%
+G16    2026-12-23 niu_top      global     -165.6   -7.5       1.9      78,141             18,683             16.5%
+T15    2026-12-23 niu_top      placement  -209.2   -12.6      18.8                        18,685             16.5%
+G17    2026-12-23 niu_top      global                                  106,844            18,685             16.5%
+T16    2026-12-23 niu_top      placement  +3.9     0.0        18.8                        18,677             16.5%
+G18    2026-12-23 niu_top      global     -165.4   -3.4       1.9      78,106             18,677             16.5%
+T17    2026-12-23 niu_top      placement  -89.4    -0.3       19.8                        18,797             16.6%
+G19    2026-12-23 niu_top      global     -241.8   -12.1      3.2      76,657             18,797             16.6%
+G21    2026-12-23 niu_top      global     -355.1   -11.6      1.9      71,920             18,677             16.5%
+T18    2026-12-23 niu_top      placement  +4.7     0.0        19.4                        18,727             16.5%
+G20    2026-12-23 niu_top      global     -162.7   -7.4       2.7      81,424             18,727             16.5%
+T19    2026-12-24 niu_top      placement  +2.3     0.0        18.6                        19,083             16.7%
+G22    2026-12-24 niu_top      global     -110.2   -8.1       -48.8    32,960             19,083             16.7%
+T20    2026-12-24 niu_top      placement  -264.6   -18.1      18.6                        19,032             16.7%
+G23    2026-12-24 niu_top      global     -390.6   -32.3      -48.8    46,370             19,032             16.7%
+T21    2026-12-24 niu_top      placement  -320.4   -19.8      18.6                        19,040             16.7%
+G24    2026-12-24 niu_top      global     -454.6   -33.5      -48.8    48,682             19,040             16.7%
+X3     2026-12-24 niu_lane     ECO        +0.2     0.0        0.4                         48,202             60.0%
+X4     2026-12-24 niu_engine   ECO        -39.7    -0.0       2.8                         27,755             65.6%
+T22    2026-12-24 niu_top      placement  +2.3     0.0        18.6                        19,085             16.7%
+K24    2026-12-24 niu_top      clock tree -56.2    -2.3       -25.7                       29,193             20.9%
+G25    2026-12-24 niu_top      global     -1121.0  -176.0     -253.4   153,322            29,193             20.9%
+X5     2026-12-24 niu_lane     ECO        +0.2     0.0        0.4                         48,202             60.0%
+D5     2026-12-24 niu_lane     final      -0.9     -0.0       24.2                        48,202             60.0%
+X6     2026-12-24 niu_engine   ECO        -39.7    -0.0       2.8                         27,755             65.6%
+D6     2026-12-24 niu_engine   final      -31.1    -0.2       12.6                        27,755             65.6%
+G26    2026-12-24 niu_top      global     -139.8   -7.7       -48.8    32,723             19,085             16.7%
+T23    2026-12-24 niu_top      placement  +3.1     0.0        19.4                        19,103             16.7%
+K25    2026-12-24 niu_top      clock tree -33.5    -0.1       -101.8                      23,210             18.8%
+G27    2026-12-24 niu_top      global     -753.1   -136.7     -297.6   137,295            23,210             18.8%
+K26    2026-12-24 niu_top      clock tree -77.2    -1.6       -8.7                        27,079             20.2%
+G28    2026-12-24 niu_top      global     -989.8   -266.4     -240.0   162,573            27,079             20.2%
+K27    2026-12-24 niu_top      clock tree -35.1    -0.2       -17.7                       26,871             20.1%
+G29    2026-12-24 niu_top      global     -1088.6  -121.8     -192.4   152,804            26,871             20.1%
+K28    2026-12-24 niu_top      clock tree -53.5    -0.8       -81.7                       23,342             18.8%
+K29    2026-12-24 niu_top      clock tree -38.6    -0.2       -83.8                       23,203             18.8%
+K30    2026-12-24 niu_top      clock tree -8.4     -0.0       -5.3                        22,693             19.0%
+G30    2026-12-24 niu_top      global     -670.5   -92.9      -173.2   97,731             22,693             19.0%
 K31    2026-12-24 niu_top      clock tree stopped
-T24    2026-12-24 niu_top      placement  -83.4    -4.8       19.4               19,141             16.8%
-G31    2026-12-24 niu_top      global     -248.2   -19.7      -49.0    60,986    19,141             16.8%
-T25    2026-12-24 niu_top      placement  -65.8    -2.4       19.4               19,048             16.7%
-G32    2026-12-24 niu_top      global     -159.5   -9.6       -49.0    29,605    19,048             16.7%
-T26    2026-12-24 niu_top      placement  -74.3    -3.1       19.4               18,882             16.6%
-G33    2026-12-24 niu_top      global     -180.5   -11.2      -50.3    26,105    18,882             16.6%
-T27    2026-12-24 niu_top      placement  -80.6    -1.8       20.0               20,630             18.0%
-G34    2026-12-24 niu_top      global     -209.5   -15.0      -49.2    65,153    20,630             18.0%
-T28    2026-12-24 niu_top      placement  +3.0     0.0        20.2               19,672             17.4%
-G35    2026-12-24 niu_top      global     -111.2   -9.8       -50.0    67,291    19,672             17.4%
-T29    2026-12-24 niu_top      placement  +3.0     0.0        20.2               19,759             17.5%
-G36    2026-12-24 niu_top      global     -74.2    -8.2       -50.0    34,180    19,759             17.5%
-T30    2026-12-24 niu_top      placement  +3.0     0.0        20.2               19,906             17.6%
-G37    2026-12-24 niu_top      global     -93.8    -19.1      -50.0    5,934     19,906             17.6%
+T24    2026-12-24 niu_top      placement  -83.4    -4.8       19.4                        19,141             16.8%
+G31    2026-12-24 niu_top      global     -248.2   -19.7      -49.0    60,986             19,141             16.8%
+T25    2026-12-24 niu_top      placement  -65.8    -2.4       19.4                        19,048             16.7%
+G32    2026-12-24 niu_top      global     -159.5   -9.6       -49.0    29,605             19,048             16.7%
+T26    2026-12-24 niu_top      placement  -74.3    -3.1       19.4                        18,882             16.6%
+G33    2026-12-24 niu_top      global     -180.5   -11.2      -50.3    26,105             18,882             16.6%
+T27    2026-12-24 niu_top      placement  -80.6    -1.8       20.0                        20,630             18.0%
+G34    2026-12-24 niu_top      global     -209.5   -15.0      -49.2    65,153             20,630             18.0%
+T28    2026-12-24 niu_top      placement  +3.0     0.0        20.2                        19,672             17.4%
+G35    2026-12-24 niu_top      global     -111.2   -9.8       -50.0    67,291             19,672             17.4%
+T29    2026-12-24 niu_top      placement  +3.0     0.0        20.2                        19,759             17.5%
+G36    2026-12-24 niu_top      global     -74.2    -8.2       -50.0    34,180             19,759             17.5%
+T30    2026-12-24 niu_top      placement  +3.0     0.0        20.2                        19,906             17.6%
+G37    2026-12-24 niu_top      global     -93.8    -19.1      -50.0    5,934              19,906             17.6%
 T31    2026-12-24 niu_top      placement
 K32    2026-12-24 niu_top      clock tree
 G38    2026-12-24 niu_top      global                                  68,419
@@ -154,46 +154,49 @@ G40    2026-12-24 niu_top      global                                  6,498
 T33    2026-12-24 niu_top      placement
 G41    2026-12-24 niu_top      global     -117.7                       5,242
 G42    2026-12-24 niu_top      global                                  12,633
-T34    2026-12-24 niu_top      placement  +3.7                                   19,880
-K33    2026-12-24 niu_top      clock tree -258.1              -13.1              24,420
-G39    2026-12-24 niu_top      global     -385.4                       40,523    24,420
-X9     2026-12-24 niu_lane     ECO        +0.4     0.0        0.3                48,203             60.0%
-D7     2026-12-24 niu_lane     final      -1.5     -0.0       24.5               48,203             60.0%
-X10    2026-12-24 niu_engine   ECO        -46.9    -0.0       6.2                27,755             65.6%
-D8     2026-12-24 niu_engine   final      -33.1    -0.6       10.5               27,755             65.6%
-T35    2026-12-24 niu_top      placement  +1.4     0.0        20.1               19,886             17.6%
-K34    2026-12-24 niu_top      clock tree -232.6   -3.8       -24.3              24,446             20.3%
-G43    2026-12-24 niu_top      global     -266.6   -42.9      -70.0    64,046    24,446             20.3%
+T34    2026-12-24 niu_top      placement  +3.7                                            19,880
+K33    2026-12-24 niu_top      clock tree -258.1              -13.1                       24,420
+G39    2026-12-24 niu_top      global     -385.4                       40,523             24,420
+X9     2026-12-24 niu_lane     ECO        +0.4     0.0        0.3                         48,203             60.0%
+D7     2026-12-24 niu_lane     final      -1.5     -0.0       24.5                        48,203             60.0%
+X10    2026-12-24 niu_engine   ECO        -46.9    -0.0       6.2                         27,755             65.6%
+D8     2026-12-24 niu_engine   final      -33.1    -0.6       10.5                        27,755             65.6%
+T35    2026-12-24 niu_top      placement  +1.4     0.0        20.1                        19,886             17.6%
+K34    2026-12-24 niu_top      clock tree -232.6   -3.8       -24.3                       24,446             20.3%
+G43    2026-12-24 niu_top      global     -266.6   -42.9      -70.0    64,046             24,446             20.3%
 K35    2026-12-24 niu_top      clock tree stopped
-K36    2026-12-24 niu_top      clock tree -222.2   -159.0     -42.3              25,970             21.1%
-G44    2026-12-24 niu_top      global     -446.7   -389.9     -105.8   155,221   25,970             21.1%
+K36    2026-12-24 niu_top      clock tree -222.2   -159.0     -42.3                       25,970             21.1%
+G44    2026-12-24 niu_top      global     -446.7   -389.9     -105.8   155,221            25,970             21.1%
 R6     2026-12-24 niu_top      repair     stopped
 R7     2026-12-24 niu_top      repair     -253.8   -26.4      -47.8
-K37    2026-12-24 niu_top      clock tree -232.6   -3.8       -24.3              24,446             20.3%
-G45    2026-12-24 niu_top      global     -292.1   -48.8      -72.7    64,418    24,446             20.3%
+K37    2026-12-24 niu_top      clock tree -232.6   -3.8       -24.3                       24,446             20.3%
+G45    2026-12-24 niu_top      global     -292.1   -48.8      -72.7    64,418             24,446             20.3%
 R8     2026-12-24 niu_top      repair     -234.7   -12.4      -51.8
 R9     2026-12-24 niu_top      route      stopped
-K38    2026-12-24 niu_top      clock tree -294.6   -296.3     -79.2              25,904             21.0%
-G46    2026-12-24 niu_top      global     -470.5   -694.7     -167.8   192,704   25,904             21.0%
-K39    2026-12-24 niu_top      clock tree -95.9    -25.5      -116.9             25,800             21.0%
-G47    2026-12-24 niu_top      global     -260.3   -61.8      -118.7   187,419   25,800             21.0%
-G48    2026-12-24 niu_top      global     -337.2   -80.4      -130.4   7,914     21,344             18.8%
-G49    2026-12-24 niu_top      global                                  5,076     19,886             17.6%
-K40    2026-12-24 niu_top      clock tree -236.8   -6.4       -24.2              24,439             20.3%
-G50    2026-12-24 niu_top      global     -365.1   -36.0      -51.4    24,687    24,439             20.3%
-K41    2026-12-24 niu_top      clock tree -141.2   -18.8      -12.8              25,767             21.0%
-G51    2026-12-24 niu_top      global     -570.9   -105.9     -62.0    118,980   25,767             21.0%
-K42    2026-12-24 niu_top      clock tree -236.8   -5.8       -24.2              24,439             20.3%
-G52    2026-12-24 niu_top      global     -308.9   -39.6      -55.7    25,536    24,439             20.3%
-K43    2026-12-24 niu_top      clock tree -236.8   -17.5      -59.2              24,409             20.3%
-G53    2026-12-24 niu_top      global     -293.9   -99.7      -69.0    17,666    24,409             20.3%
-K44    2026-12-24 niu_top      clock tree -236.8   -16.1      -59.2              24,406             20.3%
-G54    2026-12-24 niu_top      global     -304.2   -46.7      -68.4    17,422    24,406             20.3%
-R10    2026-12-24 niu_top      repair     -317.8   -66.6      -201.0             25,243             20.7%
+K38    2026-12-24 niu_top      clock tree -294.6   -296.3     -79.2                       25,904             21.0%
+G46    2026-12-24 niu_top      global     -470.5   -694.7     -167.8   192,704            25,904             21.0%
+K39    2026-12-24 niu_top      clock tree -95.9    -25.5      -116.9                      25,800             21.0%
+G47    2026-12-24 niu_top      global     -260.3   -61.8      -118.7   187,419            25,800             21.0%
+G48    2026-12-24 niu_top      global     -337.2   -80.4      -130.4   7,914              21,344             18.8%
+G49    2026-12-24 niu_top      global                                  5,076              19,886             17.6%
+K40    2026-12-24 niu_top      clock tree -236.8   -6.4       -24.2                       24,439             20.3%
+G50    2026-12-24 niu_top      global     -365.1   -36.0      -51.4    24,687             24,439             20.3%
+K41    2026-12-24 niu_top      clock tree -141.2   -18.8      -12.8                       25,767             21.0%
+G51    2026-12-24 niu_top      global     -570.9   -105.9     -62.0    118,980            25,767             21.0%
+K42    2026-12-24 niu_top      clock tree -236.8   -5.8       -24.2                       24,439             20.3%
+G52    2026-12-24 niu_top      global     -308.9   -39.6      -55.7    25,536             24,439             20.3%
+K43    2026-12-24 niu_top      clock tree -236.8   -17.5      -59.2                       24,409             20.3%
+G53    2026-12-24 niu_top      global     -293.9   -99.7      -69.0    17,666             24,409             20.3%
+K44    2026-12-24 niu_top      clock tree -236.8   -16.1      -59.2                       24,406             20.3%
+G54    2026-12-24 niu_top      global     -304.2   -46.7      -68.4    17,422             24,406             20.3%
+R10    2026-12-24 niu_top      route      -317.8   -66.6      -201.0             5,225    25,243             20.7%
 X11    2026-12-24 niu_engine   ECO        stopped
-====== ========== ============ ========== ======== ========== ======== ========= ======= ========== ===========
+====== ========== ============ ========== ======== ========== ======== ========= ======== ======= ========== ===========
 
-Utilization is cells and taps over the core less its macros. Cell counts
+DRC is the detailed router's count of violations left, given for the
+routes whose count was recorded; R10's timing figures are those of its
+repair on the global route, before detailed routing. Utilization is
+cells and taps over the core less its macros. Cell counts
 leave out taps and fill. Runs L5, E6 and T3 place the timing-closed RTL
 at the partition height of 198.18 um, and T3's slack covers the top's own
 paths only. Runs L6 and E7 place the RTL that reinjects at full rate. K5

@@ -138,3 +138,37 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+# Outputs fixed by the interface
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every burst is one aligned 64-byte block of two beats, so length, size, burst type and strobes are fixed (Interface Specification, AXI4 master)"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode has no logic in the RTL and is a port that each mode's constraints set (Design Plan, Resets and modes)"
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_reg", "acknowledge_reg"]
+reason = "the four-phase request and acknowledge of the register port, each into a two-stage niu_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n_reg"]
+reason = "the core domain's reset state, synchronized into cfg_clk so that an access across a core reset ends with reg_error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address[*]_reg", "request_write_reg", "request_data[*]_reg"]
+to = ["u_registers.command_address[*]_reg", "descriptor_write_reg", "descriptor_data[*]_reg"]
+reason = "request fields held stable by the handshake while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data[*]_reg", "response_error_reg"]
+to = ["reg_rdata[*]_reg", "reg_error_reg"]
+reason = "read data and error held stable by the handshake while the synchronized acknowledge is high"
