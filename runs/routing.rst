@@ -721,3 +721,57 @@ skipping pin access stopped at once on the new cells (DRT-0218). The
 clock buffers had been upsized by ``swapMaster`` rather than through the
 resizer, which is the first suspect for the crash. The slew rows stay
 open in the sign-off pending list.
+
+The top routed (K44 to D9)
+--------------------------
+
+The committed flow with K43's settings, at eight threads, clocked the top
+in K44 (-236.8 ps setup, -59.2 ps hold, 3,102 hold cells at the limit)
+and routed it globally in G54 with 17,422 overflow at -304.2 ps. Most of
+the overflow lies in gcells over the north ends of the partitions
+(y = 160 to 210 um), where repair buffers' nets, the merge chain and the
+upper nets of the register tree cross lanes whose M2 to M6 are blocked,
+while the strips themselves stay within their tracks (north strip M4
+peak 81.8%, ``reports/niu_top_5_1_global_G54.txt``).
+
+The route stage (R10) repaired setup to -285.5 ps and stopped hold
+repair at its limit of 686 cells. Its incremental global route with
+three iterations took minutes instead of R9's hour. The detailed route
+took 8,208 s and ended its passes with 5,225 violations, from 43,054 in
+the first pass, 15,997 in the second and 8,042 in the fourth:
+
+========================== ======
+Violation and layer        Count
+========================== ======
+Short, M6                  987
+Short, M3                  810
+Short, M5                  403
+End-of-line keep-out, M3   364
+End-of-line keep-out, M4   337
+End-of-line keep-out, M5   274
+Other                      2,050
+========================== ======
+
+By place, 1,957 lie in channel 3 between lane 3 and the engine and 702
+in channel 0, at the mouths where the transmit buffers, the merge stages
+and the AXI side meet, and about 1,800 along the partitions' north ends.
+
+The timing ECO swapped 1,217 cells between thresholds (SLVT 3.6%), and
+the final stage D9 filled the top and streamed its GDS. On extracted
+parasitics at 1000 ps it reads -311.3 ps of setup and -182.5 ps of hold
+(``reports/niu_top_6_final.txt``). The worst paths show where the route
+went wrong rather than the logic. The setup path from ``u_tx3.count``
+into ``tx_held[3][128]`` spends 440 ps on two wire segments, and the
+hold miss from ``axi_rvalid`` into ``axi_rready_reg`` comes from the
+register tree's net ``clknet_1_1_1_core_clk_regs``, whose routed wire
+takes 229 ps at FF, so the AXI registers are clocked 265 ps after the
+reference register there. The flat timing check through both levels
+agrees (``make flat-timing`` at SS and FF): setup -311.3 ps at SS, hold
+-182.2 ps at FF, latest arrival 944.5 ps against 600 ps, and a spread of
+303.9 ps against 100 ps. DR12 fails on the top, with 1,128 cells on the
+worst paths of 431 failing endpoints against 757 (``make dr12``).
+
+What follows from it: the register tree's upper nets must be routed
+before the signal nets, on M5 to M7 with their rule, and kept out of the
+channel mouths, and channel 3 needs fewer cells at its mouth. These were
+not tried yet.

@@ -191,6 +191,7 @@ K44    2026-12-24 niu_top      clock tree -236.8   -16.1      -59.2             
 G54    2026-12-24 niu_top      global     -304.2   -46.7      -68.4    17,422             24,406             20.3%
 R10    2026-12-24 niu_top      route      -317.8   -66.6      -201.0             5,225    25,243             20.7%
 X11    2026-12-24 niu_engine   ECO        stopped
+D9     2026-12-24 niu_top      final      -311.3   -22.4      -182.5             5,225    25,243  3,985      20.7%
 ====== ========== ============ ========== ======== ========== ======== ========= ======== ======= ========== ===========
 
 DRC is the detailed router's count of violations left, given for the
@@ -285,7 +286,8 @@ to G53 their global routes (Partition routing, Where the tree stage's
 overflow comes from). K44, G54 and R10 run the committed flow with K43's
 settings at eight threads. X11 is a trial of a slew ECO on D8, outside
 the committed flow, stopped by a crash of the detailed router (Partition
-routing, Slew ECO on the engine). The sign-off
+routing, Slew ECO on the engine). D9 is the top's timing ECO and final
+stage on R10, with fill and GDS (Partition routing, The top routed). The sign-off
 runs SO1 to SO6 are in ``signoff.rst``. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and
