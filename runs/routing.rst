@@ -775,3 +775,48 @@ What follows from it: the register tree's upper nets must be routed
 before the signal nets, on M5 to M7 with their rule, and kept out of the
 channel mouths, and channel 3 needs fewer cells at its mouth. These were
 not tried yet.
+
+Register tree by region (K45, G55)
+----------------------------------
+
+G54's congestion report lists the nets whose global routes cross a
+partition outline, where no top layer below M7 runs east to west. Of
+415 such nets, 20 belonged to the clock. The tree builder had rooted the
+top's register tree in the middle of the die and split it geometrically,
+so ``clknet_1_1_0_core_clk`` ran from a buffer in channel 1 at
+y = 108 um to one in channel 2 at the same height, straight across
+lane 2, and the gate feeds did the same across lane 0. Those were the
+nets that D9's route detoured by up to 230 ps.
+
+The tree is now built by region. Each side channel, the west and east
+channels and the south channel get a tree of their own, rooted on a
+chain of buffers along the south channel from the clock pin, and the
+north strip's tree is reached through relays up channel 1. Every region's
+clock gates are fed in small groups from the same trunk point, and the
+tree builder is given the region nets and the gated nets only
+(``clock_regions`` in the top's clock settings). The branches are padded
+as before, toward the engine's pin.
+
+========================= ========= ========= ==========
+Figure                    K44 / G54 K45 / G55 Change
+========================= ========= ========= ==========
+Hold cells at the tree    3,102     2,770     below the limit
+Setup after the tree (ps) -236.8    -240.9    same path
+Hold after the tree (ps)  -59.2     +3.8
+Setup at global (ps)      -304.2    -272.8
+Hold at global (ps)       -68.4     -30.7
+Overflow                  17,422    18,217
+Clock nets across a       20        6         gate feeds only
+partition
+========================= ========= ========= ==========
+
+Both worst setup paths after the tree are the ejection bus into
+``u_lane3/ej_flit[98]``, whose buffers setup repair removed, and are
+left to the route stage. The overflow did not fall, because it is set by
+the signal nets at the mouths of channels 3 and 0. Of G55's 18,217,
+5,175 lie inside the engine's outline and 3,191 inside lane 3's, within
+10 um of channel 3: short nets of core 3's transmit buffer (the port
+inputs, the read multiplexer into the hold registers and the hold cells
+that found room only at the mouth) spill sideways out of the 9.648 um
+channel. K45 and G55 ran at four threads; the route R11 takes G55's
+database.

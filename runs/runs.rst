@@ -192,6 +192,8 @@ G54    2026-12-24 niu_top      global     -304.2   -46.7      -68.4    17,422   
 R10    2026-12-24 niu_top      route      -317.8   -66.6      -201.0             5,225    25,243             20.7%
 X11    2026-12-24 niu_engine   ECO        stopped
 D9     2026-12-24 niu_top      final      -311.3   -22.4      -182.5             5,225    25,243  3,985      20.7%
+K45    2026-12-24 niu_top      clock tree -240.9   -8.2       +3.8                        24,204             20.2%
+G55    2026-12-24 niu_top      global     -272.8   -70.7      -30.7    18,217             24,204             20.2%
 ====== ========== ============ ========== ======== ========== ======== ========= ======== ======= ========== ===========
 
 DRC is the detailed router's count of violations left, given for the
@@ -287,7 +289,9 @@ overflow comes from). K44, G54 and R10 run the committed flow with K43's
 settings at eight threads. X11 is a trial of a slew ECO on D8, outside
 the committed flow, stopped by a crash of the detailed router (Partition
 routing, Slew ECO on the engine). D9 is the top's timing ECO and final
-stage on R10, with fill and GDS (Partition routing, The top routed). The sign-off
+stage on R10, with fill and GDS (Partition routing, The top routed). K45
+clocks T35 with the register tree built by region and G55 is its global
+route (Partition routing, Register tree by region). The sign-off
 runs SO1 to SO6 are in ``signoff.rst``. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and

@@ -302,6 +302,200 @@ proc feed_clock_gates {port} {
   puts "== clock: [llength $gate_pins] clock gates fed through $feeds buffers, $removed gate tree buffers removed"
 }
 
+# Region of the top that holds a point
+# The top's cells stand only in the channels and strips around the
+# partitions, and no horizontal layer below M7 crosses a partition, so a
+# point belongs to the strip or channel that holds it.
+proc clock_region {x y boxes} {
+  lassign [lindex $boxes 0] west_x0 south_y
+  set north_y [lindex [lindex $boxes 0] 3]
+  set east_x1 [lindex [lindex $boxes end] 2]
+  if {$y >= $north_y} {
+    return north
+  }
+  if {$y < $south_y} {
+    return south
+  }
+  if {$x < $west_x0} {
+    return west
+  }
+  if {$x >= $east_x1} {
+    return east
+  }
+  set best ""
+  set best_distance 0
+  for {set index 0} {$index < [llength $boxes] - 1} {incr index} {
+    set x0 [lindex [lindex $boxes $index] 2]
+    set x1 [lindex [lindex $boxes [expr {$index + 1}]] 0]
+    set distance [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best channel$index
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Register tree by region
+# Built over the whole die, the tree's upper nets ran between buffers
+# that the legalizer had pushed into different channels, straight across
+# the partitions, and the router took them through the strips with up to
+# 230 ps of wire (runs G54 and D9). Each strip and channel gets a tree of
+# its own instead, rooted on a trunk along the south channel, and its
+# clock gates are fed from the same trunk point. The north strip's root
+# is reached by relays up the channel nearest the die's middle. Returns
+# the nets for the tree builder.
+proc build_clock_regions {port} {
+  global clock_root_buffer clock_gate_feed_buffer clock_gate_group_size clock_gate_group_diameter
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set root_master [$db findMaster $clock_root_buffer]
+  set feed_master [$db findMaster $clock_gate_feed_buffer]
+
+  # Find the partitions' outlines, west to east
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set die [$block getDieArea]
+  set south_y [expr {([$die yMin] + [lindex [lindex $boxes 0] 1]) / 2}]
+  set north_y [expr {([lindex [lindex $boxes 0] 3] + [$die yMax]) / 2}]
+
+  # Place each region's trunk point in the south channel
+  set anchors [dict create \
+    west [expr {([$die xMin] + [lindex [lindex $boxes 0] 0]) / 2}] \
+    east [expr {([lindex [lindex $boxes end] 2] + [$die xMax]) / 2}] \
+    south [expr {([$die xMin] + [$die xMax]) / 2}]]
+  set middle ""
+  for {set index 0} {$index < [llength $boxes] - 1} {incr index} {
+    set x [expr {([lindex [lindex $boxes $index] 2] + [lindex [lindex $boxes [expr {$index + 1}]] 0]) / 2}]
+    dict set anchors channel$index $x
+    if {$middle eq "" || abs($x - [dict get $anchors south]) < abs([dict get $anchors $middle] - [dict get $anchors south])} {
+      set middle channel$index
+    }
+  }
+
+  # Sort the port's registers and clock gates by region
+  set port_net [$block findNet $port]
+  set registers [dict create]
+  set gates [dict create]
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set region [clock_region $x $y $boxes]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend gates $region [list $iterm $x $y]
+    } else {
+      dict lappend registers $region $iterm
+    }
+  }
+
+  # Chain the trunk from the port, west to east
+  set source $port_net
+  set nets {}
+  set feeds 0
+  set index 0
+  foreach {region x} [lsort -stride 2 -index 1 -integer $anchors] {
+    set trunk [odb::dbInst_create $block $root_master clkregion_trunk_$index]
+    set trunk_net [odb::dbNet_create $block clkregion_trunk_net_$index]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $source
+    [$trunk findITerm Y] connect $trunk_net
+    $trunk setLocation $x $south_y
+    $trunk setPlacementStatus PLACED
+    set source $trunk_net
+    incr index
+    set served [list [list $region $trunk_net $x $south_y]]
+
+    # Relay the north strip's root up the middle channel
+    if {$region eq $middle} {
+      set relay_net $trunk_net
+      set step [ord::microns_to_dbu 70.0]
+      set relays 0
+      for {set y [expr {$south_y + $step}]} {$y < $north_y - $step / 2} {set y [expr {$y + $step}]} {
+        set relay [odb::dbInst_create $block $root_master clkregion_relay_$relays]
+        set net [odb::dbNet_create $block clkregion_relay_net_$relays]
+        $net setSigType CLOCK
+        [$relay findITerm A] connect $relay_net
+        [$relay findITerm Y] connect $net
+        $relay setLocation $x $y
+        $relay setPlacementStatus PLACED
+        set relay_net $net
+        incr relays
+      }
+      lappend served [list north $relay_net $x $north_y]
+    }
+
+    foreach entry $served {
+      lassign $entry name feed_net tap_x tap_y
+      # Root the region's register tree at its trunk point
+      if {[dict exists $registers $name]} {
+        set tap [odb::dbInst_create $block $root_master clkregion_$name]
+        set net [odb::dbNet_create $block clkregion_${name}_net]
+        $net setSigType CLOCK
+        [$tap findITerm A] connect $feed_net
+        [$tap findITerm Y] connect $net
+        $tap setLocation $tap_x $tap_y
+        $tap setPlacementStatus PLACED
+        foreach iterm [dict get $registers $name] {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        lappend nets [$net getName]
+      }
+
+      # Feed the region's clock gates in small groups
+      set pending [expr {[dict exists $gates $name] ? [dict get $gates $name] : {}}]
+      set limit [ord::microns_to_dbu $clock_gate_group_diameter]
+      while {[llength $pending]} {
+        lassign [lindex $pending 0] first fx fy
+        set group {}
+        set rest {}
+        set sum_x 0
+        set sum_y 0
+        foreach entry $pending {
+          lassign $entry iterm gx gy
+          if {[llength $group] < $clock_gate_group_size && abs($gx - $fx) + abs($gy - $fy) <= $limit} {
+            lappend group $iterm
+            set sum_x [expr {$sum_x + $gx}]
+            set sum_y [expr {$sum_y + $gy}]
+          } else {
+            lappend rest $entry
+          }
+        }
+        set pending $rest
+        set feed [odb::dbInst_create $block $feed_master clkgate_feed_$feeds]
+        set net [odb::dbNet_create $block clkgate_feed_net_$feeds]
+        $net setSigType CLOCK
+        [$feed findITerm A] connect $feed_net
+        [$feed findITerm Y] connect $net
+        $feed setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $feed setPlacementStatus PLACED
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr feeds
+      }
+    }
+  }
+
+  # Give every gated branch a tree of its own
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend nets [$gated getName]
+    }
+  }
+  puts "== clock: [dict size $registers] register regions on a trunk of $index buffers, $feeds gate feeds"
+  return $nets
+}
+
 # Take out buffers that placement repair put on the clock port's net
 proc remove_port_clock_buffers {port} {
   set block [ord::get_db_block]
@@ -667,19 +861,40 @@ set partition_pins [detach_partition_clocks core_clk]
 puts "== clock: [llength $partition_pins] partition clock pins detached"
 puts "== clock: [remove_port_clock_buffers core_clk] placement buffers removed from the clock port"
 
+# Split the register tree by region
+set region_nets {}
+if {[info exists clock_regions] && $clock_regions} {
+  set region_nets [build_clock_regions core_clk]
+  # Keep the other clocks' trees, which the net list would leave out
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getName] ne "core_clk"} {
+        lappend region_nets [[$bterm getNet] getName]
+      }
+    }
+  }
+}
+
 # Build the tree
 puts "== clock: clock_tree_synthesis"
 # Its wires are buffered every few tens of microns: left unbuffered, a
 # 60 um branch of the lane's tree took 230 ps on its wire alone (run K10).
+set tree_options {}
+if {[llength $region_nets]} {
+  set tree_options [list -clk_nets [join $region_nets " "]]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
-  -dont_use_dummy_load
+  -dont_use_dummy_load {*}$tree_options
 puts "== clock: [rehang_far_sinks $clock_sink_reach] sinks moved to a nearer leaf"
 
 # Feed the clock gates near the root
 puts "== clock: [remove_clock_delay_buffers] delay buffers removed"
-feed_clock_gates core_clk
+if {![llength $region_nets]} {
+  feed_clock_gates core_clk
+}
 
 # Hang each memory on the nearest leaf of its own branch
 attach_macro_clocks $detached

@@ -85,3 +85,8 @@ set route_end_iter 8
 # -631.5 ps in its first 1,500 moves (run R6); without removal repair
 # ended at -253.8 ps within minutes (run R7).
 set route_setup_repair_options {-skip_buffer_removal}
+
+# Register tree by region
+# Each channel and strip gets a tree of its own on a trunk along the south
+# channel, so that no clock net crosses a partition.
+set clock_regions 1
