@@ -820,3 +820,38 @@ inputs, the read multiplexer into the hold registers and the hold cells
 that found room only at the mouth) spill sideways out of the 9.648 um
 channel. K45 and G55 ran at four threads; the route R11 takes G55's
 database.
+
+The route stage on G55 (R11, eight threads) repaired setup to
+-170.2 ps, but its hold repair stopped at the limit and the new cells
+found no room within reach, so every cell was legalized again, and the
+incremental global route then read -1170.2 ps. The worst path went
+through ``place3266``, a buffer in the north strip at x = 316 um whose
+net into channel 3 took 83.6 fF and 1,085 ps, and through channel 3's
+own tap net, which took 279 ps: both had been routed round the crowded
+top of channel 3. R11 was stopped in its first detailed pass.
+
+Channel 3 held 149 hold cells between y = 150 and 210 um, channel 0 89,
+and channels 1 and 2 three each. They served the paths from the
+transmit entries through the read multiplexer into the hold registers.
+The hold registers' gate stands in the north strip, so it was fed from
+the north strip's root through the relays up channel 1, while the
+entries' gates were fed from channel 3's trunk point, and the two
+branches parted at the first trunk buffer. A gate is now fed from the
+region of its registers (K46, G56, eight threads):
+
+========================= ========= ========= ==========
+Figure                    K45 / G55 K46 / G56 Change
+========================= ========= ========= ==========
+Hold cells at the tree    2,770     907
+Setup after the tree (ps) -240.9    -120.3
+Hold after the tree (ps)  +3.8      -3.6
+Setup at global (ps)      -272.8    -227.0
+Hold at global (ps)       -30.7     -24.1
+Overflow                  18,217    7,157
+Overflow in channel 3     999       1
+========================= ========= ========= ==========
+
+What overflows now lies along the north strip (1,149 in the strip and
+most of the 4,423 inside the lanes within their top 10 um), where the
+merge chain, the ejection bus and their repair buffers need more east to
+west tracks than the strip's M2, M4 and M6 give.

@@ -194,6 +194,9 @@ X11    2026-12-24 niu_engine   ECO        stopped
 D9     2026-12-24 niu_top      final      -311.3   -22.4      -182.5             5,225    25,243  3,985      20.7%
 K45    2026-12-24 niu_top      clock tree -240.9   -8.2       +3.8                        24,204             20.2%
 G55    2026-12-24 niu_top      global     -272.8   -70.7      -30.7    18,217             24,204             20.2%
+R11    2026-12-24 niu_top      route      stopped
+K46    2026-12-24 niu_top      clock tree -120.3   -1.3       -3.6                        23,931             20.1%
+G56    2026-12-24 niu_top      global     -227.0   -40.6      -24.1    7,157              23,931             20.1%
 ====== ========== ============ ========== ======== ========== ======== ========= ======== ======= ========== ===========
 
 DRC is the detailed router's count of violations left, given for the
@@ -291,7 +294,9 @@ the committed flow, stopped by a crash of the detailed router (Partition
 routing, Slew ECO on the engine). D9 is the top's timing ECO and final
 stage on R10, with fill and GDS (Partition routing, The top routed). K45
 clocks T35 with the register tree built by region and G55 is its global
-route (Partition routing, Register tree by region). The sign-off
+route (Partition routing, Register tree by region). R11 is the route
+stage on G55, stopped in its first detailed pass, and K46 and G56 feed
+each clock gate from the region of its registers (same section). The sign-off
 runs SO1 to SO6 are in ``signoff.rst``. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and

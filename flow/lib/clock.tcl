@@ -388,6 +388,24 @@ proc build_clock_regions {port} {
     lassign [$inst getLocation] x y
     set region [clock_region $x $y $boxes]
     if {[string match ICG* [[$inst getMaster] getName]]} {
+      # Feed a gate from the region of its registers
+      # A gate in the north strip whose registers stand in a channel, fed
+      # from the strip's root, clocked the transmit hold registers apart
+      # from the entries they capture, and those paths took 149 hold
+      # cells in the top of channel 3 (run K45).
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+        incr count
+      }
+      if {$count} {
+        set region [clock_region [expr {$sum_x / $count}] [expr {$sum_y / $count}] $boxes]
+      }
       dict lappend gates $region [list $iterm $x $y]
     } else {
       dict lappend registers $region $iterm
