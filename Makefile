@@ -12,8 +12,8 @@ BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
 endif
 LIB_DIR := $(BUILD_ROOT)/lib
 STAMPS := $(BUILD_DIR)/stamps
-# The final stage takes the timing ECO's database, or with FINAL_FROM=5_route
-# the routed one
+# The final stage takes the timing ECO's database, with FINAL_FROM=5_4_slew
+# the slew ECO's, or with FINAL_FROM=5_route the routed one
 FINAL_FROM ?= 5_3_eco
 PARTITIONS := niu_lane niu_engine
 
@@ -33,7 +33,7 @@ OPENROAD := taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS)
 OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -no_init -no_splash
 SHOW := grep --line-buffered -E '^(==|\[ERROR|Error|ERROR)' || true
 
-.PHONY: libs synth floorplan place cts global-route route eco final abstract place-all ci ci-flow check-floorplan \
+.PHONY: libs synth floorplan place cts global-route route eco slew final abstract place-all ci ci-flow check-floorplan \
         check-floorplan-selftest bank-count images clean-level model model-faults top-paths FORCE
 .DELETE_ON_ERROR:
 
@@ -86,6 +86,8 @@ ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(COMMON_TCL) flow/lib/eco.tcl $(BLOCK_TC
   $(SDC_FILES) $(LEVEL_VIEWS)
 FINAL_INPUTS := $(BUILD_DIR)/$(FINAL_FROM).odb $(COMMON_TCL) flow/lib/final.tcl $(BLOCK_TCL) $(SDC_FILES) \
   $(LEVEL_VIEWS)
+SLEW_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) flow/lib/slew.tcl $(BLOCK_TCL) $(CLOCK_TCL) \
+  $(SDC_FILES) $(LEVEL_VIEWS)
 ABSTRACT_INPUTS := $(BUILD_DIR)/6_final.odb $(COMMON_TCL) flow/lib/abstract.tcl $(SDC_FILES)
 SETTINGS := LEVEL=$(LEVEL) RTL_DIRS=$(RTL_DIRS) BLACK_BOX_DIRS=$(BLACK_BOX_DIRS) STAGING_BANKS=$(STAGING_BANKS)
 
@@ -109,6 +111,8 @@ $(STAMPS)/route: $(BUILD_DIR)/5_1_global.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 $(STAMPS)/eco: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
+$(STAMPS)/slew: $(BUILD_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$(SLEW_INPUTS))
 $(STAMPS)/final: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
 $(STAMPS)/abstract: $(BUILD_DIR)/6_final.odb FORCE
@@ -164,6 +168,12 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
 	@start=$$(date +%s); \
 	 $(OPENROAD) -exit flow/lib/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_3_eco.log | { $(SHOW); }; \
 	 echo "$(LEVEL): timing ECO took $$(( $$(date +%s) - start )) s"
+
+$(BUILD_DIR)/5_4_slew.odb: $(STAMPS)/slew | $(LIBS)
+	@echo "$(LEVEL): slew ECO"
+	@start=$$(date +%s); \
+	 $(OPENROAD) -exit flow/lib/slew.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_4_slew.log | { $(SHOW); }; \
+	 echo "$(LEVEL): slew ECO took $$(( $$(date +%s) - start )) s"
 
 # Fill, then the GDS from the DEF
 # The technology file for klayout is generated in the build folder, since
@@ -221,6 +231,7 @@ global-route: $(BUILD_DIR)/5_1_global.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.odb
+slew: $(BUILD_DIR)/5_4_slew.odb
 abstract: $(BUILD_DIR)/views/$(LEVEL).lef
 
 # Every level to GDS, then sign-off and the project's own checks

@@ -491,8 +491,13 @@ side channel to the partitions' clock pins on their south edges. The lanes and
 the engine build their own trees. Each partition's branch at the top is padded
 to the common target less that partition's own routed latency, so that flop
 arrivals match across levels, lane 3 and the engine included. The top's own
-flops are balanced to the same total. Macro clock pins hang on the register
-tree, not on a tree of their own.
+flops are balanced to the same total. No top layer below M7 crosses a
+partition, so the top's registers get one tree for each channel and strip,
+each rooted on the south trunk below it, and the north strip's tree is fed by
+relays up the middle side channel. Each clock gate is fed from the trunk point
+of the region that holds its registers, so that a gated branch and the
+registers that it captures from share their path from the trunk. Macro clock
+pins hang on the register tree, not on a tree of their own.
 
 ``cfg_clk`` (10 ns) is asynchronous to ``core_clk`` and clocks only the
 register port front end and its synchronizers.

@@ -197,11 +197,18 @@ G55    2026-12-24 niu_top      global     -272.8   -70.7      -30.7    18,217   
 R11    2026-12-24 niu_top      route      stopped
 K46    2026-12-24 niu_top      clock tree -120.3   -1.3       -3.6                        23,931             20.1%
 G56    2026-12-24 niu_top      global     -227.0   -40.6      -24.1    7,157              23,931             20.1%
+R12    2026-12-24 niu_top      route      -137.9   -9.7       -1.3               1,311    24,693             20.4%
+D10    2026-12-25 niu_top      final      -21.7    -0.3       +6.9               1,311    24,693  3,923      20.4%
+X12    2026-12-24 niu_engine   slew ECO   stopped
+X13    2026-12-24 niu_lane     slew ECO   stopped
+X14    2026-12-24 niu_engine   slew ECO   stopped
+X15    2026-12-24 niu_engine   slew ECO   stopped
+X16    2026-12-24 niu_lane     slew ECO   stopped
 ====== ========== ============ ========== ======== ========== ======== ========= ======== ======= ========== ===========
 
 DRC is the detailed router's count of violations left, given for the
-routes whose count was recorded; R10's timing figures are those of its
-repair on the global route, before detailed routing. Utilization is
+routes whose count was recorded; R10's and R12's timing figures are those
+of their repair on the global route, before detailed routing. Utilization is
 cells and taps over the core less its macros. Cell counts
 leave out taps and fill. Runs L5, E6 and T3 place the timing-closed RTL
 at the partition height of 198.18 um, and T3's slack covers the top's own
@@ -296,7 +303,12 @@ stage on R10, with fill and GDS (Partition routing, The top routed). K45
 clocks T35 with the register tree built by region and G55 is its global
 route (Partition routing, Register tree by region). R11 is the route
 stage on G55, stopped in its first detailed pass, and K46 and G56 feed
-each clock gate from the region of its registers (same section). The sign-off
+each clock gate from the region of its registers (same section). R12
+routes G56 at eight threads and D10 is its timing ECO and final stage
+(Partition routing, The top routed on the regional tree). X12 to X16
+are rounds of the slew ECO stage on the partitions' timing ECO databases
+X10 and X9, none of which reached a routed database (Partition routing,
+Slew ECO stage on the partitions). The sign-off
 runs SO1 to SO6 are in ``signoff.rst``. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and

@@ -38,16 +38,16 @@ niu_top,bench_eject_flits_per_kcycle,1000
 niu_top,bench_interleave_eject_flits_per_kcycle,1000
 niu_top,bench_interleave_reinject_flits_per_kcycle,1000
 niu_top,bench_reinject_flits_per_kcycle,1000
-niu_top,cell_area_um2,3984.85
+niu_top,cell_area_um2,3922.49
 niu_top,core_area_um2,97081.2
 niu_top,die_area_um2,98514.7
 niu_top,excepted_endpoints,312
 niu_top,exceptions,11
-niu_top,hold_slack_ns,-0.176043
+niu_top,hold_slack_ns,-0.021427
 niu_top,max_delays_ns,1
 niu_top,period_ns,1.0416
-niu_top,power_mw,251.481
-niu_top,setup_slack_ns,-0.269735
+niu_top,power_mw,251.185
+niu_top,setup_slack_ns,0.035995
 niu_top,synth_cells,16218
 niu_top,timed_endpoints,31776
-niu_top,wire_length_um,502576
+niu_top,wire_length_um,481858

@@ -12,7 +12,7 @@ The design has three levels: the top (`niu_top`), four receive lanes
 (`niu_lane`, hardened, one per core) and the spill engine (`niu_engine`,
 hardened), with 29 SRAM macros.
 
-![The receive lane routed, filled and streamed to GDS after its timing ECO (run D5)](runs/images/niu_lane_6_final.png)
+![The whole block routed, filled and streamed to GDS: four lanes and the engine in one row, the top in the strips and channels around them (run D10)](runs/images/niu_top_6_final.png)
 
 The design is not signed off. RTL, testbench and constraints are complete,
 and the testbench passes with its mutant and coverage checks. Both
@@ -25,16 +25,19 @@ data pins and clock slew at TT on 11 and 1 clock pins, listed in
 `signoff/pending`. Rebuilt from a clean build folder, both partitions
 come within 2.1 ps of those runs (D7, D8), and their sign-off runs
 (SO9, SO10) again leave only slew and clock slew open. The top is routed,
-filled and streamed to GDS for the first time (R10, D9), but dirty: its
-global route still overflows by 17,422 (G54, down from 64,046 in G43
-once only the cells that repair adds are legalized), and its detailed
-route ends with 5,225 violations, most at the mouths of the side
-channels. Its sign-off run (SO13) passes equivalence, the RTL
-comparison, gate-level simulation, the bench, mutants, structure and
-crossings, and stays open on routing, DRC, LVS shorts, slack (-269.7 ps
-setup, -176.0 ps hold at 1041.6 ps), clocks, slew and a static drop of
-2.1%. Flat timing through both levels reads a latest clock arrival of
-944.5 ps against 600 ps. These rows stand in `signoff/pending`.
+filled and streamed to GDS on a clock tree built by region, one tree for
+each channel and strip on a trunk along the south channel (K46, R12,
+D10). Its global route still overflows by 7,157 (G56), along the north
+strip, and its detailed route ends with 1,311 violations, most where the
+strip's wires enter the lanes. At 1000 ps on extracted parasitics it
+reads -21.7 ps of setup and +6.9 ps of hold. Its sign-off run (SO14)
+meets setup at 1041.6 ps, passes equivalence, the RTL comparison,
+gate-level simulation, the bench, mutants, structure and crossings, and
+stays open on routing, DRC, LVS shorts (32), hold (-21.4 ps at FF, 18
+endpoints), port-register skew (72.6 ps against 52 ps), slew and a
+static drop of 2.1% read at the partitions' own nodes. Flat timing
+through both levels reads a latest clock arrival of 781.6 ps at SS
+against 600 ps. These rows stand in `signoff/pending`.
 
 RTL freeze is declared: the RTL as committed is frozen, with the outline
 below (Design Plan, RTL freeze). Later RTL changes need a reason from a
@@ -70,7 +73,7 @@ top on the partitions' abstracts, are estimates.
 | SRAM macros | 29 | 29 (16 staging banks, 8 ejection queue halves, 1 descriptor, 4 reorder buffer) | L6, E7 |
 | Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.9%, engine 54.0% | L9, E11 |
 | Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 9.648 to 9.768 um, north strip 11.856 um, south channel 11.904 um | T4 |
-| SLVT share | at most 22% in the base | lane 0.1%, engine 0.7% after the timing ECO; top 3.6% | D5, D6, D9 |
+| SLVT share | at most 22% in the base | lane 0.1%, engine 0.7% after the timing ECO; top 0.3% | D5, D6, D10 |
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Reinjection rate from memory, slowest lane | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
@@ -80,14 +83,14 @@ top on the partitions' abstracts, are estimates.
 | Staging banks per lane | the plan's rule selects 2 (every count misses 110,000 cells) | kept at 4, listed open | S1, `make bank-count` |
 | Clock insertion inside a partition | about 280 ps of the 570 ps nominal | 320 to 370 ps at SS (estimates) | K6, K7 |
 | Routed timing at the sign-off period, 1041.6 ps | setup and hold met | met on both partitions after the timing ECO: lane +21.6 ps setup and +0.3 ps hold, engine +11.6 ps and +6.2 ps on the rebuilt partitions (SO7 and SO8 on D5 and D6: +21.6 and +0.4, +15.8 and +2.8; before the ECO: lane -29.6 ps and -6.4 ps, engine -67.3 ps setup) | SO9, SO10 (SO7, SO8, SO5, SO6) |
-| Routing and DRC | no violation | sign-off router check clean on both partitions; kit DRC deck passes on both; the top fails both on its route's 5,225 violations | SO7, SO8, SO13 |
-| Static IR drop | at most 1.5% | lane 0.50% (VDD) and 0.48% (VSS), engine 0.47% and 0.49%; top 2.08% and 2.09%, fails | SO7, SO8, SO13 |
-| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | pass on both partitions; the top passes all but the LVS trace, which finds 111 shorts | SO7, SO8, SO13 |
-| Scan shift through every chain | every chain | 4 of 4 on each partition, 1,190 to 1,578 flops a chain | `make scan-shift`, D5, D6 |
-| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | lane 8 of 1,446 (1 failing endpoint), engine 379 of 832 (55); top 1,128 of 757 (431), fails | `make dr12`, D5, D6, D9 |
-| Top clock tree and route | balanced with the partitions, routed | clocked at -236.8 ps setup and -59.2 ps hold with hold repair at its buffer limit (target 744 ps, set by the engine's clock pin); routed with 5,225 violations left, -311.3 ps setup and -182.5 ps hold at 1000 ps on extracted parasitics | K44, R10, D9 |
-| DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | overflow 5,076 for the placement alone, 17,422 after the clock tree; north strip peak M2 46.6%, M4 81.8%, M6 64.9%, south channel 39.9%, 76.6%, 60.8% | G49, G54, `make strip-usage` on G54 |
-| Clock insertion and skew through both levels | at most 600 ps and 100 ps | 944.5 ps latest and 303.9 ps spread at SS, 662.8 ps and 300.5 ps at FF, fails | `make flat-timing` on D9 |
+| Routing and DRC | no violation | sign-off router check clean on both partitions; kit DRC deck passes on both; the top fails both on its route's 1,311 violations | SO7, SO8, SO14 |
+| Static IR drop | at most 1.5% | lane 0.50% (VDD) and 0.48% (VSS), engine 0.47% and 0.49%; top 2.08% and 2.09% at the partitions' own nodes, fails, and at most 0.94% at the top's own cells | SO7, SO8, SO14 |
+| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | pass on both partitions; the top passes all but the LVS trace, which finds 32 shorts | SO7, SO8, SO14 |
+| Scan shift through every chain | every chain | 4 of 4 on each partition, 1,190 to 1,578 flops a chain; 25 of 25 through the whole block, 35,877 flops | `make scan-shift`, D5, D6, D10 |
+| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | lane 8 of 1,446 (1 failing endpoint), engine 379 of 832 (55); top 220 of 740 (38) | `make dr12`, D5, D6, D10 |
+| Top clock tree and route | balanced with the partitions, routed | tree built by region, clocked at -120.3 ps setup and -3.6 ps hold with 907 hold cells (target 700.8 ps, set by the engine's clock pin); routed with 1,311 violations left, -21.7 ps setup and +6.9 ps hold at 1000 ps on extracted parasitics; at 1041.6 ps setup met and hold -21.4 ps at FF, port registers 72.6 ps from their mean against 52 ps | K46, R12, D10, SO14 |
+| DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | overflow 5,076 for the placement alone, 7,157 after the clock tree; north strip peak M2 45.9%, M4 81.0%, M6 66.5%, south channel 40.3%, 76.2%, 60.8% | G49, G56, `make strip-usage` on G56 |
+| Clock insertion and skew through both levels | at most 600 ps and 100 ps | 781.6 ps latest and 183.6 ps spread at SS, 504.9 ps and 154.6 ps at FF, fails; flat setup -149.3 ps at SS, flat hold -23.3 ps at FF at 1000 ps | `make flat-timing` on D10 |
 
 ## Running it
 
@@ -112,6 +115,7 @@ lane's placed database and on the engine's and top's synthesized netlists.
 | `make global-route LEVEL=L` | global route |
 | `make route LEVEL=L` | repair on the global route and detailed route |
 | `make eco LEVEL=L` | timing ECO on the routed database by threshold swaps, which move no wire; `make final` takes its result (`FINAL_FROM=5_route` leaves it out) |
+| `make slew LEVEL=L` | slew ECO on a partition's timing ECO database: drivers resized and buffers added through the resizer, every signal wire routed again; not yet in the final stage's path (`FINAL_FROM=5_4_slew` takes it) |
 | `make final LEVEL=L` | fill, extraction, final database, netlist, DEF and GDS |
 | `make abstract LEVEL=L` | LEF and one Liberty view for each corner of a finished partition |
 | `make place-all` | both partitions to their views, then the top placed on them |
