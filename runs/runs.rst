@@ -204,6 +204,8 @@ X13    2026-12-24 niu_lane     slew ECO   stopped
 X14    2026-12-24 niu_engine   slew ECO   stopped
 X15    2026-12-24 niu_engine   slew ECO   stopped
 X16    2026-12-24 niu_lane     slew ECO   stopped
+X17    2026-12-25 niu_lane     slew ECO   -14.2    -0.5       -20.6              1        48,248             60.0%
+X18    2026-12-25 niu_engine   slew ECO   -110.8   -0.8       -19.7              0        27,795             65.7%
 ====== ========== ============ ========== ======== ========== ======== ========= ======== ======= ========== ===========
 
 DRC is the detailed router's count of violations left, given for the
@@ -307,8 +309,9 @@ each clock gate from the region of its registers (same section). R12
 routes G56 at eight threads and D10 is its timing ECO and final stage
 (Partition routing, The top routed on the regional tree). X12 to X16
 are rounds of the slew ECO stage on the partitions' timing ECO databases
-X10 and X9, none of which reached a routed database (Partition routing,
-Slew ECO stage on the partitions). The sign-off
+X10 and X9, none of which reached a routed database, and X17 and X18
+run the stage to its end at seven threads (Partition routing, Slew ECO
+stage on the partitions). The sign-off
 runs SO1 to SO6 are in ``signoff.rst``. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and
