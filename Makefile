@@ -235,7 +235,7 @@ slew: $(BUILD_DIR)/5_4_slew.odb
 abstract: $(BUILD_DIR)/views/$(LEVEL).lef
 
 # Every level to GDS, then sign-off and the project's own checks
-# This runs outside CI, from a clean checkout, in about three hours.
+# This runs outside CI, from a clean checkout, and takes several hours.
 .PHONY: signoff signoff-levels
 signoff-levels:
 	$(MAKE) -j2 abstract-niu_lane abstract-niu_engine

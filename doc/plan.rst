@@ -497,7 +497,10 @@ each rooted on the south trunk below it, and the north strip's tree is fed by
 relays up the middle side channel. Each clock gate is fed from the trunk point
 of the region that holds its registers, so that a gated branch and the
 registers that it captures from share their path from the trunk. Macro clock
-pins hang on the register tree, not on a tree of their own.
+pins hang on the register tree, not on a tree of their own. Every register
+hangs on a tree buffer within 30 um of it, so that its clock slew stays
+within 60 ps at TT, and in a partition a leaf whose registers read over
+50 ps at SS on the placement estimate takes the next larger buffer.
 
 ``cfg_clk`` (10 ns) is asynchronous to ``core_clk`` and clocks only the
 register port front end and its synchronizers.

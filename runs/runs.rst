@@ -206,6 +206,24 @@ X15    2026-12-24 niu_engine   slew ECO   stopped
 X16    2026-12-24 niu_lane     slew ECO   stopped
 X17    2026-12-25 niu_lane     slew ECO   -14.2    -0.5       -20.6              1        48,248             60.0%
 X18    2026-12-25 niu_engine   slew ECO   -110.8   -0.8       -19.7              0        27,795             65.7%
+K47    2026-12-25 niu_engine   clock tree -35.5    -0.1       +7.0                        26,673             64.2%
+G57    2026-12-25 niu_engine   global     -108.5   -27.3      -30.4                       26,673             64.2%
+R13    2026-12-25 niu_engine   route      stopped
+K48    2026-12-25 niu_engine   clock tree -40.7    -0.1       +6.8                        26,706             64.2%
+K49    2026-12-25 niu_engine   clock tree -35.9    -0.1       +4.7                        26,779             64.4%
+G58    2026-12-25 niu_engine   global     -134.0   -21.5      -14.7                       26,779             64.4%
+R14    2026-12-25 niu_engine   route      stopped
+K50    2026-12-25 niu_lane     clock tree -2.6     -0.0       +3.0                        46,761             59.0%
+G59    2026-12-25 niu_lane     global     -149.7   -62.7      -80.0                       46,761             59.0%
+R15    2026-12-25 niu_lane     route      stopped
+K51    2026-12-25 niu_engine   clock tree -35.9    -0.1       +4.7                        26,779             64.4%
+G60    2026-12-25 niu_engine   global     -134.7   -21.9      -17.3                       26,779             64.4%
+R16    2026-12-25 niu_engine   route      -47.8    -0.6       -7.5               8        27,219             65.0%
+X19    2026-12-25 niu_engine   timing ECO +0.3     0.0        +0.6               8        27,219             65.0%
+D11    2026-12-25 niu_engine   final      -12.9    -0.0       +22.5              8        27,219  3,687      65.0%
+K52    2026-12-25 niu_lane     clock tree -2.7     -0.0       +3.0                        46,745             58.9%
+G61    2026-12-25 niu_lane     global     -102.1   -14.0      -25.1                       46,745             58.9%
+R17    2026-12-25 niu_lane     route      stopped
 ====== ========== ============ ========== ======== ========== ======== ========= ======== ======= ========== ===========
 
 DRC is the detailed router's count of violations left, given for the
@@ -311,7 +329,19 @@ routes G56 at eight threads and D10 is its timing ECO and final stage
 are rounds of the slew ECO stage on the partitions' timing ECO databases
 X10 and X9, none of which reached a routed database, and X17 and X18
 run the stage to its end at seven threads (Partition routing, Slew ECO
-stage on the partitions). The sign-off
+stage on the partitions). K47, G57 and R13 rebuild the engine with the
+committed flow from an empty build folder, and R13 was stopped in its
+detailed route's 16th pass with 5 violations left. K48 clocks the engine
+with the far registers of gated trees moved or given buffers of their
+own, and K49 sizes up its slow leaves too; G58 and R14 route K49, and
+R14 was stopped in its detailed route when K51 replaced it. K50 is the
+lane's tree with the tree roots read wrongly, and G59 and R15 its route,
+stopped after its repair read -248.4 ps. K51 and G60 repeat K49 and G58
+with the roots read right, R16 routes them, and X19 and D11 are their
+timing ECO and final stage. K52 and G61 are the lane's tree and global
+route with the roots read right, and R17 their route stage, stopped after
+its repair read -208.9 ps (Partition routing, Slew and clock slew in the
+partitions' own stages). The sign-off
 runs SO1 to SO6 are in ``signoff.rst``. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and

@@ -4,18 +4,18 @@ niu_engine,bench_eject_flits_per_kcycle,1000
 niu_engine,bench_interleave_eject_flits_per_kcycle,1000
 niu_engine,bench_interleave_reinject_flits_per_kcycle,1000
 niu_engine,bench_reinject_flits_per_kcycle,1000
-niu_engine,cell_area_um2,3722.94
+niu_engine,cell_area_um2,3686.82
 niu_engine,core_area_um2,7113.17
 niu_engine,die_area_um2,7619.62
 niu_engine,excepted_endpoints,0
 niu_engine,exceptions,2
-niu_engine,hold_slack_ns,0.002813
+niu_engine,hold_slack_ns,0.000571
 niu_engine,period_ns,1.0416
-niu_engine,power_mw,42.7632
-niu_engine,setup_slack_ns,0.015849
+niu_engine,power_mw,42.7217
+niu_engine,setup_slack_ns,0.022317
 niu_engine,synth_cells,20021
 niu_engine,timed_endpoints,21208
-niu_engine,wire_length_um,221689
+niu_engine,wire_length_um,216781
 niu_lane,bench_bypass_latency_cycles,4
 niu_lane,bench_eject_flits_per_kcycle,1000
 niu_lane,bench_interleave_eject_flits_per_kcycle,1000

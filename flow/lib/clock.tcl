@@ -141,46 +141,116 @@ proc remove_idle_clock_buffers {} {
 # Move far sinks to a nearer leaf of their own tree
 # The tree builder's clusters can reach well past their diameter: on the
 # lane one leaf fed the ejection registers and, 50 um south, a run of drain
-# chain registers, which then arrived 260 ps late (run K10). A sink farther
-# than the reach from its leaf buffer moves to the nearest leaf buffer of
-# the same tree when that one is at most half as far.
+# chain registers, which then arrived 260 ps late (run K10). On a gated
+# tree with few registers the lowest level of the builder's own tree
+# drives registers directly, and on the engine one such buffer fed a
+# register 90 um away, whose clock slew at TT then read 85.7 ps against
+# 60 ps (run SO10). A register farther than the reach from the buffer that
+# drives it moves to the nearest driving buffer of the same tree within the
+# reach. Registers that have none get a new buffer of the same size at
+# their centre, fed from the same net as their old buffer.
 proc rehang_far_sinks {reach} {
   set block [ord::get_db_block]
   set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
-  set leaves {}
+  set drivers {}
   foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
-      dict lappend leaves $root $inst
+    if {![regexp {^clkbuf_(?:leaf_[0-9]+|[0-9]+_[0-9]+_(?:0|_f)|[0-9]+)_(.+)$} [$inst getName] -> root]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict lappend drivers $root $inst
+        break
+      }
     }
   }
   set moved 0
-  dict for {root buffers} $leaves {
+  set added 0
+  dict for {root buffers} $drivers {
     foreach buffer $buffers {
       lassign [$buffer getLocation] buffer_x buffer_y
       set net [[$buffer findITerm Y] getNet]
+      set stranded {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set sink [$iterm getInst]
+        if {[string match BUF* [[$sink getMaster] getName]]} continue
+        lassign [$sink getLocation] sink_x sink_y
         set distance [expr {abs($sink_x - $buffer_x) + abs($sink_y - $buffer_y)}]
         if {$distance <= $reach} continue
         set best ""
-        set best_distance $distance
+        set best_distance $reach
         foreach other $buffers {
           lassign [$other getLocation] other_x other_y
           set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
-          if {$other_distance < $best_distance} {
+          if {$other_distance <= $best_distance} {
             set best $other
             set best_distance $other_distance
           }
         }
-        if {$best eq "" || 2 * $best_distance > $distance} continue
+        if {$best eq ""} {
+          lappend stranded $iterm
+          continue
+        }
         $iterm disconnect
         $iterm connect [[$best findITerm Y] getNet]
         incr moved
       }
+
+      # Give stranded registers a buffer of their own
+      if {![llength $stranded]} continue
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $stranded {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr sum_x $sink_x
+        incr sum_y $sink_y
+      }
+      set name clkbuf_far_${added}_$root
+      set far [odb::dbInst_create $block [$buffer getMaster] $name]
+      set far_net [odb::dbNet_create $block clknet_far_${added}_$root]
+      $far_net setSigType CLOCK
+      [$far findITerm A] connect [[$buffer findITerm A] getNet]
+      [$far findITerm Y] connect $far_net
+      foreach iterm $stranded {
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      $far setLocation [expr {$sum_x / [llength $stranded]}] [expr {$sum_y / [llength $stranded]}]
+      $far setPlacementStatus PLACED
+      incr added
+      incr moved [llength $stranded]
     }
   }
-  return $moved
+  return [list $moved $added]
+}
+
+# Give slow leaves the next larger buffer
+# A leaf that the tree builder or the move of far sinks left with over
+# forty registers drives them too slowly: on the engine such a leaf of 44
+# registers read 59 ps at SS on the placement estimate, and its pins came
+# near the 60 ps clock slew limit at TT once routed (run SO10). Each buffer
+# that drives a register clock pin over the limit takes the next size up.
+proc size_clock_leaves {limit} {
+  global clock_buffers
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set slow {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    dict set slow [get_full_name $cell] $cell
+  }
+  set sized 0
+  foreach cell [dict values $slow] {
+    set index [lsearch -exact $clock_buffers [get_property $cell ref_name]]
+    if {$index < 0 || $index == [llength $clock_buffers] - 1} continue
+    replace_cell $cell [lindex [get_lib_cells */[lindex $clock_buffers [expr {$index + 1}]]] 0]
+    incr sized
+  }
+  return $sized
 }
 
 # Take out the tree builder's delay buffers
@@ -906,7 +976,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
   -dont_use_dummy_load {*}$tree_options
-puts "== clock: [rehang_far_sinks $clock_sink_reach] sinks moved to a nearer leaf"
+lassign [rehang_far_sinks $clock_sink_reach] moved added
+puts "== clock: $moved sinks moved to a nearer leaf, $added leaves added"
 
 # Feed the clock gates near the root
 puts "== clock: [remove_clock_delay_buffers] delay buffers removed"
@@ -916,6 +987,9 @@ if {![llength $region_nets]} {
 
 # Hang each memory on the nearest leaf of its own branch
 attach_macro_clocks $detached
+if {[info exists clock_leaf_slew]} {
+  puts "== clock: [size_clock_leaves $clock_leaf_slew] leaves sized up"
+}
 build_partition_trunk core_clk $partition_pins
 set_propagated_clock [all_clocks]
 set clock_pad_count 0

@@ -51,7 +51,8 @@ foreach inst [$block getInsts] {
 # Slow the cells on failing hold paths
 # A cell on a path that misses hold at FF takes the next slower threshold
 # when its setup slack at SS keeps the reserve. Clock gates, memories and
-# the capturing register are left alone.
+# the capturing register are left alone, and so are the drivers that the
+# slew swaps sped up.
 proc swap_hold_paths {reserve} {
   set candidates {}
   set paths [find_timing_paths -path_delay min -corner FF -slack_max 0 \
@@ -70,6 +71,7 @@ proc swap_hold_paths {reserve} {
   foreach inst [dict values $candidates] {
     set master [get_property $inst ref_name]
     if {[string match ICG* $master] || [string match fake* $master]} continue
+    if {[dict exists $::sped_up [get_full_name $inst]]} continue
     if {![regsub {_SL$} $master {_L} slower] && ![regsub {_L$} $master {_R} slower]} continue
     set slack 1e9
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
@@ -80,6 +82,55 @@ proc swap_hold_paths {reserve} {
     incr swapped
   }
   return $swapped
+}
+
+# Speed the drivers of slow pins
+# A driver whose load pin's slew is over the limit takes the next faster
+# threshold, which sharpens its edge by a sixth to a fifth, when its hold
+# slack at FF keeps the reserve. Clock pins have their own limit, read
+# here at SS, where a clock edge is about a fifteenth slower than at TT.
+# Slew that a swap cannot mend needs new buffers and a route of their
+# nets, which this stage does not do.
+proc swap_slow_drivers {pins limit reserve} {
+  set candidates {}
+  foreach pin $pins {
+    if {[get_property $pin slew_max] <= $limit} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      dict set candidates [get_full_name $inst] $inst
+    }
+  }
+  set swapped 0
+  foreach inst [dict values $candidates] {
+    set master [get_property $inst ref_name]
+    if {[string match ICG* $master] || [string match fake* $master]} continue
+    if {![regsub {_R$} $master {_L} faster] && ![regsub {_L$} $master {_SL} faster]} continue
+    set slack 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set slack [expr {min($slack, [get_property $pin slack_min])}]
+    }
+    if {$slack < $reserve} continue
+    replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+    dict set ::sped_up [get_full_name $inst] 1
+    incr swapped
+  }
+  return $swapped
+}
+
+# Data pins keep a margin under the kit's 320 ps. Clock pins keep 60 ps
+# at SS, which reads about 56 ps at TT, where sign-off holds them to 60 ps.
+puts "== eco: slew swaps"
+set eco_slew_limit 300
+set eco_clock_slew_limit 60
+set eco_slew_hold_reserve 10
+set sped_up {}
+set data_pins [get_pins -hierarchical -filter "direction == input"]
+set clock_pins [get_pins -hierarchical */CLK]
+foreach pass {1 2} {
+  set data_swapped [swap_slow_drivers $data_pins $eco_slew_limit $eco_slew_hold_reserve]
+  set clock_swapped [swap_slow_drivers $clock_pins $eco_clock_slew_limit $eco_slew_hold_reserve]
+  puts "== eco: pass $pass, $data_swapped data and $clock_swapped clock drivers sped up"
+  if {$data_swapped + $clock_swapped == 0} break
 }
 
 # Speed the cells on failing setup paths

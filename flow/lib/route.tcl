@@ -21,11 +21,18 @@ set_global_routing_layer_adjustment $min_routing_layer 0.5
 estimate_parasitics -global_routing
 
 # Repair on the global route's parasitics
-# Slew and load repair is left to the placement and clock stages: run here
-# on the lane it cost 79 ps of setup and 15 ps of hold.
+# A block that sets a slew margin has its slew repaired here, ahead of
+# setup repair, because placement reads long nets well below their routed
+# slew (a 116 um scan hop in the engine: 294 ps at placement, 397 ps on
+# the global route, 352 ps extracted in run SO10). Run here once on the
+# lane, this repair cost 79 ps of setup and 15 ps of hold, so a block
+# takes it only by its own setting.
 puts "== route: repair on global route"
 global_route -start_incremental
 set masters [cell_masters]
+if {[info exists route_slew_margin]} {
+  repair_design -slew_margin $route_slew_margin
+}
 if {![info exists route_setup_repair_options]} {
   set route_setup_repair_options {}
 }
@@ -46,6 +53,25 @@ global_route -end_incremental {*}$iterations -allow_congestion \
   -congestion_report_file $build_dir/reports/5_2_congestion.rpt
 check_placement
 estimate_parasitics -global_routing
+
+# Repair once more where the incremental route made a detour
+# A net that the incremental route sends round a crowded edge reads far
+# more than placement estimated: on the lane a hold buffer at a north edge
+# port drove 116 fF at 511 ps of slew, and its path fell to -208.9 ps.
+# A block that sets a limit, and whose setup is then worse than it, gets
+# slew and setup repair again on the new route.
+if {[info exists route_detour_limit] && [worst_slack -max] < $route_detour_limit} {
+  puts "== route: second repair, setup at [format %.1f [worst_slack -max]] ps"
+  global_route -start_incremental
+  set masters [cell_masters]
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 6 {*}$route_setup_repair_options
+  legalize_after_repair $masters
+  global_route -end_incremental {*}$iterations -allow_congestion \
+    -congestion_report_file $build_dir/reports/5_2_congestion_second.rpt
+  check_placement
+  estimate_parasitics -global_routing
+}
 report_stage 5_2_repair
 
 # Route in detail

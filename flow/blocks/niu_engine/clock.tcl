@@ -11,6 +11,9 @@ set clock_sink_reach 30
 set clock_buffer_distance 40
 set clock_macro_buffer BUFx4_ASAP7_75t_L
 
+# Slowest register clock pin a leaf may leave at SS, placement estimate, in ps
+set clock_leaf_slew 50
+
 # Hold margin at both corners, in ps
 set hold_margin 10
 
@@ -26,3 +29,9 @@ set clock_pad_step 20
 
 # Hold margin after global route, in ps
 set route_hold_margin 10
+
+# Slew margin after global route, in percent
+set route_slew_margin 10
+
+# Setup after the incremental route below which repair runs again, in ps
+set route_detour_limit -100
