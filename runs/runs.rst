@@ -224,6 +224,10 @@ D11    2026-12-25 niu_engine   final      -12.9    -0.0       +22.5             
 K52    2026-12-25 niu_lane     clock tree -2.7     -0.0       +3.0                        46,745             58.9%
 G61    2026-12-25 niu_lane     global     -102.1   -14.0      -25.1                       46,745             58.9%
 R17    2026-12-25 niu_lane     route      stopped
+R18    2026-12-25 niu_lane     route      +0.1     0.0        -5.6               1        47,431             59.5%
+X20    2026-12-25 niu_lane     timing ECO +0.4     0.0        +0.1               1        47,431             59.5%
+D12    2026-12-25 niu_lane     final      +0.4     0.0        +12.2              1        47,431  6,187      59.5%
+R19    2026-12-25 niu_lane     route      stopped
 ====== ========== ============ ========== ======== ========== ======== ========= ======== ======= ========== ===========
 
 DRC is the detailed router's count of violations left, given for the
@@ -340,8 +344,12 @@ stopped after its repair read -248.4 ps. K51 and G60 repeat K49 and G58
 with the roots read right, R16 routes them, and X19 and D11 are their
 timing ECO and final stage. K52 and G61 are the lane's tree and global
 route with the roots read right, and R17 their route stage, stopped after
-its repair read -208.9 ps (Partition routing, Slew and clock slew in the
-partitions' own stages). The sign-off
+its repair read -208.9 ps. R18 is the same route stage with the second
+repair, and X20 and D12 its timing ECO and final stage. R19 runs the route
+stage without the slew margin on a repeat of K52 and G61 in a folder of
+its own, which gave the same figures; it was stopped in its 12th detailed
+pass with 2 violations once D12 was signed off (Partition routing, Slew
+and clock slew in the partitions' own stages). The sign-off
 runs SO1 to SO6 are in ``signoff.rst``. The records of the runs that decided something are in
 ``synthesis.rst``, ``outline.rst``, ``engine_placement.rst``,
 ``lane_placement.rst``, ``top_placement.rst`` and ``closure.rst``, and

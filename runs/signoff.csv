@@ -21,18 +21,18 @@ niu_lane,bench_eject_flits_per_kcycle,1000
 niu_lane,bench_interleave_eject_flits_per_kcycle,1000
 niu_lane,bench_interleave_reinject_flits_per_kcycle,1000
 niu_lane,bench_reinject_flits_per_kcycle,1000
-niu_lane,cell_area_um2,6237.88
+niu_lane,cell_area_um2,6186.85
 niu_lane,core_area_um2,16597.4
 niu_lane,die_area_um2,17208.4
 niu_lane,excepted_endpoints,0
 niu_lane,exceptions,2
-niu_lane,hold_slack_ns,0.00042
+niu_lane,hold_slack_ns,-0.00083
 niu_lane,period_ns,1.0416
-niu_lane,power_mw,50.2116
-niu_lane,setup_slack_ns,0.021603
+niu_lane,power_mw,50.1798
+niu_lane,setup_slack_ns,0.029341
 niu_lane,synth_cells,39845
 niu_lane,timed_endpoints,27532
-niu_lane,wire_length_um,401118
+niu_lane,wire_length_um,393782
 niu_top,bench_bypass_latency_cycles,4
 niu_top,bench_eject_flits_per_kcycle,1000
 niu_top,bench_interleave_eject_flits_per_kcycle,1000

@@ -18,14 +18,15 @@ The design is not signed off. RTL, testbench and constraints are complete,
 and the testbench passes with its mutant and coverage checks. Both
 partitions are routed, filled and streamed to GDS, and a timing ECO that
 swaps cells between threshold voltages on the routed database, without
-moving a wire, meets setup and hold at the sign-off period on both. The
-lane's last sign-off run (SO9, on D7) stays open on slew at 71 data pins
-and on clock slew at TT at 11 clock pins. The engine now gives the far
-registers of its gated clock trees buffers of their own, sizes up its
-slow leaves and repairs slew on the global route (K51, R16, X19, D11).
-Its sign-off run (SO15) meets clock slew, setup and hold, and fails on
-slew at the 35 loads of one net and on 8 violations that its detailed
-route left, one of them a short. The top is routed,
+moving a wire, meets setup at the sign-off period on both. Both
+partitions now give the far registers of their gated clock trees buffers
+of their own, size up their slow leaves, repair slew on the global route
+and speed slow drivers in the timing ECO (lane K52, R18, X20, D12; engine
+K51, R16, X19, D11). On the lane (SO16) routing, LVS, DRC, clock slew and
+setup pass, and one scan hop's slew (333 ps) and 0.8 ps of hold at one
+port stay open. On the engine (SO15) clock slew, setup and hold pass, and
+slew at the 35 loads of one net and 8 violations left by its detailed
+route, one of them a short, stay open. The top is routed,
 filled and streamed to GDS on a clock tree built by region, one tree for
 each channel and strip on a trunk along the south channel (K46, R12,
 D10). Its global route still overflows by 7,157 (G56), along the north
@@ -40,7 +41,7 @@ static drop of 2.1% read at the partitions' own nodes. Flat timing
 through both levels reads a latest clock arrival of 781.6 ps at SS
 against 600 ps. These rows stand in `signoff/pending`. The top's runs
 stand on the views of D7 and D8 and on the clock tree and ECO stages as
-they were before the engine's changes above, which also apply to the
+they were before the partitions' changes above, which also apply to the
 top, so the top has not yet been rebuilt from these files.
 
 RTL freeze is declared: the RTL as committed is frozen, with the outline
@@ -77,7 +78,7 @@ top on the partitions' abstracts, are estimates.
 | SRAM macros | 29 | 29 (16 staging banks, 8 ejection queue halves, 1 descriptor, 4 reorder buffer) | L6, E7 |
 | Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.9%, engine 54.0% | L9, E11 |
 | Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 9.648 to 9.768 um, north strip 11.856 um, south channel 11.904 um | T4 |
-| SLVT share | at most 22% in the base | lane 0.1%, engine 0.3% after the timing ECO; top 0.3% | D5, D11, D10 |
+| SLVT share | at most 22% in the base | lane 0.1%, engine 0.3% after the timing ECO; top 0.3% | D12, D11, D10 |
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Reinjection rate from memory, slowest lane | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
@@ -86,13 +87,13 @@ top on the partitions' abstracts, are estimates.
 | Coverage of lines and branches, all benches together | at least 90% each | top 98.9% and 98.3%, lane 99.6% and 99.3%, engine 98.4% and 96.6% | `signoff run --only coverage` |
 | Staging banks per lane | the plan's rule selects 2 (every count misses 110,000 cells) | kept at 4, listed open | S1, `make bank-count` |
 | Clock insertion inside a partition | about 280 ps of the 570 ps nominal | 320 to 370 ps at SS (estimates) | K6, K7 |
-| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | met on both partitions after the timing ECO: lane +21.6 ps setup and +0.3 ps hold (SO9 on D7), engine +22.3 ps and +0.6 ps (SO15 on D11) | SO9, SO15 |
-| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | lane 71 data pins at SS (worst 604 ps) and 11 clock pins (67.5 ps); engine 36 data pins at SS, 35 at TT and FF (417 ps, one net), no clock pin; top 458 data pins (470.5 ps) and 25 clock pins (121.7 ps) | SO9, SO15, SO14 |
-| Routing and DRC | no violation | lane: sign-off router check clean, kit DRC deck passes (SO9); engine: 8 router violations left, 3 shorts and 2 spacing misses on M3, DRC deck passes (SO15); the top fails both on its route's 1,311 violations (SO14) | SO9, SO15, SO14 |
+| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | lane +29.3 ps setup and -0.8 ps hold at FF on one port (SO16 on D12), engine +22.3 ps and +0.6 ps (SO15 on D11) | SO16, SO15 |
+| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | lane 1 data pin at SS (333 ps), no clock pin; engine 36 data pins at SS, 35 at TT and FF (417 ps, one net), no clock pin; top 458 data pins (470.5 ps) and 25 clock pins (121.7 ps) | SO16, SO15, SO14 |
+| Routing and DRC | no violation | lane: sign-off router check clean, kit DRC deck passes (SO16); engine: 8 router violations left, 3 shorts and 2 spacing misses on M3, DRC deck passes (SO15); the top fails both on its route's 1,311 violations (SO14) | SO16, SO15, SO14 |
 | Static IR drop | at most 1.5% | lane 0.50% (VDD) and 0.48% (VSS), engine 0.47% and 0.49%; top 2.08% and 2.09% at the partitions' own nodes, fails, and at most 0.94% at the top's own cells | SO7, SO8, SO14 |
-| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | pass on the lane; the engine passes all but the LVS trace, which finds 1 short; the top passes all but the LVS trace, which finds 32 shorts | SO9, SO15, SO14 |
-| Scan shift through every chain | every chain | 4 of 4 on each partition, 1,190 to 1,578 flops a chain; 25 of 25 through the whole block, 35,877 flops | `make scan-shift`, D5, D11, D10 |
-| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | lane 8 of 1,446 (1 failing endpoint), engine 5 of 816 (1); top 220 of 740 (38) | `make dr12`, D5, D11, D10 |
+| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | pass on the lane; the engine passes all but the LVS trace, which finds 1 short; the top passes all but the LVS trace, which finds 32 shorts | SO16, SO15, SO14 |
+| Scan shift through every chain | every chain | 4 of 4 on each partition, 1,190 to 1,578 flops a chain; 25 of 25 through the whole block, 35,877 flops | `make scan-shift`, D12, D11, D10 |
+| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | lane 0 of 1,422 (no failing endpoint), engine 5 of 816 (1); top 220 of 740 (38) | `make dr12`, D12, D11, D10 |
 | Top clock tree and route | balanced with the partitions, routed | tree built by region, clocked at -120.3 ps setup and -3.6 ps hold with 907 hold cells (target 700.8 ps, set by the engine's clock pin); routed with 1,311 violations left, -21.7 ps setup and +6.9 ps hold at 1000 ps on extracted parasitics; at 1041.6 ps setup met and hold -21.4 ps at FF, port registers 72.6 ps from their mean against 52 ps | K46, R12, D10, SO14 |
 | DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | overflow 5,076 for the placement alone, 7,157 after the clock tree; north strip peak M2 45.9%, M4 81.0%, M6 66.5%, south channel 40.3%, 76.2%, 60.8% | G49, G56, `make strip-usage` on G56 |
 | Clock insertion and skew through both levels | at most 600 ps and 100 ps | 781.6 ps latest and 183.6 ps spread at SS, 504.9 ps and 154.6 ps at FF, fails; flat setup -149.3 ps at SS, flat hold -23.3 ps at FF at 1000 ps | `make flat-timing` on D10 |
