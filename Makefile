@@ -88,6 +88,7 @@ ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(COMMON_TCL) flow/lib/eco.tcl $(BLOCK_TC
 FINAL_INPUTS := $(BUILD_DIR)/$(FINAL_FROM).odb $(COMMON_TCL) flow/lib/final.tcl $(BLOCK_TCL) $(SDC_FILES) \
   $(LEVEL_VIEWS)
 REROUTE_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) flow/lib/reroute.tcl flow/lib/reroute_db.tcl \
+  flow/lib/clock_branches.tcl $(CLOCK_TCL) \
   eco/route.tcl eco/splice.tcl eco/common.tcl $(BLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
 SLEW_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) flow/lib/slew.tcl $(BLOCK_TCL) $(CLOCK_TCL) \
   $(SDC_FILES) $(LEVEL_VIEWS)
@@ -178,22 +179,25 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
 # Clock nets that the detailed route sent round a detour, with a clock pin
 # over the slew at TT, are routed again alone while every other net keeps
 # its wires, by the B0 rounds' router and splice steps.
-REROUTE_ENV := B0_ROUND_DIR=$(BUILD_DIR)/reroute B0_ROUND=1 B0_START=$(BUILD_DIR)/reroute/1_edit.odb \
-  B0_VIEWS_ROOT=$(BUILD_ROOT) B0_VIEWS_SUFFIX=
+REROUTE_ENV := B0_ROUND_DIR=$(BUILD_DIR)/reroute B0_VIEWS_ROOT=$(BUILD_ROOT) B0_VIEWS_SUFFIX=
 $(BUILD_DIR)/5_5_reroute.odb: $(STAMPS)/reroute | $(LIBS)
 	@echo "$(LEVEL): clock reroute ECO"
 	@rm -f $@
 	@$(OPENROAD) -exit flow/lib/reroute.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_5_reroute.log | { $(SHOW); }
-	@if [ -f $(BUILD_DIR)/reroute/1_edit.def ]; then \
-	   $(REROUTE_ENV) $(OPENROAD) -exit eco/route.tcl > $(BUILD_DIR)/logs/5_5_reroute_route.log 2>&1 \
-	     || { tail -5 $(BUILD_DIR)/logs/5_5_reroute_route.log; exit 1; }; \
-	   grep '^== b0 route: [0-9]* violations' $(BUILD_DIR)/logs/5_5_reroute_route.log; \
-	   grep -q '^== b0 route: 0 violations' $(BUILD_DIR)/logs/5_5_reroute_route.log \
-	     || { echo "$(LEVEL): clock reroute left router violations"; exit 1; }; \
-	   $(REROUTE_ENV) taskset -c $(CPUS) tclsh eco/splice.tcl > $(BUILD_DIR)/logs/5_5_reroute_splice.log 2>&1 \
-	     || { tail -5 $(BUILD_DIR)/logs/5_5_reroute_splice.log; exit 1; }; \
-	   $(OPENROAD) -exit flow/lib/reroute_db.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/5_5_reroute.log | { $(SHOW); }; \
-	 fi
+	@for round in 1 2 3 4 5 6; do \
+	   [ -f $(BUILD_DIR)/reroute/$${round}_edit.def ] || break; \
+	   start=$(BUILD_DIR)/reroute/$${round}_edit.odb; [ $$round -gt 1 ] || start=$(BUILD_DIR)/5_3_eco.odb; \
+	   env $(REROUTE_ENV) B0_ROUND=$$round B0_START=$$start \
+	     $(OPENROAD) -exit eco/route.tcl > $(BUILD_DIR)/logs/5_5_reroute_route$$round.log 2>&1 \
+	     || { tail -5 $(BUILD_DIR)/logs/5_5_reroute_route$$round.log; exit 1; }; \
+	   grep '^== b0 route: [0-9]* violations' $(BUILD_DIR)/logs/5_5_reroute_route$$round.log; \
+	   env $(REROUTE_ENV) B0_ROUND=$$round taskset -c $(CPUS) tclsh eco/splice.tcl \
+	     > $(BUILD_DIR)/logs/5_5_reroute_splice$$round.log 2>&1 \
+	     || { tail -5 $(BUILD_DIR)/logs/5_5_reroute_splice$$round.log; exit 1; }; \
+	   env $(REROUTE_ENV) B0_ROUND=$$round $(OPENROAD) -exit flow/lib/reroute_db.tcl 2>&1 \
+	     | tee -a $(BUILD_DIR)/logs/5_5_reroute.log | { $(SHOW); }; \
+	   [ -f $@ ] && break; \
+	 done
 	@test -f $@ || { echo "$(LEVEL): clock reroute wrote no database"; exit 1; }
 
 $(BUILD_DIR)/5_4_slew.odb: $(STAMPS)/slew | $(LIBS)

@@ -692,9 +692,14 @@ The partitions build their grid from M1 rails to M5 and M6 straps, with their
 supply pins on M6. The top's grid uses M7 straps over the partitions, joined
 to the partitions' M6 pins, and is fed where the chip's M8 grid lands on M7.
 Partitions route signals and supplies up to M6, and the top up to M7. The
-top's own straps below M7 stop at least 1 um short of every partition, so that
-the channels' M6 straps leave the partitions' side pins free to reach on their
-own tracks.
+top's M7 straps are 0.544 um wide, with a ``VDD`` and ``VSS`` pair every
+8.64 um, which puts four pairs over the engine's 38.4 um instead of three.
+At 10.8 um the engine's node dropped 1.54% on ``VSS`` against the top's
+1.5% (run SO25). The top's own
+straps below M7 stop 1 um short of each partition's west edge, so that the
+partitions' west pins are reached on their own tracks. On the east edges the
+same gap cut the channels' M6 straps off their ``VSS`` feed, and the top's
+trial D20 dropped 9.3% there.
 
 Static IR drop is computed with 4 mW for each 256x128 macro and 2 mW for each
 two-port macro, added to the logic's power on the workload run.

@@ -408,3 +408,74 @@ The write data gates still set the target, 2.7 ps above the engine's
 branch, so a faster feed for them alone would gain at most that much; the
 engine's pin, at the east end of the trunk, now sets the target with
 them. K69 and K70 repeat K68 on the placement T44, with the same figures.
+
+Estimated against routed arrivals (D21)
+---------------------------------------
+
+The tree pads its branches on the placement estimate, which took every clock
+wire at M5. On the routed and extracted D21 the east end of the trunk came
+out well before that estimate, and sign-off and flat timing read the result:
+the transmit entries of core 3 stood at 387.3 ps at SS against a latest
+register of 564.9 ps (flat timing of D21), the east branches pulled the
+top's mean arrival down to 416.2 ps, so that the mesh injection registers in
+the west stood 61.8 ps after it (SO25), and the core transmit ports, whose
+registers in the west channels stood after the mean, missed hold by 10.3 ps.
+
+The same placed tree (D21's database) was timed at SS with its clock wires
+estimated on M5, M6 and M7, on the global route of G83, and on its
+extracted wires. Mean arrival of each group's clock pins, in ps:
+
+================================ ======= ======= ======= ============ =========
+Branch                           M5      M6      M7      Global route Routed
+================================ ======= ======= ======= ============ =========
+``u_lane0`` clock pin            241.6   243.3   235.1   247.7        241.3
+``u_lane3`` clock pin            239.4   218.5   207.3   221.9        207.5
+``u_engine`` clock pin           282.2   256.2   244.3   263.0        246.2
+West channel, injection          513.7   504.3   491.1   511.7        508.4
+West channel, ejection           459.5   441.3   426.6   444.7        447.9
+Core 0 transmit entries          464.2   454.8   441.6   461.6        466.4
+Core 3 transmit entries          454.4   427.1   413.4   417.2        399.5
+East channel, AXI read address   498.6   474.2   459.6   476.4        448.6
+================================ ======= ======= ======= ============ =========
+
+On M5 the estimate lies 6 ps below to 55 ps above the routed arrival, on M6
+12 ps below to 28 ps above, on M7 29 ps below to 14 ps above, and on the
+global route 5 ps below to 26 ps above. The error grows with the distance
+along the trunk, which is routed on M6 and M7 at double spacing, while the
+regions' own trees are routed on M4 and M5. The top now pads on an M6
+estimate (``clock_pad_wire_layer``).
+
+The clock reroute stage can also pad the branches again on the extracted
+wires (``pad_routed_branches``, block setting ``reroute_clock_balance``),
+by the same rule as the tree: each branch that stands a 20 ps pad step or
+more before the latest branch, less its lead, gets that many pads at its
+head, rounded to the nearest step. The pads are legalized with every other
+cell held, and the nets at the padded pins are routed again with the clock
+reroute's router. On D21's timing ECO database (X30) the stage read the
+latest branch at 510.2 ps and added 145 pads to 74 of the 85 branches, up to
+four each in the east channel, whose branches stood 62 to 88 ps early (run
+X33, a trial on a copy). Its router took 214 clock nets and the 666 nets
+that crossed a new pad to no violation in 1,314 s, and three more rounds
+of 6, 4 and 4 nets cleared the markers at their neighbours. The top's registers came together,
+mean arrival at SS in ps:
+
+================================ ======= ============
+Group                            D21     X33
+================================ ======= ============
+Core 0 transmit entries          466.4   461.7
+Core 3 transmit entries          399.5   465.1
+Core 3 hold registers            401.0   458.7
+East channel, AXI read address   448.6   504.2
+West channel, injection          508.4   507.2
+``u_lane3`` clock pin            207.5   252.1
+``u_engine`` clock pin           246.2   295.0
+All top registers                447.1   476.3
+================================ ======= ============
+
+The mean that the port budgets count from moved up with them, from 416.2
+to 443.5 ps on sign-off's scale, and the input ports' registers, which
+lead the target by 45 ps but not the mean by as much, missed hold at
+1,561 endpoints at SS (worst -54.2 ps at ``u_tx3/entry_data[0][111]_reg``)
+and 2,095 at FF, against 17 and 6 before. The route stage had repaired hold
+on the unpadded tree. The stage is therefore left off at the top
+(``reroute_clock_balance 0``) until hold is repaired on the padded tree.

@@ -346,6 +346,9 @@ R41    2026-12-25 niu_top      repair     +0.1     0.0        +10.0             
 R41    2026-12-25 niu_top      route      -22.0    -0.1       -12.5              0        22,744             20.0%
 X30    2026-12-25 niu_top      timing ECO +0.9     0.0        -12.5              0        22,744             20.0%
 D21    2026-12-25 niu_top      final      +1.0     0.0        -10.3              0        22,744  3,769      20.0%
+X31    2026-12-26 niu_lane     reroute                                           0        48,265             59.7%
+D23    2026-12-26 niu_lane     final      +0.2     0.0        +20.8              0        48,265  6,264      59.7%
+B8     2026-12-26 niu_lane     B0 round   +20.1    0.0        +1.1               0        48,265             59.7%
 ====== ========== ============ ========== ======== ========== ======== ========= ======== ======= ========== ===========
 
 DRC is the detailed router's count of violations left, given for the

@@ -46,8 +46,8 @@ niu_lane,excepted_endpoints,0
 niu_lane,exceptions,2
 niu_lane,hold_slack_ns,0.001474
 niu_lane,period_ns,1.0416
-niu_lane,power_mw,50.3934
-niu_lane,setup_slack_ns,0.040229
+niu_lane,power_mw,50.3933
+niu_lane,setup_slack_ns,0.041795
 niu_lane,synth_cells,40270
 niu_lane,timed_endpoints,28076
 niu_lane,wire_length_um,417537
@@ -64,8 +64,8 @@ niu_lane_b0,excepted_endpoints,0
 niu_lane_b0,exceptions,2
 niu_lane_b0,hold_slack_ns,0.001146
 niu_lane_b0,period_ns,1
-niu_lane_b0,power_mw,51.6363
-niu_lane_b0,setup_slack_ns,0.020132
+niu_lane_b0,power_mw,51.6362
+niu_lane_b0,setup_slack_ns,0.020147
 niu_lane_b0,synth_cells,40270
 niu_lane_b0,timed_endpoints,28076
 niu_lane_b0,wire_length_um,417537

@@ -65,7 +65,11 @@ repair_tie_fanout -separation 5 $tie_high_cell/H
 if {[info exists place_max_fanout]} {
   set_max_fanout $place_max_fanout [current_design]
 }
-repair_design
+if {[info exists place_max_wire_length]} {
+  repair_design -max_wire_length $place_max_wire_length
+} else {
+  repair_design
+}
 report_stage 3_1_repair_design
 
 # Repair setup at the slow corner

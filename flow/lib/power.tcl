@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M6 to M7 vias need a wider cut pitch than pdngen's default to meet the
 # kit's via spacing.
 if {$level eq "niu_top"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $top_strap_pitch -offset $top_strap_offset
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

@@ -23,6 +23,26 @@ set clock_gate_master ICGx4_ASAP7_75t_L
 # Slowest register clock pin a leaf may leave at SS, placement estimate, in ps
 set clock_leaf_slew 50
 
+# Layer on which the branch padding estimates clock wires
+# On M5 the padding read the trunk's far end slow: against the routed
+# and extracted D21, lane 3's pin came 32 ps and the engine's 36 ps
+# earlier than the estimate, the east channel's registers 50 ps earlier
+# and the west channel's within 6 ps. The trunk runs on M6 and M7 at
+# double spacing. Read on M6 the same tree lies within -12 to +28 ps of
+# its routed arrivals, on M7 within -29 to +14 ps.
+set clock_pad_wire_layer M6
+
+# Pad the branches again on their routed arrivals
+# Set, the clock reroute stage gives each branch that stands a pad step
+# or more early on the extracted wires its pads, and routes the nets at
+# those pins again. On D21 it drew the top's registers together (core 3's
+# transmit entries from 399.5 ps to 465.1 ps on the mean, every group
+# within 450 to 525 ps), but the port registers' mean moved with them and
+# 1,561 port paths missed hold at SS, against 17 before (run X33). The
+# top keeps its routed branches until its hold repair runs on the padded
+# tree.
+set reroute_clock_balance 0
+
 # Branch padding, one buffer step in ps
 set clock_pad_buffer BUFx2_ASAP7_75t_L
 set clock_pad_step 20

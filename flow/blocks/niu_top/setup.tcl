@@ -22,6 +22,35 @@ set pin_sides {
   south {reg_* core_clk cfg_clk core_rst_n cfg_rst_n scan_mode scan_en scan_in* scan_out*}
 }
 
+# Longest wire that placement repair leaves without a repeater, in um
+# The core transmit ports stand on the north edge and their entries at
+# the channels' south ends, about 145 um away. One input buffer drove
+# each such wire and its four entry registers, and sign-off read up to
+# 418.4 ps of slew at the entries' data pins at SS against 320 ps, 244
+# pins in all (SO25 on D21), where the global route had read them within
+# the route stage's margin.
+set place_max_wire_length 100
+
+# Pitch and offset of the M7 straps over the partitions, in um
+# At 10.8 um the engine's node dropped 1.54% on VSS against the top's
+# 1.5% share (SO25 on D21), with three pairs over the engine's M6 pins.
+# At 8.64 um four pairs cross them, but three straps stood within 0.4 um
+# of a lane's side edge, where the top reaches the drain chain pins, and
+# the detailed route stopped at 55 spacing markers on M6 after eight
+# passes (run R42). At 9.72 um from 2.64 um four pairs cross the engine,
+# and every strap pair stands at least 2.9 um from every partition edge.
+set top_strap_pitch 9.72
+set top_strap_offset 2.64
+
+# Hold on the extracted wires, in ps
+# The route stage repairs hold on the global route's parasitics. Routed
+# and extracted, the core transmit ports missed by 10.3 ps at SS and
+# 13.4 ps at FF (SO25 on D21), so the clock reroute stage delays the data
+# pins that stand under this margin, with a setup reserve.
+set reroute_hold_margin 5
+set reroute_hold_setup_reserve 60
+set reroute_hold_cell HB1xp67_ASAP7_75t_R
+
 # Macro orientation
 set macro_orientations {
   niu_lane {R0}
