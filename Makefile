@@ -88,7 +88,6 @@ ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(COMMON_TCL) flow/lib/eco.tcl $(BLOCK_TC
 FINAL_INPUTS := $(BUILD_DIR)/$(FINAL_FROM).odb $(COMMON_TCL) flow/lib/final.tcl $(BLOCK_TCL) $(SDC_FILES) \
   $(LEVEL_VIEWS)
 REROUTE_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) flow/lib/reroute.tcl flow/lib/reroute_db.tcl \
-  flow/lib/clock_branches.tcl $(CLOCK_TCL) \
   eco/route.tcl eco/splice.tcl eco/common.tcl $(BLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
 SLEW_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) flow/lib/slew.tcl $(BLOCK_TCL) $(CLOCK_TCL) \
   $(SDC_FILES) $(LEVEL_VIEWS)

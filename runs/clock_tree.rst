@@ -445,37 +445,25 @@ along the trunk, which is routed on M6 and M7 at double spacing, while the
 regions' own trees are routed on M4 and M5. The top now pads on an M6
 estimate (``clock_pad_wire_layer``).
 
-The clock reroute stage can also pad the branches again on the extracted
-wires (``pad_routed_branches``, block setting ``reroute_clock_balance``),
-by the same rule as the tree: each branch that stands a 20 ps pad step or
-more before the latest branch, less its lead, gets that many pads at its
-head, rounded to the nearest step. The pads are legalized with every other
-cell held, and the nets at the padded pins are routed again with the clock
-reroute's router. On D21's timing ECO database (X30) the stage read the
-latest branch at 510.2 ps and added 145 pads to 74 of the 85 branches, up to
-four each in the east channel, whose branches stood 62 to 88 ps early (run
-X33, a trial on a copy). Its router took 214 clock nets and the 666 nets
-that crossed a new pad to no violation in 1,314 s, and three more rounds
-of 6, 4 and 4 nets cleared the markers at their neighbours. The top's registers came together,
-mean arrival at SS in ps:
+A trial pad stage was added to the clock reroute stage (run X33, on a copy
+of D21's timing ECO database X30): each branch that stood a 20 ps pad step
+or more before the latest branch on the extracted wires, less its lead, got
+that many pads at its head, legalized with every other cell held, and the
+nets at the padded pins were routed again with the clock reroute's router.
+It read the latest branch at 510.2 ps and added 145 pads to 74 of the 85
+branches, up to four each in the east channel, whose branches stood 62 to
+88 ps early. The router took 214 clock nets and the 666 nets that crossed a
+new pad to no violation in 1,314 s, and three more rounds of 6, 4 and 4 nets
+cleared the markers at their neighbours.
 
-================================ ======= ============
-Group                            D21     X33
-================================ ======= ============
-Core 0 transmit entries          466.4   461.7
-Core 3 transmit entries          399.5   465.1
-Core 3 hold registers            401.0   458.7
-East channel, AXI read address   448.6   504.2
-West channel, injection          508.4   507.2
-``u_lane3`` clock pin            207.5   252.1
-``u_engine`` clock pin           246.2   295.0
-All top registers                447.1   476.3
-================================ ======= ============
-
-The mean that the port budgets count from moved up with them, from 416.2
-to 443.5 ps on sign-off's scale, and the input ports' registers, which
-lead the target by 45 ps but not the mean by as much, missed hold at
-1,561 endpoints at SS (worst -54.2 ps at ``u_tx3/entry_data[0][111]_reg``)
-and 2,095 at FF, against 17 and 6 before. The route stage had repaired hold
-on the unpadded tree. The stage is therefore left off at the top
-(``reroute_clock_balance 0``) until hold is repaired on the padded tree.
+Its result could not be timed. The reroute stage reads the routed block back
+from DEF, which carries no hierarchy, and the top keeps its transmit,
+injection and register units as modules: in the final stage's extraction
+9,527 drivers came out unannotated and 2,946 partly annotated, against 347
+and 0 on D21 (``report_parasitic_annotation``), and a transmit port's
+145 um net timed with no wire delay. The same held for a second trial that
+put hold delay cells in front of the transmit ports' input buffers (X36).
+The lanes, whose registers are flattened with dotted names, are not
+affected (flat timing of D22 annotates every loaded driver). The pad stage
+was taken out of the flow again, and the top's branches stay as the tree
+padded them on the M6 estimate.

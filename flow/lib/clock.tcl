@@ -1,7 +1,5 @@
 # Clock tree
 
-source flow/lib/clock_branches.tcl
-
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
@@ -23,6 +21,30 @@ proc detach_macro_clocks {} {
     }
   }
   return $detached
+}
+
+# Nets at the bottom of the tree that the builder made below one net
+proc clock_leaves {net} {
+  set leaves {}
+  set below 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set below 1
+    foreach out [$inst getITerms] {
+      if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+        lappend leaves {*}[clock_leaves [$out getNet]]
+      }
+    }
+  }
+  if {!$below} {
+    foreach iterm [$net getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        return [list $net]
+      }
+    }
+  }
+  return $leaves
 }
 
 # Connect each memory clock pin to the nearest leaf of its old net
@@ -75,6 +97,24 @@ proc attach_macro_clocks {detached} {
   }
   puts [format "== clock: %d macro clock pins on buffers of their own, farthest %.1f um from its leaf" \
     [llength $detached] $longest]
+}
+
+# Count register clock pins below a net
+proc clock_sinks_below {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        incr count [clock_sinks_below $out]
+      }
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # Remove tree buffers left without a load
@@ -232,6 +272,36 @@ proc remove_clock_delay_buffers {} {
     incr removed
   }
   return $removed
+}
+
+# Clock port that drives a net, through buffers and clock gates
+proc clock_source_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$driver findITerm CLK]
+    } else {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 # Feed the clock gates from the root
@@ -698,6 +768,86 @@ proc remove_port_clock_buffers {port} {
   return $removed
 }
 
+# Mean clock arrival at the registers below a net, in ps
+proc branch_mean_arrival {net} {
+  set sum 0.0
+  set count 0
+  foreach leaf [clock_leaves $net] {
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Registers that an input port feeds through buffers alone
+proc port_input_registers {} {
+  set registers [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+            dict set registers [$inst getName] 1
+          } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $registers
+}
+
+# Share of a branch's registers that input ports feed
+proc branch_port_share {net registers} {
+  set count 0
+  set fed 0
+  foreach leaf [clock_leaves $net] {
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      incr count
+      if {[dict exists $registers [$inst getName]]} {
+        incr fed
+      }
+    }
+  }
+  return [expr {$count ? double($fed) / $count : 0.0}]
+}
+
+# Put one buffer in front of a clock pin
+# The buffer is made in the database directly, because the resizer's
+# insert_buffer stops on its own parasitics after a legalization.
+proc add_clock_pad {iterm} {
+  global clock_pad_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $clock_pad_buffer]
+  set name clkpad_$::clock_pad_count
+  incr ::clock_pad_count
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $old_net
+  [$buffer findITerm Y] connect $net
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Pad early branches to the latest one
 # Each clock gate and the ungated register tree form one branch. A branch
 # that arrives early gets a chain of buffers at its head, so that every
@@ -714,11 +864,78 @@ proc pad_clock_branches {port {target {}} {fraction {}}} {
   detailed_placement
   estimate_parasitics -placement
 
-  # Find each branch's head pin, mean arrival and lead
-  set heads [clock_branch_heads $port]
+  # Find each branch's head pin and mean arrival
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [clock_source_port $clock_net] ne $port} continue
+    set branch_net [[$inst findITerm GCLK] getNet]
+    lappend heads [list [$inst getName]/CLK [branch_mean_arrival $branch_net] [$branch_net getName]]
+  }
+  set register_root ""
+  set most 0
+  foreach iterm [[$block findNet $port] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set count [clock_sinks_below [[$inst findITerm Y] getNet]]
+    if {$count > $most} {
+      set most $count
+      set register_root $inst
+    }
+  }
+  if {$register_root eq ""} {
+    error "no register tree below $port"
+  }
+  set branch_net [[$register_root findITerm Y] getNet]
+  if {[info exists partition_clock_latency]} {
+    # Pad each leaf of the top's register tree on its own
+    # The top's ungated registers are few and spread over the whole die,
+    # so their tree alone spread them over 333.5 to 742.9 ps at SS while
+    # every gated branch stayed within 100 ps (run K26).
+    foreach leaf [clock_leaves $branch_net] {
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set leaf_buffer [$driver getInst]
+      lappend heads [list [$leaf_buffer getName]/A [branch_mean_arrival $leaf] [$leaf getName]]
+    }
+  } else {
+    lappend heads [list [$register_root getName]/A [branch_mean_arrival $branch_net] [$branch_net getName]]
+  }
+
+  # Count a partition's own latency into its clock pin's arrival
+  if {[info exists partition_clock_latency]} {
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $partition_clock_latency $master]} continue
+      set pin [$inst getName]/core_clk
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      lappend heads [list $pin [expr {$arrival + [dict get $partition_clock_latency $master]}] ""]
+    }
+  }
+
+  # Lead the branches of the input ports' registers
+  # An input arrives with a minimum delay of 0 at the mean clock arrival,
+  # so a port register clocked at the mean misses hold by its hold time,
+  # the uncertainty and the derates, and took about 6,650 hold buffers at
+  # the top (run K27). Clocked early, it meets hold with the setup slack
+  # that the port budget leaves. A leading branch sets no target.
   set leads {}
-  foreach head $heads {
-    dict set leads [lindex $head 0] [lindex $head 2]
+  if {[info exists clock_port_register_lead]} {
+    set registers [port_input_registers]
+    foreach head $heads {
+      lassign $head pin arrival net_name
+      set lead 0.0
+      if {$net_name ne "" && [branch_port_share [$block findNet $net_name] $registers] >= 0.5} {
+        set lead $clock_port_register_lead
+      }
+      foreach pattern [expr {[info exists ::clock_lead_branches] ? $::clock_lead_branches : {}}] {
+        if {[string match $pattern $pin]} {
+          set lead $clock_port_register_lead
+        }
+      }
+      dict set leads $pin $lead
+    }
   }
   set latest 0.0
   foreach head $heads {

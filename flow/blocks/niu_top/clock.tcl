@@ -32,17 +32,6 @@ set clock_leaf_slew 50
 # its routed arrivals, on M7 within -29 to +14 ps.
 set clock_pad_wire_layer M6
 
-# Pad the branches again on their routed arrivals
-# Set, the clock reroute stage gives each branch that stands a pad step
-# or more early on the extracted wires its pads, and routes the nets at
-# those pins again. On D21 it drew the top's registers together (core 3's
-# transmit entries from 399.5 ps to 465.1 ps on the mean, every group
-# within 450 to 525 ps), but the port registers' mean moved with them and
-# 1,561 port paths missed hold at SS, against 17 before (run X33). The
-# top keeps its routed branches until its hold repair runs on the padded
-# tree.
-set reroute_clock_balance 0
-
 # Branch padding, one buffer step in ps
 set clock_pad_buffer BUFx2_ASAP7_75t_L
 set clock_pad_step 20

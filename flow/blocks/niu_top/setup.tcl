@@ -42,15 +42,6 @@ set place_max_wire_length 100
 set top_strap_pitch 9.72
 set top_strap_offset 2.64
 
-# Hold on the extracted wires, in ps
-# The route stage repairs hold on the global route's parasitics. Routed
-# and extracted, the core transmit ports missed by 10.3 ps at SS and
-# 13.4 ps at FF (SO25 on D21), so the clock reroute stage delays the data
-# pins that stand under this margin, with a setup reserve.
-set reroute_hold_margin 5
-set reroute_hold_setup_reserve 60
-set reroute_hold_cell HB1xp67_ASAP7_75t_R
-
 # Macro orientation
 set macro_orientations {
   niu_lane {R0}
