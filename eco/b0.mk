@@ -44,7 +44,8 @@ $$(B0_STAMPS)/$(1)_route: $$(B0_DIR)/$(1)_edit.odb FORCE
 $$(B0_STAMPS)/$(1)_splice: $$(B0_DIR)/$(1)_routed.def FORCE
 	$$(call stamp,$$(B0_DIR)/$(1)_edit.def $$(B0_DIR)/$(1)_routed.def eco/splice.tcl)
 $$(B0_STAMPS)/$(1)_final: $$(B0_DIR)/$(1)_route.def FORCE
-	$$(call stamp,$$(B0_DIR)/$(1)_route.def eco/finish.tcl $$(B0_TCL) $$(B0_SDC) $$(B0_PART_VIEWS))
+	$$(call stamp,$$(B0_DIR)/$(1)_route.def $$(B0_DIR)/$(1)_edit.odb eco/finish.tcl $$(B0_TCL) $$(B0_SDC) \
+	  $$(B0_PART_VIEWS))
 
 $$(B0_DIR)/$(1)_edit.odb: $$(B0_STAMPS)/$(1)_edit | $$(LIBS)
 	@mkdir -p $$(B0_DIR)/logs $$(B0_DIR)/reports

@@ -9,18 +9,30 @@ set round_dir $::env(B0_ROUND_DIR)
 set round $::env(B0_ROUND)
 set base_db $::env(B0_BASE)
 
-# Read the routed round from its DEF
-puts "== b0 finish: reading $round_dir/${round}_route.def"
-read_lef $tech_lef
-foreach file [concat [cell_lefs $eco_vts] $macro_lefs] {
-  read_lef $file
-}
-if {$level eq "niu_top"} {
-  foreach part {niu_lane niu_engine} {
-    read_lef [partition_view $part lef]
+# Read the routed round
+# A round that routed nothing finishes from its edited database. A DEF
+# carries no module hierarchy, and the top, which keeps its units as
+# modules, came back from one with 9,527 of its drivers unannotated in its
+# extraction (run X33).
+set handle [open $round_dir/reports/${round}_route.txt]
+set unchanged [regexp -line {^unchanged$} [read $handle]]
+close $handle
+if {$unchanged} {
+  puts "== b0 finish: reading $round_dir/${round}_edit.odb"
+  read_db $round_dir/${round}_edit.odb
+} else {
+  puts "== b0 finish: reading $round_dir/${round}_route.def"
+  read_lef $tech_lef
+  foreach file [concat [cell_lefs $eco_vts] $macro_lefs] {
+    read_lef $file
   }
+  if {$level eq "niu_top"} {
+    foreach part {niu_lane niu_engine} {
+      read_lef [partition_view $part lef]
+    }
+  }
+  read_def $round_dir/${round}_route.def
 }
-read_def $round_dir/${round}_route.def
 read_b0_corners {SS FF}
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]

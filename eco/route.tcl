@@ -65,6 +65,7 @@ foreach net [$block getNets] {
 if {![llength $changed] && !$unrouted} {
   set handle [open $round_dir/reports/${round}_route.txt w]
   puts $handle "violations 0"
+  puts $handle "unchanged"
   close $handle
   write_def $round_dir/${round}_routed.def
   puts "== b0 route: no cell or net changed, wrote $round_dir/${round}_routed.def as read"

@@ -91,3 +91,19 @@ DRC and both goals, and fails on the base's misses: hold by 7.7 ps at FF on
 22 refill chain endpoints, slew on 63 pins of one net, and the output
 ``drain_out_beat_data[105]`` by 0.16 ps of setup (rows
 ``niu_lane_b0:slack`` and ``niu_lane_b0:electrical``).
+
+Finishing from the edited database (B9, B10)
+--------------------------------------------
+
+A round of threshold swaps routes nothing, yet its finish read the block
+back from the round's DEF. DEF carries no module hierarchy, and the top
+keeps its transmit, injection and register units as modules: read back from
+DEF after a reroute (trial X33), its extraction left 9,527 drivers
+unannotated and 2,946 partly annotated, against 347 and 0 on its own
+database. A round that changed no cell and no wire now finishes from its
+edited database, and the clock reroute stage stops on a block with module
+hierarchy instead of routing it through DEF. The partitions have no module
+hierarchy, so their rounds were run again on the same bases to confirm the
+finish: the lane's (B9, on D23) swaps 165 cells (0.34%) for +20.1 ps of
+setup and +1.1 ps of hold at 1000 ps, as B8 did, and the engine's (B10, on
+D19) 83 cells (0.32%) for +20.5 ps and +1.5 ps, as B5 did.

@@ -66,6 +66,14 @@ if {![dict size $nets]} {
   exit
 }
 
+# Stop a block with module hierarchy
+# The nets come back through DEF, which carries no hierarchy, and the top
+# read back from one lost the parasitics of 9,527 drivers in extraction
+# (run X33).
+if {[llength [[ord::get_db_block] getModInsts]]} {
+  error "reroute: $level keeps module hierarchy, which the DEF of the reroute would lose"
+}
+
 # Take up those nets' wires in a copy read apart
 # Extraction drops the router's patches from the database it reads, so the
 # edits go to a second copy of the timing ECO's database.
