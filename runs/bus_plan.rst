@@ -399,3 +399,42 @@ paths carry two hold delay cells of about 110 ps each that the top's route
 stage added against the top's own mean, and +140.9 ps at FF; hold +15.6 ps
 and +1.5 ps. The lane's clock reroute (D22) came after D21 was built on
 D18's views; the top's stages will run again on D22's.
+
+The top's slew, drop and padding fixes (T47 to R42, T48 to D24)
+--------------------------------------------------------------
+
+Three changes answer SO25's misses at their causes. The transmit entries'
+slew came from one input buffer at the north edge driving a 145 um wire to
+four entry registers at the channel's south end, so placement repair now
+leaves no wire longer than 100 um without a repeater
+(``place_max_wire_length``; 1,499 buffers in 1,065 nets on T47). The drop
+on VSS at the engine's node came from three M7 strap pairs over the
+engine's M6 pins, so the M7 pitch was cut from 10.8 um to 8.64 um, which
+puts four pairs over it. The port register skew and the early transmit
+entries of core 3 came from padding on the M5 estimate, which reads the far
+end of the trunk slow (Clock tree, Estimated against routed arrivals), so
+the top pads on an M6 estimate: K73 pads toward 485.7 ps against K72's
+514.0 ps on the same rule.
+
+T47 places at +2.1 ps, K73 clocks at +0.5 ps and +4.5 ps of hold, and the
+route stage's repair ends at -0.0 ps and +10.0 ps (R42). Its detailed route
+fell from 8,090 violations to 57 in four passes and then held at 55 through
+its stubborn-tile passes, 45 spacing markers and 7 end-of-line markers on
+M6, at 15 minutes a pass, and was stopped after the eighth, before it wrote
+its marker report, so the markers' places were not read. The grid is the
+change on M6 against R41, which routed clean: with the pitch at 8.64 um
+from 2.0 um, three strap pairs stood within 0.4 um of a lane's side edge
+(at x = 96.67, 106.08 and 193.34 um), where the top reaches the lanes'
+drain chain pins on M6 beside the straps' M6 to M7 vias. At 9.72 um from
+2.64 um every strap pair stands at least 2.9 um from every partition edge
+and four pairs still cross the engine. T48 to D24 take the top again with
+that grid.
+
+T48 places at +5.4 ps, K74 pads toward 485.7 ps and ends at -10.2 ps and
+-0.4 ps of hold on the placement estimate, the global route has no overflow
+(G85), and the route stage's repair ends at +3.5 ps and +10.0 ps (R43). The
+detailed route reaches no violation after sixteen passes (7,340, 992, 567,
+15, 4, 4, 2, 2, 2, 1, 1, 1, 1, 1, 2, 0). The timing ECO (X32) swaps 38
+cells, the clock reroute stage finds no clock pin over 58 ps at TT (worst
+35.1 ps) and passes the block on, and the final stage (D24) reads +0.8 ps
+of setup at 1000 ps and +1.0 ps of hold, with 23,585 cells and 0.1% SLVT.

@@ -14,16 +14,18 @@ hardened), with 29 SRAM macros.
 
 ![The whole block routed and filled on the new bus plan: four lanes and the engine in one row, the top in the strips and channels around them (run D21 on the routed partitions' views)](runs/images/niu_top_6_final.png)
 
-The design is not signed off as a whole. The spill engine is: its base
-revision gives SIGNOFF PASS at 1041.6 ps (SO22 on D19) and its B0 revision
-at 1000 ps (SB4 on B5, 83 threshold swaps, 0.32% of its cells). The lane
-passes every sign-off check but one: its clock slew at TT (181.4 ps at two
-leaf nets that the detailed route sent round detours, SO23 on D18) is
-mended by a clock reroute ECO stage, which leaves three end-of-line
-markers on M5 at one place beside the rerouted net (SO24 on D22). RTL,
-testbench and constraints are complete, and the testbench passes with its
-mutant and coverage checks, with a white-box build that checks the refill
-chain and reaches every case of the lending review, LR1 to LR12.
+The design is not signed off as a whole. Both hardened partitions are, in
+both revisions: the spill engine gives SIGNOFF PASS at 1041.6 ps (SO22 on
+D19) and its B0 revision at 1000 ps (SB9 on B10, 83 threshold swaps, 0.32%
+of its cells), and the receive lane gives SIGNOFF PASS at 1041.6 ps (SO27 on
+D23) and its B0 revision at 1000 ps (SB8 on B9, 165 swaps, 0.34%). The
+lane's last miss, two clock leaf nets that the detailed route sent round
+detours, is mended by a clock reroute stage that routes them again and
+checks its result against the router's rules, routing any neighbour that a
+marker names with them. RTL, testbench and constraints are complete, and
+the testbench passes with its mutant and coverage checks, with a white-box
+build that checks the refill chain and reaches every case of the lending
+review, LR1 to LR12.
 
 The top's buses have been replanned by count: the nets that must cross the
 top's strips, counted on the placed top (`make strip-count`), needed 182%
