@@ -107,3 +107,20 @@ hierarchy, so their rounds were run again on the same bases to confirm the
 finish: the lane's (B9, on D23) swaps 165 cells (0.34%) for +20.1 ps of
 setup and +1.1 ps of hold at 1000 ps, as B8 did, and the engine's (B10, on
 D19) 83 cells (0.32%) for +20.5 ps and +1.5 ps, as B5 did.
+
+The top's round (B11)
+---------------------
+
+On the top's D25 the round swapped 26 thresholds and changed one cell's
+drive at the same width (27 cells, 0.11% of 24,077), for +20.6 ps of setup
+at 1000 ps on the round's own timing. The drive change altered a footprint,
+so the round's route step took up that cell's nets and their neighbours,
+and the finish read the block back from DEF. The top's module hierarchy was
+lost on the way: its B0 sign-off (SB10) found the register port's 76
+crossings under names such as ``u_reg_port.request_address[7]_reg``, which
+the configuration lists as ``u_reg_port/request_address[*]_reg``, and
+failed its crossings check, and the finish's own timing (hold -29.5 ps at
+FF at 1,055 endpoints) rests on the same database. The round must keep
+every cell's footprint at the top, as the timing ECO of the base does by
+giving each resized cell its old size at its new threshold; that has not
+been written into ``eco/round1.tcl``.

@@ -438,3 +438,29 @@ detailed route reaches no violation after sixteen passes (7,340, 992, 567,
 cells, the clock reroute stage finds no clock pin over 58 ps at TT (worst
 35.1 ps) and passes the block on, and the final stage (D24) reads +0.8 ps
 of setup at 1000 ps and +1.0 ps of hold, with 23,585 cells and 0.1% SLVT.
+
+Sign-off SO28 on D24 passes 27 checks: slack (+42.4 ps of setup, +1.0 ps
+of hold at SS at ``mesh_ej_flit[14]``, +4.4 ps at FF), clocks (port
+registers within 49.9 ps of their mean against 52 ps, clock slew at most
+35.1 ps at TT), routing, LVS, DRC, equivalence and levels, on the lanes'
+and the engine's own passing runs. It fails on slew at 2 pins, two
+repeater hops of 120 and 138 um at 344.2 and 346.2 ps, which the 100 um
+bound had left once legalized and routed, and on the static drop: 1.62% on
+VDD at ``u_lane3`` and 1.61% on VSS at ``u_engine``. In SO25 the lanes' own
+run had failed and their nodes drew no current in the analysis; now every
+partition draws its own run's power. The top's own cells drop at most
+6.25 mV and the partitions' M6 pin shapes 3.6 to 3.8 mV, so most of the
+10.2 mV lies between those pin shapes and the node at which the analysis
+joins each partition's current.
+
+The route stage's slew repair now keeps the 100 um bound as well (R44, with
+490 more repeaters, 24,077 cells). Its detailed route reaches no violation
+after eleven passes, the timing ECO (X37) swaps 25 cells, and the final
+stage (D25) reads +1.4 ps of setup and -4.1 ps of hold. Sign-off SO29 on
+D25 passes electrical (no slew pin over), and fails on hold by 4.07 ps at
+SS at 4 mesh ejection endpoints (``mesh_ej_flit[14]`` into
+``u_eject.entry_data[7][14]_reg``) and on port register skew, 55.3 ps at
+``ej_flit[75]_reg`` against 52 ps with 105 of 4,384 registers over. The
+mean arrival moved by less than a picosecond (399.9 ps in SO28, 399.2 ps
+in SO29), and both figures stand within a few picoseconds of their limits
+on both databases.

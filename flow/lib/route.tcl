@@ -50,8 +50,15 @@ proc route_legalize {masters} {
 puts "== route: repair on global route"
 global_route -start_incremental
 set masters [cell_masters]
+# A block that bounds its wire length at placement keeps the bound here:
+# once legalized and routed, two of the top's repeater hops ran 120 to
+# 138 um and read 344 and 346 ps of slew at SS (D24).
 if {[info exists route_slew_margin]} {
-  repair_design -slew_margin $route_slew_margin
+  set design_options [list -slew_margin $route_slew_margin]
+  if {[info exists place_max_wire_length]} {
+    lappend design_options -max_wire_length $place_max_wire_length
+  }
+  repair_design {*}$design_options
 }
 if {![info exists route_setup_repair_options]} {
   set route_setup_repair_options {}
