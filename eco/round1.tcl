@@ -76,6 +76,29 @@ foreach pass {1 2 3} {
   }
   puts "== b0 round 1: pass $pass, [dict size $undo] swaps given back for hold"
 }
+
+# Keep every cell's drive
+# A swap that also takes another drive changes the cell's footprint, so
+# its nets are routed again and the block is read back from DEF, which
+# loses the top's module hierarchy (run B11). Such a cell gets its old
+# drive at its new threshold.
+set kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  set old [dict get $masters $name]
+  set new [$inst getMaster]
+  if {$old eq $new || [footprint [$old getName]] eq [footprint [$new getName]]} continue
+  regexp {_([A-Z]+)$} [$new getName] -> tag
+  regsub {_[A-Z]+$} [$old getName] _$tag same_drive
+  set master [[ord::get_db] findMaster $same_drive]
+  if {$master eq "NULL"} {
+    set master $old
+  }
+  $inst swapMaster $master
+  incr kept
+}
+puts "== b0 round 1: $kept drive changes given back"
 b0_figures edited
 
 # Keep every cell where it stands

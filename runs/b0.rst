@@ -108,19 +108,27 @@ finish: the lane's (B9, on D23) swaps 165 cells (0.34%) for +20.1 ps of
 setup and +1.1 ps of hold at 1000 ps, as B8 did, and the engine's (B10, on
 D19) 83 cells (0.32%) for +20.5 ps and +1.5 ps, as B5 did.
 
-The top's round (B11)
----------------------
+The top's round (B11, B12)
+--------------------------
 
 On the top's D25 the round swapped 26 thresholds and changed one cell's
 drive at the same width (27 cells, 0.11% of 24,077), for +20.6 ps of setup
 at 1000 ps on the round's own timing. The drive change altered a footprint,
 so the round's route step took up that cell's nets and their neighbours,
-and the finish read the block back from DEF. The top's module hierarchy was
-lost on the way: its B0 sign-off (SB10) found the register port's 76
-crossings under names such as ``u_reg_port.request_address[7]_reg``, which
-the configuration lists as ``u_reg_port/request_address[*]_reg``, and
-failed its crossings check, and the finish's own timing (hold -29.5 ps at
-FF at 1,055 endpoints) rests on the same database. The round must keep
-every cell's footprint at the top, as the timing ECO of the base does by
-giving each resized cell its old size at its new threshold; that has not
-been written into ``eco/round1.tcl``.
+and the finish read the block back from DEF, which carries none of the top's
+module hierarchy; the finish's own timing then read hold at -29.5 ps at FF
+at 1,055 endpoints, against -0.6 ps at 3 on the base. The round now gives
+every drive change back, keeping the cell's new threshold at its old drive,
+as the timing ECO of the base does. Run again on D25 (B12), it gave back
+the one drive change and kept 27 threshold swaps (0.11%), with no net to
+route: +20.2 ps of setup at 1000 ps and -0.6 ps of hold at FF at 3
+endpoints on the round's own timing, as on the base before the round. The
+partitions' rounds B9 and B10 changed no drive, so the give-back leaves
+them as they were.
+
+Both rounds' sign-offs (SB10 on B11, stopped, and SB11 on B12, stopped)
+failed the crossings check on the register port: the top's B0
+configuration still named its crossing registers as they were before the
+top kept its units as modules (``request_reg`` for
+``u_reg_port/request_reg``). The configuration now names them as the base's
+does, and SB12 runs on B12 with it.

@@ -178,7 +178,7 @@ reason = "scan_mode has no logic in the RTL and is a port that each mode's const
 # Register port crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_reg", "acknowledge_reg"]
+from = ["u_reg_port/request_reg", "u_registers/acknowledge_reg"]
 reason = "the four-phase request and acknowledge of the register port, each into a two-stage niu_sync"
 
 [[crossing]]
@@ -188,12 +188,12 @@ reason = "the core domain's reset state, synchronized into cfg_clk so that an ac
 
 [[crossing]]
 scheme = "qualified"
-from = ["request_address[*]_reg", "request_write_reg", "request_data[*]_reg"]
-to = ["u_registers.command_address[*]_reg", "descriptor_write_reg", "descriptor_data[*]_reg"]
+from = ["u_reg_port/request_address[*]_reg", "u_reg_port/request_write_reg", "u_reg_port/request_data[*]_reg"]
+to = ["u_registers/command_address[*]_reg", "u_registers/descriptor_write_reg", "u_registers/descriptor_data[*]_reg"]
 reason = "request fields held stable by the handshake while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["response_data[*]_reg", "response_error_reg"]
-to = ["reg_rdata[*]_reg", "reg_error_reg"]
+from = ["u_registers/response_data[*]_reg", "u_registers/response_error_reg"]
+to = ["u_reg_port/reg_rdata[*]_reg", "u_reg_port/reg_error_reg"]
 reason = "read data and error held stable by the handshake while the synchronized acknowledge is high"

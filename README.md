@@ -98,7 +98,7 @@ top on the partitions' abstracts, are estimates.
 | Staging banks per lane | fixed at 4 by the 29 macros and the four-bank rates | 4 | Design Plan, Levels |
 | Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.8%, engine 54.2% | L11, E13 |
 | Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 9.384 to 9.420 um, north strip 11.856 um, south channel 11.904 um | T40 |
-| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.0%, top 0.1%; B0: lane 0.6%, engine 0.3%, top 0.2% | D23, D19, D25, B9, B10, B11 |
+| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.0%, top 0.1%; B0: lane 0.6%, engine 0.3%, top 0.2% | D23, D19, D25, B9, B10, B12 |
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Reinjection rate from memory, slowest lane | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
@@ -108,7 +108,7 @@ top on the partitions' abstracts, are estimates.
 | Coverage of lines and branches, all benches together | at least 90% each | engine 98.7% and 97.1% (SB9); lane 99.6% and 99.3% (SO27); top 99.0% and 98.4% (SO28) | SB9, SO27, SO28 |
 | Clock insertion inside a partition | within the partition's share (Design Plan, Clock insertion and skew: 310 ps for the engine, 340 to 473 ps for the lanes) | mean arrival in the routed views: lane 262.3 ps, engine 228.8 ps at SS | D23, D19 |
 | Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +43.1 ps and +1.6 ps (SO22, PASS); lane +41.8 ps and +1.5 ps (SO27, PASS); top +42.4 ps and +1.0 ps on D24 (SO28), and setup met with hold -4.1 ps at SS at 4 mesh ejection ports on D25 (SO29) | SO22, SO27, SO28, SO29 |
-| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +20.5 ps and +1.5 ps, 83 cells (0.32%), SIGNOFF PASS; lane +20.1 ps and +1.1 ps, 165 cells (0.34%), SIGNOFF PASS; top round B11 touched 27 cells (0.11%), its sign-off is listed under `b0_revision` | SB9, SB8, B11 |
+| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +20.5 ps and +1.5 ps, 83 cells (0.32%), SIGNOFF PASS; lane +20.1 ps and +1.1 ps, 165 cells (0.34%), SIGNOFF PASS; top round B12 swapped 27 thresholds (0.11%) for +20.2 ps of setup on its own timing, its sign-off is listed under `b0_revision` | SB9, SB8, B12 |
 | Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 296.2 ps), clock pins at most 54.5 ps; lane none (worst 290.6 ps), clock pins at most 55.5 ps; top none on D25 (2 pins at 346.2 ps on D24, 244 at 418.4 ps on D21), clock pins at most 35.1 ps | SB9, SO27, SO29, SO28, SO25 |
 | Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the top's detailed route ends with no violation after sixteen passes (R43) | SO22, SO27, SO28, SO29, R43 |
 | Static IR drop | at most 1.5% | engine 0.60% (VDD) and 0.61% (VSS), lane 0.50% and 0.48%; top 1.62% and 1.61% with every partition loaded, fails | SO22, SO27, SO28 |
@@ -191,6 +191,5 @@ The top's own misses are its static drop with every partition loaded
 skew (55.3 ps against 52 ps) on D25, the last two met on D24 (SO28). Then
 come the spread of clock arrivals through both levels (155.3 ps at SS,
 `make flat-timing`), the strip count at the first side channel's mouth
-(74.6%), the top's B0 round, which must keep every footprint so that it
-never reads the top back from DEF, and two throughput limits that the
-review of the bus plan found.
+(74.6%), the top's B0 sign-off, which carries the base's misses, and two
+throughput limits that the review of the bus plan found.
