@@ -942,6 +942,13 @@ and K51), so the routed trees are expected to read below the figures above,
 and the top pads to their routed latency. The flat timing of the routed
 levels decides.
 
+The top's trunk runs on M6 and M7 at double spacing, and on the M5
+estimate its far end read up to 55 ps slower than routed and extracted
+(run D21), so the top pads its branches on an M6 estimate, which read the
+same tree within 12 ps below and 28 ps above its routed arrivals. The
+remaining error puts core 3's transmit entries about 25 ps early, and the
+spread through both levels reads 155.3 ps at SS (run D25).
+
 On the built trunk the common target was set by the top's own gated AXI
 data registers, at 537.7 ps before padding (run K64), 51 ps after the
 engine's branch (486.4 ps), because each of those gates clocks about 300
