@@ -113,8 +113,8 @@ top on the partitions' abstracts, are estimates.
 | Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the top's detailed route ends with no violation after sixteen passes (R43) | SO22, SO27, SO28, SO29, R43 |
 | Static IR drop | at most 1.5% | engine 0.60% (VDD) and 0.61% (VSS), lane 0.50% and 0.48%; top 1.62% and 1.61% with every partition loaded, fails | SO22, SO27, SO28 |
 | Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four | SO22, SO27, SO28, SO29 |
-| Scan shift through every chain | every chain | 4 of 4 on each partition and on each partition's B0 revision, 1,195 and 1,578 flops a chain; 25 of 25 through the whole block, 35,616 flops | `make scan-shift`, D23, D19, B9, B10, D24 |
-| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on any level, nor on the partitions' B0 revisions | `make dr12`, D23, D19, D24, B9, B10 |
+| Scan shift through every chain | every chain | 4 of 4 on each partition and on each partition's B0 revision, 1,195 and 1,578 flops a chain; 25 of 25 through the whole block, 35,616 flops | `make scan-shift`, D23, D19, B9, B10, D25 |
+| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on any level, nor on any B0 revision | `make dr12`, D23, D19, D25, B9, B10, B12 |
 | Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the south channel now passes; the first side channel's mouth reads 74.6% and fails; 182.4% and 121.8% on the old bus plan | `make strip-count`, T48, T36 |
 | DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | 0 with the clock tree on the routed partitions' views; 7,157 on the old bus plan | G85, G56 |
 | Top clock tree and route | balanced with the partitions, routed | trunk as designed, pins reached at 107.2 to 282.2 ps (98 to 261 ps planned), padded on an M6 estimate toward 485.7 ps; routed with no violation (R43, R44); port registers within 49.9 ps of their mean on D24 (SO28), 55.3 ps on D25 against 52 ps (SO29) | K64, K74, R43, SO28, SO29 |
