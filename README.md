@@ -35,14 +35,15 @@ to lane 0, and the transmit merge chain runs in the south channel. The
 top's clock trunk is built as the Design Plan derives it, one buffer and
 tap under each partition pin. On the routed partitions' views the top is
 routed clean (R44, no violation), and its sign-off (SO29 on D25) passes
-routing, LVS, DRC, equivalence, slew, port register skew, clock slew and
-the levels check on the partitions' own passing runs. It is open on two
-items: hold at SS misses by 4.1 ps at 4 mesh ejection ports, which D24,
-routed before the route stage kept the 100 um bound, met by 1.0 ps (SO28),
-and the static drop reads 1.62% against the top's 1.5% now that every
+routing, LVS, DRC, equivalence, slew, clock slew and the levels check on
+the partitions' own passing runs. It is open on three items: hold at SS
+misses by 4.1 ps at 4 mesh ejection ports and port registers stand up to
+55.3 ps from their mean against 52 ps, both of which D24, routed before the
+route stage kept the 100 um bound, met (+1.0 ps and 49.9 ps, SO28), and
+the static drop reads 1.62% against the top's 1.5% now that every
 partition draws its own signed-off power in the analysis, most of it
 between the partitions' M6 pin shapes and the node at which the analysis
-joins each partition's current (SO28). Flat timing of D25 with D23 and
+joins each partition's current (SO28, SO29). Flat timing of D25 with D23 and
 D19 is in the table below. The misses stand in `signoff/pending`.
 
 The flow now reads the constraints after the parasitics in every stage
