@@ -131,4 +131,10 @@ failed the crossings check on the register port: the top's B0
 configuration still named its crossing registers as they were before the
 top kept its units as modules (``request_reg`` for
 ``u_reg_port/request_reg``). The configuration now names them as the base's
-does, and SB12 runs on B12 with it.
+does. SB12 on B12 passes 25 checks, crossings, frozen, goals, routing, LVS
+and DRC among them, and fails on the base's two timing misses (hold -4.07 ps
+at SS at 4 mesh ejection endpoints, port register skew 55.3 ps against
+50 ps at 1000 ps). Its power, IR and levels checks could not run: the
+configuration reads the partitions' B0 results from the folders that
+``make signoff`` writes, and this revision's partition runs went to SB8 and
+SB9.

@@ -87,3 +87,21 @@ niu_top,setup_slack_ns,0.042977
 niu_top,synth_cells,16516
 niu_top,timed_endpoints,30686
 niu_top,wire_length_um,391964
+niu_top_b0,bench_bypass_latency_cycles,4
+niu_top_b0,bench_eject_flits_per_kcycle,1000
+niu_top_b0,bench_interleave_eject_flits_per_kcycle,1000
+niu_top_b0,bench_interleave_reinject_flits_per_kcycle,1000
+niu_top_b0,bench_reinject_flits_per_kcycle,1000
+niu_top_b0,cell_area_um2,4056.2
+niu_top_b0,core_area_um2,97081.2
+niu_top_b0,die_area_um2,98514.7
+niu_top_b0,eco_changed_share,0.0011214
+niu_top_b0,excepted_endpoints,312
+niu_top_b0,exceptions,11
+niu_top_b0,hold_slack_ns,-0.00407
+niu_top_b0,max_delays_ns,1
+niu_top_b0,period_ns,1
+niu_top_b0,setup_slack_ns,0.019111
+niu_top_b0,synth_cells,16516
+niu_top_b0,timed_endpoints,30686
+niu_top_b0,wire_length_um,391964
