@@ -33,6 +33,194 @@ set ::clock_tree_built 1
 read_flow_sdc
 report_stage 5_3_routed
 
+# Note every cell's master
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getMaster]
+}
+
+# Note the clock network below each buffer
+# Each buffer and clock gate below the clock port is noted with the
+# registers that it clocks, whether a partition's clock pin lies below it,
+# and the buffer or gate that drives it.
+proc walk_clock_net {net parent} {
+  set registers {}
+  set partition 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set partition 1
+      continue
+    }
+    switch -glob -- [$master getName] {
+      SDFH* {
+        lappend registers [$inst getName]
+        continue
+      }
+      ICG* {
+        set output [$inst findITerm GCLK]
+      }
+      BUF* {
+        set output [$inst findITerm Y]
+      }
+      default {
+        continue
+      }
+    }
+    if {[$output getNet] eq "NULL"} continue
+    lassign [walk_clock_net [$output getNet] [$inst getName]] below below_partition
+    dict set ::clock_below [$inst getName] [list $below $below_partition $parent]
+    lappend registers {*}$below
+    set partition [expr {$partition || $below_partition}]
+  }
+  return [list $registers $partition]
+}
+set ::clock_below {}
+walk_clock_net [[$block findBTerm core_clk] getNet] ""
+
+# Clock arrival of each register less the mean, in ps at SS
+proc register_lateness {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [dict get $means SS]
+  set lateness {}
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict set lateness [$inst getName] [sta::time_sta_ui [expr {[dict get $corners SS] - $mean}]]
+  }
+  return $lateness
+}
+
+# Give a cell the next faster threshold
+proc speed_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_R$} $master {_L} faster] && ![regsub {_L$} $master {_SL} faster]} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$faster] 0]
+  return 1
+}
+
+proc worst_slacks {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Take back a pass of clock swaps that cost hold or too much setup
+# Setup may fall as far as the setup swaps below can recover, which took
+# the top from -29.2 ps to +2.4 ps at 1000 ps (run X37).
+set eco_clock_setup_floor -50
+proc keep_clock_pass {swapped slacks} {
+  lassign $slacks setup hold
+  lassign [worst_slacks] new_setup new_hold
+  set floor [expr {min($setup, $::eco_clock_setup_floor)}]
+  if {$new_setup < $floor || ($new_hold < 0 && $new_hold < $hold)} {
+    foreach {inst master} $swapped {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+    }
+    puts [format "== eco: taken back, setup %.1f ps and hold %.1f ps" $new_setup $new_hold]
+    return 0
+  }
+  puts [format "== eco: kept, setup %.1f ps and hold %.1f ps" $new_setup $new_hold]
+  return 1
+}
+
+# Speed the capture clock of failing hold paths
+# A port register whose input misses hold has no data cell left to slow
+# when its input buffer is already at the slowest threshold. Its clock
+# leaf and the buffer above the leaf take the next faster threshold.
+# These clock swaps come before the global router starts, because nets of
+# clock buffers swapped after it took its estimates, and setup read
+# -1854 ps.
+set hold_leaves {}
+foreach corner {SS FF} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set register [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+    set clock [$register findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set net [$clock getNet]
+    foreach level {leaf parent} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![dict exists $::clock_below [$inst getName]]} break
+      if {[lindex [dict get $::clock_below [$inst getName]] 1]} break
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      dict set hold_leaves [$inst getName] $inst
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+}
+if {[dict size $hold_leaves]} {
+  set slacks [worst_slacks]
+  set swapped {}
+  foreach inst [dict values $hold_leaves] {
+    set master [$inst getMaster]
+    if {[speed_cell $inst]} {
+      lappend swapped $inst $master
+    }
+  }
+  puts "== eco: [expr {[llength $swapped] / 2}] capture clock buffers of hold misses sped up"
+  if {[llength $swapped]} {
+    keep_clock_pass $swapped $slacks
+  }
+}
+
+# Speed the clock of late registers
+# The port budgets count from the mean clock arrival, and a port register
+# may stand at most 5% of the period from it. A clock buffer whose
+# registers stand on average later than the goal, and none of them before
+# the mean, takes the next faster threshold, one level of the tree a pass,
+# from the top down. Buffers with a partition's clock pin below keep
+# theirs, because the partition's registers count from that pin.
+if {[info exists eco_clock_late_goal]} {
+  foreach pass {1 2 3 4} {
+    set lateness [register_lateness]
+    set late {}
+    dict for {name entry} $::clock_below {
+      lassign $entry registers partition parent
+      if {$partition || ![llength $registers]} continue
+      set values {}
+      foreach register $registers {
+        if {[dict exists $lateness $register]} {
+          lappend values [dict get $lateness $register]
+        }
+      }
+      if {![llength $values] || [tcl::mathfunc::min {*}$values] < 0} continue
+      if {[tcl::mathop::+ {*}$values] / [llength $values] > $eco_clock_late_goal} {
+        dict set late $name $parent
+      }
+    }
+    set slacks [worst_slacks]
+    set swapped {}
+    dict for {name parent} $late {
+      set inst [$block findInst $name]
+      if {[string match ICG* [[$inst getMaster] getName]]} continue
+      # Take the topmost buffer of each late branch that can still be sped
+      set above $parent
+      set blocked 0
+      while {$above ne ""} {
+        set upper [$block findInst $above]
+        if {[dict exists $late $above] && ![string match ICG* [[$upper getMaster] getName]] &&
+            ![string match *_SL [[$upper getMaster] getName]]} {
+          set blocked 1
+          break
+        }
+        set above [lindex [dict get $::clock_below $above] 2]
+      }
+      if {$blocked} continue
+      set master [$inst getMaster]
+      if {[speed_cell $inst]} {
+        lappend swapped $inst $master
+      }
+    }
+    puts "== eco: pass $pass, [expr {[llength $swapped] / 2}] clock buffers of late registers sped up"
+    if {![llength $swapped] || ![keep_clock_pass $swapped $slacks]} break
+  }
+}
+
 # Start the global router
 # The resizer reports each swapped cell to the global router, which stops
 # with a segmentation fault when it has not been started.
@@ -42,22 +230,19 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set_global_routing_layer_adjustment $min_routing_layer 0.5
 global_route -start_incremental
 
-# Note every cell's master
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getMaster]
-}
 
 # Slow the cells on failing hold paths
-# A cell on a path that misses hold at FF takes the next slower threshold
+# A cell on a path that misses hold at SS or FF takes the next slower threshold
 # when its setup slack at SS keeps the reserve. Clock gates, memories and
 # the capturing register are left alone, and so are the drivers that the
 # slew swaps sped up.
 proc swap_hold_paths {reserve} {
   set candidates {}
-  set paths [find_timing_paths -path_delay min -corner FF -slack_max 0 \
-    -group_path_count 5000 -endpoint_path_count 1]
+  set paths {}
+  foreach corner {SS FF} {
+    lappend paths {*}[find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+      -group_path_count 5000 -endpoint_path_count 1]
+  }
   foreach path $paths {
     foreach point [lrange [get_property $path points] 0 end-1] {
       set inst [get_cells -quiet -of_objects [get_property $point pin]]

@@ -32,15 +32,26 @@ set pin_sides {
 set place_max_wire_length 100
 
 # Pitch and offset of the M7 straps over the partitions, in um
-# At 10.8 um the engine's node dropped 1.54% on VSS against the top's
-# 1.5% share (SO25 on D21), with three pairs over the engine's M6 pins.
-# At 8.64 um four pairs cross them, but three straps stood within 0.4 um
-# of a lane's side edge, where the top reaches the drain chain pins, and
-# the detailed route stopped at 55 spacing markers on M6 after eight
-# passes (run R42). At 9.72 um from 2.64 um four pairs cross the engine,
-# and every strap pair stands at least 2.9 um from every partition edge.
-set top_strap_pitch 9.72
-set top_strap_offset 2.64
+# The drop analysis joins each partition's current to its M6 supply pins
+# at their middle, and at 9.72 um lane 3's middle stood 1.55 um from the
+# nearest strap, where about 2 mA a pin crossed 1.3 ohm/um of M6. Its node
+# dropped 1.62% on VDD and the engine's 1.61% on VSS against the top's
+# 1.5% (SO29 on D25). A twelfth of the lanes' 96.672 um pitch puts a strap
+# pair over the middle of every lane and within 0.3 um of the engine's,
+# and keeps every pair at least 2.2 um from each partition edge, clear of
+# the drain chain pins where straps at 8.64 um left 55 spacing markers
+# (run R42). On the floorplan, with the partitions' currents alone, the
+# worst node falls from 13.1 to 9.7 mV on VDD and from 10.2 to 8.1 mV on
+# VSS.
+set top_strap_pitch 8.056
+set top_strap_offset 3.256
+
+# Latest clock arrival that the timing ECO leaves, in ps after the mean
+# The detailed route left the mesh ejection bus registers 50 to 55 ps
+# after the mean arrival at SS, past the 52 ps that port registers may
+# stand from it (SO29 on D25). The ECO speeds their clock buffers toward
+# 40 ps, which also keeps within the 50 ps of the B0 revision.
+set eco_clock_late_goal 40
 
 # Macro orientation
 set macro_orientations {
