@@ -120,7 +120,7 @@ Supplies
 
 The block has one supply net (``VDD``) and one ground net (``VSS``). Its top
 grid runs M7 straps north to south over the whole block, 0.544 um wide, one
-``VDD`` and ``VSS`` pair every 9.72 um, joined to the partitions' M6 supply
+``VSS`` and ``VDD`` pair every 8.056 um, joined to the partitions' M6 supply
 pins and to the top's own M6 straps. You must land the chip's M8 grid on
 these M7 straps over the whole block. The block is analysed with one feed
 point at every crossing of an M7 strap with an M8 strap of the same net,

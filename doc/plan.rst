@@ -692,13 +692,18 @@ The partitions build their grid from M1 rails to M5 and M6 straps, with their
 supply pins on M6. The top's grid uses M7 straps over the partitions, joined
 to the partitions' M6 pins, and is fed where the chip's M8 grid lands on M7.
 Partitions route signals and supplies up to M6, and the top up to M7. The
-top's M7 straps are 0.544 um wide, with a ``VDD`` and ``VSS`` pair every
-9.72 um from x = 2.64 um, which puts four pairs over the engine's 38.4 um
-instead of three and keeps every pair at least 2.9 um from every partition
-edge, where the top reaches the partitions' side pins on M6. At 10.8 um the
-engine's node dropped 1.54% on ``VSS`` against the top's 1.5% (run SO25).
-At 8.64 um three straps stood within 0.4 um of a lane's edge, and the
-top's detailed route stopped at 55 spacing markers on M6 (run R42). The top's own
+top's M7 straps are 0.544 um wide, with a ``VSS`` and ``VDD`` pair every
+8.056 um from x = 3.256 um. The pitch is a twelfth of the lanes' 96.672 um
+pitch, so one pair stands over the middle of every lane and another
+within 0.3 um of the engine's middle, where the drop analysis joins each
+partition's current to its M6 pins, and every pair stands at least 2.2 um
+from every partition edge, where the top reaches the partitions' side
+pins on M6. With a pair every 9.72 um, lane 3's middle stood 1.55 um from
+the nearest strap, about 2 mA a pin crossed that M6 at 1.3 ohm/um, and the
+top's drop read 1.62% on ``VDD`` against its 1.5% share (run SO29). At
+10.8 um the engine's node dropped 1.54% on ``VSS`` (run SO25). At 8.64 um
+three straps stood within 0.4 um of a lane's edge, and the top's detailed
+route stopped at 55 spacing markers on M6 (run R42). The top's own
 straps below M7 stop 1 um short of each partition's west edge, so that the
 partitions' west pins are reached on their own tracks. On the east edges the
 same gap cut the channels' M6 straps off their ``VSS`` feed, and the top's

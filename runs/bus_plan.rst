@@ -464,3 +464,54 @@ SS at 4 mesh ejection endpoints (``mesh_ej_flit[14]`` into
 mean arrival moved by less than a picosecond (399.9 ps in SO28, 399.2 ps
 in SO29), and both figures stand within a few picoseconds of their limits
 on both databases.
+
+The top's clock ECO and strap pitch (X38 and D26, T49 to D27)
+--------------------------------------------------------------
+
+SO29's two timing misses had one cause, the routed clock of a few
+branches. The mesh ejection bus registers (``ej_flit``), which capture the
+ports through the bypass multiplexer, are not led like the other input
+port registers, and they stood 50 to 55 ps after the mean arrival at SS.
+The entries of ejection buffer 7 stood about 72 ps after the register
+that the input budgets count from, and their input buffer
+(``BUFx2_ASAP7_75t_R``) was already at the slowest threshold, so the ECO's
+hold swaps had nothing to slow. The timing ECO now works on the clock
+before it swaps data cells. Each hold miss at SS or FF gets its capture
+leaf and the buffer above it at the next faster threshold, and then, one
+level of the tree a pass from the top down, every clock buffer whose
+registers stand on average more than 40 ps after the mean, none of them
+before it, is sped up (``eco_clock_late_goal``). A pass that costs hold,
+or takes setup below -50 ps before the setup swaps, is taken back. Both
+steps run before the global router starts: a first version that swapped
+clock buffers after it read -1,854 ps of setup, because the nets of the
+swapped buffers were taken from the router's estimate.
+
+On R44's routed database (X38) the hold step sped 7 buffers and took the
+worst hold from -5.5 ps to +1.2 ps, and four late passes sped 20 buffers
+and took the latest register from 55.3 to 43.6 ps after the mean, with
+setup at -32.5 ps before the setup swaps and +0.5 ps after them, 50 cells
+swapped in all. SO30 on D26 passes slack (+42.1 ps of setup, +2.9 ps of
+hold at SS, +0.3 ps at FF) and port register skew (44.0 ps, now at the
+early side, ``u_tx3/entry_data[0][47]_reg``), and fails only on the two
+pending rows, which nothing fails under.
+
+The static drop was the third miss. The analysis joins each partition's
+current to its M6 supply pins at their middle, and with strap pairs every
+9.72 um lane 3's middle stood 1.55 um from the nearest strap. About 2 mA a
+pin crossed that M6 at 1.3 ohm/um, and the engine's middle stood about
+3 um from its nearest strap of each net. The straps now stand every 8.056 um, a
+twelfth of the lanes' 96.672 um pitch, from 3.256 um, which puts a pair
+over the middle of every lane, within 0.3 um of the engine's, and at least
+2.2 um from every partition edge. On the floorplan, with only the
+partitions drawing current, the worst node fell from 13.1 to 9.7 mV on
+VDD and from 10.2 to 8.1 mV on VSS, and the feed points from 460 to 550 a
+net.
+
+T49 places at +1.6 ps, K75 pads toward 485.6 ps, the global route has no
+overflow (G86), and the route stage's repair ends at -2.2 ps and +10.0 ps
+(R45). The detailed route reaches no violation after eight passes (9,030,
+1,172, 765, 21, 5, 1, 1, 0). The timing ECO (X39) speeds 2 capture
+buffers and 13 late-branch buffers and swaps 39 cells in all, the clock
+reroute stage finds no clock pin over 58 ps at TT (worst 36.9 ps), and the
+final stage (D27) reads +3.0 ps of setup at 1000 ps and +1.1 ps of hold,
+with 24,140 cells and 0.1% SLVT.

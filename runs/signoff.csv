@@ -74,19 +74,19 @@ niu_top,bench_eject_flits_per_kcycle,1000
 niu_top,bench_interleave_eject_flits_per_kcycle,1000
 niu_top,bench_interleave_reinject_flits_per_kcycle,1000
 niu_top,bench_reinject_flits_per_kcycle,1000
-niu_top,cell_area_um2,4056.2
+niu_top,cell_area_um2,4065.18
 niu_top,core_area_um2,97081.2
 niu_top,die_area_um2,98514.7
 niu_top,excepted_endpoints,312
 niu_top,exceptions,11
-niu_top,hold_slack_ns,0.000263
+niu_top,hold_slack_ns,0.001143
 niu_top,max_delays_ns,1
 niu_top,period_ns,1.0416
-niu_top,power_mw,252.024
-niu_top,setup_slack_ns,0.0421
+niu_top,power_mw,252.053
+niu_top,setup_slack_ns,0.044593
 niu_top,synth_cells,16516
 niu_top,timed_endpoints,30686
-niu_top,wire_length_um,391964
+niu_top,wire_length_um,392558
 niu_top_b0,bench_bypass_latency_cycles,4
 niu_top_b0,bench_eject_flits_per_kcycle,1000
 niu_top_b0,bench_interleave_eject_flits_per_kcycle,1000
