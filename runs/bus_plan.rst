@@ -515,3 +515,32 @@ buffers and 13 late-branch buffers and swaps 39 cells in all, the clock
 reroute stage finds no clock pin over 58 ps at TT (worst 36.9 ps), and the
 final stage (D27) reads +3.0 ps of setup at 1000 ps and +1.1 ps of hold,
 with 24,140 cells and 0.1% SLVT.
+
+Sign-off SO31 on D27 gives SIGNOFF PASS on all 29 checks that apply:
++44.6 ps of setup and +1.1 ps of hold at SS, port registers within
+50.8 ps of their mean, clock slew at most 36.9 ps at TT, no slew pin, and
+a static drop of 1.15% on VDD (7.25 mV, at ``u_lane1``) and 1.28% on VSS
+(8.06 mV, at ``u_lane0``), against 1.62% and 1.61% on D25. Every lane's
+node now reads within 0.01 mV of the others on VDD, where lane 0's read
+7.7 mV and lane 3's 10.2 mV before. The B0 revision of D27 (B14, 25
+threshold swaps) fails only port register skew at its 50 ps limit, by
+0.8 ps at core 3's leading transmit entries (SB14), so the ECO's clock
+step now works on both sides of the mean: a buffer whose registers stand
+on average more than 40 ps before the mean, none of them after it, takes
+the next slower threshold (``eco_clock_goal``).
+
+On D27's routed database (X40) the early passes slow 36 buffers, and the
+port registers then stand between 40.4 ps before and 42.7 ps after the
+mean on the flow's extraction, against 50.8 ps and 50.1 ps. The ECO swaps
+82 cells in all, and the final stage (D28) reads +0.2 ps of setup at
+1000 ps and +1.6 ps of hold.
+
+Sign-off SO32 on D28 gives SIGNOFF PASS again: +41.8 ps of setup and
++1.6 ps of hold at SS (+2.4 ps at FF), port registers within 42.7 ps of
+their mean (``ej_flit[77]_reg``), no slew pin (worst 299.1 ps), clock slew
+at most 36.9 ps at TT, the drop at 1.15% and 1.28%, and no judged DRC
+marker on the deck's 207 sampled windows. The project's own checks on D28:
+DR12 finds no failing endpoint at 1000 ps, scan shift passes 25 of 25
+chains (35,616 flops), and flat timing with D23 and D19 passes at FF
+(spread 97.4 ps, setup +191.8 ps, hold +1.4 ps) and fails at SS on setup
+(-30.7 ps at 1000 ps) and spread (129.9 ps, from 155.3 ps on D25).

@@ -79,11 +79,11 @@ niu_top,core_area_um2,97081.2
 niu_top,die_area_um2,98514.7
 niu_top,excepted_endpoints,312
 niu_top,exceptions,11
-niu_top,hold_slack_ns,0.001143
+niu_top,hold_slack_ns,0.001619
 niu_top,max_delays_ns,1
 niu_top,period_ns,1.0416
-niu_top,power_mw,252.053
-niu_top,setup_slack_ns,0.044593
+niu_top,power_mw,252.051
+niu_top,setup_slack_ns,0.041762
 niu_top,synth_cells,16516
 niu_top,timed_endpoints,30686
 niu_top,wire_length_um,392558

@@ -168,17 +168,30 @@ if {[dict size $hold_leaves]} {
   }
 }
 
-# Speed the clock of late registers
+# Move the clock of registers far from the mean
 # The port budgets count from the mean clock arrival, and a port register
 # may stand at most 5% of the period from it. A clock buffer whose
 # registers stand on average later than the goal, and none of them before
-# the mean, takes the next faster threshold, one level of the tree a pass,
-# from the top down. Buffers with a partition's clock pin below keep
-# theirs, because the partition's registers count from that pin.
-if {[info exists eco_clock_late_goal]} {
-  foreach pass {1 2 3 4} {
+# the mean, takes the next faster threshold, and one whose registers stand
+# on average earlier than the goal, none of them after the mean, the next
+# slower one. It goes one level of the tree a pass, from the top down.
+# Buffers with a partition's clock pin below keep their threshold, because
+# the partition's registers count from that pin.
+proc slow_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_SL$} $master {_L} slower] && ![regsub {_L$} $master {_R} slower]} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$slower] 0]
+  return 1
+}
+
+proc move_clock_branches {side goal passes} {
+  set block [ord::get_db_block]
+  set final [expr {$side eq "late" ? "_SL" : "_R"}]
+  foreach pass [lrange {1 2 3 4 5 6 7 8} 0 [expr {$passes - 1}]] {
     set lateness [register_lateness]
-    set late {}
+    set far {}
     dict for {name entry} $::clock_below {
       lassign $entry registers partition parent
       if {$partition || ![llength $registers]} continue
@@ -188,23 +201,27 @@ if {[info exists eco_clock_late_goal]} {
           lappend values [dict get $lateness $register]
         }
       }
-      if {![llength $values] || [tcl::mathfunc::min {*}$values] < 0} continue
-      if {[tcl::mathop::+ {*}$values] / [llength $values] > $eco_clock_late_goal} {
-        dict set late $name $parent
+      if {![llength $values]} continue
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      if {$side eq "late" && [tcl::mathfunc::min {*}$values] >= 0 && $mean > $goal} {
+        dict set far $name $parent
+      }
+      if {$side eq "early" && [tcl::mathfunc::max {*}$values] <= 0 && $mean < -$goal} {
+        dict set far $name $parent
       }
     }
     set slacks [worst_slacks]
     set swapped {}
-    dict for {name parent} $late {
+    dict for {name parent} $far {
       set inst [$block findInst $name]
       if {[string match ICG* [[$inst getMaster] getName]]} continue
-      # Take the topmost buffer of each late branch that can still be sped
+      # Take the topmost buffer of each branch that can still move
       set above $parent
       set blocked 0
       while {$above ne ""} {
-        set upper [$block findInst $above]
-        if {[dict exists $late $above] && ![string match ICG* [[$upper getMaster] getName]] &&
-            ![string match *_SL [[$upper getMaster] getName]]} {
+        set master [[$block findInst $above] getMaster]
+        if {[dict exists $far $above] && ![string match ICG* [$master getName]] &&
+            ![string match *$final [$master getName]]} {
           set blocked 1
           break
         }
@@ -212,13 +229,19 @@ if {[info exists eco_clock_late_goal]} {
       }
       if {$blocked} continue
       set master [$inst getMaster]
-      if {[speed_cell $inst]} {
+      set moved [expr {$side eq "late" ? [speed_cell $inst] : [slow_cell $inst]}]
+      if {$moved} {
         lappend swapped $inst $master
       }
     }
-    puts "== eco: pass $pass, [expr {[llength $swapped] / 2}] clock buffers of late registers sped up"
+    puts "== eco: pass $pass, [expr {[llength $swapped] / 2}] clock buffers of $side registers moved"
     if {![llength $swapped] || ![keep_clock_pass $swapped $slacks]} break
   }
+}
+
+if {[info exists eco_clock_goal]} {
+  move_clock_branches late $eco_clock_goal 6
+  move_clock_branches early $eco_clock_goal 6
 }
 
 # Start the global router

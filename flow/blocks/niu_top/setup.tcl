@@ -46,12 +46,14 @@ set place_max_wire_length 100
 set top_strap_pitch 8.056
 set top_strap_offset 3.256
 
-# Latest clock arrival that the timing ECO leaves, in ps after the mean
+# Clock arrival that the timing ECO keeps port registers within, in ps
+# from the mean
 # The detailed route left the mesh ejection bus registers 50 to 55 ps
 # after the mean arrival at SS, past the 52 ps that port registers may
-# stand from it (SO29 on D25). The ECO speeds their clock buffers toward
-# 40 ps, which also keeps within the 50 ps of the B0 revision.
-set eco_clock_late_goal 40
+# stand from it (SO29 on D25), and the leading transmit entries of core 3
+# stood 50.8 ps before it on D27 (SO31), past the 50 ps of the B0
+# revision. The ECO moves their clock buffers toward 40 ps.
+set eco_clock_goal 40
 
 # Macro orientation
 set macro_orientations {

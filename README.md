@@ -12,20 +12,19 @@ The design has three levels: the top (`niu_top`), four receive lanes
 (`niu_lane`, hardened, one per core) and the spill engine (`niu_engine`,
 hardened), with 29 SRAM macros.
 
-![The whole block routed and filled: four lanes and the engine in one row, the top in the strips and channels around them, with its M7 straps over the partitions (run D24 on the routed partitions' views)](runs/images/niu_top_6_final.png)
+![The whole block routed and filled: four lanes and the engine in one row, the top in the strips and channels around them, with its M7 straps over the partitions (run D28 on the routed partitions' views)](runs/images/niu_top_6_final.png)
 
-The design is not signed off as a whole. Both hardened partitions are, in
-both revisions: the spill engine gives SIGNOFF PASS at 1041.6 ps (SO22 on
-D19) and its B0 revision at 1000 ps (SB9 on B10, 83 threshold swaps, 0.32%
-of its cells), and the receive lane gives SIGNOFF PASS at 1041.6 ps (SO27 on
-D23) and its B0 revision at 1000 ps (SB8 on B9, 165 swaps, 0.34%). The
-lane's last miss, two clock leaf nets that the detailed route sent round
-detours, is mended by a clock reroute stage that routes them again and
-checks its result against the router's rules, routing any neighbour that a
-marker names with them. RTL, testbench and constraints are complete, and
+Every level gives SIGNOFF PASS in the base revision at 1041.6 ps: the spill
+engine (SO22 on D19), the receive lane (SO27 on D23) and the top on the
+partitions' routed views (SO32 on D28). In the B0 revision at 1000 ps the
+engine (SB9 on B10, 83 threshold swaps, 0.32% of its cells) and the lane
+(SB8 on B9, 165 swaps, 0.34%) give SIGNOFF PASS, and the top's round (B15,
+SB15) is described below. RTL, testbench and constraints are complete, and
 the testbench passes with its mutant and coverage checks, with a white-box
 build that checks the refill chain and reaches every case of the lending
-review, LR1 to LR12.
+review, LR1 to LR12. The design is not released yet: no `make signoff` of
+a clean checkout is on record, and four of the project's own figures stay
+open (see Open items).
 
 The top's buses have been replanned by count: the nets that must cross the
 top's strips, counted on the placed top (`make strip-count`), needed 182%
@@ -33,18 +32,16 @@ of the north strip's usable tracks and 122% of the south channel's (T36),
 so the refill bus now runs through the lanes as a chain, engine to lane 3
 to lane 0, and the transmit merge chain runs in the south channel. The
 top's clock trunk is built as the Design Plan derives it, one buffer and
-tap under each partition pin. On the routed partitions' views the top is
-routed clean (R44, no violation), and its sign-off (SO29 on D25) passes
-routing, LVS, DRC, equivalence, slew, clock slew and the levels check on
-the partitions' own passing runs. It is open on three items: hold at SS
-misses by 4.1 ps at 4 mesh ejection ports and port registers stand up to
-55.3 ps from their mean against 52 ps, both of which D24, routed before the
-route stage kept the 100 um bound, met (+1.0 ps and 49.9 ps, SO28), and
-the static drop reads 1.62% against the top's 1.5% now that every
-partition draws its own signed-off power in the analysis, most of it
-between the partitions' M6 pin shapes and the node at which the analysis
-joins each partition's current (SO28, SO29). Flat timing of D25 with D23 and
-D19 is in the table below. The misses stand in `signoff/pending`.
+tap under each partition pin. Its M7 straps stand every 8.056 um, a
+twelfth of the lanes' pitch, with a pair over the middle of every
+partition, where the drop analysis joins the partition's current, which
+took the top's static drop from 1.62% and 1.61% (SO29 on D25) to 1.15%
+and 1.28% (SO31 on D27). The timing ECO on the routed database now also
+moves clock buffers by threshold: capture leaves of hold misses, and
+branches whose registers stand more than 40 ps from the mean arrival,
+which took hold at the mesh ejection ports from -4.1 ps to +1.1 ps and
+the port registers from 55.3 ps to within 50.8 ps of their mean (SO29,
+SO31), and to within about 43 ps on D28, inside the B0 revision's 50 ps.
 
 The flow now reads the constraints after the parasitics in every stage
 after the tree, so that the port budgets count from the same register as
