@@ -223,24 +223,25 @@ An earlier round that also sized and buffered routed its changed nets and
 What is not signed off
 ======================
 
-The spill engine is signed off in both revisions (base run SO22, B0 run
-SB4). The lane and the top are not, and their open items stand in the
-sign-off pending list with their figures. Those that bear on integration
-are these:
+Each level is signed off on its own in the base revision (runs SO22, SO27
+and SO32) and in the B0 revision (runs SB9, SB8 and SB15). The project's
+own checks through both levels leave these items open, and they bear on
+integration:
 
-* Clock insertion through both levels reads 564.9 ps at SS, within 600 ps,
-  but the spread reads 177.6 ps at SS and 117.7 ps at FF against 100 ps,
-  the top's input port registers earliest (flat timing of run D21 with D22
-  and D19), so the block is not yet a sink with the skew stated above.
-* The top is routed clean on the partitions' routed views (run R41) and
-  passes routing and LVS, but misses hold by 10.3 ps at SS and 13.4 ps at
-  FF at its core transmit ports, slew on 244 pins, port register skew
-  (61.8 ps against 52 ps) and its static drop on VSS (1.54% against its
-  1.5% share) in run SO25; through both levels the AXI handshake inputs
-  miss setup by 47.7 ps at SS.
-* The lane's clock slew at TT is mended by a reroute of two clock nets,
-  which leaves three end-of-line markers on M5 at one place (run SO24);
-  its B0 revision carries them.
+* Clock insertion through both levels reads at most 525.1 ps at SS and
+  344.4 ps at FF, within 600 ps, but the spread reads 129.9 ps at SS
+  against 100 ps (97.4 ps at FF), between the top's input port registers,
+  which lead for their hold, and the lanes' latest registers (flat timing
+  of run D28 with D23 and D19). The block is therefore not yet a sink with
+  the skew stated above at SS.
+* Timed flat at 1000 ps, two groups of paths miss setup at SS, by 30.7 ps
+  from the mesh ejection valid input into its entry clock gate, where the
+  input budget counts from the flat mean arrival, and by 21.8 ps from the
+  top's ejection registers into lane 3. Flat timing has been run at
+  1000 ps only, so the base revision's period leaves 41.6 ps more on
+  both, unchecked.
+* No release is made yet, and no ``make signoff`` of a clean checkout is
+  on record.
 
 Every timing figure that rests on the SRAMs' typical-only views is an
 estimate.

@@ -138,3 +138,30 @@ at SS at 4 mesh ejection endpoints, port register skew 55.3 ps against
 configuration reads the partitions' B0 results from the folders that
 ``make signoff`` writes, and this revision's partition runs went to SB8 and
 SB9.
+
+The top's round on the signed-off base (B13 to B15)
+---------------------------------------------------
+
+The partitions' passing B0 runs SB8 and SB9 were copied into the folders
+that the top's B0 configuration reads, so that power, drop and levels
+could run. On D26 (the ECO's clock step on D25's route) the round B13
+swapped 41 thresholds for +20.0 ps of setup at 1000 ps, and its sign-off
+SB13, stopped after LVS and gate-level simulation, passed slack, port
+register skew and power, and failed the drop on the old straps (1.66%
+and 1.67% at the revision's higher workload power). On D27 the round B14
+swapped 25 thresholds (0.10%, +20.4 ps), and SB14, stopped after LVS,
+failed only port register skew: 50.8 ps against the revision's 50 ps at
+core 3's leading transmit entries, which the base had kept within its
+52 ps. The base's timing ECO then moved those branches too (X40, D28).
+
+On D28 the round B15 swapped 36 thresholds and gave back two drive
+changes (36 of 24,140 cells, 0.15% against 3%), for +20.4 ps of setup at
+1000 ps and +1.2 ps of hold at FF on its own timing, with no net to route.
+Its sign-off SB15 gives SIGNOFF PASS on all 30 checks that apply: +20.4 ps
+of setup at SS at 1000 ps, +1.6 ps of hold, port registers within 42.7 ps
+of their mean against 50 ps, a drop of 1.18% and 1.31% at the revision's
+workload, 0.15% of the base's cells changed, and the levels check on the
+partitions' own passing B0 runs. DR12 on B15 finds no failing endpoint,
+and scan shift passes 25 of 25 chains. Flat timing of B15 with B9 and B10
+passes at FF and fails at SS on spread (129.9 ps) and on setup at
+1000 ps (-12.3 ps, ``clock_insertion`` and ``flat_timing``).

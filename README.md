@@ -55,6 +55,12 @@ footprint on a copy of each level's routed base database, so no wire is
 routed again (`eco/`, `make b0`), and `make signoff` builds and signs off
 both revisions with the project's own checks. A first round that also
 sized and buffered lost its slack in the route of its neighbours (B1).
+The top's round on D28 (B15) swaps 36 thresholds (0.15% of its cells,
+against 3%) for +20.4 ps of setup at 1000 ps on its own timing, and its
+sign-off SB15, on the partitions' B0 views and runs, gives SIGNOFF PASS
+with port registers within 42.7 ps of their mean against the revision's
+50 ps. Its DR12 finds no failing endpoint and scan shift passes 25 of 25
+chains.
 
 RTL freeze is declared: the RTL as committed is frozen, with the outline
 below (Design Plan, RTL freeze). Later RTL changes need a reason from a
@@ -82,41 +88,41 @@ Run names refer to the table in `runs/runs.rst` and to the testbench runs
 (`test=NAME`) of the sign-off command's bench check on the RTL as
 committed. The routed figures of every level come from the flow as
 committed with them in this revision of the records: lane D23, engine
-D19 and top D25, with the top's D24 where it is named.
+D19 and top D28, with the top's earlier runs where they are named.
 Figures that rest on the SRAMs' typical-only views, or at the
 top on the partitions' abstracts, are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.0 ps, engine -34.1 ps; top +13.1 ps on the routed partitions' views (estimate) | L11, E13, T46 |
-| WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane +1.2 ps and +8.2 ps, engine -11.3 ps and +7.8 ps, top -18.4 ps and +3.0 ps (estimates) | K59, K60, K72 |
-| WNS and hold after repair on the global route | at least -50 ps, hold met | lane -2.0 ps and +10.0 ps, engine -23.3 ps and +10.1 ps, top +0.1 ps and +10.0 ps (estimates) | R33, R38, R41 |
+| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.0 ps, engine -34.1 ps; top +1.6 ps on the routed partitions' views (estimate) | L11, E13, T49 |
+| WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane +1.2 ps and +8.2 ps, engine -11.3 ps and +7.8 ps, top -12.4 ps and +4.1 ps (estimates) | K59, K60, K75 |
+| WNS and hold after repair on the global route | at least -50 ps, hold met | lane -2.0 ps and +10.0 ps, engine -23.3 ps and +10.1 ps, top -2.2 ps and +10.0 ps (estimates) | R33, R38, R45 |
 | Cells, placed, without taps | about 110,000 in all, planned sizes corrected to the placed counts (Design Plan, Levels); sign-off holds each level's logic cells to its cap | lane 44,198, engine 21,917, top 19,994, about 218,700 in all; engine 18,723 logic cells against 60,000 | L11, E13, T40, SO17 |
 | SRAM macros | 29 | 29 (16 staging banks, 8 ejection queue halves, 1 descriptor, 4 reorder buffer) | L11, E13 |
 | Staging banks per lane | fixed at 4 by the 29 macros and the four-bank rates | 4 | Design Plan, Levels |
 | Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.8%, engine 54.2% | L11, E13 |
 | Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 9.384 to 9.420 um, north strip 11.856 um, south channel 11.904 um | T40 |
-| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.0%, top 0.1%; B0: lane 0.6%, engine 0.3%, top 0.2% | D23, D19, D25, B9, B10, B12 |
+| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.0%, top 0.2%; B0: lane 0.6%, engine 0.3%, top 0.3% | D23, D19, D28, B9, B10, B15 |
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Reinjection rate from memory, slowest lane | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
 | One queue spilling and reinjecting from memory at once; two lanes reinjecting while the cluster spills | 1000 flits per 1000 cycles | 800; ejection 961 and the two lanes 738 and 766, listed open | `make whitebox` |
-| Mutants caught | 85% of all, 70% of control | engine 86.7% and 100% (SB9); lane 86.7% and 70% (SO27); top 86.7% and 80% (SO28) | SB9, SO27, SO28 |
-| Coverage of lines and branches, all benches together | at least 90% each | engine 98.7% and 97.1% (SB9); lane 99.6% and 99.3% (SO27); top 99.0% and 98.4% (SO28) | SB9, SO27, SO28 |
+| Mutants caught | 85% of all, 70% of control | engine 86.7% and 100% (SB9); lane 86.7% and 70% (SO27); top 86.7% and 80% (SO32) | SB9, SO27, SO32 |
+| Coverage of lines and branches, all benches together | at least 90% each | engine 98.7% and 97.1% (SB9); lane 99.6% and 99.3% (SO27); top 99.0% and 98.4% (SO32) | SB9, SO27, SO32 |
 | Clock insertion inside a partition | within the partition's share (Design Plan, Clock insertion and skew: 310 ps for the engine, 340 to 473 ps for the lanes) | mean arrival in the routed views: lane 262.3 ps, engine 228.8 ps at SS | D23, D19 |
-| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +43.1 ps and +1.6 ps (SO22, PASS); lane +41.8 ps and +1.5 ps (SO27, PASS); top +42.4 ps and +1.0 ps on D24 (SO28), and setup met with hold -4.1 ps at SS at 4 mesh ejection ports on D25 (SO29) | SO22, SO27, SO28, SO29 |
-| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +20.5 ps and +1.5 ps, 83 cells (0.32%), SIGNOFF PASS; lane +20.1 ps and +1.1 ps, 165 cells (0.34%), SIGNOFF PASS; top round B12 swapped 27 thresholds (0.11%) for +20.2 ps of setup on its own timing, its sign-off is listed under `b0_revision` | SB9, SB8, B12 |
-| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 296.2 ps), clock pins at most 54.5 ps; lane none (worst 290.6 ps), clock pins at most 55.5 ps; top none on D25 (2 pins at 346.2 ps on D24, 244 at 418.4 ps on D21), clock pins at most 35.1 ps | SB9, SO27, SO29, SO28, SO25 |
-| Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the top's detailed route ends with no violation after sixteen passes (R43) | SO22, SO27, SO28, SO29, R43 |
-| Static IR drop | at most 1.5% | engine 0.60% (VDD) and 0.61% (VSS), lane 0.50% and 0.48%; top 1.62% and 1.61% with every partition loaded, fails | SO22, SO27, SO28 |
-| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four | SO22, SO27, SO28, SO29 |
-| Scan shift through every chain | every chain | 4 of 4 on each partition and on each partition's B0 revision, 1,195 and 1,578 flops a chain; 25 of 25 through the whole block, 35,616 flops | `make scan-shift`, D23, D19, B9, B10, D25 |
-| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on any level, nor on any B0 revision | `make dr12`, D23, D19, D25, B9, B10, B12 |
-| Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the south channel now passes; the first side channel's mouth reads 74.6% and fails; 182.4% and 121.8% on the old bus plan | `make strip-count`, T48, T36 |
-| DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | 0 with the clock tree on the routed partitions' views; 7,157 on the old bus plan | G85, G56 |
-| Top clock tree and route | balanced with the partitions, routed | trunk as designed, pins reached at 107.2 to 282.2 ps (98 to 261 ps planned), padded on an M6 estimate toward 485.7 ps; routed with no violation (R43, R44); port registers within 49.9 ps of their mean on D24 (SO28), 55.3 ps on D25 against 52 ps (SO29) | K64, K74, R43, SO28, SO29 |
-| Clock insertion and skew through both levels | at most 600 ps and 100 ps | 537.0 ps latest and 155.3 ps spread at SS, 345.0 ps and 104.2 ps at FF: insertion met, spread fails; 564.9 ps and 177.6 ps on D21, 781.6 ps and 183.6 ps on the old bus plan | `make flat-timing` on D25 with D23 and D19, D21, D10 |
+| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +43.1 ps and +1.6 ps (SO22, PASS); lane +41.8 ps and +1.5 ps (SO27, PASS); top +41.8 ps and +1.6 ps (SO32, PASS; -4.1 ps of hold at SS on D25 before the ECO's clock step, SO29) | SO22, SO27, SO32, SO29 |
+| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +20.5 ps and +1.5 ps, 83 cells (0.32%), SIGNOFF PASS; lane +20.1 ps and +1.1 ps, 165 cells (0.34%), SIGNOFF PASS; top +20.4 ps and +1.6 ps, 36 cells (0.15%), SIGNOFF PASS | SB9, SB8, SB15 |
+| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 296.2 ps), clock pins at most 54.5 ps; lane none (worst 290.6 ps), clock pins at most 55.5 ps; top none (worst 299.1 ps; 2 pins at 346.2 ps on D24, 244 at 418.4 ps on D21), clock pins at most 36.9 ps | SB9, SO27, SO32, SO28, SO25 |
+| Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the top's detailed route ends with no violation after eight passes (R45) | SO22, SO27, SO32, R45 |
+| Static IR drop | at most 1.5% | engine 0.60% (VDD) and 0.61% (VSS), lane 0.50% and 0.48%; top 1.15% and 1.28% with every partition loaded (1.62% and 1.61% with the M7 straps every 9.72 um, SO29) | SO22, SO27, SO32, SO29 |
+| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four | SO22, SO27, SO32 |
+| Scan shift through every chain | every chain | 4 of 4 on each partition and on each partition's B0 revision, 1,195 and 1,578 flops a chain; 25 of 25 through the whole block, 35,616 flops | `make scan-shift`, D23, D19, B9, B10, D28 |
+| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on any level, nor on any B0 revision | `make dr12`, D23, D19, D28, B9, B10, B15 |
+| Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the south channel now passes; the first side channel's mouth reads 74.8% and fails (72.8% to 74.6% on T40 to T48); 182.4% and 121.8% on the old bus plan | `make strip-count`, T49, T36 |
+| DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | 0 with the clock tree on the routed partitions' views; 7,157 on the old bus plan | G86, G56 |
+| Top clock tree and route | balanced with the partitions, routed | trunk as designed, pins reached at 107.2 to 282.2 ps (98 to 261 ps planned), padded on an M6 estimate toward 485.6 ps; routed with no violation (R45); port registers within 42.7 ps of their mean after the ECO's clock step (SO32), 55.3 ps on D25 before it (SO29) | K64, K75, R45, SO32, SO29 |
+| Clock insertion and skew through both levels | at most 600 ps and 100 ps | 525.1 ps latest and 129.9 ps spread at SS, 344.4 ps and 97.4 ps at FF: insertion met, spread fails at SS; 537.0 ps and 155.3 ps on D25, 564.9 ps and 177.6 ps on D21, 781.6 ps and 183.6 ps on the old bus plan | `make flat-timing` on D28 with D23 and D19, D25, D21, D10 |
 
 ## Running it
 
@@ -184,10 +190,12 @@ want it outside the checkout.
 ## Open items
 
 What is not met yet is listed in `signoff/pending`, each with its figure.
-The top's own misses are its static drop with every partition loaded
-(1.62%), hold at 4 mesh ejection ports (-4.1 ps at SS) and port register
-skew (55.3 ps against 52 ps) on D25, the last two met on D24 (SO28). Then
-come the spread of clock arrivals through both levels (155.3 ps at SS,
-`make flat-timing`), the strip count at the first side channel's mouth
-(74.6%), the top's B0 sign-off, which carries the base's misses, and two
-throughput limits that the review of the bus plan found.
+Every level signs off on its own in both revisions. Through both levels,
+the spread of clock arrivals reads 129.9 ps at SS against 100 ps (97.4 ps
+at FF, met), and setup at 1000 ps misses at SS by 30.7 ps on D28 and by
+12.3 ps on the B0 revisions at inputs into clock gates and at lane 3's
+ejection inputs (`make flat-timing`). The strip count at the first side
+channel's mouth reads 74.8% against 70% (T49), although the top's global
+route has no overflow and its detailed route no violation. Two throughput
+limits that the review of the bus plan found stay open, and no release is
+made yet.
