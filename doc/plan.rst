@@ -954,6 +954,18 @@ same tree within 12 ps below and 28 ps above its routed arrivals. The
 remaining error puts core 3's transmit entries about 25 ps early, and the
 spread through both levels reads 155.3 ps at SS (run D25).
 
+What the routed clock leaves is mended in the timing ECO on the routed
+database, by thresholds alone so that no wire moves. A hold miss gets its
+capture leaf and the buffer above it at the next faster threshold, and a
+branch whose registers stand on average more than 40 ps after the mean,
+none of them before it, gets faster clock buffers one level a pass from
+the top down, and a branch more than 40 ps before it slower ones. On the
+top this took the port registers from 55.3 ps after the mean (run SO29)
+to within 42.7 ps of it (run SO32), inside the B0 revision's 50 ps, and
+the spread through both levels to 129.9 ps at SS (run D28). The rest of
+that spread lies between the input port registers, which lead the mean
+for their hold, and the lanes' own 74 ps of spread.
+
 On the built trunk the common target was set by the top's own gated AXI
 data registers, at 537.7 ps before padding (run K64), 51 ps after the
 engine's branch (486.4 ps), because each of those gates clocks about 300

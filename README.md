@@ -147,7 +147,7 @@ and the white-box bench with its self-test.
 | `make cts LEVEL=L` | clock tree, with the clock gates fed by buffers of their own from the root and every branch padded to the latest |
 | `make global-route LEVEL=L` | global route |
 | `make route LEVEL=L` | repair on the global route and detailed route |
-| `make eco LEVEL=L` | timing ECO on the routed database by threshold swaps for slew, setup and hold, which move no wire |
+| `make eco LEVEL=L` | timing ECO on the routed database by threshold swaps for slew, setup and hold, and of clock buffers for hold misses and for branches far from the mean arrival, which move no wire |
 | `make reroute LEVEL=L` | clock reroute ECO on the timing ECO's database: clock nets with a pin over 58 ps at TT are routed again while every other net keeps its wires, checked against the router's rules with any neighbour that a marker names routed again in the next round; a block with module hierarchy (the top) stops here if it has such a net; `make final` takes its result (`FINAL_FROM=5_3_eco` leaves it out, `FINAL_FROM=5_route` the timing ECO too) |
 | `make slew LEVEL=L` | slew ECO on a partition's timing ECO database: drivers resized and buffers added through the resizer, every signal wire routed again; not yet in the final stage's path (`FINAL_FROM=5_4_slew` takes it) |
 | `make final LEVEL=L` | fill, extraction, final database, netlist, DEF and GDS |
