@@ -23,7 +23,7 @@ SB15) is described below. RTL, testbench and constraints are complete, and
 the testbench passes with its mutant and coverage checks, with a white-box
 build that checks the refill chain and reaches every case of the lending
 review, LR1 to LR12. The design is not released yet: no `make signoff` of
-a clean checkout is on record, and four of the project's own figures stay
+a clean checkout is on record, and five of the project's own items stay
 open (see Open items).
 
 The top's buses have been replanned by count: the nets that must cross the
@@ -34,14 +34,15 @@ to lane 0, and the transmit merge chain runs in the south channel. The
 top's clock trunk is built as the Design Plan derives it, one buffer and
 tap under each partition pin. Its M7 straps stand every 8.056 um, a
 twelfth of the lanes' pitch, with a pair over the middle of every
-partition, where the drop analysis joins the partition's current, which
-took the top's static drop from 1.62% and 1.61% (SO29 on D25) to 1.15%
-and 1.28% (SO31 on D27). The timing ECO on the routed database now also
-moves clock buffers by threshold: capture leaves of hold misses, and
-branches whose registers stand more than 40 ps from the mean arrival,
-which took hold at the mesh ejection ports from -4.1 ps to +1.1 ps and
-the port registers from 55.3 ps to within 50.8 ps of their mean (SO29,
-SO31), and to within about 43 ps on D28, inside the B0 revision's 50 ps.
+lane and within 0.3 um of the engine's middle, where the drop analysis
+joins each partition's current. That took the top's static drop from
+1.62% and 1.61% (SO29 on D25) to 1.15% and 1.28% (SO31 on D27, SO32 on
+D28). The timing ECO on the routed database now also moves clock buffers
+by threshold: the capture leaves of hold misses, and branches whose
+registers stand more than 40 ps from the mean arrival. That took hold at
+the mesh ejection ports from -4.1 ps to +1.6 ps and the port registers
+from 55.3 ps to within 42.7 ps of their mean (SO29, SO32), inside the B0
+revision's 50 ps.
 
 The flow now reads the constraints after the parasitics in every stage
 after the tree, so that the port budgets count from the same register as
