@@ -18,8 +18,8 @@ Every level gives SIGNOFF PASS in the base revision at 1041.6 ps: the spill
 engine (SO22 on D19), the receive lane (SO27 on D23) and the top on the
 partitions' routed views (SO32 on D28). In the B0 revision at 1000 ps the
 engine (SB9 on B10, 83 threshold swaps, 0.32% of its cells) and the lane
-(SB8 on B9, 165 swaps, 0.34%) give SIGNOFF PASS, and the top's round (B15,
-SB15) is described below. RTL, testbench and constraints are complete, and
+(SB8 on B9, 165 swaps, 0.34%) give SIGNOFF PASS, and so does the top on
+the partitions' B0 views (SB15 on B15, 36 swaps, 0.15%). RTL, testbench and constraints are complete, and
 the testbench passes with its mutant and coverage checks, with a white-box
 build that checks the refill chain and reaches every case of the lending
 review, LR1 to LR12. The design is not released yet: no `make signoff` of
