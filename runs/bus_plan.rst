@@ -544,3 +544,16 @@ DR12 finds no failing endpoint at 1000 ps, scan shift passes 25 of 25
 chains (35,616 flops), and flat timing with D23 and D19 passes at FF
 (spread 97.4 ps, setup +191.8 ps, hold +1.4 ps) and fails at SS on setup
 (-30.7 ps at 1000 ps) and spread (129.9 ps, from 155.3 ps on D25).
+
+Flat timing of D28 shows why two groups of paths into the partitions
+close at the top and miss when timed flat. On the worst one, from the
+top's ``ej_flit[28]_reg`` into ``u_lane3/ej_flit_in[28]_reg``, the lane's
+own part holds 204 ps of input and hold buffers and 222 ps of lane clock
+tree from its pin, which flat timing derates by 5% late and early
+respectively, about 21 ps in all. The lane's Liberty view does not carry
+them: written at SS with and without ``set_timing_derate`` in the
+session, the view comes out byte for byte the same, so the top closed that
+path at +0.2 ps against a view that is about 21 ps optimistic, and it
+reads -21.8 ps flat at 1000 ps. The other group, inputs into clock gates,
+counts from the flat mean arrival, which the partitions' registers raise
+above the top's own. Both stand under ``flat_timing``.
