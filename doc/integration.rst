@@ -237,9 +237,9 @@ integration:
 * Timed flat at 1000 ps, two groups of paths miss setup at SS, by 30.7 ps
   from the mesh ejection valid input into its entry clock gate, where the
   input budget counts from the flat mean arrival, and by 21.8 ps from the
-  top's ejection registers into lane 3, where the lane's timing view
-  leaves out the 5% OCV derates on the lane's own cells (about 21 ps on
-  that path). Flat timing has been run at
+  top's ejection registers into lane 3, which the top's own timing reads
+  at +14.2 ps. The lane's timing view leaves out the 5% OCV derates on the
+  lane's own cells, about 21 ps of that 36 ps gap. Flat timing has been run at
   1000 ps only, so the base revision's period leaves 41.6 ps more on
   both, unchecked.
 * No release is made yet, and no ``make signoff`` of a clean checkout is

@@ -552,8 +552,9 @@ own part holds 204 ps of input and hold buffers and 222 ps of lane clock
 tree from its pin, which flat timing derates by 5% late and early
 respectively, about 21 ps in all. The lane's Liberty view does not carry
 them: written at SS with and without ``set_timing_derate`` in the
-session, the view comes out byte for byte the same, so the top closed that
-path at +0.2 ps against a view that is about 21 ps optimistic, and it
-reads -21.8 ps flat at 1000 ps. The other group, inputs into clock gates,
+session, the view comes out byte for byte the same. The top's own timing
+reads that path at +14.2 ps at 1000 ps and flat timing at -21.8 ps, so
+the derates account for about 21 ps of the 36 ps between them, and the
+rest is not yet explained. The other group, inputs into clock gates,
 counts from the flat mean arrival, which the partitions' registers raise
 above the top's own. Both stand under ``flat_timing``.

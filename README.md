@@ -194,11 +194,12 @@ What is not met yet is listed in `signoff/pending`, each with its figure.
 Every level signs off on its own in both revisions. Through both levels,
 the spread of clock arrivals reads 129.9 ps at SS against 100 ps (97.4 ps
 at FF, met), and setup at 1000 ps misses at SS by 30.7 ps on D28 and by
-12.3 ps on the B0 revisions at inputs into clock gates, which count from
-the flat mean arrival, and at lane 3's ejection inputs, where the lane's
-timing view leaves out the OCV derates on the lane's own cells, about
-21 ps (`make flat-timing`). The strip count at the first side
-channel's mouth reads 74.8% against 70% (T49), although the top's global
-route has no overflow and its detailed route no violation. Two throughput
-limits that the review of the bus plan found stay open, and no release is
-made yet.
+12.3 ps on the B0 revisions (`make flat-timing`). The misses lie at
+inputs into clock gates, which count from the flat mean arrival, and at
+lane 3's ejection inputs, which flat timing reads 36 ps below the top's
+own timing, about 21 ps of it because the lane's timing view leaves out
+the OCV derates on the lane's own cells. The strip count at the first
+side channel's mouth reads 74.8% against 70% (T49), although the top's
+global route has no overflow and its detailed route no violation. Two
+throughput limits that the review of the bus plan found stay open, and no
+release is made yet.
