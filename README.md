@@ -118,9 +118,9 @@ top on the partitions' abstracts, are estimates.
 | Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the top's detailed route ends with no violation after eight passes (R45) | SO22, SO27, SO32, R45 |
 | Static IR drop | at most 1.5% | engine 0.60% (VDD) and 0.61% (VSS), lane 0.50% and 0.48%; top 1.15% and 1.28% with every partition loaded (1.62% and 1.61% with the M7 straps every 9.72 um, SO29) | SO22, SO27, SO32, SO29 |
 | Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four | SO22, SO27, SO32 |
-| Scan shift through every chain | every chain | 4 of 4 on each partition and on each partition's B0 revision, 1,195 and 1,578 flops a chain; 25 of 25 through the whole block, 35,616 flops | `make scan-shift`, D23, D19, B9, B10, D28 |
+| Scan shift through every chain | every chain | 4 of 4 on each partition and on each partition's B0 revision, 1,195 and 1,578 flops a chain; 25 of 25 through the whole block, 35,616 flops, in both revisions | `make scan-shift`, D23, D19, B9, B10, D28, B15 |
 | DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on any level, nor on any B0 revision | `make dr12`, D23, D19, D28, B9, B10, B15 |
-| Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the south channel now passes; the first side channel's mouth reads 74.8% and fails (72.8% to 74.6% on T40 to T48); 182.4% and 121.8% on the old bus plan | `make strip-count`, T49, T36 |
+| Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the south channel now passes; the first side channel's mouth reads 74.8% and fails (70.1% to 74.6% on T40 to T48); 182.4% and 121.8% on the old bus plan | `make strip-count`, T49, T36 |
 | DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | 0 with the clock tree on the routed partitions' views; 7,157 on the old bus plan | G86, G56 |
 | Top clock tree and route | balanced with the partitions, routed | trunk as designed, pins reached at 107.2 to 282.2 ps (98 to 261 ps planned), padded on an M6 estimate toward 485.6 ps; routed with no violation (R45); port registers within 42.7 ps of their mean after the ECO's clock step (SO32), 55.3 ps on D25 before it (SO29) | K64, K75, R45, SO32, SO29 |
 | Clock insertion and skew through both levels | at most 600 ps and 100 ps | 525.1 ps latest and 129.9 ps spread at SS, 344.4 ps and 97.4 ps at FF: insertion met, spread fails at SS; 537.0 ps and 155.3 ps on D25, 564.9 ps and 177.6 ps on D21, 781.6 ps and 183.6 ps on the old bus plan | `make flat-timing` on D28 with D23 and D19, D25, D21, D10 |
