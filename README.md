@@ -202,4 +202,7 @@ the OCV derates on the lane's own cells. The strip count at the first
 side channel's mouth reads 74.8% against 70% (T49), although the top's
 global route has no overflow and its detailed route no violation. Two
 throughput limits that the review of the bus plan found stay open, and no
-release is made yet.
+release is made yet. A rebuild of the engine from a clean checkout gives
+its signed-off databases byte for byte, while the lane's rebuild departs
+from the build folder's from the placement on, so a release run must sign
+the lane off again (`runs/rebuild.rst`).
