@@ -82,12 +82,11 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 set_false_path -hold -from [get_clocks core_clk] -to $response_capture
 
 # Constant engine outputs
-# Blocks are 64-byte aligned and each lane owns eight read slots (ARID 0 to
-# 31), so the engine ties the low six address bits of both AXI channels and
-# the top bit of ARID. Its abstract has no arc for a tied pin, so the
-# constant is given here to keep the top's AXI slice flops constrained.
+# Blocks are 64-byte aligned, so the engine ties the low six address bits of
+# both AXI channels. Its abstract has no arc for a tied pin, so the constant
+# is given here to keep the top's AXI slice flops constrained. Every ARID bit
+# carries a read slot (lane n reads with IDs 16n to 16n + 11) and is timed.
 set_case_analysis 0 [get_pins {u_engine/axi_araddr[0] u_engine/axi_araddr[1] u_engine/axi_araddr[2]
   u_engine/axi_araddr[3] u_engine/axi_araddr[4] u_engine/axi_araddr[5]}]
 set_case_analysis 0 [get_pins {u_engine/axi_awaddr[0] u_engine/axi_awaddr[1] u_engine/axi_awaddr[2]
   u_engine/axi_awaddr[3] u_engine/axi_awaddr[4] u_engine/axi_awaddr[5]}]
-set_case_analysis 0 [get_pins {u_engine/axi_arid[5]}]

@@ -70,7 +70,7 @@ module niu_engine (
 );
 
   localparam ANSWER_DEPTH = 4;
-  localparam AR_DEPTH     = 4;
+  localparam AR_DEPTH     = 8;
 
   // Leave the chains to scan insertion
   assign scan_out = 4'd0;
@@ -151,7 +151,7 @@ module niu_engine (
   wire [5:0]  complete_ring;
   wire        complete_ready;
   wire [2:0]  answer_count;
-  wire [2:0]  ar_count;
+  wire [3:0]  ar_count;
   wire        write_error_valid;
   wire [5:0]  write_error_ring;
   wire        read_error_valid;

@@ -1,7 +1,7 @@
 // Ring descriptor pipeline
 module niu_engine_descriptor #(
   parameter ANSWER_DEPTH = 4,
-  parameter AR_DEPTH     = 4
+  parameter AR_DEPTH     = 8
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -24,7 +24,7 @@ module niu_engine_descriptor #(
   output wire        complete_ready,
 
   input  wire [2:0]  answer_count,
-  input  wire [2:0]  ar_count,
+  input  wire [3:0]  ar_count,
 
   input  wire        write_error_valid,
   input  wire [5:0]  write_error_ring,
@@ -126,7 +126,7 @@ module niu_engine_descriptor #(
   wire       pipe_free;
 
   assign drain_room   = ({1'b0, answer_count} + {1'b0, drain_in_pipe} < ANSWER_DEPTH);
-  assign refill_room  = ({1'b0, ar_count} + {1'b0, refill_in_pipe} < AR_DEPTH);
+  assign refill_room  = ({1'b0, ar_count} + {2'b00, refill_in_pipe} < AR_DEPTH);
   assign drain_ready  = drain_head_valid & drain_room;
   assign refill_ready = refill_head_valid & refill_room;
 

@@ -1,6 +1,6 @@
 // Refill reads and delivery
 module niu_engine_refill #(
-  parameter AR_DEPTH = 4
+  parameter AR_DEPTH = 8
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -9,7 +9,7 @@ module niu_engine_refill #(
   input  wire         ar_push,
   input  wire [5:0]   push_ring,
   input  wire [33:0]  block_address,
-  output wire [2:0]   ar_count,
+  output wire [3:0]   ar_count,
 
   output wire         axi_arvalid,
   input  wire         axi_arready,
@@ -69,7 +69,7 @@ module niu_engine_refill #(
   niu_engine_queue #(
     .WIDTH         (40),
     .DEPTH         (AR_DEPTH),
-    .COUNT_WIDTH   (3),
+    .COUNT_WIDTH   (4),
     .DELAYED_COUNT (1)
   ) u_ar_queue (
     .clk        (clk),

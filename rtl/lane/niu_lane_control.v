@@ -367,6 +367,7 @@ module niu_lane_control #(
   reg  [3:0]  refill_land;
   wire [3:0]  refill_outstanding;
   wire        refill_room;
+  wire        refill_fits;
   wire [4:0]  refill_choice;
   wire        refill_want;
   wire [3:0]  refill_queue;
@@ -379,11 +380,13 @@ module niu_lane_control #(
 
   // Pick the refill queue a cycle ahead, skipping the cycle of an issue
   // The pick may still lack one slot of H room, which a reinjection in the same cycle can free. The room
-  // is checked again on the picked queue alone.
+  // is checked again on the picked queue alone, and a picked queue that does not fit passes the turn on,
+  // so a queue whose core takes nothing never holds back the other queues of the lane.
   assign refill_outstanding = refill_alloc - refill_land;
   assign refill_room        = refill_outstanding < REFILL_LIMIT;
   assign refill_choice      = round_robin(refill_candidate, refill_pointer);
-  assign refill_want        = refill_pick_valid && refill_room && |(refill_pick_hot & head_fits);
+  assign refill_fits        = |(refill_pick_hot & head_fits);
+  assign refill_want        = refill_pick_valid && refill_room && refill_fits;
   assign refill_queue       = refill_pick;
 
   assign drain_want   = PREFETCH ? drain_request_wanted : nominee_ok;
@@ -441,7 +444,7 @@ module niu_lane_control #(
       refill_pick_valid <= refill_choice[4] && !refill_issue;
       refill_pick       <= refill_choice[3:0];
       refill_pick_hot   <= refill_choice[4] ? (16'd1 << refill_choice[3:0]) : 16'd0;
-      if (refill_issue) begin
+      if (refill_issue || (refill_pick_valid && !refill_fits)) begin
         refill_pointer <= refill_queue + 4'd1;
       end
 
