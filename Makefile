@@ -309,6 +309,8 @@ signoff: signoff-levels
 	 $(MAKE) whitebox-selftest || status=1; \
 	 $(MAKE) scan-shift-selftest LEVEL=niu_lane || status=1; \
 	 $(MAKE) xcheck-selftest || status=1; \
+	 $(MAKE) sdc-constants || status=1; \
+	 $(MAKE) sdc-constants-selftest || status=1; \
 	 exit $$status
 
 # Partitions side by side, then the top on their abstracts
@@ -540,6 +542,30 @@ xcheck-selftest:
 	 else \
 	   tail -5 $(BUILD_ROOT)/xcheck_selftest.log; \
 	   echo "xcheck self-test did not find the removed reset"; exit 1; \
+	 fi
+
+
+# Partition pins that the top's constraints hold constant must be tied in the RTL
+.PHONY: sdc-constants sdc-constants-selftest
+sdc-constants:
+	taskset -c $(SIM_CPUS) python3 scripts/check_constants.py --sdc constraints/niu_top.sdc --rtl $(RTL_ROOT)
+
+# The check must fail on constraints that hold a read ID bit at 0
+sdc-constants-selftest:
+	@mkdir -p $(BUILD_ROOT)/constants_selftest
+	@echo "constants check on the top's constraints with ARID bit 5 held at 0"
+	@{ cat constraints/niu_top.sdc; echo 'set_case_analysis 0 [get_pins {u_engine/axi_arid[5]}]'; } \
+	   > $(BUILD_ROOT)/constants_selftest/niu_top.sdc
+	@if taskset -c $(SIM_CPUS) python3 scripts/check_constants.py --sdc $(BUILD_ROOT)/constants_selftest/niu_top.sdc \
+	     --rtl $(RTL_ROOT) > $(BUILD_ROOT)/constants_selftest.log 2>&1; then \
+	   echo "constants check passed a case analysis on a bit driven by logic"; exit 1; \
+	 elif grep -q '^FAIL u_engine/axi_arid\[5\]: held at 0' $(BUILD_ROOT)/constants_selftest.log \
+	      && [ "$$(grep -c '^FAIL' $(BUILD_ROOT)/constants_selftest.log)" = 1 ]; then \
+	   grep '^FAIL' $(BUILD_ROOT)/constants_selftest.log; \
+	   echo "constants check failed the held ARID bit alone, as it must"; \
+	 else \
+	   tail -5 $(BUILD_ROOT)/constants_selftest.log; \
+	   echo "constants self-test did not fail on the held ARID bit alone"; exit 1; \
 	 fi
 
 clean-level:

@@ -53,12 +53,15 @@ start flow_lane bash -c 'make ci-flow \
 start early_engine bash -c 'make synth LEVEL=niu_engine && signoff run signoff/niu_engine.toml --early build/niu_engine/1_synth.v --out build/signoff/ci_early_niu_engine'
 start early_top bash -c 'make synth LEVEL=niu_top && signoff run signoff/niu_top.toml --early build/niu_top/1_synth.v --out build/signoff/ci_early_niu_top'
 
+# Hold the top's case analysis on partition pins to constants of the RTL
+start constants bash -c 'make sdc-constants && make sdc-constants-selftest'
+
 # Run the white-box bench and its self-test
 start whitebox bash -c 'make whitebox && make whitebox-selftest'
 
 wait
 
-for name in function_niu_lane function_niu_engine function_niu_top flow_lane early_engine early_top whitebox; do
+for name in function_niu_lane function_niu_engine function_niu_top flow_lane early_engine early_top constants whitebox; do
   finish "$name"
 done
 
