@@ -304,7 +304,10 @@ The lane requests a refill of queue q when at least one committed block of q
 has not been requested and the next block of H is free. A block is free once
 the reinjection sequencer has picked its last flit, and the request can be
 issued in the next cycle. Drain and refill requests share the lane's request
-register and take turns when both are ready in one cycle. The next block is
+register and take turns when both are ready in one cycle. Queues waiting for
+a refill are picked round robin, and a picked queue whose next block is not
+free passes its turn to the next one, so a queue whose core takes no flits
+never holds back the refills of the other queues. The next block is
 in the lent half of T when the writer enters it. The request reserves the
 block. A
 lane keeps at most 12 refill requests outstanding, and a request stays
@@ -379,7 +382,11 @@ with forwarding for back-to-back operations on one ring:
 
 The pipeline starts at most one operation per cycle. A configuration command
 goes first, then a refill completion, and drain and refill requests take
-turns when both wait.
+turns when both wait. A refill starts only while the AR queue, which holds 8
+reads, has room for it and for every refill already in the pipeline. With
+fewer entries the count of reads still waiting, which drops a cycle after
+each AR handshake, would hold back a refill in some cycles although the port
+takes an AR in every cycle.
 
 For each granted block the engine sends DRAIN_GO and reserves the two cycles
 in which the beats will reach its chain input register. Beat 0 arrives in
