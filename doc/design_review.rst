@@ -29,8 +29,10 @@ Review of the plan
      - high
      - Each lane counts the direct flits of each queue that are admitted and
        not yet delivered, and reinjects a queue only while that count is 0.
-       The receive output register alternates between the direct path and
-       reinjection.
+       Direct and reinjected flits are served in turn when both are ready,
+       but a flit reinjected from staging is ready only when its bank comes
+       round, so reinjection can get as little as one cycle in five while
+       direct flits wait. Neither waits without bound.
      - ``test=ordering``, Murphi pipeline model (variant without the direct
        count)
    * - DR2
@@ -194,8 +196,11 @@ Second review of the plan
        credits are lost or counted twice.
      - high
      - Integration rule: the router's and the cores' port logic share
-       ``core_rst_n`` with the NIU. Every receiver grants credits only 16
-       cycles after every level behind it reports reset done.
+       ``core_rst_n`` with the NIU, and the NIU grants credits only 16 cycles
+       after every level behind it reports reset done. The router grants its
+       first injection credit, and core n its first receive credit, only
+       after it has seen the NIU's first pulse on ``mesh_ej_credit`` or
+       ``coreN_tx_credit`` respectively.
      - ``test=credits``, ``test=core_reset``
    * - SR4
      - A reset asserted asynchronously reaches flops with synchronous reset

@@ -106,14 +106,17 @@ The Interface Specification, section Minimum lengths, derives both. At
 power-up you assert both resets, start both clocks, hold the resets for
 their minimum lengths and release them in any order. Software can start
 register accesses once the core domain has been out of reset for 4
-``cfg_clk`` cycles. The block grants its first credits to the router and the
-cores no earlier than 22 ``core_clk`` cycles after ``core_rst_n`` rises.
+``cfg_clk`` cycles. The first credit pulse to the router and the cores
+starts no earlier than at the 22nd rising ``core_clk`` edge after
+``core_rst_n`` rises.
 
 ``core_rst_n`` must also reset the router's port logic toward the NIU, the
 cores' port logic and the L2's AXI port, and they must leave reset within 16
-``core_clk`` cycles of the NIU. The register port requester must be reset by
-``cfg_rst_n``. After a scan test the flops hold arbitrary values, so you must
-assert both resets before functional use.
+``core_clk`` cycles of the NIU. The router grants its first injection credit,
+and core n its first receive credit, only after it has seen the NIU's first
+pulse on ``mesh_ej_credit`` or ``coreN_tx_credit`` respectively. The register
+port requester must be reset by ``cfg_rst_n``. After a scan test the flops
+hold arbitrary values, so you must assert both resets before functional use.
 
 Supplies
 ========
@@ -256,16 +259,17 @@ From the mesh router:
 * It sends on the ejection port at most one flit per cycle and only with a
   credit from ``mesh_ej_credit``, starting from zero credits after reset.
 * It delivers the flits of one message back to back in their queue.
-* It grants its injection buffer depth on ``mesh_inj_credit`` after its
-  reset and one credit per freed entry afterwards.
+* It grants its injection buffer depth, at most 31, on ``mesh_inj_credit``
+  only after it has seen the NIU's first pulse on ``mesh_ej_credit``, and one
+  credit per freed entry afterwards.
 
 From each core:
 
 * It sends on its transmit port only with a credit from ``coreN_tx_credit``,
   and marks the last flit of each message.
-* It grants at most 127 receive credits per queue after its reset, one pulse
-  per cycle on ``coreN_rx_credit``, and takes every flit that the NIU sends
-  under them.
+* It grants at most 127 receive credits per queue, one pulse per cycle on
+  ``coreN_rx_credit``, only after it has seen the NIU's first pulse on
+  ``coreN_tx_credit``, and takes every flit that the NIU sends under them.
 
 From the L2:
 
@@ -274,11 +278,12 @@ From the L2:
 * A write is visible to later reads once its write response has been sent.
 * It ties the AXI4 fields that the NIU does not drive (lock, cache,
   protection, QoS, region and user) to the values of a normal data access.
-* For full reinjection rate from memory, the refill round trip from a
-  request to the pick of the block's first flit must stay within 43 cycles.
-  The NIU's own part is 35 cycles for lane 0, so the L2 can take about 8
-  cycles to answer a read (Accentor-NIU Design Plan, section Staging and
-  rates).
+* The block's rates hold for an L2 that returns the first beat of a read
+  within 5 cycles of its AR handshake. A lane's reinjection from memory keeps
+  one flit per cycle while that latency is at most 8 cycles, because the
+  refill round trip from a request to the pick of the block's first flit
+  must stay within 43 cycles and the NIU's own part is 35 cycles for lane 0
+  (Accentor-NIU Design Plan, section Staging and rates).
 
 From software:
 

@@ -32,6 +32,9 @@ scan_in        in    25     see text  scan chain inputs
 scan_out       out   25     see text  scan chain outputs
 ============== ===== ====== ========= ================================================
 
+``core_clk`` may stop between cycles and start again. The block keeps its
+state, and a register access waits for it.
+
 Scan chains 0 to 15 are the lanes' (four per lane, lane 0 first), 16 to 19
 the engine's, 20 to 23 the top's ``core_clk`` chains and 24 the top's
 ``cfg_clk`` chain.
@@ -166,23 +169,29 @@ Core receive    NIU, one count per queue         ``coreN_rx_credit``    granted 
                                                  with ``_queue``        core, at most
                                                                         127 per queue
 Mesh injection  NIU                              ``mesh_inj_credit``    granted by the
-                                                                        router
+                                                                        router, at
+                                                                        most 31
 =============== ================================ ====================== ==============
 
 After ``core_rst_n`` is released, the NIU grants no credit on mesh ejection or
 on a core transmit port until its own reset is released, every partition
 reports reset done and 16 more ``core_clk`` cycles have passed. The first
-grant therefore comes no earlier than 22 ``core_clk`` cycles after the release
-(two synchronizer stages, the top's reset register, the partition's pin
-register, 2 cycles to reset done and the 16-cycle wait). The NIU's own credit counts for the router
-and the cores are 0 after reset and grow only from their grants. The core
-grants its receive queue depth for each of the 16 queues once after its
-reset. A core's depth is at most 127 per queue because the NIU's count of a
-queue is 7 bits wide.
+credit pulse therefore starts no earlier than at the 22nd rising ``core_clk``
+edge after ``core_rst_n`` rises (two synchronizer stages, the top's reset
+register, the partition's pin register, 2 cycles to reset done and the
+16-cycle wait). The NIU's own credit counts for the router and the cores are 0
+after reset and grow only from their grants. The core grants its receive queue
+depth for each of the 16 queues once after its reset, no earlier than the
+Integration rules allow. A core's depth is at most 127 per queue and the
+router's at most 31, because the NIU's count of a queue is 7 bits wide and its
+count of router credits 5 bits.
 
 The 8-entry ejection buffer covers a credit loop (NIU and router together) of
 up to 8 cycles at one flit per cycle. The 4-entry transmit buffer covers a
-loop of up to 4 cycles.
+loop of up to 4 cycles. The NIU's part is 1 cycle of the ejection loop and 2
+cycles of the transmit loop, so the router may send the flit for a credit
+pulsed in cycle t as late as cycle t+7, and a core as late as cycle t+2, and
+keep one flit per cycle.
 
 Receive ordering
 ================
@@ -198,7 +207,8 @@ A flit presented on ``mesh_ej`` in cycle t appears on ``coreN_rx`` in cycle
 t+4 when the path is uncontended, that is when the ejection buffer is empty,
 the lane has a credit, the queue has no spilled flit, the core holds a
 credit for the queue, and the lane's ejection queue and receive output
-register are free. The bar for this latency is 5 cycles.
+register are free. A stream of such flits, one per cycle, keeps this latency.
+The bar for this latency is 5 cycles.
 
 Outcomes where requests meet
 ============================
@@ -229,8 +239,10 @@ Outcomes where requests meet
        sends a flit.
      - Both take effect. The router's count goes up by one and down by one.
    * - Direct flits and reinjected flits are both ready for one core.
-     - The receive output register alternates between the two, one flit per
-       cycle, so neither waits without bound.
+     - They are served in turn when both are ready, but a flit reinjected from
+       staging is ready only when its bank comes round, so reinjection can get
+       as little as one cycle in five while direct flits wait. Neither waits
+       without bound.
    * - Drain and refill of the same ring are in flight.
      - Both proceed. A read covers only blocks whose write response has
        returned, and a block's ring space is written again only after its
@@ -262,7 +274,10 @@ Outcomes where requests meet
      - Traffic continues. The block counts as written, or its data are
        delivered as returned. The ring's error bit and STATUS bit 0 (write)
        or bit 1 (read) are set. The affected flits keep their place in the
-       order, and their payload is undefined.
+       order, and their payload is undefined. A write response covers the
+       four flits of its block and a read response the two flits of its beat.
+       The delay from the response to STATUS and RING_STATUS is not
+       specified, and the event is never lost.
    * - Read data return out of order or interleaved across IDs.
      - Refill data leave the reorder buffer in request order. No effect is
        visible at the core ports.
@@ -274,8 +289,11 @@ Outcomes where requests meet
      - The event is not lost. It is either returned by this read or set for
        the next one.
    * - Two or more cores have transmit flits ready.
-     - The arbiter serves them round robin and switches only after a flit
-       with ``last`` set, so messages never interleave on ``mesh_inj``.
+     - The arbiter serves them round robin in core order, starting after the
+       core served last, and switches only after a flit with ``last`` set, so
+       messages never interleave on ``mesh_inj``. A flit taken on
+       ``coreN_tx`` in cycle t can win arbitration from cycle t+1 and leaves
+       on ``mesh_inj`` two cycles after it wins.
    * - A sender transfers a flit without a credit (for example in the first
        cycle after a reset).
      - This breaks the protocol and the outcome is not defined. A sender that
@@ -368,15 +386,17 @@ side returns a level acknowledge through a synchronizer with the read data and
 error held stable. The core side takes at most 40 ``core_clk`` cycles to
 answer. With the synchronizers and the front end's registers (about 5
 ``cfg_clk`` cycles) and those 40 cycles (about 4.2 ``cfg_clk`` cycles at
-1041.6 ps), ``reg_ack`` rises within 12 ``cfg_clk`` cycles of ``reg_req``
-while ``core_clk`` runs. The fall of ``reg_ack`` after ``reg_req`` falls is
-bounded the same way.
+1041.6 ps), ``reg_ack`` goes high no later than at the 12th rising
+``cfg_clk`` edge after ``reg_req`` rises while ``core_clk`` runs, and low no
+later than at the 12th edge after ``reg_req`` falls.
 
 An access completes with ``reg_error`` = 1 and no effect when the core domain
 is in reset when it starts, or enters reset before the acknowledge reaches the
-front end. The front end answers such an access itself. An access whose
-acknowledge has reached the front end completes normally, even if the core
-domain is reset before ``reg_req`` falls.
+front end. The front end answers such an access itself. An access that starts
+while ``core_rst_n`` is low, 4 ``cfg_clk`` cycles or more after it fell,
+completes with ``reg_error`` = 1. One that starts earlier may complete either
+way. An access whose acknowledge has reached the front end completes normally,
+even if the core domain is reset before ``reg_req`` falls.
 
 Registers
 =========
@@ -494,13 +514,13 @@ synchronizer, one in the top's reset register, one in the partition's pin
 register and one for the output flop) until the core domain leaves reset, the
 NIU drives every valid and credit output low, ignores ``mesh_ej_valid``,
 ``coreN_tx_valid`` and ``coreN_rx_credit``, and holds every AXI valid and
-ready output low. A transfer in the cycles before that edge may complete or
-be discarded, and the neighbours lose it in their own reset. After the release
-no credit is granted for at least 22 cycles, so no flit can arrive before
-every level behind the port is running. While the core domain is in reset,
-the front end answers every access with ``reg_error`` = 1. While
-``cfg_rst_n`` holds the front end in reset, ``reg_ack`` is low and
-``reg_req`` is ignored.
+ready output low. A transfer in the cycles before that edge may complete or be
+discarded, and the neighbours lose it in their own reset. After the release no
+credit pulse starts before the 22nd rising ``core_clk`` edge, so no flit can
+arrive before every level behind the port is running. While the core domain is
+in reset, the front end answers every access with ``reg_error`` = 1. While
+``cfg_rst_n`` holds the front end in reset, ``reg_ack`` is low and ``reg_req``
+is ignored.
 
 First access after a reset
 --------------------------
@@ -572,12 +592,15 @@ above hold only when they are kept:
   be reset by ``core_rst_n`` together with the NIU, each through its own
   synchronizer. Their port logic must leave reset within 16 ``core_clk``
   cycles of the NIU, so that it counts the NIU's first grant.
-* Every credit count starts at 0 on both sides of a link, and a receiver
-  grants its depth only after its own reset. The NIU waits 16 cycles after
-  every level reports reset done before its first grant.
+* Every credit count starts at 0 on both sides of a link. The NIU waits 16
+  cycles after every level reports reset done before its first grant. The
+  router grants its first injection credit, and core n its first receive
+  credit, only after it has seen the NIU's first pulse on ``mesh_ej_credit``
+  or ``coreN_tx_credit`` respectively.
 * The register port requester must be reset by ``cfg_rst_n``, so that
   ``reg_req`` is low when the front end leaves reset and an interrupted
   access is not taken as a new one.
-* A core grants at most 127 receive credits per queue.
+* A core grants at most 127 receive credits per queue, and the router at most
+  31 injection credits.
 * Each ring must be configured before its queue spills beyond its staging
   tail, and rings must not overlap.

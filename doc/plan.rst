@@ -278,7 +278,8 @@ drain requests outstanding.
 
 The drain chain runs through the lanes: ``u_lane0`` feeds ``u_lane1`` and so
 on, and ``u_lane3`` feeds the engine. It carries a beat field (valid, ring,
-last, 256 data bits) and a request field (valid, kind, ring). Every lane
+last, 256 data bits) and a request field (valid, kind, ring). Request kind 0
+is a drain and 1 a refill. Every lane
 forwards what it receives through its input and output registers, which is 2
 cycles per lane. A lane inserts its own request only into an empty request
 slot and keeps requests waiting otherwise. The chain also carries refill
@@ -320,7 +321,8 @@ The refill bus is a registered chain through the lanes, the reverse of the
 drain chain: the engine's refill output register feeds ``u_lane3``, which
 feeds ``u_lane2`` and so on, and the outputs of ``u_lane0`` are left open. It
 carries a beat field (valid, ring, 256 data bits) and a message field (valid,
-kind, ring). Each lane captures the bus in its refill input registers and
+kind, ring). Message kind 0 is DRAIN_GO, 1 DRAIN_RETRY and 2 COMMIT. Each
+lane captures the bus in its refill input registers and
 drives its refill outputs straight from them, so every lane forwards
 everything it receives and adds one cycle per hop. A lane takes a beat or
 message only when bits 5:4 of its ring equal its ``lane_id``. Lane n
@@ -342,8 +344,10 @@ spilled[q] is decremented then.
 
 The direct count keeps a spilled flit from overtaking older direct flits of
 its queue that still wait in the ejection queue. The receive output register
-alternates between the direct path (ejection queue or bypass) and
-reinjection when both are ready, so neither waits without bound.
+serves the direct path (ejection queue or bypass) and reinjection in turn
+when both are ready, but a flit reinjected from staging is ready only when
+its bank comes round, so reinjection can get as little as one cycle in five
+while direct flits wait. Neither waits without bound.
 
 Spill engine
 ------------
@@ -1054,7 +1058,9 @@ Total                                                            35 + L
 An operation ahead in the descriptor pipeline adds a cycle, and the landing
 and the first pick take one or two cycles less when the banks come round
 early. An L2 that answers in the cycle after the handshake (L = 1) gives 36
-cycles, so lane 0 keeps one flit per cycle while L is at most about 8 cycles.
+cycles. The rates hold for an L2 that returns the first beat of a read within
+5 cycles of its AR handshake. A lane's reinjection from memory keeps one flit
+per cycle while that latency is at most 8 cycles.
 Lane n is again 3n cycles faster. The workload run's L2 model answers a read
 1 to 5 cycles after its handshake.
 
@@ -1076,9 +1082,12 @@ operations and a refilled block two (the request and the completion), so a
 lane that reinjects from memory at one flit per cycle needs half an
 operation per cycle and the cluster spilling one flit per cycle a quarter.
 Two lanes can therefore reinject from memory at full
-rate while nothing spills, but only one and a half while the cluster spills
+rate while nothing spills, with an L2 that answers every read after the same
+number of cycles, but only one and a half while the cluster spills
 at one flit per cycle. Beyond that, drain requests wait in the pipeline, T
 fills, and both ejection and reinjection fall below one flit per cycle.
+With a latency that varies per read, the read channel idles in cycles that
+the two lanes never make up.
 
 Drain beats and read beats share the write port of the reorder buffer. A
 drain beat that goes straight to W is not written into the buffer. A read
@@ -1129,10 +1138,11 @@ Each partition drives ``rst_done`` high from the second cycle after its
 registered ``rst_n`` is high. The top waits until its own reset is released
 and every partition reports done, then waits 16 more cycles to cover the
 release spread of its neighbours, and only then grants credits on mesh
-ejection and on the core transmit ports. The lanes grant their input credits
-to the top in the same way. What each reset does, its minimum length and the
-rules for the neighbours are given in the Interface Specification, section
-Resets.
+ejection and on the core transmit ports. A lane waits 16 cycles after its
+``rst_done`` rises, so its four input credit pulses start 18 cycles after it.
+What each reset does, its minimum length and the
+rules for the neighbours are given in the Interface Specification, sections
+Resets and Integration rules.
 
 =========== ================ ============= =============================
 Mode        ``scan_mode``    ``scan_en``   Clocks
@@ -1159,10 +1169,11 @@ The specification and the reference model come before the RTL. The
 self-checking top-level testbench is written from the specification by an
 engineer other than the RTL's authors. Its reference model checks every flit
 at the core ports against the ordering rule, every transmitted message at the
-mesh injection port, and every register access. The router, core and L2
-models grant credits only after their own reset, and the L2 model applies a
-write only when it sends its response (delayed 0 to 200 cycles), returns
-reads out of order across IDs and can answer SLVERR.
+mesh injection port, and every register access. The router and core models
+grant their first credit only after they have seen the NIU's first credit
+pulse, and the L2 model applies a write only when it sends its response
+(delayed 0 to 200 cycles), returns reads out of order across IDs and can
+answer SLVERR.
 
 .. list-table:: Testbench runs
    :header-rows: 1
