@@ -44,5 +44,11 @@ set route_hold_margin 10
 # Slew margin after global route, in percent
 set route_slew_margin 10
 
+# Setup repair on the global route keeps every buffer
+# A buffer removed under the incremental route left an edge whose usage
+# wrapped round, and the route stopped (GRT-0228, run R46). The lane and
+# the top keep their buffers for the same repair.
+set route_setup_repair_options {-skip_buffer_removal}
+
 # Setup after the incremental route below which repair runs again, in ps
 set route_detour_limit -100
