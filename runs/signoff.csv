@@ -3,6 +3,10 @@ niu_engine,bench_bypass_latency_cycles,4
 niu_engine,bench_eject_flits_per_kcycle,1000
 niu_engine,bench_interleave_eject_flits_per_kcycle,1000
 niu_engine,bench_interleave_reinject_flits_per_kcycle,1000
+niu_engine,bench_memory_rate_ring0_flits_per_kcycle,1000
+niu_engine,bench_memory_rate_ring2_flits_per_kcycle,1000
+niu_engine,bench_memory_rate_ring41_flits_per_kcycle,1000
+niu_engine,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_engine,bench_reinject_flits_per_kcycle,1000
 niu_engine,cell_area_um2,3582.58
 niu_engine,core_area_um2,7113.17
@@ -20,6 +24,10 @@ niu_engine_b0,bench_bypass_latency_cycles,4
 niu_engine_b0,bench_eject_flits_per_kcycle,1000
 niu_engine_b0,bench_interleave_eject_flits_per_kcycle,1000
 niu_engine_b0,bench_interleave_reinject_flits_per_kcycle,1000
+niu_engine_b0,bench_memory_rate_ring0_flits_per_kcycle,1000
+niu_engine_b0,bench_memory_rate_ring2_flits_per_kcycle,1000
+niu_engine_b0,bench_memory_rate_ring41_flits_per_kcycle,1000
+niu_engine_b0,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_engine_b0,bench_reinject_flits_per_kcycle,1000
 niu_engine_b0,cell_area_um2,3582.58
 niu_engine_b0,core_area_um2,7113.17
@@ -38,6 +46,10 @@ niu_lane,bench_bypass_latency_cycles,4
 niu_lane,bench_eject_flits_per_kcycle,1000
 niu_lane,bench_interleave_eject_flits_per_kcycle,1000
 niu_lane,bench_interleave_reinject_flits_per_kcycle,1000
+niu_lane,bench_memory_rate_ring0_flits_per_kcycle,1000
+niu_lane,bench_memory_rate_ring2_flits_per_kcycle,1000
+niu_lane,bench_memory_rate_ring41_flits_per_kcycle,1000
+niu_lane,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_lane,bench_reinject_flits_per_kcycle,1000
 niu_lane,cell_area_um2,6263.83
 niu_lane,core_area_um2,16682.1
@@ -55,6 +67,10 @@ niu_lane_b0,bench_bypass_latency_cycles,4
 niu_lane_b0,bench_eject_flits_per_kcycle,1000
 niu_lane_b0,bench_interleave_eject_flits_per_kcycle,1000
 niu_lane_b0,bench_interleave_reinject_flits_per_kcycle,1000
+niu_lane_b0,bench_memory_rate_ring0_flits_per_kcycle,1000
+niu_lane_b0,bench_memory_rate_ring2_flits_per_kcycle,1000
+niu_lane_b0,bench_memory_rate_ring41_flits_per_kcycle,1000
+niu_lane_b0,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_lane_b0,bench_reinject_flits_per_kcycle,1000
 niu_lane_b0,cell_area_um2,6263.83
 niu_lane_b0,core_area_um2,16682.1
@@ -73,6 +89,10 @@ niu_top,bench_bypass_latency_cycles,4
 niu_top,bench_eject_flits_per_kcycle,1000
 niu_top,bench_interleave_eject_flits_per_kcycle,1000
 niu_top,bench_interleave_reinject_flits_per_kcycle,1000
+niu_top,bench_memory_rate_ring0_flits_per_kcycle,1000
+niu_top,bench_memory_rate_ring2_flits_per_kcycle,1000
+niu_top,bench_memory_rate_ring41_flits_per_kcycle,1000
+niu_top,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_top,bench_reinject_flits_per_kcycle,1000
 niu_top,cell_area_um2,4065.18
 niu_top,core_area_um2,97081.2
@@ -91,6 +111,10 @@ niu_top_b0,bench_bypass_latency_cycles,4
 niu_top_b0,bench_eject_flits_per_kcycle,1000
 niu_top_b0,bench_interleave_eject_flits_per_kcycle,1000
 niu_top_b0,bench_interleave_reinject_flits_per_kcycle,1000
+niu_top_b0,bench_memory_rate_ring0_flits_per_kcycle,1000
+niu_top_b0,bench_memory_rate_ring2_flits_per_kcycle,1000
+niu_top_b0,bench_memory_rate_ring41_flits_per_kcycle,1000
+niu_top_b0,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_top_b0,bench_reinject_flits_per_kcycle,1000
 niu_top_b0,cell_area_um2,4065.18
 niu_top_b0,core_area_um2,97081.2

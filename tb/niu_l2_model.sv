@@ -52,6 +52,7 @@ module niu_l2_model (
   int r_delay_min;
   int r_delay_max;
   bit interleave_reads;
+  bit in_order_reads;
   bit hold_responses;
   int write_errors_pending;
   int read_errors_pending;
@@ -72,6 +73,7 @@ module niu_l2_model (
   transfer_t b_queue [64][$];
   int b_total;
   transfer_t r_queue [64][$];
+  int read_order [$];
   int r_beat [64];
   int r_total;
   int r_current;
@@ -86,6 +88,9 @@ module niu_l2_model (
   int unsigned read_bursts;
   int unsigned wait_without_aw;
   int unsigned event_count [7];
+
+  // Reads answered ahead of an older outstanding read
+  int unsigned reads_passed;
 
   // Previous cycle, for stability checks
   logic aw_stall;
@@ -102,6 +107,7 @@ module niu_l2_model (
     r_delay_min = 0;
     r_delay_max = 20;
     interleave_reads = 0;
+    in_order_reads = 0;
     hold_responses = 0;
     write_errors_pending = 0;
     read_errors_pending = 0;
@@ -112,6 +118,7 @@ module niu_l2_model (
     r_hold_waiting = 0;
     write_bursts = 0;
     read_bursts = 0;
+    reads_passed = 0;
     for (int index = 0; index < 7; index++) begin
       event_count[index] = 0;
     end
@@ -142,6 +149,7 @@ module niu_l2_model (
       r_count[id] = 0;
       last_read_cycle[id] = 0;
     end
+    read_order.delete();
     b_total = 0;
     r_total = 0;
     r_current = -1;
@@ -329,6 +337,7 @@ module niu_l2_model (
       niu_tb.u_reference.read_error_event = 1;
     end
     r_queue[axi_arid].push_back(transfer);
+    read_order.push_back(axi_arid);
     r_total++;
   endfunction
 
@@ -341,6 +350,12 @@ module niu_l2_model (
       r_current = id;
     end else begin
       transfer = r_queue[id].pop_front();
+      foreach (read_order[index]) begin
+        if (read_order[index] == id) begin
+          read_order.delete(index);
+          break;
+        end
+      end
       r_total--;
       r_beat[id] = 0;
       r_current = -1;
@@ -362,6 +377,12 @@ module niu_l2_model (
     end
     if (r_total == 0) begin
       return -1;
+    end
+
+    // Answer in handshake order, the oldest read only once it is due
+    if (in_order_reads) begin
+      id = read_order[0];
+      return (r_queue[id][0].due <= niu_tb.cycle && !(r_hold_waiting && id == r_hold_id)) ? id : -1;
     end
     start = $urandom_range(63);
     for (int step = 0; step < 64; step++) begin
@@ -459,6 +480,9 @@ module niu_l2_model (
         id = pick_r();
         if (id >= 0) begin
           transfer = r_queue[id][0];
+          if (r_beat[id] == 0 && id != read_order[0]) begin
+            reads_passed++;
+          end
           axi_rvalid <= 1;
           axi_rid <= id[5:0];
           axi_rlast <= (r_beat[id] == 1);

@@ -1030,6 +1030,8 @@ module niu_tb;
       "interleave": run_interleave();
       "axi": run_axi();
       "ring_full": run_ring_full();
+      "refill_blocked_neighbour": run_refill_blocked_neighbour();
+      "two_lane_memory_rate": run_two_lane_memory_rate();
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
       "reg_sweep": run_reg_sweep();

@@ -1174,6 +1174,134 @@
     progress("each queue in turn through staging and memory");
     sweep_queues();
     check_status("interleave", 0);
+    run_two_lane_memory_rate();
+  endtask
+
+  // Reinject memory backlogs in two lanes at once with nothing spilling, starting the second lane a little
+  // later in each round, because the relative phase of the two lanes changes the rate
+  task automatic memory_rate_pair(int first_ring, int second_ring, int spacing, int rounds);
+    int rings [2];
+    int unsigned start [2];
+    int unsigned passed;
+    int unsigned passed_total;
+    int rate;
+    int slowest [2];
+    int backlog;
+    rings = '{first_ring, second_ring};
+    slowest = '{RATE_BAR * 2, RATE_BAR * 2};
+    passed_total = 0;
+    progress($sformatf("rings %0d and %0d reinjecting from memory, %0d rounds", first_ring, second_ring, rounds));
+
+    // Start from reset with no receive credit for both queues
+    foreach (rings[pick]) begin
+      core_depth(rings[pick] / 16, rings[pick] % 16, 0);
+      core_hold(rings[pick] / 16, rings[pick] % 16, 1);
+    end
+    core_reset(CORE_RESET_CYCLES, 0);
+    wait_ready();
+    foreach (rings[pick]) begin
+      configure_ring(rings[pick], 13, 0);
+    end
+
+    // Build both backlogs, enough for every round
+    for (int index = 0; index < 1450 * rounds + 200; index++) begin
+      foreach (rings[pick]) begin
+        send(rings[pick] / 16, rings[pick] % 16, 1);
+      end
+    end
+    wait_sent();
+    step(300);
+    progress($sformatf("backlogs built, %0d and %0d blocks written", u_l2.aw_count[first_ring], u_l2.aw_count[second_ring]));
+
+    // Grant 127 credits for both queues, which the cores return as they take flits
+    foreach (rings[pick]) begin
+      core_depth(rings[pick] / 16, rings[pick] % 16, 127);
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+
+      // Let the cores take every flit, the second one spacing * round cycles later
+      core_hold(rings[0] / 16, rings[0] % 16, 0);
+      step(spacing * round);
+      core_hold(rings[1] / 16, rings[1] % 16, 0);
+      step(300);
+
+      // Measure one span of 1000 cycles
+      foreach (rings[pick]) begin
+        start[pick] = delivered(rings[pick] / 16, rings[pick] % 16);
+      end
+      passed = u_l2.reads_passed;
+      step(1000);
+      passed = u_l2.reads_passed - passed;
+      passed_total += passed;
+      foreach (rings[pick]) begin
+        rate = delivered(rings[pick] / 16, rings[pick] % 16) - start[pick];
+        if (rate < slowest[pick]) begin
+          slowest[pick] = rate;
+        end
+        backlog = u_reference.rx_expected[rings[pick] / 16][rings[pick] % 16].size();
+        if (backlog < 64) begin
+          u_reference.fail($sformatf("ring %0d backlog ran down to %0d flits during round %0d", rings[pick], backlog, round));
+        end
+      end
+      progress($sformatf("round %0d, second lane %0d cycles behind: %0d and %0d flits in 1000 cycles, %0d reads passed",
+                         round, spacing * round, delivered(rings[0] / 16, rings[0] % 16) - start[0],
+                         delivered(rings[1] / 16, rings[1] % 16) - start[1], passed));
+
+      // Refuse a round whose reads came back in the wrong order
+      if (u_l2.in_order_reads && passed != 0) begin
+        u_reference.fail($sformatf("round %0d: %0d reads answered ahead of an older one with in-order reads", round, passed));
+      end
+
+      // Stop both cores until the lanes run out of credits
+      foreach (rings[pick]) begin
+        core_hold(rings[pick] / 16, rings[pick] % 16, 1);
+      end
+      step(200);
+    end
+
+    // Refuse out-of-order rounds in which no read was answered out of order
+    if (!u_l2.in_order_reads && passed_total == 0) begin
+      u_reference.fail("no read was answered ahead of an older one with reads in any order");
+    end
+
+    // Report the slowest round of each lane
+    foreach (rings[pick]) begin
+      $display("FIGURE memory_rate_ring%0d_flits_per_kcycle %0d", rings[pick], slowest[pick]);
+      if (slowest[pick] < RATE_BAR) begin
+        u_reference.fail($sformatf("ring %0d reinjected %0d flits per 1000 cycles from memory beside ring %0d, bar %0d",
+                                   rings[pick], slowest[pick], rings[1 - pick], RATE_BAR));
+      end
+    end
+    foreach (rings[pick]) begin
+      core_hold(rings[pick] / 16, rings[pick] % 16, 0);
+    end
+    wait_quiet(8000, "memory rate backlogs");
+  endtask
+
+  // Two lanes reinject from memory at full rate while nothing spills
+  task automatic run_two_lane_memory_rate();
+    int delay_min;
+    int delay_max;
+    watchdog_limit = cycle + 60000;
+    progress("two lanes reinjecting from memory");
+    delay_min = u_l2.r_delay_min;
+    delay_max = u_l2.r_delay_max;
+
+    // Answer every read 2 cycles after its handshake, in order
+    u_l2.r_delay_min = 1;
+    u_l2.r_delay_max = 1;
+    u_l2.in_order_reads = 1;
+    memory_rate_pair(2, 43, 2, 4);
+
+    // Answer every read 2 or 3 cycles after its handshake, in any order
+    u_l2.r_delay_max = 2;
+    u_l2.in_order_reads = 0;
+    memory_rate_pair(0, 41, 2, 4);
+
+    u_l2.r_delay_min = delay_min;
+    u_l2.r_delay_max = delay_max;
+    check_status("two lane memory rate", 0);
   endtask
 
   // Short spill episodes on two queues at a time, beside light traffic on every lane
@@ -1404,6 +1532,63 @@
     core_hold(3, 11, 0);
     wait_quiet(2000, "configured late");
     check_status("ring full end", 2);
+    run_refill_blocked_neighbour();
+  endtask
+
+  // Refill of a queue whose head region frees, beside a queue of the same core whose core takes nothing
+  task automatic run_refill_blocked_neighbour();
+    int unsigned start;
+    int unsigned reads_before;
+    int waited;
+    watchdog_limit = cycle + 40000;
+    progress("refill beside a queue whose core takes nothing");
+
+    // Start from reset with no receive credit for queues 0 and 1 of core 0
+    core_depth(0, 0, 0);
+    core_depth(0, 1, 0);
+    core_hold(0, 0, 1);
+    core_hold(0, 1, 1);
+    core_reset(CORE_RESET_CYCLES, 0);
+    wait_ready();
+    u_l2.r_delay_min = 0;
+    u_l2.r_delay_max = 4;
+    configure_ring(0, 13, 0);
+    configure_ring(1, 2, 0);
+
+    // Spill 600 flits of queue 0 into its ring
+    send(0, 0, 600);
+    wait_sent();
+    step(200);
+
+    // Grant 127 credits for queue 0, which the core keeps without returning any
+    give_credits(0, 0, 127, 1);
+    wait_delivered(0, 0, 127, 1000, "refill blocked neighbour: queue 0 under its credits");
+    step(3000);
+    progress($sformatf("queue 0 blocked after %0d flits, %0d of its %0d blocks in memory read",
+                       delivered(0, 0), u_l2.ar_count[0], u_l2.aw_count[0]));
+
+    // Spill 104 flits of queue 1, which fill its ring of 16 blocks
+    send(0, 1, 104);
+    waited = 0;
+    while (u_router.scripted_core.size() > 0 && waited < 3000) begin
+      step(1);
+      waited++;
+    end
+    step(300);
+    progress($sformatf("queue 1 spilled, %0d blocks written to ring 1 and %0d read, %0d flits still at the router",
+                       u_l2.aw_count[1], u_l2.ar_count[1], u_router.scripted_core.size()));
+
+    // Grant 127 credits for queue 1 and return one for every flit taken
+    reads_before = u_l2.ar_count[1];
+    start = cycle;
+    core_hold(0, 1, 0);
+    give_credits(0, 1, 127, 0);
+    wait_delivered(0, 1, 104, 2000, "refill blocked neighbour: queue 1 beside blocked queue 0");
+    progress($sformatf("queue 1 delivered %0d of 104 flits in %0d cycles, with %0d reads of ring 1",
+                       delivered(0, 1), cycle - start, u_l2.ar_count[1] - reads_before));
+    if (delivered(0, 0) != 127) begin
+      u_reference.fail($sformatf("refill blocked neighbour: queue 0 delivered %0d flits under 127 credits", delivered(0, 0)));
+    end
   endtask
 
   // Start steady traffic for the reset runs
