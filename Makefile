@@ -486,6 +486,12 @@ whitebox-selftest:
 	   echo "whitebox self-test did not fail on the invented beat alone"; exit 1; \
 	 fi
 
+# Lane bench at STAGING_BANKS, or at every legal bank count when it is empty
+.PHONY: lane-bench
+lane-bench:
+	LANE_BENCH_OUT=$(BUILD_ROOT)/lane_bench LANE_BENCH_BANKS="$(or $(STAGING_BANKS),2 3 4)" \
+	  taskset -c $(SIM_CPUS) bash scripts/lane_bench.sh
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model BUILD_DIR=$(abspath $(BUILD_ROOT))/model

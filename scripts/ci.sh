@@ -56,9 +56,12 @@ start early_top bash -c 'make synth LEVEL=niu_top && signoff run signoff/niu_top
 # Run the white-box bench and its self-test
 start whitebox bash -c 'make whitebox && make whitebox-selftest'
 
+# Run the lane bench at every legal bank count
+start lane_bench make lane-bench
+
 wait
 
-for name in function_niu_lane function_niu_engine function_niu_top flow_lane early_engine early_top whitebox; do
+for name in function_niu_lane function_niu_engine function_niu_top flow_lane early_engine early_top whitebox lane_bench; do
   finish "$name"
 done
 

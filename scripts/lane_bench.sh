@@ -1,0 +1,74 @@
+#!/bin/bash
+# Lane bench runs
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=${LANE_BENCH_OUT:-build/lane_bench}
+banks_list=${LANE_BENCH_BANKS:-2 3 4}
+rtl=${RTL_ROOT:-rtl}
+timeout_seconds=${LANE_BENCH_TIMEOUT:-120}
+jobs=$(nproc)
+start=$(date +%s)
+
+fail() {
+  echo "lane-bench: FAIL $*"
+  exit 1
+}
+
+mkdir -p "$out"
+command -v verilator > /dev/null || fail "no verilator on the PATH"
+for banks in $banks_list; do
+  [[ $banks =~ ^[234]$ ]] || fail "STAGING_BANKS $banks is not 2, 3 or 4"
+done
+
+# Take the clock gate cell from the kit
+# Only the first altos_latch is kept, because the kit defines it again behind an include guard.
+kit_cells=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+[ -f "$kit_cells" ] || fail "missing clock gate model $kit_cells"
+{
+  echo '`timescale 1ns/10ps'
+  awk '/^primitive altos_latch / { keep = 1 } keep { print } keep && /^endprimitive/ { exit }' "$kit_cells"
+  awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' "$kit_cells"
+} > "$out/icg_model.v"
+grep -q '^module ICGx1_ASAP7_75t_R ' "$out/icg_model.v" || fail "no ICGx1_ASAP7_75t_R in $kit_cells"
+
+# Collect the lane's sources
+rtl_files="$rtl/common/niu_sync.v $rtl/common/niu_clock_gate.v $rtl/common/niu_sram_sp_256x128.v"
+rtl_files="$rtl_files $rtl/common/niu_sram_2p_64x64.v $rtl/common/niu_sram_2p_128x64.v $(ls "$rtl"/lane/*.v)"
+macro_files="$rtl/macros/fakeram_256x128.v $rtl/macros/fakeregfile_64x64.v $rtl/macros/fakeregfile_128x64.v"
+bench_files="tb/lane/niu_lane_engine_model.sv tb/lane/niu_lane_tb.sv"
+for file in $rtl_files $macro_files $bench_files; do
+  [ -f "$file" ] || fail "missing source $file"
+done
+echo "lane-bench: RTL from $rtl"
+
+failed=""
+for banks in $banks_list; do
+  obj=$out/obj_$banks
+  log=$out/banks_$banks.log
+
+  # Build the bench for this bank count
+  build_start=$(date +%s)
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+         --top-module niu_lane_tb -GSTAGING_BANKS="$banks" --Mdir "$obj" -o niu_lane_tb -j "$jobs" \
+         $rtl_files $macro_files "$out/icg_model.v" $bench_files > "$out/build_$banks.log" 2>&1; then
+    grep -E '%Error|error:' "$out/build_$banks.log" | head -20 || tail -20 "$out/build_$banks.log"
+    fail "build with $banks banks, see $out/build_$banks.log"
+  fi
+  echo "lane-bench: built with $banks banks in $(($(date +%s) - build_start)) s"
+
+  # Run every case and show its figures
+  run_start=$(date +%s)
+  status=0
+  timeout "$timeout_seconds" "$obj/niu_lane_tb" > "$log" 2>&1 || status=$?
+  grep -E '^lane-bench:' "$log" | sed 's/^/  /' || true
+  grep '^ERROR' "$log" | head -10 | sed 's/^/  /' || true
+  verdict=$(grep -E '^LANE BENCH (PASS|FAIL)$' "$log" | tail -1 || true)
+  echo "lane-bench: $banks banks ${verdict:-no verdict}, exit $status, $(($(date +%s) - run_start)) s, log $log"
+  if [ "$verdict" != "LANE BENCH PASS" ] || [ "$status" -ne 0 ]; then
+    failed="$failed $banks"
+  fi
+done
+
+[ -z "$failed" ] || fail "with${failed} banks after $(($(date +%s) - start)) s"
+echo "lane-bench: PASS with banks $banks_list in $(($(date +%s) - start)) s"

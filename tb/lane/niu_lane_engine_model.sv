@@ -1,0 +1,314 @@
+// Spill engine model for one lane
+module niu_lane_engine_model #(
+  parameter int LANE = 1
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  int unsigned  cycle,
+
+  input  logic         drain_beat_valid,
+  input  logic [5:0]   drain_beat_ring,
+  input  logic         drain_beat_last,
+  input  logic [255:0] drain_beat_data,
+  input  logic         drain_req_valid,
+  input  logic         drain_req_kind,
+  input  logic [5:0]   drain_req_ring,
+
+  output logic         refill_beat_valid,
+  output logic [5:0]   refill_beat_ring,
+  output logic [255:0] refill_beat_data,
+  output logic         refill_msg_valid,
+  output logic [1:0]   refill_msg_kind,
+  output logic [5:0]   refill_msg_ring
+);
+
+  localparam logic [1:0] MSG_GO = 2'd0;
+  localparam logic [1:0] MSG_COMMIT = 2'd2;
+  localparam int GO_SPACING = 4;
+  localparam int GO_TO_BEAT = 7;
+  localparam int BEAT_SPACING = 2;
+  localparam int DRAIN_LIMIT = 8;
+  localparam int REFILL_LIMIT = 12;
+
+  typedef struct {
+    int          ring;
+    int unsigned cycle;
+  } event_t;
+
+  // Controls
+  bit answer_drains;
+  bit answer_refills;
+  int drain_delay;
+  int refill_delay;
+  int commit_delay;
+  int commit_limit [64];
+
+  // Requests, answers and blocks
+  event_t drain_waiting [$];
+  event_t refill_waiting [$];
+  event_t beats_due [$];
+  event_t commits_due [$];
+  logic [255:0] ring_data [64][$];
+  logic [255:0] first_beat;
+  bit beat_open;
+  int refill_beat;
+  int unsigned last_go;
+  int unsigned last_refill_beat;
+  bit go_sent;
+  bit refill_beat_sent;
+
+  // Counts since reset
+  int unsigned drain_requests;
+  int unsigned refill_requests;
+  int unsigned drained_blocks;
+  int unsigned refilled_blocks;
+  int unsigned written [64];
+  int unsigned committed [64];
+  int unsigned refill_asked [64];
+  int unsigned last_seq [16];
+  int unsigned drain_peak;
+  int unsigned refill_peak;
+  int errors;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: engine model: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic void clear();
+    answer_drains = 1;
+    answer_refills = 1;
+    drain_delay = 2;
+    refill_delay = 2;
+    commit_delay = 4;
+    drain_waiting.delete();
+    refill_waiting.delete();
+    beats_due.delete();
+    commits_due.delete();
+    beat_open = 0;
+    refill_beat = 0;
+    go_sent = 0;
+    refill_beat_sent = 0;
+    drain_requests = 0;
+    refill_requests = 0;
+    drained_blocks = 0;
+    refilled_blocks = 0;
+    drain_peak = 0;
+    refill_peak = 0;
+    for (int ring = 0; ring < 64; ring++) begin
+      ring_data[ring].delete();
+      commit_limit[ring] = -1;
+      written[ring] = 0;
+      committed[ring] = 0;
+      refill_asked[ring] = 0;
+    end
+    for (int queue = 0; queue < 16; queue++) begin
+      last_seq[queue] = 0;
+    end
+  endfunction
+
+  initial begin
+    errors = 0;
+    clear();
+    refill_beat_valid = 0;
+    refill_beat_ring = 0;
+    refill_beat_data = 0;
+    refill_msg_valid = 0;
+    refill_msg_kind = 0;
+    refill_msg_ring = 0;
+  end
+
+  function automatic int unsigned drain_outstanding();
+    return drain_waiting.size();
+  endfunction
+
+  function automatic int unsigned refill_outstanding();
+    return refill_requests - refilled_blocks;
+  endfunction
+
+  // Committed blocks of a ring that no refill request has asked for yet
+  function automatic int unsigned committed_free(int ring);
+    return committed[ring] - refill_asked[ring];
+  endfunction
+
+  function automatic void restart_peaks();
+    drain_peak = drain_outstanding();
+    refill_peak = refill_outstanding();
+  endfunction
+
+  // Take a request from the chain
+  function automatic void take_request();
+    event_t request;
+    request.ring = drain_req_ring;
+    request.cycle = cycle;
+    if (drain_req_ring[5:4] != LANE[1:0]) begin
+      fail($sformatf("request for ring %0d from lane %0d", drain_req_ring, LANE));
+    end
+    if (!drain_req_kind) begin
+      drain_requests++;
+      drain_waiting.push_back(request);
+      if (drain_outstanding() > DRAIN_LIMIT) begin
+        fail($sformatf("%0d drain requests outstanding, limit %0d", drain_outstanding(), DRAIN_LIMIT));
+      end
+      if (drain_outstanding() > drain_peak) begin
+        drain_peak = drain_outstanding();
+      end
+    end else begin
+      refill_requests++;
+      if (committed_free(request.ring) == 0) begin
+        fail($sformatf("refill request for ring %0d, which has no committed block left to read", request.ring));
+      end
+      refill_asked[request.ring]++;
+      refill_waiting.push_back(request);
+      if (refill_outstanding() > REFILL_LIMIT) begin
+        fail($sformatf("%0d refill requests outstanding, limit %0d", refill_outstanding(), REFILL_LIMIT));
+      end
+      if (refill_outstanding() > refill_peak) begin
+        refill_peak = refill_outstanding();
+      end
+    end
+  endfunction
+
+  // Check that a drained block holds four consecutive flits of its queue, later than the last block
+  function automatic void check_block(int ring, logic [255:0] beat0, logic [255:0] beat1);
+    logic [127:0] flits [4];
+    int unsigned seq;
+    flits = '{beat0[127:0], beat0[255:128], beat1[127:0], beat1[255:128]};
+    for (int index = 0; index < 4; index++) begin
+      seq = flits[index][95:64];
+      if (flits[index][123:120] != ring[3:0]) begin
+        fail($sformatf("ring %0d block %0d flit %0d belongs to queue %0d", ring, written[ring], index, flits[index][123:120]));
+      end else if (seq <= last_seq[ring % 16]) begin
+        fail($sformatf("ring %0d block %0d flit %0d has seq %0d after seq %0d", ring, written[ring], index, seq,
+                       last_seq[ring % 16]));
+      end else if (index > 0 && seq != last_seq[ring % 16] + 1) begin
+        fail($sformatf("ring %0d block %0d flit %0d has seq %0d, expected %0d", ring, written[ring], index, seq,
+                       last_seq[ring % 16] + 1));
+      end
+      last_seq[ring % 16] = seq;
+    end
+  endfunction
+
+  // Take a drain beat, which must follow its DRAIN_GO by the lane's fixed offset
+  function automatic void take_beat();
+    event_t expected;
+    event_t commit;
+    if (beats_due.size() == 0) begin
+      fail($sformatf("drain beat of ring %0d with no DRAIN_GO", drain_beat_ring));
+      return;
+    end
+    expected = beats_due[0];
+    if (drain_beat_ring != expected.ring) begin
+      fail($sformatf("drain beat of ring %0d, expected ring %0d", drain_beat_ring, expected.ring));
+    end
+    if (cycle != expected.cycle + (beat_open ? 1 : 0)) begin
+      fail($sformatf("drain beat %0d of ring %0d in cycle %0d, expected %0d", beat_open, drain_beat_ring, cycle,
+                     expected.cycle + (beat_open ? 1 : 0)));
+    end
+    if (drain_beat_last != beat_open) begin
+      fail($sformatf("drain beat %0d of ring %0d has last %0d", beat_open, drain_beat_ring, drain_beat_last));
+    end
+    if (!beat_open) begin
+      first_beat = drain_beat_data;
+      beat_open = 1;
+      return;
+    end
+    beat_open = 0;
+    void'(beats_due.pop_front());
+    check_block(expected.ring, first_beat, drain_beat_data);
+    ring_data[expected.ring].push_back(first_beat);
+    ring_data[expected.ring].push_back(drain_beat_data);
+    written[expected.ring]++;
+    drained_blocks++;
+    commit.ring = expected.ring;
+    commit.cycle = cycle + commit_delay;
+    commits_due.push_back(commit);
+  endfunction
+
+  // Send at most one message: a DRAIN_GO when one is due, else the oldest COMMIT allowed
+  function automatic void send_message();
+    event_t beat;
+    int ring;
+    refill_msg_valid = 0;
+    refill_msg_kind = 2'($urandom);
+    refill_msg_ring = 6'($urandom);
+    if (answer_drains && drain_waiting.size() > 0 && cycle >= drain_waiting[0].cycle + drain_delay
+        && (!go_sent || cycle >= last_go + GO_SPACING)) begin
+      ring = drain_waiting[0].ring;
+      void'(drain_waiting.pop_front());
+      refill_msg_valid = 1;
+      refill_msg_kind = MSG_GO;
+      refill_msg_ring = ring[5:0];
+      go_sent = 1;
+      last_go = cycle;
+      beat.ring = ring;
+      beat.cycle = cycle + GO_TO_BEAT;
+      beats_due.push_back(beat);
+      return;
+    end
+    for (int index = 0; index < commits_due.size(); index++) begin
+      ring = commits_due[index].ring;
+      if (commits_due[index].cycle <= cycle && (commit_limit[ring] < 0 || committed[ring] < commit_limit[ring])) begin
+        commits_due.delete(index);
+        committed[ring]++;
+        refill_msg_valid = 1;
+        refill_msg_kind = MSG_COMMIT;
+        refill_msg_ring = ring[5:0];
+        return;
+      end
+    end
+  endfunction
+
+  // Send the next refill beat, the oldest request first, two cycles apart at the least
+  function automatic void send_refill_beat();
+    event_t request;
+    int ring;
+    int unsigned due;
+    refill_beat_valid = 0;
+    refill_beat_ring = 6'($urandom);
+    refill_beat_data = {8{$urandom}};
+    if (!answer_refills || refill_waiting.size() == 0) begin
+      return;
+    end
+    request = refill_waiting[0];
+    ring = request.ring;
+    due = request.cycle + refill_delay + (refill_beat == 1 ? BEAT_SPACING : 0);
+    if (cycle < due || (refill_beat_sent && cycle < last_refill_beat + BEAT_SPACING)) begin
+      return;
+    end
+    refill_beat_valid = 1;
+    refill_beat_ring = ring[5:0];
+    refill_beat_data = ring_data[ring][refill_beat];
+    refill_beat_sent = 1;
+    last_refill_beat = cycle;
+    if (refill_beat == 0) begin
+      refill_beat = 1;
+    end else begin
+      refill_beat = 0;
+      void'(ring_data[ring].pop_front());
+      void'(ring_data[ring].pop_front());
+      void'(refill_waiting.pop_front());
+      refilled_blocks++;
+    end
+  endfunction
+
+  // Watch the chain and drive the refill bus between clock edges
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      refill_beat_valid = 0;
+      refill_msg_valid = 0;
+    end else begin
+      if (drain_req_valid) begin
+        take_request();
+      end
+      if (drain_beat_valid) begin
+        take_beat();
+      end
+      send_message();
+      send_refill_beat();
+    end
+  end
+
+endmodule

@@ -1,0 +1,585 @@
+// Receive lane testbench
+module niu_lane_tb #(
+  parameter int STAGING_BANKS = 4
+);
+
+  localparam int LANE = 1;
+  localparam int INPUT_DEPTH = 4;
+  localparam int CORE_DEPTH = 127;
+  localparam int HEAD_BLOCKS = 2 * STAGING_BANKS;
+  localparam int REFILL_LIMIT = 12;
+  localparam int DRAIN_LIMIT = 8;
+
+  // Drain, refill and reinjection reach B/4 of a flit per cycle
+  localparam int RATE_BAR = 250 * STAGING_BANKS;
+
+  // Kinds of figure
+  localparam bit EXACT = 0;
+  localparam bit AT_LEAST = 1;
+
+  // Clock, reset and cycle count
+  logic clk;
+  logic rst_n;
+  int unsigned cycle;
+  int unsigned watchdog_limit;
+
+  initial begin
+    clk = 0;
+    forever begin
+      #0.5ns;
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+    watchdog_limit = 400000;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == watchdog_limit) begin
+      $display("lane-bench: banks %0d: watchdog after %0d cycles", STAGING_BANKS, cycle);
+      $display("LANE BENCH FAIL");
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // Lane ports
+  logic         rst_done;
+  logic         error;
+  logic [3:0]   scan_out;
+  logic         ej_valid;
+  logic [127:0] ej_flit;
+  logic [3:0]   ej_queue;
+  logic         ej_credit;
+  logic         rx_valid;
+  logic [127:0] rx_flit;
+  logic [3:0]   rx_queue;
+  logic         rx_credit;
+  logic [3:0]   rx_credit_queue;
+  logic         drain_out_beat_valid;
+  logic [5:0]   drain_out_beat_ring;
+  logic         drain_out_beat_last;
+  logic [255:0] drain_out_beat_data;
+  logic         drain_out_req_valid;
+  logic         drain_out_req_kind;
+  logic [5:0]   drain_out_req_ring;
+  logic         refill_in_beat_valid;
+  logic [5:0]   refill_in_beat_ring;
+  logic [255:0] refill_in_beat_data;
+  logic         refill_in_msg_valid;
+  logic [1:0]   refill_in_msg_kind;
+  logic [5:0]   refill_in_msg_ring;
+  logic         refill_out_beat_valid;
+  logic [5:0]   refill_out_beat_ring;
+  logic [255:0] refill_out_beat_data;
+  logic         refill_out_msg_valid;
+  logic [1:0]   refill_out_msg_kind;
+  logic [5:0]   refill_out_msg_ring;
+
+  niu_lane #(
+    .STAGING_BANKS (STAGING_BANKS)
+  ) dut (
+    .core_clk              (clk),
+    .rst_n                 (rst_n),
+    .rst_done              (rst_done),
+    .error                 (error),
+    .lane_id               (2'(LANE)),
+    .scan_en               (1'b0),
+    .scan_in               (4'd0),
+    .scan_out              (scan_out),
+    .ej_valid              (ej_valid),
+    .ej_flit               (ej_flit),
+    .ej_queue              (ej_queue),
+    .ej_credit             (ej_credit),
+    .rx_valid              (rx_valid),
+    .rx_flit               (rx_flit),
+    .rx_queue              (rx_queue),
+    .rx_credit             (rx_credit),
+    .rx_credit_queue       (rx_credit_queue),
+    .drain_in_beat_valid   (1'b0),
+    .drain_in_beat_ring    (6'd0),
+    .drain_in_beat_last    (1'b0),
+    .drain_in_beat_data    (256'd0),
+    .drain_in_req_valid    (1'b0),
+    .drain_in_req_kind     (1'b0),
+    .drain_in_req_ring     (6'd0),
+    .drain_out_beat_valid  (drain_out_beat_valid),
+    .drain_out_beat_ring   (drain_out_beat_ring),
+    .drain_out_beat_last   (drain_out_beat_last),
+    .drain_out_beat_data   (drain_out_beat_data),
+    .drain_out_req_valid   (drain_out_req_valid),
+    .drain_out_req_kind    (drain_out_req_kind),
+    .drain_out_req_ring    (drain_out_req_ring),
+    .refill_in_beat_valid  (refill_in_beat_valid),
+    .refill_in_beat_ring   (refill_in_beat_ring),
+    .refill_in_beat_data   (refill_in_beat_data),
+    .refill_in_msg_valid   (refill_in_msg_valid),
+    .refill_in_msg_kind    (refill_in_msg_kind),
+    .refill_in_msg_ring    (refill_in_msg_ring),
+    .refill_out_beat_valid (refill_out_beat_valid),
+    .refill_out_beat_ring  (refill_out_beat_ring),
+    .refill_out_beat_data  (refill_out_beat_data),
+    .refill_out_msg_valid  (refill_out_msg_valid),
+    .refill_out_msg_kind   (refill_out_msg_kind),
+    .refill_out_msg_ring   (refill_out_msg_ring)
+  );
+
+  niu_lane_engine_model #(
+    .LANE (LANE)
+  ) u_engine (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cycle             (cycle),
+    .drain_beat_valid  (drain_out_beat_valid),
+    .drain_beat_ring   (drain_out_beat_ring),
+    .drain_beat_last   (drain_out_beat_last),
+    .drain_beat_data   (drain_out_beat_data),
+    .drain_req_valid   (drain_out_req_valid),
+    .drain_req_kind    (drain_out_req_kind),
+    .drain_req_ring    (drain_out_req_ring),
+    .refill_beat_valid (refill_in_beat_valid),
+    .refill_beat_ring  (refill_in_beat_ring),
+    .refill_beat_data  (refill_in_beat_data),
+    .refill_msg_valid  (refill_in_msg_valid),
+    .refill_msg_kind   (refill_in_msg_kind),
+    .refill_msg_ring   (refill_in_msg_ring)
+  );
+
+  // Ejection side, as the top drives it
+  int ej_credits;
+  int send_queue [$];
+  int stream_queue;
+  int unsigned next_seq [16];
+  logic [127:0] expected [16][$];
+  int unsigned accepted [16];
+  int unsigned accepted_total;
+
+  // Core side
+  int to_grant [16];
+  int core_credits [16];
+  bit give_back [16];
+  int unsigned delivered [16];
+  int unsigned delivered_total;
+  int grant_pointer;
+
+  // Results
+  int errors;
+  int case_errors;
+  int failed_cases;
+  int passed_cases;
+  string case_name;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic logic [127:0] make_flit(int queue, int unsigned seq);
+    logic [31:0] mix_a;
+    logic [31:0] mix_b;
+    mix_a = seq * 32'h9E37_79B1 ^ queue;
+    mix_b = (seq ^ 32'h5BD1_E995) * 32'h85EB_CA6B;
+    return {4'hC, queue[3:0], 8'(LANE), 16'h1A4E, seq, mix_a, mix_b};
+  endfunction
+
+  function automatic void clear_ports();
+    ej_credits = 0;
+    send_queue.delete();
+    stream_queue = -1;
+    grant_pointer = 0;
+    accepted_total = 0;
+    delivered_total = 0;
+    for (int queue = 0; queue < 16; queue++) begin
+      next_seq[queue] = 1;
+      expected[queue].delete();
+      accepted[queue] = 0;
+      to_grant[queue] = 0;
+      core_credits[queue] = 0;
+      give_back[queue] = 0;
+      delivered[queue] = 0;
+    end
+  endfunction
+
+  initial begin
+    errors = 0;
+    rst_n = 0;
+    ej_valid = 0;
+    ej_flit = 0;
+    ej_queue = 0;
+    rx_credit = 0;
+    rx_credit_queue = 0;
+    clear_ports();
+  end
+
+  // Take a delivered flit and check it against the queue's arrival order
+  function automatic void take_flit();
+    int queue;
+    logic [127:0] flit;
+    queue = rx_queue;
+    if (core_credits[queue] == 0) begin
+      fail($sformatf("rx_valid on queue %0d without a core credit", queue));
+    end else begin
+      core_credits[queue]--;
+    end
+    if (expected[queue].size() == 0) begin
+      fail($sformatf("queue %0d received flit %032h with none expected", queue, rx_flit));
+      return;
+    end
+    flit = expected[queue].pop_front();
+    if (rx_flit != flit) begin
+      fail($sformatf("queue %0d received seq %0d, expected seq %0d", queue, rx_flit[95:64], flit[95:64]));
+    end
+    delivered[queue]++;
+    delivered_total++;
+    if (give_back[queue]) begin
+      to_grant[queue]++;
+    end
+  endfunction
+
+  // Present a flit under the lane's input credits
+  function automatic void drive_ejection();
+    int queue;
+    ej_valid = 0;
+    ej_flit = {4{$urandom}};
+    ej_queue = 4'($urandom);
+    if (ej_credit) begin
+      ej_credits++;
+      if (ej_credits > INPUT_DEPTH) begin
+        fail($sformatf("lane granted %0d input credits, more than its depth of %0d", ej_credits, INPUT_DEPTH));
+      end
+    end
+    if (ej_credits == 0 || (send_queue.size() == 0 && stream_queue < 0)) begin
+      return;
+    end
+    queue = (send_queue.size() > 0) ? send_queue.pop_front() : stream_queue;
+    ej_credits--;
+    ej_valid = 1;
+    ej_queue = queue[3:0];
+    ej_flit = make_flit(queue, next_seq[queue]);
+    expected[queue].push_back(ej_flit);
+    next_seq[queue]++;
+    accepted[queue]++;
+    accepted_total++;
+  endfunction
+
+  // Grant one receive credit a cycle, round robin over the queues
+  function automatic void drive_credits();
+    int queue;
+    rx_credit = 0;
+    rx_credit_queue = 4'($urandom);
+    for (int step = 0; step < 16; step++) begin
+      queue = (grant_pointer + step) % 16;
+      if (to_grant[queue] > 0) begin
+        to_grant[queue]--;
+        core_credits[queue]++;
+        if (core_credits[queue] > CORE_DEPTH) begin
+          fail($sformatf("bench granted %0d credits for queue %0d", core_credits[queue], queue));
+        end
+        rx_credit = 1;
+        rx_credit_queue = queue[3:0];
+        grant_pointer = (queue + 1) % 16;
+        return;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      ej_valid = 0;
+      rx_credit = 0;
+    end else begin
+      if (rx_valid) begin
+        take_flit();
+      end
+      drive_ejection();
+      drive_credits();
+      if (error) begin
+        fail("lane error output set");
+      end
+    end
+  end
+
+  // Common steps
+  task automatic step(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void progress(string text);
+    $display("[cycle %0d] banks %0d %s: %s", cycle, STAGING_BANKS, case_name, text);
+  endfunction
+
+  // Print a figure against its expected value or its bar
+  function automatic void judge(string what, int figure, int value, bit kind);
+    string bound;
+    string verdict;
+    bit ok;
+    ok = (kind == AT_LEAST) ? figure >= value : figure == value;
+    bound = (kind == AT_LEAST) ? "bar" : "expected";
+    verdict = ok ? "pass" : "FAIL";
+    $display("lane-bench: banks %0d %s: %s = %0d, %s %0d, %s", STAGING_BANKS, case_name, what, figure, bound, value,
+             verdict);
+    if (!ok) begin
+      case_errors++;
+    end
+  endfunction
+
+  function automatic int unsigned held_flits(int queue);
+    return expected[queue].size();
+  endfunction
+
+  task automatic send(int queue, int count);
+    for (int index = 0; index < count; index++) begin
+      send_queue.push_back(queue);
+    end
+  endtask
+
+  task automatic wait_sent(int limit);
+    int waited;
+    waited = 0;
+    while (send_queue.size() > 0 && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (send_queue.size() > 0) begin
+      fail($sformatf("%0d flits still not accepted by the lane after %0d cycles", send_queue.size(), limit));
+    end
+  endtask
+
+  // Give a queue credits now and one more for every flit it receives
+  task automatic release_queue(int queue);
+    to_grant[queue] += CORE_DEPTH - core_credits[queue] - to_grant[queue];
+    give_back[queue] = 1;
+  endtask
+
+  // Start a case from reset
+  task automatic begin_case(string name);
+    int waited;
+    case_name = name;
+    case_errors = 0;
+    errors = 0;
+    u_engine.errors = 0;
+    @(negedge clk);
+    rst_n = 0;
+    step(8);
+    clear_ports();
+    u_engine.clear();
+    rst_n = 1;
+    waited = 0;
+    while (ej_credits < INPUT_DEPTH && waited < 100) begin
+      step(1);
+      waited++;
+    end
+    if (ej_credits < INPUT_DEPTH) begin
+      fail($sformatf("lane granted %0d input credits within 100 cycles of reset", ej_credits));
+    end
+    progress("from reset");
+  endtask
+
+  // Answer everything, deliver every flit and close the case
+  task automatic finish_case(int limit);
+    int waited;
+    u_engine.answer_drains = 1;
+    u_engine.answer_refills = 1;
+    for (int ring = 0; ring < 64; ring++) begin
+      u_engine.commit_limit[ring] = -1;
+    end
+    for (int queue = 0; queue < 16; queue++) begin
+      if (held_flits(queue) > 0) begin
+        release_queue(queue);
+      end
+    end
+    stream_queue = -1;
+    waited = 0;
+    while ((accepted_total != delivered_total || send_queue.size() > 0) && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    for (int queue = 0; queue < 16; queue++) begin
+      if (held_flits(queue) > 0) begin
+        fail($sformatf("queue %0d: %0d of %0d accepted flits never delivered", queue, held_flits(queue), accepted[queue]));
+      end
+    end
+    step(20);
+    if (u_engine.drain_outstanding() != 0 || u_engine.refill_outstanding() != 0) begin
+      fail($sformatf("%0d drain and %0d refill requests left outstanding at rest",
+                     u_engine.drain_outstanding(), u_engine.refill_outstanding()));
+    end
+    errors += u_engine.errors;
+    progress($sformatf("%0d flits delivered, %0d blocks drained and %0d refilled, %0d errors", delivered_total,
+                       u_engine.drained_blocks, u_engine.refilled_blocks, errors));
+    if (errors > 0 || case_errors > 0) begin
+      failed_cases++;
+      $display("lane-bench: banks %0d %s: FAIL", STAGING_BANKS, case_name);
+    end else begin
+      passed_cases++;
+      $display("lane-bench: banks %0d %s: pass", STAGING_BANKS, case_name);
+    end
+  endtask
+
+  // Both blocks of a queue are requested at exactly 8 flits, with no answer from the engine
+  task automatic run_drain_pair();
+    begin_case("drain_pair");
+    u_engine.answer_drains = 0;
+    send(6, 8);
+    wait_sent(100);
+    step(300);
+    judge("drain requests for 8 flits of one queue", u_engine.drain_requests, 2, EXACT);
+    finish_case(2000);
+  endtask
+
+  // Six queues of 8 flits want 12 drains, of which 8 may be outstanding
+  task automatic run_drain_limit();
+    begin_case("drain_limit");
+    u_engine.answer_drains = 0;
+    for (int queue = 1; queue < 12; queue += 2) begin
+      send(queue, 8);
+    end
+    wait_sent(200);
+    step(400);
+    judge("drain requests outstanding for 8 flits in each of six queues", u_engine.drain_peak, DRAIN_LIMIT, EXACT);
+
+    // Answer, and expect the other four requests
+    u_engine.answer_drains = 1;
+    step(400);
+    judge("drain requests in all once answered", u_engine.drain_requests, 12, EXACT);
+    finish_case(3000);
+  endtask
+
+  // Spill every flit of one queue while the engine answers each drain request 2 cycles later
+  task automatic run_drain_rate();
+    int unsigned start_blocks;
+    int unsigned start_accepted;
+    int rate;
+    begin_case("drain_rate");
+
+    // Stream into queue 2, then measure three spans of 1000 cycles
+    stream_queue = 2;
+    step(1000);
+    start_blocks = u_engine.drained_blocks;
+    start_accepted = accepted_total;
+    progress("measuring over 3000 cycles");
+    step(3000);
+    stream_queue = -1;
+    rate = 4 * (u_engine.drained_blocks - start_blocks) / 3;
+    progress($sformatf("spilled %0d flits per 1000 cycles", (accepted_total - start_accepted) / 3));
+    judge("drain flits per 1000 cycles", rate, RATE_BAR, AT_LEAST);
+    finish_case(20000);
+  endtask
+
+  // Fill the head region with blocks left in memory, then free it with credits while refills go unanswered
+  task automatic run_refill_head();
+    int queue;
+    int waiting;
+    int want;
+    queue = 5;
+    begin_case("refill_head");
+
+    // Spill enough for the head region, five or six committed blocks and the rest of the tail region
+    send(queue, 8 * STAGING_BANKS + 24);
+    wait_sent(1000);
+    step(600);
+    waiting = u_engine.committed_free(16 * LANE + queue);
+    progress($sformatf("head region filled by %0d blocks, %0d committed blocks in memory, %0d flits in the tail region",
+                       u_engine.refilled_blocks, waiting, held_flits(queue) - 4 * u_engine.written[16 * LANE + queue]));
+    judge("blocks refilled into the head region of a queue without credits", u_engine.refilled_blocks, HEAD_BLOCKS,
+          EXACT);
+
+    // Free the head region with unanswered refills
+    u_engine.answer_refills = 0;
+    u_engine.restart_peaks();
+    release_queue(queue);
+    step(600);
+    want = waiting < HEAD_BLOCKS ? waiting : HEAD_BLOCKS;
+    judge("flits delivered before the refills are answered", delivered[queue], 4 * HEAD_BLOCKS, EXACT);
+    judge("refill requests outstanding as the head region frees", u_engine.refill_peak, want, EXACT);
+    finish_case(4000);
+  endtask
+
+  // Queues with committed blocks and empty head regions, refills unanswered
+  task automatic run_refill_queues();
+    begin_case("refill_queues");
+    u_engine.answer_refills = 0;
+    for (int queue = 8; queue < 12; queue++) begin
+      u_engine.commit_limit[16 * LANE + queue] = 1;
+      send(queue, 8);
+    end
+    wait_sent(200);
+    step(600);
+    judge("refill requests outstanding, four queues with one committed block each", u_engine.refill_peak, 4, EXACT);
+
+    // Commit the second block of each queue
+    for (int queue = 8; queue < 12; queue++) begin
+      u_engine.commit_limit[16 * LANE + queue] = -1;
+    end
+    step(400);
+    judge("refill requests outstanding, four queues with two committed blocks each", u_engine.refill_peak, 8, EXACT);
+
+    // Three more queues bring the blocks wanted to 14
+    for (int queue = 12; queue < 15; queue++) begin
+      send(queue, 8);
+    end
+    wait_sent(200);
+    step(600);
+    judge("refill requests outstanding, 14 committed blocks wanted", u_engine.refill_peak, REFILL_LIMIT, EXACT);
+    finish_case(4000);
+  endtask
+
+  // Reinject a memory backlog with refill beats 2 cycles after each request
+  task automatic run_refill_rate();
+    int queue;
+    int unsigned start_delivered;
+    int rate;
+    int backlog;
+    queue = 3;
+    begin_case("refill_rate");
+
+    // Build the backlog in memory behind a core without credits
+    progress($sformatf("building a backlog of %0d flits", 1100 * STAGING_BANKS + 100));
+    send(queue, 1100 * STAGING_BANKS + 100);
+    wait_sent(12000);
+    step(500);
+    progress($sformatf("backlog built, %0d blocks in memory", u_engine.committed_free(16 * LANE + queue)));
+
+    // Give the queue every credit, then measure three spans of 1000 cycles
+    release_queue(queue);
+    step(1000);
+    start_delivered = delivered[queue];
+    progress("measuring over 3000 cycles");
+    step(3000);
+    rate = (delivered[queue] - start_delivered) / 3;
+    backlog = held_flits(queue);
+    if (backlog < 64) begin
+      fail($sformatf("backlog ran down to %0d flits during the measurement", backlog));
+    end
+    judge("flits reinjected from memory per 1000 cycles", rate, RATE_BAR, AT_LEAST);
+    finish_case(12000);
+  endtask
+
+  // Run every case
+  initial begin
+    failed_cases = 0;
+    passed_cases = 0;
+    case_name = "start";
+    $display("lane-bench: niu_lane with %0d staging banks, lane %0d, rate bar %0d flits per 1000 cycles",
+             STAGING_BANKS, LANE, RATE_BAR);
+    run_drain_pair();
+    run_drain_limit();
+    run_drain_rate();
+    run_refill_head();
+    run_refill_queues();
+    run_refill_rate();
+    $display("lane-bench: banks %0d: %0d cases passed, %0d failed, %0d cycles", STAGING_BANKS, passed_cases,
+             failed_cases, cycle);
+    if (failed_cases > 0) begin
+      $display("LANE BENCH FAIL");
+      $fatal(1, "lane bench failed");
+    end
+    $display("LANE BENCH PASS");
+    $finish;
+  end
+
+endmodule
