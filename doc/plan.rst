@@ -1177,11 +1177,15 @@ reads out of order across IDs and can answer SLVERR.
      - direct count, late decrement, multi-flit messages into a full core
        queue
    * - ``test=interleave``
-     - spill and reinjection rates with four queues interleaved
+     - spill and reinjection rates with four queues interleaved, then two
+       lanes reinjecting from memory at once (``test=two_lane_memory_rate``
+       alone)
    * - ``test=axi``
      - late write responses, reads out of order, error responses
    * - ``test=ring_full``
-     - smallest ring until the router stalls, blocked queue
+     - smallest ring until the router stalls, blocked queue, then a queue
+       whose head region frees beside a queue of the same core whose core
+       takes nothing (``test=refill_blocked_neighbour`` alone)
    * - ``test=core_reset``
      - ``core_rst_n`` alone in mid-traffic, reconfiguration, first access
        after reset, neighbours released early
@@ -1214,6 +1218,63 @@ Figure line                              Meaning                                
 
 The interleave run prints ``interleave_eject_flits_per_kcycle`` and
 ``interleave_reinject_flits_per_kcycle`` and fails if either is below 1000.
+Its two-lane part builds a memory backlog in queue 2 of core 0 and queue 11
+of core 2, and then in queue 0 of core 0 and queue 9 of core 2, with nothing
+else ejected. The cores take every flit at once. The L2 model answers each
+read of the first pair 2 cycles after its handshake in handshake order, and
+each read of the second pair 2 or 3 cycles after its handshake in any order.
+Each pair runs four rounds of 1,000 cycles, with the second lane started 0,
+2, 4 and 6 cycles after the first, because the relative phase of the two
+lanes changes the result. The run prints
+``memory_rate_ringR_flits_per_kcycle`` for the slowest round of each ring and
+fails if one is below 1000.
+
+Lane bench
+----------
+
+The lane bench (``make lane-bench``) drives one ``niu_lane`` at its partition
+ports, with a model of the engine on the drain chain and the refill bus, at
+``STAGING_BANKS`` of 2, 3 and 4 (``make lane-bench STAGING_BANKS=2`` for one
+count). The model answers a drain request with DRAIN_GO 2 cycles after it,
+sends COMMIT 4 cycles after the second drain beat, and returns the two beats
+of a refill 2 and 4 cycles after its request. It checks that drain beats
+follow their DRAIN_GO by the fixed offset of the section Drain, that refill
+requests ask only for committed blocks, that no more than 8 drain and 12
+refill requests are outstanding, and that every drained block holds four
+consecutive flits of its queue. The bench checks every flit at the core port
+against its queue's arrival order and ends each case with every flit
+delivered.
+
+.. list-table:: Lane bench cases, B staging banks
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Case
+     - Traffic
+     - Expected
+   * - ``drain_pair``
+     - 8 flits into queue 6 without core credit, no answer from the engine
+     - 2 drain requests
+   * - ``drain_limit``
+     - 8 flits into each of six queues, no answer, then answers
+     - 8 requests outstanding, 12 in all
+   * - ``drain_rate``
+     - every flit of queue 2 spills, each request answered 2 cycles later
+     - B/4 of a flit per cycle at the least (Staging and rates)
+   * - ``refill_head``
+     - 8B + 24 flits of queue 5 without credit, then credits while refills
+       go unanswered
+     - 2B blocks in the head region, 8B flits delivered, then one refill
+       request for each committed block up to 2B
+   * - ``refill_queues``
+     - 8 flits into each of queues 8 to 11 with one block of each committed,
+       then both blocks, then 8 flits into each of queues 12 to 14, refills
+       unanswered
+     - 4, then 8, then 12 refill requests outstanding
+   * - ``refill_rate``
+     - a memory backlog of 1100B + 100 flits of queue 3, then every credit
+       returned
+     - B/4 of a flit per cycle at the least
 
 Protocol models
 ---------------

@@ -107,6 +107,9 @@ top on the partitions' abstracts, are estimates.
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Reinjection rate from memory, slowest lane | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
+| Two lanes reinjecting from memory, nothing spilling, reads in order and in any order | at least 1000 flits per 1000 cycles each | 1000 on rings 2, 43, 0 and 41 | `test=interleave` |
+| Refill of a queue beside a queue of the same core whose core takes nothing | every flit delivered in order | 104 of 104 in 170 cycles | `test=ring_full` |
+| One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | four banks: every case passes; two and three banks: every case fails, with drain at 249 and 300 and reinjection from memory at 285 and 300 per 1000 cycles against 500 and 750 | `make lane-bench` |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
 | One queue spilling and reinjecting from memory at once; two lanes reinjecting while the cluster spills | 1000 flits per 1000 cycles | 800; ejection 961 and the two lanes 738 and 766, listed open | `make whitebox` |
 | Mutants caught | 85% of all, 70% of control | engine 86.7% and 100% (SB9); lane 86.7% and 70% (SO27); top 86.7% and 80% (SO32) | SB9, SO27, SO32 |
@@ -137,7 +140,8 @@ The test command is `make ci`. It runs, side by side, `signoff run --only
 lock,design,bench,mutants,coverage` for every level, the lane through global placement
 with the floorplan check and its self-test, `signoff run --early` on the
 lane's placed database and on the engine's and top's synthesized netlists,
-and the white-box bench with its self-test.
+the white-box bench with its self-test, and the lane bench at two, three
+and four staging banks.
 `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
@@ -165,6 +169,7 @@ and the white-box bench with its self-test.
 | `make strip-count` | nets across each cut of the top's strips and channels on the placed top, against 70% of the usable tracks, with `strip-count-selftest` |
 | `make strip-usage` | M2, M4 and M6 use in the top's north and south strips after global route, with `strip-usage-selftest` |
 | `make whitebox` | the testbench built with its internal monitors (refill chain, lending states) and run on every bench run, the lending and review cases and the listed throughput limits, with `whitebox-selftest` |
+| `make lane-bench` | one lane driven at its partition ports with a model of the engine, at two, three and four staging banks (`STAGING_BANKS=N` for one count), each case's figure against its bar |
 | `make power-sources` | the top's supply feed points where the chip's M8 grid crosses its M7 straps, into `signoff/niu_top.sources.toml` |
 | `make b0 LEVEL=L` | a B0 timing ECO round on a copy of the level's finished base database, with fill, extraction, GDS and views in `build/L_b0/` (`make b0-all` for every level, partitions first) |
 | `make handoff LEVEL=L REVISION=base` | the hand-off views of a level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, databases) in `build/handoff/` (`REVISION=b0`, `make handoff-all`) |
@@ -180,7 +185,7 @@ want it outside the checkout.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of every level, the SRAM, clock gate and synchronizer wrappers, and the macro simulation models |
-| `tb/` | the self-checking top-level testbench, its reference model and its router, core, L2 and register port models |
+| `tb/` | the self-checking top-level testbench, its reference model and its router, core, L2 and register port models; in `tb/lane/` the lane bench and its engine model |
 | `model/` | the Murphi models of the message protocol and the spill-decision pipeline |
 | `constraints/` | SDC by level, mode and interface |
 | `flow/` | the Tcl flow library, the per-block setup and floorplan scripts, and the floorplan check |
