@@ -59,9 +59,14 @@ start constants bash -c 'make sdc-constants && make sdc-constants-selftest'
 # Run the white-box bench and its self-test
 start whitebox bash -c 'make whitebox && make whitebox-selftest'
 
+# Run the lane bench on the four-bank lane
+# Lanes with two or three banks still miss the request rules and rates,
+# and make lane-bench STAGING_BANKS=2 or 3 fails, so CI runs four banks.
+start lane_bench make lane-bench STAGING_BANKS=4
+
 wait
 
-for name in function_niu_lane function_niu_engine function_niu_top flow_lane early_engine early_top constants whitebox; do
+for name in function_niu_lane function_niu_engine function_niu_top flow_lane early_engine early_top constants whitebox lane_bench; do
   finish "$name"
 done
 
