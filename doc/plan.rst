@@ -1004,6 +1004,16 @@ reinjection are then limited to B/4 of a flit per cycle (750 per 1,000
 cycles with three banks, 500 with two), while spill writes also take the
 banks whose owners are idle. These are the bars restated for fewer banks.
 
+A lane with two or three banks does not meet them yet, and the lane bench
+(section Lane bench) fails in every case at those counts. Such a lane reads
+each drain block into the drain unit before it requests it, so it keeps only
+one drain request per queue and only as many as the drain unit has room for,
+and it keeps one refill request outstanding, because its refill writer writes
+only in its own bank slot and can take no more than three beats that arrive
+back to back. Meeting the request rules needs the drain reader and the refill
+writer to take the slots of idle requesters, which changes the crossbar
+schedule of the four-bank lane too.
+
 A block of T is freed in the cycle after the drain reader reads its last
 flit, all four slots at once. With an idle engine, lane 0 frees a block 29
 cycles after the spill decision of its fourth flit:
