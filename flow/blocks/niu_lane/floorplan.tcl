@@ -23,11 +23,15 @@ foreach bank $banks index [lsearch -all $banks *] {
 
 # Stack the ejection queue halves at the north end of the column
 # They stand one above the other in the middle of the column, so that the
-# rows on both sides stay wide enough for their own taps.
+# rows on both sides stay wide enough for their own taps. The upper half
+# stands 4.32 um below the core's north edge, because the macros block M1
+# to M4 and the ingress nets from the north pins above them then had only
+# M6 to cross the column: 153 overflowed edges there (run G88), none with
+# the gap (G90).
 set queue_width 8.36
 set queue_height 28.0
 set x [expr {$core_x0 + round(($core_x1 - $core_x0 - $queue_width) / 2.0 / 0.054) * 0.054}]
-set y [expr {$core_y1 - $queue_height}]
+set y [expr {$core_y1 - $queue_height - 4.32}]
 foreach queue [lsort -decreasing [macros_of fakeregfile_64x64]] {
   put_macro $queue $x $y R0
   set y [expr {$y - $queue_height - 2 * $macro_halo}]
