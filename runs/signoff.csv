@@ -8,18 +8,18 @@ niu_engine,bench_memory_rate_ring2_flits_per_kcycle,1000
 niu_engine,bench_memory_rate_ring41_flits_per_kcycle,1000
 niu_engine,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_engine,bench_reinject_flits_per_kcycle,1000
-niu_engine,cell_area_um2,3582.58
-niu_engine,core_area_um2,7113.17
-niu_engine,die_area_um2,7619.62
+niu_engine,cell_area_um2,3716.68
+niu_engine,core_area_um2,7282.54
+niu_engine,die_area_um2,7790.85
 niu_engine,excepted_endpoints,0
 niu_engine,exceptions,2
-niu_engine,hold_slack_ns,0.00155
+niu_engine,hold_slack_ns,0.004466
 niu_engine,period_ns,1.0416
-niu_engine,power_mw,42.4723
-niu_engine,setup_slack_ns,0.043103
-niu_engine,synth_cells,20193
-niu_engine,timed_endpoints,21250
-niu_engine,wire_length_um,189476
+niu_engine,power_mw,42.5967
+niu_engine,setup_slack_ns,0.041794
+niu_engine,synth_cells,20622
+niu_engine,timed_endpoints,21910
+niu_engine,wire_length_um,203353
 niu_engine_b0,bench_bypass_latency_cycles,4
 niu_engine_b0,bench_eject_flits_per_kcycle,1000
 niu_engine_b0,bench_interleave_eject_flits_per_kcycle,1000
@@ -29,19 +29,19 @@ niu_engine_b0,bench_memory_rate_ring2_flits_per_kcycle,1000
 niu_engine_b0,bench_memory_rate_ring41_flits_per_kcycle,1000
 niu_engine_b0,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_engine_b0,bench_reinject_flits_per_kcycle,1000
-niu_engine_b0,cell_area_um2,3582.58
-niu_engine_b0,core_area_um2,7113.17
-niu_engine_b0,die_area_um2,7619.62
-niu_engine_b0,eco_changed_share,0.00320934
+niu_engine_b0,cell_area_um2,3716.68
+niu_engine_b0,core_area_um2,7282.54
+niu_engine_b0,die_area_um2,7790.85
+niu_engine_b0,eco_changed_share,0.00667238
 niu_engine_b0,excepted_endpoints,0
 niu_engine_b0,exceptions,2
-niu_engine_b0,hold_slack_ns,0.00155
+niu_engine_b0,hold_slack_ns,0.004466
 niu_engine_b0,period_ns,1
-niu_engine_b0,power_mw,43.8084
-niu_engine_b0,setup_slack_ns,0.020507
-niu_engine_b0,synth_cells,20193
-niu_engine_b0,timed_endpoints,21250
-niu_engine_b0,wire_length_um,189476
+niu_engine_b0,power_mw,43.9465
+niu_engine_b0,setup_slack_ns,0.019771
+niu_engine_b0,synth_cells,20622
+niu_engine_b0,timed_endpoints,21910
+niu_engine_b0,wire_length_um,203353
 niu_lane,bench_bypass_latency_cycles,4
 niu_lane,bench_eject_flits_per_kcycle,1000
 niu_lane,bench_interleave_eject_flits_per_kcycle,1000
