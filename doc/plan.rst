@@ -557,7 +557,10 @@ crosses the lane and must still leave by the partition's output budget of
 350 ps. Inside a lane the staging banks stand in two stacks of
 two along the west and east edges, flush with the lane's north and south
 edges and mirrored so that their pins face a central column that holds the
-crossbar. The two ejection queue macros sit at the north end of that column.
+crossbar. The two ejection queue macros sit at the north end of that column,
+4.32 um below the core's north edge. They block M1 to M4, and the gap above
+them leaves the ingress nets from the north pins room to cross the column
+below M6.
 The engine's five two-port macros stand in one stack along its east edge,
 beside the AXI pins, with their pins facing the engine's logic. The engine's
 drain chain input and refill outputs are on its west edge, facing lane 3, and

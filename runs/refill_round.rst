@@ -85,3 +85,19 @@ Stack 4.32 um below the north edge               0 overflow (G90)
 ================================================ ======================
 
 The stack now stands 4.32 um below the core's north edge (L14, K79, G90).
+L14 to G90 ran in the trial's copy of the flow and were taken into the
+build folder, because the committed floorplan script differs from the
+trial's only by the comment that explains the gap. The stage stamps were
+written again for the committed scripts, and the route stage ran from
+G90's database.
+
+The lane on the new floorplan repaired to +0.3 ps of setup and +10.0 ps of
+hold at 1000 ps (R51, 48,465 cells). Its detailed route, on eight threads,
+ended with no violation after fifteen passes::
+
+  19,201  4,744  4,664  884  391  262  204  138  81  79  35  9  7  7  0
+
+The routed database read -68.2 ps, the timing ECO took it to +0.0 ps (X42,
+threshold swaps only), no clock pin exceeded 58 ps at TT (worst 45.6 ps),
+so the clock reroute left the database as it was, and the final stage read
+-0.9 ps and +20.1 ps on the flow's own extraction at 1000 ps (D30).

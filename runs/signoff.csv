@@ -51,18 +51,18 @@ niu_lane,bench_memory_rate_ring2_flits_per_kcycle,1000
 niu_lane,bench_memory_rate_ring41_flits_per_kcycle,1000
 niu_lane,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_lane,bench_reinject_flits_per_kcycle,1000
-niu_lane,cell_area_um2,6263.83
+niu_lane,cell_area_um2,6303.15
 niu_lane,core_area_um2,16682.1
 niu_lane,die_area_um2,17294
 niu_lane,excepted_endpoints,0
 niu_lane,exceptions,2
-niu_lane,hold_slack_ns,0.001474
+niu_lane,hold_slack_ns,0.004385
 niu_lane,period_ns,1.0416
-niu_lane,power_mw,50.3933
-niu_lane,setup_slack_ns,0.041795
-niu_lane,synth_cells,40270
+niu_lane,power_mw,50.3832
+niu_lane,setup_slack_ns,0.040747
+niu_lane,synth_cells,40217
 niu_lane,timed_endpoints,28076
-niu_lane,wire_length_um,417537
+niu_lane,wire_length_um,413880
 niu_lane_b0,bench_bypass_latency_cycles,4
 niu_lane_b0,bench_eject_flits_per_kcycle,1000
 niu_lane_b0,bench_interleave_eject_flits_per_kcycle,1000
