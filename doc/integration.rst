@@ -226,10 +226,14 @@ An earlier round that also sized and buffered routed its changed nets and
 What is not signed off
 ======================
 
-Each level is signed off on its own in the base revision (runs SO22, SO27
-and SO32) and in the B0 revision (runs SB9, SB8 and SB15). The project's
-own checks through both levels leave these items open, and they bear on
-integration:
+The spill engine of the RTL as delivered is signed off on its own in the
+base revision (run SO33) and in the B0 revision (run SB16), and so is the
+receive lane (runs SO34 and SB17). The top has not been laid out
+again on these partitions. Its last sign-off (runs SO32 and SB15) is of the
+RTL before the last mends, whose constraints held ARID bit 5 at 0, so the
+top's timing of that bit is not yet checked. The figures below are of that
+earlier top. The project's own checks through both levels leave these
+items open, and they bear on integration:
 
 * Clock insertion through both levels reads at most 525.1 ps at SS and
   344.4 ps at FF, within 600 ps, but the spread reads 129.9 ps at SS

@@ -101,3 +101,24 @@ The routed database read -68.2 ps, the timing ECO took it to +0.0 ps (X42,
 threshold swaps only), no clock pin exceeded 58 ps at TT (worst 45.6 ps),
 so the clock reroute left the database as it was, and the final stage read
 -0.9 ps and +20.1 ps on the flow's own extraction at 1000 ps (D30).
+
+====================== =========== =========== ==========
+Lane                   D23         D30         SB17 (B0)
+====================== =========== =========== ==========
+Placed cells           48,265      48,465      48,465
+Detailed route         8 passes    15 passes
+Setup, sign-off        +41.8 ps    +40.7 ps    +20.0 ps
+Hold, sign-off         +1.5 ps     +4.4 ps     +4.4 ps
+Static IR drop         0.50%       0.52%       0.54%
+Verdict                SO27 PASS   SO34 PASS   PASS
+====================== =========== =========== ==========
+
+The lane's B0 round swapped 190 thresholds (0.39% of its cells). Scan
+shift passes 4 of 4 chains (1,578 flops a chain) and DR12 finds no failing
+endpoint on D30 and on B17, and the same holds for the engine on D29 and
+B16.
+
+What this round leaves undone: the top has not been placed, routed or
+signed off on D29, D30 and the new constraints, so the ARID bit 5 path is
+not yet timed at the top, and flat timing, the strip count and the top's
+scan shift were not run on the new partitions.

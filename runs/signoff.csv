@@ -72,19 +72,19 @@ niu_lane_b0,bench_memory_rate_ring2_flits_per_kcycle,1000
 niu_lane_b0,bench_memory_rate_ring41_flits_per_kcycle,1000
 niu_lane_b0,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_lane_b0,bench_reinject_flits_per_kcycle,1000
-niu_lane_b0,cell_area_um2,6263.83
+niu_lane_b0,cell_area_um2,6303.15
 niu_lane_b0,core_area_um2,16682.1
 niu_lane_b0,die_area_um2,17294
-niu_lane_b0,eco_changed_share,0.00341863
+niu_lane_b0,eco_changed_share,0.00392035
 niu_lane_b0,excepted_endpoints,0
 niu_lane_b0,exceptions,2
-niu_lane_b0,hold_slack_ns,0.001146
+niu_lane_b0,hold_slack_ns,0.004385
 niu_lane_b0,period_ns,1
-niu_lane_b0,power_mw,51.6362
-niu_lane_b0,setup_slack_ns,0.020147
-niu_lane_b0,synth_cells,40270
+niu_lane_b0,power_mw,51.6311
+niu_lane_b0,setup_slack_ns,0.019988
+niu_lane_b0,synth_cells,40217
 niu_lane_b0,timed_endpoints,28076
-niu_lane_b0,wire_length_um,417537
+niu_lane_b0,wire_length_um,413880
 niu_top,bench_bypass_latency_cycles,4
 niu_top,bench_eject_flits_per_kcycle,1000
 niu_top,bench_interleave_eject_flits_per_kcycle,1000

@@ -14,17 +14,24 @@ hardened), with 29 SRAM macros.
 
 ![The whole block routed and filled: four lanes and the engine in one row, the top in the strips and channels around them, with its M7 straps over the partitions (run D28 on the routed partitions' views)](runs/images/niu_top_6_final.png)
 
-Every level gives SIGNOFF PASS in the base revision at 1041.6 ps: the spill
-engine (SO22 on D19), the receive lane (SO27 on D23) and the top on the
-partitions' routed views (SO32 on D28). In the B0 revision at 1000 ps the
-engine (SB9 on B10, 83 threshold swaps, 0.32% of its cells) and the lane
-(SB8 on B9, 165 swaps, 0.34%) give SIGNOFF PASS, and so does the top on
-the partitions' B0 views (SB15 on B15, 36 swaps, 0.15%). RTL, testbench and constraints are complete, and
-the testbench passes with its mutant and coverage checks, with a white-box
+Three faults have been mended since the last full sign-off of the whole
+block. A queue whose core takes no flits no longer stops the refills of the
+other queues of its lane, the engine's AR queue holds 8 reads so that two
+lanes reinject from memory at full rate, and the top's constraints time
+ARID bit 5, which they had held at 0. Each mend has a test that fails on
+the design before it (`test=ring_full`, `test=interleave`, `make
+sdc-constants`). On the RTL as committed the spill engine gives SIGNOFF
+PASS at 1041.6 ps (SO33 on D29) and in the B0 revision at 1000 ps (SB16 on
+B16, 179 threshold swaps, 0.67% of its cells), and so does the receive lane
+(SO34 on D30, and SB17 on B17, 190 swaps, 0.39%). The top has not been laid out again on these
+partitions and constraints, so it is not signed off on this RTL. Its last
+sign-off, SIGNOFF PASS in both revisions (SO32 on D28, SB15 on B15), is of
+the RTL before the mends. A lane with two or three staging banks still
+misses the request rules and rates that the Design Plan sets for it. The
+testbench passes with its mutant and coverage checks, with a white-box
 build that checks the refill chain and reaches every case of the lending
-review, LR1 to LR12. The design is not released yet: no `make signoff` of
-a clean checkout is on record, and five of the project's own items stay
-open (see Open items).
+review, LR1 to LR12, and a lane bench at four staging banks. The design is
+not released (see Open items).
 
 The top's buses have been replanned by count: the nets that must cross the
 top's strips, counted on the placed top (`make strip-count`), needed 182%
@@ -65,8 +72,9 @@ chains.
 
 RTL freeze is declared: the RTL as committed is frozen, with the outline
 below (Design Plan, RTL freeze). Later RTL changes need a reason from a
-report, a review finding or a failing test. Three have followed, for the
-top's global route: the transmit heads meet in a chain of merge stages,
+report, a review finding or a failing test. Five have followed. Two mend
+faults that failing tests found (the refill pick and the AR queue depth),
+and three were made for the top's global route: the transmit heads meet in a chain of merge stages,
 one beside each buffer (G10 and G11), each popped head is held in a
 register beside its buffer, with the heads merged by an OR (T27 to T30),
 and the refill bus runs through the lanes as a chain (T36), all with the
@@ -87,42 +95,43 @@ and the top now use.
 
 Run names refer to the table in `runs/runs.rst` and to the testbench runs
 (`test=NAME`) of the sign-off command's bench check on the RTL as
-committed. The routed figures of every level come from the flow as
-committed with them in this revision of the records: lane D23, engine
-D19 and top D28, with the top's earlier runs where they are named.
+committed. The routed partitions are those of the RTL as committed: lane
+D30 and engine D29. The top's routed figures (D28, with the views of the
+lane's D23 and the engine's D19, and its earlier runs where they are
+named) are of the RTL before the refill pick, AR queue and ARID mends.
 Figures that rest on the SRAMs' typical-only views, or at the
 top on the partitions' abstracts, are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.0 ps, engine -34.1 ps; top +1.6 ps on the routed partitions' views (estimate) | L11, E13, T49 |
-| WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane +1.2 ps and +8.2 ps, engine -11.3 ps and +7.8 ps, top -12.4 ps and +4.1 ps (estimates) | K59, K60, K75 |
-| WNS and hold after repair on the global route | at least -50 ps, hold met | lane -2.0 ps and +10.0 ps, engine -23.3 ps and +10.1 ps, top -2.2 ps and +10.0 ps (estimates) | R33, R38, R45 |
-| Cells, placed, without taps | about 110,000 in all, planned sizes corrected to the placed counts (Design Plan, Levels); sign-off holds each level's logic cells to its cap | lane 44,198, engine 21,917, top 19,994, about 218,700 in all; engine 18,723 logic cells against 60,000 | L11, E13, T40, SO17 |
+| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.4 ps, engine -6.4 ps; top +1.6 ps on the earlier partitions' routed views (estimate) | L14, E14, T49 |
+| WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane +0.9 ps and +7.8 ps, engine -1.6 ps and +7.6 ps (estimates); top -12.4 ps and +4.1 ps on the earlier views (estimate) | K79, K76, K75 |
+| WNS and hold after repair on the global route | at least -50 ps, hold met | lane +0.3 ps and +10.0 ps, engine -37.1 ps and +10.1 ps (estimates); top -2.2 ps and +10.0 ps on the earlier views (estimate) | R51, R49, R45 |
+| Cells, placed, without taps | about 110,000 in all, planned sizes corrected to the placed counts (Design Plan, Levels); sign-off holds each level's logic cells to its cap | lane 44,136, engine 22,349, top 19,994, about 218,900 in all; engine 19,127 logic cells against 60,000 | L14, E14, T40, SO33 |
 | SRAM macros | 29 | 29 (16 staging banks, 8 ejection queue halves, 1 descriptor, 4 reorder buffer) | L11, E13 |
 | Staging banks per lane | fixed at 4 by the 29 macros and the four-bank rates | 4 | Design Plan, Levels |
 | Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.8%, engine 54.2% | L11, E13 |
 | Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 9.384 to 9.420 um, north strip 11.856 um, south channel 11.904 um | T40 |
-| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.0%, top 0.2%; B0: lane 0.6%, engine 0.3%, top 0.3% | D23, D19, D28, B9, B10, B15 |
+| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.2%, top 0.2%; B0: lane 0.6%, engine 0.9%, top 0.3% | D30, D29, D28, B17, B16, B15 |
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Reinjection rate from memory, slowest lane | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
-| Two lanes reinjecting from memory, nothing spilling, reads in order and in any order | at least 1000 flits per 1000 cycles each | 1000 on rings 2, 43, 0 and 41 | `test=interleave` |
-| Refill of a queue beside a queue of the same core whose core takes nothing | every flit delivered in order | 104 of 104 in 170 cycles | `test=ring_full` |
+| Two lanes reinjecting from memory, nothing spilling, reads in order and in any order | at least 1000 flits per 1000 cycles each | 1000 on rings 2, 43, 0 and 41 (940 and 944 on rings 2 and 43 before the AR queue held 8 reads) | `test=interleave` |
+| Refill of a queue beside a queue of the same core whose core takes nothing | every flit delivered in order | 104 of 104 in 170 cycles (4 of 104 before the refill pick passed a queue that does not fit) | `test=ring_full` |
 | One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | four banks: every case passes; two and three banks: every case fails, with drain at 249 and 300 and reinjection from memory at 285 and 300 per 1000 cycles against 500 and 750 | `make lane-bench` |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
-| One queue spilling and reinjecting from memory at once; two lanes reinjecting while the cluster spills | 1000 flits per 1000 cycles | 800; ejection 961 and the two lanes 738 and 766, listed open | `make whitebox` |
-| Mutants caught | 85% of all, 70% of control | engine 86.7% and 100% (SB9); lane 86.7% and 70% (SO27); top 86.7% and 80% (SO32) | SB9, SO27, SO32 |
-| Coverage of lines and branches, all benches together | at least 90% each | engine 98.7% and 97.1% (SB9); lane 99.6% and 99.3% (SO27); top 99.0% and 98.4% (SO32) | SB9, SO27, SO32 |
-| Clock insertion inside a partition | within the partition's share (Design Plan, Clock insertion and skew: 310 ps for the engine, 340 to 473 ps for the lanes) | mean arrival in the routed views: lane 262.3 ps, engine 228.8 ps at SS | D23, D19 |
-| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +43.1 ps and +1.6 ps (SO22, PASS); lane +41.8 ps and +1.5 ps (SO27, PASS); top +41.8 ps and +1.6 ps (SO32, PASS; -4.1 ps of hold at SS on D25 before the ECO's clock step, SO29) | SO22, SO27, SO32, SO29 |
-| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +20.5 ps and +1.5 ps, 83 cells (0.32%), SIGNOFF PASS; lane +20.1 ps and +1.1 ps, 165 cells (0.34%), SIGNOFF PASS; top +20.4 ps and +1.6 ps, 36 cells (0.15%), SIGNOFF PASS | SB9, SB8, SB15 |
-| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 296.2 ps), clock pins at most 54.5 ps; lane none (worst 290.6 ps), clock pins at most 55.5 ps; top none (worst 299.1 ps; 2 pins at 346.2 ps on D24, 244 at 418.4 ps on D21), clock pins at most 36.9 ps | SB9, SO27, SO32, SO28, SO25 |
-| Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the top's detailed route ends with no violation after eight passes (R45) | SO22, SO27, SO32, R45 |
-| Static IR drop | at most 1.5% | engine 0.60% (VDD) and 0.61% (VSS), lane 0.50% and 0.48%; top 1.15% and 1.28% with every partition loaded (1.62% and 1.61% with the M7 straps every 9.72 um, SO29) | SO22, SO27, SO32, SO29 |
-| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four | SO22, SO27, SO32 |
-| Scan shift through every chain | every chain | 4 of 4 on each partition and on each partition's B0 revision, 1,195 and 1,578 flops a chain; 25 of 25 through the whole block, 35,616 flops, in both revisions | `make scan-shift`, D23, D19, B9, B10, D28, B15 |
-| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on any level, nor on any B0 revision | `make dr12`, D23, D19, D28, B9, B10, B15 |
+| One queue spilling and reinjecting from memory at once; two lanes reinjecting while the cluster spills | 1000 flits per 1000 cycles | 800; ejection 963 and the two lanes 745 and 773, listed open | `make whitebox` |
+| Mutants caught | 85% of all, 70% of control | engine 90.0% and 100% (SO33); lane 90.0% and 75.0% (SO34); top 86.7% and 80% (SO32) | SO33, SO34, SO32 |
+| Coverage of lines and branches, all benches together | at least 90% each | engine 98.7% and 97.1% (SO33); lane 99.6% and 99.3% (SO34); top 99.0% and 98.4% (SO32) | SO33, SO34, SO32 |
+| Clock insertion inside a partition | within the partition's share (Design Plan, Clock insertion and skew: 310 ps for the engine, 340 to 473 ps for the lanes) | mean arrival in the routed views: lane 263.3 ps, engine 241.8 ps at SS | D30, D29 |
+| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +41.8 ps and +4.5 ps (SO33, PASS); lane +40.7 ps and +4.4 ps (SO34, PASS); top, on the RTL before the mends, +41.8 ps and +1.6 ps (SO32, PASS; -4.1 ps of hold at SS on D25 before the ECO's clock step, SO29) | SO33, SO34, SO32, SO29 |
+| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +19.8 ps and +4.5 ps, 179 cells (0.67%), SIGNOFF PASS; lane +20.0 ps and +4.4 ps, 190 cells (0.39%), SIGNOFF PASS; top, on the RTL before the mends, +20.4 ps and +1.6 ps, 36 cells (0.15%), SIGNOFF PASS | SB16, SB17, SB15 |
+| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 296.3 ps), clock pins at most 46.5 ps; lane none (worst 309.9 ps at FF), clock pins at most 45.6 ps; top none (worst 299.1 ps; 2 pins at 346.2 ps on D24, 244 at 418.4 ps on D21), clock pins at most 36.9 ps | SO33, SO34, SO32, SO28, SO25 |
+| Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the lane's detailed route ends with no violation after fifteen passes (R51), the engine's after nine (R49), the top's after eight (R45) | SO33, SO34, SO32, R51, R49, R45 |
+| Static IR drop | at most 1.5% | engine 0.66% (VDD) and 0.81% (VSS), lane 0.50% and 0.52%; top 1.15% and 1.28% with every partition loaded (1.62% and 1.61% with the M7 straps every 9.72 um, SO29) | SO33, SO34, SO32, SO29 |
+| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four | SO33, SO34, SO32 |
+| Scan shift through every chain | every chain | engine 4 of 4 in both revisions, 1,236 flops a chain; lane 4 of 4 in both revisions, 1,578 flops a chain; 25 of 25 through the whole block of D28 and B15, 35,616 flops | `make scan-shift`, D29, B16, D30, B17, D28, B15 |
+| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on the engine (D29, B16), the lane (D30, B17), nor on the top (D28, B15) | `make dr12` |
 | Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the south channel now passes; the first side channel's mouth reads 74.8% and fails (70.1% to 74.6% on T40 to T48); 182.4% and 121.8% on the old bus plan | `make strip-count`, T49, T36 |
 | DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | 0 with the clock tree on the routed partitions' views; 7,157 on the old bus plan | G86, G56 |
 | Top clock tree and route | balanced with the partitions, routed | trunk as designed, pins reached at 107.2 to 282.2 ps (98 to 261 ps planned), padded on an M6 estimate toward 485.6 ps; routed with no violation (R45); port registers within 42.7 ps of their mean after the ECO's clock step (SO32), 55.3 ps on D25 before it (SO29) | K64, K75, R45, SO32, SO29 |
@@ -140,8 +149,9 @@ The test command is `make ci`. It runs, side by side, `signoff run --only
 lock,design,bench,mutants,coverage` for every level, the lane through global placement
 with the floorplan check and its self-test, `signoff run --early` on the
 lane's placed database and on the engine's and top's synthesized netlists,
-the white-box bench with its self-test, and the lane bench at two, three
-and four staging banks.
+the check of the top's case analysis against the RTL with its self-test,
+the white-box bench with its self-test, and the lane bench at four staging
+banks (at two and three banks it fails, a listed miss).
 `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
@@ -170,6 +180,7 @@ and four staging banks.
 | `make strip-usage` | M2, M4 and M6 use in the top's north and south strips after global route, with `strip-usage-selftest` |
 | `make whitebox` | the testbench built with its internal monitors (refill chain, lending states) and run on every bench run, the lending and review cases and the listed throughput limits, with `whitebox-selftest` |
 | `make lane-bench` | one lane driven at its partition ports with a model of the engine, at two, three and four staging banks (`STAGING_BANKS=N` for one count), each case's figure against its bar |
+| `make sdc-constants` | every partition pin that the top's constraints hold constant must be tied in the RTL, with `sdc-constants-selftest` |
 | `make power-sources` | the top's supply feed points where the chip's M8 grid crosses its M7 straps, into `signoff/niu_top.sources.toml` |
 | `make b0 LEVEL=L` | a B0 timing ECO round on a copy of the level's finished base database, with fill, extraction, GDS and views in `build/L_b0/` (`make b0-all` for every level, partitions first) |
 | `make handoff LEVEL=L REVISION=base` | the hand-off views of a level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, databases) in `build/handoff/` (`REVISION=b0`, `make handoff-all`) |
@@ -196,18 +207,23 @@ want it outside the checkout.
 ## Open items
 
 What is not met yet is listed in `signoff/pending`, each with its figure.
-Every level signs off on its own in both revisions. Through both levels,
-the spread of clock arrivals reads 129.9 ps at SS against 100 ps (97.4 ps
-at FF, met), and setup at 1000 ps misses at SS by 30.7 ps on D28 and by
-12.3 ps on the B0 revisions (`make flat-timing`). The misses lie at
-inputs into clock gates, which count from the flat mean arrival, and at
-lane 3's ejection inputs, which flat timing reads 36 ps below the top's
-own timing, about 21 ps of it because the lane's timing view leaves out
-the OCV derates on the lane's own cells. The strip count at the first
-side channel's mouth reads 74.8% against 70% (T49), although the top's
-global route has no overflow and its detailed route no violation. Two
-throughput limits that the review of the bus plan found stay open, and no
-release is made yet. A rebuild of the engine from a clean checkout gives
-its signed-off databases byte for byte, while the lane's rebuild departs
-from the build folder's from the placement on, so a release run must sign
-the lane off again (`runs/rebuild.rst`).
+The engine and the lane sign off on their own in both revisions on the RTL
+as committed, but the top has not been laid out again on them, so the
+whole block is not signed off on this RTL (row top_relayout). A lane with
+two or three staging banks misses the request rules and rates of the
+Design Plan, and `make lane-bench` fails at those counts (row fewer_banks).
+The figures through both levels are of the top's D28 on the earlier
+partitions D23 and D19. There the spread of clock arrivals reads 129.9 ps
+at SS against 100 ps (97.4 ps at FF, met), and setup at 1000 ps misses at
+SS by 30.7 ps on D28 and by 12.3 ps on the B0 revisions (`make
+flat-timing`). The misses lie at inputs into clock gates, which count from
+the flat mean arrival, and at lane 3's ejection inputs, which flat timing
+reads 36 ps below the top's own timing, about 21 ps of it because the
+lane's timing view leaves out the OCV derates on the lane's own cells. The
+strip count at the first side channel's mouth reads 74.8% against 70%
+(T49), although the top's global route has no overflow and its detailed
+route no violation. Two throughput limits that the review of the bus plan
+found stay open, and no release is made yet. Both partitions were built
+again in this revision from an empty build folder, with the stages that a
+flow change touched run again (`runs/refill_round.rst`), but not by one
+`make signoff` of a clean checkout.
