@@ -39,7 +39,9 @@ Level           Instances              Planned cells  Contents
 =============== ====================== ============== ==========================================
 
 The lanes and the engine are hardened partitions, and the top instantiates
-them with no parameter override. The four lanes are identical. A lane learns
+them with no parameter override. ``STAGING_BANKS`` is a parameter of both
+``niu_lane`` and ``niu_engine``, because the engine paces a lane with fewer
+banks (sections Drain and Refill), and the two must be set to the same value. The four lanes are identical. A lane learns
 its number from the two-bit strap ``lane_id``, which the top ties to 0, 1, 2
 or 3.
 
@@ -291,6 +293,15 @@ cycle g, the lane reads the queue's oldest requested T block in cycles g+1
 to g+4 and presents beat 0 in its drain output register in cycle g+6 and
 beat 1 (with last set) in g+7. The lane needs two block buffers for this.
 DRAIN_GOs to one lane are at least 4 cycles apart and are served in order.
+
+With fewer than four banks the drain reader owns a bank in only B of every 4
+cycles, and a block, which holds two flits of one bank at least, can take 8
+cycles to read, since every window of 8 cycles holds each bank twice. Such a
+lane reads the block in cycles g+1 to g+8 and presents beat 0 in g+10 and
+beat 1 in g+11, and the engine, built with the same ``STAGING_BANKS``, sends
+its DRAIN_GOs at least 8 cycles apart and reserves its chain slots 4 cycles
+later. The lane still needs only two block buffers.
+
 After a DRAIN_RETRY the lane asks again for that queue no sooner than 64
 cycles later.
 
@@ -317,8 +328,11 @@ from its drain request until its refill has landed in H.
 
 The engine returns each block as two beats on the refill bus, at most one
 beat to any lane in any two consecutive cycles, because the lane stores a
-beat as two flits at one flit per cycle. A beat is sent only into space that
-the lane reserved, so the refill bus never stalls.
+beat as two flits at one flit per cycle. With fewer than four banks the
+refill writer owns each bank once in 4 cycles, and the two flits of a beat
+lie in two different banks, so the engine sends at most one beat to such a
+lane in any 4 consecutive cycles. A beat is sent only into space that the
+lane reserved, so the refill bus never stalls.
 
 The refill bus is a registered chain through the lanes, the reverse of the
 drain chain: the engine's refill output register feeds ``u_lane3``, which
@@ -1007,15 +1021,17 @@ reinjection are then limited to B/4 of a flit per cycle (750 per 1,000
 cycles with three banks, 500 with two), while spill writes also take the
 banks whose owners are idle. These are the bars restated for fewer banks.
 
-A lane with two or three banks does not meet them yet, and the lane bench
-(section Lane bench) fails in every case at those counts. Such a lane reads
-each drain block into the drain unit before it requests it, so it keeps only
-one drain request per queue and only as many as the drain unit has room for,
-and it keeps one refill request outstanding, because its refill writer writes
-only in its own bank slot and can take no more than three beats that arrive
-back to back. Meeting the request rules needs the drain reader and the refill
-writer to take the slots of idle requesters, which changes the crossbar
-schedule of the four-bank lane too.
+With two banks the lane meets these bars. It keeps the request rules of
+four banks, and the engine's pacing (one DRAIN_GO in 8 cycles and one refill
+beat in 4 to each lane, sections Drain and Refill) matches what its drain
+reader and refill writer can take in their own bank slots. A lane with three
+banks keeps the same request rules and pacing but reaches only the two-bank
+rate of 500. A block of four flits covers one of three banks twice, so the
+drain reader can need 8 cycles for it, and refill beats can all fall on the
+same two banks, which the refill writer then serves once in 4 cycles each.
+Reaching 750 would need the drain reader to overlap reads of several blocks
+and the refill writer to take bank slots of other requesters, so a
+three-bank lane misses the restated bar of 750.
 
 A block of T is freed in the cycle after the drain reader reads its last
 flit, all four slots at once. With an idle engine, lane 0 frees a block 29
@@ -1268,8 +1284,10 @@ ports, with a model of the engine on the drain chain and the refill bus, at
 ``STAGING_BANKS`` of 2, 3 and 4 (``make lane-bench STAGING_BANKS=2`` for one
 count). The model answers a drain request with DRAIN_GO 2 cycles after it,
 sends COMMIT 4 cycles after the second drain beat, and returns the two beats
-of a refill 2 and 4 cycles after its request. It checks that drain beats
-follow their DRAIN_GO by the fixed offset of the section Drain, that refill
+of a refill 2 and 4 cycles after its request, and it spaces DRAIN_GOs and
+refill beats to the lane as the engine does for that bank count (sections
+Drain and Refill). It checks that drain beats follow their DRAIN_GO by the
+fixed offset of the section Drain for that bank count, that refill
 requests ask only for committed blocks, that no more than 8 drain and 12
 refill requests are outstanding, and that every drained block holds four
 consecutive flits of its queue. The bench checks every flit at the core port

@@ -31,7 +31,7 @@ foreach dir $black_box_dirs {
 
 # Elaborate, with the bank count from the command line when it is given
 set parameter_args {}
-if {[info exists ::env(STAGING_BANKS)] && $::env(STAGING_BANKS) ne "" && $level eq "niu_lane"} {
+if {[info exists ::env(STAGING_BANKS)] && $::env(STAGING_BANKS) ne "" && $level in {niu_lane niu_engine}} {
   set parameter_args [list -chparam STAGING_BANKS $::env(STAGING_BANKS)]
   puts "== synth: STAGING_BANKS = $::env(STAGING_BANKS)"
 }

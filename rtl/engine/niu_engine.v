@@ -1,5 +1,12 @@
 // Spill engine
-module niu_engine (
+// Set the staging bank count of every lane and of the engine alike
+`ifndef NIU_STAGING_BANKS
+`define NIU_STAGING_BANKS 4
+`endif
+
+module niu_engine #(
+  parameter STAGING_BANKS = `NIU_STAGING_BANKS
+) (
   input  wire         core_clk,
   input  wire         rst_n,
   output wire         rst_done,
@@ -206,7 +213,8 @@ module niu_engine (
   wire [255:0] buffer_read_data;
 
   niu_engine_drain #(
-    .ANSWER_DEPTH (ANSWER_DEPTH)
+    .STAGING_BANKS (STAGING_BANKS),
+    .ANSWER_DEPTH  (ANSWER_DEPTH)
   ) u_drain (
     .clk                (core_clk),
     .rst_n              (reset_q),
@@ -253,7 +261,8 @@ module niu_engine (
   wire         refill_read_grant;
 
   niu_engine_refill #(
-    .AR_DEPTH (AR_DEPTH)
+    .STAGING_BANKS (STAGING_BANKS),
+    .AR_DEPTH      (AR_DEPTH)
   ) u_refill (
     .clk                 (core_clk),
     .rst_n               (reset_q),

@@ -1,8 +1,9 @@
 // Drain scheduling and AXI write
 module niu_engine_drain #(
-  parameter ANSWER_DEPTH = 4,
-  parameter AW_DEPTH     = 8,
-  parameter COMMIT_DEPTH = 8
+  parameter STAGING_BANKS = 4,
+  parameter ANSWER_DEPTH  = 4,
+  parameter AW_DEPTH      = 8,
+  parameter COMMIT_DEPTH  = 8
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -47,9 +48,14 @@ module niu_engine_drain #(
 );
 
   // A beat reserved at index j of the arrival map is in the engine's chain input register j cycles from now.
-  localparam RESERVE_SLOTS = 19;
+  // A lane with fewer than four banks reads a block over 8 cycles and sends its beats 4 cycles later.
+  localparam LATE          = (STAGING_BANKS < 4) ? 4 : 0;
+  localparam RESERVE_SLOTS = 19 + LATE;
   localparam W_ENTRIES     = 32;
   localparam TAGS          = 8;
+  localparam GAP_WIDTH     = (STAGING_BANKS < 4) ? 3 : 2;
+
+  localparam [GAP_WIDTH-1:0] GO_WAIT = (STAGING_BANKS < 4) ? 7 : 3;
 
   localparam [1:0] MSG_GO     = 2'd0;
   localparam [1:0] MSG_RETRY  = 2'd1;
@@ -151,10 +157,11 @@ module niu_engine_drain #(
   // Find the arrival index of the next GO
   // Beat 0 of lane n reaches the chain input register 9 + 3(3 - n) cycles after the GO is chosen, because
   // the GO takes one cycle per lane on the refill chain and the beat two per lane on the drain chain.
+  // With fewer banks it takes 4 cycles more.
   reg  [RESERVE_SLOTS-1:0] reserve_valid;
   reg  [RESERVE_SLOTS-1:0] reserve_first;
   reg  [3*RESERVE_SLOTS-1:0] reserve_tag;
-  reg  [1:0]               lane_wait [0:3];
+  reg  [GAP_WIDTH-1:0]     lane_wait [0:3];
   reg  [5:0]               w_count;
   reg  [TAGS-1:0]          tag_busy;
   reg  [3:0]               tags_used;
@@ -175,20 +182,20 @@ module niu_engine_drain #(
   always @(*) begin
     case (go_lane)
       2'd0: begin
-        go_offset  = 5'd18;
-        slots_free = ~reserve_valid[18];
+        go_offset  = 5'd18 + LATE;
+        slots_free = ~reserve_valid[18+LATE];
       end
       2'd1: begin
-        go_offset  = 5'd15;
-        slots_free = ~|reserve_valid[16:15];
+        go_offset  = 5'd15 + LATE;
+        slots_free = ~|reserve_valid[16+LATE:15+LATE];
       end
       2'd2: begin
-        go_offset  = 5'd12;
-        slots_free = ~|reserve_valid[13:12];
+        go_offset  = 5'd12 + LATE;
+        slots_free = ~|reserve_valid[13+LATE:12+LATE];
       end
       default: begin
-        go_offset  = 5'd9;
-        slots_free = ~|reserve_valid[10:9];
+        go_offset  = 5'd9 + LATE;
+        slots_free = ~|reserve_valid[10+LATE:9+LATE];
       end
     endcase
   end
@@ -208,7 +215,7 @@ module niu_engine_drain #(
   end
 
   // Keep room in the AW queue for every address still waiting for its beats
-  assign lane_quiet = (lane_wait[go_lane] == 2'd0);
+  assign lane_quiet = (lane_wait[go_lane] == {GAP_WIDTH{1'b0}});
   assign w_room     = (w_count <= W_ENTRIES - 2);
   assign aw_room    = ({1'b0, aw_count} + {1'b0, tags_used} < AW_DEPTH);
   assign go_ready   = lane_quiet & slots_free & w_room & aw_room & ~&tag_busy;
@@ -240,7 +247,7 @@ module niu_engine_drain #(
     end
   end
 
-  // Space GOs to one lane by 4 cycles
+  // Space GOs to one lane by 4 cycles, or 8 with fewer banks
   wire [3:0] go_select;
   integer    lane;
 
@@ -249,13 +256,13 @@ module niu_engine_drain #(
   always @(posedge clk) begin
     if (!rst_n) begin
       for (lane = 0; lane < 4; lane = lane + 1) begin
-        lane_wait[lane] <= 2'd0;
+        lane_wait[lane] <= {GAP_WIDTH{1'b0}};
       end
     end else begin
       for (lane = 0; lane < 4; lane = lane + 1) begin
         if (go_select[lane]) begin
-          lane_wait[lane] <= 2'd3;
-        end else if (lane_wait[lane] != 2'd0) begin
+          lane_wait[lane] <= GO_WAIT;
+        end else if (lane_wait[lane] != {GAP_WIDTH{1'b0}}) begin
           lane_wait[lane] <= lane_wait[lane] - 2'd1;
         end
       end

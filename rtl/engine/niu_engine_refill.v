@@ -1,6 +1,7 @@
 // Refill reads and delivery
 module niu_engine_refill #(
-  parameter AR_DEPTH = 8
+  parameter STAGING_BANKS = 4,
+  parameter AR_DEPTH      = 8
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -190,13 +191,14 @@ module niu_engine_refill #(
   assign read_error_ring  = {write_slot[5:4], slot_queue[write_slot*4 +: 4]};
 
   // Offer each lane's oldest beat in allocation order
-  // Order is kept within a lane only. A lane takes at most one beat in two cycles.
+  // Order is kept within a lane only. A lane takes at most one beat in two cycles, or in four with fewer banks.
   reg  [127:0] arrived;
   reg  [3:0]  deliver_pointer [0:3];
   reg  [3:0]  deliver_beat;
   reg  [1:0]  round_robin;
   reg  [6:0]  lane_entry [0:3];
   reg  [3:0]  lane_ready;
+  wire [3:0]  lane_open;
   reg         offer_valid;
   reg  [1:0]  offer_lane;
   reg  [6:0]  offer_entry;
@@ -214,9 +216,44 @@ module niu_engine_refill #(
       lane_entry[candidate] = {candidate[1:0], deliver_pointer[candidate], deliver_beat[candidate]};
       lane_ready[candidate] = (arrived[lane_entry[candidate]] | (r_write & (r_write_entry == lane_entry[candidate])))
                             & ~(offer_valid & (offer_lane == candidate[1:0]))
-                            & (~deliver_beat[candidate] | complete_ready);
+                            & (~deliver_beat[candidate] | complete_ready)
+                            & lane_open[candidate];
     end
   end
+
+  // Keep a lane with fewer banks closed for two cycles after each of its beats is read
+  // Its refill writer owns a bank in only B of every 4 cycles and holds two beats. A pick waits a cycle
+  // in the offer register at the least, so reads of one lane's beats are then 4 cycles apart.
+  genvar spaced;
+
+  generate
+    if (STAGING_BANKS < 4) begin : spacing
+      reg [1:0] lane_wait [0:3];
+      integer   waiting;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          for (waiting = 0; waiting < 4; waiting = waiting + 1) begin
+            lane_wait[waiting] <= 2'd0;
+          end
+        end else begin
+          for (waiting = 0; waiting < 4; waiting = waiting + 1) begin
+            if (refill_read_grant & (offer_lane == waiting[1:0])) begin
+              lane_wait[waiting] <= 2'd2;
+            end else if (lane_wait[waiting] != 2'd0) begin
+              lane_wait[waiting] <= lane_wait[waiting] - 2'd1;
+            end
+          end
+        end
+      end
+
+      for (spaced = 0; spaced < 4; spaced = spaced + 1) begin : open
+        assign lane_open[spaced] = (lane_wait[spaced] == 2'd0);
+      end
+    end else begin : every_other
+      assign lane_open = 4'b1111;
+    end
+  endgenerate
 
   // Pick round robin
   reg  [3:0] ready_rotated;

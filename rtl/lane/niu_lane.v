@@ -1,6 +1,11 @@
 // Receive lane
+// Set the staging bank count of every lane and of the engine alike
+`ifndef NIU_STAGING_BANKS
+`define NIU_STAGING_BANKS 4
+`endif
+
 module niu_lane #(
-  parameter STAGING_BANKS = 4
+  parameter STAGING_BANKS = `NIU_STAGING_BANKS
 ) (
   input  wire         core_clk,
   input  wire         rst_n,
@@ -256,16 +261,11 @@ module niu_lane #(
   wire                         drain_reading;
   wire [3:0]                   drain_reading_queue;
   wire                         drain_read_done;
-  wire                         drain_request_wanted;
-  wire [3:0]                   drain_request_queue;
-  wire                         drain_request_taken;
   wire                         drain_start;
   wire [3:0]                   drain_start_queue;
   wire [7:0]                   drain_start_bank;
   wire [31:0]                  drain_start_word;
   wire                         drain_go;
-  wire                         drain_retry;
-  wire [3:0]                   drain_message_queue;
   wire                         drain_error;
   wire                         req_valid;
   wire                         req_kind;
@@ -333,16 +333,11 @@ module niu_lane #(
     .drain_reading        (drain_reading),
     .drain_reading_queue  (drain_reading_queue),
     .drain_read_done      (drain_read_done),
-    .drain_request_wanted (drain_request_wanted),
-    .drain_request_queue  (drain_request_queue),
-    .drain_request_taken  (drain_request_taken),
     .drain_start          (drain_start),
     .drain_start_queue    (drain_start_queue),
     .drain_start_bank     (drain_start_bank),
     .drain_start_word     (drain_start_word),
     .drain_go             (drain_go),
-    .drain_retry          (drain_retry),
-    .drain_message_queue  (drain_message_queue),
     .chain_req_busy       (chain_req_valid_in),
     .req_valid            (req_valid),
     .req_kind             (req_kind),
@@ -407,11 +402,6 @@ module niu_lane #(
     .reading_queue  (drain_reading_queue),
     .read_done      (drain_read_done),
     .go             (drain_go),
-    .retry          (drain_retry),
-    .message_queue  (drain_message_queue),
-    .request_wanted (drain_request_wanted),
-    .request_queue  (drain_request_queue),
-    .request_taken  (drain_request_taken),
     .read_valid     (dr_valid),
     .read_bank      (dr_bank),
     .read_word      (dr_word),

@@ -60,16 +60,11 @@ module niu_lane_control #(
   input  wire         drain_reading,
   input  wire [3:0]   drain_reading_queue,
   input  wire         drain_read_done,
-  input  wire         drain_request_wanted,
-  input  wire [3:0]   drain_request_queue,
-  output wire         drain_request_taken,
   output wire         drain_start,
   output wire [3:0]   drain_start_queue,
   output wire [7:0]   drain_start_bank,
   output wire [31:0]  drain_start_word,
   output wire         drain_go,
-  output wire         drain_retry,
-  output wire [3:0]   drain_message_queue,
 
   input  wire         chain_req_busy,
   output reg          req_valid,
@@ -79,12 +74,11 @@ module niu_lane_control #(
   output wire         error_event
 );
 
-  localparam       PREFETCH     = STAGING_BANKS < 4;
-  localparam       LEND         = !PREFETCH;
+  localparam       LEND         = STAGING_BANKS == 4;
   localparam [2:0] BANK_COUNT   = STAGING_BANKS;
   localparam [6:0] REGION       = 8 * STAGING_BANKS;
   localparam [3:0] HOME_BLOCKS  = 2 * STAGING_BANKS;
-  localparam [3:0] REFILL_LIMIT = PREFETCH ? 4'd1 : 4'd12;
+  localparam [3:0] REFILL_LIMIT = 4'd12;
 
   // Add a step below one region to a slot number
   function automatic [4:0] slot_add;
@@ -280,9 +274,7 @@ module niu_lane_control #(
   assign ev_retry  = msg_retry ? (16'd1 << msg_queue) : 16'd0;
   assign ev_commit = msg_commit ? (16'd1 << msg_queue) : 16'd0;
 
-  assign drain_go            = msg_go;
-  assign drain_retry         = msg_retry;
-  assign drain_message_queue = msg_queue;
+  assign drain_go = msg_go;
 
   // Hold retried queues for two ticks of 64 cycles
   reg  [5:0] epoch;
@@ -299,8 +291,8 @@ module niu_lane_control #(
   end
 
   // Nominate a queue for drain
-  // With four banks the nominee is checked a cycle after nomination and requested a cycle after the check
-  // passes. This keeps the 16-way selects off the request path.
+  // The nominee is checked a cycle after nomination and requested a cycle after the check passes. This
+  // keeps the 16-way selects off the request path.
   reg         nominee_valid;
   reg  [3:0]  nominee;
   reg         nominee_ready;
@@ -321,8 +313,8 @@ module niu_lane_control #(
   wire        nominee_ok;
   wire        nominee_issued;
 
-  assign drain_limit_ok = PREFETCH ? (drain_room && drain_accept) : (drain_outstanding != 4'd8);
-  assign drain_choice   = round_robin(PREFETCH ? drain_candidate : drain_ready, drain_pointer);
+  assign drain_limit_ok = drain_outstanding != 4'd8;
+  assign drain_choice   = round_robin(drain_ready, drain_pointer);
 
   // Check the nominee against the spill writer, so no flit of its block is still pending
   assign nominee_count   = tail_count_all[nominee*6 +: 6];
@@ -350,11 +342,11 @@ module niu_lane_control #(
   assign nominee_least = ev_free[nominee] ? 6'd12 : 6'd8;
   assign nominee_check = hold_clear[nominee] && !ev_retry[nominee] &&
                          (nominee_count >= nominee_least) && (nominee_count >= nominee_claimed + 6'd4) &&
-                         (nominee_pending == 4'd0) && (!PREFETCH || !requested_nonzero[nominee]);
+                         (nominee_pending == 4'd0);
 
   // Hold back on any retry for the nominee, whether or not it is expected
   assign nominee_retry = msg_here && (refill_msg_kind == 2'd1) && (msg_queue == nominee);
-  assign nominee_ok    = nominee_valid && (PREFETCH ? nominee_check : nominee_ready) && drain_limit_ok && !nominee_retry;
+  assign nominee_ok    = nominee_valid && nominee_ready && drain_limit_ok && !nominee_retry;
 
   // Share the request register between drain and refill
   reg         request_turn;
@@ -376,7 +368,6 @@ module niu_lane_control #(
   wire        request_free;
   wire        drain_issue;
   wire        refill_issue;
-  wire        claim;
 
   // Pick the refill queue a cycle ahead, skipping the cycle of an issue
   // The pick may still lack one slot of H room, which a reinjection in the same cycle can free. The room
@@ -389,20 +380,16 @@ module niu_lane_control #(
   assign refill_want        = refill_pick_valid && refill_room && refill_fits;
   assign refill_queue       = refill_pick;
 
-  assign drain_want   = PREFETCH ? drain_request_wanted : nominee_ok;
-  assign drain_queue  = PREFETCH ? drain_request_queue : nominee;
+  assign drain_want   = nominee_ok;
+  assign drain_queue  = nominee;
   assign request_free = !req_valid || !chain_req_busy;
   assign drain_issue  = drain_want && request_free && (request_turn || !refill_want);
   assign refill_issue = refill_want && request_free && !drain_issue;
 
-  // Start the read ahead of the request when there are fewer than four banks
-  assign claim               = PREFETCH && nominee_ok;
-  assign drain_request_taken = PREFETCH && drain_issue;
-  assign nominee_issued      = PREFETCH ? claim : drain_issue;
-  assign nominate            = drain_choice[4] && drain_limit_ok && (!nominee_valid || PREFETCH || nominee_issued);
+  assign nominee_issued = drain_issue;
+  assign nominate       = drain_choice[4] && drain_limit_ok && (!nominee_valid || nominee_issued);
 
-  assign ev_claim          = PREFETCH ? (claim ? (16'd1 << nominee) : 16'd0) :
-                                        (drain_issue ? (16'd1 << nominee) : 16'd0);
+  assign ev_claim          = drain_issue ? (16'd1 << nominee) : 16'd0;
   assign ev_refill_request = refill_issue ? refill_pick_hot : 16'd0;
 
   always @(posedge clk) begin
@@ -428,7 +415,7 @@ module niu_lane_control #(
         nominee_valid <= 1'b1;
         nominee       <= drain_choice[3:0];
         drain_pointer <= drain_choice[3:0] + 4'd1;
-      end else if (nominee_valid && (PREFETCH || nominee_issued || !nominee_check)) begin
+      end else if (nominee_valid && (nominee_issued || !nominee_check)) begin
         nominee_valid <= 1'b0;
       end
       nominee_ready <= nominee_valid && nominee_check && !nominee_issued;
@@ -465,12 +452,11 @@ module niu_lane_control #(
   wire       go_start;
 
   assign go_start    = msg_go && drain_accept && drain_room;
-  assign start_queue = PREFETCH ? nominee : msg_queue;
+  assign start_queue = msg_queue;
   assign start_half  = tail_half_all[start_queue];
-  assign start_slot  = PREFETCH ? nominee_block :
-                       tail_add(tail_read_all[msg_queue*5 +: 5], {3'd0, in_drain[msg_queue], 2'b00}, start_half);
+  assign start_slot  = tail_add(tail_read_all[msg_queue*5 +: 5], {3'd0, in_drain[msg_queue], 2'b00}, start_half);
 
-  assign drain_start       = PREFETCH ? claim : go_start;
+  assign drain_start       = go_start;
   assign drain_start_queue = start_queue;
 
   generate
@@ -484,16 +470,9 @@ module niu_lane_control #(
     end
   endgenerate
 
-  // Free tail space once the block is read, or at DRAIN_GO when it was read ahead
-  assign ev_free = PREFETCH ? ev_go : (drain_read_done ? (16'd1 << drain_reading_queue) : 16'd0);
-
-  generate
-    if (PREFETCH) begin : no_window
-      assign in_drain = 16'd0;
-    end else begin : window
-      assign in_drain = drain_reading ? (16'd1 << drain_reading_queue) : 16'd0;
-    end
-  endgenerate
+  // Free tail space once the block is read
+  assign ev_free  = drain_read_done ? (16'd1 << drain_reading_queue) : 16'd0;
+  assign in_drain = drain_reading ? (16'd1 << drain_reading_queue) : 16'd0;
 
   // Outstanding refills, in request order
   reg  [3:0] fifo_queue [0:15];
@@ -830,7 +809,7 @@ module niu_lane_control #(
       assign pending_next = ev_pick_tail[q] ? |after_hit : |stay_hit;
 
       // Read the tail directly only while nothing of the queue is in H, in flight or in memory.
-      // A nominated queue is also skipped, so a block read ahead never loses its first flit.
+      // A nominated queue is also skipped, so a direct read never takes a flit of the block being requested.
       assign tail_direct_next = (head_reserved == 6'd0) && !ev_refill_request[q] &&
                                 (requested == 4'd0) && !ev_claim[q] && !in_drain[q] && !nominee_next_hit[q] &&
                                 (gone == 16'd0) && (committed == 16'd0) && count_next && !pending_next;
@@ -851,8 +830,7 @@ module niu_lane_control #(
 
       // Drain once a full unrequested block sits behind at least one more block
       assign tail_claimed        = {requested, 2'b00} + {3'd0, in_drain[q], 2'b00};
-      assign drain_candidate[q]  = hold_clear[q] && (tail_count >= 6'd8) && (tail_count >= tail_claimed + 6'd4) &&
-                                   (!PREFETCH || (requested == 4'd0));
+      assign drain_candidate[q]  = hold_clear[q] && (tail_count >= 6'd8) && (tail_count >= tail_claimed + 6'd4);
       assign refill_candidate[q] = (committed != 16'd0) && head_nearly;
       assign head_fits[q]        = head_free;
 

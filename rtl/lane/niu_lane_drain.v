@@ -18,11 +18,6 @@ module niu_lane_drain #(
   output wire                         read_done,
 
   input  wire                         go,
-  input  wire                         retry,
-  input  wire [3:0]                   message_queue,
-  output wire                         request_wanted,
-  output wire [3:0]                   request_queue,
-  input  wire                         request_taken,
 
   output wire                         read_valid,
   output wire [1:0]                   read_bank,
@@ -36,17 +31,16 @@ module niu_lane_drain #(
   output wire                         error_event
 );
 
-  // With fewer than four banks a block cannot be read between DRAIN_GO and its beat slots, so it is read ahead of the request.
-  localparam       PREFETCH   = STAGING_BANKS < 4;
+  // With fewer than four banks the reader owns a bank in only B of every 4 cycles, so a block takes up to
+  // 8 cycles to read and its beats leave 4 cycles later than with four.
   localparam [2:0] BANK_COUNT = STAGING_BANKS;
+  localparam       LATE       = (STAGING_BANKS < 4) ? 4 : 0;
 
   genvar i;
   integer k;
 
   // Buffer state
   reg  [1:0]   used;
-  reg  [1:0]   full;
-  reg  [1:0]   asked;
   reg  [3:0]   buffer_queue [0:1];
   wire         target;
   wire [1:0]   start_select;
@@ -128,79 +122,41 @@ module niu_lane_drain #(
     job_buffer    <= target;
   end
 
-  // Choose the buffer that a message refers to
-  wire [1:0] queue_hit;
+  // Check each DRAIN_GO against the reader
   wire [1:0] emit_select;
-  wire [1:0] retry_select;
   wire       emit_buffer;
   wire       go_bad;
-  wire       retry_bad;
 
-  generate
-    for (i = 0; i < 2; i = i + 1) begin : message_match
-      assign queue_hit[i] = used[i] && full[i] && asked[i] && (buffer_queue[i] == message_queue);
-    end
-  endgenerate
-
-  generate
-    if (PREFETCH) begin : ahead
-      assign emit_select  = go ? (queue_hit[0] ? 2'b01 : queue_hit[1] ? 2'b10 : 2'b00) : 2'b00;
-      assign retry_select = retry ? (queue_hit[0] ? 2'b01 : queue_hit[1] ? 2'b10 : 2'b00) : 2'b00;
-      assign go_bad       = go && (queue_hit == 2'b00);
-      assign retry_bad    = retry && (queue_hit == 2'b00);
-    end else begin : on_go
-      assign emit_select  = start_select;
-      assign retry_select = 2'b00;
-      assign go_bad       = go && (!start || !room || !accept);
-      assign retry_bad    = 1'b0;
-    end
-  endgenerate
-
+  assign emit_select = start_select;
   assign emit_buffer = emit_select[1];
-  assign error_event = go_bad || retry_bad;
+  assign go_bad      = go && (!start || !room || !accept);
+  assign error_event = go_bad;
 
-  // Ask for a drain once a block read ahead is complete
-  wire [1:0] waiting;
-
-  assign waiting        = PREFETCH ? (used & full & ~asked) : 2'b00;
-  assign request_wanted = |waiting;
-  assign request_queue  = waiting[0] ? buffer_queue[0] : buffer_queue[1];
-
-  // Time beat 0 for the fifth cycle after DRAIN_GO and beat 1 for the sixth
-  reg  [5:0] schedule_valid;
-  reg  [5:0] schedule_buffer;
-  wire [1:0] release_select;
+  // Time beat 0 for the fifth cycle after DRAIN_GO and beat 1 for the sixth, or four cycles later with fewer banks
+  reg  [5+LATE:0] schedule_valid;
+  reg  [5+LATE:0] schedule_buffer;
+  wire [1:0]      release_select;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      schedule_valid <= 6'd0;
+      schedule_valid <= {(6+LATE){1'b0}};
     end else begin
-      schedule_valid <= {schedule_valid[4:0], emit_select != 2'b00};
+      schedule_valid <= {schedule_valid[4+LATE:0], emit_select != 2'b00};
     end
   end
 
   always @(posedge clk) begin
-    schedule_buffer <= {schedule_buffer[4:0], emit_buffer};
+    schedule_buffer <= {schedule_buffer[4+LATE:0], emit_buffer};
   end
 
-  assign release_select = schedule_valid[5] ? (schedule_buffer[5] ? 2'b10 : 2'b01) : 2'b00;
+  assign release_select = schedule_valid[5+LATE] ? (schedule_buffer[5+LATE] ? 2'b10 : 2'b01) : 2'b00;
 
   // Update buffer state
-  wire [1:0] done_select;
-  wire [1:0] take_select;
-
-  assign done_select = read_done ? (job_buffer ? 2'b10 : 2'b01) : 2'b00;
-  assign take_select = request_taken ? (waiting[0] ? 2'b01 : 2'b10) : 2'b00;
-
   always @(posedge clk) begin
     if (!rst_n) begin
-      used  <= 2'd0;
-      full  <= 2'd0;
-      asked <= 2'd0;
+      used <= 2'd0;
     end else begin
-      used  <= (used | start_select) & ~release_select & ~retry_select;
-      full  <= (full | done_select) & ~start_select & ~release_select & ~retry_select;
-      asked <= (asked | take_select) & ~start_select & ~release_select & ~retry_select;
+      used <= (used | start_select) & ~release_select;
     end
   end
 
@@ -277,14 +233,14 @@ module niu_lane_drain #(
   wire [127:0] older;
   wire [127:0] newer;
 
-  assign beat_valid  = schedule_valid[4] || schedule_valid[5];
-  assign beat_last   = schedule_valid[5];
-  assign beat_buffer = schedule_valid[5] ? schedule_buffer[5] : schedule_buffer[4];
+  assign beat_valid  = schedule_valid[4+LATE] || schedule_valid[5+LATE];
+  assign beat_last   = schedule_valid[5+LATE];
+  assign beat_buffer = schedule_valid[5+LATE] ? schedule_buffer[5+LATE] : schedule_buffer[4+LATE];
   assign beat_queue  = buffer_queue[beat_buffer];
   assign late_low    = capture_valid && (capture_buffer == beat_buffer) && (capture_index == 2'd0);
   assign late_high   = capture_valid && (capture_buffer == beat_buffer) && (capture_index == 2'd1);
-  assign older       = schedule_valid[5] ? flit[{beat_buffer, 2'd2}] : (late_low ? live : flit[{beat_buffer, 2'd0}]);
-  assign newer       = schedule_valid[5] ? flit[{beat_buffer, 2'd3}] : (late_high ? live : flit[{beat_buffer, 2'd1}]);
+  assign older       = schedule_valid[5+LATE] ? flit[{beat_buffer, 2'd2}] : (late_low ? live : flit[{beat_buffer, 2'd0}]);
+  assign newer       = schedule_valid[5+LATE] ? flit[{beat_buffer, 2'd3}] : (late_high ? live : flit[{beat_buffer, 2'd1}]);
   assign beat_data   = {newer, older};
 
 endmodule
