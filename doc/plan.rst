@@ -1283,16 +1283,16 @@ The lane bench (``make lane-bench``) drives one ``niu_lane`` at its partition
 ports, with a model of the engine on the drain chain and the refill bus, at
 ``STAGING_BANKS`` of 2, 3 and 4 (``make lane-bench STAGING_BANKS=2`` for one
 count). The model answers a drain request with DRAIN_GO 2 cycles after it,
-sends COMMIT 4 cycles after the second drain beat, and returns the two beats
-of a refill 2 and 4 cycles after its request, and it spaces DRAIN_GOs and
-refill beats to the lane as the engine does for that bank count (sections
-Drain and Refill). It checks that drain beats follow their DRAIN_GO by the
-fixed offset of the section Drain for that bank count, that refill
-requests ask only for committed blocks, that no more than 8 drain and 12
-refill requests are outstanding, and that every drained block holds four
-consecutive flits of its queue. The bench checks every flit at the core port
-against its queue's arrival order and ends each case with every flit
-delivered.
+sends COMMIT 4 cycles after the second drain beat, and returns the first
+beat of a refill 2 cycles after its request and the second as soon as the
+beat spacing allows. It spaces DRAIN_GOs and refill beats to the lane as the
+engine does for that bank count (sections Drain and Refill). It checks that
+drain beats follow their DRAIN_GO by the fixed offset of the section Drain
+for that bank count, that refill requests ask only for committed blocks,
+that no more than 8 drain and 12 refill requests are outstanding, and that
+every drained block holds four consecutive flits of its queue. The bench
+checks every flit at the core port against its queue's arrival order and
+ends each case with every flit delivered.
 
 .. list-table:: Lane bench cases, B staging banks
    :header-rows: 1

@@ -42,6 +42,13 @@ for file in $rtl_files $macro_files $bench_files; do
 done
 echo "lane-bench: RTL from $rtl"
 
+# Have the engine model expect the four-bank drain offset
+plusargs=""
+if [ "${LANE_BENCH_BREAK:-0}" = 1 ]; then
+  plusargs="+four_bank_offset"
+  echo "lane-bench: self-test, the engine model expects drain beats at the four-bank offset"
+fi
+
 failed=""
 for banks in $banks_list; do
   obj=$out/obj_$banks
@@ -60,7 +67,7 @@ for banks in $banks_list; do
   # Run every case and show its figures
   run_start=$(date +%s)
   status=0
-  timeout "$timeout_seconds" "$obj/niu_lane_tb" > "$log" 2>&1 || status=$?
+  timeout "$timeout_seconds" "$obj/niu_lane_tb" $plusargs > "$log" 2>&1 || status=$?
   grep -E '^lane-bench:' "$log" | sed 's/^/  /' || true
   grep '^ERROR' "$log" | head -10 | sed 's/^/  /' || true
   verdict=$(grep -E '^LANE BENCH (PASS|FAIL)$' "$log" | tail -1 || true)

@@ -1,6 +1,7 @@
 // Spill engine model for one lane
 module niu_lane_engine_model #(
-  parameter int LANE = 1
+  parameter int LANE = 1,
+  parameter int STAGING_BANKS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,9 +25,6 @@ module niu_lane_engine_model #(
 
   localparam logic [1:0] MSG_GO = 2'd0;
   localparam logic [1:0] MSG_COMMIT = 2'd2;
-  localparam int GO_SPACING = 4;
-  localparam int GO_TO_BEAT = 7;
-  localparam int BEAT_SPACING = 2;
   localparam int DRAIN_LIMIT = 8;
   localparam int REFILL_LIMIT = 12;
 
@@ -34,6 +32,15 @@ module niu_lane_engine_model #(
     int          ring;
     int unsigned cycle;
   } event_t;
+
+  // Pacing for the bank count
+  // A DRAIN_GO sent in cycle c is in the lane's refill input register in c+1, so the expected offsets of beat 0
+  // (g+6 with four banks, g+10 with fewer) are one cycle longer here.
+  localparam bit FEWER_BANKS = STAGING_BANKS < 4;
+  localparam int GO_SPACING = FEWER_BANKS ? 8 : 4;
+  localparam int BEAT_SPACING = FEWER_BANKS ? 4 : 2;
+  localparam int PLAN_GO_TO_BEAT = FEWER_BANKS ? 11 : 7;
+  int go_to_beat;
 
   // Controls
   bit answer_drains;
@@ -111,6 +118,16 @@ module niu_lane_engine_model #(
 
   initial begin
     errors = 0;
+    go_to_beat = PLAN_GO_TO_BEAT;
+    $display("lane-bench: engine model at %0d banks: DRAIN_GOs %0d cycles apart, refill beats %0d apart, drain beat 0 in g+%0d",
+             STAGING_BANKS, GO_SPACING, BEAT_SPACING, PLAN_GO_TO_BEAT - 1);
+
+    // Expect the four-bank offset whatever the bank count, to show that the beat check fails
+    if ($test$plusargs("four_bank_offset")) begin
+      go_to_beat = 7;
+      $display("lane-bench: engine model expects drain beat 0 in g+%0d, the four-bank offset", go_to_beat - 1);
+    end
+
     clear();
     refill_beat_valid = 0;
     refill_beat_ring = 0;
@@ -191,7 +208,7 @@ module niu_lane_engine_model #(
     end
   endfunction
 
-  // Take a drain beat, which must follow its DRAIN_GO by the lane's fixed offset
+  // Take a drain beat, which must follow its DRAIN_GO by the offset for the bank count
   function automatic void take_beat();
     event_t expected;
     event_t commit;
@@ -244,7 +261,7 @@ module niu_lane_engine_model #(
       go_sent = 1;
       last_go = cycle;
       beat.ring = ring;
-      beat.cycle = cycle + GO_TO_BEAT;
+      beat.cycle = cycle + go_to_beat;
       beats_due.push_back(beat);
       return;
     end
@@ -261,7 +278,7 @@ module niu_lane_engine_model #(
     end
   endfunction
 
-  // Send the next refill beat, the oldest request first, two cycles apart at the least
+  // Send the next refill beat, the oldest request first, BEAT_SPACING cycles apart at the least
   function automatic void send_refill_beat();
     event_t request;
     int ring;

@@ -127,7 +127,8 @@ module niu_lane_tb #(
   );
 
   niu_lane_engine_model #(
-    .LANE (LANE)
+    .LANE          (LANE),
+    .STAGING_BANKS (STAGING_BANKS)
   ) u_engine (
     .clk               (clk),
     .rst_n             (rst_n),
