@@ -118,7 +118,7 @@ top on the partitions' abstracts, are estimates.
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
 | Two lanes reinjecting from memory, nothing spilling, reads in order and in any order | at least 1000 flits per 1000 cycles each | 1000 on rings 2, 43, 0 and 41 (940 and 944 on rings 2 and 43 before the AR queue held 8 reads) | `test=interleave` |
 | Refill of a queue beside a queue of the same core whose core takes nothing | every flit delivered in order | 104 of 104 in 170 cycles (4 of 104 before the refill pick passed a queue that does not fit) | `test=ring_full` |
-| One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | four banks: every case passes; two and three banks: every case fails, with drain at 249 and 300 and reinjection from memory at 285 and 300 per 1000 cycles against 500 and 750 | `make lane-bench` |
+| One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | four banks: every case passes, drain and reinjection from memory at 1000; two banks: every case passes, both rates at 500 against 500; three banks: the request cases pass, and both rates read 500 against 750 and fail (every case failed at two and three banks before the fewer-bank mend, on a0d10a4) | `make lane-bench` on 4a65e67 |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
 | One queue spilling and reinjecting from memory at once; two lanes reinjecting while the cluster spills | 1000 flits per 1000 cycles | 800; ejection 963 and the two lanes 745 and 773, listed open | `make whitebox` |
 | Mutants caught | 85% of all, 70% of control | engine 90.0% and 100% (SO33); lane 90.0% and 75.0% (SO34); top 86.7% and 80% (SO32) | SO33, SO34, SO32 |
@@ -179,7 +179,7 @@ banks (at two and three banks it fails, a listed miss).
 | `make strip-count` | nets across each cut of the top's strips and channels on the placed top, against 70% of the usable tracks, with `strip-count-selftest` |
 | `make strip-usage` | M2, M4 and M6 use in the top's north and south strips after global route, with `strip-usage-selftest` |
 | `make whitebox` | the testbench built with its internal monitors (refill chain, lending states) and run on every bench run, the lending and review cases and the listed throughput limits, with `whitebox-selftest` |
-| `make lane-bench` | one lane driven at its partition ports with a model of the engine, at two, three and four staging banks (`STAGING_BANKS=N` for one count), each case's figure against its bar |
+| `make lane-bench` | one lane driven at its partition ports with a model of the engine, at two, three and four staging banks (`STAGING_BANKS=N` for one count), each case's figure against its bar, with `lane-bench-selftest` |
 | `make sdc-constants` | every partition pin that the top's constraints hold constant must be tied in the RTL, with `sdc-constants-selftest` |
 | `make power-sources` | the top's supply feed points where the chip's M8 grid crosses its M7 straps, into `signoff/niu_top.sources.toml` |
 | `make b0 LEVEL=L` | a B0 timing ECO round on a copy of the level's finished base database, with fill, extraction, GDS and views in `build/L_b0/` (`make b0-all` for every level, partitions first) |
