@@ -153,7 +153,7 @@ which receives spills. Slot s of queue q lies in bank (s + q) mod B at word 16q
 + (s div B), so consecutive slots fall in consecutive banks. Each region is a
 circular buffer of whole blocks, and T holds 2B blocks. With four banks, T can
 lend one of its two halves to H, as described below. Spills never write into H,
-so each queue keeps its own 32-slot refill reserve.
+so each queue keeps its own refill reserve of 8B slots.
 
 The oldest flits of a queue are in H, then in its memory ring M, then in T.
 Because every queue owns its head region, which is its refill reserve, a
@@ -230,8 +230,7 @@ than 8, so a spill that brings T to 8 flits in the cycle of an entry leaves
 the half lent until that lap closes. Because no lap is open at a return,
 every refill into the lent half has landed and has been read, and a refill
 still in flight can only target H. The return does not touch core credits or
-the count of outstanding refill requests. Spills never write into H, so each
-queue keeps its own 32-slot refill reserve.
+the count of outstanding refill requests.
 
 ``core_rst_n`` ends every loan. It clears the loan and the lap count, puts
 the reader and the writer of H on slot 0, sets the pointers and counts of T
@@ -242,18 +241,22 @@ lands after the release.
 
 Four requesters share the banks through a crossbar: spill write (SW, k = 0),
 drain read (DR, k = 1), refill write (RW, k = 2) and reinjection read (RR,
-k = 3). In cycle t requester k owns bank (k + t) mod B and accesses only that
-bank. With B below 4 the requesters rotate the same way and requester k owns
-a bank only when (k + t) mod 4 is below B. A bank whose owner has nothing to
-do goes to SW.
+k = 3). In cycle t requester k owns bank (k + t) mod 4 when that number is
+below B, and no bank otherwise, and it accesses only the bank that it owns.
+With four banks every requester owns a bank in every cycle, and with B banks
+in B of every 4 cycles. A bank whose owner has nothing to do goes to SW.
 
 The requesters use their banks as follows:
 
 * SW keeps up to 4 pending spilled flits. Each carries its assigned slot, and
   SW writes any one whose bank it owns, so writes can complete out of order.
+  A flit that finds no free entry, counting an entry that SW writes in its
+  own bank in that cycle, waits in the decision register.
 * DR reads the four flits of a block in any order. A block covers four
   consecutive slots, which need not start on a multiple of 4, and therefore
-  every bank once, also across the wrap of T or of an own half. DR and RW own
+  every bank once with four banks, also across the wrap of T or of an own
+  half. With two banks it covers each bank twice, and with three one bank
+  twice. DR and RW own
   different banks in every cycle, so a drain read never delays a refill store.
 * RW keeps up to 4 flits (two beats) and writes any one whose bank it owns.
   When two of its flits want the same bank, it writes the one of the block
@@ -302,8 +305,11 @@ beat 1 in g+11, and the engine, built with the same ``STAGING_BANKS``, sends
 its DRAIN_GOs at least 8 cycles apart and reserves its chain slots 4 cycles
 later. The lane still needs only two block buffers.
 
-After a DRAIN_RETRY the lane asks again for that queue no sooner than 64
-cycles later.
+A DRAIN_GO always moves the oldest block of T, and a DRAIN_RETRY withdraws
+the youngest request of its queue, so a queue whose first request is retried
+and whose second gets DRAIN_GO still sends its blocks in order. After a
+DRAIN_RETRY the lane asks again for that queue no sooner than 64 cycles
+later.
 
 The engine schedules every drain beat, so a beat that a lane inserts never
 meets a forwarded one. Should this happen, the forwarded beat wins and the
@@ -417,9 +423,12 @@ register. Counted from the cycle in which the GO is chosen, beat 0 arrives
 9 + 3(3 - n) cycles later, from 9 cycles for lane 3 to 18 for lane 0, and
 beat 1 a cycle after it. The engine keeps an arrival map of 19 cycles for
 these reservations and warns the read side one cycle ahead of each arrival.
-A GO is issued only when both arrival cycles are free, the write data buffer
-can take the block with every granted beat still in flight, and the last GO
-to that lane was at least 4 cycles earlier. The granted address waits in a tag table
+With fewer than four banks the lane's own part is 10 cycles, so beat 0 arrives
+13 + 3(3 - n) cycles after the GO is chosen, from 13 for lane 3 to 22 for
+lane 0, and the map holds 23 cycles. A GO is issued only when both arrival
+cycles are free, the write data buffer can take the block with every granted
+beat still in flight, and the last GO to that lane was at least 4 cycles
+earlier, or 8 with fewer than four banks. The granted address waits in a tag table
 until beat 0 arrives, and AW and W then leave in arrival order. Blocks of
 different lanes can arrive out of grant order, and AXI4 needs W in AW order,
 so the address is not issued at the grant. No burst interleaves. A write
