@@ -494,26 +494,10 @@ lane-bench:
 	LANE_BENCH_OUT=$(BUILD_ROOT)/lane_bench LANE_BENCH_BANKS="$(or $(STAGING_BANKS),2 3 4)" \
 	  taskset -c $(SIM_CPUS) bash scripts/lane_bench.sh
 
-# The beat check must fail every case of a two-bank lane when the model expects the four-bank offset
-# Every error must be a drain beat exactly 4 cycles after the cycle the model expected, so that nothing else fails.
+# Each check of the engine model must fail when the model is given a wrong rule, and nothing else may fail
 LANE_SELFTEST_OUT := $(BUILD_ROOT)/lane_bench_selftest
 lane-bench-selftest:
-	@mkdir -p $(LANE_SELFTEST_OUT)
-	@echo "lane-bench at 2 banks with the engine model expecting drain beats at the four-bank offset"
-	@if LANE_BENCH_OUT=$(LANE_SELFTEST_OUT) LANE_BENCH_BANKS=2 LANE_BENCH_BREAK=1 \
-	     taskset -c $(SIM_CPUS) bash scripts/lane_bench.sh > $(LANE_SELFTEST_OUT).log 2>&1; then \
-	   echo "lane-bench passed a lane whose drain beats miss the expected offset"; exit 1; \
-	 elif grep -q 'lane-bench: banks 2: 0 cases passed, 6 failed' $(LANE_SELFTEST_OUT)/banks_2.log \
-	      && awk '/^ERROR/ { if ($$0 ~ /engine model: drain beat [01] of ring [0-9]+ in cycle [0-9]+, expected [0-9]+$$/ \
-	                          && $$(NF - 2) + 0 == $$NF + 4) late++; else other++ } \
-	              END { printf "lane-bench self-test: %d drain beats 4 cycles late, %d other errors\n", late, other; \
-	                    exit !(late > 0 && other == 0) }' $(LANE_SELFTEST_OUT)/banks_2.log; then \
-	   grep -E '^  (lane-bench: banks 2: |ERROR)' $(LANE_SELFTEST_OUT).log | head -3; \
-	   echo "lane-bench failed every case on the drain beat offset alone, as it must"; \
-	 else \
-	   tail -5 $(LANE_SELFTEST_OUT).log; \
-	   echo "lane-bench self-test did not fail on the drain beat offset alone"; exit 1; \
-	 fi
+	LANE_SELFTEST_OUT=$(LANE_SELFTEST_OUT) taskset -c $(SIM_CPUS) bash scripts/lane_bench_selftest.sh
 
 # Protocol models, outside CI
 model:

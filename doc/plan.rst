@@ -1303,6 +1303,18 @@ every drained block holds four consecutive flits of its queue. The bench
 checks every flit at the core port against its queue's arrival order and
 ends each case with every flit delivered.
 
+In the retry cases the model holds its answers until both drain requests of
+the queue have reached it, answers the first with DRAIN_RETRY, and grants
+every request after the retries. No other request of the queue is then in
+flight. The model counts the wait from the cycle in which the DRAIN_RETRY is
+in the lane's refill input register to the next drain request of the queue
+in the lane's drain output register, and a wait below 64 cycles is an error.
+Because the queue gets no core credit until its blocks are in memory, every
+block drained from it must start with its oldest flit not yet drained, and
+the model checks that too. Each retry case runs 64 rounds from reset, with
+the answers held back 0 to 63 cycles more in each round, so that the
+DRAIN_RETRY arrives in 64 consecutive cycles.
+
 .. list-table:: Lane bench cases, B staging banks
    :header-rows: 1
    :widths: 18 52 30
@@ -1333,6 +1345,45 @@ ends each case with every flit delivered.
      - a memory backlog of 1100B + 100 flits of queue 3, then every credit
        returned
      - B/4 of a flit per cycle at the least
+   * - ``drain_retry``
+     - 8 flits into queue 7 without core credit, DRAIN_RETRY for the first
+       request and DRAIN_GO for the second, then 4 more flits and every
+       request granted, then credits, in 64 rounds
+     - in each round the first block drained holds the four oldest flits,
+       the next request at least 64 cycles after the DRAIN_RETRY, 4
+       requests, 3 blocks drained and refilled in order
+   * - ``drain_retry_both``
+     - 8 flits into queue 12 without core credit, DRAIN_RETRY for both
+       requests, then every request granted, then credits, in 64 rounds
+     - in each round the next request at least 64 cycles after the second
+       DRAIN_RETRY, 4 requests, 2 blocks drained and refilled in order
+
+``make lane-bench-selftest`` runs the bench with one rule of the model
+broken, selected by ``LANE_BENCH_BREAK``, and fails unless exactly the listed
+cases fail and every error is the one that the broken rule causes.
+
+.. list-table:: Lane bench self-test
+   :header-rows: 1
+   :widths: 14 10 44 32
+
+   * - Break
+     - Banks
+     - The model expects
+     - Cases that must fail
+   * - ``offset``
+     - 2
+     - drain beats at the four-bank offset, so every beat is 4 cycles late
+     - every case
+   * - ``youngest``
+     - 4
+     - the youngest requested block after a DRAIN_RETRY, so the first block
+       drained after it starts 4 flits early
+     - ``drain_retry``, ``drain_retry_both``
+   * - ``wait``
+     - 4
+     - a wait of 200 cycles after a DRAIN_RETRY, longer than the lane takes
+       in these cases
+     - ``drain_retry``, ``drain_retry_both``
 
 Protocol models
 ---------------

@@ -42,12 +42,27 @@ for file in $rtl_files $macro_files $bench_files; do
 done
 echo "lane-bench: RTL from $rtl"
 
-# Have the engine model expect the four-bank drain offset
+# Break one rule of the engine model for the self-test
 plusargs=""
-if [ "${LANE_BENCH_BREAK:-0}" = 1 ]; then
-  plusargs="+four_bank_offset"
-  echo "lane-bench: self-test, the engine model expects drain beats at the four-bank offset"
-fi
+case ${LANE_BENCH_BREAK:-} in
+  "")
+    ;;
+  offset)
+    plusargs="+four_bank_offset"
+    echo "lane-bench: self-test, the engine model expects drain beats at the four-bank offset"
+    ;;
+  youngest)
+    plusargs="+expect_youngest_block"
+    echo "lane-bench: self-test, the engine model expects the youngest block after a DRAIN_RETRY"
+    ;;
+  wait)
+    plusargs="+retry_wait=200"
+    echo "lane-bench: self-test, the engine model expects no request within 200 cycles of a DRAIN_RETRY"
+    ;;
+  *)
+    fail "LANE_BENCH_BREAK ${LANE_BENCH_BREAK} is not offset, youngest or wait"
+    ;;
+esac
 
 failed=""
 for banks in $banks_list; do

@@ -24,7 +24,9 @@ module niu_lane_engine_model #(
 );
 
   localparam logic [1:0] MSG_GO = 2'd0;
+  localparam logic [1:0] MSG_RETRY = 2'd1;
   localparam logic [1:0] MSG_COMMIT = 2'd2;
+  localparam int RETRY_WAIT = 64;
   localparam int DRAIN_LIMIT = 8;
   localparam int REFILL_LIMIT = 12;
 
@@ -41,6 +43,8 @@ module niu_lane_engine_model #(
   localparam int BEAT_SPACING = FEWER_BANKS ? 4 : 2;
   localparam int PLAN_GO_TO_BEAT = FEWER_BANKS ? 11 : 7;
   int go_to_beat;
+  int retry_wait;
+  bit expect_youngest;
 
   // Controls
   bit answer_drains;
@@ -49,6 +53,8 @@ module niu_lane_engine_model #(
   int refill_delay;
   int commit_delay;
   int commit_limit [64];
+  int retry_count [64];
+  int unsigned oldest_seq [64];
 
   // Requests, answers and blocks
   event_t drain_waiting [$];
@@ -63,6 +69,14 @@ module niu_lane_engine_model #(
   int unsigned last_refill_beat;
   bit go_sent;
   bit refill_beat_sent;
+
+  // Retries
+  // retry_cycle is the cycle in which the last DRAIN_RETRY of a ring is in the lane's refill input register.
+  int unsigned retries_sent;
+  int unsigned retry_cycle [64];
+  bit retry_open [64];
+  bit retry_block [64];
+  int retry_gap [64];
 
   // Counts since reset
   int unsigned drain_requests;
@@ -104,9 +118,16 @@ module niu_lane_engine_model #(
     refilled_blocks = 0;
     drain_peak = 0;
     refill_peak = 0;
+    retries_sent = 0;
     for (int ring = 0; ring < 64; ring++) begin
       ring_data[ring].delete();
       commit_limit[ring] = -1;
+      retry_count[ring] = 0;
+      oldest_seq[ring] = 0;
+      retry_cycle[ring] = 0;
+      retry_open[ring] = 0;
+      retry_block[ring] = 0;
+      retry_gap[ring] = -1;
       written[ring] = 0;
       committed[ring] = 0;
       refill_asked[ring] = 0;
@@ -126,6 +147,19 @@ module niu_lane_engine_model #(
     if ($test$plusargs("four_bank_offset")) begin
       go_to_beat = 7;
       $display("lane-bench: engine model expects drain beat 0 in g+%0d, the four-bank offset", go_to_beat - 1);
+    end
+
+    // Expect the youngest requested block after a DRAIN_RETRY, to show that the oldest-block check fails
+    expect_youngest = $test$plusargs("expect_youngest_block");
+    if (expect_youngest) begin
+      $display("lane-bench: engine model expects the youngest block of a queue after its DRAIN_RETRY");
+    end
+
+    // Demand a longer wait after a DRAIN_RETRY, to show that the hold-off check fails
+    retry_wait = RETRY_WAIT;
+    if ($value$plusargs("retry_wait=%d", retry_wait)) begin
+      $display("lane-bench: engine model expects no drain request of a queue within %0d cycles of its DRAIN_RETRY",
+               retry_wait);
     end
 
     clear();
@@ -165,6 +199,14 @@ module niu_lane_engine_model #(
     end
     if (!drain_req_kind) begin
       drain_requests++;
+      if (retry_open[request.ring]) begin
+        retry_open[request.ring] = 0;
+        retry_gap[request.ring] = cycle - retry_cycle[request.ring];
+        if (retry_gap[request.ring] < retry_wait) begin
+          fail($sformatf("drain request for ring %0d, %0d cycles after its DRAIN_RETRY, expected at least %0d",
+                         request.ring, retry_gap[request.ring], retry_wait));
+        end
+      end
       drain_waiting.push_back(request);
       if (drain_outstanding() > DRAIN_LIMIT) begin
         fail($sformatf("%0d drain requests outstanding, limit %0d", drain_outstanding(), DRAIN_LIMIT));
@@ -192,7 +234,21 @@ module niu_lane_engine_model #(
   function automatic void check_block(int ring, logic [255:0] beat0, logic [255:0] beat1);
     logic [127:0] flits [4];
     int unsigned seq;
+    int unsigned want;
     flits = '{beat0[127:0], beat0[255:128], beat1[127:0], beat1[255:128]};
+
+    // Check the start against the oldest flit not yet drained, where the bench has given it
+    if (oldest_seq[ring] != 0) begin
+      seq = flits[0][95:64];
+      want = oldest_seq[ring] + ((expect_youngest && retry_block[ring]) ? 4 : 0);
+      if (seq != want) begin
+        fail($sformatf("ring %0d block %0d starts at seq %0d, expected seq %0d%s", ring, written[ring], seq, want,
+                       retry_block[ring] ? " after a DRAIN_RETRY" : ""));
+      end
+      oldest_seq[ring] = seq + 4;
+    end
+    retry_block[ring] = 0;
+
     for (int index = 0; index < 4; index++) begin
       seq = flits[index][95:64];
       if (flits[index][123:120] != ring[3:0]) begin
@@ -244,26 +300,44 @@ module niu_lane_engine_model #(
     commits_due.push_back(commit);
   endfunction
 
-  // Send at most one message: a DRAIN_GO when one is due, else the oldest COMMIT allowed
+  // Send at most one message: a DRAIN_RETRY or DRAIN_GO when one is due, else the oldest COMMIT allowed
   function automatic void send_message();
     event_t beat;
     int ring;
     refill_msg_valid = 0;
     refill_msg_kind = 2'($urandom);
     refill_msg_ring = 6'($urandom);
-    if (answer_drains && drain_waiting.size() > 0 && cycle >= drain_waiting[0].cycle + drain_delay
-        && (!go_sent || cycle >= last_go + GO_SPACING)) begin
+    if (answer_drains && drain_waiting.size() > 0 && cycle >= drain_waiting[0].cycle + drain_delay) begin
       ring = drain_waiting[0].ring;
-      void'(drain_waiting.pop_front());
-      refill_msg_valid = 1;
-      refill_msg_kind = MSG_GO;
-      refill_msg_ring = ring[5:0];
-      go_sent = 1;
-      last_go = cycle;
-      beat.ring = ring;
-      beat.cycle = cycle + go_to_beat;
-      beats_due.push_back(beat);
-      return;
+
+      // Retry the request when the bench has asked for it
+      if (retry_count[ring] > 0) begin
+        void'(drain_waiting.pop_front());
+        retry_count[ring]--;
+        retries_sent++;
+        retry_cycle[ring] = cycle + 1;
+        retry_open[ring] = 1;
+        retry_block[ring] = 1;
+        retry_gap[ring] = -1;
+        refill_msg_valid = 1;
+        refill_msg_kind = MSG_RETRY;
+        refill_msg_ring = ring[5:0];
+        return;
+      end
+
+      // Grant the request
+      if (!go_sent || cycle >= last_go + GO_SPACING) begin
+        void'(drain_waiting.pop_front());
+        refill_msg_valid = 1;
+        refill_msg_kind = MSG_GO;
+        refill_msg_ring = ring[5:0];
+        go_sent = 1;
+        last_go = cycle;
+        beat.ring = ring;
+        beat.cycle = cycle + go_to_beat;
+        beats_due.push_back(beat);
+        return;
+      end
     end
     for (int index = 0; index < commits_due.size(); index++) begin
       ring = commits_due[index].ring;

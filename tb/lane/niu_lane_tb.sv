@@ -9,6 +9,7 @@ module niu_lane_tb #(
   localparam int HEAD_BLOCKS = 2 * STAGING_BANKS;
   localparam int REFILL_LIMIT = 12;
   localparam int DRAIN_LIMIT = 8;
+  localparam int RETRY_PHASES = 64;
 
   // Drain, refill and reinjection reach B/4 of a flit per cycle
   localparam int RATE_BAR = 250 * STAGING_BANKS;
@@ -356,13 +357,65 @@ module niu_lane_tb #(
     give_back[queue] = 1;
   endtask
 
-  // Start a case from reset
-  task automatic begin_case(string name);
+  // Wait until the engine model holds a number of drain requests unanswered
+  task automatic wait_drain_waiting(int count, int limit);
     int waited;
-    case_name = name;
-    case_errors = 0;
-    errors = 0;
-    u_engine.errors = 0;
+    waited = 0;
+    while (u_engine.drain_outstanding() < count && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (u_engine.drain_outstanding() < count) begin
+      fail($sformatf("%0d drain requests outstanding after %0d cycles, expected %0d", u_engine.drain_outstanding(),
+                     limit, count));
+    end
+  endtask
+
+  // Wait until the engine model has sent a number of DRAIN_RETRYs
+  task automatic wait_retries(int count, int limit);
+    int waited;
+    waited = 0;
+    while (u_engine.retries_sent < count && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (u_engine.retries_sent < count) begin
+      fail($sformatf("%0d DRAIN_RETRYs sent after %0d cycles, expected %0d", u_engine.retries_sent, limit, count));
+    end
+  endtask
+
+  // Wait until a ring has a number of drained blocks
+  task automatic wait_drained(int ring, int blocks, int limit);
+    int waited;
+    waited = 0;
+    while (u_engine.written[ring] < blocks && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (u_engine.written[ring] < blocks) begin
+      fail($sformatf("ring %0d: %0d blocks drained after %0d cycles, expected %0d", ring, u_engine.written[ring], limit,
+                     blocks));
+    end
+  endtask
+
+  // Release a queue and wait until every flit of it has been delivered
+  task automatic deliver_queue(int queue, int limit);
+    int waited;
+    release_queue(queue);
+    waited = 0;
+    while (held_flits(queue) > 0 && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (held_flits(queue) > 0) begin
+      fail($sformatf("queue %0d: %0d of %0d accepted flits not delivered after %0d cycles", queue, held_flits(queue),
+                     accepted[queue], limit));
+    end
+  endtask
+
+  // Reset the lane and the engine model, and wait for the input credits
+  task automatic reset_lane();
+    int waited;
     @(negedge clk);
     rst_n = 0;
     step(8);
@@ -377,6 +430,15 @@ module niu_lane_tb #(
     if (ej_credits < INPUT_DEPTH) begin
       fail($sformatf("lane granted %0d input credits within 100 cycles of reset", ej_credits));
     end
+  endtask
+
+  // Start a case from reset
+  task automatic begin_case(string name);
+    case_name = name;
+    case_errors = 0;
+    errors = 0;
+    u_engine.errors = 0;
+    reset_lane();
     progress("from reset");
   endtask
 
@@ -560,6 +622,68 @@ module niu_lane_tb #(
     finish_case(12000);
   endtask
 
+  // Answer the two drain requests of a queue with one or two DRAIN_RETRYs, then grant every request
+  // Each round starts from reset and holds the answers 0 to 63 cycles longer than the last, so that the retry
+  // meets every phase of a 64-cycle timer in the lane. Flits sent after the retry make blocks ready at once, so
+  // only the wait keeps the lane from asking again.
+  task automatic run_retry(string name, int queue, int retries, int more_flits, int blocks);
+    int ring;
+    int gap;
+    int least_gap;
+    int most_gap;
+    int right_rounds;
+    ring = 16 * LANE + queue;
+    least_gap = 1 << 30;
+    most_gap = -1;
+    right_rounds = 0;
+    begin_case(name);
+    progress($sformatf("8 flits into queue %0d, %0d DRAIN_RETRYs, %0d more flits, %0d rounds", queue, retries,
+                       more_flits, RETRY_PHASES));
+    for (int delay = 0; delay < RETRY_PHASES; delay++) begin
+      if (delay > 0) begin
+        reset_lane();
+      end
+
+      // Hold the answers until both requests of the queue are in
+      u_engine.answer_drains = 0;
+      u_engine.retry_count[ring] = retries;
+      u_engine.oldest_seq[ring] = next_seq[queue];
+      send(queue, 8);
+      wait_sent(100);
+      wait_drain_waiting(2, 300);
+      step(delay);
+
+      // Retry, send more flits and wait for every block to drain
+      u_engine.answer_drains = 1;
+      wait_retries(retries, 100);
+      send(queue, more_flits);
+      wait_sent(100);
+      wait_drained(ring, blocks, 1000);
+
+      // Deliver every flit through refill
+      deliver_queue(queue, 3000);
+      gap = u_engine.retry_gap[ring];
+      progress($sformatf("delay %0d: request %0d cycles after the retry, %0d requests, %0d blocks drained, %0d refilled",
+                         delay, gap, u_engine.drain_requests, u_engine.written[ring], u_engine.refilled_blocks));
+      if (gap < least_gap) begin
+        least_gap = gap;
+      end
+      if (gap > most_gap) begin
+        most_gap = gap;
+      end
+      if (u_engine.drain_requests == 4 && u_engine.written[ring] == blocks && u_engine.refilled_blocks == blocks) begin
+        right_rounds++;
+      end
+    end
+
+    progress($sformatf("next request %0d to %0d cycles after the last DRAIN_RETRY", least_gap, most_gap));
+    judge("least cycles from the last DRAIN_RETRY to the next drain request of the queue", least_gap,
+          u_engine.retry_wait, AT_LEAST);
+    judge($sformatf("rounds with 4 drain requests and %0d blocks drained and refilled", blocks), right_rounds,
+          RETRY_PHASES, EXACT);
+    finish_case(3000);
+  endtask
+
   // Run every case
   initial begin
     failed_cases = 0;
@@ -573,6 +697,8 @@ module niu_lane_tb #(
     run_refill_head();
     run_refill_queues();
     run_refill_rate();
+    run_retry("drain_retry", 7, 1, 4, 3);
+    run_retry("drain_retry_both", 12, 2, 0, 2);
     $display("lane-bench: banks %0d: %0d cases passed, %0d failed, %0d cycles", STAGING_BANKS, passed_cases,
              failed_cases, cycle);
     if (failed_cases > 0) begin
