@@ -510,3 +510,98 @@ the changed plan, worked concrete cases through it.
      - Staging and rates gives the rate of one operation per cycle and the
        limit of one and a half lanes from memory while the cluster spills.
      - none, the workload measures one lane at a time (to be added)
+
+Review of the fewer-bank timing
+===============================
+
+A lane with two or three staging banks now keeps the four-bank drain and
+refill request rules. It reads a drain block in the 8 cycles after its
+DRAIN_GO and sends the beats 4 cycles later than a four-bank lane, and the
+engine paces such a lane with DRAIN_GOs 8 cycles apart and refill beats 4
+cycles apart. One reviewer who had no part in the change, given only the
+requirements and the changed plan, worked cases through it with cycle models
+of the rotation, the refill writer and the drain and refill loops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - FB1
+     - At two banks T and H hold 16 slots each and T never lends. Lane 0
+       frees a drained block 33 cycles after its fourth flit, so one queue
+       drains at 444 per 1,000 cycles, and its refill round trip is longer
+       than 4 blocks of H cover, so reinjection from memory falls below 500.
+       The lane bench, whose engine model answers at once, reads 500.
+     - high
+     - None in this revision. Staging and rates states the shortfall and
+       that meeting 500 in the NIU needs T to lend to H at fewer banks. The
+       built lane has four banks and is not affected. Listed open.
+     - ``make system-banks STAGING_BANKS=2`` (``test=workload``,
+       ``test=interleave``)
+   * - FB2
+     - The Spill engine section still gave GOs 4 cycles apart and an arrival
+       map of 19 cycles. An engine built to that text at two banks would let
+       lane 3's beat 0 meet lane 0's in the chain.
+     - medium
+     - Spill engine gives the arrival of 13 + 3(3 - n) cycles, the map of 23
+       cycles and the spacing of 8 with fewer banks, as the engine is built.
+     - ``make system-banks``
+   * - FB3
+     - Read as bank (k + t) mod B, the ownership rule puts SW and RR on one
+       bank at three banks, and the drain reader then misses g+8.
+     - medium
+     - Staging regions states the rule as bank (k + t) mod 4 when that is
+       below B, which is how the crossbar is built.
+     - ``make lane-bench STAGING_BANKS=3``
+   * - FB4
+     - Nothing in the plan stops the spill decision when SW holds 4 flits.
+       With drain, refill and reinjection busy, a burst of spills needs 9 or
+       10 entries at fewer banks.
+     - medium
+     - The decision already waits while SW has no free entry, counting an
+       entry that SW writes in its own bank in that cycle. Staging regions
+       now says so.
+     - ``make system-banks`` (``test=random``)
+   * - FB5
+     - The reason given for three banks stopping at 500 was wrong, since the
+       two beats of one block never fall on the same pair of banks.
+     - low
+     - Staging and rates gives the reason: a block puts two flits in one
+       bank, which the drain reader and refill writer own once in 4 cycles.
+       The bar of 750 stays and is missed.
+     - ``make lane-bench STAGING_BANKS=3``
+   * - FB6
+     - The lane bench's model returned refill beats 2 and 4 cycles after the
+       request, 2 cycles apart, against the spacing of 4.
+     - low
+     - The model sends the second beat as soon as the spacing for the bank
+       count allows.
+     - ``make lane-bench``
+   * - FB7
+     - Staging regions stated four-bank facts for every bank count (a block
+       covers every bank once, a refill reserve of 32 slots).
+     - low
+     - Both are stated by bank count.
+     - none, text only
+   * - FB8
+     - The plan did not say which block a DRAIN_GO moves after a
+       DRAIN_RETRY of an earlier request of the same queue, and one reading
+       breaks the order.
+     - low
+     - Drain states that a DRAIN_GO moves the oldest block of T and a
+       DRAIN_RETRY withdraws the youngest request, which is how the lane
+       counts its requests.
+     - ``make lane-bench`` (``drain_retry``, ``drain_retry_both``)
+   * - FB9
+     - Nothing checks that the lanes and the engine are built with the same
+       bank count. A two-bank lane beside a four-bank engine loses blocks.
+     - low
+     - Both read the one define ``NIU_STAGING_BANKS``, and the flow's
+       ``STAGING_BANKS`` setting applies to both partitions. No check in the
+       netlist, listed as a weakness.
+     - ``make system-banks`` self-test (lanes at two, engine at four)

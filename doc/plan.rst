@@ -1030,17 +1030,28 @@ reinjection are then limited to B/4 of a flit per cycle (750 per 1,000
 cycles with three banks, 500 with two), while spill writes also take the
 banks whose owners are idle. These are the bars restated for fewer banks.
 
-With two banks the lane meets these bars. It keeps the request rules of
-four banks, and the engine's pacing (one DRAIN_GO in 8 cycles and one refill
-beat in 4 to each lane, sections Drain and Refill) matches what its drain
-reader and refill writer can take in their own bank slots. A lane with three
-banks keeps the same request rules and pacing but reaches only the two-bank
-rate of 500. A block of four flits covers one of three banks twice, so the
-drain reader can need 8 cycles for it, and refill beats can all fall on the
-same two banks, which the refill writer then serves once in 4 cycles each.
-Reaching 750 would need the drain reader to overlap reads of several blocks
-and the refill writer to take bank slots of other requesters, so a
-three-bank lane misses the restated bar of 750.
+A lane with two banks keeps the request rules of four banks, and the
+engine's pacing (one DRAIN_GO in 8 cycles and one refill beat in 4 to each
+lane, sections Drain and Refill) matches what its drain reader and refill
+writer can take in their own bank slots. Driven by an engine that answers at
+once, as in the lane bench, it drains and reinjects from memory at 500. In
+the NIU the chains' round trips are longer than its regions cover. Lane 0
+frees a drained block 33 cycles after the decision of its fourth flit (the
+table below, with 8 cycles of reads), so the 4 blocks of its T turn over in
+36 cycles at best, 444 per 1,000 cycles. Its refill round trip grows by 2
+cycles, because the second beat follows the first by 4 cycles, and the 4
+blocks of H cannot cover it. A two-bank lane therefore misses 500 in the NIU,
+lane 0 the most, and meeting it would need T to lend to H as at four banks.
+
+A lane with three banks keeps the same request rules and pacing but reaches
+only the two-bank rate of 500. A block of four flits puts two of its flits
+in one of the three banks. The drain reader owns that bank once in 4 cycles,
+so it can need 8 cycles for a block, and the refill writer, which also owns
+each bank once in 4 cycles, can take only one block in 8 cycles when the
+blocks of several queues start in the same bank. Reaching 750 would need the
+drain reader to overlap reads of several blocks and the refill writer to take
+bank slots of other requesters, so a three-bank lane misses the restated bar
+of 750.
 
 A block of T is freed in the cycle after the drain reader reads its last
 flit, all four slots at once. With an idle engine, lane 0 frees a block 29
