@@ -494,6 +494,30 @@ lane-bench:
 	LANE_BENCH_OUT=$(BUILD_ROOT)/lane_bench LANE_BENCH_BANKS="$(or $(STAGING_BANKS),2 3 4)" \
 	  taskset -c $(SIM_CPUS) bash scripts/lane_bench.sh
 
+# Top-level bench on the whole NIU at STAGING_BANKS, or at two and three banks when it is empty
+.PHONY: system-banks system-banks-selftest
+system-banks:
+	SYSTEM_BANKS_OUT=$(BUILD_ROOT)/system_banks SYSTEM_BANKS_BANKS="$(or $(STAGING_BANKS),2 3)" \
+	  taskset -c $(SIM_CPUS) bash scripts/system_banks.sh
+
+# Two-bank lanes beside an engine left at four banks must fail
+SYSTEM_BANKS_SELFTEST_RUNS := +test=ring_full;+test=random +seed=1
+system-banks-selftest:
+	@mkdir -p $(BUILD_ROOT)/system_banks_selftest
+	@echo "system-banks on lanes at two banks with the engine at four"
+	@if SYSTEM_BANKS_OUT=$(BUILD_ROOT)/system_banks_selftest SYSTEM_BANKS_BANKS=2 SYSTEM_BANKS_ENGINE=4 \
+	     SYSTEM_BANKS_RUNS="$(SYSTEM_BANKS_SELFTEST_RUNS)" taskset -c $(SIM_CPUS) bash scripts/system_banks.sh \
+	     > $(BUILD_ROOT)/system_banks_selftest.log 2>&1; then \
+	   echo "system-banks passed an engine built for four banks beside two-bank lanes"; exit 1; \
+	 elif ! grep -q '^system-banks: FAIL 2:test=ring_full 2:test=random,seed=1 after' $(BUILD_ROOT)/system_banks_selftest.log \
+	      || ! grep -q '^  ERROR .*(wrong payload' $(BUILD_ROOT)/system_banks_selftest.log; then \
+	   tail -5 $(BUILD_ROOT)/system_banks_selftest.log; \
+	   echo "system-banks self-test did not fail on the bench runs"; exit 1; \
+	 else \
+	   grep -E '^system-banks: 2 banks|^  ERROR' $(BUILD_ROOT)/system_banks_selftest.log; \
+	   echo "system-banks failed the mismatched build, as it must"; \
+	 fi
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model BUILD_DIR=$(abspath $(BUILD_ROOT))/model

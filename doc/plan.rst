@@ -1276,6 +1276,14 @@ lanes changes the result. The run prints
 ``memory_rate_ringR_flits_per_kcycle`` for the slowest round of each ring and
 fails if one is below 1000.
 
+The same runs, with random seeds 3 and 4 added, are made on the whole NIU
+with its lanes and engine built at two or three staging banks (``make
+system-banks``), and every rate figure is then held to the bar restated for
+that count in Staging and rates. At those counts ``test=ordering`` leaves out
+the lending cases, because T never lends, ``test=axi`` keeps each spill
+episode within what its held queue can absorb, and the drain and watchdog
+limits are doubled.
+
 Lane bench
 ----------
 

@@ -16,7 +16,15 @@ module niu_tb;
   localparam int MIN_GRANT_CYCLES = 20;
   localparam int MAX_GRANT_CYCLES = 40;
   localparam int BYPASS_CYCLES = 4;
-  localparam int RATE_BAR = 1000;
+
+  // Rate bar of B staging banks, B/4 of a flit per cycle
+  int staging_banks = 4;
+  int rate_bar = 1000;
+
+  // Double the drain and watchdog limits with fewer banks, because drain and refill then run at half rate or less
+  function automatic int drain_cycles(int limit);
+    return staging_banks == 4 ? limit : 2 * limit;
+  endfunction
 
   // Clocks and resets
   real period_ns;
@@ -378,8 +386,8 @@ module niu_tb;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-    if (cycle == watchdog_limit) begin
-      u_reference.fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_limit));
+    if (cycle == drain_cycles(watchdog_limit)) begin
+      u_reference.fail($sformatf("watchdog: %s still running after %0d cycles", test_name, drain_cycles(watchdog_limit)));
       report_request = 1;
       watchdog_fired = 1;
     end
@@ -709,13 +717,15 @@ module niu_tb;
   // Wait until every accepted flit has been delivered
   task automatic wait_quiet(int limit, string what);
     int waited;
+    int longest;
     waited = 0;
-    while ((u_reference.rx_outstanding() > 0 || u_reference.tx_outstanding() > 0 || u_router.scripted_core.size() > 0) && waited < limit) begin
+    longest = drain_cycles(limit);
+    while ((u_reference.rx_outstanding() > 0 || u_reference.tx_outstanding() > 0 || u_router.scripted_core.size() > 0) && waited < longest) begin
       step(1);
       waited++;
     end
-    if (waited >= limit) begin
-      u_reference.fail($sformatf("%s: traffic did not drain within %0d cycles", what, limit));
+    if (waited >= longest) begin
+      u_reference.fail($sformatf("%s: traffic did not drain within %0d cycles", what, longest));
       report_outstanding();
       $display("BENCH FAIL");
       $finish;
@@ -1019,7 +1029,18 @@ module niu_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    if (!$value$plusargs("staging_banks=%d", staging_banks)) begin
+      staging_banks = 4;
+    end
+    if (staging_banks < 2 || staging_banks > 4) begin
+      u_reference.fail($sformatf("staging_banks %0d, expected 2, 3 or 4", staging_banks));
+      staging_banks = 4;
+    end
+    rate_bar = 250 * staging_banks;
     $display("niu_tb: test %s seed %0d core_clk %0.4f ns", test_name, seed, period_ns);
+    if (staging_banks != 4) begin
+      $display("niu_tb: %0d staging banks, rate bar %0d flits per 1000 cycles", staging_banks, rate_bar);
+    end
     void'($urandom(seed));
     initial_reset();
     case (test_name)

@@ -118,11 +118,11 @@
     $display("FIGURE eject_flits_per_kcycle %0d", eject_rate);
     $display("FIGURE reinject_flits_per_kcycle %0d", reinject_rate);
     $display("FIGURE bypass_latency_cycles %0d", worst);
-    if (eject_rate < RATE_BAR) begin
-      u_reference.fail($sformatf("ejection %0d flits per 1000 cycles, bar %0d", eject_rate, RATE_BAR));
+    if (eject_rate < rate_bar) begin
+      u_reference.fail($sformatf("ejection %0d flits per 1000 cycles, bar %0d", eject_rate, rate_bar));
     end
-    if (reinject_rate < RATE_BAR) begin
-      u_reference.fail($sformatf("reinjection of the slowest lane %0d flits per 1000 cycles, bar %0d", reinject_rate, RATE_BAR));
+    if (reinject_rate < rate_bar) begin
+      u_reference.fail($sformatf("reinjection of the slowest lane %0d flits per 1000 cycles, bar %0d", reinject_rate, rate_bar));
     end
     if (worst > BYPASS_CYCLES + 1) begin
       u_reference.fail($sformatf("bypass latency %0d cycles, bar %0d", worst, BYPASS_CYCLES + 1));
@@ -380,9 +380,15 @@
     wait_quiet(2000, "staging-only spill on every queue");
     check_status("ordering", 0);
 
-    run_lend_slow_lap();
-    run_lend_empty_head();
-    run_lend_review();
+    // Run the lending cases at four banks only, because T never lends with fewer
+    if (staging_banks == 4) begin
+      run_lend_slow_lap();
+      run_lend_empty_head();
+      run_lend_review();
+    end else begin
+      run_drain_after_direct();
+      run_drain_threshold();
+    end
   endtask
 
   // Wait for the L2 to see a number of write or read bursts of a ring
@@ -1056,9 +1062,9 @@
     bit done;
     for (int queue = 0; queue < 16; queue++) begin
 
-      // Vary the split between H and T, and allow half a flit per cycle for the change from H to T
+      // Vary the split between H and T, and allow half the rate bar for the change from H to T
       spilled = 40 + 8 * (queue % 3);
-      window_bar = (spilled - 20) * 2;
+      window_bar = (spilled - 20) * 2000 / rate_bar;
       for (int pair = 0; pair < 2; pair++) begin
         cores = '{2 * pair, 2 * pair + 1};
         for (int pick = 0; pick < 2; pick++) begin
@@ -1156,11 +1162,11 @@
     stream_off();
     $display("FIGURE interleave_eject_flits_per_kcycle %0d", eject_rate);
     $display("FIGURE interleave_reinject_flits_per_kcycle %0d", reinject_rate);
-    if (eject_rate < RATE_BAR) begin
-      u_reference.fail($sformatf("interleaved ejection %0d flits per 1000 cycles, bar %0d", eject_rate, RATE_BAR));
+    if (eject_rate < rate_bar) begin
+      u_reference.fail($sformatf("interleaved ejection %0d flits per 1000 cycles, bar %0d", eject_rate, rate_bar));
     end
-    if (reinject_rate < RATE_BAR) begin
-      u_reference.fail($sformatf("interleaved reinjection %0d flits per 1000 cycles, bar %0d", reinject_rate, RATE_BAR));
+    if (reinject_rate < rate_bar) begin
+      u_reference.fail($sformatf("interleaved reinjection %0d flits per 1000 cycles, bar %0d", reinject_rate, rate_bar));
     end
 
     // Deliver the backlog of core 0
@@ -1188,7 +1194,7 @@
     int slowest [2];
     int backlog;
     rings = '{first_ring, second_ring};
-    slowest = '{RATE_BAR * 2, RATE_BAR * 2};
+    slowest = '{rate_bar * 2, rate_bar * 2};
     passed_total = 0;
     progress($sformatf("rings %0d and %0d reinjecting from memory, %0d rounds", first_ring, second_ring, rounds));
 
@@ -1268,9 +1274,9 @@
     // Report the slowest round of each lane
     foreach (rings[pick]) begin
       $display("FIGURE memory_rate_ring%0d_flits_per_kcycle %0d", rings[pick], slowest[pick]);
-      if (slowest[pick] < RATE_BAR) begin
+      if (slowest[pick] < rate_bar) begin
         u_reference.fail($sformatf("ring %0d reinjected %0d flits per 1000 cycles from memory beside ring %0d, bar %0d",
-                                   rings[pick], slowest[pick], rings[1 - pick], RATE_BAR));
+                                   rings[pick], slowest[pick], rings[1 - pick], rate_bar));
       end
     end
     foreach (rings[pick]) begin
@@ -1310,6 +1316,7 @@
     int cores [2];
     int queues [2];
     int lengths [2];
+    int longest;
     for (int core = 0; core < 4; core++) begin
       masks[core] = 16'h0C21;
     end
@@ -1318,7 +1325,12 @@
       for (int pick = 0; pick < 2; pick++) begin
         cores[pick] = (episode + 2 * pick) % 4;
         queues[pick] = (pick == 0) ? ((episode % 3 == 0) ? 0 : 5) : ((episode % 2 == 0) ? 10 : 11);
-        lengths[pick] = (queues[pick] == 11) ? $urandom_range(50, 12) : $urandom_range(120, 12);
+
+        // Keep an episode within what its held queue absorbs, because the queue is released only after its
+        // last flit is sent. Queue 10 takes 8 flits at the core, 16 per bank in staging and 64 in its ring.
+        longest = (queues[pick] == 10) ? 72 + 16 * staging_banks : 120;
+        longest = longest < 120 ? longest : 120;
+        lengths[pick] = (queues[pick] == 11) ? $urandom_range(50, 12) : $urandom_range(longest, 12);
         core_hold(cores[pick], queues[pick], 1);
       end
       for (int index = 0; index < 120; index++) begin

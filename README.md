@@ -180,6 +180,7 @@ banks (at two and three banks it fails, a listed miss).
 | `make strip-usage` | M2, M4 and M6 use in the top's north and south strips after global route, with `strip-usage-selftest` |
 | `make whitebox` | the testbench built with its internal monitors (refill chain, lending states) and run on every bench run, the lending and review cases and the listed throughput limits, with `whitebox-selftest` |
 | `make lane-bench` | one lane driven at its partition ports with a model of the engine, at two, three and four staging banks (`STAGING_BANKS=N` for one count), each case's figure against its bar |
+| `make system-banks` | the top-level testbench on the whole NIU with its lanes and engine built at two and three staging banks (`STAGING_BANKS=N` for one count), every flit checked and each rate figure held to the bar restated for that count, with `system-banks-selftest` |
 | `make sdc-constants` | every partition pin that the top's constraints hold constant must be tied in the RTL, with `sdc-constants-selftest` |
 | `make power-sources` | the top's supply feed points where the chip's M8 grid crosses its M7 straps, into `signoff/niu_top.sources.toml` |
 | `make b0 LEVEL=L` | a B0 timing ECO round on a copy of the level's finished base database, with fill, extraction, GDS and views in `build/L_b0/` (`make b0-all` for every level, partitions first) |
