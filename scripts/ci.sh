@@ -59,10 +59,9 @@ start constants bash -c 'make sdc-constants && make sdc-constants-selftest'
 # Run the white-box bench and its self-test
 start whitebox bash -c 'make whitebox && make whitebox-selftest'
 
-# Run the lane bench on the four-bank lane
-# Lanes with two or three banks still miss the request rules and rates,
-# and make lane-bench STAGING_BANKS=2 or 3 fails, so CI runs four banks.
-start lane_bench make lane-bench STAGING_BANKS=4
+# Run the lane bench at two and four banks
+# A three-bank lane misses its rate bars, a listed miss, so CI leaves it out.
+start lane_bench make lane-bench STAGING_BANKS="2 4"
 
 wait
 

@@ -109,8 +109,9 @@ proc worst_slacks {} {
 
 # Take back a pass of clock swaps that cost hold or too much setup
 # Setup may fall as far as the setup swaps below can recover, which took
-# the top from -29.2 ps to +2.4 ps at 1000 ps (run X37).
-set eco_clock_setup_floor -50
+# the top from -29.2 ps to +2.4 ps at 1000 ps (run X37) and from -70.9 ps
+# to +0.4 ps (run X43).
+set eco_clock_setup_floor -80
 proc keep_clock_pass {swapped slacks} {
   lassign $slacks setup hold
   lassign [worst_slacks] new_setup new_hold

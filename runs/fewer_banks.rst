@@ -1,0 +1,114 @@
+Fewer staging banks: request rules and pacing
+=============================================
+
+A lane built with two or three staging banks read each drain block into the
+drain unit before it asked for it. It therefore kept one drain request per
+queue and no more than the drain unit's two block buffers, and it kept one
+refill request outstanding, because its refill writer, which owns a bank in
+only B of every 4 cycles, could take no more than three beats sent back to
+back. ``make lane-bench`` failed every case at two and three banks on
+a0d10a4 (``bench_defects.rst``).
+
+Commit c615b7b removes the read-ahead mode. A lane with fewer banks now
+keeps the four-bank request rules: both blocks are requested at 8 flits, up
+to 8 drain and 12 refill requests are outstanding, and a DRAIN_GO moves the
+oldest block of T. Its drain reader reads the block in the 8 cycles after
+the DRAIN_GO, since any 8 cycles give it each bank twice, and presents the
+beats 4 cycles later than a four-bank lane. The engine is built with the
+same bank count (``NIU_STAGING_BANKS``, which both partitions read), sends
+DRAIN_GOs to such a lane at least 8 cycles apart, reserves its chain slots 4
+cycles later, and sends it at most one refill beat in 4 cycles. With four
+banks neither partition's function changes.
+
+.. table:: ``make lane-bench``, before and after the mend
+
+   ==================================================== ========== ========== ========== ==========
+   Case and figure                                      2 banks,   2 banks,   3 banks,   3 banks,
+                                                        a0d10a4    963a46a    a0d10a4    963a46a
+   ==================================================== ========== ========== ========== ==========
+   ``drain_pair``, drain requests (expected 2)          1          2          1          2
+   ``drain_limit``, outstanding (expected 8)            2          8          2          8
+   ``drain_rate``, flits per 1000 cycles (bar 250B)     249        500        300        500
+   ``refill_head``, refills outstanding (expected 2B)   1          4          1          6
+   ``refill_queues``, outstanding (expected 4, 8, 12)   1, 1, 1    4, 8, 12   1, 1, 1    4, 8, 12
+   ``refill_rate``, flits per 1000 cycles (bar 250B)    285        500        300        500
+   ``drain_retry`` and ``drain_retry_both``             no case    pass       no case    pass
+   Cases passed                                         0 of 6     8 of 8     0 of 6     6 of 8
+   ==================================================== ========== ========== ========== ==========
+
+At four banks every case passes on both commits. The lane bench's engine
+model now paces DRAIN_GOs, refill beats and the drain beat offset by the bank
+count, and sends DRAIN_RETRY in the two new cases. ``make
+lane-bench-selftest`` shows its checks failing on a model that expects the
+four-bank beat offset at two banks (every case fails, every error a beat 4
+cycles late), on one that expects the youngest block after a retry, and on
+one that expects a longer wait after a retry.
+
+Three banks miss the bar of 750 in both rate cases. A block of four flits
+puts two of them in one of the three banks, which the drain reader and the
+refill writer own once in 4 cycles, so the engine paces a three-bank lane as
+it paces a two-bank one (Design Plan, Staging and rates).
+
+The whole NIU
+-------------
+
+``make system-banks`` (on be033e7) builds the top-level testbench with the lanes and the
+engine at two or three banks and runs its functional tests and the workload
+and interleave rates against the bars restated for that count. The
+functional tests pass at both counts. The rates do not:
+
+.. table:: ``make system-banks``, flits per 1000 cycles
+
+   ======================================================= ========== ==========
+   Figure                                                  2 banks    3 banks
+   ======================================================= ========== ==========
+   ``test=workload``, ejection with every flit spilling    422        500
+   ``test=workload``, reinjection of the slowest lane      348        499
+   ``test=interleave``, rings 2 and 43 from memory         354, 400   500, 498
+   ``test=interleave``, rings 0 and 41 from memory         350, 399   498, 499
+   Bar                                                     500        750
+   ======================================================= ========== ==========
+
+At two banks T and H hold 16 slots each and T never lends. Lane 0 frees a
+drained block 33 cycles after the decision of its fourth flit, so the 4
+blocks of T turn over in 36 cycles at best (444 per 1000 cycles by the
+Design Plan's arithmetic), and 4 blocks of H cover less than the refill round
+trip of lane 0. The lane bench, whose engine model answers at once, does not
+see this. Meeting 500 in the NIU needs T to lend to H at fewer banks.
+
+Review
+------
+
+The changed plan was reviewed by a reviewer who had no part in the change
+(design review, Review of the fewer-bank timing, FB1 to FB9). FB1 is the
+two-bank shortfall above. FB2 to FB8 were answered in the Design Plan (the
+engine's arrival map and GO spacing, the ownership rule, the spill writer's
+stall, the three-bank reason, the model's refill spacing, four-bank facts
+stated by bank count, and order across a DRAIN_RETRY). FB9, that nothing
+checks that the lanes and the engine are built with the same bank count,
+stands as a weakness, and the ``make system-banks`` self-test shows a whole
+NIU with two-bank lanes and a four-bank engine failing.
+
+The four-bank netlists
+----------------------
+
+Removing the read-ahead code changes what synthesis maps at four banks,
+although the function is the same: at 963a46a ``make synth`` gives 40,283
+cells for the lane, where D30's synthesis gave 40,223, and 20,464 for the
+engine, where D29's gave 20,627. The routed partitions stay D30 and D29.
+Sign-off's RTL check proves their final netlists equal to this RTL: for the
+lane all 680 outputs, the next state, clock and reset of all 6,401
+registers and all 844 macro inputs (SO35), and for the engine all 706
+outputs, the next states of all 5,044 registers and all 728 macro inputs
+(SO36). A rebuild at this commit gives a
+different netlist of the same function, which has not been laid out
+(signoff/pending, row partition_rebuild).
+
+Not checked
+-----------
+
+* No engine-level bench checks the engine's pacing alone. It is covered
+  only through ``make system-banks``.
+* No gate-level run, mutant or coverage check was made at two or three
+  banks, and no two- or three-bank lane was synthesized or placed again.
+* The lane bench drives lane 1 with an idle drain chain input.
