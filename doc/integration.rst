@@ -226,29 +226,33 @@ An earlier round that also sized and buffered routed its changed nets and
 What is not signed off
 ======================
 
-The spill engine of the RTL as delivered is signed off on its own in the
-base revision (run SO33) and in the B0 revision (run SB16), and so is the
-receive lane (runs SO34 and SB17). The top has not been laid out
-again on these partitions. Its last sign-off (runs SO32 and SB15) is of the
-RTL before the last mends, whose constraints held ARID bit 5 at 0, so the
-top's timing of that bit is not yet checked. The figures below are of that
-earlier top. The project's own checks through both levels leave these
-items open, and they bear on integration:
+Each level of the RTL as delivered is signed off in the base revision
+(runs SO36 for the engine, SO35 for the lane and SO37 for the top) and in
+the B0 revision (runs SB19, SB18 and SB20). The partitions' databases were
+synthesized before the last RTL change, which touches only lanes and engines
+built with fewer than four staging banks, and sign-off proves them equal to
+the delivered RTL. A rebuild from the delivered checkout maps different
+partition netlists of the same function, which have not been laid out. The
+project's own checks through both levels leave these items open, and they
+bear on integration:
 
-* Clock insertion through both levels reads at most 525.1 ps at SS and
-  344.4 ps at FF, within 600 ps, but the spread reads 129.9 ps at SS
-  against 100 ps (97.4 ps at FF), between the top's input port registers,
-  which lead for their hold, and the lanes' latest registers (flat timing
-  of run D28 with D23 and D19). The block is therefore not yet a sink with
-  the skew stated above at SS.
-* Timed flat at 1000 ps, two groups of paths miss setup at SS, by 30.7 ps
-  from the mesh ejection valid input into its entry clock gate, where the
-  input budget counts from the flat mean arrival, and by 21.8 ps from the
-  top's ejection registers into lane 3, which the top's own timing reads
-  at +14.2 ps. The lane's timing view leaves out the 5% OCV derates on the
-  lane's own cells, about 21 ps of that 36 ps gap. Flat timing has been run at
-  1000 ps only, so the base revision's period leaves 41.6 ps more on
-  both, unchecked.
+* Clock insertion through both levels reads at most 550.8 ps at SS and
+  361.9 ps at FF, within 600 ps, but the spread reads 132.6 ps at SS
+  against 100 ps (99.9 ps at FF), between the top's transmit entry
+  registers, which lead as input port registers for their hold, and the
+  engine's and lanes' latest registers (flat timing of run D32 with D30 and
+  D29). The block is therefore not yet a sink with the skew stated above
+  at SS.
+* Timed flat at 1000 ps, three groups of paths miss setup at SS: by 39.8 ps
+  from the top's ejection registers into lane 3, whose timing view leaves
+  out the 5% OCV derates on the lane's own cells, and by 29.5 ps and 23.9 ps
+  into the AXI write response skid register and a core 3 transmit entry
+  clock gate, where the input budgets count from the flat mean arrival.
+  Flat timing has been run at 1000 ps only, so the base revision's period
+  leaves 41.6 ps more on each, unchecked.
+* A lane built with two or three staging banks reaches 500 flits per 1,000
+  cycles at most, and with two banks less in the whole NIU (Accentor-NIU
+  Design Plan, Staging and rates). The delivered lane has four.
 * No release is made yet, and no ``make signoff`` of a clean checkout is
   on record.
 

@@ -86,8 +86,9 @@ engine's arrival map and GO spacing, the ownership rule, the spill writer's
 stall, the three-bank reason, the model's refill spacing, four-bank facts
 stated by bank count, and order across a DRAIN_RETRY). FB9, that nothing
 checks that the lanes and the engine are built with the same bank count,
-stands as a weakness, and the ``make system-banks`` self-test shows a whole
-NIU with two-bank lanes and a four-bank engine failing.
+stands as a weakness, and ``make system-banks-selftest`` (run on 99155f7)
+shows a whole NIU with two-bank lanes and a four-bank engine failing with
+wrong payloads.
 
 The four-bank netlists
 ----------------------

@@ -191,6 +191,33 @@ def design_name(spef):
     return None
 
 
+# Restate the top's names under the partitions' divider
+# A top whose flat names hold the partitions' divider is written with another
+# one, so the divider in those names is escaped and the top's own divider
+# becomes the partitions'.
+def restate_divider(spef, divider):
+    own = spef.settings["*DIVIDER"][0]
+    for index, name in spef.name_map.items():
+        restated = []
+        escaped = False
+        for character in name:
+            if escaped:
+                restated.append(character)
+                escaped = False
+            elif character == "\\":
+                restated.append(character)
+                escaped = True
+            elif character == divider:
+                restated.append("\\" + divider)
+            elif character == own:
+                restated.append(divider)
+            else:
+                restated.append(character)
+        spef.name_map[index] = "".join(restated)
+    spef.settings["*DIVIDER"] = [divider]
+    spef.header = [f"*DIVIDER {divider}" if line.split()[0] == "*DIVIDER" else line for line in spef.header]
+
+
 def check_headers(top, parts):
     for spef in parts:
         for key in HEADER_KEYS:
@@ -275,6 +302,10 @@ def main():
             progress(f"reading {path}")
             files[path] = read_spef(path)
         instances.append((instance, files[path]))
+    dividers = {spef.settings["*DIVIDER"][0] for spef in files.values()}
+    if len(dividers) == 1 and dividers != {top.settings["*DIVIDER"][0]}:
+        progress(f"restating the top's names under the divider {next(iter(dividers))}")
+        restate_divider(top, next(iter(dividers)))
     check_headers(top, files.values())
     divider = top.settings["*DIVIDER"][0]
     delimiter = top.settings["*DELIMITER"][0]

@@ -14,24 +14,28 @@ hardened), with 29 SRAM macros.
 
 ![The whole block routed and filled: four lanes and the engine in one row, the top in the strips and channels around them, with its M7 straps over the partitions (run D28 on the routed partitions' views)](runs/images/niu_top_6_final.png)
 
-Three faults have been mended since the last full sign-off of the whole
+Four faults have been mended since the last full sign-off of the whole
 block. A queue whose core takes no flits no longer stops the refills of the
 other queues of its lane, the engine's AR queue holds 8 reads so that two
-lanes reinject from memory at full rate, and the top's constraints time
-ARID bit 5, which they had held at 0. Each mend has a test that fails on
-the design before it (`test=ring_full`, `test=interleave`, `make
-sdc-constants`). On the RTL as committed the spill engine gives SIGNOFF
-PASS at 1041.6 ps (SO33 on D29) and in the B0 revision at 1000 ps (SB16 on
-B16, 179 threshold swaps, 0.67% of its cells), and so does the receive lane
-(SO34 on D30, and SB17 on B17, 190 swaps, 0.39%). The top has not been laid out again on these
-partitions and constraints, so it is not signed off on this RTL. Its last
-sign-off, SIGNOFF PASS in both revisions (SO32 on D28, SB15 on B15), is of
-the RTL before the mends. A lane with two or three staging banks still
-misses the request rules and rates that the Design Plan sets for it. The
+lanes reinject from memory at full rate, the top's constraints time ARID
+bit 5, which they had held at 0, and a lane built with two or three staging
+banks keeps the drain and refill request rules, with the engine pacing it by
+its bank count. Each mend has a test that fails on the design before it
+(`test=ring_full`, `test=interleave`, `make sdc-constants`, `make
+lane-bench`). The partitions stand on their routed databases D29 (engine)
+and D30 (lane), which sign-off's RTL check proves equal to the RTL as
+committed at four banks, and both give SIGNOFF PASS at 1041.6 ps (SO36,
+SO35) and in the B0 revision at 1000 ps (SB19 on B16, SB18 on B17). The top,
+laid out again on them with ARID bit 5 timed (D32), gives SIGNOFF PASS at
+1041.6 ps (SO37). A rebuild from this checkout gives partition netlists of
+the same function that have not been laid out (row partition_rebuild). A
+two-bank lane meets its rates in the lane bench but not in the whole NIU,
+and a three-bank lane reaches only the two-bank rates (row fewer_banks). The
 testbench passes with its mutant and coverage checks, with a white-box
 build that checks the refill chain and reaches every case of the lending
-review, LR1 to LR12, and a lane bench at four staging banks. The design is
-not released (see Open items).
+review, LR1 to LR12, a lane bench at two, three and four banks and a run of
+the whole NIU at two and three banks. The design is not released (see Open
+items).
 
 The top's buses have been replanned by count: the nets that must cross the
 top's strips, counted on the placed top (`make strip-count`), needed 182%
@@ -72,8 +76,10 @@ chains.
 
 RTL freeze is declared: the RTL as committed is frozen, with the outline
 below (Design Plan, RTL freeze). Later RTL changes need a reason from a
-report, a review finding or a failing test. Five have followed. Two mend
-faults that failing tests found (the refill pick and the AR queue depth),
+report, a review finding or a failing test. Six have followed. Three mend
+faults that failing tests found (the refill pick, the AR queue depth and
+the request rules of lanes with fewer staging banks, which leaves the
+four-bank function unchanged),
 and three were made for the top's global route: the transmit heads meet in a chain of merge stages,
 one beside each buffer (G10 and G11), each popped head is held in a
 register beside its buffer, with the heads merged by an OR (T27 to T30),
@@ -95,19 +101,17 @@ and the top now use.
 
 Run names refer to the table in `runs/runs.rst` and to the testbench runs
 (`test=NAME`) of the sign-off command's bench check on the RTL as
-committed. The routed partitions are those of the RTL as committed: lane
-D30 and engine D29. The top's routed figures (D28, with the views of the
-lane's D23 and the engine's D19, and its earlier runs where they are
-named) are of the RTL before the refill pick, AR queue and ARID mends.
-Figures that rest on the SRAMs' typical-only views, or at the
+committed. The routed partitions are lane D30 and engine D29, and the top
+is D32 on their views. Earlier runs named in a row are of earlier
+partitions or RTL. Figures that rest on the SRAMs' typical-only views, or at the
 top on the partitions' abstracts, are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.4 ps, engine -6.4 ps; top +1.6 ps on the earlier partitions' routed views (estimate) | L14, E14, T49 |
-| WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane +0.9 ps and +7.8 ps, engine -1.6 ps and +7.6 ps (estimates); top -12.4 ps and +4.1 ps on the earlier views (estimate) | K79, K76, K75 |
-| WNS and hold after repair on the global route | at least -50 ps, hold met | lane +0.3 ps and +10.0 ps, engine -37.1 ps and +10.1 ps (estimates); top -2.2 ps and +10.0 ps on the earlier views (estimate) | R51, R49, R45 |
-| Cells, placed, without taps | about 110,000 in all, planned sizes corrected to the placed counts (Design Plan, Levels); sign-off holds each level's logic cells to its cap | lane 44,136, engine 22,349, top 19,994, about 218,900 in all; engine 19,127 logic cells against 60,000 | L14, E14, T40, SO33 |
+| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.4 ps, engine -6.4 ps; top +0.8 ps on the partitions' routed views (estimate) | L14, E14, T50 |
+| WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane +0.9 ps and +7.8 ps, engine -1.6 ps and +7.6 ps (estimates); top -13.7 ps and +4.8 ps (estimate) | K79, K76, K80 |
+| WNS and hold after repair on the global route | at least -50 ps, hold met | lane +0.3 ps and +10.0 ps, engine -37.1 ps and +10.1 ps (estimates); top -8.9 ps and +10.0 ps (estimate) | R51, R49, R52 |
+| Cells, placed, without taps | about 110,000 in all, planned sizes corrected to the placed counts (Design Plan, Levels); sign-off holds each level's logic cells to its cap | lane 44,136, engine 22,349, top 21,013, about 219,900 in all; engine 19,127 logic cells against 60,000 | L14, E14, T50, SO33 |
 | SRAM macros | 29 | 29 (16 staging banks, 8 ejection queue halves, 1 descriptor, 4 reorder buffer) | L11, E13 |
 | Staging banks per lane | fixed at 4 by the 29 macros and the four-bank rates | 4 | Design Plan, Levels |
 | Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.8%, engine 54.2% | L11, E13 |
@@ -118,24 +122,25 @@ top on the partitions' abstracts, are estimates.
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
 | Two lanes reinjecting from memory, nothing spilling, reads in order and in any order | at least 1000 flits per 1000 cycles each | 1000 on rings 2, 43, 0 and 41 (940 and 944 on rings 2 and 43 before the AR queue held 8 reads) | `test=interleave` |
 | Refill of a queue beside a queue of the same core whose core takes nothing | every flit delivered in order | 104 of 104 in 170 cycles (4 of 104 before the refill pick passed a queue that does not fit) | `test=ring_full` |
-| One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | four banks: every case passes, drain and reinjection from memory at 1000; two banks: every case passes, both rates at 500 against 500; three banks: the request cases pass, and both rates read 500 against 750 and fail (every case failed at two and three banks before the fewer-bank mend, on a0d10a4) | `make lane-bench` on 4a65e67 |
+| One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | four and two banks: every case passes (two banks: both rates at 500 against 500); three banks: the request and retry cases pass, and both rates read 500 against 750 and fail (every case failed at two and three banks before the fewer-bank mend, on a0d10a4) | `make lane-bench` on 963a46a |
+| The whole NIU at two and three staging banks | every flit in order; rates at 250B | every functional run passes; two banks: ejection 422, slowest lane's reinjection 348, two lanes from memory 350 to 400 against 500; three banks: 497 to 500 against 750, listed open | `make system-banks` on be033e7 |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
 | One queue spilling and reinjecting from memory at once; two lanes reinjecting while the cluster spills | 1000 flits per 1000 cycles | 800; ejection 963 and the two lanes 745 and 773, listed open | `make whitebox` |
-| Mutants caught | 85% of all, 70% of control | engine 90.0% and 100% (SO33); lane 90.0% and 75.0% (SO34); top 86.7% and 80% (SO32) | SO33, SO34, SO32 |
-| Coverage of lines and branches, all benches together | at least 90% each | engine 98.7% and 97.1% (SO33); lane 99.6% and 99.3% (SO34); top 99.0% and 98.4% (SO32) | SO33, SO34, SO32 |
+| Mutants caught | 85% of all, 70% of control | engine 90.0% and 100% (SO36); lane 90.0% and 75.0% (SO35); top 86.7% and 80% (SO37) | SO36, SO35, SO37 |
+| Coverage of lines and branches, all benches together | at least 90% each | engine 98.9% and 97.6% (SO36); lane 99.6% and 99.6% (SO35); top 99.0% and 98.7% (SO37) | SO36, SO35, SO37 |
 | Clock insertion inside a partition | within the partition's share (Design Plan, Clock insertion and skew: 310 ps for the engine, 340 to 473 ps for the lanes) | mean arrival in the routed views: lane 263.3 ps, engine 241.8 ps at SS | D30, D29 |
-| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +41.8 ps and +4.5 ps (SO33, PASS); lane +40.7 ps and +4.4 ps (SO34, PASS); top, on the RTL before the mends, +41.8 ps and +1.6 ps (SO32, PASS; -4.1 ps of hold at SS on D25 before the ECO's clock step, SO29) | SO33, SO34, SO32, SO29 |
+| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +41.8 ps and +4.5 ps (SO36, PASS); lane +40.7 ps and +4.4 ps (SO35, PASS); top +42.0 ps and +1.0 ps (SO37, PASS; D31 before the ECO's clock floor failed the port skew by 3.4 ps) | SO36, SO35, SO37 |
 | B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +19.8 ps and +4.5 ps, 179 cells (0.67%), SIGNOFF PASS; lane +20.0 ps and +4.4 ps, 190 cells (0.39%), SIGNOFF PASS; top, on the RTL before the mends, +20.4 ps and +1.6 ps, 36 cells (0.15%), SIGNOFF PASS | SB16, SB17, SB15 |
-| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 296.3 ps), clock pins at most 46.5 ps; lane none (worst 309.9 ps at FF), clock pins at most 45.6 ps; top none (worst 299.1 ps; 2 pins at 346.2 ps on D24, 244 at 418.4 ps on D21), clock pins at most 36.9 ps | SO33, SO34, SO32, SO28, SO25 |
-| Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the lane's detailed route ends with no violation after fifteen passes (R51), the engine's after nine (R49), the top's after eight (R45) | SO33, SO34, SO32, R51, R49, R45 |
-| Static IR drop | at most 1.5% | engine 0.66% (VDD) and 0.81% (VSS), lane 0.50% and 0.52%; top 1.15% and 1.28% with every partition loaded (1.62% and 1.61% with the M7 straps every 9.72 um, SO29) | SO33, SO34, SO32, SO29 |
-| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four | SO33, SO34, SO32 |
+| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 296.3 ps), clock pins at most 46.5 ps; lane none (worst 309.9 ps at FF), clock pins at most 45.6 ps; top none (worst 295.9 ps), clock pins at most 34.4 ps | SO33, SO34, SO37 |
+| Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the lane's detailed route ends with no violation after fifteen passes (R51), the engine's after nine (R49), the top's after nine (R52) | SO36, SO35, SO37, R51, R49, R52 |
+| Static IR drop | at most 1.5% | engine 0.66% (VDD) and 0.81% (VSS), lane 0.50% and 0.52%; top 1.39% and 1.17% with every partition loaded | SO36, SO35, SO37 |
+| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four; the partitions' final netlists D29 and D30 are proved equal to the RTL as committed | SO36, SO35, SO37 |
 | Scan shift through every chain | every chain | engine 4 of 4 in both revisions, 1,236 flops a chain; lane 4 of 4 in both revisions, 1,578 flops a chain; 25 of 25 through the whole block of D28 and B15, 35,616 flops | `make scan-shift`, D29, B16, D30, B17, D28, B15 |
 | DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on the engine (D29, B16), the lane (D30, B17), nor on the top (D28, B15) | `make dr12` |
-| Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the south channel now passes; the first side channel's mouth reads 74.8% and fails (70.1% to 74.6% on T40 to T48); 182.4% and 121.8% on the old bus plan | `make strip-count`, T49, T36 |
-| DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | 0 with the clock tree on the routed partitions' views; 7,157 on the old bus plan | G86, G56 |
-| Top clock tree and route | balanced with the partitions, routed | trunk as designed, pins reached at 107.2 to 282.2 ps (98 to 261 ps planned), padded on an M6 estimate toward 485.6 ps; routed with no violation (R45); port registers within 42.7 ps of their mean after the ECO's clock step (SO32), 55.3 ps on D25 before it (SO29) | K64, K75, R45, SO32, SO29 |
-| Clock insertion and skew through both levels | at most 600 ps and 100 ps | 525.1 ps latest and 129.9 ps spread at SS, 344.4 ps and 97.4 ps at FF: insertion met, spread fails at SS; 537.0 ps and 155.3 ps on D25, 564.9 ps and 177.6 ps on D21, 781.6 ps and 183.6 ps on the old bus plan | `make flat-timing` on D28 with D23 and D19, D25, D21, D10 |
+| Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the first side channel's mouth reads 81.3% and the south channel 76.0%, both fail (T50); 74.8% at the mouth on T49; 182.4% and 121.8% on the old bus plan | `make strip-count`, T50, T49, T36 |
+| DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | 0 with the clock tree on the routed partitions' views; 7,157 on the old bus plan | G91, G56 |
+| Top clock tree and route | balanced with the partitions, routed | trunk as designed, padded on an M6 estimate; routed with no violation (R52); port registers within 40.7 ps of their mean after the ECO's clock step (SO37), 55.5 ps on D31 before the step was allowed to cost more setup | K80, R52, SO37 |
+| Clock insertion and skew through both levels | at most 600 ps and 100 ps | 550.8 ps latest and 132.6 ps spread at SS, 361.9 ps and 99.9 ps at FF: insertion met, spread fails at SS; 525.1 ps and 129.9 ps on D28, 564.9 ps and 177.6 ps on D21, 781.6 ps and 183.6 ps on the old bus plan | `make flat-timing` on D32 with D30 and D29, D28, D21, D10 |
 
 ## Running it
 
@@ -150,8 +155,8 @@ lock,design,bench,mutants,coverage` for every level, the lane through global pla
 with the floorplan check and its self-test, `signoff run --early` on the
 lane's placed database and on the engine's and top's synthesized netlists,
 the check of the top's case analysis against the RTL with its self-test,
-the white-box bench with its self-test, and the lane bench at four staging
-banks (at two and three banks it fails, a listed miss).
+the white-box bench with its self-test, and the lane bench at two and four
+staging banks (at three banks it misses its rate bars, a listed miss).
 `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
@@ -208,23 +213,23 @@ want it outside the checkout.
 ## Open items
 
 What is not met yet is listed in `signoff/pending`, each with its figure.
-The engine and the lane sign off on their own in both revisions on the RTL
-as committed, but the top has not been laid out again on them, so the
-whole block is not signed off on this RTL (row top_relayout). A lane with
-two or three staging banks misses the request rules and rates of the
-Design Plan, and `make lane-bench` fails at those counts (row fewer_banks).
-The figures through both levels are of the top's D28 on the earlier
-partitions D23 and D19. There the spread of clock arrivals reads 129.9 ps
-at SS against 100 ps (97.4 ps at FF, met), and setup at 1000 ps misses at
-SS by 30.7 ps on D28 and by 12.3 ps on the B0 revisions (`make
-flat-timing`). The misses lie at inputs into clock gates, which count from
-the flat mean arrival, and at lane 3's ejection inputs, which flat timing
-reads 36 ps below the top's own timing, about 21 ps of it because the
-lane's timing view leaves out the OCV derates on the lane's own cells. The
-strip count at the first side channel's mouth reads 74.8% against 70%
-(T49), although the top's global route has no overflow and its detailed
-route no violation. Two throughput limits that the review of the bus plan
-found stay open, and no release is made yet. Both partitions were built
-again in this revision from an empty build folder, with the stages that a
-flow change touched run again (`runs/refill_round.rst`), but not by one
-`make signoff` of a clean checkout.
+Every level gives SIGNOFF PASS in both revisions, but the partitions'
+routed databases D29 and D30 were synthesized before the fewer-bank mend.
+Sign-off proves them equal to the RTL as committed, yet a rebuild from this
+checkout maps different netlists of the same function, which have not been
+laid out (row partition_rebuild). A lane with two staging banks meets its
+rates in the lane bench but misses them in the whole NIU, because its head
+and tail regions of 16 slots do not cover lane 0's chain round trips, and a
+lane with three banks reaches only 500 against 750 (row fewer_banks). The
+figures through both levels are of the top's D32 on D30 and D29. There the
+spread of clock arrivals reads 132.6 ps at SS against 100 ps (99.9 ps at
+FF, met), and setup at 1000 ps misses at SS by 39.8 ps into lane 3's
+ejection inputs, whose timing view leaves out the OCV derates on the lane's
+own cells, and by up to 29.5 ps at inputs that count from the flat mean
+arrival (`make flat-timing`). The strip count reads 81.3% at the first side
+channel's mouth and 76.0% in the south channel against 70% (T50), although
+the top's global route has no overflow and its detailed route no
+violation. Two throughput limits that the review of the bus plan found stay
+open, and no release is made yet. The partitions were built in an earlier
+revision from an empty build folder (`runs/refill_round.rst`), but not by
+one `make signoff` of a clean checkout.
