@@ -12,7 +12,7 @@ The design has three levels: the top (`niu_top`), four receive lanes
 (`niu_lane`, hardened, one per core) and the spill engine (`niu_engine`,
 hardened), with 29 SRAM macros.
 
-![The whole block routed and filled: four lanes and the engine in one row, the top in the strips and channels around them, with its M7 straps over the partitions (run D28 on the routed partitions' views)](runs/images/niu_top_6_final.png)
+![The whole block routed and filled: four lanes and the engine in one row, the top in the strips and channels around them, with its M7 straps over the partitions (run D32 on the routed partitions' views)](runs/images/niu_top_6_final.png)
 
 Four faults have been mended since the last full sign-off of the whole
 block. A queue whose core takes no flits no longer stops the refills of the
@@ -27,7 +27,8 @@ and D30 (lane), which sign-off's RTL check proves equal to the RTL as
 committed at four banks, and both give SIGNOFF PASS at 1041.6 ps (SO36,
 SO35) and in the B0 revision at 1000 ps (SB19 on B16, SB18 on B17). The top,
 laid out again on them with ARID bit 5 timed (D32), gives SIGNOFF PASS at
-1041.6 ps (SO37). A rebuild from this checkout gives partition netlists of
+1041.6 ps (SO37) and in the B0 revision at 1000 ps (SB20 on B18, 69
+threshold swaps, 0.29%). A rebuild from this checkout gives partition netlists of
 the same function that have not been laid out (row partition_rebuild). A
 two-bank lane meets its rates in the lane bench but not in the whole NIU,
 and a three-bank lane reaches only the two-bank rates (row fewer_banks). The
@@ -48,12 +49,14 @@ twelfth of the lanes' pitch, with a pair over the middle of every
 lane and within 0.3 um of the engine's middle, where the drop analysis
 joins each partition's current. That took the top's static drop from
 1.62% and 1.61% (SO29 on D25) to 1.15% and 1.28% (SO31 on D27, SO32 on
-D28). The timing ECO on the routed database now also moves clock buffers
+D28), and it reads 1.39% and 1.17% on D32 (SO37). The timing ECO on the routed database now also moves clock buffers
 by threshold: the capture leaves of hold misses, and branches whose
 registers stand more than 40 ps from the mean arrival. That took hold at
 the mesh ejection ports from -4.1 ps to +1.6 ps and the port registers
 from 55.3 ps to within 42.7 ps of their mean (SO29, SO32), inside the B0
-revision's 50 ps.
+revision's 50 ps. On D32 the ECO may spend setup down to -80 ps on these
+moves, which the setup swaps then recover, and the port registers stand
+within 40.7 ps (SO37).
 
 The flow now reads the constraints after the parasitics in every stage
 after the tree, so that the port budgets count from the same register as
@@ -67,12 +70,12 @@ footprint on a copy of each level's routed base database, so no wire is
 routed again (`eco/`, `make b0`), and `make signoff` builds and signs off
 both revisions with the project's own checks. A first round that also
 sized and buffered lost its slack in the route of its neighbours (B1).
-The top's round on D28 (B15) swaps 36 thresholds (0.15% of its cells,
-against 3%) for +20.4 ps of setup at 1000 ps on its own timing, and its
-sign-off SB15, on the partitions' B0 views and runs, gives SIGNOFF PASS
-with port registers within 42.7 ps of their mean against the revision's
-50 ps. Its DR12 finds no failing endpoint and scan shift passes 25 of 25
-chains.
+The top's round on D32 (B18) swaps 69 thresholds (0.29% of its cells,
+against 3%) for +20.8 ps of setup at 1000 ps on its own timing, and its
+sign-off SB20, on the partitions' B0 views and runs, gives SIGNOFF PASS
+with port registers within 40.7 ps of their mean against the revision's
+50 ps and a static drop of 1.43% and 1.20%. Its DR12 finds no failing
+endpoint and scan shift passes 25 of 25 chains.
 
 RTL freeze is declared: the RTL as committed is frozen, with the outline
 below (Design Plan, RTL freeze). Later RTL changes need a reason from a
@@ -116,7 +119,7 @@ top on the partitions' abstracts, are estimates.
 | Staging banks per lane | fixed at 4 by the 29 macros and the four-bank rates | 4 | Design Plan, Levels |
 | Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.8%, engine 54.2% | L11, E13 |
 | Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 9.384 to 9.420 um, north strip 11.856 um, south channel 11.904 um | T40 |
-| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.2%, top 0.2%; B0: lane 0.6%, engine 0.9%, top 0.3% | D30, D29, D28, B17, B16, B15 |
+| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.2%, top 0.2%; B0: lane 0.6%, engine 0.9%, top 0.5% | D30, D29, D32, B17, B16, B18 |
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Reinjection rate from memory, slowest lane | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
@@ -130,13 +133,13 @@ top on the partitions' abstracts, are estimates.
 | Coverage of lines and branches, all benches together | at least 90% each | engine 98.9% and 97.6% (SO36); lane 99.6% and 99.6% (SO35); top 99.0% and 98.7% (SO37) | SO36, SO35, SO37 |
 | Clock insertion inside a partition | within the partition's share (Design Plan, Clock insertion and skew: 310 ps for the engine, 340 to 473 ps for the lanes) | mean arrival in the routed views: lane 263.3 ps, engine 241.8 ps at SS | D30, D29 |
 | Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +41.8 ps and +4.5 ps (SO36, PASS); lane +40.7 ps and +4.4 ps (SO35, PASS); top +42.0 ps and +1.0 ps (SO37, PASS; D31 before the ECO's clock floor failed the port skew by 3.4 ps) | SO36, SO35, SO37 |
-| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +19.8 ps and +4.5 ps, 179 cells (0.67%), SIGNOFF PASS; lane +20.0 ps and +4.4 ps, 190 cells (0.39%), SIGNOFF PASS; top, on the RTL before the mends, +20.4 ps and +1.6 ps, 36 cells (0.15%), SIGNOFF PASS | SB16, SB17, SB15 |
+| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +19.8 ps and +4.5 ps, 179 cells (0.67%), SIGNOFF PASS; lane +20.0 ps and +4.4 ps, 190 cells (0.39%), SIGNOFF PASS; top +21.1 ps and +1.0 ps, 69 cells (0.29%), port registers within 40.7 ps of their mean, SIGNOFF PASS | SB19, SB18, SB20 |
 | Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 296.3 ps), clock pins at most 46.5 ps; lane none (worst 309.9 ps at FF), clock pins at most 45.6 ps; top none (worst 295.9 ps), clock pins at most 34.4 ps | SO33, SO34, SO37 |
 | Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the lane's detailed route ends with no violation after fifteen passes (R51), the engine's after nine (R49), the top's after nine (R52) | SO36, SO35, SO37, R51, R49, R52 |
 | Static IR drop | at most 1.5% | engine 0.66% (VDD) and 0.81% (VSS), lane 0.50% and 0.52%; top 1.39% and 1.17% with every partition loaded | SO36, SO35, SO37 |
 | Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four; the partitions' final netlists D29 and D30 are proved equal to the RTL as committed | SO36, SO35, SO37 |
-| Scan shift through every chain | every chain | engine 4 of 4 in both revisions, 1,236 flops a chain; lane 4 of 4 in both revisions, 1,578 flops a chain; 25 of 25 through the whole block of D28 and B15, 35,616 flops | `make scan-shift`, D29, B16, D30, B17, D28, B15 |
-| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on the engine (D29, B16), the lane (D30, B17), nor on the top (D28, B15) | `make dr12` |
+| Scan shift through every chain | every chain | engine 4 of 4 in both revisions, 1,236 flops a chain; lane 4 of 4 in both revisions, 1,578 flops a chain; 25 of 25 through the whole block of D32 and B18, 35,779 flops | `make scan-shift`, D29, B16, D30, B17, D32, B18 |
+| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on the engine (D29, B16), the lane (D30, B17), nor on the top (D32, B18) | `make dr12` |
 | Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the first side channel's mouth reads 81.3% and the south channel 76.0%, both fail (T50); 74.8% at the mouth on T49; 182.4% and 121.8% on the old bus plan | `make strip-count`, T50, T49, T36 |
 | DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | 0 with the clock tree on the routed partitions' views; 7,157 on the old bus plan | G91, G56 |
 | Top clock tree and route | balanced with the partitions, routed | trunk as designed, padded on an M6 estimate; routed with no violation (R52); port registers within 40.7 ps of their mean after the ECO's clock step (SO37), 55.5 ps on D31 before the step was allowed to cost more setup | K80, R52, SO37 |
