@@ -101,7 +101,8 @@ Sign-off's RTL check proves their final netlists equal to this RTL: for the
 lane all 680 outputs, the next state, clock and reset of all 6,401
 registers and all 844 macro inputs (SO35), and for the engine all 706
 outputs, the next states of all 5,044 registers and all 728 macro inputs
-(SO36). A rebuild at this commit gives a
+(SO36). SO38 and SO39 repeat both on the final testbench with the same
+figures. A rebuild at this commit gives a
 different netlist of the same function, which has not been laid out
 (signoff/pending, row partition_rebuild).
 

@@ -25,7 +25,7 @@ its bank count. Each mend has a test that fails on the design before it
 lane-bench`). The partitions stand on their routed databases D29 (engine)
 and D30 (lane), which sign-off's RTL check proves equal to the RTL as
 committed at four banks, and both give SIGNOFF PASS at 1041.6 ps (SO36,
-SO35) and in the B0 revision at 1000 ps (SB19 on B16, SB18 on B17). The top,
+SO35, and again on the final testbench in SO39 and SO38) and in the B0 revision at 1000 ps (SB19 on B16, SB18 on B17). The top,
 laid out again on them with ARID bit 5 timed (D32), gives SIGNOFF PASS at
 1041.6 ps (SO37) and in the B0 revision at 1000 ps (SB20 on B18, 69
 threshold swaps, 0.29%). A rebuild from this checkout gives partition netlists of
