@@ -318,7 +318,7 @@ module niu_lane_control #(
 
   // Check the nominee against the spill writer, so no flit of its block is still pending
   assign nominee_count   = tail_count_all[nominee*6 +: 6];
-  assign nominee_claimed = {requested_all[nominee*4 +: 4], 2'b00} + {3'd0, in_drain[nominee], 2'b00};
+  assign nominee_claimed = (STAGING_BANKS == 3) ? pair.claimed_all[nominee*6 +: 6] : {requested_all[nominee*4 +: 4], 2'b00} + {3'd0, in_drain[nominee], 2'b00};
   assign nominee_half    = tail_half_all[nominee];
   assign nominee_block   = tail_add(tail_read_all[nominee*5 +: 5], nominee_claimed, nominee_half);
 
@@ -454,7 +454,7 @@ module niu_lane_control #(
   assign go_start    = msg_go && drain_accept && drain_room;
   assign start_queue = msg_queue;
   assign start_half  = tail_half_all[start_queue];
-  assign start_slot  = tail_add(tail_read_all[msg_queue*5 +: 5], {3'd0, in_drain[msg_queue], 2'b00}, start_half);
+  assign start_slot  = (STAGING_BANKS == 3) ? pair.start_slot : tail_add(tail_read_all[msg_queue*5 +: 5], {3'd0, in_drain[msg_queue], 2'b00}, start_half);
 
   assign drain_start       = go_start;
   assign drain_start_queue = start_queue;
@@ -471,8 +471,8 @@ module niu_lane_control #(
   endgenerate
 
   // Free tail space once the block is read
-  assign ev_free  = drain_read_done ? (16'd1 << drain_reading_queue) : 16'd0;
-  assign in_drain = drain_reading ? (16'd1 << drain_reading_queue) : 16'd0;
+  assign ev_free  = (STAGING_BANKS == 3) ? pair.free : drain_read_done ? (16'd1 << drain_reading_queue) : 16'd0;
+  assign in_drain = (STAGING_BANKS == 3) ? pair.in_reader : drain_reading ? (16'd1 << drain_reading_queue) : 16'd0;
 
   // Outstanding refills, in request order
   reg  [3:0] fifo_queue [0:15];
@@ -829,7 +829,8 @@ module niu_lane_control #(
       assign hold_clear[q]        = hold == 2'd0;
 
       // Drain once a full unrequested block sits behind at least one more block
-      assign tail_claimed        = {requested, 2'b00} + {3'd0, in_drain[q], 2'b00};
+      assign tail_claimed        = (STAGING_BANKS == 3) ? pair.claimed_all[q*6 +: 6] :
+                                   {requested, 2'b00} + {3'd0, in_drain[q], 2'b00};
       assign drain_candidate[q]  = hold_clear[q] && (tail_count >= 6'd8) && (tail_count >= tail_claimed + 6'd4);
       assign refill_candidate[q] = (committed != 16'd0) && head_nearly;
       assign head_fits[q]        = head_free;
@@ -840,6 +841,74 @@ module niu_lane_control #(
       assign requested_all[q*4 +: 4]     = requested;
       assign tail_half_all[q]            = tail_half;
       assign write_bank_all[q*2 +: 2]    = bank_of(tail_write, q);
+    end
+  endgenerate
+
+  // Follow the blocks in the two-block reader of three banks
+  // The reader reports its blocks in the order they were granted, so the front one frees T first. A queue
+  // can have both blocks in the reader, which then claim 8 of its flits, and its next block starts 8 slots
+  // past its read pointer. At other bank counts the names of this block are constants, and the selects
+  // above keep the one-block rules.
+  generate
+    if (STAGING_BANKS == 3) begin : pair
+      reg  [1:0]  job_valid;
+      reg  [3:0]  front_queue;
+      reg  [3:0]  back_queue;
+      wire [15:0] front_hit;
+      wire [15:0] back_hit;
+      wire [15:0] in_reader;
+      wire [15:0] both;
+      wire [15:0] free;
+      wire [95:0] claimed_all;
+      wire [5:0]  start_step;
+      wire [4:0]  start_slot;
+      wire        shift;
+      wire        to_front;
+      wire        to_back;
+
+      assign front_hit  = job_valid[0] ? (16'd1 << front_queue) : 16'd0;
+      assign back_hit   = job_valid[1] ? (16'd1 << back_queue) : 16'd0;
+      assign in_reader  = front_hit | back_hit;
+      assign both       = front_hit & back_hit;
+      assign free       = drain_read_done ? front_hit : 16'd0;
+      assign start_step = {3'd0, in_reader[msg_queue], 2'b00} + {3'd0, both[msg_queue], 2'b00};
+
+      for (q = 0; q < 16; q = q + 1) begin : claim
+        assign claimed_all[q*6 +: 6] = {requested_all[q*4 +: 4], 2'b00} + {3'd0, in_reader[q], 2'b00} +
+                                       {3'd0, both[q], 2'b00};
+      end
+
+      assign start_slot = slot_add(tail_read_all[msg_queue*5 +: 5], start_step);
+
+      // Keep the queues of the blocks in grant order
+      assign shift    = drain_read_done && job_valid[1];
+      assign to_front = go_start && (!job_valid[0] || (drain_read_done && !job_valid[1]));
+      assign to_back  = go_start && !to_front;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          job_valid <= 2'b00;
+        end else begin
+          job_valid[0] <= (job_valid[0] && !drain_read_done) || shift || to_front;
+          job_valid[1] <= (job_valid[1] && !drain_read_done) || to_back;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (to_front) begin
+          front_queue <= msg_queue;
+        end else if (shift) begin
+          front_queue <= back_queue;
+        end
+        if (to_back) begin
+          back_queue <= msg_queue;
+        end
+      end
+    end else begin : pair
+      localparam [15:0] in_reader   = 16'd0;
+      localparam [15:0] free        = 16'd0;
+      localparam [95:0] claimed_all = 96'd0;
+      localparam [4:0]  start_slot  = 5'd0;
     end
   endgenerate
 

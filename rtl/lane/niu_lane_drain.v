@@ -45,7 +45,7 @@ module niu_lane_drain #(
   wire         target;
   wire [1:0]   start_select;
 
-  assign room         = !(&used);
+  assign room         = (STAGING_BANKS == 3) ? pair.room : !(&used);
   assign target       = used[0];
   assign start_select = start ? (target ? 2'b10 : 2'b01) : 2'b00;
 
@@ -83,11 +83,11 @@ module niu_lane_drain #(
     endcase
   end
 
-  assign read_valid = |match;
-  assign read_bank  = own_bank;
-  assign read_word  = job_word[read_index*8 +: 8];
-  assign read_done  = reading && ((job_done | read_now) == 4'b1111);
-  assign accept     = !reading || read_done;
+  assign read_valid = (STAGING_BANKS == 3) ? pair.read_valid : |match;
+  assign read_bank  = (STAGING_BANKS == 3) ? pair.read_bank : own_bank;
+  assign read_word  = (STAGING_BANKS == 3) ? pair.read_word : job_word[read_index*8 +: 8];
+  assign read_done  = (STAGING_BANKS == 3) ? pair.read_done : reading && ((job_done | read_now) == 4'b1111);
+  assign accept     = (STAGING_BANKS == 3) ? pair.accept : !reading || read_done;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -130,7 +130,7 @@ module niu_lane_drain #(
   assign emit_select = start_select;
   assign emit_buffer = emit_select[1];
   assign go_bad      = go && (!start || !room || !accept);
-  assign error_event = go_bad;
+  assign error_event = (STAGING_BANKS == 3) ? pair.error_event : go_bad;
 
   // Time beat 0 for the fifth cycle after DRAIN_GO and beat 1 for the sixth, or four cycles later with fewer banks
   reg  [5+LATE:0] schedule_valid;
@@ -233,14 +233,264 @@ module niu_lane_drain #(
   wire [127:0] older;
   wire [127:0] newer;
 
-  assign beat_valid  = schedule_valid[4+LATE] || schedule_valid[5+LATE];
-  assign beat_last   = schedule_valid[5+LATE];
+  assign beat_valid  = (STAGING_BANKS == 3) ? pair.beat_valid : schedule_valid[4+LATE] || schedule_valid[5+LATE];
+  assign beat_last   = (STAGING_BANKS == 3) ? pair.beat_last : schedule_valid[5+LATE];
   assign beat_buffer = schedule_valid[5+LATE] ? schedule_buffer[5+LATE] : schedule_buffer[4+LATE];
-  assign beat_queue  = buffer_queue[beat_buffer];
+  assign beat_queue  = (STAGING_BANKS == 3) ? pair.beat_queue : buffer_queue[beat_buffer];
   assign late_low    = capture_valid && (capture_buffer == beat_buffer) && (capture_index == 2'd0);
   assign late_high   = capture_valid && (capture_buffer == beat_buffer) && (capture_index == 2'd1);
   assign older       = schedule_valid[5+LATE] ? flit[{beat_buffer, 2'd2}] : (late_low ? live : flit[{beat_buffer, 2'd0}]);
   assign newer       = schedule_valid[5+LATE] ? flit[{beat_buffer, 2'd3}] : (late_high ? live : flit[{beat_buffer, 2'd1}]);
-  assign beat_data   = {newer, older};
+  assign beat_data   = (STAGING_BANKS == 3) ? pair.beat_data : {newer, older};
+
+  // Read two blocks at once with three banks
+  // A block of three banks holds two flits of one bank, which the reader owns once in 4 cycles. The pair
+  // reader takes any pending flit of either granted block in the bank that it owns, the older block first,
+  // so that the engine can send the GOs of one queue 5 cycles apart. The one-block reader above is kept as it
+  // is and its outputs select this block by a constant, so the netlists of two and four banks do not change,
+  // and at those counts the names of this block are constants.
+  generate
+    if (STAGING_BANKS == 3) begin : pair
+      wire         accept;
+      wire         room;
+      wire         read_done;
+      wire         read_valid;
+      wire [1:0]   read_bank;
+      wire [7:0]   read_word;
+      wire         beat_valid;
+      wire         beat_last;
+      wire [3:0]   beat_queue;
+      wire [255:0] beat_data;
+      wire         error_event;
+
+      // Blocks being read, the older one in front
+      reg  [1:0]   job_valid;
+      reg  [7:0]   front_bank;
+      reg  [31:0]  front_word;
+      reg  [3:0]   front_done;
+      reg          front_buffer;
+      reg  [7:0]   back_bank;
+      reg  [31:0]  back_word;
+      reg  [3:0]   back_done;
+      reg          back_buffer;
+      wire [3:0]   front_match;
+      wire [3:0]   back_match;
+      wire         from_back;
+      wire [3:0]   match;
+      reg  [1:0]   read_index;
+      wire [3:0]   read_now;
+
+      // Read a flit of the own bank, from the front block when it has one
+      for (i = 0; i < 4; i = i + 1) begin : job_match
+        assign front_match[i] = job_valid[0] && !front_done[i] && own_exists && (front_bank[i*2 +: 2] == own_bank);
+        assign back_match[i]  = job_valid[1] && !back_done[i] && own_exists && (back_bank[i*2 +: 2] == own_bank);
+      end
+
+      assign from_back = front_match == 4'd0;
+      assign match     = from_back ? back_match : front_match;
+
+      always @(*) begin
+        casez (match)
+          4'b???1: read_index = 2'd0;
+          4'b??10: read_index = 2'd1;
+          4'b?100: read_index = 2'd2;
+          default: read_index = 2'd3;
+        endcase
+      end
+
+      assign read_now   = (match != 4'd0) ? (4'd1 << read_index) : 4'd0;
+      assign read_valid = match != 4'd0;
+      assign read_bank  = own_bank;
+      assign read_word  = from_back ? back_word[read_index*8 +: 8] : front_word[read_index*8 +: 8];
+
+      // Report the blocks in the order they were granted
+      // A back block read out before the front one waits behind it, so T frees its blocks in order.
+      wire [3:0] front_after;
+      wire [3:0] back_after;
+      wire       shift;
+      wire       to_front;
+      wire       to_back;
+
+      assign front_after = front_done | (from_back ? 4'd0 : read_now);
+      assign back_after  = back_done | (from_back ? read_now : 4'd0);
+      assign read_done   = job_valid[0] && (front_after == 4'b1111);
+      assign shift       = read_done && job_valid[1];
+      assign accept      = !job_valid[1] || read_done;
+      assign to_front    = start && (!job_valid[0] || (read_done && !job_valid[1]));
+      assign to_back     = start && !to_front;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          job_valid  <= 2'b00;
+          front_done <= 4'd0;
+          back_done  <= 4'd0;
+        end else begin
+          job_valid[0] <= (job_valid[0] && !read_done) || shift || to_front;
+          job_valid[1] <= (job_valid[1] && !read_done) || to_back;
+          front_done   <= to_front ? 4'd0 : (shift ? back_after : front_after);
+          back_done    <= to_back ? 4'd0 : back_after;
+        end
+      end
+
+      // Take a buffer for each block, counting the one whose beat 1 leaves in this cycle
+      reg  [1:0] used_buffers;
+      reg  [9:0] due_valid;
+      reg  [9:0] due_buffer;
+      reg  [3:0] queue_of [0:1];
+      wire [1:0] release_buffer;
+      wire [1:0] free;
+      wire       target;
+      wire [1:0] take;
+
+      assign release_buffer = due_valid[9] ? (due_buffer[9] ? 2'b10 : 2'b01) : 2'b00;
+      assign free           = ~used_buffers | release_buffer;
+      assign room           = free != 2'b00;
+      assign target         = !free[0];
+      assign take           = start ? (target ? 2'b10 : 2'b01) : 2'b00;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          used_buffers <= 2'd0;
+        end else begin
+          used_buffers <= (used_buffers & ~release_buffer) | take;
+        end
+      end
+
+      for (i = 0; i < 2; i = i + 1) begin : queue_tag
+        always @(posedge clk) begin
+          if (take[i]) begin
+            queue_of[i] <= start_queue;
+          end
+        end
+      end
+
+      // Load the block registers
+      wire front_clk;
+      wire back_clk;
+
+      niu_clock_gate u_front_gate (
+        .clk         (clk),
+        .enable      (to_front || shift),
+        .test_enable (scan_en),
+        .gated_clk   (front_clk)
+      );
+
+      niu_clock_gate u_back_gate (
+        .clk         (clk),
+        .enable      (to_back),
+        .test_enable (scan_en),
+        .gated_clk   (back_clk)
+      );
+
+      always @(posedge front_clk) begin
+        if (to_front) begin
+          front_bank   <= start_bank;
+          front_word   <= start_word;
+          front_buffer <= target;
+        end else begin
+          front_bank   <= back_bank;
+          front_word   <= back_word;
+          front_buffer <= back_buffer;
+        end
+      end
+
+      always @(posedge back_clk) begin
+        back_bank   <= start_bank;
+        back_word   <= start_word;
+        back_buffer <= target;
+      end
+
+      // Check each DRAIN_GO against the reader
+      assign error_event = go && (!start || !room || !accept);
+
+      // Time beat 0 for the ninth cycle after DRAIN_GO and beat 1 for the tenth
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          due_valid <= 10'd0;
+        end else begin
+          due_valid <= {due_valid[8:0], start};
+        end
+      end
+
+      always @(posedge clk) begin
+        due_buffer <= {due_buffer[8:0], target};
+      end
+
+      // Capture read data one cycle after the read
+      reg          captured;
+      reg  [1:0]   captured_index;
+      reg          captured_buffer;
+      reg  [1:0]   captured_bank;
+      wire [127:0] arriving;
+      wire [7:0]   load;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          captured <= 1'b0;
+        end else begin
+          captured <= read_valid;
+        end
+      end
+
+      always @(posedge clk) begin
+        captured_index  <= read_index;
+        captured_buffer <= from_back ? back_buffer : front_buffer;
+        captured_bank   <= own_bank;
+      end
+
+      assign arriving = bank_data[captured_bank*128 +: 128];
+      assign load = captured ? (8'd1 << {captured_buffer, captured_index}) : 8'd0;
+
+      // Hold the flits of two blocks
+      wire [127:0] held [0:7];
+
+      for (i = 0; i < 8; i = i + 1) begin : store
+        reg  [127:0] data;
+        wire         flit_clk;
+
+        niu_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (load[i]),
+          .test_enable (scan_en),
+          .gated_clk   (flit_clk)
+        );
+
+        always @(posedge flit_clk) begin
+          data <= arriving;
+        end
+
+        assign held[i] = data;
+      end
+
+      // Present the beats, taking a flit of beat 0 straight from the bank when it was read in the last cycle
+      wire         beat_from;
+      wire         late_first;
+      wire         late_second;
+      wire [127:0] first_flit;
+      wire [127:0] second_flit;
+
+      assign beat_valid  = due_valid[8] || due_valid[9];
+      assign beat_last   = due_valid[9];
+      assign beat_from   = due_valid[9] ? due_buffer[9] : due_buffer[8];
+      assign beat_queue  = queue_of[beat_from];
+      assign late_first  = captured && (captured_buffer == beat_from) && (captured_index == 2'd0);
+      assign late_second = captured && (captured_buffer == beat_from) && (captured_index == 2'd1);
+      assign first_flit  = due_valid[9] ? held[{beat_from, 2'd2}] : (late_first ? arriving : held[{beat_from, 2'd0}]);
+      assign second_flit = due_valid[9] ? held[{beat_from, 2'd3}] : (late_second ? arriving : held[{beat_from, 2'd1}]);
+      assign beat_data   = {second_flit, first_flit};
+    end else begin : pair
+      localparam         accept      = 1'b0;
+      localparam         room        = 1'b0;
+      localparam         read_done   = 1'b0;
+      localparam         read_valid  = 1'b0;
+      localparam [1:0]   read_bank   = 2'd0;
+      localparam [7:0]   read_word   = 8'd0;
+      localparam         beat_valid  = 1'b0;
+      localparam         beat_last   = 1'b0;
+      localparam [3:0]   beat_queue  = 4'd0;
+      localparam [255:0] beat_data   = 256'd0;
+      localparam         error_event = 1'b0;
+    end
+  endgenerate
 
 endmodule
