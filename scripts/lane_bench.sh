@@ -51,6 +51,10 @@ case ${LANE_BENCH_BREAK:-} in
     plusargs="+four_bank_offset"
     echo "lane-bench: self-test, the engine model expects drain beats at the four-bank offset"
     ;;
+  ring)
+    plusargs="+ring_blind_pacing"
+    echo "lane-bench: self-test, the engine model paces every DRAIN_GO and refill beat as if for one ring"
+    ;;
   youngest)
     plusargs="+expect_youngest_block"
     echo "lane-bench: self-test, the engine model expects the youngest block after a DRAIN_RETRY"
@@ -60,7 +64,7 @@ case ${LANE_BENCH_BREAK:-} in
     echo "lane-bench: self-test, the engine model expects no request within 200 cycles of a DRAIN_RETRY"
     ;;
   *)
-    fail "LANE_BENCH_BREAK ${LANE_BENCH_BREAK} is not offset, youngest or wait"
+    fail "LANE_BENCH_BREAK ${LANE_BENCH_BREAK} is not offset, ring, youngest or wait"
     ;;
 esac
 

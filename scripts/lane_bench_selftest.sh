@@ -46,6 +46,15 @@ check_errors offset '
   /^ERROR/ { if ($0 ~ /engine model: drain beat [01] of ring [0-9]+ in cycle [0-9]+, expected [0-9]+$/ \
                  && $(NF - 2) + 0 == $NF + 4) matched++; else other++ }'
 
+# Pace the DRAIN_GOs of different rings at three banks as if for one ring, so the lane finds a block still unread
+# when its beat 0 leaves and sets its error output, and the engine model sees flits of another queue in the block.
+# drain_rate misses its bar at three banks without the break, 749 against 750, and is listed for that.
+run_break ring 3 "drain_rate refill_queues"
+check_errors ring '
+  /^ERROR/ { if (!seen++ && $0 !~ /: lane error output set$/) other++
+             else if ($0 ~ /: lane error output set$/ || $0 ~ /engine model: ring [0-9]+ block [0-9]+ flit [0-9]+ belongs to queue [0-9]+$/) matched++
+             else other++ }'
+
 # Expect the youngest block after a DRAIN_RETRY, so the first block drained after it is 4 flits early
 run_break youngest 4 "drain_retry drain_retry_both"
 check_errors youngest '

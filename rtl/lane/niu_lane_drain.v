@@ -400,9 +400,6 @@ module niu_lane_drain #(
         back_buffer <= target;
       end
 
-      // Check each DRAIN_GO against the reader
-      assign error_event = go && (!start || !room || !accept);
-
       // Time beat 0 for the ninth cycle after DRAIN_GO and beat 1 for the tenth
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -478,6 +475,15 @@ module niu_lane_drain #(
       assign first_flit  = due_valid[9] ? held[{beat_from, 2'd2}] : (late_first ? arriving : held[{beat_from, 2'd0}]);
       assign second_flit = due_valid[9] ? held[{beat_from, 2'd3}] : (late_second ? arriving : held[{beat_from, 2'd1}]);
       assign beat_data   = {second_flit, first_flit};
+
+      // Check each DRAIN_GO against the reader, and each block against its beat 0
+      // A block still being read when its beat 0 leaves would send stale flits to memory. This happens only
+      // when the engine spaces the GOs of different rings more closely than the reader can take.
+      wire unread;
+
+      assign unread      = due_valid[8] && ((job_valid[0] && (front_buffer == beat_from)) ||
+                                            (job_valid[1] && (back_buffer == beat_from)));
+      assign error_event = (go && (!start || !room || !accept)) || unread;
     end else begin : pair
       localparam         accept      = 1'b0;
       localparam         room        = 1'b0;

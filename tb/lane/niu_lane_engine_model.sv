@@ -37,12 +37,20 @@ module niu_lane_engine_model #(
 
   // Pacing for the bank count
   // A DRAIN_GO sent in cycle c is in the lane's refill input register in c+1, so the expected offsets of beat 0
-  // (g+6 with four banks, g+10 with fewer) are one cycle longer here.
+  // (g+6 with four banks, g+10 with fewer) are one cycle longer here. With three banks a DRAIN_GO or a refill
+  // beat for the ring of the one before it may follow sooner, but no lane gets more than 3 of them in any
+  // 16 or 8 cycles.
   localparam bit FEWER_BANKS = STAGING_BANKS < 4;
+  localparam bit THREE_BANKS = STAGING_BANKS == 3;
   localparam int GO_SPACING = FEWER_BANKS ? 8 : 4;
-  localparam int BEAT_SPACING = FEWER_BANKS ? 4 : 2;
+  localparam int GO_SPACING_RING = THREE_BANKS ? 5 : GO_SPACING;
+  localparam int GO_WINDOW = 16;
+  localparam int BEAT_SPACING = (STAGING_BANKS == 2) ? 4 : 2;
+  localparam int BEAT_SPACING_OTHER = THREE_BANKS ? 6 : BEAT_SPACING;
+  localparam int BEAT_WINDOW = 8;
   localparam int PLAN_GO_TO_BEAT = FEWER_BANKS ? 11 : 7;
   int go_to_beat;
+  bit ring_blind;
   int retry_wait;
   bit expect_youngest;
 
@@ -65,10 +73,10 @@ module niu_lane_engine_model #(
   logic [255:0] first_beat;
   bit beat_open;
   int refill_beat;
-  int unsigned last_go;
-  int unsigned last_refill_beat;
-  bit go_sent;
-  bit refill_beat_sent;
+  int unsigned go_times [$];
+  int unsigned beat_times [$];
+  int last_go_ring;
+  int last_beat_ring;
 
   // Retries
   // retry_cycle is the cycle in which the last DRAIN_RETRY of a ring is in the lane's refill input register.
@@ -110,8 +118,10 @@ module niu_lane_engine_model #(
     commits_due.delete();
     beat_open = 0;
     refill_beat = 0;
-    go_sent = 0;
-    refill_beat_sent = 0;
+    go_times.delete();
+    beat_times.delete();
+    last_go_ring = -1;
+    last_beat_ring = -1;
     drain_requests = 0;
     refill_requests = 0;
     drained_blocks = 0;
@@ -140,13 +150,26 @@ module niu_lane_engine_model #(
   initial begin
     errors = 0;
     go_to_beat = PLAN_GO_TO_BEAT;
-    $display("lane-bench: engine model at %0d banks: DRAIN_GOs %0d cycles apart, refill beats %0d apart, drain beat 0 in g+%0d",
-             STAGING_BANKS, GO_SPACING, BEAT_SPACING, PLAN_GO_TO_BEAT - 1);
+    if (THREE_BANKS) begin
+      $display("lane-bench: engine model at %0d banks: DRAIN_GOs %0d cycles apart, %0d for one ring, at most 3 in %0d, refill beats %0d apart, %0d for one ring, at most 3 in %0d, drain beat 0 in g+%0d",
+               STAGING_BANKS, GO_SPACING, GO_SPACING_RING, GO_WINDOW, BEAT_SPACING_OTHER, BEAT_SPACING, BEAT_WINDOW,
+               PLAN_GO_TO_BEAT - 1);
+    end else begin
+      $display("lane-bench: engine model at %0d banks: DRAIN_GOs %0d cycles apart, refill beats %0d apart, drain beat 0 in g+%0d",
+               STAGING_BANKS, GO_SPACING, BEAT_SPACING, PLAN_GO_TO_BEAT - 1);
+    end
 
     // Expect the four-bank offset whatever the bank count, to show that the beat check fails
     if ($test$plusargs("four_bank_offset")) begin
       go_to_beat = 7;
       $display("lane-bench: engine model expects drain beat 0 in g+%0d, the four-bank offset", go_to_beat - 1);
+    end
+
+    // Pace every DRAIN_GO and refill beat of three banks as if it were for the ring before it, to show that the lane
+    // fails when the engine ignores the ring
+    ring_blind = $test$plusargs("ring_blind_pacing");
+    if (ring_blind) begin
+      $display("lane-bench: engine model paces every DRAIN_GO and refill beat by the spacing for one ring");
     end
 
     // Expect the youngest requested block after a DRAIN_RETRY, to show that the oldest-block check fails
@@ -300,6 +323,28 @@ module niu_lane_engine_model #(
     commits_due.push_back(commit);
   endfunction
 
+  // Check the spacing of a DRAIN_GO or refill beat against the ones sent before it
+  function automatic bit paced(int unsigned times [$], int ring, int last_ring, int spacing_ring, int spacing,
+                               int window);
+    int gap;
+    if (times.size() == 0) begin
+      return 1;
+    end
+    gap = (ring == last_ring || ring_blind) ? spacing_ring : spacing;
+    if (cycle < times[$] + gap) begin
+      return 0;
+    end
+    return !THREE_BANKS || times.size() < 3 || cycle >= times[times.size() - 3] + window;
+  endfunction
+
+  function automatic void note_sent(ref int unsigned times [$], int ring, ref int last_ring);
+    times.push_back(cycle);
+    if (times.size() > 3) begin
+      void'(times.pop_front());
+    end
+    last_ring = ring;
+  endfunction
+
   // Send at most one message: a DRAIN_RETRY or DRAIN_GO when one is due, else the oldest COMMIT allowed
   function automatic void send_message();
     event_t beat;
@@ -326,13 +371,12 @@ module niu_lane_engine_model #(
       end
 
       // Grant the request
-      if (!go_sent || cycle >= last_go + GO_SPACING) begin
+      if (paced(go_times, ring, last_go_ring, GO_SPACING_RING, GO_SPACING, GO_WINDOW)) begin
         void'(drain_waiting.pop_front());
         refill_msg_valid = 1;
         refill_msg_kind = MSG_GO;
         refill_msg_ring = ring[5:0];
-        go_sent = 1;
-        last_go = cycle;
+        note_sent(go_times, ring, last_go_ring);
         beat.ring = ring;
         beat.cycle = cycle + go_to_beat;
         beats_due.push_back(beat);
@@ -352,7 +396,7 @@ module niu_lane_engine_model #(
     end
   endfunction
 
-  // Send the next refill beat, the oldest request first, BEAT_SPACING cycles apart at the least
+  // Send the next refill beat, the oldest request first, as the pacing allows
   function automatic void send_refill_beat();
     event_t request;
     int ring;
@@ -366,14 +410,13 @@ module niu_lane_engine_model #(
     request = refill_waiting[0];
     ring = request.ring;
     due = request.cycle + refill_delay + (refill_beat == 1 ? BEAT_SPACING : 0);
-    if (cycle < due || (refill_beat_sent && cycle < last_refill_beat + BEAT_SPACING)) begin
+    if (cycle < due || !paced(beat_times, ring, last_beat_ring, BEAT_SPACING, BEAT_SPACING_OTHER, BEAT_WINDOW)) begin
       return;
     end
     refill_beat_valid = 1;
     refill_beat_ring = ring[5:0];
     refill_beat_data = ring_data[ring][refill_beat];
-    refill_beat_sent = 1;
-    last_refill_beat = cycle;
+    note_sent(beat_times, ring, last_beat_ring);
     if (refill_beat == 0) begin
       refill_beat = 1;
     end else begin

@@ -481,6 +481,10 @@ module niu_lane_tb #(
       passed_cases++;
       $display("lane-bench: banks %0d %s: pass", STAGING_BANKS, case_name);
     end
+
+    // Hold the lane in reset until the next case, so that an error output left set is not counted there
+    @(negedge clk);
+    rst_n = 0;
   endtask
 
   // Both blocks of a queue are requested at exactly 8 flits, with no answer from the engine
