@@ -215,7 +215,7 @@ module niu_engine_drain #(
   end
 
   // Keep room in the AW queue for every address still waiting for its beats
-  assign lane_quiet = (lane_wait[go_lane] == {GAP_WIDTH{1'b0}});
+  assign lane_quiet = (STAGING_BANKS == 3) ? pace.open : (lane_wait[go_lane] == {GAP_WIDTH{1'b0}});
   assign w_room     = (w_count <= W_ENTRIES - 2);
   assign aw_room    = ({1'b0, aw_count} + {1'b0, tags_used} < AW_DEPTH);
   assign go_ready   = lane_quiet & slots_free & w_room & aw_room & ~&tag_busy;
@@ -462,5 +462,58 @@ module niu_engine_drain #(
   assign axi_wvalid = out_valid;
   assign axi_wdata  = out_data;
   assign axi_wlast  = out_last;
+
+  // Pace the GOs to a three-bank lane by ring
+  // Consecutive blocks of one queue lie in consecutive slots, which the lane's reader takes at 3 flits in
+  // 4 cycles. A GO for the ring of the lane's last GO may therefore follow it after 5 cycles, but never after
+  // three gaps of 5 in a row, so that a lane gets at most 3 GOs in any 16 cycles. A GO for another ring waits
+  // the 8 cycles of the one-block spacing. lane_wait reads 8 - k in the k-th cycle after a GO, down to 0. At
+  // other bank counts the name of this block is a constant and the spacing stays as it is.
+  generate
+    if (STAGING_BANKS == 3) begin : pace
+      genvar     paced;
+      wire [15:0] last_queue;
+      wire [7:0]  quick;
+      wire [2:0]  wait_left;
+      wire        same_ring;
+      wire        quick_gap;
+      wire        quick_run;
+      wire        open;
+
+      assign wait_left = lane_wait[go_lane];
+      assign same_ring = last_queue[go_lane*4 +: 4] == answer_head[37:34];
+      assign quick_gap = wait_left == 3'd3;
+      assign quick_run = quick[go_lane*2 +: 2] == 2'd2;
+      assign open      = (wait_left == 3'd0) || (same_ring && (wait_left <= 3'd3) && !(quick_gap && quick_run));
+
+      // Count the gaps of exactly 5 cycles that end at each lane's last GO
+      for (paced = 0; paced < 4; paced = paced + 1) begin : lane_pace
+        reg  [3:0] ring_queue;
+        reg  [1:0] run;
+        wire       this_go;
+
+        assign this_go = send_go && (go_lane == paced);
+
+        always @(posedge clk) begin
+          if (!rst_n) begin
+            run <= 2'd0;
+          end else if (this_go) begin
+            run <= !quick_gap ? 2'd0 : (quick_run ? 2'd2 : run + 2'd1);
+          end
+        end
+
+        always @(posedge clk) begin
+          if (this_go) begin
+            ring_queue <= answer_head[37:34];
+          end
+        end
+
+        assign last_queue[paced*4 +: 4] = ring_queue;
+        assign quick[paced*2 +: 2]      = run;
+      end
+    end else begin : pace
+      localparam open = 1'b0;
+    end
+  endgenerate
 
 endmodule

@@ -223,11 +223,12 @@ module niu_engine_refill #(
 
   // Keep a lane with fewer banks closed for two cycles after each of its beats is read
   // Its refill writer owns a bank in only B of every 4 cycles and holds two beats. A pick waits a cycle
-  // in the offer register at the least, so reads of one lane's beats are then 4 cycles apart.
+  // in the offer register at the least, so reads of one lane's beats are then 4 cycles apart. A lane of
+  // three banks is paced by ring instead, as below.
   genvar spaced;
 
   generate
-    if (STAGING_BANKS < 4) begin : spacing
+    if (STAGING_BANKS == 2) begin : spacing
       reg [1:0] lane_wait [0:3];
       integer   waiting;
 
@@ -249,6 +250,41 @@ module niu_engine_refill #(
 
       for (spaced = 0; spaced < 4; spaced = spaced + 1) begin : open
         assign lane_open[spaced] = (lane_wait[spaced] == 2'd0);
+      end
+    end else if (STAGING_BANKS == 3) begin : ring_spacing
+      // Open a three-bank lane by the ring of its next beat
+      // The flits of consecutive beats of one ring lie in consecutive slots, which the lane's writer takes at
+      // 3 flits in 4 cycles, so those beats may be read 2 cycles apart. A beat of another ring waits 6 cycles
+      // after the lane's last beat, by which time the writer holds nothing, and no lane gets more than 3 beats
+      // in any 8 cycles. A pick is read a cycle later at the earliest, so the pick looks at the grants of the
+      // last 6 cycles: none in the last 4 for another ring, and at most 2 in all.
+      for (spaced = 0; spaced < 4; spaced = spaced + 1) begin : lane_pace
+        reg  [5:0] granted;
+        reg  [3:0] last_queue;
+        wire       grant_here;
+        wire [3:0] next_queue;
+        wire [2:0] recent;
+
+        assign grant_here = refill_read_grant & (offer_lane == spaced);
+        assign next_queue = slot_queue[(spaced * 16 + deliver_pointer[spaced]) * 4 +: 4];
+        assign recent     = {2'd0, granted[0]} + {2'd0, granted[1]} + {2'd0, granted[2]} +
+                            {2'd0, granted[3]} + {2'd0, granted[4]} + {2'd0, granted[5]};
+
+        always @(posedge clk) begin
+          if (!rst_n) begin
+            granted <= 6'd0;
+          end else begin
+            granted <= {granted[4:0], grant_here};
+          end
+        end
+
+        always @(posedge clk) begin
+          if (grant_here) begin
+            last_queue <= offer_ring[3:0];
+          end
+        end
+
+        assign lane_open[spaced] = (recent <= 3'd2) && ((next_queue == last_queue) || (granted[3:0] == 4'd0));
       end
     end else begin : every_other
       assign lane_open = 4'b1111;
