@@ -250,9 +250,11 @@ bear on integration:
   clock gate, where the input budgets count from the flat mean arrival.
   Flat timing has been run at 1000 ps only, so the base revision's period
   leaves 41.6 ps more on each, unchecked.
-* A lane built with two or three staging banks reaches 500 flits per 1,000
-  cycles at most, and with two banks less in the whole NIU (Accentor-NIU
-  Design Plan, Staging and rates). The delivered lane has four.
+* A lane built with two staging banks reaches 500 flits per 1,000 cycles at
+  most, and less in the whole NIU. A lane built with three drains and
+  refills the blocks of one queue at 750 and those of different queues at
+  500, and reads 497 to 654 in the whole NIU (Accentor-NIU Design Plan,
+  Staging and rates). The delivered lane has four.
 * No release is made yet, and no ``make signoff`` of a clean checkout is
   on record.
 

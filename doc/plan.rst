@@ -262,7 +262,9 @@ The requesters use their banks as follows:
   When two of its flits want the same bank, it writes the one of the block
   that lands next.
 * RR reads sequential slots, which the rotation serves at one per cycle once
-  the stream is aligned.
+  the stream is aligned. With three banks RR, like DR and RW, visits the
+  banks in ascending order with one idle cycle in 4, so it reads the slots
+  of one queue at 3 flits in 4 cycles.
 
 A reader that wants a slot still pending in SW waits for the write. A slot of
 T counts as written once no SW entry holds it. There is no written flag for
@@ -305,6 +307,24 @@ beat 1 in g+11, and the engine, built with the same ``STAGING_BANKS``, sends
 its DRAIN_GOs at least 8 cycles apart and reserves its chain slots 4 cycles
 later. The lane still needs only two block buffers.
 
+A lane with three banks keeps this offset but reads two blocks at once. In
+each cycle its reader takes a pending flit of either granted block in the
+bank that it owns, from the older block when that one has a flit there. It
+reports the blocks in grant order, so T frees them in order, and a queue
+with both blocks in the reader has 8 of its flits claimed and its next block
+starting 8 slots past its read pointer. The engine paces such a lane by
+ring:
+
+* A DRAIN_GO for the ring of the lane's previous DRAIN_GO may follow it
+  after 5 cycles.
+* A DRAIN_GO for another ring waits 8 cycles.
+* No lane gets more than 3 DRAIN_GOs in any 16 cycles, so three gaps of 5
+  cycles never come in a row.
+
+Staging and rates shows that every block is then read in cycles g+1 to g+8
+and that two block buffers still suffice. A block that is still being read
+when its beat 0 leaves sets the lane's error output.
+
 A DRAIN_GO always moves the oldest block of T, and a DRAIN_RETRY withdraws
 the youngest request of its queue, so a queue whose first request is retried
 and whose second gets DRAIN_GO still sends its blocks in order. After a
@@ -337,8 +357,17 @@ beat to any lane in any two consecutive cycles, because the lane stores a
 beat as two flits at one flit per cycle. With fewer than four banks the
 refill writer owns each bank once in 4 cycles, and the two flits of a beat
 lie in two different banks, so the engine sends at most one beat to such a
-lane in any 4 consecutive cycles. A beat is sent only into space that the
-lane reserved, so the refill bus never stalls.
+lane in any 4 consecutive cycles. A lane with three banks keeps its writer,
+and the engine paces its beats by ring instead:
+
+* A beat of the ring of the lane's previous beat may follow it after 2
+  cycles.
+* A beat of another ring waits 6 cycles.
+* No lane gets more than 3 beats in any 8 cycles.
+
+Staging and rates shows that the writer's 4 entries then always have room.
+A beat is sent only into space that the lane reserved, so the refill bus
+never stalls.
 
 The refill bus is a registered chain through the lanes, the reverse of the
 drain chain: the engine's refill output register feeds ``u_lane3``, which
@@ -428,7 +457,8 @@ With fewer than four banks the lane's own part is 10 cycles, so beat 0 arrives
 lane 0, and the map holds 23 cycles. A GO is issued only when both arrival
 cycles are free, the write data buffer can take the block with every granted
 beat still in flight, and the last GO to that lane was at least 4 cycles
-earlier, or 8 with fewer than four banks. The granted address waits in a tag table
+earlier, or 8 with fewer than four banks, or as the ring rules of the
+section Drain allow with three. The granted address waits in a tag table
 until beat 0 arrives, and AW and W then leave in arrival order. Blocks of
 different lanes can arrive out of grant order, and AXI4 needs W in AW order,
 so the address is not issued at the grant. No burst interleaves. A write
@@ -1043,15 +1073,70 @@ cycles, because the second beat follows the first by 4 cycles, and the 4
 blocks of H cannot cover it. A two-bank lane therefore misses 500 in the NIU,
 lane 0 the most, and meeting it would need T to lend to H as at four banks.
 
-A lane with three banks keeps the same request rules and pacing but reaches
-only the two-bank rate of 500. A block of four flits puts two of its flits
-in one of the three banks. The drain reader owns that bank once in 4 cycles,
-so it can need 8 cycles for a block, and the refill writer, which also owns
-each bank once in 4 cycles, can take only one block in 8 cycles when the
-blocks of several queues start in the same bank. Reaching 750 would need the
-drain reader to overlap reads of several blocks and the refill writer to take
-bank slots of other requesters, so a three-bank lane misses the restated bar
-of 750.
+A lane with three banks keeps the request rules of four banks, and its T
+and H hold 24 slots each. A block of four flits puts two of its flits in one
+of the three banks, which DR and RW each own once in 4 cycles, so a single
+block can take 8 cycles to read or write, and blocks of several queues that
+start in one bank go no faster than one in 8 cycles. Blocks of one queue go
+faster. Consecutive DRAIN_GOs of one ring move consecutive slots of T,
+because a DRAIN_GO moves the oldest block of its queue and no flit is read
+from T directly while a block of the queue is in memory. Consecutive refill
+beats of one ring fill consecutive slots of H in the same way. The slots of
+one queue run through the banks in ascending order, as DR, RW and RR visit
+them, so 3 blocks of one queue hold exactly 4 flits of each bank. The
+engine sees the ring of every DRAIN_GO and beat and paces by it (sections
+Drain and Refill). The bounds below count the flits of each bank.
+
+The drain reader visits each bank once in every 4 cycles and takes the flits
+of one bank in grant order, one a visit, so the k-th flit of a bank is read
+within 4k cycles of the DRAIN_GO from which that bank has had flits waiting.
+m consecutive blocks of one ring hold 4m consecutive slots, at most
+⌈4m/3⌉ of them in one bank, and the pacing puts the m-th DRAIN_GO at least
+16⌊(m - 1)/3⌋ + 5((m - 1) mod 3) cycles after the first. 4⌈4m/3⌉ never
+exceeds that span by more than 8, so every block is read by the 8th cycle
+after its own DRAIN_GO. The 4th, 7th and 10th blocks of a run at gaps of 5,
+5 and 6 cycles meet the bound exactly. A DRAIN_GO for another ring comes 8
+cycles after the last one, when the reader is empty. The DRAIN_GO two before
+any DRAIN_GO is at least 10 cycles earlier, so at most two blocks are ever
+in the reader, and a new block takes the buffer whose beat 1 leaves in the
+cycle of its DRAIN_GO.
+
+The refill writer also visits each bank once in every 4 cycles and writes
+whenever it holds a flit of the bank that it owns. m consecutive beats of one
+ring hold 2m consecutive slots, at most ⌈2m/3⌉ of them in one bank, and the
+pacing puts the m-th beat at least 8⌊(m - 1)/3⌋ + 2((m - 1) mod 3) cycles
+after the first. Each beat is therefore written within 6 cycles of its
+arrival. The flits of k beats take at most 4⌈2k/3⌉ cycles, never more than
+the least span of k + 2 beats, so when a beat arrives every beat before the
+previous one is written. The writer holds at most one other beat then, and
+its 4 entries suffice. A beat of another ring comes 6 cycles after the last
+one, when the writer is empty.
+
+Driven by an engine that answers at once, as in the lane bench, a
+three-bank lane reinjects from memory at 750 and drains one queue at
+exactly 3 blocks in every 16 cycles, which is 750 per 1,000 cycles (make
+lane-bench on 2253342). The bench's span of 3,000 cycles is not a whole
+number of 16-cycle periods and holds 562 of these blocks, so drain_rate
+reads 749 and misses its bar by one. Neither rate can go higher, because the
+engine cannot see what the other requesters of the lane do, and with all four
+busy each one has exactly its own 3 bank slots in 4 cycles. Blocks of
+different rings stay at one in 8 cycles, 500 per 1,000.
+
+In the whole NIU the three-bank lanes stay below 750 (make system-banks on
+2253342), because the chains' round trips are longer than T and H of 24
+slots cover. With every flit spilling into lane 0, ejection reads 582 and
+the slowest lane's reinjection 563 (``test=workload``), and two lanes
+reinjecting from memory read 564 to 654 (``test=interleave``). Lane 0 frees
+a drained block at least 33 cycles after the decision of its fourth flit
+(the table below, with 8 cycles of reads), and at 3 spilled flits in 4
+cycles T would have to hold the block's 4 flits and about 25 decided after
+its fourth, more than its 24 slots. The reinjection sequencer comes back to
+a block's first slot of H 28 cycles after the pick that freed it (21 picks
+at 3 in 4 cycles), so the refill round trip would have to be at most 27
+cycles, and lane 0's is 35 + L (the refill table below). Interleaved
+ejection reads 497 and interleaved reinjection 500, because the four queues
+of that run alternate and their blocks are paced as blocks of different
+rings. Meeting 750 in the NIU would need T to lend to H, as at four banks.
 
 A block of T is freed in the cycle after the drain reader reads its last
 flit, all four slots at once. With an idle engine, lane 0 frees a block 29
@@ -1319,8 +1404,9 @@ drain beats follow their DRAIN_GO by the fixed offset of the section Drain
 for that bank count, that refill requests ask only for committed blocks,
 that no more than 8 drain and 12 refill requests are outstanding, and that
 every drained block holds four consecutive flits of its queue. The bench
-checks every flit at the core port against its queue's arrival order and
-ends each case with every flit delivered.
+checks every flit at the core port against its queue's arrival order,
+fails a case in which the lane's error output is set, and ends each case
+with every flit delivered and the lane held in reset until the next one.
 
 In the retry cases the model holds its answers until both drain requests of
 the queue have reached it, answers the first with DRAIN_RETRY, and grants
@@ -1393,6 +1479,13 @@ cases fail and every error is the one that the broken rule causes.
      - 2
      - drain beats at the four-bank offset, so every beat is 4 cycles late
      - every case
+   * - ``ring``
+     - 3
+     - every DRAIN_GO and refill beat at the spacing for one ring, so a block
+       of another ring is still being read when its beat 0 leaves and the
+       lane sets its error output
+     - ``refill_queues``, and ``drain_rate``, which misses its bar at three
+       banks without the break
    * - ``youngest``
      - 4
      - the youngest requested block after a DRAIN_RETRY, so the first block

@@ -60,7 +60,7 @@ start constants bash -c 'make sdc-constants && make sdc-constants-selftest'
 start whitebox bash -c 'make whitebox && make whitebox-selftest'
 
 # Run the lane bench at two and four banks
-# A three-bank lane misses its rate bars, a listed miss, so CI leaves it out.
+# A three-bank lane reads 749 against 750 in drain_rate, a listed miss, so CI leaves it out.
 start lane_bench make lane-bench STAGING_BANKS="2 4"
 
 wait
