@@ -1095,7 +1095,7 @@ m consecutive blocks of one ring hold 4m consecutive slots, at most
 16⌊(m - 1)/3⌋ + 5((m - 1) mod 3) cycles after the first. 4⌈4m/3⌉ never
 exceeds that span by more than 8, so every block is read by the 8th cycle
 after its own DRAIN_GO. The 4th, 7th and 10th blocks of a run at gaps of 5,
-5 and 6 cycles meet the bound exactly. A DRAIN_GO for another ring comes 8
+5 and 6 cycles can need all 8. A DRAIN_GO for another ring comes 8
 cycles after the last one, when the reader is empty. The DRAIN_GO two before
 any DRAIN_GO is at least 10 cycles earlier, so at most two blocks are ever
 in the reader, and a new block takes the buffer whose beat 1 leaves in the
