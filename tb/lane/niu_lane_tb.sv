@@ -14,6 +14,11 @@ module niu_lane_tb #(
   // Drain, refill and reinjection reach B/4 of a flit per cycle
   localparam int RATE_BAR = 250 * STAGING_BANKS;
 
+  // Rate span in cycles
+  // The span is a whole number of the engine's pacing periods at every bank
+  // count (4, 8 and 16 cycles), so a lane at exactly its bar reads the bar.
+  localparam int MEASURE_CYCLES = 3200;
+
   // Kinds of figure
   localparam bit EXACT = 0;
   localparam bit AT_LEAST = 1;
@@ -523,16 +528,16 @@ module niu_lane_tb #(
     int rate;
     begin_case("drain_rate");
 
-    // Stream into queue 2, then measure three spans of 1000 cycles
+    // Stream into queue 2, then measure over MEASURE_CYCLES
     stream_queue = 2;
     step(1000);
     start_blocks = u_engine.drained_blocks;
     start_accepted = accepted_total;
-    progress("measuring over 3000 cycles");
-    step(3000);
+    progress($sformatf("measuring over %0d cycles", MEASURE_CYCLES));
+    step(MEASURE_CYCLES);
     stream_queue = -1;
-    rate = 4 * (u_engine.drained_blocks - start_blocks) / 3;
-    progress($sformatf("spilled %0d flits per 1000 cycles", (accepted_total - start_accepted) / 3));
+    rate = 4000 * (u_engine.drained_blocks - start_blocks) / MEASURE_CYCLES;
+    progress($sformatf("spilled %0d flits per 1000 cycles", 1000 * (accepted_total - start_accepted) / MEASURE_CYCLES));
     judge("drain flits per 1000 cycles", rate, RATE_BAR, AT_LEAST);
     finish_case(20000);
   endtask
@@ -611,13 +616,13 @@ module niu_lane_tb #(
     step(500);
     progress($sformatf("backlog built, %0d blocks in memory", u_engine.committed_free(16 * LANE + queue)));
 
-    // Give the queue every credit, then measure three spans of 1000 cycles
+    // Give the queue every credit, then measure over MEASURE_CYCLES
     release_queue(queue);
     step(1000);
     start_delivered = delivered[queue];
-    progress("measuring over 3000 cycles");
-    step(3000);
-    rate = (delivered[queue] - start_delivered) / 3;
+    progress($sformatf("measuring over %0d cycles", MEASURE_CYCLES));
+    step(MEASURE_CYCLES);
+    rate = 1000 * (delivered[queue] - start_delivered) / MEASURE_CYCLES;
     backlog = held_flits(queue);
     if (backlog < 64) begin
       fail($sformatf("backlog ran down to %0d flits during the measurement", backlog));
