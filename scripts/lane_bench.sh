@@ -52,8 +52,12 @@ case ${LANE_BENCH_BREAK:-} in
     echo "lane-bench: self-test, the engine model expects drain beats at the four-bank offset"
     ;;
   ring)
-    plusargs="+ring_blind_pacing"
-    echo "lane-bench: self-test, the engine model paces every DRAIN_GO and refill beat as if for one ring"
+    plusargs="+ring_blind_go"
+    echo "lane-bench: self-test, the engine model paces every DRAIN_GO as if for one ring"
+    ;;
+  refill_ring)
+    plusargs="+ring_blind_beat"
+    echo "lane-bench: self-test, the engine model paces every refill beat as if for one ring"
     ;;
   youngest)
     plusargs="+expect_youngest_block"
@@ -64,7 +68,7 @@ case ${LANE_BENCH_BREAK:-} in
     echo "lane-bench: self-test, the engine model expects no request within 200 cycles of a DRAIN_RETRY"
     ;;
   *)
-    fail "LANE_BENCH_BREAK ${LANE_BENCH_BREAK} is not offset, ring, youngest or wait"
+    fail "LANE_BENCH_BREAK ${LANE_BENCH_BREAK} is not offset, ring, refill_ring, youngest or wait"
     ;;
 esac
 

@@ -38,7 +38,7 @@ check_errors() {
   awk '/^ERROR/ { print "  " $0; if (++shown == 2) exit }' "$log"
 }
 
-all_cases="drain_pair drain_limit drain_rate refill_head refill_queues refill_rate drain_retry drain_retry_both"
+all_cases="drain_pair drain_limit drain_rate drain_rings refill_head refill_queues refill_rate refill_rings drain_retry drain_retry_both"
 
 # Expect the four-bank drain offset at two banks, so every drain beat is exactly 4 cycles late
 run_break offset 2 "$all_cases"
@@ -46,14 +46,25 @@ check_errors offset '
   /^ERROR/ { if ($0 ~ /engine model: drain beat [01] of ring [0-9]+ in cycle [0-9]+, expected [0-9]+$/ \
                  && $(NF - 2) + 0 == $NF + 4) matched++; else other++ }'
 
+# Accept the lane's error output as the first error of a case or round, then the stale flits that follow it
+# A round ends at its progress line, so each round that goes wrong must show the lane's own check first.
+ring_errors='
+  /^\[cycle [0-9]+\] banks [0-9] [a-z_]+: (from reset|delay [0-9]+:)/ { first = 1 }
+  /^ERROR/ { if (first && $0 !~ /: lane error output set$/) other++
+             else if ($0 ~ /: lane error output set$/ \
+                      || $0 ~ /engine model: ring [0-9]+ block [0-9]+ flit [0-9]+ (belongs to queue [0-9]+|has seq [0-9]+(,| after))/ \
+                      || $0 ~ /: queue [0-9]+ received seq [0-9]+, expected seq [0-9]+$/) matched++
+             else other++
+             first = 0 }'
+
 # Pace the DRAIN_GOs of different rings at three banks as if for one ring, so the lane finds a block still unread
-# when its beat 0 leaves and sets its error output, and the engine model sees flits of another queue in the block.
-# drain_rate misses its bar at three banks without the break, 749 against 750, and is listed for that.
-run_break ring 3 "drain_rate refill_queues"
-check_errors ring '
-  /^ERROR/ { if (!seen++ && $0 !~ /: lane error output set$/) other++
-             else if ($0 ~ /: lane error output set$/ || $0 ~ /engine model: ring [0-9]+ block [0-9]+ flit [0-9]+ belongs to queue [0-9]+$/) matched++
-             else other++ }'
+# after its eighth cycle and sets its error output
+run_break ring 3 "drain_rings refill_queues refill_rings"
+check_errors ring "$ring_errors"
+
+# Pace the refill beats of different rings at three banks as if for one ring, so a beat finds no free writer entry
+run_break refill_ring 3 "refill_rings"
+check_errors refill_ring "$ring_errors"
 
 # Expect the youngest block after a DRAIN_RETRY, so the first block drained after it is 4 flits early
 run_break youngest 4 "drain_retry drain_retry_both"

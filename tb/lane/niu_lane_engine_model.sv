@@ -50,7 +50,8 @@ module niu_lane_engine_model #(
   localparam int BEAT_WINDOW = 8;
   localparam int PLAN_GO_TO_BEAT = FEWER_BANKS ? 11 : 7;
   int go_to_beat;
-  bit ring_blind;
+  bit go_ring_blind;
+  bit beat_ring_blind;
   int retry_wait;
   bit expect_youngest;
 
@@ -77,6 +78,16 @@ module niu_lane_engine_model #(
   int unsigned beat_times [$];
   int last_go_ring;
   int last_beat_ring;
+
+  // Pacing met since reset
+  // A gap of -1 means that no such pair has been sent.
+  int go_ring_changes;
+  int beat_ring_changes;
+  int least_go_gap_same;
+  int least_go_gap_other;
+  int least_beat_gap_same;
+  int least_beat_gap_other;
+  int request_queues [$];
 
   // Retries
   // retry_cycle is the cycle in which the last DRAIN_RETRY of a ring is in the lane's refill input register.
@@ -122,6 +133,13 @@ module niu_lane_engine_model #(
     beat_times.delete();
     last_go_ring = -1;
     last_beat_ring = -1;
+    go_ring_changes = 0;
+    beat_ring_changes = 0;
+    least_go_gap_same = -1;
+    least_go_gap_other = -1;
+    least_beat_gap_same = -1;
+    least_beat_gap_other = -1;
+    request_queues.delete();
     drain_requests = 0;
     refill_requests = 0;
     drained_blocks = 0;
@@ -165,11 +183,15 @@ module niu_lane_engine_model #(
       $display("lane-bench: engine model expects drain beat 0 in g+%0d, the four-bank offset", go_to_beat - 1);
     end
 
-    // Pace every DRAIN_GO and refill beat of three banks as if it were for the ring before it, to show that the lane
-    // fails when the engine ignores the ring
-    ring_blind = $test$plusargs("ring_blind_pacing");
-    if (ring_blind) begin
-      $display("lane-bench: engine model paces every DRAIN_GO and refill beat by the spacing for one ring");
+    // Pace every DRAIN_GO, or every refill beat, of three banks as if it were for the ring before it, to show that
+    // the lane fails when the engine ignores the ring
+    go_ring_blind = $test$plusargs("ring_blind_go");
+    if (go_ring_blind) begin
+      $display("lane-bench: engine model paces every DRAIN_GO by the spacing for one ring");
+    end
+    beat_ring_blind = $test$plusargs("ring_blind_beat");
+    if (beat_ring_blind) begin
+      $display("lane-bench: engine model paces every refill beat by the spacing for one ring");
     end
 
     // Expect the youngest requested block after a DRAIN_RETRY, to show that the oldest-block check fails
@@ -222,6 +244,7 @@ module niu_lane_engine_model #(
     end
     if (!drain_req_kind) begin
       drain_requests++;
+      request_queues.push_back(drain_req_ring[3:0]);
       if (retry_open[request.ring]) begin
         retry_open[request.ring] = 0;
         retry_gap[request.ring] = cycle - retry_cycle[request.ring];
@@ -325,16 +348,36 @@ module niu_lane_engine_model #(
 
   // Check the spacing of a DRAIN_GO or refill beat against the ones sent before it
   function automatic bit paced(int unsigned times [$], int ring, int last_ring, int spacing_ring, int spacing,
-                               int window);
+                               int window, bit blind);
     int gap;
     if (times.size() == 0) begin
       return 1;
     end
-    gap = (ring == last_ring || ring_blind) ? spacing_ring : spacing;
+    gap = (ring == last_ring || blind) ? spacing_ring : spacing;
     if (cycle < times[$] + gap) begin
       return 0;
     end
     return !THREE_BANKS || times.size() < 3 || cycle >= times[times.size() - 3] + window;
+  endfunction
+
+  // Keep the least gap and the changes of ring since reset
+  function automatic void note_gap(int unsigned times [$], int ring, int last_ring, ref int least_same,
+                                  ref int least_other, ref int changes);
+    int gap;
+    if (times.size() == 0) begin
+      return;
+    end
+    gap = cycle - times[$];
+    if (ring == last_ring) begin
+      if (least_same < 0 || gap < least_same) begin
+        least_same = gap;
+      end
+    end else begin
+      changes++;
+      if (least_other < 0 || gap < least_other) begin
+        least_other = gap;
+      end
+    end
   endfunction
 
   function automatic void note_sent(ref int unsigned times [$], int ring, ref int last_ring);
@@ -371,11 +414,12 @@ module niu_lane_engine_model #(
       end
 
       // Grant the request
-      if (paced(go_times, ring, last_go_ring, GO_SPACING_RING, GO_SPACING, GO_WINDOW)) begin
+      if (paced(go_times, ring, last_go_ring, GO_SPACING_RING, GO_SPACING, GO_WINDOW, go_ring_blind)) begin
         void'(drain_waiting.pop_front());
         refill_msg_valid = 1;
         refill_msg_kind = MSG_GO;
         refill_msg_ring = ring[5:0];
+        note_gap(go_times, ring, last_go_ring, least_go_gap_same, least_go_gap_other, go_ring_changes);
         note_sent(go_times, ring, last_go_ring);
         beat.ring = ring;
         beat.cycle = cycle + go_to_beat;
@@ -410,12 +454,14 @@ module niu_lane_engine_model #(
     request = refill_waiting[0];
     ring = request.ring;
     due = request.cycle + refill_delay + (refill_beat == 1 ? BEAT_SPACING : 0);
-    if (cycle < due || !paced(beat_times, ring, last_beat_ring, BEAT_SPACING, BEAT_SPACING_OTHER, BEAT_WINDOW)) begin
+    if (cycle < due ||
+        !paced(beat_times, ring, last_beat_ring, BEAT_SPACING, BEAT_SPACING_OTHER, BEAT_WINDOW, beat_ring_blind)) begin
       return;
     end
     refill_beat_valid = 1;
     refill_beat_ring = ring[5:0];
     refill_beat_data = ring_data[ring][refill_beat];
+    note_gap(beat_times, ring, last_beat_ring, least_beat_gap_same, least_beat_gap_other, beat_ring_changes);
     note_sent(beat_times, ring, last_beat_ring);
     if (refill_beat == 0) begin
       refill_beat = 1;

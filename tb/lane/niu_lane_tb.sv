@@ -10,6 +10,7 @@ module niu_lane_tb #(
   localparam int REFILL_LIMIT = 12;
   localparam int DRAIN_LIMIT = 8;
   localparam int RETRY_PHASES = 64;
+  localparam int ROTATION_PHASES = 4;
 
   // Drain, refill and reinjection reach B/4 of a flit per cycle
   localparam int RATE_BAR = 250 * STAGING_BANKS;
@@ -294,19 +295,35 @@ module niu_lane_tb #(
     end
   endfunction
 
+  // Report the error output once after each reset, because it holds until reset
+  bit error_reported;
+
   always @(negedge clk) begin
     if (!rst_n) begin
       ej_valid = 0;
       rx_credit = 0;
+      error_reported = 0;
     end else begin
       if (rx_valid) begin
         take_flit();
       end
       drive_ejection();
       drive_credits();
-      if (error) begin
+      if (error && !error_reported) begin
         fail("lane error output set");
+        error_reported = 1;
       end
+    end
+  end
+
+  // Count refill beats that find room only by the entry that the refill writer frees in the same cycle
+  // This probes the staging block, so the cases can show that they reach the writer's tightest state.
+  int unsigned same_cycle_beats;
+
+  always @(negedge clk) begin
+    if (rst_n && dut.u_staging.rw_alloc && $countones(dut.u_staging.rw_valid) == 3 &&
+        (dut.u_staging.rw_valid & dut.u_staging.rw_write) != 4'd0) begin
+      same_cycle_beats++;
     end
   end
 
@@ -332,6 +349,16 @@ module niu_lane_tb #(
     if (!ok) begin
       case_errors++;
     end
+  endfunction
+
+  // List the queues of the drain requests since reset, in the order they reached the engine model
+  function automatic string request_order();
+    string text;
+    text = "";
+    foreach (u_engine.request_queues[index]) begin
+      text = {text, (index > 0) ? " " : "", $sformatf("%0d", u_engine.request_queues[index])};
+    end
+    return text;
   endfunction
 
   function automatic int unsigned held_flits(int queue);
@@ -441,6 +468,7 @@ module niu_lane_tb #(
   task automatic begin_case(string name);
     case_name = name;
     case_errors = 0;
+    same_cycle_beats = 0;
     errors = 0;
     u_engine.errors = 0;
     reset_lane();
@@ -518,6 +546,7 @@ module niu_lane_tb #(
     u_engine.answer_drains = 1;
     step(400);
     judge("drain requests in all once answered", u_engine.drain_requests, 12, EXACT);
+    progress($sformatf("drain requests by queue in order: %s", request_order()));
     finish_case(3000);
   endtask
 
@@ -540,6 +569,47 @@ module niu_lane_tb #(
     progress($sformatf("spilled %0d flits per 1000 cycles", 1000 * (accepted_total - start_accepted) / MEASURE_CYCLES));
     judge("drain flits per 1000 cycles", rate, RATE_BAR, AT_LEAST);
     finish_case(20000);
+  endtask
+
+  // Drain two blocks of each of queues 0, 1 and 2, with the DRAIN_GOs as close as the pacing allows
+  // At three banks the second block of queue 0 starts in the same bank as the first block of queue 1, and so
+  // on, so a DRAIN_GO for the next ring at the spacing for one ring finds that bank still being read. Each
+  // round starts from reset and holds the answers 0 to 3 cycles longer, so that the DRAIN_GOs meet every
+  // phase of the bank rotation.
+  task automatic run_drain_rings();
+    int right_rounds;
+    right_rounds = 0;
+    begin_case("drain_rings");
+    for (int delay = 0; delay < ROTATION_PHASES; delay++) begin
+      if (delay > 0) begin
+        reset_lane();
+      end
+
+      // Hold the answers until all six requests are in
+      u_engine.answer_drains = 0;
+      for (int queue = 0; queue < 3; queue++) begin
+        send(queue, 8);
+      end
+      wait_sent(100);
+      wait_drain_waiting(6, 300);
+      step(delay);
+
+      // Answer, wait for the last block and deliver every flit through refill
+      u_engine.answer_drains = 1;
+      wait_drained(16 * LANE + 2, 2, 300);
+      for (int queue = 0; queue < 3; queue++) begin
+        deliver_queue(queue, 2000);
+      end
+      progress($sformatf("delay %0d: drain requests by queue %s, DRAIN_GOs at least %0d cycles apart for one ring and %0d for another, %0d changes of ring",
+                         delay, request_order(), u_engine.least_go_gap_same, u_engine.least_go_gap_other,
+                         u_engine.go_ring_changes));
+      if (u_engine.drained_blocks == 6 && u_engine.go_ring_changes == 2) begin
+        right_rounds++;
+      end
+    end
+    judge("rounds with 6 blocks drained and 2 changes of ring between DRAIN_GOs", right_rounds, ROTATION_PHASES,
+          EXACT);
+    finish_case(2000);
   endtask
 
   // Fill the head region with blocks left in memory, then free it with credits while refills go unanswered
@@ -597,6 +667,7 @@ module niu_lane_tb #(
     wait_sent(200);
     step(600);
     judge("refill requests outstanding, 14 committed blocks wanted", u_engine.refill_peak, REFILL_LIMIT, EXACT);
+    progress($sformatf("drain requests by queue in order: %s", request_order()));
     finish_case(4000);
   endtask
 
@@ -627,8 +698,72 @@ module niu_lane_tb #(
     if (backlog < 64) begin
       fail($sformatf("backlog ran down to %0d flits during the measurement", backlog));
     end
+    progress($sformatf("%0d refill beats took the entry written in their own cycle", same_cycle_beats));
     judge("flits reinjected from memory per 1000 cycles", rate, RATE_BAR, AT_LEAST);
     finish_case(12000);
+  endtask
+
+  // Refill queues 0 and 1 side by side, so that refill beats of the two rings follow each other
+  // Both queues build a memory backlog behind cores without credits. Their head regions are then freed with
+  // the refills held back, and the held requests are answered 0 to 3 cycles later in each round, so that the
+  // first beat meets every phase of the bank rotation.
+  task automatic run_refill_rings();
+    int want;
+    int waited;
+    int right_rounds;
+    int unsigned start_blocks;
+    int unsigned start_changes;
+    int unsigned blocks;
+    int unsigned changes;
+    right_rounds = 0;
+    want = (2 * HEAD_BLOCKS < REFILL_LIMIT) ? 2 * HEAD_BLOCKS : REFILL_LIMIT;
+    begin_case("refill_rings");
+    for (int delay = 0; delay < ROTATION_PHASES; delay++) begin
+      if (delay > 0) begin
+        reset_lane();
+      end
+
+      // Build both backlogs, a block of each queue in turn
+      for (int block = 0; block < 2 * STAGING_BANKS + 18; block++) begin
+        send(0, 4);
+        send(1, 4);
+      end
+      wait_sent(2000);
+      step(500);
+
+      // Free both head regions with the refills held back
+      u_engine.answer_refills = 0;
+      release_queue(0);
+      release_queue(1);
+      waited = 0;
+      while (u_engine.refill_outstanding() < want && waited < 1000) begin
+        step(1);
+        waited++;
+      end
+      if (u_engine.refill_outstanding() < want) begin
+        fail($sformatf("%0d refill requests outstanding after %0d cycles, expected %0d",
+                       u_engine.refill_outstanding(), waited, want));
+      end
+      step(delay);
+
+      // Answer, and deliver every flit
+      start_blocks = u_engine.refilled_blocks;
+      start_changes = u_engine.beat_ring_changes;
+      u_engine.answer_refills = 1;
+      deliver_queue(0, 4000);
+      deliver_queue(1, 4000);
+      blocks = u_engine.refilled_blocks - start_blocks;
+      changes = u_engine.beat_ring_changes - start_changes;
+      progress($sformatf("delay %0d: %0d blocks refilled after the hold, %0d of them after a beat of the other ring, beats at least %0d cycles apart for one ring and %0d for another",
+                         delay, blocks, changes, u_engine.least_beat_gap_same, u_engine.least_beat_gap_other));
+      if (blocks > 0 && 2 * changes >= blocks) begin
+        right_rounds++;
+      end
+    end
+    progress($sformatf("%0d refill beats took the entry written in their own cycle", same_cycle_beats));
+    judge("rounds in which at least half the blocks refilled after the hold follow a beat of the other ring",
+          right_rounds, ROTATION_PHASES, EXACT);
+    finish_case(4000);
   endtask
 
   // Answer the two drain requests of a queue with one or two DRAIN_RETRYs, then grant every request
@@ -703,9 +838,11 @@ module niu_lane_tb #(
     run_drain_pair();
     run_drain_limit();
     run_drain_rate();
+    run_drain_rings();
     run_refill_head();
     run_refill_queues();
     run_refill_rate();
+    run_refill_rings();
     run_retry("drain_retry", 7, 1, 4, 3);
     run_retry("drain_retry_both", 12, 2, 0, 2);
     $display("lane-bench: banks %0d: %0d cases passed, %0d failed, %0d cycles", STAGING_BANKS, passed_cases,
