@@ -298,8 +298,11 @@ Outcomes where requests meet
        cycle after a reset).
      - This breaks the protocol and the outcome is not defined. A sender that
        keeps the protocol has no credit then.
-   * - Two lanes' drain beats meet in one slot of the drain chain, or a
-       refill beat reaches a lane in the cycle after the previous one.
+   * - Two lanes' drain beats meet in one slot of the drain chain, a
+       refill beat reaches a lane in the cycle after the previous one or
+       finds fewer than two free entries in its refill writer, or, with three
+       banks, a drained block still has a flit unread 8 cycles after its
+       DRAIN_GO.
      - This cannot happen in a correct NIU. The lane sets its error output,
        STATUS bit 3 reads 1 until reset, and a block may be lost.
 

@@ -258,9 +258,12 @@ The requesters use their banks as follows:
   half. With two banks it covers each bank twice, and with three one bank
   twice. DR and RW own
   different banks in every cycle, so a drain read never delays a refill store.
-* RW keeps up to 4 flits (two beats) and writes any one whose bank it owns.
-  When two of its flits want the same bank, it writes the one of the block
-  that lands next.
+* RW keeps up to 4 flits (two beats) and writes any one whose bank it owns,
+  from the cycle after the beat is in the refill input register. When two
+  of its flits want the same bank, it writes the one of the block that
+  lands next. A beat takes two free entries, counting an entry that RW
+  writes in that cycle as free, as for SW. A beat that finds fewer sets the
+  lane's error output.
 * RR reads sequential slots, which the rotation serves at one per cycle once
   the stream is aligned. With three banks RR, like DR and RW, visits the
   banks in ascending order with one idle cycle in 4, so it reads the slots
@@ -303,9 +306,10 @@ With fewer than four banks the drain reader owns a bank in only B of every 4
 cycles, and a block, which holds two flits of one bank at least, can take 8
 cycles to read, since every window of 8 cycles holds each bank twice. Such a
 lane reads the block in cycles g+1 to g+8 and presents beat 0 in g+10 and
-beat 1 in g+11, and the engine, built with the same ``STAGING_BANKS``, sends
-its DRAIN_GOs at least 8 cycles apart and reserves its chain slots 4 cycles
-later. The lane still needs only two block buffers.
+beat 1 in g+11. The engine, built with the same ``STAGING_BANKS``, reserves
+its chain slots 4 cycles later than with four banks. With two banks it sends
+its DRAIN_GOs at least 8 cycles apart, and the lane still needs only two
+block buffers.
 
 A lane with three banks keeps this offset but reads two blocks at once. In
 each cycle its reader takes a pending flit of either granted block in the
@@ -322,8 +326,8 @@ ring:
   cycles never come in a row.
 
 Staging and rates shows that every block is then read in cycles g+1 to g+8
-and that two block buffers still suffice. A block that is still being read
-when its beat 0 leaves sets the lane's error output.
+and that two block buffers still suffice. A block with a flit still unread
+after cycle g+8 sets the lane's error output.
 
 A DRAIN_GO always moves the oldest block of T, and a DRAIN_RETRY withdraws
 the youngest request of its queue, so a queue whose first request is retried
@@ -356,18 +360,18 @@ The engine returns each block as two beats on the refill bus, at most one
 beat to any lane in any two consecutive cycles, because the lane stores a
 beat as two flits at one flit per cycle. With fewer than four banks the
 refill writer owns each bank once in 4 cycles, and the two flits of a beat
-lie in two different banks, so the engine sends at most one beat to such a
-lane in any 4 consecutive cycles. A lane with three banks keeps its writer,
-and the engine paces its beats by ring instead:
+lie in two different banks. With two banks the engine therefore sends at
+most one beat to the lane in any 4 consecutive cycles. A lane with three
+banks keeps its writer, and the engine paces its beats by ring instead:
 
 * A beat of the ring of the lane's previous beat may follow it after 2
   cycles.
 * A beat of another ring waits 6 cycles.
 * No lane gets more than 3 beats in any 8 cycles.
 
-Staging and rates shows that the writer's 4 entries then always have room.
-A beat is sent only into space that the lane reserved, so the refill bus
-never stalls.
+Staging and rates shows that the writer's 4 entries then always have room
+for a beat. A beat is sent only into space that the lane reserved, so the
+refill bus never stalls.
 
 The refill bus is a registered chain through the lanes, the reverse of the
 drain chain: the engine's refill output register feeds ``u_lane3``, which
@@ -457,8 +461,8 @@ With fewer than four banks the lane's own part is 10 cycles, so beat 0 arrives
 lane 0, and the map holds 23 cycles. A GO is issued only when both arrival
 cycles are free, the write data buffer can take the block with every granted
 beat still in flight, and the last GO to that lane was at least 4 cycles
-earlier, or 8 with fewer than four banks, or as the ring rules of the
-section Drain allow with three. The granted address waits in a tag table
+earlier, or 8 with two banks, or as the ring rules of the section Drain
+allow with three. The granted address waits in a tag table
 until beat 0 arrives, and AW and W then leave in arrival order. Blocks of
 different lanes can arrive out of grant order, and AXI4 needs W in AW order,
 so the address is not issued at the grant. No burst interleaves. A write
@@ -1094,9 +1098,10 @@ m consecutive blocks of one ring hold 4m consecutive slots, at most
 ⌈4m/3⌉ of them in one bank, and the pacing puts the m-th DRAIN_GO at least
 16⌊(m - 1)/3⌋ + 5((m - 1) mod 3) cycles after the first. 4⌈4m/3⌉ never
 exceeds that span by more than 8, so every block is read by the 8th cycle
-after its own DRAIN_GO. The 4th, 7th and 10th blocks of a run at gaps of 5,
-5 and 6 cycles can need all 8. A DRAIN_GO for another ring comes 8
-cycles after the last one, when the reader is empty. The DRAIN_GO two before
+after its own DRAIN_GO. Any block of a run at gaps of 5, 5 and 6 cycles can
+need all 8, depending on the phase of the rotation and the bank in which
+the run starts. A DRAIN_GO for another ring comes 8 cycles after the last
+one, when the reader is empty. The DRAIN_GO two before
 any DRAIN_GO is at least 10 cycles earlier, so at most two blocks are ever
 in the reader, and a new block takes the buffer whose beat 1 leaves in the
 cycle of its DRAIN_GO.
@@ -1109,27 +1114,31 @@ after the first. Each beat is therefore written within 6 cycles of its
 arrival. The flits of k beats take at most 4⌈2k/3⌉ cycles, never more than
 the least span of k + 2 beats, so when a beat arrives every beat before the
 previous one is written. The writer holds at most one other beat then, and
-its 4 entries suffice. A beat of another ring comes 6 cycles after the last
-one, when the writer is empty.
+its 4 entries suffice because the entry written in the beat's own cycle
+counts as free (section Staging regions). Counted on the registered entries
+alone, a beat could find only one free entry, as the third beat of a run at
+gaps of 2 cycles does in some phases. In the lane bench's ``refill_rate``
+case at three banks 1,574 beats find room only by that entry (make
+lane-bench on baeb140). A beat of another ring comes 6 cycles after the
+last one, when the writer holds nothing after that cycle's write.
 
 Driven by an engine that answers at once, as in the lane bench, a
 three-bank lane reinjects from memory at 750 and drains one queue at
-exactly 3 blocks in every 16 cycles, which is 750 per 1,000 cycles (make
-lane-bench on 2253342). The bench's span of 3,000 cycles is not a whole
-number of 16-cycle periods and holds 562 of these blocks, so drain_rate
-reads 749 and misses its bar by one. Neither rate can go higher, because the
-engine cannot see what the other requesters of the lane do, and with all four
-busy each one has exactly its own 3 bank slots in 4 cycles. Blocks of
-different rings stay at one in 8 cycles, 500 per 1,000.
+exactly 3 blocks in every 16 cycles, so ``refill_rate`` and ``drain_rate``
+both read 750 against the bar of 750 (make lane-bench on baeb140). Neither
+rate can go higher, because the engine cannot see what the other requesters
+of the lane do, and with all four busy each one has exactly its own 3 bank
+slots in 4 cycles. Blocks of different rings stay at one in 8 cycles, 500
+per 1,000.
 
 In the whole NIU the three-bank lanes stay below 750 (make system-banks on
 2253342), because the chains' round trips are longer than T and H of 24
 slots cover. With every flit spilling into lane 0, ejection reads 582 and
 the slowest lane's reinjection 563 (``test=workload``), and two lanes
 reinjecting from memory read 564 to 654 (``test=interleave``). Lane 0 frees
-a drained block at least 33 cycles after the decision of its fourth flit
-(the table below, with 8 cycles of reads), and at 3 spilled flits in 4
-cycles T would have to hold the block's 4 flits and about 25 decided after
+a drained block 30 to 33 cycles after the decision of its fourth flit (the
+table below, with 5 to 8 cycles of reads), and at 3 spilled flits in 4
+cycles T would have to hold the block's 4 flits and 23 to 25 decided after
 its fourth, more than its 24 slots. The reinjection sequencer comes back to
 a block's first slot of H 28 cycles after the pick that freed it (21 picks
 at 3 in 4 cycles), so the refill round trip would have to be at most 27
