@@ -1413,9 +1413,26 @@ drain beats follow their DRAIN_GO by the fixed offset of the section Drain
 for that bank count, that refill requests ask only for committed blocks,
 that no more than 8 drain and 12 refill requests are outstanding, and that
 every drained block holds four consecutive flits of its queue. The bench
-checks every flit at the core port against its queue's arrival order,
-fails a case in which the lane's error output is set, and ends each case
-with every flit delivered and the lane held in reset until the next one.
+checks every flit at the core port against its queue's arrival order and
+fails a case in which the lane's error output is set. It ends each case by
+answering every request and delivering every flit, and then holds the lane
+in reset until the next case.
+
+The rate cases run 1,000 cycles before they measure and then count over
+3,200 cycles. That span is a whole number of the engine's pacing periods at
+every bank count (4, 8 and 16 cycles), so a lane that runs at exactly its
+bar reads the bar whatever the phase in which the span starts.
+
+The ring cases (``drain_rings`` and ``refill_rings``) run 4 rounds from
+reset, and each round holds the engine's answers 0 to 3 cycles longer, so
+that the first DRAIN_GO or refill beat meets every phase of the bank
+rotation. In ``drain_rings`` the second block of queue 0 and the first of
+queue 1 start in the same bank at three banks, as do the second of queue 1
+and the first of queue 2, which makes each change of ring the tightest case
+for the drain reader. In ``refill_rings`` the lane requests the refills of
+the two queues mostly by turns and sometimes two of one queue in a row, so
+refill beats of one ring and of another follow each other at their least
+spacing.
 
 In the retry cases the model holds its answers until both drain requests of
 the queue have reached it, answers the first with DRAIN_RETRY, and grants
@@ -1438,27 +1455,44 @@ DRAIN_RETRY arrives in 64 consecutive cycles.
      - Expected
    * - ``drain_pair``
      - 8 flits into queue 6 without core credit, no answer from the engine
+       until the case ends
      - 2 drain requests
    * - ``drain_limit``
-     - 8 flits into each of six queues, no answer, then answers
-     - 8 requests outstanding, 12 in all
+     - 8 flits into each of queues 1, 3, 5, 7, 9 and 11 in that order, no
+       answer, then answers
+     - 8 requests outstanding, 12 in all, requested for queues 1, 1, 3, 3,
+       5, 5, 7, 7, 9, 11, 9, 11
    * - ``drain_rate``
      - every flit of queue 2 spills, each request answered 2 cycles later
      - B/4 of a flit per cycle at the least (Staging and rates)
+   * - ``drain_rings``
+     - 8 flits into each of queues 0, 1 and 2 in that order without core
+       credit, answers held until all 6 drain requests are in, then
+       credits, in 4 rounds
+     - in each round requests for queues 0, 0, 1, 1, 2, 2, 6 blocks
+       drained and refilled in order with 2 changes of ring between
+       DRAIN_GOs
    * - ``refill_head``
      - 8B + 24 flits of queue 5 without credit, then credits while refills
        go unanswered
      - 2B blocks in the head region, 8B flits delivered, then one refill
        request for each committed block up to 2B
    * - ``refill_queues``
-     - 8 flits into each of queues 8 to 11 with one block of each committed,
-       then both blocks, then 8 flits into each of queues 12 to 14, refills
-       unanswered
-     - 4, then 8, then 12 refill requests outstanding
+     - 8 flits into each of queues 8 to 11 in that order with one block of
+       each committed, then both blocks, then 8 flits into each of queues 12
+       to 14, refills unanswered
+     - drain requests for queues 8, 8, 9, 9 and so on to 14, 14, then 4,
+       8 and 12 refill requests outstanding
    * - ``refill_rate``
      - a memory backlog of 1100B + 100 flits of queue 3, then every credit
        returned
      - B/4 of a flit per cycle at the least
+   * - ``refill_rings``
+     - 2B + 18 blocks of each of queues 0 and 1, by turns, without core
+       credit, then credits with refills held until min(12, 4B) are
+       requested, in 4 rounds
+     - in each round every flit delivered in order, and at least half the
+       blocks refilled after the hold follow a beat of the other ring
    * - ``drain_retry``
      - 8 flits into queue 7 without core credit, DRAIN_RETRY for the first
        request and DRAIN_GO for the second, then 4 more flits and every
@@ -1474,7 +1508,10 @@ DRAIN_RETRY arrives in 64 consecutive cycles.
 
 ``make lane-bench-selftest`` runs the bench with one rule of the model
 broken, selected by ``LANE_BENCH_BREAK``, and fails unless exactly the listed
-cases fail and every error is the one that the broken rule causes.
+cases fail and every error is the one that the broken rule causes. For the
+two ring breaks the first error of every case or round that goes wrong must
+be the lane's error output. The stale flits that the lane then sends to
+memory or to the core may follow it.
 
 .. list-table:: Lane bench self-test
    :header-rows: 1
@@ -1487,14 +1524,19 @@ cases fail and every error is the one that the broken rule causes.
    * - ``offset``
      - 2
      - drain beats at the four-bank offset, so every beat is 4 cycles late
-     - every case
+     - every case, ``drain_pair`` by the drains answered as the case ends
    * - ``ring``
      - 3
-     - every DRAIN_GO and refill beat at the spacing for one ring, so a block
-       of another ring is still being read when its beat 0 leaves and the
-       lane sets its error output
-     - ``refill_queues``, and ``drain_rate``, which misses its bar at three
-       banks without the break
+     - every DRAIN_GO at the spacing for one ring, so a block of another
+       ring still has a flit unread after cycle g+8 and the lane sets its
+       error output
+     - ``drain_rings``, ``refill_queues``, ``refill_rings``
+   * - ``refill_ring``
+     - 3
+     - every refill beat at the spacing for one ring, so a beat of another
+       ring finds fewer than two free writer entries and the lane sets its
+       error output
+     - ``refill_rings``
    * - ``youngest``
      - 4
      - the youngest requested block after a DRAIN_RETRY, so the first block
