@@ -59,9 +59,8 @@ start constants bash -c 'make sdc-constants && make sdc-constants-selftest'
 # Run the white-box bench and its self-test
 start whitebox bash -c 'make whitebox && make whitebox-selftest'
 
-# Run the lane bench at two and four banks
-# A three-bank lane reads 749 against 750 in drain_rate, a listed miss, so CI leaves it out.
-start lane_bench make lane-bench STAGING_BANKS="2 4"
+# Run the lane bench at every legal bank count
+start lane_bench make lane-bench STAGING_BANKS="2 3 4"
 
 wait
 
