@@ -573,7 +573,8 @@ of the rotation, the refill writer and the drain and refill loops.
      - low
      - Staging and rates gives the reason: a block puts two flits in one
        bank, which the drain reader and refill writer own once in 4 cycles.
-       The bar of 750 stays and is missed.
+       The bar of 750 stays. The lane reaches it with the two-block reader
+       and the ring pacing of the next review.
      - ``make lane-bench STAGING_BANKS=3``
    * - FB6
      - The lane bench's model returned refill beats 2 and 4 cycles after the
@@ -605,3 +606,84 @@ of the rotation, the refill writer and the drain and refill loops.
        ``STAGING_BANKS`` setting applies to both partitions. No check in the
        netlist, listed as a weakness.
      - ``make system-banks`` self-test (lanes at two, engine at four)
+
+Review of the three-bank reader and pacing
+==========================================
+
+A lane with three staging banks now reads two granted drain blocks at once,
+and the engine paces such a lane by ring: a DRAIN_GO of the previous ring
+may follow after 5 cycles and one of another ring after 8, at most 3 in any
+16 cycles, and refill beats of one ring may follow after 2 cycles and of
+another after 6, at most 3 in any 8. One reviewer who had no part in the
+change, given only the requirements and the changed plan, worked cases
+through it with exhaustive searches over the bank rotation, the block
+start banks and every GO and beat pattern that the pacing allows. The
+searches found every block read by g+8, at most two blocks in the reader
+and the writer's 4 entries sufficient, and each rejected a pacing one step
+tighter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - TB1
+     - ``drain_rate`` measured over 3,000 cycles, which is not a whole
+       number of the 16-cycle pacing period. A lane at exactly 3 blocks in
+       16 cycles read 749 or 750 by the phase of the window, against the
+       bar of 750.
+     - medium
+     - The rate cases count over 3,200 cycles, a whole number of the
+       pacing periods at every bank count, and Lane bench states the span.
+     - ``make lane-bench`` (``drain_rate``, ``refill_rate``)
+   * - TB2
+     - The ``ring`` break of the self-test could not show what it claimed.
+       No case sent blocks of two rings with a repeated bank at the ring
+       change, or refill beats of two rings, and the queues and request
+       order of ``drain_limit`` and ``refill_queues`` were not given.
+     - medium
+     - New cases ``drain_rings`` and ``refill_rings``, run over the four
+       phases of the rotation. The break is split into ``ring`` (DRAIN_GOs)
+       and ``refill_ring`` (beats), and the self-test checks exactly the
+       cases that each one fails. Lane bench gives the queues and order.
+     - ``make lane-bench-selftest``
+   * - TB3
+     - The plan did not say that the refill writer counts an entry written
+       in a beat's own cycle as free. Counted on the registered entries,
+       the third beat of a run at gaps of 2 cycles finds one free entry in
+       4 of 12 combinations of phase and start bank.
+     - medium
+     - Staging regions states the rule, which the lane implements, and that
+       a beat finding fewer than two entries sets the error output.
+     - ``make lane-bench`` (``refill_rate``, ``refill_rings``)
+   * - TB4
+     - The drain error was tied to the cycle in which beat 0 leaves, which
+       leaves a block read in g+9 undefined.
+     - low
+     - Drain states that a flit unread after cycle g+8 sets the error
+       output.
+     - ``make lane-bench-selftest`` (``ring``)
+   * - TB5
+     - The 8-cycle DRAIN_GO spacing and the one beat in 4 cycles were stated
+       for fewer than four banks, against the three-bank rules.
+     - low
+     - Drain, Refill and Spill engine state them for two banks.
+     - none, text only
+   * - TB6
+     - Staging and rates gave at least 33 cycles to free a block and named
+       only some blocks of a 5, 5, 6 run as needing 8 cycles. Blocks are
+       read in 5 to 8 cycles, and any block of such a run can need 8.
+     - low
+     - Corrected to 30 to 33 cycles and any block.
+     - none, text only
+   * - TB7
+     - The ``offset`` row listed every case as failing, and the review
+       expected ``drain_pair``, which the engine does not answer, to pass.
+     - low
+     - Not a fault. ``drain_pair`` fails by the drains that every case
+       answers as it ends, and the row says so.
+     - ``make lane-bench-selftest`` (``offset``)
