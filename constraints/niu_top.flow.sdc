@@ -19,3 +19,11 @@ set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks core_clk]
 # period counted from the tree's mean arrival. Like the paths above, these
 # settle between shift bursts, so they get the 10 ns of the shift clock.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk]
+
+# Setup margin into the partitions
+# A partition's timing view leaves out the 5% OCV on its own cells, and its
+# input arcs hide the slew of the top's long wires. Flat timing of D32 read
+# lane 3's ejection inputs 42.3 ps worse than the top did on the views
+# (-39.8 ps against +2.5 ps at 1000 ps), so the top repairs its paths into
+# the partitions with 45 ps more setup uncertainty.
+set_clock_uncertainty -setup 75 [get_pins {u_lane*/core_clk u_engine/core_clk}]

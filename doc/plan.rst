@@ -941,6 +941,14 @@ take up to about 55 ps. About 815 ps remain for the launching flop, the wires
 and repeaters, and the capturing flop's setup. The partition constraints
 divide this between the levels.
 
+A partition's timing view carries no OCV derate on the partition's own
+cells, and its input arcs are characterized without the slew of the top's
+long wires. Flat timing therefore read lane 3's ejection inputs 42.3 ps
+worse than the top did on the views (D32). The top's flow repairs its paths
+into the partitions with 75 ps of setup uncertainty instead of 30 ps, and
+the hand-off constraints keep 30 ps. On D34, built with that margin, no
+partition input misses setup in flat timing.
+
 On a path through an SRAM, the clock-to-output of 218 ps and the setup of
 50 ps become about 240 ps and 55 ps under the 10% derate (estimates). Logic
 is pipelined to about 12 to 15 gate levels between flops.
