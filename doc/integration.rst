@@ -226,30 +226,30 @@ An earlier round that also sized and buffered routed its changed nets and
 What is not signed off
 ======================
 
-Each level of the RTL as delivered is signed off in the base revision
-(runs SO36 for the engine, SO35 for the lane and SO37 for the top) and in
-the B0 revision (runs SB19, SB18 and SB20). The partitions' databases were
-synthesized before the last RTL change, which touches only lanes and engines
-built with fewer than four staging banks, and sign-off proves them equal to
-the delivered RTL. A rebuild from the delivered checkout maps different
-partition netlists of the same function, which have not been laid out. The
-project's own checks through both levels leave these items open, and they
-bear on integration:
+The engine is signed off in the base revision (run SO41) and in the B0
+revision (run SB21) on its database laid out from the delivered RTL. The
+lane is signed off in both revisions (runs SO42 and SB18) on a database
+synthesized before the last RTL changes, which touch only lanes and engines
+built with fewer than four staging banks. Sign-off proves it equal to the
+delivered RTL, but a rebuild from the delivered checkout maps another lane
+netlist of the same function, whose layout has not been finished. The top,
+laid out on the views of these partitions, misses hold at FF by 11.0 ps at
+five input registers of the core receive credits (run SO43), and its last
+sign-off in both revisions (runs SO37 and SB20) is of a layout on the
+engine's earlier database. The project's own checks through both levels
+leave these items open, and they bear on integration:
 
-* Clock insertion through both levels reads at most 550.8 ps at SS and
-  361.9 ps at FF, within 600 ps, but the spread reads 132.6 ps at SS
-  against 100 ps (99.9 ps at FF), between the top's transmit entry
+* Clock insertion through both levels reads at most 533.0 ps at SS and
+  342.2 ps at FF, within 600 ps, but the spread reads 128.4 ps at SS
+  against 100 ps (96.2 ps at FF), between the top's transmit hold
   registers, which lead as input port registers for their hold, and the
-  engine's and lanes' latest registers (flat timing of run D32 with D30 and
-  D29). The block is therefore not yet a sink with the skew stated above
-  at SS.
-* Timed flat at 1000 ps, three groups of paths miss setup at SS: by 39.8 ps
-  from the top's ejection registers into lane 3, whose timing view leaves
-  out the 5% OCV derates on the lane's own cells, and by 29.5 ps and 23.9 ps
-  into the AXI write response skid register and a core 3 transmit entry
-  clock gate, where the input budgets count from the flat mean arrival.
-  Flat timing has been run at 1000 ps only, so the base revision's period
-  leaves 41.6 ps more on each, unchecked.
+  lanes' latest registers (flat timing of run D34 with D30 and D33). The
+  block is therefore not yet a sink with the skew stated above at SS.
+* Timed flat at 1000 ps, the top's core transmit entry clock gates miss
+  setup at SS by up to 31.2 ps, where the input budgets count from the
+  flat mean arrival. No path into a partition misses. Flat timing has been
+  run at 1000 ps only, so the base revision's period leaves 41.6 ps more
+  on each, unchecked.
 * A lane built with two staging banks reaches 500 flits per 1,000 cycles at
   most, and less in the whole NIU. A lane built with three drains and
   refills the blocks of one queue at 750 and those of different queues at

@@ -12,7 +12,7 @@ The design has three levels: the top (`niu_top`), four receive lanes
 (`niu_lane`, hardened, one per core) and the spill engine (`niu_engine`,
 hardened), with 29 SRAM macros.
 
-![The whole block routed and filled: four lanes and the engine in one row, the top in the strips and channels around them, with its M7 straps over the partitions (run D32 on the routed partitions' views)](runs/images/niu_top_6_final.png)
+![The whole block routed and filled: four lanes and the engine in one row, the top in the strips and channels around them, with its M7 straps over the partitions (run D34 on the routed partitions' views)](runs/images/niu_top_6_final.png)
 
 Four faults have been mended since the last full sign-off of the whole
 block. A queue whose core takes no flits no longer stops the refills of the
@@ -20,19 +20,25 @@ other queues of its lane, the engine's AR queue holds 8 reads so that two
 lanes reinject from memory at full rate, the top's constraints time ARID
 bit 5, which they had held at 0, and a lane built with two or three staging
 banks keeps the drain and refill request rules, with the engine pacing it by
-its bank count. Each mend has a test that fails on the design before it
-(`test=ring_full`, `test=interleave`, `make sdc-constants`, `make
-lane-bench`). The partitions stand on their routed databases D29 (engine)
-and D30 (lane), which sign-off's RTL check proves equal to the RTL as
-committed at four banks, and both give SIGNOFF PASS at 1041.6 ps (SO36,
-SO35, and again on the final testbench in SO39 and SO38) and in the B0 revision at 1000 ps (SB19 on B16, SB18 on B17). The top,
-laid out again on them with ARID bit 5 timed (D32), gives SIGNOFF PASS at
-1041.6 ps (SO37) and in the B0 revision at 1000 ps (SB20 on B18, 69
-threshold swaps, 0.29%). A rebuild from this checkout gives partition netlists of
-the same function that have not been laid out (row partition_rebuild). A
-two-bank lane meets its rates in the lane bench but not in the whole NIU,
-and a three-bank lane reaches only the two-bank rates (row fewer_banks). The
-testbench passes with its mutant and coverage checks, with a white-box
+its bank count and, at three banks, by ring. Each mend has a test that
+fails on the design before it (`test=ring_full`, `test=interleave`, `make
+sdc-constants`, `make lane-bench`). At four banks the RTL as committed
+synthesizes to the same netlists with or without the three-bank code.
+
+The engine was laid out again from the RTL as committed (D33) and gives
+SIGNOFF PASS at 1041.6 ps (SO41) and in the B0 revision at 1000 ps (SB21 on
+B19, 54 threshold swaps, 0.21%). The lane stands on D30, which sign-off's
+RTL check proves equal to the RTL as committed (SO42 PASS at 1041.6 ps,
+SB18 in the B0 revision). Its layout from this RTL has not been finished,
+because the detailed route of R55 did not converge (row partition_rebuild).
+The top, laid out again on the views of D33 and D30 (D34), passes every
+check of its sign-off but hold at FF, which misses by 11.0 ps at five input
+registers of the core receive credits (SO43, row niu_top:slack). Its last
+SIGNOFF PASS, at 1041.6 ps (SO37) and in the B0 revision (SB20), is of D32
+on the engine's earlier D29. A two-bank lane meets its rates in the lane
+bench but not in the whole NIU, and a three-bank lane meets them in the
+lane bench (750 against 750) but not in the whole NIU (row fewer_banks).
+The testbench passes with its mutant and coverage checks, with a white-box
 build that checks the refill chain and reaches every case of the lending
 review, LR1 to LR12, a lane bench at two, three and four banks and a run of
 the whole NIU at two and three banks. The design is not released (see Open
@@ -49,7 +55,7 @@ twelfth of the lanes' pitch, with a pair over the middle of every
 lane and within 0.3 um of the engine's middle, where the drop analysis
 joins each partition's current. That took the top's static drop from
 1.62% and 1.61% (SO29 on D25) to 1.15% and 1.28% (SO31 on D27, SO32 on
-D28), and it reads 1.39% and 1.17% on D32 (SO37). The timing ECO on the routed database now also moves clock buffers
+D28), and it reads 1.39% and 1.17% on D32 (SO37) and 1.17% and 1.00% on D34 (SO43). The timing ECO on the routed database now also moves clock buffers
 by threshold: the capture leaves of hold misses, and branches whose
 registers stand more than 40 ps from the mean arrival. That took hold at
 the mesh ejection ports from -4.1 ps to +1.6 ps and the port registers
@@ -75,7 +81,9 @@ against 3%) for +20.8 ps of setup at 1000 ps on its own timing, and its
 sign-off SB20, on the partitions' B0 views and runs, gives SIGNOFF PASS
 with port registers within 40.7 ps of their mean against the revision's
 50 ps and a static drop of 1.43% and 1.20%. Its DR12 finds no failing
-endpoint and scan shift passes 25 of 25 chains.
+endpoint and scan shift passes 25 of 25 chains. The round on D34 (B20) swaps 26 thresholds
+(0.11%) for +20.3 ps of setup at 1000 ps, but D34's hold miss at FF stands
+in it too, since the rounds repair no hold, and it has not been signed off.
 
 RTL freeze is declared: the RTL as committed is frozen, with the outline
 below (Design Plan, RTL freeze). Later RTL changes need a reason from a
@@ -104,46 +112,46 @@ and the top now use.
 
 Run names refer to the table in `runs/runs.rst` and to the testbench runs
 (`test=NAME`) of the sign-off command's bench check on the RTL as
-committed. The routed partitions are lane D30 and engine D29, and the top
-is D32 on their views. Earlier runs named in a row are of earlier
+committed. The routed partitions are lane D30 and engine D33, and the top
+is D34 on their views. Earlier runs named in a row are of earlier
 partitions or RTL. Figures that rest on the SRAMs' typical-only views, or at the
 top on the partitions' abstracts, are estimates.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.4 ps, engine -6.4 ps; top +0.8 ps on the partitions' routed views (estimate) | L14, E14, T50 |
-| WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane +0.9 ps and +7.8 ps, engine -1.6 ps and +7.6 ps (estimates); top -13.7 ps and +4.8 ps (estimate) | K79, K76, K80 |
-| WNS and hold after repair on the global route | at least -50 ps, hold met | lane +0.3 ps and +10.0 ps, engine -37.1 ps and +10.1 ps (estimates); top -8.9 ps and +10.0 ps (estimate) | R51, R49, R52 |
-| Cells, placed, without taps | about 110,000 in all, planned sizes corrected to the placed counts (Design Plan, Levels); sign-off holds each level's logic cells to its cap | lane 44,136, engine 22,349, top 21,013, about 219,900 in all; engine 19,127 logic cells against 60,000 | L14, E14, T50, SO33 |
+| Placed WNS at SS, 1000 ps, 5% OCV, 30 ps uncertainty, ideal clocks | at least -50 ps at every level | lane +0.4 ps, engine -8.5 ps; top +0.8 ps on the partitions' routed views (estimate) | L14, E15, T51 |
+| WNS and hold after the clock tree, propagated clocks | at least -50 ps, hold met | lane +0.9 ps and +7.8 ps, engine +1.8 ps and +8.7 ps (estimates); top -1.9 ps and +1.6 ps (estimate) | K79, K81, K83 |
+| WNS and hold after repair on the global route | at least -50 ps, hold met | lane +0.3 ps and +10.0 ps, engine -28.3 ps and +10.0 ps (estimates); top +4.7 ps and +10.0 ps (estimate) | R51, R53, R56 |
+| Cells, placed, without taps | about 110,000 in all, planned sizes corrected to the placed counts (Design Plan, Levels); sign-off holds each level's logic cells to its cap | lane 44,136, engine 22,140, top 21,051, about 219,700 in all; engine 18,991 logic cells against 60,000 | L14, E15, T51, SO41 |
 | SRAM macros | 29 | 29 (16 staging banks, 8 ejection queue halves, 1 descriptor, 4 reorder buffer) | L11, E13 |
 | Staging banks per lane | fixed at 4 by the 29 macros and the four-bank rates | 4 | Design Plan, Levels |
 | Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.8%, engine 54.2% | L11, E13 |
 | Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 9.384 to 9.420 um, north strip 11.856 um, south channel 11.904 um | T40 |
-| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.2%, top 0.2%; B0: lane 0.6%, engine 0.9%, top 0.5% | D30, D29, D32, B17, B16, B18 |
+| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.0%, top 0.2%; B0: lane 0.6%, engine 0.2%, top 0.3% | D30, D33, D34, B17, B19, B20 |
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Reinjection rate from memory, slowest lane | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
 | Two lanes reinjecting from memory, nothing spilling, reads in order and in any order | at least 1000 flits per 1000 cycles each | 1000 on rings 2, 43, 0 and 41 (940 and 944 on rings 2 and 43 before the AR queue held 8 reads) | `test=interleave` |
 | Refill of a queue beside a queue of the same core whose core takes nothing | every flit delivered in order | 104 of 104 in 170 cycles (4 of 104 before the refill pick passed a queue that does not fit) | `test=ring_full` |
-| One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | four and two banks: every case passes (two banks: both rates at 500 against 500); three banks: the request and retry cases pass, and both rates read 500 against 750 and fail (every case failed at two and three banks before the fewer-bank mend, on a0d10a4) | `make lane-bench` on 963a46a |
-| The whole NIU at two and three staging banks | every flit in order; rates at 250B | every functional run passes; two banks: ejection 422, slowest lane's reinjection 348, two lanes from memory 350 to 400 against 500; three banks: 497 to 500 against 750, listed open | `make system-banks` on be033e7 |
+| One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | every case passes at two, three and four banks: drain and reinjection from memory 500, 750 and 1000 against 500, 750 and 1000 (three banks read 500 and 500 on 5d66372, before the two-block reader, and every case failed at two and three banks on a0d10a4, before the fewer-bank mend) | `make lane-bench` on 96218dd |
+| The whole NIU at two and three staging banks | every flit in order; rates at 250B | every functional run passes; two banks: ejection 422, slowest lane's reinjection 348, two lanes from memory 350 to 400 against 500 (be033e7); three banks: ejection 582, slowest lane's reinjection 563, interleaved 497 and 500, two lanes from memory 564 to 654 against 750 (2253342), listed open | `make system-banks` on be033e7 and 2253342 |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
 | One queue spilling and reinjecting from memory at once; two lanes reinjecting while the cluster spills | 1000 flits per 1000 cycles | 800; ejection 963 and the two lanes 745 and 773, listed open | `make whitebox` |
-| Mutants caught | 85% of all, 70% of control | engine 90.0% and 100% (SO36); lane 90.0% and 75.0% (SO35); top 86.7% and 80% (SO37) | SO36, SO35, SO37 |
-| Coverage of lines and branches, all benches together | at least 90% each | engine 98.9% and 97.6% (SO36); lane 99.6% and 99.6% (SO35); top 99.0% and 98.7% (SO37) | SO36, SO35, SO37 |
-| Clock insertion inside a partition | within the partition's share (Design Plan, Clock insertion and skew: 310 ps for the engine, 340 to 473 ps for the lanes) | mean arrival in the routed views: lane 263.3 ps, engine 241.8 ps at SS | D30, D29 |
-| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +41.8 ps and +4.5 ps (SO36, PASS); lane +40.7 ps and +4.4 ps (SO35, PASS); top +42.0 ps and +1.0 ps (SO37, PASS; D31 before the ECO's clock floor failed the port skew by 3.4 ps) | SO36, SO35, SO37 |
-| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +19.8 ps and +4.5 ps, 179 cells (0.67%), SIGNOFF PASS; lane +20.0 ps and +4.4 ps, 190 cells (0.39%), SIGNOFF PASS; top +21.1 ps and +1.0 ps, 69 cells (0.29%), port registers within 40.7 ps of their mean, SIGNOFF PASS | SB19, SB18, SB20 |
-| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 296.3 ps), clock pins at most 46.5 ps; lane none (worst 309.9 ps at FF), clock pins at most 45.6 ps; top none (worst 295.9 ps), clock pins at most 34.4 ps | SO33, SO34, SO37 |
-| Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the lane's detailed route ends with no violation after fifteen passes (R51), the engine's after nine (R49), the top's after nine (R52) | SO36, SO35, SO37, R51, R49, R52 |
-| Static IR drop | at most 1.5% | engine 0.66% (VDD) and 0.81% (VSS), lane 0.50% and 0.52%; top 1.39% and 1.17% with every partition loaded | SO36, SO35, SO37 |
-| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four; the partitions' final netlists D29 and D30 are proved equal to the RTL as committed | SO36, SO35, SO37 |
-| Scan shift through every chain | every chain | engine 4 of 4 in both revisions, 1,236 flops a chain; lane 4 of 4 in both revisions, 1,578 flops a chain; 25 of 25 through the whole block of D32 and B18, 35,779 flops | `make scan-shift`, D29, B16, D30, B17, D32, B18 |
-| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on the engine (D29, B16), the lane (D30, B17), nor on the top (D32, B18) | `make dr12` |
-| Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the first side channel's mouth reads 81.3% and the south channel 76.0%, both fail (T50); 74.8% at the mouth on T49; 182.4% and 121.8% on the old bus plan | `make strip-count`, T50, T49, T36 |
-| DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | 0 with the clock tree on the routed partitions' views; 7,157 on the old bus plan | G91, G56 |
-| Top clock tree and route | balanced with the partitions, routed | trunk as designed, padded on an M6 estimate; routed with no violation (R52); port registers within 40.7 ps of their mean after the ECO's clock step (SO37), 55.5 ps on D31 before the step was allowed to cost more setup | K80, R52, SO37 |
-| Clock insertion and skew through both levels | at most 600 ps and 100 ps | 550.8 ps latest and 132.6 ps spread at SS, 361.9 ps and 99.9 ps at FF: insertion met, spread fails at SS; 525.1 ps and 129.9 ps on D28, 564.9 ps and 177.6 ps on D21, 781.6 ps and 183.6 ps on the old bus plan | `make flat-timing` on D32 with D30 and D29, D28, D21, D10 |
+| Mutants caught | 85% of all, 70% of control | engine 90.0% and 100% (SO41); lane 90.0% and 75.0% (SO42); top 86.7% and 80% (SO43) | SO41, SO42, SO43 |
+| Coverage of lines and branches, all benches together | at least 90% each | engine 98.9% and 97.6% (SO41); lane 99.6% and 99.7% (SO42); top 99.1% and 98.7% (SO43) | SO41, SO42, SO43 |
+| Clock insertion inside a partition | within the partition's share (Design Plan, Clock insertion and skew: 310 ps for the engine, 340 to 473 ps for the lanes) | mean arrival in the routed views: lane 263.3 ps, engine 237.8 ps at SS | D30, D33 |
+| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +42.1 ps and +5.6 ps (SO41, PASS); lane +40.7 ps and +4.4 ps (SO42, PASS); top +43.4 ps and -11.0 ps at FF into five core receive credit registers (SO43 on D34, FAIL; SO37 on D32, on the engine's earlier D29, PASS with +42.0 ps and +1.0 ps) | SO41, SO42, SO43, SO37 |
+| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +15.6 ps and +5.6 ps, 54 cells (0.21%), SIGNOFF PASS; lane +20.0 ps and +4.4 ps, 190 cells (0.39%), SIGNOFF PASS; top on D34 +20.3 ps of setup and -11.3 ps of hold at FF in the flow's timing, 26 cells (0.11%), not signed off (SB20 on B18, of D32, PASS with +21.1 ps and +1.0 ps) | SB21, SB18, B20, SB20 |
+| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 291.3 ps), clock pins at most 44.7 ps; lane none (worst 309.9 ps at FF), clock pins at most 45.6 ps; top none (worst 299.1 ps), clock pins at most 55.4 ps | SO41, SO42, SO43 |
+| Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the lane's detailed route ends with no violation after fifteen passes (R51), the engine's after nine (R53), the top's after eight (R56) | SO41, SO42, SO43, R51, R53, R56 |
+| Static IR drop | at most 1.5% | engine 0.66% (VDD) and 0.78% (VSS), lane 0.50% and 0.52%; top 1.17% and 1.00% with every partition loaded | SO41, SO42, SO43 |
+| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four; the lane's final netlist D30 is proved equal to the RTL as committed | SO41, SO42, SO43 |
+| Scan shift through every chain | every chain | engine 4 of 4 in both revisions, 1,236 flops a chain; lane 4 of 4 in both revisions, 1,578 flops a chain; 25 of 25 through the whole block of D34, 35,779 flops | `make scan-shift`, D33, B19, D30, B17, D34 |
+| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on the engine (D33, B19), the lane (D30, B17), nor on the top (D34) | `make dr12` |
+| Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the first side channel's mouth reads 74.8% and fails, the south channel 68.6% (T51); 81.3% and 76.0% on T50; 182.4% and 121.8% on the old bus plan | `make strip-count`, T51, T50, T36 |
+| DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | 0 with the clock tree on the routed partitions' views; 7,157 on the old bus plan | G94, G56 |
+| Top clock tree and route | balanced with the partitions, routed | trunk as designed, padded on an M6 estimate; routed with no violation (R56); port registers within 50.0 ps of their mean at SS (SO43), against 52.1 ps in the base and 50 ps in B0 | K83, R56, SO43 |
+| Clock insertion and skew through both levels | at most 600 ps and 100 ps | 533.0 ps latest and 128.4 ps spread at SS, 342.2 ps and 96.2 ps at FF: insertion met, spread fails at SS; 550.8 ps and 132.6 ps on D32, 564.9 ps and 177.6 ps on D21, 781.6 ps and 183.6 ps on the old bus plan | `make flat-timing` on D34 with D30 and D33, D32, D21, D10 |
 
 ## Running it
 
@@ -158,8 +166,8 @@ lock,design,bench,mutants,coverage` for every level, the lane through global pla
 with the floorplan check and its self-test, `signoff run --early` on the
 lane's placed database and on the engine's and top's synthesized netlists,
 the check of the top's case analysis against the RTL with its self-test,
-the white-box bench with its self-test, and the lane bench at two and four
-staging banks (at three banks it misses its rate bars, a listed miss).
+the white-box bench with its self-test, and the lane bench at two, three
+and four staging banks.
 `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
@@ -216,21 +224,26 @@ want it outside the checkout.
 ## Open items
 
 What is not met yet is listed in `signoff/pending`, each with its figure.
-Every level gives SIGNOFF PASS in both revisions, but the partitions'
-routed databases D29 and D30 were synthesized before the fewer-bank mend.
-Sign-off proves them equal to the RTL as committed, yet a rebuild from this
-checkout maps different netlists of the same function, which have not been
-laid out (row partition_rebuild). A lane with two staging banks meets its
-rates in the lane bench but misses them in the whole NIU, because its head
-and tail regions of 16 slots do not cover lane 0's chain round trips, and a
-lane with three banks reaches only 500 against 750 (row fewer_banks). The
-figures through both levels are of the top's D32 on D30 and D29. There the
-spread of clock arrivals reads 132.6 ps at SS against 100 ps (99.9 ps at
-FF, met), and setup at 1000 ps misses at SS by 39.8 ps into lane 3's
-ejection inputs, whose timing view leaves out the OCV derates on the lane's
-own cells, and by up to 29.5 ps at inputs that count from the flat mean
-arrival (`make flat-timing`). The strip count reads 81.3% at the first side
-channel's mouth and 76.0% in the south channel against 70% (T50), although
+The engine gives SIGNOFF PASS in both revisions on its database from the RTL
+as committed. The lane gives SIGNOFF PASS in both revisions on D30, which
+was synthesized before the last RTL changes. Sign-off proves it equal to the
+RTL as committed, but a rebuild from this checkout maps another netlist of
+the same function, whose detailed route did not converge (R55, 1,796
+violations after eight passes, row partition_rebuild). The top on the
+views of D33 and D30 (D34) misses hold at FF by 11.0 ps at five input
+registers of the core receive credits, whose paths hold no cell that a
+threshold swap can slow (SO43, row niu_top:slack), so its B0 round B20 was
+not signed off. A lane with two staging banks meets its rates in the lane
+bench but misses them in the whole NIU, because its head and tail regions
+of 16 slots do not cover lane 0's chain round trips, and a lane with three
+banks meets them in the lane bench and misses them in the whole NIU, 497 to
+654 against 750 (row fewer_banks). Through both levels (D34 with D30 and
+D33) the spread of clock arrivals reads 128.4 ps at SS against 100 ps (96.2
+ps at FF, met), and setup at 1000 ps misses at SS by up to 31.2 ps at the
+top's core transmit inputs, which count from the flat mean arrival (`make
+flat-timing`). No path into a partition misses flat, since the top's flow
+repairs those paths with 45 ps more setup uncertainty. The strip count
+reads 74.8% at the first side channel's mouth against 70% (T51), although
 the top's global route has no overflow and its detailed route no
 violation. Two throughput limits that the review of the bus plan found stay
 open, and no release is made yet. The partitions were built in an earlier
