@@ -114,3 +114,44 @@ Not checked
 * No gate-level run, mutant or coverage check was made at two or three
   banks, and no two- or three-bank lane was synthesized or placed again.
 * The lane bench drives lane 1 with an idle drain chain input.
+
+Three banks at the restated rate
+--------------------------------
+
+At three banks a block of four flits puts two of them in one bank, which
+the drain reader owns once in 4 cycles, so a lane that read one block at a
+time drained and reinjected at 500 against the bar of 750. The lane now
+reads two granted blocks at once, and the engine paces a three-bank lane by
+ring (DRAIN_GOs of one ring 5 cycles apart, of another 8, at most 3 in any
+16 cycles; refill beats of one ring 2 cycles apart, of another 6, at most 3
+in any 8). All of this is generated only at three banks, and ``make
+synth`` at four banks gives the lane and engine netlists of 5d66372 byte
+for byte.
+
+The first measurement read 749 in ``drain_rate``. Its span of 3,000 cycles
+is not a whole number of the 16-cycle pacing period, so a lane at exactly 3
+blocks in 16 cycles counted 562 or 563 blocks by the phase of the span. The
+rate cases now count over 3,200 cycles, a whole number of the pacing
+periods at every bank count. The change was reviewed (TB1 to TB7 in the
+design review), and the review's cases became ``drain_rings`` and
+``refill_rings`` with the self-test breaks ``ring`` and ``refill_ring``.
+
+=========================== ============ ============ ============
+make lane-bench, 3 banks    5d66372      2253342      96218dd
+=========================== ============ ============ ============
+drain_rate (bar 750)        500          749          750
+refill_rate (bar 750)       500          750          750
+drain_rings, refill_rings   no case      no case      4 of 4 each
+Cases passed                6 of 8       7 of 8       10 of 10
+=========================== ============ ============ ============
+
+Two and four banks pass every case at every commit (500 and 1000). In the
+whole NIU at three banks (``make system-banks`` on 2253342) every
+functional run passes, and the rates rise from 500 and 499 to 582 and 563
+with every flit spilling into lane 0 (``test=workload``), and from 498 to
+500 to 564 to 654 for two lanes from memory. Interleaved ejection stays at
+497, because its queues alternate and their blocks are paced as blocks of
+different rings. The lane's T and H of 24 slots do not cover lane 0's chain
+round trips, so the NIU misses 750 (signoff/pending, row fewer_banks).
+``make system-banks`` was not run again after 2253342, whose RTL the later
+commits leave unchanged.
