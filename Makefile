@@ -12,10 +12,11 @@ BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
 endif
 LIB_DIR := $(BUILD_ROOT)/lib
 STAMPS := $(BUILD_DIR)/stamps
-# The final stage takes the clock reroute ECO's database, with
-# FINAL_FROM=5_3_eco the timing ECO's, with FINAL_FROM=5_4_slew the slew
-# ECO's, or with FINAL_FROM=5_route the routed one
-FINAL_FROM ?= 5_5_reroute
+# The final stage takes the hold ECO's database, with FINAL_FROM=5_5_reroute
+# the clock reroute ECO's, with FINAL_FROM=5_3_eco the timing ECO's, with
+# FINAL_FROM=5_4_slew the slew ECO's, or with FINAL_FROM=5_route the routed
+# one
+FINAL_FROM ?= 5_6_hold
 PARTITIONS := niu_lane niu_engine
 
 # Cores for each level, so that two levels can run side by side
@@ -34,7 +35,7 @@ OPENROAD := taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS)
 OPENROAD_IMAGE := QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -no_init -no_splash
 SHOW := grep --line-buffered -E '^(==|\[ERROR|Error|ERROR)' || true
 
-.PHONY: libs synth floorplan place cts global-route route eco reroute slew final abstract place-all ci ci-flow check-floorplan \
+.PHONY: libs synth floorplan place cts global-route route eco reroute hold slew final abstract place-all ci ci-flow check-floorplan \
         check-floorplan-selftest bank-count images clean-level model model-faults top-paths FORCE
 .DELETE_ON_ERROR:
 
@@ -89,6 +90,9 @@ FINAL_INPUTS := $(BUILD_DIR)/$(FINAL_FROM).odb $(COMMON_TCL) flow/lib/final.tcl 
   $(LEVEL_VIEWS)
 REROUTE_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) flow/lib/reroute.tcl flow/lib/reroute_db.tcl \
   eco/route.tcl eco/splice.tcl eco/common.tcl $(BLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
+HOLD_TCL := $(wildcard flow/blocks/$(LEVEL)/hold.tcl)
+HOLD_INPUTS := $(BUILD_DIR)/5_5_reroute.odb $(COMMON_TCL) flow/lib/hold.tcl flow/lib/hold_edit.tcl \
+  flow/lib/hold_db.tcl eco/route.tcl eco/common.tcl $(BLOCK_TCL) $(HOLD_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
 SLEW_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) flow/lib/slew.tcl $(BLOCK_TCL) $(CLOCK_TCL) \
   $(SDC_FILES) $(LEVEL_VIEWS)
 ABSTRACT_INPUTS := $(BUILD_DIR)/6_final.odb $(COMMON_TCL) flow/lib/abstract.tcl $(SDC_FILES)
@@ -116,6 +120,8 @@ $(STAMPS)/eco: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 $(STAMPS)/reroute: $(BUILD_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(REROUTE_INPUTS))
+$(STAMPS)/hold: $(BUILD_DIR)/5_5_reroute.odb FORCE
+	$(call stamp,$(HOLD_INPUTS))
 $(STAMPS)/slew: $(BUILD_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(SLEW_INPUTS))
 $(STAMPS)/final: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
@@ -199,6 +205,30 @@ $(BUILD_DIR)/5_5_reroute.odb: $(STAMPS)/reroute | $(LIBS)
 	 done
 	@test -f $@ || { echo "$(LEVEL): clock reroute wrote no database"; exit 1; }
 
+# Hold ECO
+# A block with its own hold settings gets a delay cell on each input port
+# path under its hold margin at FF, routed by the B0 rounds' router while
+# every other net keeps its wires. Any other block passes on unchanged.
+HOLD_ENV := B0_ROUND_DIR=$(BUILD_DIR)/hold B0_ROUND=1 B0_START=$(BUILD_DIR)/5_5_reroute.odb \
+  B0_VIEWS_ROOT=$(BUILD_ROOT) B0_VIEWS_SUFFIX=
+$(BUILD_DIR)/5_6_hold.odb: $(STAMPS)/hold | $(LIBS)
+	@rm -f $@
+	@if [ -z "$(HOLD_TCL)" ]; then \
+	   cp $(BUILD_DIR)/5_5_reroute.odb $@; echo "$(LEVEL): no hold ECO settings, reroute database taken as it is"; \
+	 else \
+	   echo "$(LEVEL): hold ECO"; start=$$(date +%s); \
+	   $(OPENROAD) -exit flow/lib/hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_6_hold.log | { $(SHOW); }; \
+	   if [ ! -f $@ ]; then \
+	     $(OPENROAD) -exit flow/lib/hold_edit.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/5_6_hold.log | { $(SHOW); }; \
+	     env $(HOLD_ENV) $(OPENROAD) -exit eco/route.tcl > $(BUILD_DIR)/logs/5_6_hold_route.log 2>&1 \
+	       || { tail -5 $(BUILD_DIR)/logs/5_6_hold_route.log; exit 1; }; \
+	     grep '^== b0 route: [0-9]* violations' $(BUILD_DIR)/logs/5_6_hold_route.log; \
+	     env $(HOLD_ENV) $(OPENROAD) -exit flow/lib/hold_db.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/5_6_hold.log | { $(SHOW); }; \
+	   fi; \
+	   echo "$(LEVEL): hold ECO took $$(( $$(date +%s) - start )) s"; \
+	 fi
+	@test -f $@ || { echo "$(LEVEL): hold ECO wrote no database"; exit 1; }
+
 $(BUILD_DIR)/5_4_slew.odb: $(STAMPS)/slew | $(LIBS)
 	@echo "$(LEVEL): slew ECO"
 	@start=$$(date +%s); \
@@ -263,6 +293,7 @@ eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 slew: $(BUILD_DIR)/5_4_slew.odb
 reroute: $(BUILD_DIR)/5_5_reroute.odb
+hold: $(BUILD_DIR)/5_6_hold.odb
 abstract: $(BUILD_DIR)/views/$(LEVEL).lef
 
 # Every level to GDS, then sign-off and the project's own checks, for the
