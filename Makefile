@@ -92,7 +92,7 @@ REROUTE_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) flow/lib/reroute.tcl fl
   eco/route.tcl eco/splice.tcl eco/common.tcl $(BLOCK_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
 HOLD_TCL := $(wildcard flow/blocks/$(LEVEL)/hold.tcl)
 HOLD_INPUTS := $(BUILD_DIR)/5_5_reroute.odb $(COMMON_TCL) flow/lib/hold.tcl flow/lib/hold_edit.tcl \
-  flow/lib/hold_db.tcl eco/route.tcl eco/common.tcl $(BLOCK_TCL) $(HOLD_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
+  flow/lib/hold_db.tcl eco/route.tcl eco/splice.tcl eco/common.tcl $(BLOCK_TCL) $(HOLD_TCL) $(SDC_FILES) $(LEVEL_VIEWS)
 SLEW_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) flow/lib/slew.tcl $(BLOCK_TCL) $(CLOCK_TCL) \
   $(SDC_FILES) $(LEVEL_VIEWS)
 ABSTRACT_INPUTS := $(BUILD_DIR)/6_final.odb $(COMMON_TCL) flow/lib/abstract.tcl $(SDC_FILES)
@@ -207,10 +207,11 @@ $(BUILD_DIR)/5_5_reroute.odb: $(STAMPS)/reroute | $(LIBS)
 
 # Hold ECO
 # A block with its own hold settings gets a delay cell on each input port
-# path under its hold margin at FF, routed by the B0 rounds' router while
-# every other net keeps its wires. Any other block passes on unchanged.
-HOLD_ENV := B0_ROUND_DIR=$(BUILD_DIR)/hold B0_ROUND=1 B0_START=$(BUILD_DIR)/5_5_reroute.odb \
-  B0_VIEWS_ROOT=$(BUILD_ROOT) B0_VIEWS_SUFFIX=
+# net under its hold margin at FF, routed by the B0 rounds' router and
+# splice while every other net keeps its wires, with any neighbour that a
+# marker names routed again in the next round. Any other block passes on
+# unchanged.
+HOLD_ENV := B0_ROUND_DIR=$(BUILD_DIR)/hold B0_VIEWS_ROOT=$(BUILD_ROOT) B0_VIEWS_SUFFIX=
 $(BUILD_DIR)/5_6_hold.odb: $(STAMPS)/hold | $(LIBS)
 	@rm -f $@
 	@if [ -z "$(HOLD_TCL)" ]; then \
@@ -220,10 +221,20 @@ $(BUILD_DIR)/5_6_hold.odb: $(STAMPS)/hold | $(LIBS)
 	   $(OPENROAD) -exit flow/lib/hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_6_hold.log | { $(SHOW); }; \
 	   if [ ! -f $@ ]; then \
 	     $(OPENROAD) -exit flow/lib/hold_edit.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/5_6_hold.log | { $(SHOW); }; \
-	     env $(HOLD_ENV) $(OPENROAD) -exit eco/route.tcl > $(BUILD_DIR)/logs/5_6_hold_route.log 2>&1 \
-	       || { tail -5 $(BUILD_DIR)/logs/5_6_hold_route.log; exit 1; }; \
-	     grep '^== b0 route: [0-9]* violations' $(BUILD_DIR)/logs/5_6_hold_route.log; \
-	     env $(HOLD_ENV) $(OPENROAD) -exit flow/lib/hold_db.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/5_6_hold.log | { $(SHOW); }; \
+	     for round in 1 2 3 4; do \
+	       [ -f $(BUILD_DIR)/hold/$${round}_edit.def ] || break; \
+	       start=$(BUILD_DIR)/hold/$${round}_edit.odb; [ $$round -gt 1 ] || start=$(BUILD_DIR)/5_5_reroute.odb; \
+	       env $(HOLD_ENV) B0_ROUND=$$round B0_START=$$start \
+	         $(OPENROAD) -exit eco/route.tcl > $(BUILD_DIR)/logs/5_6_hold_route$$round.log 2>&1 \
+	         || { tail -5 $(BUILD_DIR)/logs/5_6_hold_route$$round.log; exit 1; }; \
+	       grep '^== b0 route: [0-9]* violations' $(BUILD_DIR)/logs/5_6_hold_route$$round.log; \
+	       env $(HOLD_ENV) B0_ROUND=$$round taskset -c $(CPUS) tclsh eco/splice.tcl \
+	         > $(BUILD_DIR)/logs/5_6_hold_splice$$round.log 2>&1 \
+	         || { tail -5 $(BUILD_DIR)/logs/5_6_hold_splice$$round.log; exit 1; }; \
+	       env $(HOLD_ENV) B0_ROUND=$$round $(OPENROAD) -exit flow/lib/hold_db.tcl 2>&1 \
+	         | tee -a $(BUILD_DIR)/logs/5_6_hold.log | { $(SHOW); }; \
+	       [ -f $@ ] && break; \
+	     done; \
 	   fi; \
 	   echo "$(LEVEL): hold ECO took $$(( $$(date +%s) - start )) s"; \
 	 fi

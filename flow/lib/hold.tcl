@@ -31,9 +31,12 @@ set start_hold [worst_slack -min]
 puts [format "== hold: worst hold slack at FF %.1f ps" $start_hold]
 
 # Find the port paths under the margin
-# The delay cell goes in front of the first gate after the port's own
-# buffers, so that it delays the port's signal alone and no register path
-# into the same gate.
+# The delay cell goes on the port's own net, in front of the first cell
+# that the port drives. It then delays the port's signal alone, and the
+# long wires from the port buffers to the registers keep their routes:
+# with the cells at the registers, the routes beside them were taken up
+# and routed again, and a 95 um scan hop that ran along the new nets rose
+# from 231 to 351 ps of slew at SS (trial H1).
 set paths [find_timing_paths -path_delay min -slack_max $hold_eco_margin \
   -group_path_count 1000 -endpoint_path_count 1]
 set loads {}
@@ -49,15 +52,7 @@ foreach path $paths {
     incr skipped
     continue
   }
-  set load $end
-  foreach point [lrange $points 1 end-1] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "input"} continue
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[regexp {^(BUF|HB)} $master]} continue
-    set load $pin
-    break
-  }
+  set load [get_property [lindex $points 1] pin]
   puts $handle [format "%-40s %7.1f ps  from %s, delay at %s" [get_full_name $end] $slack \
     [get_full_name $start] [get_full_name $load]]
   dict set loads [get_full_name $load] 1

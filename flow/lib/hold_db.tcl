@@ -6,10 +6,16 @@ source flow/blocks/$level/setup.tcl
 source eco/common.tcl
 set work_dir $build_dir/hold
 
-# Read the router's result
-# The router read the block from DEF with every other net held as special
-# wiring, so the nets that carry regular wires here are the ones it routed.
-puts "== hold db: reading $work_dir/1_routed.def"
+set round [expr {[info exists ::env(B0_ROUND)] ? $::env(B0_ROUND) : 1}]
+
+# Rounds of routing before the stage gives up
+set hold_rounds 4
+
+# Read the round with the routed nets spliced in
+# Every net carries its own wiring in the spliced DEF, so the check below
+# reads the rules between the routed nets and their neighbours, which the
+# router does not keep against the wiring that it held.
+puts "== hold db: reading $work_dir/${round}_route.def"
 read_lef $tech_lef
 foreach file [concat [cell_lefs $eco_vts] $macro_lefs] {
   read_lef $file
@@ -19,25 +25,37 @@ if {$level eq "niu_top"} {
     read_lef [partition_view $part lef]
   }
 }
-read_def $work_dir/1_routed.def
+read_def $work_dir/${round}_route.def
 set block [ord::get_db_block]
-set handle [open $work_dir/reports/1_route.txt]
-set routed_violations [lindex [regexp -inline -line {^violations \d+$} [read $handle]] 0]
-close $handle
-if {$routed_violations ne "violations 0"} {
-  error "hold db: the router left $routed_violations"
-}
-set routed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  lappend routed $net
-}
-puts "== hold db: [llength $routed] nets routed"
 
-# Check the rules between the routed nets and the held ones
-# The router does not keep the end-of-line rules against held wiring, so
-# every marker near the routed nets that names one of them and another
-# net stops the stage.
+# Note the nets that this round routed
+# They carry regular wiring in the router's own DEF, where the held nets
+# are special.
+set routed_db [odb::dbDatabase_create]
+odb::read_lef $routed_db $tech_lef
+foreach file [concat [cell_lefs $eco_vts] $macro_lefs] {
+  odb::read_lef $routed_db $file
+}
+if {$level eq "niu_top"} {
+  foreach part {niu_lane niu_engine} {
+    odb::read_lef $routed_db [partition_view $part lef]
+  }
+}
+odb::read_def [$routed_db getTech] $work_dir/${round}_routed.def
+set names {}
+foreach net [[[$routed_db getChip] getBlock] getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  lappend names [$net getName]
+}
+set handle [open $work_dir/${round}_routed.txt w]
+puts $handle [join $names \n]
+close $handle
+puts "== hold db: round $round routed [llength $names] nets"
+
+# Check the rules around the routed nets
+# A marker between a routed net and another net names both, and they are
+# routed again in the next round. Markers that name one net alone are
+# left to the router's own count, as in the clock reroute.
 set x0 1e12
 set y0 1e12
 set x1 -1e12
@@ -45,7 +63,11 @@ set y1 -1e12
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set iterator [odb::dbWirePathItr]
-foreach net $routed {
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "hold db: net $name has no wire after round $round"
+  }
   $iterator begin [$net getWire]
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $shape]} {
@@ -62,43 +84,78 @@ set edge [expr {5 * $units}]
 if {[$block getGCellGrid] eq "NULL"} {
   odb::dbGCellGrid_create $block
 }
-set report $work_dir/reports/1_check.rpt
+set report $work_dir/reports/${round}_check.rpt
 drt::check_drc -box [list [expr {$x0 - $edge}] [expr {$y0 - $edge}] [expr {$x1 + $edge}] [expr {$y1 + $edge}]] \
   -output_file $report -marker_name hold
-set names {}
-foreach net $routed {
-  dict set names [$net getName] 1
+proc read_markers {file} {
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set markers {}
+  set sources {}
+  foreach line $lines {
+    if {[regexp {^\s*srcs:(.*)$} $line -> text]} {
+      set sources {}
+      foreach item [regexp -all -inline {\S+} $text] {
+        if {[regexp {^net:(.+)$} $item -> name]} {
+          lappend sources $name
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> a b c d layer]} {
+      lappend markers [list $layer $a $b $c $d $sources]
+      set sources {}
+    }
+  }
+  return $markers
 }
-set handle [open $report]
-set sources {}
-set markers 0
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*srcs:(.*)$} $line -> text]} {
-    set sources {}
-    foreach item [regexp -all -inline {\S+} $text] {
-      if {[regexp {^net:(.+)$} $item -> name]} {
-        lappend sources $name
-      }
+set found [read_markers $work_dir/reports/${round}_route_drc.rpt]
+foreach marker [read_markers $report] {
+  set sources [lindex $marker 5]
+  set ours 0
+  foreach name $sources {
+    if {$name in $names} {
+      incr ours
     }
-  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> a b c d layer]} {
-    set ours 0
-    foreach name $sources {
-      if {[dict exists $names $name]} {
-        incr ours
-      }
-    }
-    if {$ours && [llength $sources] > 1} {
-      puts "== hold db: marker on $layer at $a $b um, nets $sources"
-      incr markers
-    }
-    set sources {}
+  }
+  if {$ours && [llength $sources] > 1} {
+    lappend found $marker
   }
 }
-close $handle
-if {$markers} {
-  error "hold db: $markers markers between routed and held nets"
+set marked {}
+foreach marker $found {
+  lassign $marker layer a b c d sources
+  puts "== hold db: marker on $layer at $a $b um, nets $sources"
+  foreach name $sources {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set marked $name 1
+  }
 }
-puts "== hold db: no marker between routed and held nets"
+puts "== hold db: round $round, [llength $found] markers between the routed nets and others"
+if {[llength $found] && ![dict size $marked]} {
+  error "hold db: the markers name no net to route again"
+}
+
+# Take up the marked nets for the next round
+if {[llength $found]} {
+  if {$round >= $hold_rounds} {
+    error "hold db: [llength $found] markers left after $round rounds"
+  }
+  set next [expr {$round + 1}]
+  foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $work_dir/${next}_edit.odb
+  write_def $work_dir/${next}_edit.def
+  set handle [open $work_dir/${next}_nets.txt w]
+  puts $handle [join [dict keys $marked] \n]
+  close $handle
+  puts "== hold db: wrote $work_dir/${next}_edit.def with [dict size $marked] nets to route"
+  exit
+}
 
 # Copy a routed net's wire into the edited block
 # The top keeps its units as modules, which a DEF does not carry, so the
@@ -173,14 +230,23 @@ proc copy_wire {source target target_db} {
   $encoder end
 }
 
-# Put the routed wires into the edited block
+# Put every net that a round routed into the edited block
+set routed {}
+for {set index 1} {$index <= $round} {incr index} {
+  set handle [open $work_dir/${index}_routed.txt]
+  foreach name [split [string trim [read $handle]] \n] {
+    dict set routed $name 1
+  }
+  close $handle
+}
 set edited [odb::dbDatabase_create]
 odb::read_db $edited $work_dir/1_edit.odb
 set edited_block [[$edited getChip] getBlock]
-foreach net $routed {
-  set target [$edited_block findNet [$net getName]]
-  if {$target eq "NULL"} {
-    error "hold db: no net [$net getName] in the edited block"
+foreach name [dict keys $routed] {
+  set net [$block findNet $name]
+  set target [$edited_block findNet $name]
+  if {$net eq "NULL" || $target eq "NULL"} {
+    error "hold db: no net $name in both blocks"
   }
   copy_wire $net $target $edited
 }
@@ -200,4 +266,4 @@ if {$open} {
   error "hold db: $open nets are left without wires"
 }
 odb::write_db $edited $build_dir/5_6_hold.odb
-puts "== hold db: wrote $build_dir/5_6_hold.odb with [llength $routed] nets routed again"
+puts "== hold db: wrote $build_dir/5_6_hold.odb with [dict size $routed] nets routed again"

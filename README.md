@@ -180,7 +180,7 @@ and four staging banks.
 | `make route LEVEL=L` | repair on the global route and detailed route |
 | `make eco LEVEL=L` | timing ECO on the routed database by threshold swaps for slew, setup and hold, and of clock buffers for hold misses and for branches far from the mean arrival, which move no wire |
 | `make reroute LEVEL=L` | clock reroute ECO on the timing ECO's database: clock nets with a pin over 58 ps at TT are routed again while every other net keeps its wires, checked against the router's rules with any neighbour that a marker names routed again in the next round; a block with module hierarchy (the top) stops here if it has such a net |
-| `make hold LEVEL=L` | hold ECO on the reroute's database, for a level with hold settings of its own (the top): timed at FF alone, as sign-off does, each input port path under the margin gets a delay cell in front of its first gate where setup at SS keeps the reserve, and the new nets are routed while every other net keeps its wires, then copied back into the database that keeps the module hierarchy; `make final` takes its result (`FINAL_FROM=5_5_reroute` leaves it out, `FINAL_FROM=5_3_eco` the reroute too, `FINAL_FROM=5_route` the timing ECO as well) |
+| `make hold LEVEL=L` | hold ECO on the reroute's database, for a level with hold settings of its own (the top): timed at FF alone, as sign-off does, each input port under the margin gets a delay cell on its own net where setup at SS keeps the reserve, and the new nets are routed while every other net keeps its wires, checked against the router's rules with any neighbour that a marker names routed again in the next round, then copied back into the database that keeps the module hierarchy; `make final` takes its result (`FINAL_FROM=5_5_reroute` leaves it out, `FINAL_FROM=5_3_eco` the reroute too, `FINAL_FROM=5_route` the timing ECO as well) |
 | `make slew LEVEL=L` | slew ECO on a partition's timing ECO database: drivers resized and buffers added through the resizer, every signal wire routed again; not yet in the final stage's path (`FINAL_FROM=5_4_slew` takes it) |
 | `make final LEVEL=L` | fill, extraction, final database, netlist, DEF and GDS |
 | `make abstract LEVEL=L` | LEF and one Liberty view for each corner of a finished partition |
