@@ -183,7 +183,9 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
 # Clock reroute ECO
 # Clock nets that the detailed route sent round a detour, with a clock pin
 # over the slew at TT, are routed again alone while every other net keeps
-# its wires, by the B0 rounds' router and splice steps.
+# its wires, by the B0 rounds' router and splice steps. The database is
+# touched at the end, because a block with nothing to route gets a copy
+# that keeps the timing ECO's date, and make would run the stage again.
 REROUTE_ENV := B0_ROUND_DIR=$(BUILD_DIR)/reroute B0_VIEWS_ROOT=$(BUILD_ROOT) B0_VIEWS_SUFFIX=
 $(BUILD_DIR)/5_5_reroute.odb: $(STAMPS)/reroute | $(LIBS)
 	@echo "$(LEVEL): clock reroute ECO"
@@ -204,6 +206,7 @@ $(BUILD_DIR)/5_5_reroute.odb: $(STAMPS)/reroute | $(LIBS)
 	   [ -f $@ ] && break; \
 	 done
 	@test -f $@ || { echo "$(LEVEL): clock reroute wrote no database"; exit 1; }
+	@touch $@
 
 # Hold ECO
 # A block with its own hold settings gets a delay cell on each input port
@@ -223,8 +226,8 @@ $(BUILD_DIR)/5_6_hold.odb: $(STAMPS)/hold | $(LIBS)
 	     $(OPENROAD) -exit flow/lib/hold_edit.tcl 2>&1 | tee -a $(BUILD_DIR)/logs/5_6_hold.log | { $(SHOW); }; \
 	     for round in 1 2 3 4; do \
 	       [ -f $(BUILD_DIR)/hold/$${round}_edit.def ] || break; \
-	       start=$(BUILD_DIR)/hold/$${round}_edit.odb; [ $$round -gt 1 ] || start=$(BUILD_DIR)/5_5_reroute.odb; \
-	       env $(HOLD_ENV) B0_ROUND=$$round B0_START=$$start \
+	       base=$(BUILD_DIR)/hold/$${round}_edit.odb; [ $$round -gt 1 ] || base=$(BUILD_DIR)/5_5_reroute.odb; \
+	       env $(HOLD_ENV) B0_ROUND=$$round B0_START=$$base \
 	         $(OPENROAD) -exit eco/route.tcl > $(BUILD_DIR)/logs/5_6_hold_route$$round.log 2>&1 \
 	         || { tail -5 $(BUILD_DIR)/logs/5_6_hold_route$$round.log; exit 1; }; \
 	       grep '^== b0 route: [0-9]* violations' $(BUILD_DIR)/logs/5_6_hold_route$$round.log; \
@@ -239,6 +242,7 @@ $(BUILD_DIR)/5_6_hold.odb: $(STAMPS)/hold | $(LIBS)
 	   echo "$(LEVEL): hold ECO took $$(( $$(date +%s) - start )) s"; \
 	 fi
 	@test -f $@ || { echo "$(LEVEL): hold ECO wrote no database"; exit 1; }
+	@touch $@
 
 $(BUILD_DIR)/5_4_slew.odb: $(STAMPS)/slew | $(LIBS)
 	@echo "$(LEVEL): slew ECO"

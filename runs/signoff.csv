@@ -94,19 +94,19 @@ niu_top,bench_memory_rate_ring2_flits_per_kcycle,1000
 niu_top,bench_memory_rate_ring41_flits_per_kcycle,1000
 niu_top,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_top,bench_reinject_flits_per_kcycle,1000
-niu_top,cell_area_um2,4076.92
+niu_top,cell_area_um2,4079.57
 niu_top,core_area_um2,97081.2
 niu_top,die_area_um2,98514.7
 niu_top,excepted_endpoints,312
 niu_top,exceptions,10
-niu_top,hold_slack_ns,-0.011036
+niu_top,hold_slack_ns,0.001509
 niu_top,max_delays_ns,1
 niu_top,period_ns,1.0416
-niu_top,power_mw,50.5655
-niu_top,setup_slack_ns,0.043391
+niu_top,power_mw,252.101
+niu_top,setup_slack_ns,0.042225
 niu_top,synth_cells,16516
 niu_top,timed_endpoints,30688
-niu_top,wire_length_um,395970
+niu_top,wire_length_um,396103
 niu_top_b0,bench_bypass_latency_cycles,4
 niu_top_b0,bench_eject_flits_per_kcycle,1000
 niu_top_b0,bench_interleave_eject_flits_per_kcycle,1000
