@@ -233,21 +233,19 @@ synthesized before the last RTL changes, which touch only lanes and engines
 built with fewer than four staging banks. Sign-off proves it equal to the
 delivered RTL, but a rebuild from the delivered checkout maps another lane
 netlist of the same function, whose layout has not been finished. The top,
-laid out on the views of these partitions, misses hold at FF by 11.0 ps at
-five input registers of the core receive credits (run SO43), and its last
-sign-off in both revisions (runs SO37 and SB20) is of a layout on the
-engine's earlier database. The project's own checks through both levels
+laid out on the views of these partitions, is signed off in both revisions
+(runs SO46 and SB25). The project's own checks through both levels
 leave these items open, and they bear on integration:
 
 * Clock insertion through both levels reads at most 533.0 ps at SS and
   342.2 ps at FF, within 600 ps, but the spread reads 128.4 ps at SS
-  against 100 ps (96.2 ps at FF), between the top's transmit hold
+  against 100 ps (96.1 ps at FF), between the top's transmit hold
   registers, which lead as input port registers for their hold, and the
-  lanes' latest registers (flat timing of run D34 with D30 and D33). The
+  lanes' latest registers (flat timing of run D36 with D30 and D33). The
   block is therefore not yet a sink with the skew stated above at SS.
 * Timed flat at 1000 ps, the top's core transmit entry clock gates miss
-  setup at SS by up to 31.2 ps, where the input budgets count from the
-  flat mean arrival. No path into a partition misses. Flat timing has been
+  setup at SS by up to 32.8 ps in the base layout and 12.5 ps in the B0
+  revision, where the input budgets count from the flat mean arrival. No path into a partition misses. Flat timing has been
   run at 1000 ps only, so the base revision's period leaves 41.6 ps more
   on each, unchecked.
 * A lane built with two staging banks reaches 500 flits per 1,000 cycles at

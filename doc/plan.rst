@@ -1045,6 +1045,17 @@ the spread through both levels to 129.9 ps at SS (run D28). The rest of
 that spread lies between the input port registers, which lead the mean
 for their hold, and the lanes' own 74 ps of spread.
 
+Hold at the input ports is checked once more after the timing ECO, at FF
+alone. Every earlier stage times SS and FF in one session, where the
+constraints pick the register that the budgets count from at SS, while
+sign-off picks it at FF, one corner a run. On the top the flow read
++4.9 ps of hold at core 2's receive credit input where sign-off read
+-11.0 ps (run D34). The hold ECO gives each
+input port under 10 ps of hold at FF a delay cell on the port's own net,
+where setup at SS keeps 150 ps, and routes the new nets with every other
+wire held, so that the long wires from the port buffers keep their routes
+(run D36).
+
 On the built trunk the common target was set by the top's own gated AXI
 data registers, at 537.7 ps before padding (run K64), 51 ps after the
 engine's branch (486.4 ps), because each of those gates clocks about 300

@@ -134,6 +134,48 @@ these five inputs and routes the changed nets on D34, which has not been
 written yet. Until then the top's last SIGNOFF PASS is SO37 on D32, which
 stands on the engine's earlier D29.
 
+The lane's crowded corner
+-------------------------
+
+The route stage of G93 was run again with R55's setting and a violation
+report after every pass (R57, six threads, stopped after its third pass).
+It repeated R55's counts exactly (26,900, 8,944, 8,300). Of the 8,300
+violations after the third pass, 2,239 lie in one square of 8.64 um at
+x = 25.9 to 34.6 um and y = 181.4 to 198.7 um, at the north edge beside
+the west side of the ejection queue stack, and no other square holds more
+than 259::
+
+  [('Lef58EolKeepOut', 1063), ('Short', 595), ('Metal Spacing', 337), ('Lef58SpacingEndOfLine', 226), ...]
+  [('net:rx_flit[*]', 312), ('net:clknet_0_u_ingress.entries\[3\].entry_clk', 58), ('net:ej_flit[*]', 51), ...]
+
+The nets named there are the receive outputs to the north pins, the ejection
+inputs and the clock nets of the ingress entries. Both queue macros had
+their pins on their west side (R0), so the queue's write data from the
+ingress and its read data to the receive register, 256 wires in all, met
+there with the north pins' own nets. On the repaired global route that R57
+handed to the router, 13 squares of 4.32 um between x = 21.6 and 34.6 um
+from y = 172.8 um up hold cells over 0.92 to 1.01 of their area, and 5
+beside the stack's east side 0.91 to 0.98. The global route databases of
+G90, which D30 came from, and of G93 read up to 1.01 in the same corner,
+so D30 met the same crowding, which R51 routed only in fifteen passes.
+
+A trial in a copy of the flow mirrors the lower queue half (MY), so that
+its pins face east and the two halves split their wires between the two
+sides of the column (L16, K84, G95, R58, six threads). The busiest square
+at placement fell from 0.83 to 0.76, the global route overflows on 2
+edges (G93: none), and the route stage reached the detailed route at
+-48.2 ps with the committed setting, where R54 read -75.5 ps:
+
+============================ ======================== ========================
+Detailed route passes        R55 (G93, both R0)       R58 (G95, lower half MY)
+============================ ======================== ========================
+1 to 5                       26,900  8,944  8,300     26,346  8,404  7,730
+                             2,692  2,168             1,878  1,281
+LANE_TRIAL_MORE
+============================ ======================== ========================
+
+LANE_TRIAL_END
+
 What was not run: sign-off of B20, flat timing of the B0 revisions, and the
 lane's B0 revision on the final RTL (SB18 on B17 stands, of the same
 netlist).

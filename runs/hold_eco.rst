@@ -111,4 +111,17 @@ failing endpoint on D36.
 
 The B0 round B21 on D36 swaps 23 thresholds (0.09% of the cells, against
 3%) for +20.1 ps of setup at 1000 ps, with +1.5 ps of hold at FF on the
-round's own timing. RESULTS_SB22
+round's own timing. Its sign-off SB22 passed every check but levels, which
+rejected the partitions' B0 runs SB18 and SB21, since both predate the RTL
+with the three-bank reader. Both were repeated (SB23 and SB24, PASS with
+their earlier figures), and SB25 gives SIGNOFF PASS at 1000 ps: setup
++20.2 ps, hold +1.5 ps, port registers within 39.4 ps of their mean,
+static drop 1.43% and 1.20%. Scan shift passes 25 of 25 chains and DR12
+finds no failing endpoint on B21.
+
+Flat timing of D36 with D30 and D33 at 1000 ps reads -32.8 ps of setup at
+SS at core 3's and core 0's transmit entry gates (-31.2 ps on D34), +18.9
+ps of hold, 533.0 ps of latest arrival and a spread of 128.4 ps. At FF
+everything passes (hold +1.5 ps, spread 96.1 ps). On the B0 revisions
+(B21 with B17 and B19) setup at SS reads -12.5 ps. These stay in the
+pending rows flat_timing and clock_insertion.

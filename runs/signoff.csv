@@ -116,17 +116,17 @@ niu_top_b0,bench_memory_rate_ring2_flits_per_kcycle,1000
 niu_top_b0,bench_memory_rate_ring41_flits_per_kcycle,1000
 niu_top_b0,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_top_b0,bench_reinject_flits_per_kcycle,1000
-niu_top_b0,cell_area_um2,4070.08
+niu_top_b0,cell_area_um2,4079.57
 niu_top_b0,core_area_um2,97081.2
 niu_top_b0,die_area_um2,98514.7
-niu_top_b0,eco_changed_share,0.00285561
+niu_top_b0,eco_changed_share,0.000946424
 niu_top_b0,excepted_endpoints,312
 niu_top_b0,exceptions,10
-niu_top_b0,hold_slack_ns,0.00104
+niu_top_b0,hold_slack_ns,0.001509
 niu_top_b0,max_delays_ns,1
 niu_top_b0,period_ns,1
-niu_top_b0,power_mw,258.875
-niu_top_b0,setup_slack_ns,0.021116
+niu_top_b0,power_mw,258.752
+niu_top_b0,setup_slack_ns,0.020227
 niu_top_b0,synth_cells,16516
 niu_top_b0,timed_endpoints,30688
-niu_top_b0,wire_length_um,395562
+niu_top_b0,wire_length_um,396103

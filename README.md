@@ -12,7 +12,7 @@ The design has three levels: the top (`niu_top`), four receive lanes
 (`niu_lane`, hardened, one per core) and the spill engine (`niu_engine`,
 hardened), with 29 SRAM macros.
 
-![The whole block routed and filled: four lanes and the engine in one row, the top in the strips and channels around them, with its M7 straps over the partitions (run D34 on the routed partitions' views)](runs/images/niu_top_6_final.png)
+![The whole block routed and filled: four lanes and the engine in one row, the top in the strips and channels around them, with its M7 straps over the partitions (run D36 on the routed partitions' views)](runs/images/niu_top_6_final.png)
 
 Four faults have been mended since the last full sign-off of the whole
 block. A queue whose core takes no flits no longer stops the refills of the
@@ -26,16 +26,20 @@ sdc-constants`, `make lane-bench`). At four banks the RTL as committed
 synthesizes to the same netlists with or without the three-bank code.
 
 The engine was laid out again from the RTL as committed (D33) and gives
-SIGNOFF PASS at 1041.6 ps (SO41) and in the B0 revision at 1000 ps (SB21 on
+SIGNOFF PASS at 1041.6 ps (SO41) and in the B0 revision at 1000 ps (SB23 on
 B19, 54 threshold swaps, 0.21%). The lane stands on D30, which sign-off's
 RTL check proves equal to the RTL as committed (SO42 PASS at 1041.6 ps,
-SB18 in the B0 revision). Its layout from this RTL has not been finished,
+SB24 in the B0 revision). Its layout from this RTL has not been finished,
 because the detailed route of R55 did not converge (row partition_rebuild).
-The top, laid out again on the views of D33 and D30 (D34), passes every
-check of its sign-off but hold at FF, which misses by 11.0 ps at five input
-registers of the core receive credits (SO43, row niu_top:slack). Its last
-SIGNOFF PASS, at 1041.6 ps (SO37) and in the B0 revision (SB20), is of D32
-on the engine's earlier D29. A two-bank lane meets its rates in the lane
+The top, laid out again on the views of D33 and D30 (D34), missed hold at
+FF by 11.0 ps at five input registers of the core receive credits (SO43),
+because every flow stage times both corners in one session and there picks
+the register that the port budgets count from at SS. A hold ECO stage
+(`make hold`) times FF alone, as sign-off does, puts a delay cell on each
+input port net under 10 ps and routes the new nets with every other net
+held (H2, 26 cells). Its result D36 gives SIGNOFF PASS at 1041.6 ps (SO46:
+setup +42.2 ps, hold +1.5 ps) and in the B0 revision at 1000 ps (SB25 on
+B21). A two-bank lane meets its rates in the lane
 bench but not in the whole NIU, and a three-bank lane meets them in the
 lane bench (750 against 750) but not in the whole NIU (row fewer_banks).
 The testbench passes with its mutant and coverage checks, with a white-box
@@ -55,7 +59,7 @@ twelfth of the lanes' pitch, with a pair over the middle of every
 lane and within 0.3 um of the engine's middle, where the drop analysis
 joins each partition's current. That took the top's static drop from
 1.62% and 1.61% (SO29 on D25) to 1.15% and 1.28% (SO31 on D27, SO32 on
-D28), and it reads 1.39% and 1.17% on D32 (SO37) and 1.17% and 1.00% on D34 (SO43). The timing ECO on the routed database now also moves clock buffers
+D28), and it reads 1.39% and 1.17% on D32 (SO37) and on D36 (SO46). The timing ECO on the routed database now also moves clock buffers
 by threshold: the capture leaves of hold misses, and branches whose
 registers stand more than 40 ps from the mean arrival. That took hold at
 the mesh ejection ports from -4.1 ps to +1.6 ps and the port registers
@@ -81,9 +85,14 @@ against 3%) for +20.8 ps of setup at 1000 ps on its own timing, and its
 sign-off SB20, on the partitions' B0 views and runs, gives SIGNOFF PASS
 with port registers within 40.7 ps of their mean against the revision's
 50 ps and a static drop of 1.43% and 1.20%. Its DR12 finds no failing
-endpoint and scan shift passes 25 of 25 chains. The round on D34 (B20) swaps 26 thresholds
-(0.11%) for +20.3 ps of setup at 1000 ps, but D34's hold miss at FF stands
-in it too, since the rounds repair no hold, and it has not been signed off.
+endpoint and scan shift passes 25 of 25 chains. The round on D36 (B21) swaps 23 thresholds
+(0.09%) for +20.1 ps of setup at 1000 ps, and its sign-off SB25 gives
+SIGNOFF PASS with +20.2 ps of setup, +1.5 ps of hold, port registers
+within 39.4 ps of their mean and a static drop of 1.43% and 1.20%. The
+partitions' B0 runs were repeated on the RTL as committed for it (SB23,
+SB24), since the top's sign-off takes a partition's run only when it is
+newer than the RTL. DR12 finds no failing endpoint on B21, and scan shift
+passes 25 of 25 chains.
 
 RTL freeze is declared: the RTL as committed is frozen, with the outline
 below (Design Plan, RTL freeze). Later RTL changes need a reason from a
@@ -113,7 +122,7 @@ and the top now use.
 Run names refer to the table in `runs/runs.rst` and to the testbench runs
 (`test=NAME`) of the sign-off command's bench check on the RTL as
 committed. The routed partitions are lane D30 and engine D33, and the top
-is D34 on their views. Earlier runs named in a row are of earlier
+is D36 on their views. Earlier runs named in a row are of earlier
 partitions or RTL. Figures that rest on the SRAMs' typical-only views, or at the
 top on the partitions' abstracts, are estimates.
 
@@ -127,7 +136,7 @@ top on the partitions' abstracts, are estimates.
 | Staging banks per lane | fixed at 4 by the 29 macros and the four-bank rates | 4 | Design Plan, Levels |
 | Partition utilization at the floorplan | lanes 52%, engine 54% | lane 51.8%, engine 54.2% | L11, E13 |
 | Die aspect and channels | 2:1, channels at most 12 um | 443.88 x 221.94 um, side channels 9.384 to 9.420 um, north strip 11.856 um, south channel 11.904 um | T40 |
-| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.0%, top 0.2%; B0: lane 0.6%, engine 0.2%, top 0.3% | D30, D33, D34, B17, B19, B20 |
+| SLVT share | at most 22% in the base, 25% in B0 | base: lane 0.2%, engine 0.0%, top 0.2%; B0: lane 0.6%, engine 0.2%, top 0.3% | D30, D33, D36, B17, B19, B21 |
 | Ejection rate, every flit spilling | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Reinjection rate from memory, slowest lane | at least 1000 flits per 1000 cycles | 1000 | `test=workload` |
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
@@ -137,21 +146,21 @@ top on the partitions' abstracts, are estimates.
 | The whole NIU at two and three staging banks | every flit in order; rates at 250B | every functional run passes; two banks: ejection 422, slowest lane's reinjection 348, two lanes from memory 350 to 400 against 500 (be033e7); three banks: ejection 582, slowest lane's reinjection 563, interleaved 497 and 500, two lanes from memory 564 to 654 against 750 (2253342), listed open | `make system-banks` on be033e7 and 2253342 |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
 | One queue spilling and reinjecting from memory at once; two lanes reinjecting while the cluster spills | 1000 flits per 1000 cycles | 800; ejection 963 and the two lanes 745 and 773, listed open | `make whitebox` |
-| Mutants caught | 85% of all, 70% of control | engine 90.0% and 100% (SO41); lane 90.0% and 75.0% (SO42); top 86.7% and 80% (SO43) | SO41, SO42, SO43 |
-| Coverage of lines and branches, all benches together | at least 90% each | engine 98.9% and 97.6% (SO41); lane 99.6% and 99.7% (SO42); top 99.1% and 98.7% (SO43) | SO41, SO42, SO43 |
+| Mutants caught | 85% of all, 70% of control | engine 90.0% and 100% (SO41); lane 90.0% and 75.0% (SO42); top 86.7% and 80% (SO46) | SO41, SO42, SO46 |
+| Coverage of lines and branches, all benches together | at least 90% each | engine 98.9% and 97.6% (SO41); lane 99.6% and 99.7% (SO42); top 99.1% and 98.7% (SO46) | SO41, SO42, SO46 |
 | Clock insertion inside a partition | within the partition's share (Design Plan, Clock insertion and skew: 310 ps for the engine, 340 to 473 ps for the lanes) | mean arrival in the routed views: lane 263.3 ps, engine 237.8 ps at SS | D30, D33 |
-| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +42.1 ps and +5.6 ps (SO41, PASS); lane +40.7 ps and +4.4 ps (SO42, PASS); top +43.4 ps and -11.0 ps at FF into five core receive credit registers (SO43 on D34, FAIL; SO37 on D32, on the engine's earlier D29, PASS with +42.0 ps and +1.0 ps) | SO41, SO42, SO43, SO37 |
-| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +15.6 ps and +5.6 ps, 54 cells (0.21%), SIGNOFF PASS; lane +20.0 ps and +4.4 ps, 190 cells (0.39%), SIGNOFF PASS; top on D34 +20.3 ps of setup and -11.3 ps of hold at FF in the flow's timing, 26 cells (0.11%), not signed off (SB20 on B18, of D32, PASS with +21.1 ps and +1.0 ps) | SB21, SB18, B20, SB20 |
-| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 291.3 ps), clock pins at most 44.7 ps; lane none (worst 309.9 ps at FF), clock pins at most 45.6 ps; top none (worst 299.1 ps), clock pins at most 55.4 ps | SO41, SO42, SO43 |
-| Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the lane's detailed route ends with no violation after fifteen passes (R51), the engine's after nine (R53), the top's after eight (R56) | SO41, SO42, SO43, R51, R53, R56 |
-| Static IR drop | at most 1.5% | engine 0.66% (VDD) and 0.78% (VSS), lane 0.50% and 0.52%; top 1.17% and 1.00% with every partition loaded | SO41, SO42, SO43 |
-| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four; the lane's final netlist D30 is proved equal to the RTL as committed | SO41, SO42, SO43 |
-| Scan shift through every chain | every chain | engine 4 of 4 in both revisions, 1,236 flops a chain; lane 4 of 4 in both revisions, 1,578 flops a chain; 25 of 25 through the whole block of D34, 35,779 flops | `make scan-shift`, D33, B19, D30, B17, D34 |
-| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on the engine (D33, B19), the lane (D30, B17), nor on the top (D34) | `make dr12` |
+| Routed timing at the sign-off period, 1041.6 ps | setup and hold met | engine +42.1 ps and +5.6 ps (SO41, PASS); lane +40.7 ps and +4.4 ps (SO42, PASS); top +42.2 ps and +1.5 ps (SO46 on D36, PASS; D34 before the hold ECO read -11.0 ps of hold at FF into five core receive credit registers, SO43) | SO41, SO42, SO46, SO43 |
+| B0 routed timing at 1000 ps | setup and hold met, at most 3% of cells changed | engine +15.6 ps and +5.6 ps, 54 cells (0.21%), SIGNOFF PASS; lane +20.0 ps and +4.4 ps, 190 cells (0.39%), SIGNOFF PASS; top +20.2 ps and +1.5 ps, 23 cells (0.09%), SIGNOFF PASS | SB23, SB24, SB25 |
+| Slew at data pins (320 ps at every corner) and clock pins (60 ps at TT) | no pin over | engine none (worst 291.3 ps), clock pins at most 44.7 ps; lane none (worst 309.9 ps at FF), clock pins at most 45.6 ps; top none, clock pins at most 55.4 ps | SO41, SO42, SO46 |
+| Routing and DRC | no violation | every level: router check clean and the kit's DRC deck passes on its sampled windows; the lane's detailed route ends with no violation after fifteen passes (R51), the engine's after nine (R53), the top's after eight (R56), and the hold ECO's two rounds with none (H2) | SO41, SO42, SO46, R51, R53, R56, H2 |
+| Static IR drop | at most 1.5% | engine 0.66% (VDD) and 0.78% (VSS), lane 0.50% and 0.52%; top 1.39% and 1.17% with every partition loaded | SO41, SO42, SO46 |
+| Equivalence, RTL comparison, gate-level simulation, LVS trace | pass | every level passes all four; the lane's final netlist D30 is proved equal to the RTL as committed | SO41, SO42, SO46 |
+| Scan shift through every chain | every chain | engine 4 of 4 in both revisions, 1,236 flops a chain; lane 4 of 4 in both revisions, 1,578 flops a chain; 25 of 25 through the whole block of D36 and of B21, 35,779 flops | `make scan-shift`, D33, B19, D30, B17, D36, B21 |
+| DR12: cells on the worst paths of failing endpoints at 1000 ps | at most 3% of the level | no failing endpoint on the engine (D33, B19), the lane (D30, B17), nor on the top (D36, B21) | `make dr12` |
 | Nets across the top's strips and channels, placed top | at most 70% of the usable tracks | the first side channel's mouth reads 74.8% and fails, the south channel 68.6% (T51); 81.3% and 76.0% on T50; 182.4% and 121.8% on the old bus plan | `make strip-count`, T51, T50, T36 |
 | DR10: top global route, north strip and south channel | zero overflow; M2, M4, M6 use reported | 0 with the clock tree on the routed partitions' views; 7,157 on the old bus plan | G94, G56 |
-| Top clock tree and route | balanced with the partitions, routed | trunk as designed, padded on an M6 estimate; routed with no violation (R56); port registers within 50.0 ps of their mean at SS (SO43), against 52.1 ps in the base and 50 ps in B0 | K83, R56, SO43 |
-| Clock insertion and skew through both levels | at most 600 ps and 100 ps | 533.0 ps latest and 128.4 ps spread at SS, 342.2 ps and 96.2 ps at FF: insertion met, spread fails at SS; 550.8 ps and 132.6 ps on D32, 564.9 ps and 177.6 ps on D21, 781.6 ps and 183.6 ps on the old bus plan | `make flat-timing` on D34 with D30 and D33, D32, D21, D10 |
+| Top clock tree and route | balanced with the partitions, routed | trunk as designed, padded on an M6 estimate; routed with no violation (R56); port registers within 39.4 ps of their mean at SS (SO46), against 52.1 ps in the base and 50 ps in B0 | K83, R56, SO46 |
+| Clock insertion and skew through both levels | at most 600 ps and 100 ps | 533.0 ps latest and 128.4 ps spread at SS, 342.2 ps and 96.1 ps at FF: insertion met, spread fails at SS; 550.8 ps and 132.6 ps on D32, 564.9 ps and 177.6 ps on D21, 781.6 ps and 183.6 ps on the old bus plan | `make flat-timing` on D36 with D30 and D33, D32, D21, D10 |
 
 ## Running it
 
@@ -230,18 +239,16 @@ as committed. The lane gives SIGNOFF PASS in both revisions on D30, which
 was synthesized before the last RTL changes. Sign-off proves it equal to the
 RTL as committed, but a rebuild from this checkout maps another netlist of
 the same function, whose detailed route did not converge (R55, 1,796
-violations after eight passes, row partition_rebuild). The top on the
-views of D33 and D30 (D34) misses hold at FF by 11.0 ps at five input
-registers of the core receive credits, whose paths hold no cell that a
-threshold swap can slow (SO43, row niu_top:slack), so its B0 round B20 was
-not signed off. A lane with two staging banks meets its rates in the lane
+violations after eight passes, row partition_rebuild). The top on the views
+of D33 and D30 (D36, after the hold ECO) gives SIGNOFF PASS in both
+revisions (SO46, SB25). A lane with two staging banks meets its rates in the lane
 bench but misses them in the whole NIU, because its head and tail regions
 of 16 slots do not cover lane 0's chain round trips, and a lane with three
 banks meets them in the lane bench and misses them in the whole NIU, 497 to
-654 against 750 (row fewer_banks). Through both levels (D34 with D30 and
-D33) the spread of clock arrivals reads 128.4 ps at SS against 100 ps (96.2
-ps at FF, met), and setup at 1000 ps misses at SS by up to 31.2 ps at the
-top's core transmit inputs, which count from the flat mean arrival (`make
+654 against 750 (row fewer_banks). Through both levels (D36 with D30 and
+D33) the spread of clock arrivals reads 128.4 ps at SS against 100 ps (96.1
+ps at FF, met), and setup at 1000 ps misses at SS by up to 32.8 ps at the
+top's core transmit inputs (12.5 ps in the B0 revision), which count from the flat mean arrival (`make
 flat-timing`). No path into a partition misses flat, since the top's flow
 repairs those paths with 45 ps more setup uncertainty. The strip count
 reads 74.8% at the first side channel's mouth against 70% (T51), although
