@@ -171,10 +171,19 @@ Detailed route passes        R55 (G93, both R0)       R58 (G95, lower half MY)
 ============================ ======================== ========================
 1 to 5                       26,900  8,944  8,300     26,346  8,404  7,730
                              2,692  2,168             1,878  1,281
-LANE_TRIAL_MORE
+6 to 10                      1,945  1,817  1,796      1,088  972  907  700  684
+11 to 15                     stopped                  667  538  385  372  368
+16 to 20                                              368  350  2,192  760  496
+21 to 23                                              384  310  200
 ============================ ======================== ========================
 
-LANE_TRIAL_END
+The mirrored half roughly halves the count at every pass from the fifth
+on, but the trial had not converged by its 23rd pass, where the stage's
+limit of 24 passes was about to end it, so it is not taken into the
+committed flow. Its violations have not yet been placed on the layout,
+and the lane stays on D30 (row partition_rebuild). The next trial should
+read where the last few hundred lie before moving the stack or spreading
+the north pins.
 
 What was not run: sign-off of B20, flat timing of the B0 revisions, and the
 lane's B0 revision on the final RTL (SB18 on B17 stands, of the same

@@ -30,7 +30,10 @@ SIGNOFF PASS at 1041.6 ps (SO41) and in the B0 revision at 1000 ps (SB23 on
 B19, 54 threshold swaps, 0.21%). The lane stands on D30, which sign-off's
 RTL check proves equal to the RTL as committed (SO42 PASS at 1041.6 ps,
 SB24 in the B0 revision). Its layout from this RTL has not been finished,
-because the detailed route of R55 did not converge (row partition_rebuild).
+because the detailed route of R55 did not converge at a crowded corner
+beside the ejection queue stack, and a trial with one queue half mirrored
+(R58) halved the violations but had not converged after 23 passes (row
+partition_rebuild).
 The top, laid out again on the views of D33 and D30 (D34), missed hold at
 FF by 11.0 ps at five input registers of the core receive credits (SO43),
 because every flow stage times both corners in one session and there picks
