@@ -1,7 +1,6 @@
 # Accentor-NIU physical flow
 
 LEVEL ?= niu_lane
-THREADS ?= 4
 STAGING_BANKS ?=
 RTL_ROOT ?= rtl
 BUILD_ROOT ?= build
@@ -19,10 +18,19 @@ STAMPS := $(BUILD_DIR)/stamps
 FINAL_FROM ?= 5_6_hold
 PARTITIONS := niu_lane niu_engine
 
-# Cores for each level, so that two levels can run side by side
-CPUS_niu_lane := 0-3
-CPUS_niu_engine := 4-7
-CPUS_niu_top := 8-11
+# Threads and cores for each level
+# The partitions run side by side and the top after them. A stage repeats
+# exactly only at the same thread count, so each level keeps its own
+# unless the command line names one.
+THREADS_niu_lane := 8
+THREADS_niu_engine := 4
+THREADS_niu_top := 8
+ifneq ($(origin THREADS),command line)
+THREADS := $(THREADS_$(LEVEL))
+endif
+CPUS_niu_lane := 0-7
+CPUS_niu_engine := 8-11
+CPUS_niu_top := 0-7
 CPUS ?= $(CPUS_$(LEVEL))
 
 export LEVEL BUILD_DIR LIB_DIR THREADS RTL_ROOT FLOW_HOME STAGING_BANKS FINAL_FROM
@@ -316,7 +324,7 @@ abstract: $(BUILD_DIR)/views/$(LEVEL).lef
 # This runs outside CI, from a clean checkout, and takes several hours.
 .PHONY: signoff signoff-levels
 signoff-levels:
-	$(MAKE) -j2 abstract-niu_lane abstract-niu_engine
+	$(MAKE) -k -j2 abstract-niu_lane abstract-niu_engine
 	$(MAKE) final LEVEL=niu_top
 	$(MAKE) power-sources
 
@@ -328,8 +336,11 @@ signoff-levels:
 POWER_DEF ?= $(BUILD_ROOT)/niu_top/6_final.def
 power-sources: $(POWER_DEF)
 	$(PYTHON_EXE) scripts/power_sources.py $< signoff/niu_top.sources.toml
-signoff: signoff-levels
+# A level whose flow stops leaves its sign-off to fail on the missing
+# files, and every other sign-off and script still runs.
+signoff:
 	@status=0; \
+	 $(MAKE) signoff-levels || { status=1; echo "signoff: a level's flow stopped"; }; \
 	 for level in niu_lane niu_engine niu_top; do \
 	   signoff run signoff/$$level.toml --out $(BUILD_ROOT)/signoff/$$level || status=1; \
 	   $(MAKE) scan-shift LEVEL=$$level || status=1; \
