@@ -3,6 +3,10 @@
 # Starting utilization
 set utilization 0.52
 
+# Outline width and the extra core width that the cells may ask for (um)
+set partition_width 87.264
+set width_allowance 1.0
+
 # Largest fanout that placement repair leaves
 set place_max_fanout 32
 
@@ -19,8 +23,9 @@ set pin_sides {
 
 # Macro orientation
 # Banks on the west edge are mirrored so that their pins, on the macro's
-# left edge, face the central column like those of the east stack.
+# left edge, face the central column like those of the east stack, and the
+# lower ejection queue half is mirrored so that its pins face east.
 set macro_orientations {
   fakeram_256x128 {MY R0}
-  fakeregfile_64x64 {R0}
+  fakeregfile_64x64 {R0 MY}
 }
