@@ -200,24 +200,24 @@ from a copy of the level's finished base database, which is never changed. A
 round speeds the failing setup paths to 20 ps of margin at SS, against the
 level's implementation constraints at 1000 ps, by threshold swaps of the
 same footprint, and gives a swap back where it takes a path's hold at FF
-below zero. No cell moves and no wire is routed again. The round then fills
-the rows, extracts the parasitics and writes the GDS and views. It fails
-when the cells changed since the base exceed 3% of the base's cells, or
-when SLVT exceeds 25% of the cells. The partitions go first, and the top's
-round reads their B0 views.
+below zero. The clock tree is left as the base built it. No cell moves
+and no wire is routed again. The round then fills the rows, extracts the
+parasitics and writes the GDS and views. It fails when the cells changed
+since the base exceed 3% of the base's cells, or when SLVT exceeds 25% of
+the cells. The partitions go first, and the top's round reads their B0
+views.
 
 .. table:: B0 rounds at 1000 ps on the round's own extraction
 
-   ============================== ============== ==============
-   Figure                         Engine (B5)    Lane (B7)
-   ============================== ============== ==============
-   Setup WNS at SS, base (ps)     +1.5           -1.4
-   Setup WNS at SS, round (ps)    +20.5          +20.1
-   Hold WNS at FF (ps)            +1.5           +1.1
-   Threshold swaps                83             165
-   Share of the base's cells      0.32%          0.34%
-   SLVT share                     0.3%           0.6%
-   ============================== ============== ==============
+   ============================== ============== ============== ==============
+   Figure                         Engine (B22)   Lane (B23)     Top (B24)
+   ============================== ============== ============== ==============
+   Setup WNS at SS, base (ps)     +0.4           +0.7           +1.6
+   Setup WNS at SS, round (ps)    +15.4          +20.0          +21.6
+   Hold WNS at FF (ps)            +5.6           +0.5           +5.5
+   Threshold swaps                54             92             16
+   Share of the base's cells      0.21%          0.19%          0.07%
+   ============================== ============== ============== ==============
 
 An earlier round that also sized and buffered routed its changed nets and
 664 neighbours again, and lost 33.1 ps of setup and 30.1 ps of hold at
@@ -226,35 +226,38 @@ An earlier round that also sized and buffered routed its changed nets and
 What is not signed off
 ======================
 
-The engine is signed off in the base revision (run SO41) and in the B0
-revision (run SB21) on its database laid out from the delivered RTL. The
-lane is signed off in both revisions (runs SO42 and SB18) on a database
-synthesized before the last RTL changes, which touch only lanes and engines
-built with fewer than four staging banks. Sign-off proves it equal to the
-delivered RTL, but a rebuild from the delivered checkout maps another lane
-netlist of the same function, whose layout has not been finished. The top,
-laid out on the views of these partitions, is signed off in both revisions
-(runs SO46 and SB25). The project's own checks through both levels
-leave these items open, and they bear on integration:
+Every level was built from the delivered RTL by one flow from an empty
+build folder (runs D37, D38 and D39). The engine and the lane are signed
+off in the base revision (runs SO47 and SO48), and so is the top, laid
+out on their views (SO49). In the B0 revision the engine is signed off
+(SB26). The lane's B0 revision misses one check, and the top's B0 revision
+stays open on it (SB29, SB31). The project's own checks through both
+levels leave these items open, and they bear on integration:
 
-* Clock insertion through both levels reads at most 533.0 ps at SS and
-  342.2 ps at FF, within 600 ps, but the spread reads 128.4 ps at SS
-  against 100 ps (96.1 ps at FF), between the top's transmit hold
-  registers, which lead as input port registers for their hold, and the
-  lanes' latest registers (flat timing of run D36 with D30 and D33). The
-  block is therefore not yet a sink with the skew stated above at SS.
+* In the lane's B0 revision one port register, ``rx_flit[0]_reg``, stands
+  50.3 ps after the mean clock arrival at SS, against 5% of the 1000 ps
+  period. The base revision allows 52.1 ps and passes. The B0 revision
+  keeps the base's clock tree, so the mend lies in the lane's base layout.
+
+* Clock insertion through both levels reads at most 575.6 ps at SS and
+  379.7 ps at FF, within 600 ps, but the spread reads 166.8 ps at SS and
+  124.8 ps at FF against 100 ps, between the top's core transmit entries,
+  which lead as input port registers for their hold, and the lanes'
+  decision registers (flat timing of run D39 with D38 and D37). The block
+  is therefore not yet a sink with the skew stated above.
 * Timed flat at 1000 ps, the top's core transmit entry clock gates miss
-  setup at SS by up to 32.8 ps in the base layout and 12.5 ps in the B0
-  revision, where the input budgets count from the flat mean arrival. No path into a partition misses. Flat timing has been
-  run at 1000 ps only, so the base revision's period leaves 41.6 ps more
-  on each, unchecked.
+  setup at SS by up to 37.6 ps in the base layout and 17.2 ps in the B0
+  revision, where the input budgets count from the flat mean arrival. No
+  path into a partition misses. Flat timing has been run at 1000 ps only,
+  so the base revision's period leaves 41.6 ps more on each, unchecked.
 * A lane built with two staging banks reaches 500 flits per 1,000 cycles at
   most, and less in the whole NIU. A lane built with three drains and
   refills the blocks of one queue at 750 and those of different queues at
   500, and reads 497 to 654 in the whole NIU (Accentor-NIU Design Plan,
   Staging and rates). The delivered lane has four.
-* No release is made yet, and no ``make signoff`` of a clean checkout is
-  on record.
+* No release is made yet. Every stage of ``make signoff`` was run from an
+  empty build folder, but in separate commands and in parallel, not as one
+  ``make signoff``.
 
 Every timing figure that rests on the SRAMs' typical-only views is an
 estimate.

@@ -617,7 +617,16 @@ edges and mirrored so that their pins face a central column that holds the
 crossbar. The two ejection queue macros sit at the north end of that column,
 4.32 um below the core's north edge. They block M1 to M4, and the gap above
 them leaves the ingress nets from the north pins room to cross the column
-below M6.
+below M6. The upper macro holds flit bits 127 to 64 with its pins facing
+west, and the lower one, mirrored, holds bits 63 to 0 with its pins facing
+east. The 272 north pins stand in flit bit order on every third M5 track
+between the bank stacks, from x = 22.140 to 65.100 um, each bit's ejection
+input beside its receive output: bits 127 to 64 west of the lane's middle,
+the valid, queue and credit pins over the middle, and bits 63 to 0 east of
+it. Packed into 26 um by the pin placer, they left the lane's detailed
+route unfinished in the corner beside the stack (run R55). The lane's
+outline is fixed, so its pins and the top's channels do not move when its
+cell count changes.
 The engine's five two-port macros stand in one stack along its east edge,
 beside the AXI pins, with their pins facing the engine's logic. The engine's
 drain chain input and refill outputs are on its west edge, facing lane 3, and
@@ -837,20 +846,22 @@ The outline and pins are fixed at RTL freeze.
 RTL freeze
 ----------
 
-The RTL is frozen as of the commit that declares this subsection. It fixes
-the outline below, measured on the routed partitions (runs D1 and D2) and
-on the top's floorplan and placement (run T4). Later RTL changes need a
-reason from a report, a review finding or a failing test.
+The RTL is frozen as of the commit that declares this subsection. Later
+RTL changes need a reason from a report, a review finding or a failing
+test. The outline below is the one that the partitions and the top are
+built on (runs D37, D38 and T54). The lane's width is fixed in its
+floorplan, and the engine's follows from its cell area at 54%, which grew
+with the AR queue of 8 reads.
 
 =========================== ==============================================
 Item                        Size and place (um)
 =========================== ==============================================
 Die                         443.880 x 221.940, 2:1
-Lane (4 instances)          87.264 x 198.180, at x = 9.408, 106.080,
-                            202.704 and 299.376, y = 11.904
-Engine                      38.448 x 198.180, at x = 396.048, y = 11.904
-Side channels               9.408 (west), 9.408 to 9.420 between
-                            partitions, 9.384 (east)
+Lane (4 instances)          87.264 x 198.180, at x = 9.216, 105.744,
+                            202.224 and 298.752, y = 11.904
+Engine                      39.312 x 198.180, at x = 395.232, y = 11.904
+Side channels               9.216 (west), 9.216 to 9.264 between
+                            partitions, 9.336 (east)
 North strip, south channel  11.856 and 11.904
 =========================== ==============================================
 

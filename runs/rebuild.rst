@@ -39,3 +39,142 @@ the build folder. The lane was still in its detailed route when this
 record was written, so whether a clean rebuild reproduces D23 and its
 sign-off SO27 is not known. A release run must therefore sign off the
 lane again on its rebuilt database.
+
+Every level from a clean checkout
+---------------------------------
+
+``make signoff`` from a clean checkout of e731564 stopped in the top's
+global route and signed off no level, because the sign-off target needed
+every level's flow to finish first::
+
+  [ERROR GRT-0183] Net clknet_0_u_eject.g_entry\[3\].entry_clk: heap underflow during 3D maze routing.
+  Error: global_route.tcl, 40 GRT-0183
+
+The lane's outline was then sized from its cell area. The RTL as committed
+maps the four-bank lane to 40,283 cells, so that rebuild drew the lane
+87.696 um wide instead of the 87.264 um of the signed-off D30, and the
+top's six side channels came out 8.964 um wide instead of 9.234 um. The
+top was therefore placed on a floorplan that no earlier run had used,
+with its ejection unit (``u_eject``) in a narrower west channel, and on
+a lane whose detailed route does not converge (R55).
+
+The failure was not reproduced here. The lane of e731564 repeats L15 and
+K82 exactly (L18, K88: +1.0 ps, then -14.0 ps and +3.9 ps of hold), and
+the top of e731564 on views taken from that clock tree (T53, K89, G99,
+four threads) routes globally with no overflow and no error. The routed
+views that the failing run used could not be made, since that lane's
+detailed route does not converge. The fault lies in the global router
+(a 3D maze search that finds no path), and the flow has no setting that
+avoids it.
+
+Three changes to the lane's floorplan were made together:
+
+- The outline is fixed at 87.264 x 198.180 um, the size that the top's
+  floorplan is drawn around. The floorplan stops if the cells at 52% ask
+  for more than 1 um of extra core width. They ask for 85.536 um against
+  the 85.104 um core, and the lane starts at 52.1%.
+- The 272 north pins stand in flit bit order, each bit's ejection input
+  beside its receive output, every third M5 track from x = 22.140 to
+  65.100 um, clear of the M5 straps. The pin placer had put them all
+  between x = 29.0 and 55.0 um, over the corner where R57 found 2,239 of
+  its 8,300 violations.
+- The lower ejection queue half is mirrored (as in R58), so that each
+  half's pins face the side where its bits' north pins stand.
+
+The make target ``signoff`` now runs every level's sign-off and scripts
+even when a level's flow stops, so a stopped level fails its own sign-off
+on its missing files. Each level keeps its own thread count (lane 8,
+engine 4, top 8), because a stage repeats exactly only at the same count.
+
+Both partitions were then built from an empty build folder, the lane on
+cores 0 to 7 and the engine on cores 8 to 11, side by side. The engine
+repeats the figures of E15 to D33 at every stage (E16 to D37). The lane from the
+committed RTL routes with no violation after nine passes:
+
+============================ ============================ ============================
+Detailed route passes        R55 (pins placed, both R0)   R60 (pins in bit order)
+============================ ============================ ============================
+1 to 5                       26,900  8,944  8,300         15,820  3,594  2,935  126  6
+                             2,692  2,168
+6 to 9                       1,945  1,817  1,796          4  2  2  0
+                             (stopped after 8)
+============================ ============================ ============================
+
+============================ ============= ============= ============= =============
+Stage                        Engine D33    Engine D37    Lane D30      Lane D38
+============================ ============= ============= ============= =============
+Placed, setup (ps)           -8.5          -8.5          +0.4          +3.2
+Clock tree, setup/hold (ps)  +1.8 / +8.7   +1.8 / +8.7   +0.9 / +7.8   +1.9 / +6.2
+Global route overflow        23            23            0             0
+Detailed route passes        9             9             15            9
+Final, setup/hold (ps)       +0.5 / +23.8  +0.5 / +23.8  -0.9 / +20.1  +0.7 / +3.6
+Cells                        26,178        26,178        48,465        47,629
+============================ ============= ============= ============= =============
+
+The densest squares of 4.32 um at the lane's north edge still hold 0.95
+to 0.98 of their area in cells (R60's routed database), as G90 and G93
+did, so the spread of the pins, not a lower cell density, let the route
+converge. The three changes were not tried one at a time.
+
+The top was first placed, clocked and globally routed on views taken from
+the new lane's clock tree and the engine's (T52, K87, G98, three threads),
+with no overflow and no error, and then built on the routed views of D38
+and D37 on eight threads (T54 to D39). Its floorplan has the outline of
+T51 (channels of 9.216 to 9.336 um), and the top places each core's
+receive ports above the lane's new pin span. The global route has no
+overflow (G100), the detailed route ends with no violation after seven
+passes (10,111, 1,315, 876, 27, 6, 6, 0), and the hold ECO puts 22 delay
+cells on input port nets and ends its fourth round with no marker (H3).
+
+=============================== ============ ============ ============
+Sign-off at 1041.6 ps           Engine D37   Lane D38     Top D39
+=============================== ============ ============ ============
+Verdict                         SO47 PASS    SO48 PASS    SO49 PASS
+Setup (ps)                      +42.1        +42.3        +43.2
+Hold at FF (ps)                 +5.6         +0.5         +5.5
+Port registers from mean (ps)   24.9         50.3         41.5
+Static IR drop, VDD and VSS     0.66%, 0.78% 0.51%, 0.48% 1.39%, 1.17%
+Scan shift                      4 of 4       4 of 4       25 of 25
+DR12 failing endpoints          0            0            0
+=============================== ============ ============ ============
+
+The lane's B0 round B23 (92 threshold swaps) failed its sign-off SB27 on
+one port register alone::
+
+  fail port_skew/func/SS/core_clk: 0.05028 ns (at most 0.05), rx_flit[0]_reg/CLK at 0.3321, mean 0.2818; 1 of 1097 port registers over
+
+The base allows 5% of 1041.6 ps, 52.1 ps, and B0 5% of 1000 ps. A B0
+round that also sped the clock buffer of every port register more than 48
+ps after the mean (B25: one leaf buffer, clkbuf_far_1_rx_clk, from LVT to
+SLVT) failed the frozen check, which holds the B0 revision to the base's
+clock tree::
+
+  fail clock_tree: 1 changes: clkbuf_far_1_rx_clk (was BUFx12f_ASAP7_75t_L on clkbuf_0_rx_clk.Y at 50.652 132.84 MY, is BUFx12f_ASAP7_75t_SL on clkbuf_0_rx_clk.Y at 50.652 132.84 MY)
+
+That step was therefore taken out again, and the miss stands in the
+pending row ``niu_lane_b0:clocks``. It can only be mended in the base,
+where the lane's timing ECO would have to move the clock of port
+registers toward the B0 limit, and the top would then be built again on
+the new lane's views. The lane's B0 sign-off with the row reads OPEN on
+that check alone (SB29: setup +20.0 ps, hold +0.5 ps). The engine's B0
+revision gives SIGNOFF PASS (SB26: +15.6 ps, +5.6 ps). The top's B0 round
+B24 (16 threshold swaps, +21.6 ps on its own timing) passes every check of
+its sign-off SB30 but power, ir and levels, which read the partitions' B0
+runs from the folders that ``make signoff`` writes, where none stood. SB31
+repeats those three with the runs in place. Power and the static drop pass
+(1.42% and 1.20%), and levels reads the lane's B0 run as OPEN, which leaves
+the top's B0 revision open. Run as ``make signoff`` runs them, into those
+folders, the sign-offs need no such step.
+
+Flat timing of D39 with D38 and D37 reads setup -37.6 ps at SS at the
+top's core transmit entry gates, hold +25.2 ps and +1.1 ps, the latest
+clock arrival 575.6 ps and a spread of 166.8 ps at SS (124.8 ps at FF),
+against -32.8 ps, 533.0 ps and 128.4 ps on D36 with D30 and D33. The
+lane's own arrivals now spread over 108.2 ps, from its staging entries'
+gated clocks to its decision registers (135.1 to 304.4 ps at K86). The
+strip count of T54 reads 82.5% at the first side channel's mouth and
+70.2% in the south channel (T51: 74.8% and 68.6%).
+
+What was not run: one ``make signoff`` from start to end. Its stages were
+run as separate commands, two or three side by side, on the flow as
+committed, and ``make signoff``'s own sequence was only read.
