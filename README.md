@@ -57,9 +57,9 @@ The testbench passes with its mutant and coverage checks, with a white-box
 build that checks the refill chain and reaches every case of the lending
 review, LR1 to LR12, a lane bench at two, three and four banks and a run of
 the whole NIU at two and three banks. A two-bank lane meets its rates in
-the lane bench but not in the whole NIU, and a three-bank lane meets them
-in the lane bench (750 against 750) but not in the whole NIU (row
-fewer_banks). The design is not released (see Open items).
+the lane bench but not in the whole NIU. A three-bank lane on its own
+reaches 750 against 750 for the blocks of one queue and 500 for blocks of
+different queues, and misses 750 in the whole NIU (row fewer_banks). The design is not released (see Open items).
 
 RTL freeze is declared (Design Plan, RTL freeze). Later RTL changes need a
 reason from a report, a review finding or a failing test. Six have
@@ -205,9 +205,9 @@ gives SIGNOFF PASS (SB26), while the lane misses the port skew at SS by
 so leaves the top's B0 revision open (SB31). A lane with two
 staging banks meets its rates in the lane bench but misses them in the
 whole NIU, because its head and tail regions of 16 slots do not cover lane
-0's chain round trips, and a lane with three banks meets them in the lane
-bench and misses them in the whole NIU, 497 to 654 against 750 (row
-fewer_banks). Through both levels (D39 with D38 and D37) the spread of
+0's chain round trips. A lane with three banks on its own reaches 750 for
+the blocks of one queue and 500 for blocks of different queues, and reads
+497 to 654 against 750 in the whole NIU (row fewer_banks). Through both levels (D39 with D38 and D37) the spread of
 clock arrivals reads 166.8 ps at SS and 124.8 ps at FF against 100 ps, and
 setup at 1000 ps misses at SS by up to 37.6 ps at the top's core transmit
 inputs (17.2 ps in the B0 revision), which count from the flat mean
