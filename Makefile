@@ -337,38 +337,95 @@ POWER_DEF ?= $(BUILD_ROOT)/niu_top/6_final.def
 power-sources: $(POWER_DEF)
 	$(PYTHON_EXE) scripts/power_sources.py $< signoff/niu_top.sources.toml
 # A level whose flow stops leaves its sign-off to fail on the missing
-# files, and every other sign-off and script still runs.
+# files, and every other sign-off and script still runs. Each step below
+# notes its failure and never stops make, so a step starts once the steps
+# that it reads have ended, whatever their outcome. A level's sign-off and
+# its B0 round run beside the flows of the levels after it. The top's
+# sign-offs come last, since they read the partitions' runs.
+SIGNOFF_STATUS := $(BUILD_ROOT)/signoff/status
+SIGNOFF_STEPS := so-base-niu_lane so-base-niu_engine so-base-niu_top so-b0-niu_lane so-b0-niu_engine so-b0-niu_top \
+  so-flat so-flat-b0 so-scripts
+.PHONY: $(SIGNOFF_STEPS) so-libs so-flow-niu_lane so-flow-niu_engine so-flow-niu_top so-round-niu_lane so-round-niu_engine \
+  so-round-niu_top signoff-steps
+
+define signoff_step
+	@echo "signoff: $(1) started $$(date +%H:%M:%S)"
+	@if { $(2); }; then echo "signoff: $(1) passed $$(date +%H:%M:%S)"; \
+	 else touch $(SIGNOFF_STATUS)/$(1).failed; echo "signoff: $(1) FAILED $$(date +%H:%M:%S)"; fi
+endef
+
 signoff:
-	@status=0; \
-	 $(MAKE) signoff-levels || { status=1; echo "signoff: a level's flow stopped"; }; \
-	 for level in niu_lane niu_engine niu_top; do \
-	   signoff run signoff/$$level.toml --out $(BUILD_ROOT)/signoff/$$level || status=1; \
-	   $(MAKE) scan-shift LEVEL=$$level || status=1; \
-	   $(MAKE) dr12 LEVEL=$$level || status=1; \
-	 done; \
-	 $(MAKE) flat-timing CORNER=SS || status=1; \
-	 $(MAKE) flat-timing CORNER=FF || status=1; \
-	 $(MAKE) b0-all || status=1; \
-	 for level in niu_lane niu_engine niu_top; do \
-	   signoff run signoff/$${level}_b0.toml --out $(BUILD_ROOT)/signoff/$${level}_b0 || status=1; \
-	   $(MAKE) scan-shift LEVEL=$$level REVISION=b0 || status=1; \
-	   $(MAKE) dr12 LEVEL=$$level REVISION=b0 || status=1; \
-	 done; \
-	 $(MAKE) flat-timing CORNER=SS REVISION=b0 || status=1; \
-	 $(MAKE) flat-timing CORNER=FF REVISION=b0 || status=1; \
-	 $(MAKE) flat-timing-selftest || status=1; \
-	 $(MAKE) strip-count LEVEL=niu_top || status=1; \
-	 $(MAKE) strip-count-selftest LEVEL=niu_top || status=1; \
-	 $(MAKE) strip-usage LEVEL=niu_top || status=1; \
-	 $(MAKE) strip-usage-selftest LEVEL=niu_top || status=1; \
-	 $(MAKE) xcheck || status=1; \
-	 $(MAKE) whitebox || status=1; \
-	 $(MAKE) whitebox-selftest || status=1; \
-	 $(MAKE) scan-shift-selftest LEVEL=niu_lane || status=1; \
-	 $(MAKE) xcheck-selftest || status=1; \
-	 $(MAKE) sdc-constants || status=1; \
-	 $(MAKE) sdc-constants-selftest || status=1; \
-	 exit $$status
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/*.failed
+	@$(MAKE) --no-print-directory -j8 signoff-steps
+	@failed=$$(cd $(SIGNOFF_STATUS) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' '); \
+	 if [ -n "$$failed" ]; then echo "signoff: failed steps: $$failed"; exit 1; fi; \
+	 echo "signoff: every step passed"
+signoff-steps: $(SIGNOFF_STEPS)
+
+# Flows, after the kit Liberty that both partitions unpack
+so-libs:
+	$(call signoff_step,libs,$(MAKE) libs)
+so-flow-niu_lane: so-libs
+	$(call signoff_step,flow-niu_lane,$(MAKE) abstract LEVEL=niu_lane)
+so-flow-niu_engine: so-libs
+	$(call signoff_step,flow-niu_engine,$(MAKE) abstract LEVEL=niu_engine)
+so-flow-niu_top: so-flow-niu_lane so-flow-niu_engine
+	$(call signoff_step,flow-niu_top,$(MAKE) final LEVEL=niu_top && $(MAKE) power-sources)
+
+# Base sign-off of each level
+SIGNOFF_JOBS_niu_lane := 3
+SIGNOFF_JOBS_niu_engine := 3
+SIGNOFF_JOBS_niu_top := 8
+so-base-niu_lane: so-flow-niu_lane
+so-base-niu_engine: so-flow-niu_engine
+so-base-niu_top: so-flow-niu_top so-base-niu_lane so-base-niu_engine
+$(addprefix so-base-,$(PARTITIONS) niu_top): so-base-%:
+	$(call signoff_step,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --out $(BUILD_ROOT)/signoff/$*)
+	$(call signoff_step,scan-shift-$*,$(MAKE) scan-shift LEVEL=$*)
+	$(call signoff_step,dr12-$*,$(MAKE) dr12 LEVEL=$*)
+
+# B0 rounds
+# The partitions' rounds keep their thread counts but stay off the cores
+# of the top's flow.
+so-round-niu_lane: so-flow-niu_lane
+	$(call signoff_step,b0-niu_lane,$(MAKE) b0 LEVEL=niu_lane CPUS=8-14)
+so-round-niu_engine: so-flow-niu_engine
+	$(call signoff_step,b0-niu_engine,$(MAKE) b0 LEVEL=niu_engine)
+so-round-niu_top: so-flow-niu_top so-round-niu_lane so-round-niu_engine
+	$(call signoff_step,b0-niu_top,$(MAKE) b0 LEVEL=niu_top)
+
+# B0 sign-off of each level
+so-b0-niu_lane: so-round-niu_lane
+so-b0-niu_engine: so-round-niu_engine
+so-b0-niu_top: so-round-niu_top so-b0-niu_lane so-b0-niu_engine
+$(addprefix so-b0-,$(PARTITIONS) niu_top): so-b0-%:
+	$(call signoff_step,signoff-$*_b0,signoff run signoff/$*_b0.toml -j $(SIGNOFF_JOBS_$*) --out $(BUILD_ROOT)/signoff/$*_b0)
+	$(call signoff_step,scan-shift-$*_b0,$(MAKE) scan-shift LEVEL=$* REVISION=b0)
+	$(call signoff_step,dr12-$*_b0,$(MAKE) dr12 LEVEL=$* REVISION=b0)
+
+# Flat timing, on the parasitics of the sign-off runs
+so-flat: so-base-niu_top
+	$(call signoff_step,flat-timing-SS,$(MAKE) flat-timing CORNER=SS)
+	$(call signoff_step,flat-timing-FF,$(MAKE) flat-timing CORNER=FF)
+	$(call signoff_step,flat-timing-selftest,$(MAKE) flat-timing-selftest)
+so-flat-b0: so-b0-niu_top
+	$(call signoff_step,flat-timing-SS-b0,$(MAKE) flat-timing CORNER=SS REVISION=b0)
+	$(call signoff_step,flat-timing-FF-b0,$(MAKE) flat-timing CORNER=FF REVISION=b0)
+
+# The project's other scripts
+so-scripts: so-flow-niu_top
+	$(call signoff_step,strip-count,$(MAKE) strip-count LEVEL=niu_top)
+	$(call signoff_step,strip-count-selftest,$(MAKE) strip-count-selftest LEVEL=niu_top)
+	$(call signoff_step,strip-usage,$(MAKE) strip-usage LEVEL=niu_top)
+	$(call signoff_step,strip-usage-selftest,$(MAKE) strip-usage-selftest LEVEL=niu_top)
+	$(call signoff_step,xcheck,$(MAKE) xcheck)
+	$(call signoff_step,whitebox,$(MAKE) whitebox)
+	$(call signoff_step,whitebox-selftest,$(MAKE) whitebox-selftest)
+	$(call signoff_step,scan-shift-selftest,$(MAKE) scan-shift-selftest LEVEL=niu_lane)
+	$(call signoff_step,xcheck-selftest,$(MAKE) xcheck-selftest)
+	$(call signoff_step,sdc-constants,$(MAKE) sdc-constants)
+	$(call signoff_step,sdc-constants-selftest,$(MAKE) sdc-constants-selftest)
 
 # Partitions side by side, then the top on their abstracts
 place-all:

@@ -29,3 +29,12 @@ set macro_orientations {
   fakeram_256x128 {MY R0}
   fakeregfile_64x64 {R0 MY}
 }
+
+# Clock arrival that the timing ECO keeps registers within, in ps from the
+# mean
+# The tree clocks the decision and receive output registers at the north
+# end last. Without the ECO's clock moves rx_flit[0]_reg stood 50.3 ps
+# after the mean at SS, past the B0 revision's 50 ps, and the decision
+# registers 71.6 ps. At a goal of 30 ps the ECO speeds 22 clock buffers
+# and leaves them at 32.3 and 44.8 ps, with the same setup and hold.
+set eco_clock_goal 30
