@@ -38,7 +38,7 @@ check_errors() {
   awk '/^ERROR/ { print "  " $0; if (++shown == 2) exit }' "$log"
 }
 
-all_cases="drain_pair drain_limit drain_rate drain_rings refill_head refill_queues refill_rate refill_rings drain_retry drain_retry_both"
+all_cases="drain_pair drain_limit drain_rate drain_rings refill_head refill_queues refill_rate refill_rings drain_retry drain_retry_both drain_rings_rate refill_rings_rate"
 
 # Expect the four-bank drain offset at two banks, so every drain beat is exactly 4 cycles late
 run_break offset 2 "$all_cases"
@@ -59,11 +59,11 @@ ring_errors='
 
 # Pace the DRAIN_GOs of different rings at three banks as if for one ring, so the lane finds a block still unread
 # after its eighth cycle and sets its error output
-run_break ring 3 "drain_rings refill_queues refill_rings"
+run_break ring 3 "drain_rings refill_queues refill_rings drain_rings_rate refill_rings_rate"
 check_errors ring "$ring_errors"
 
 # Pace the refill beats of different rings at three banks as if for one ring, so a beat finds no free writer entry
-run_break refill_ring 3 "refill_rings"
+run_break refill_ring 3 "refill_rings drain_rings_rate refill_rings_rate"
 check_errors refill_ring "$ring_errors"
 
 # Expect the youngest block after a DRAIN_RETRY, so the first block drained after it is 4 flits early

@@ -766,6 +766,76 @@ module niu_lane_tb #(
     finish_case(4000);
   endtask
 
+  // Send flits to a set of queues by blocks of four in turn, at most one a cycle
+  task automatic send_blocks(int queues [$], int flits);
+    for (int index = 0; index < flits; index++) begin
+      send_queue.push_back(queues[(index / 4) % queues.size()]);
+    end
+  endtask
+
+  // Fill queues 5 and 10 into memory by blocks of four in turn, then stream into queues 2, 7 and 12 the same way
+  // Nothing of the five queues is credited, so every flit spills and every block is drained. A stream of
+  // several queues by blocks makes consecutive DRAIN_GOs go to different rings.
+  task automatic build_ring_backlogs(int stream_cycles);
+    progress("4800 flits into queues 5 and 10 by blocks of four in turn");
+    send_blocks({5, 10}, 4800);
+    wait_sent(40000);
+    step(500);
+    progress($sformatf("backlogs built, %0d and %0d blocks in memory", u_engine.written[16 * LANE + 5],
+                       u_engine.written[16 * LANE + 10]));
+    progress($sformatf("one flit a cycle into queues 2, 7 and 12 by blocks of four in turn for %0d cycles",
+                       stream_cycles));
+    send_blocks({2, 7, 12}, stream_cycles);
+  endtask
+
+  // Measure how fast the lane takes flits of three queues that drain by blocks of different rings
+  task automatic run_drain_rings_rate();
+    int unsigned start_accepted;
+    int rate;
+    begin_case("drain_rings_rate");
+    build_ring_backlogs(1000 + MEASURE_CYCLES);
+    step(1000);
+    start_accepted = accepted_total;
+    progress($sformatf("measuring over %0d cycles", MEASURE_CYCLES));
+    step(MEASURE_CYCLES);
+    rate = 1000 * (accepted_total - start_accepted) / MEASURE_CYCLES;
+    send_queue.delete();
+    progress($sformatf("%0d blocks drained in all", u_engine.drained_blocks));
+    judge("flits taken per 1000 cycles, queues 2, 7 and 12 by blocks of four", rate, RATE_BAR, AT_LEAST);
+    finish_case(60000);
+  endtask
+
+  // Measure reinjection of queues 5 and 10 from memory once the stream into queues 2, 7 and 12 has stopped
+  // The two queues are refilled by turns, so consecutive refill beats go to different rings.
+  task automatic run_refill_rings_rate();
+    int unsigned start_delivered;
+    int rate;
+    int backlog;
+    begin_case("refill_rings_rate");
+    build_ring_backlogs(1000 + MEASURE_CYCLES);
+    step(1000 + MEASURE_CYCLES);
+    send_queue.delete();
+
+    // Give both queues every credit, then measure over MEASURE_CYCLES
+    progress("127 credits each for queues 5 and 10");
+    release_queue(5);
+    release_queue(10);
+    step(1000);
+    start_delivered = delivered[5] + delivered[10];
+    progress($sformatf("measuring over %0d cycles", MEASURE_CYCLES));
+    step(MEASURE_CYCLES);
+    rate = 1000 * (delivered[5] + delivered[10] - start_delivered) / MEASURE_CYCLES;
+    for (int queue = 5; queue <= 10; queue += 5) begin
+      backlog = held_flits(queue);
+      if (backlog < 64) begin
+        fail($sformatf("queue %0d backlog ran down to %0d flits during the measurement", queue, backlog));
+      end
+    end
+    progress($sformatf("queues 5 and 10 reinjected %0d and %0d flits in all", delivered[5], delivered[10]));
+    judge("flits reinjected from memory per 1000 cycles, queues 5 and 10 together", rate, RATE_BAR, AT_LEAST);
+    finish_case(60000);
+  endtask
+
   // Answer the two drain requests of a queue with one or two DRAIN_RETRYs, then grant every request
   // Each round starts from reset and holds the answers 0 to 63 cycles longer than the last, so that the retry
   // meets every phase of a 64-cycle timer in the lane. Flits sent after the retry make blocks ready at once, so
@@ -845,6 +915,8 @@ module niu_lane_tb #(
     run_refill_rings();
     run_retry("drain_retry", 7, 1, 4, 3);
     run_retry("drain_retry_both", 12, 2, 0, 2);
+    run_drain_rings_rate();
+    run_refill_rings_rate();
     $display("lane-bench: banks %0d: %0d cases passed, %0d failed, %0d cycles", STAGING_BANKS, passed_cases,
              failed_cases, cycle);
     if (failed_cases > 0) begin
