@@ -57,9 +57,11 @@ kit_cells=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog
 grep -q '^module ICGx1_ASAP7_75t_R ' "$out/icg_model.v" || fail "no ICGx1_ASAP7_75t_R in $kit_cells"
 
 # Choose the runs
-# The white-box runs are left out: T never lends with fewer banks, and the single-queue and two-lane runs
-# measure four-bank limits that stand in the pending list.
+# The lending runs of the white-box list are left out, because T never lends with fewer banks. The rate runs
+# after the random seeds hold the restated bars, on rings of size code 13. design.json does not name them,
+# because some of their traffic misses at four banks (signoff/pending).
 runs=()
+three_bank_runs=()
 if [ -n "${SYSTEM_BANKS_RUNS:-}" ]; then
   IFS=';' read -r -a runs <<< "$SYSTEM_BANKS_RUNS"
 else
@@ -67,9 +69,16 @@ else
     runs+=("$plusargs")
   done < <(jq -r '.bench.plusargs[]' design.json)
   runs+=("+test=random +seed=3" "+test=random +seed=4")
+  for lane in 0 1 2 3; do
+    runs+=("+test=memory_reinject +lane=$lane")
+  done
+  runs+=("+test=memory_reinject +lane=0 +read_cycles=8")
+  runs+=("+test=two_lane_reinject +ring_size=13 +read_cycles=1")
+  runs+=("+test=single_queue_reinject +ring_size=13")
+  three_bank_runs+=("+test=memory_reinject +lane=0 +read_cycles=11")
 fi
 
-rate_tests="workload interleave"
+rate_tests="workload interleave memory_reinject two_lane_reinject single_queue_reinject"
 failed=""
 missed=""
 for banks in $banks_list; do
@@ -113,7 +122,9 @@ for banks in $banks_list; do
 
   # Run each one and read its verdict
   # A run that fails only on rate bars is a miss, and any other error is a failure.
-  for plusargs in "${runs[@]}"; do
+  bank_runs=("${runs[@]}")
+  [ "$banks" != 3 ] || bank_runs+=("${three_bank_runs[@]}")
+  for plusargs in "${bank_runs[@]}"; do
     name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
     test_name=$(echo "$plusargs" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
     log=$out/$tag/$name.log

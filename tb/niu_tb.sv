@@ -1047,6 +1047,7 @@ module niu_tb;
       "workload": run_workload();
       "single_queue_reinject": run_single_queue_reinject();
       "two_lane_reinject": run_two_lane_reinject();
+      "memory_reinject": run_memory_reinject();
       "ordering": run_ordering();
       "interleave": run_interleave();
       "axi": run_axi();

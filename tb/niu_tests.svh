@@ -130,6 +130,94 @@
     check_status("workload", 0);
   endtask
 
+  // Ring size code of a run, or its default
+  function automatic int ring_size_code(int default_code);
+    int code;
+    if (!$value$plusargs("ring_size=%d", code)) begin
+      code = default_code;
+    end
+    return code;
+  endfunction
+
+  // Answer every read a fixed number of cycles after its handshake when the run names one
+  function automatic bit fixed_read_cycles(output int read_cycles);
+    if (!$value$plusargs("read_cycles=%d", read_cycles)) begin
+      return 0;
+    end
+    u_l2.r_delay_min = read_cycles - 1;
+    u_l2.r_delay_max = read_cycles - 1;
+    return 1;
+  endfunction
+
+  // Reinjection of queue 9 of one lane from memory while the mesh ejects one flit a cycle to another core
+  task automatic run_memory_reinject();
+    int lane;
+    int other;
+    int ring;
+    int read_cycles;
+    int unsigned reinjected_start;
+    int unsigned direct_start;
+    int rate;
+    int backlog;
+    string figure;
+    watchdog_limit = 40000;
+    if (!$value$plusargs("lane=%d", lane) || lane < 0 || lane > 3) begin
+      u_reference.fail("memory_reinject needs +lane=0 to +lane=3");
+      lane = 0;
+    end
+    other = (lane == 0) ? 1 : 0;
+    ring = 16 * lane + 9;
+
+    // Answer every read 1 to 5 cycles after its handshake unless the run names a latency
+    u_l2.r_delay_min = 0;
+    u_l2.r_delay_max = 4;
+    figure = $sformatf("memory_reinject_lane%0d", lane);
+    if (fixed_read_cycles(read_cycles)) begin
+      figure = $sformatf("%s_read%0d", figure, read_cycles);
+    end
+    progress($sformatf("lane %0d from memory, L2 reads answered %0d to %0d cycles after the handshake", lane,
+                       u_l2.r_delay_min + 1, u_l2.r_delay_max + 1));
+
+    // Start from reset with no receive credit for the queue, so that every flit goes to memory
+    core_depth(lane, 9, 0);
+    core_reset(CORE_RESET_CYCLES, 0);
+    wait_ready();
+    configure_ring(ring, 13, 0);
+
+    // Build the backlog
+    progress($sformatf("building a backlog of 3200 flits in ring %0d", ring));
+    send(lane, 9, 3200);
+    wait_sent();
+    step(300);
+    progress($sformatf("backlog built, %0d blocks written", u_l2.aw_count[ring]));
+
+    // Grant 127 credits, returned as the core takes flits, while core 'other' takes direct flits
+    core_depth(lane, 9, 127);
+    core_depth(other, 1, 64);
+    stream_rotate(other, 16'h0002, 100);
+    step(300);
+    reinjected_start = delivered(lane, 9);
+    direct_start = delivered(other, 1);
+    progress("measuring over 2000 cycles");
+    step(2000);
+    rate = (delivered(lane, 9) - reinjected_start) / 2;
+    backlog = u_reference.rx_expected[lane][9].size();
+    stream_off();
+    progress($sformatf("lane %0d reinjected %0d flits per 1000 cycles, core %0d took %0d direct flits per 1000 cycles",
+                       lane, rate, other, (delivered(other, 1) - direct_start) / 2));
+
+    // Refuse a figure taken after the backlog ran dry
+    if (backlog < 64) begin
+      u_reference.fail($sformatf("ring %0d backlog ran down to %0d flits during the measurement", ring, backlog));
+    end
+    $display("FIGURE %s_flits_per_kcycle %0d", figure, rate);
+    if (rate < rate_bar) begin
+      u_reference.fail($sformatf("lane %0d reinjected %0d flits per 1000 cycles from memory, bar %0d", lane, rate,
+                                 rate_bar));
+    end
+    check_status("memory_reinject", 0);
+  endtask
+
   // Reinjection of one queue of core 0 that spills into memory and refills from it at once
   task automatic run_single_queue_reinject();
     int unsigned accepted_start;
@@ -137,14 +225,16 @@
     int eject_rate;
     int reinject_rate;
     int backlog;
+    int size_code;
     watchdog_limit = 60000;
+    size_code = ring_size_code(11);
 
     // Answer every read in the cycle after its handshake
     u_l2.r_delay_min = 0;
     u_l2.r_delay_max = 0;
 
     // Build the backlog of queue 5 in memory
-    configure_ring(5, 11, 0);
+    configure_ring(5, size_code, 0);
     core_depth(0, 5, 32);
     progress("building queue 5 backlog of 3000 flits");
     fill_queue(0, 5, 3000, 100);
@@ -184,19 +274,23 @@
     int eject_rate;
     int lane_rate [3];
     int backlog;
+    int size_code;
+    int read_cycles;
     watchdog_limit = 80000;
+    size_code = ring_size_code(11);
 
-    // Keep the workload run's L2 read latency
+    // Keep the workload run's L2 read latency unless the run names one
     u_l2.r_delay_max = 4;
+    void'(fixed_read_cycles(read_cycles));
 
     // Build the backlogs of queue 0 of cores 1 and 2 in memory
     for (int core = 1; core < 3; core++) begin
-      configure_ring(16 * core, 11, 0);
+      configure_ring(16 * core, size_code, 0);
       core_depth(core, 0, 32);
       progress($sformatf("building core %0d queue 0 backlog of 4500 flits", core));
       fill_queue(core, 0, 4500, 100);
     end
-    configure_ring(3, 11, 0);
+    configure_ring(3, size_code, 0);
     core_depth(0, 3, 8);
 
     // Spill everything into queue 3 of core 0 while both backlogs reinject
@@ -1181,6 +1275,55 @@
     sweep_queues();
     check_status("interleave", 0);
     run_two_lane_memory_rate();
+    if (staging_banks < 4) begin
+      spill_each_lane();
+    end
+  endtask
+
+  // Every ejected flit spills into queues 0 to 3 of one lane, with nothing else ejected or reinjected
+  // Sign-off's run at four banks leaves this out, because it belongs to the bars restated for fewer banks.
+  task automatic spill_each_lane();
+    int unsigned accepted_start;
+    int rate;
+    watchdog_limit = cycle + 60000;
+    u_l2.r_delay_min = 0;
+    u_l2.r_delay_max = 4;
+
+    // Start from reset with no receive credit for the queues, so that every flit spills
+    for (int core = 0; core < 4; core++) begin
+      for (int queue = 0; queue < 4; queue++) begin
+        core_depth(core, queue, 0);
+      end
+    end
+    core_reset(CORE_RESET_CYCLES, 0);
+    wait_ready();
+    for (int ring = 0; ring < 64; ring++) begin
+      if (ring % 16 < 4) begin
+        configure_ring(ring, 13, 0);
+      end
+    end
+
+    for (int core = 0; core < 4; core++) begin
+      progress($sformatf("every flit spilling into queues 0 to 3 of core %0d", core));
+      stream_rotate(core, 16'h000F, 100);
+      step(500);
+      accepted_start = u_reference.accepted_total;
+      step(2000);
+      rate = (u_reference.accepted_total - accepted_start) / 2;
+      stream_off();
+      $display("FIGURE interleave_eject_lane%0d_flits_per_kcycle %0d", core, rate);
+      if (rate < rate_bar) begin
+        u_reference.fail($sformatf("lane %0d took %0d flits per 1000 cycles with every flit spilling, bar %0d", core,
+                                   rate, rate_bar));
+      end
+
+      // Deliver the spilled flits
+      for (int queue = 0; queue < 4; queue++) begin
+        core_depth(core, queue, 16);
+      end
+      wait_quiet(12000, "spilled lane backlog");
+    end
+    check_status("interleave, every lane spilling", 0);
   endtask
 
   // Reinject memory backlogs in two lanes at once with nothing spilling, starting the second lane a little
@@ -1304,6 +1447,15 @@
     u_l2.r_delay_max = 2;
     u_l2.in_order_reads = 0;
     memory_rate_pair(0, 41, 2, 4);
+
+    // Answer every read 1 to 5 cycles after its handshake, queue 0 of cores 1 and 2
+    // Sign-off's run at four banks leaves this pair out, because it belongs to the bars restated for fewer banks.
+    if (staging_banks < 4) begin
+      watchdog_limit = cycle + 40000;
+      u_l2.r_delay_min = 0;
+      u_l2.r_delay_max = 4;
+      memory_rate_pair(16, 32, 2, 4);
+    end
 
     u_l2.r_delay_min = delay_min;
     u_l2.r_delay_max = delay_max;
