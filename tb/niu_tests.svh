@@ -1306,10 +1306,10 @@
     for (int core = 0; core < 4; core++) begin
       progress($sformatf("every flit spilling into queues 0 to 3 of core %0d", core));
       stream_rotate(core, 16'h000F, 100);
-      step(500);
+      step(1000);
       accepted_start = u_reference.accepted_total;
-      step(2000);
-      rate = (u_reference.accepted_total - accepted_start) / 2;
+      step(3200);
+      rate = (u_reference.accepted_total - accepted_start) * 10 / 32;
       stream_off();
       $display("FIGURE interleave_eject_lane%0d_flits_per_kcycle %0d", core, rate);
       if (rate < rate_bar) begin
