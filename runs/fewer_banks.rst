@@ -153,5 +153,86 @@ with every flit spilling into lane 0 (``test=workload``), and from 498 to
 497, because its queues alternate and their blocks are paced as blocks of
 different rings. The lane's T and H of 24 slots do not cover lane 0's chain
 round trips, so the NIU misses 750 (signoff/pending, row fewer_banks).
-``make system-banks`` was not run again after 2253342, whose RTL the later
-commits leave unchanged.
+``make system-banks`` on 35c98f9, whose RTL is that of 2253342, repeats
+these figures.
+
+Rate runs case by case
+----------------------
+
+The restated bars are also held on traffic chosen to expose each shortfall
+above, in the lane bench and in the whole NIU. In the lane bench,
+``drain_rings_rate`` fills queues 5 and 10 into memory by blocks of four in
+turn (2,400 flits each) and then sends one flit per cycle to queues 2, 7 and
+12, again by blocks of four in turn, with no queue credited. It counts the
+flits that the lane takes over 3,200 cycles after 1,000. ``refill_rings_rate``
+repeats that traffic, stops it, gives queues 5 and 10 127 credits each and
+counts their reinjection over 3,200 cycles after 1,000. The engine model
+answers every request 2 cycles after it with the pacing of the bank count,
+so consecutive DRAIN_GOs and refill beats mostly go to different rings.
+
+In the whole NIU every ring has size code 13, and the L2 model answers a
+read 1 to 5 cycles after its AR handshake unless the run names a latency
+(``+read_cycles``, counted to the first R beat). These runs are in the list
+of ``make system-banks`` only.
+
+.. list-table:: Whole-NIU rate runs at fewer banks
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Traffic
+   * - ``test=memory_reinject +lane=N``
+     - 3,200 flits of queue 9 of core N in memory, then 127 credits that
+       the core returns as it takes flits, while the mesh ejects one flit
+       per cycle to queue 1 of another core, which takes them directly;
+       counted over 2,000 cycles. Lane 0 also runs with ``+read_cycles=8``,
+       and at three banks with ``+read_cycles=11``.
+   * - ``test=interleave``
+     - at fewer banks, after its own parts: rings 16 and 32 from memory
+       with nothing spilling, in four rounds, and every lane alone with
+       every ejected flit spilling into its queues 0 to 3, counted over
+       3,200 cycles
+   * - ``test=two_lane_reinject +ring_size=13 +read_cycles=1``
+     - queue 0 of cores 1 and 2 from memory while every ejected flit
+       spills into queue 3 of core 0
+   * - ``test=single_queue_reinject +ring_size=13``
+     - queue 5 of core 0 spilling and reinjecting from memory at once,
+       with the L2 at 1 cycle
+
+The lane bench figures are from ``make lane-bench`` on 590cedb and the
+whole-NIU figures from ``make system-banks`` on 35c98f9, all on the RTL of
+2253342. Every functional check of these runs passes, and every figure
+below its bar is a miss.
+
+.. table:: Flits per 1000 cycles, against 500 at two banks and 750 at three
+
+   ========================================================== ========== ==========
+   Figure                                                     2 banks    3 banks
+   ========================================================== ========== ==========
+   ``drain_rings_rate``, flits taken                          500        500
+   ``refill_rings_rate``, queues 5 and 10 reinjected          500        545
+   ``memory_reinject``, lanes 0, 1, 2 and 3                   346, 371,  559, 612,
+                                                              404, 420   661, 688
+   ``memory_reinject``, lane 0 with L = 8                     305        502
+   ``memory_reinject``, lane 0 with L = 11                    not run    502
+   ``interleave_eject_laneN``, every lane spilling alone      500        499 to 500
+   ``memory_rate_ring16`` and ``memory_rate_ring32``          366, 392   591, 619
+   ``two_lane_reinject``, lanes 1 and 2                       400, 400   620, 660
+   ``two_lane_reinject``, ejection                            444        666
+   ``single_queue_reinject``                                  364        600
+   ========================================================== ========== ==========
+
+At four banks both lane bench cases read 1000. Two banks meet their bar in
+both lane bench cases and with every lane spilling alone, and miss it in
+every run that reinjects from memory. Three banks miss 750 everywhere. The
+blocks of different rings go no faster than one in 8 cycles, in the lane
+bench as in the NIU, and reinjection from memory falls with the lane's
+distance from the engine and with the L2 latency. ``make
+lane-bench-selftest`` expects both new cases to fail under the ``offset``,
+``ring`` and ``refill_ring`` breaks, and they fail there on the break's own
+errors. Under ``refill_ring`` at three banks ``refill_rings_rate`` reads 750
+before the lane sets its error output.
+
+The four-bank figures of the whole-NIU runs were not measured, and the
+Design Plan's tables of lane bench cases and self-test breaks do not list
+the two new cases.
