@@ -151,9 +151,9 @@ each. Every queue owns a fixed region of 16B slots (64 with four banks): a head
 region H of 8B slots, which receives refills, and a tail region T of 8B slots,
 which receives spills. Slot s of queue q lies in bank (s + q) mod B at word 16q
 + (s div B), so consecutive slots fall in consecutive banks. Each region is a
-circular buffer of whole blocks, and T holds 2B blocks. With four banks, T can
-lend one of its two halves to H, as described below. Spills never write into H,
-so each queue keeps its own refill reserve of 8B slots.
+circular buffer of whole blocks, and T holds 2B blocks. T can lend one of its
+two halves to H, as described below. Spills never write into H, so each queue
+keeps its own refill reserve of 8B slots.
 
 The oldest flits of a queue are in H, then in its memory ring M, then in T.
 Because every queue owns its head region, which is its refill reserve, a
@@ -162,72 +162,91 @@ blocked queue can never take another queue's refill space.
 Lending of the tail region
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tail region T of a queue can lend one of its two halves
-of 16 slots to the head region H. T keeps the half that holds its read
-pointer and works as a ring of 16 slots there, and H becomes a ring of up to
-48 slots that runs through the lent half. With two or three banks T never
-lends.
+The tail region T of a queue can lend one of its two halves of 4B slots to
+the head region H. T keeps the half that holds its read pointer and works as
+a ring of 4B slots there, and H becomes a ring of up to 12B slots that runs
+through the lent half. The sizes follow from the bank count:
+
+=============================================== ======= ======= =======
+Item                                             B = 2   B = 3   B = 4
+=============================================== ======= ======= =======
+Half of T, slots (4B)                            8       12      16
+H with a loan, slots (12B)                       24      36      48
+Loan and return threshold, flits (2B)            4       6       8
+Last slot of H (8B - 1)                          15      23      31
+Slots of the lent half, as H numbers them        32-39   32-43   32-47
+Most flits and reserved slots for a second lap   20      32      44
+=============================================== ======= ======= =======
+
+The halves start at slots 0 and 4B of T, both multiples of B, so the lent
+half continues the bank order of H. The slot of H that precedes the lent
+half and its first slot lie in consecutive banks, and so do its last slot
+and slot 0 of H. The threshold is half of the own half, so that the own half
+holds both blocks of a drain and a return is reached from any read position
+(a drain moves the read pointer by 4 slots, and one of its positions modulo
+4B is then below 2B).
 
 T lends its other half in the first cycle in which all of these hold:
 
-* T holds fewer than 8 flits.
+* T holds fewer flits than the threshold.
 * No block of T is requested for drain or being read by the drain reader.
 * The flits of T and its next write slot lie in its own half, that is, the
-  position of the read pointer in its half plus the flit count is below 16.
+  position of the read pointer in its half plus the flit count is below 4B.
 * The queue has a committed block that is not yet requested for refill, and
   at least one core credit.
 
 The flit count of T includes every flit that has been given a slot at the
 spill decision, so flits still pending in SW count. In the cycle of a loan or
 a return the pointers of T already step in the new mode. A spill into
-position 15 of the own half in the cycle of a loan therefore wraps to
+the last position of the own half in the cycle of a loan therefore wraps to
 position 0 of that half, which is free because the read pointer is then at
-position 8 or above. In the cycle of a return it steps on into the returned
+position 2B or above. In the cycle of a return it steps on into the returned
 half.
 
 While the half is lent, spills write only the own half of T. A flit that
-finds those 16 slots full waits in the decision register and stops the lane
+finds those 4B slots full waits in the decision register and stops the lane
 input, as it does when T is full without a loan. Drains go on at the
-threshold of 8 flits.
+threshold of 8 flits, which with two banks is the whole own half.
 
 H writes the lent half only with whole refill blocks, in request order. Each
 refill request records the slot of its block when it is made, and the block
 lands in that slot whatever lap is open when its beats arrive. The writer
 enters the lent half only from the end of H, at the refill request that
-follows slot 31, and only while T has lent a half, holds fewer than 8 flits,
-and one of these holds:
+follows the last slot of H, and only while T has lent a half, holds fewer
+flits than the threshold, and one of these holds:
 
 * No lap is open, H holds at least one flit or reserved slot, and the
-  reinjection reader is not on slot 31.
-* One lap is open and H holds at most 44 flits and reserved slots. This opens
-  a second lap behind a reader that is still in the first one.
+  reinjection reader is not on the last slot of H.
+* One lap is open and H holds at most 12B - 4 flits and reserved slots. This
+  opens a second lap behind a reader that is still in the first one.
 
 Otherwise the writer wraps to the start of H, except that with a lap open it
 waits at the end of H until that lap closes. While it waits it checks these
 conditions again in every cycle, so it can still open a second lap, and once
 the lap has closed it either opens a new first lap or wraps. Once inside, the
-writer fills the other three blocks of the lent half whenever the 48-slot ring
-has room, without a new check of T, and then wraps to the start of H. A lap is
+writer fills the other B - 1 blocks of the lent half whenever the ring of
+12B slots has room, without a new check of T, and then wraps to the start of H. A lap is
 counted from the cycle in which its first refill request reserves a block of
 the lent half, before the request waits for the chain, until the cycle in
 which the reinjection sequencer picks the last slot of the lent half. The
-reader steps from slot 31 into the lent half while a lap is open and to slot 0
-otherwise. The lent half is always the half that does not hold the read
+reader steps from the last slot of H into the lent half while a lap is open
+and to slot 0 otherwise. The lent half is always the half that does not hold the read
 pointer of T, both at the refill request and at the read.
 
 The count of flits and reserved slots in H drops in the cycle in which the
 reinjection sequencer picks a flit, before the flit is read. The writer takes
 that count and the reader's slot from the state registered at the start of
 the same cycle, so a first lap never opens behind a reader that has already
-stepped from slot 31 to slot 0.
+stepped from the last slot of H to slot 0.
 
-T takes the half back in the first cycle in which it holds 8 flits or more,
+T takes the half back in the first cycle in which it holds at least the
+threshold of flits,
 no lap is open, and its flits and next write slot lie in its own half by the
 same test as for the loan. The pointers of T need no change then. The loan,
 the return and the writer's entry are all decided on the state registered at
-the start of the cycle. The return needs 8 flits or more and the entry fewer
-than 8, so a spill that brings T to 8 flits in the cycle of an entry leaves
-the half lent until that lap closes. Because no lap is open at a return,
+the start of the cycle. The return needs the threshold or more and the entry
+fewer, so a spill that brings T to the threshold in the cycle of an entry
+leaves the half lent until that lap closes. Because no lap is open at a return,
 every refill into the lent half has landed and has been read, and a refill
 still in flight can only target H. The return does not touch core credits or
 the count of outstanding refill requests.
@@ -1204,9 +1223,9 @@ cycle or two longer, T is full for a cycle and the next flit waits in the
 decision register. The drain path of lane 0 therefore has no spare cycle.
 Lane n is 3n cycles faster on the two chains.
 
-While T lends a half it holds 16 flits. A queue that spills at full rate gets
+While T lends a half it holds 4B flits. A queue that spills at full rate gets
 the whole of T back once the open lap of H has been read, so a queue whose
-core is slow keeps T at 16 slots until then.
+core is slow keeps T at 4B slots until then.
 
 A lane keeps at most 12 refill requests of 4 flits outstanding, and H holds 48
 flits while T lends a half. The refill request for a block is issued in the
@@ -1703,7 +1722,8 @@ slot 47 at the earliest, so the last case is safe by construction. As in the
 model without lending, T frees space by whole blocks and drains aligned
 blocks only, whereas the lane frees each slot at its read and drains the four
 oldest flits from any read position. H holds one block, so the reader is
-never inside H when a first lap opens.
+never inside H when a first lap opens. With two banks the lane's threshold of 4 flits equals one
+block, a relation that the model's thresholds do not reach.
 
 The message model was first run with a ring of 2 blocks, a core depth of 2
 and a two-entry ejection queue. It had explored 22.7 million states when it
