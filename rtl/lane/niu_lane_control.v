@@ -74,12 +74,12 @@ module niu_lane_control #(
   output wire         error_event
 );
 
-  localparam       LEND         = STAGING_BANKS == 4;
+  localparam       LEND         = 4 * STAGING_BANKS >= 8;
   localparam [2:0] BANK_COUNT   = STAGING_BANKS;
   localparam [6:0] REGION       = 8 * STAGING_BANKS;
   localparam [3:0] HOME_BLOCKS  = 2 * STAGING_BANKS;
   localparam [3:0] REFILL_LIMIT = 4'd12;
-
+  localparam [4:0] HALF         = 4 * STAGING_BANKS;
   // Add a step below one region to a slot number
   function automatic [4:0] slot_add;
     input [4:0] slot;
@@ -102,7 +102,7 @@ module niu_lane_control #(
     reg   [4:0] sum;
     begin
       sum      = slot_add(slot, step);
-      tail_add = {half ? slot[4] : sum[4], sum[3:0]};
+      tail_add = (STAGING_BANKS == 4) ? {half ? slot[4] : sum[4], sum[3:0]} : half ? sum - ((sum >= HALF) ? HALF : 5'd0) + ((slot >= HALF) ? HALF : 5'd0) : sum;
     end
   endfunction
 
@@ -113,7 +113,7 @@ module niu_lane_control #(
     begin
       if (slot == REGION[5:0] - 6'd1) begin
         head_step = link ? 6'd32 : 6'd0;
-      end else if (slot == 6'd47) begin
+      end else if (slot == 6'd31 + REGION[6:1]) begin
         head_step = 6'd0;
       end else begin
         head_step = slot + 6'd1;
@@ -126,7 +126,7 @@ module niu_lane_control #(
     input [5:0] slot;
     input       kept;
     begin
-      head_place = slot[5] ? {1'b1, !kept, slot[3:0]} : {1'b0, slot[4:0]};
+      head_place = slot[5] ? ((STAGING_BANKS == 4) ? {1'b1, !kept, slot[3:0]} : {1'b1, (kept ? 5'd0 : HALF) + {1'b0, slot[3:0]}}) : {1'b0, slot[4:0]};
     end
   endfunction
 
@@ -333,7 +333,7 @@ module niu_lane_control #(
       assign distance_full = (slot >= nominee_block) ? ({1'b0, slot} - {1'b0, nominee_block}) :
                                                        ({1'b0, slot} + REGION[5:0] - {1'b0, nominee_block});
       assign distance_half = slot - nominee_block;
-      assign distance      = nominee_half ? {2'b00, distance_half[3:0]} : distance_full;
+      assign distance      = (STAGING_BANKS == 4) ? (nominee_half ? {2'b00, distance_half[3:0]} : distance_full) : nominee_half ? {1'b0, (slot >= nominee_block) ? distance_half : distance_half + HALF} : distance_full;
       assign nominee_pending[e] = sw_valid[e] && (sw_queue[e*4 +: 4] == nominee) && (distance < 6'd4);
     end
   endgenerate
@@ -655,7 +655,7 @@ module niu_lane_control #(
       assign tail_step    = ev_pick_tail[q] ? 6'd1 : (ev_free[q] ? 6'd4 : 6'd0);
 
       // Lend one half of T to H while T is quiet and the queue reinjects from memory
-      // T keeps the half that holds its flits and works as a ring of 16 slots there. It takes the lent
+      // T keeps the half that holds its flits and works as a ring of 4B slots there. It takes the lent
       // half back once it fills again, after H has left the lent half and while its flits sit clear of
       // the end of the own half, so its pointers need no change. The pointers move in the new mode in
       // the cycle of a change.
@@ -665,10 +665,10 @@ module niu_lane_control #(
       wire       lend_end;
       wire       half_next;
 
-      assign tail_busy   = tail_count >= 6'd8;
-      assign tail_clear  = ({2'b00, tail_read[3:0]} + tail_count) < 6'd16;
+      assign tail_busy   = tail_count >= {1'b0, REGION[6:2]};
+      assign tail_clear  = (STAGING_BANKS == 4) ? (({2'b00, tail_read[3:0]} + tail_count) < 6'd16) : (({1'b0, tail_read - ((tail_read >= HALF) ? HALF : 5'd0)} + tail_count) < {1'b0, HALF});
       assign lend_start  = LEND && !tail_half && tail_clear && (committed != 16'd0) && (credit != 7'd0) &&
-                           (tail_count < 6'd8) && (requested == 4'd0) && !in_drain[q];
+                           (tail_count < {1'b0, REGION[6:2]}) && (requested == 4'd0) && !in_drain[q];
       assign lend_end    = tail_half && tail_clear && tail_busy && (head_laps == 2'd0);
       assign half_next   = lend_start || (tail_half && !lend_end);
 
@@ -683,19 +683,19 @@ module niu_lane_control #(
 
       assign lend_open   = LEND && tail_half && !tail_busy &&
                            ((head_laps == 2'd0) ? ((head_reserved != 6'd0) && (head_read != REGION[5:0] - 6'd1)) :
-                                                  ((head_laps == 2'd1) && (head_reserved <= 6'd44)));
+                                                  ((head_laps == 2'd1) && (head_reserved <= REGION[5:0] + REGION[6:1] - 6'd4)));
       assign block_lent  = (head_block == HOME_BLOCKS) && lend_open;
       assign block_next  = ((head_block == HOME_BLOCKS) && !lend_open) ? 4'd0 : head_block;
 
       // Check that the next head block is free, in a ring of 48 slots while a lap through the lent half is open
       assign head_free   = block_lent ||
                            ((head_laps == 2'd0) && (head_reserved <= REGION[5:0] - 6'd4)) ||
-                           ((head_laps != 2'd0) && (head_block != HOME_BLOCKS) && (head_reserved <= 6'd44));
+                           ((head_laps != 2'd0) && (head_block != HOME_BLOCKS) && (head_reserved <= REGION[5:0] + REGION[6:1] - 6'd4));
       assign head_nearly = block_lent ||
                            ((head_laps == 2'd0) && (head_reserved <= REGION[5:0] - 6'd3)) ||
-                           ((head_laps != 2'd0) && (head_block != HOME_BLOCKS) && (head_reserved <= 6'd45));
+                           ((head_laps != 2'd0) && (head_block != HOME_BLOCKS) && (head_reserved <= REGION[5:0] + REGION[6:1] - 6'd3));
 
-      assign refill_place_all[q*6 +: 6] = head_place({block_next, 2'b00}, tail_read[4]);
+      assign refill_place_all[q*6 +: 6] = head_place((STAGING_BANKS == 4) ? {block_next, 2'b00} : (block_next < HOME_BLOCKS) ? {block_next, 2'b00} : 6'd32 + {block_next - HOME_BLOCKS, 2'b00}, (STAGING_BANKS == 4) ? tail_read[4] : tail_read >= HALF);
 
       assign credit_kept  = (ev_pick_head[q] || ev_pick_tail[q]) ? (ev_credit[q] ? credit : credit - 7'd1) :
                                                                    (ev_credit[q] ? credit + 7'd1 : credit);
@@ -751,10 +751,10 @@ module niu_lane_control #(
             head_read <= head_step(head_read, head_laps != 2'd0);
           end
           if (ev_refill_request[q]) begin
-            head_block <= (block_next == HOME_BLOCKS + 4'd3) ? 4'd0 : block_next + 4'd1;
+            head_block <= (block_next == HOME_BLOCKS + {1'b0, BANK_COUNT} - 4'd1) ? 4'd0 : block_next + 4'd1;
           end
           head_laps <= head_laps + {1'b0, ev_refill_request[q] && block_lent} -
-                       {1'b0, ev_pick_head[q] && (head_read == 6'd47)};
+                       {1'b0, ev_pick_head[q] && (head_read == 6'd31 + REGION[6:1])};
           head_reserved <= head_reserved + (ev_refill_request[q] ? 6'd4 : 6'd0) - {5'd0, ev_pick_head[q]};
           head_landed   <= head_landed + (ev_land[q] ? 6'd4 : 6'd0) - {5'd0, ev_pick_head[q]};
 
@@ -818,12 +818,12 @@ module niu_lane_control #(
       assign reinject_next_head[q] = head_next;
       assign reinject_next[q]      = head_next || (credit_next && direct_next && tail_direct_next && tail_bank_next);
 
-      assign reinject_place_all[q*6 +: 6] = reinject_head[q] ? head_place(head_read, tail_read[4]) : {1'b1, tail_read};
+      assign reinject_place_all[q*6 +: 6] = reinject_head[q] ? head_place(head_read, (STAGING_BANKS == 4) ? tail_read[4] : tail_read >= HALF) : {1'b1, tail_read};
 
       assign spilled_zero[q]      = spilled == 18'd0;
       assign spilled_one[q]       = spilled == 18'd1;
       assign credit_nonzero[q]    = credit != 7'd0;
-      assign tail_room[q]         = tail_count != (tail_half ? 6'd16 : REGION[5:0]);
+      assign tail_room[q]         = tail_count != (tail_half ? REGION[6:1] : REGION[5:0]);
       assign requested_nonzero[q] = requested != 4'd0;
       assign gone_nonzero[q]      = gone != 16'd0;
       assign hold_clear[q]        = hold == 2'd0;
@@ -878,7 +878,7 @@ module niu_lane_control #(
                                        {3'd0, both[q], 2'b00};
       end
 
-      assign start_slot = slot_add(tail_read_all[msg_queue*5 +: 5], start_step);
+      assign start_slot = tail_add(tail_read_all[msg_queue*5 +: 5], start_step, tail_half_all[msg_queue]);
 
       // Keep the queues of the blocks in grant order
       assign shift    = drain_read_done && job_valid[1];
