@@ -224,14 +224,14 @@ Otherwise the writer wraps to the start of H, except that with a lap open it
 waits at the end of H until that lap closes. While it waits it checks these
 conditions again in every cycle, so it can still open a second lap, and once
 the lap has closed it either opens a new first lap or wraps. Once inside, the
-writer fills the other B - 1 blocks of the lent half whenever the ring of
-12B slots has room, without a new check of T, and then wraps to the start of H. A lap is
-counted from the cycle in which its first refill request reserves a block of
-the lent half, before the request waits for the chain, until the cycle in
-which the reinjection sequencer picks the last slot of the lent half. The
-reader steps from the last slot of H into the lent half while a lap is open
-and to slot 0 otherwise. The lent half is always the half that does not hold the read
-pointer of T, both at the refill request and at the read.
+writer fills the other B - 1 blocks of the lent half whenever the ring of 12B
+slots has room, without a new check of T, and then wraps to the start of H. A
+lap is counted from the cycle in which its first refill request reserves a
+block of the lent half, before the request waits for the chain, until the
+cycle in which the reinjection sequencer picks the last slot of the lent half.
+The reader steps from the last slot of H into the lent half while a lap is
+open and to slot 0 otherwise. The lent half is always the half that does not
+hold the read pointer of T, both at the refill request and at the read.
 
 The count of flits and reserved slots in H drops in the cycle in which the
 reinjection sequencer picks a flit, before the flit is read. The writer takes
@@ -1117,28 +1117,23 @@ A lane with two banks keeps the request rules of four banks, and the
 engine's pacing (one DRAIN_GO in 8 cycles and one refill beat in 4 to each
 lane, sections Drain and Refill) matches what its drain reader and refill
 writer can take in their own bank slots. Driven by an engine that answers at
-once, as in the lane bench, it drains and reinjects from memory at 500. In
-the NIU the chains' round trips are longer than its regions cover. Lane 0
-frees a drained block 33 cycles after the decision of its fourth flit (the
-table below, with 8 cycles of reads), so the 4 blocks of its T turn over in
-36 cycles at best, 444 per 1,000 cycles. Its refill round trip grows by 2
-cycles, because the second beat follows the first by 4 cycles, and the 4
-blocks of H cannot cover it. A two-bank lane therefore misses 500 in the NIU,
-lane 0 the most, and meeting it would need T to lend to H as at four banks.
+once, as in the lane bench, it drains and reinjects from memory at 500.
 
-A lane with three banks keeps the request rules of four banks, and its T
-and H hold 24 slots each. A block of four flits puts two of its flits in one
-of the three banks, which DR and RW each own once in 4 cycles, so a single
-block can take 8 cycles to read or write, and blocks of several queues that
-start in one bank go no faster than one in 8 cycles. Blocks of one queue go
-faster. Consecutive DRAIN_GOs of one ring move consecutive slots of T,
-because a DRAIN_GO moves the oldest block of its queue and no flit is read
-from T directly while a block of the queue is in memory. Consecutive refill
-beats of one ring fill consecutive slots of H in the same way. The slots of
-one queue run through the banks in ascending order, as DR, RW and RR visit
-them, so 3 blocks of one queue hold exactly 4 flits of each bank. The
-engine sees the ring of every DRAIN_GO and beat and paces by it (sections
-Drain and Refill). The bounds below count the flits of each bank.
+A lane with three banks keeps the request rules of four banks, and its T and H
+hold 24 slots each, and H 36 during a loan. A block of four flits puts two of
+its flits in one of the three banks, which DR and RW each own once in 4
+cycles, so a single block can take 8 cycles to read or write, and blocks of
+several queues that start in one bank go no faster than one in 8 cycles.
+Blocks of one queue go faster. Consecutive DRAIN_GOs of one ring move
+consecutive slots of T, because a DRAIN_GO moves the oldest block of its queue
+and no flit is read from T directly while a block of the queue is in memory.
+Consecutive refill beats of one ring fill consecutive slots of H in the same
+way. The slots of one queue run through the banks in ascending order, as DR,
+RW and RR visit them, also across the lent half and across the wrap of an own
+half of 12 slots, which start on multiples of 3, so 3 blocks of one queue hold
+exactly 4 flits of each bank. The engine sees the ring of every DRAIN_GO and
+beat and paces by it (sections Drain and Refill). The bounds below count the
+flits of each bank.
 
 The drain reader visits each bank once in every 4 cycles and takes the flits
 of one bank in grant order, one a visit, so the k-th flit of a bank is read
@@ -1177,24 +1172,22 @@ exactly 3 blocks in every 16 cycles, so ``refill_rate`` and ``drain_rate``
 both read 750 against the bar of 750 (make lane-bench on baeb140). Neither
 rate can go higher, because the engine cannot see what the other requesters
 of the lane do, and with all four busy each one has exactly its own 3 bank
-slots in 4 cycles. Blocks of different rings stay at one in 8 cycles, 500
-per 1,000.
+slots in 4 cycles.
 
-In the whole NIU the three-bank lanes stay below 750 (make system-banks on
-2253342), because the chains' round trips are longer than T and H of 24
-slots cover. With every flit spilling into lane 0, ejection reads 582 and
-the slowest lane's reinjection 563 (``test=workload``), and two lanes
-reinjecting from memory read 564 to 654 (``test=interleave``). Lane 0 frees
-a drained block 30 to 33 cycles after the decision of its fourth flit (the
-table below, with 5 to 8 cycles of reads), and at 3 spilled flits in 4
-cycles T would have to hold the block's 4 flits and 23 to 25 decided after
-its fourth, more than its 24 slots. The reinjection sequencer comes back to
-a block's first slot of H 28 cycles after the pick that freed it (21 picks
-at 3 in 4 cycles), so the refill round trip would have to be at most 27
-cycles, and lane 0's is 35 + L (the refill table below). Interleaved
-ejection reads 497 and interleaved reinjection 500, because the four queues
-of that run alternate and their blocks are paced as blocks of different
-rings. Meeting 750 in the NIU would need T to lend to H, as at four banks.
+Blocks of different rings stay at one in 8 cycles, 500 per 1,000, and no
+pacing rule of the engine can do better for every traffic. A block of four
+flits has two of them in the bank of its first slot, (s + q) mod 3. If every
+block that the engine grants starts in the same bank, that bank must be read
+twice per block, and DR owns it once in 4 cycles, so only one block in 8
+cycles can be guaranteed unless the engine knows the bank. For a drain block
+it cannot know it, because the drain request carries only the ring and a
+direct read from T moves the first slot by one. Consecutive refill blocks of
+one ring start in consecutive banks, since H and its lent half hold 6 and 3
+blocks, so the engine could follow the bank of each refill block by counting
+the refill requests of each ring from reset. A rule built on that would
+still need a model of the writer's entries and of the lane's rotation phase
+in the engine, and it is not made. Drains and refills that alternate between
+queues of one three-bank lane therefore run at 500, against the bar of 750.
 
 A block of T is freed in the cycle after the drain reader reads its last
 flit, all four slots at once. With an idle engine, lane 0 frees a block 29
@@ -1274,6 +1267,62 @@ the reinjecting queue takes no spill. In lane 0, queue 9 of core 0 reinjects
 its memory backlog while every ejected flit spills into queue 3, which
 reinjects nothing during the measurement. Lanes 1 to 3 are then measured
 one at a time from memory while core 0 takes direct flits.
+
+With fewer banks the same bounds hold at B/4 of a flit per cycle, with the
+sizes of the section Lending of the tail region. Reinjection from memory
+runs through a loan, so H holds 12B slots, and the sequencer comes back to a
+block's first slot 12B - 3 picks after the pick that freed it, 42 cycles
+with two banks and 44 with three. The refill round trip must then be at
+most 41 and 43 cycles. Lane 0's is 35 + L by the refill table and up to 2
+cycles more with two banks, where the second beat follows the first by 4
+cycles, so lane 0 keeps the bar for an L2 that answers within about 5
+cycles with two banks and about 8 with three. A loan cannot give H more
+than 12B slots. With two banks T keeps 8 slots for the two blocks of a
+drain, and with three the lent part must be a multiple of 12 slots to keep
+the bank order. Beyond those latencies lane 0 reads about 21/(38 + L) flits
+per cycle with two banks and 33/(37 + L) with three, about 460 per 1,000
+with L = 8 and about 690 with L = 11. Lane n is 3n cycles faster.
+
+Spills keep T at its own 8B slots, because T lends only while it is quiet.
+With two banks lane 0 frees a drained block 33 cycles after the decision of
+its fourth flit (the drain table with 8 cycles of reads), so the 4 blocks of
+its T turn over in 36 cycles, and one queue spilling into lane 0 reads
+16/36, 444 per 1,000 cycles. With three banks lane 0 frees a block 30 to 33
+cycles after the decision of its fourth flit (5 to 8 cycles of reads), the 6
+blocks of T turn over in 33 to 36 cycles, and the queue reads 667 to 727.
+Lanes 1 to 3 are 3n cycles faster on the two chains. Spills that alternate
+between queues of lane 0 reach the bar with two banks, because each queue's
+T then has time to turn over, and stay at 500 with three banks, as blocks of
+different rings.
+
+One queue that spills and reinjects from memory at once never lends, so H
+keeps 8B slots and its next block in the same slots is picked at best
+1 + (37 + L) + 3 cycles after the block before it with two banks. That
+limits the queue to 16/(41 + L) flits per cycle, 380 per 1,000 with L = 1,
+and to 24/(40 + L) with three banks, 585. Meeting B/4 here would need T and
+H to cover their round trips together, about 24 slots each with two banks,
+where a queue owns 32 slots in all, so no sharing of a queue's own region
+reaches it.
+
+The whole NIU at fewer banks reads as follows (make system-banks on
+173ca67). Every functional run passes at both counts. Ejection in
+``test=workload`` spills one queue of lane 0 while queue 9 of the same lane
+reinjects from memory, so it stays below the single-queue bound above, and
+the interleaved runs alternate four queues, which at three banks are paced
+as blocks of different rings. With two banks the interleaved ejection is
+held at the drain reader's exact limit of one block in 8 cycles, so every
+cycle that the engine loses to another operation is lost for good.
+
+=================================================== ========== ==========
+Figure, flits per 1,000 cycles                       2 banks    3 banks
+=================================================== ========== ==========
+``test=workload``, ejection                          400        549
+``test=workload``, reinjection of the slowest lane   500        750
+``test=interleave``, ejection                        497        497
+``test=interleave``, reinjection                     500        499
+``test=interleave``, two lanes from memory           500        750
+Bar                                                  500        750
+=================================================== ========== ==========
 
 The refill bus and the AXI read channel carry one beat, two flits, per cycle
 for the cluster. A drained block costs the descriptor pipeline one of its
@@ -1442,10 +1491,10 @@ fails if one is below 1000.
 The same runs, with random seeds 3 and 4 added, are made on the whole NIU
 with its lanes and engine built at two or three staging banks (``make
 system-banks``), and every rate figure is then held to the bar restated for
-that count in Staging and rates. At those counts ``test=ordering`` leaves out
-the lending cases, because T never lends, ``test=axi`` keeps each spill
-episode within what its held queue can absorb, and the drain and watchdog
-limits are doubled.
+that count in Staging and rates. At those counts ``test=ordering`` leaves
+out the lending cases, which count blocks and slots at four-bank sizes,
+``test=axi`` keeps each spill episode within what its held queue can absorb,
+and the drain and watchdog limits are doubled.
 
 Lane bench
 ----------
