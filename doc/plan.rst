@@ -1494,7 +1494,10 @@ system-banks``), and every rate figure is then held to the bar restated for
 that count in Staging and rates. At those counts ``test=ordering`` leaves
 out the lending cases, which count blocks and slots at four-bank sizes,
 ``test=axi`` keeps each spill episode within what its held queue can absorb,
-and the drain and watchdog limits are doubled.
+and the drain and watchdog limits are doubled. Lending at two and three
+banks is therefore exercised only by the rate, random and other functional
+runs, with every flit checked, and no run checks its counts of blocks and
+laps.
 
 Lane bench
 ----------
