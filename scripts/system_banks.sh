@@ -57,8 +57,9 @@ kit_cells=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog
 grep -q '^module ICGx1_ASAP7_75t_R ' "$out/icg_model.v" || fail "no ICGx1_ASAP7_75t_R in $kit_cells"
 
 # Choose the runs
-# The lending runs of the white-box list are left out, because T never lends with fewer banks. The rate runs
-# after the random seeds hold the restated bars, on rings of size code 13. design.json does not name them,
+# The lending runs of the white-box list are left out, because they count blocks and slots at four-bank sizes.
+# T lends at every bank count, so the other runs check its loans only through the flits they deliver. The rate
+# runs after the random seeds hold the restated bars, on rings of size code 13. design.json does not name them,
 # because some of their traffic misses at four banks (signoff/pending).
 runs=()
 three_bank_runs=()

@@ -474,7 +474,7 @@
     wait_quiet(2000, "staging-only spill on every queue");
     check_status("ordering", 0);
 
-    // Run the lending cases at four banks only, because T never lends with fewer
+    // Run the lending cases at four banks only, because they count blocks and slots at four-bank sizes
     if (staging_banks == 4) begin
       run_lend_slow_lap();
       run_lend_empty_head();
