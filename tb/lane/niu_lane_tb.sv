@@ -7,6 +7,9 @@ module niu_lane_tb #(
   localparam int INPUT_DEPTH = 4;
   localparam int CORE_DEPTH = 127;
   localparam int HEAD_BLOCKS = 2 * STAGING_BANKS;
+  localparam int LENT_BLOCKS = STAGING_BANKS;
+  localparam int HALF_SLOTS = 4 * STAGING_BANKS;
+  localparam int LEND_THRESHOLD = 2 * STAGING_BANKS;
   localparam int REFILL_LIMIT = 12;
   localparam int DRAIN_LIMIT = 8;
   localparam int RETRY_PHASES = 64;
@@ -615,27 +618,48 @@ module niu_lane_tb #(
   // Fill the head region with blocks left in memory, then free it with credits while refills go unanswered
   task automatic run_refill_head();
     int queue;
+    int ring;
     int waiting;
+    int tail_flits;
+    int tail_position;
+    bit lends;
+    int room;
     int want;
     queue = 5;
+    ring = 16 * LANE + queue;
     begin_case("refill_head");
 
     // Spill enough for the head region, five or six committed blocks and the rest of the tail region
     send(queue, 8 * STAGING_BANKS + 24);
     wait_sent(1000);
     step(600);
-    waiting = u_engine.committed_free(16 * LANE + queue);
+    waiting = u_engine.committed_free(ring);
+    tail_flits = accepted[queue] - 4 * u_engine.written[ring];
     progress($sformatf("head region filled by %0d blocks, %0d committed blocks in memory, %0d flits in the tail region",
-                       u_engine.refilled_blocks, waiting, held_flits(queue) - 4 * u_engine.written[16 * LANE + queue]));
+                       u_engine.refilled_blocks, waiting, tail_flits));
     judge("blocks refilled into the head region of a queue without credits", u_engine.refilled_blocks, HEAD_BLOCKS,
           EXACT);
+
+    // Decide whether T lends its other half once the queue has credits
+    // Without credits no flit is read from T, so its read pointer stands 4 slots on for every drained block. A
+    // loan lets the writer go on from the end of H into the B blocks of the lent half.
+    tail_position = (4 * u_engine.written[ring]) % HALF_SLOTS;
+    lends = tail_flits < LEND_THRESHOLD && tail_position + tail_flits < HALF_SLOTS && u_engine.drain_outstanding() == 0
+            && waiting > 0;
+    room = lends ? HEAD_BLOCKS + LENT_BLOCKS : HEAD_BLOCKS;
+    if (lends) begin
+      progress($sformatf("T lends a half, so the head region has room for %0d blocks", room));
+    end else begin
+      progress($sformatf("T keeps both halves, so the head region has room for %0d blocks", room));
+    end
 
     // Free the head region with unanswered refills
     u_engine.answer_refills = 0;
     u_engine.restart_peaks();
     release_queue(queue);
     step(600);
-    want = waiting < HEAD_BLOCKS ? waiting : HEAD_BLOCKS;
+    want = waiting < room ? waiting : room;
+    want = want < REFILL_LIMIT ? want : REFILL_LIMIT;
     judge("flits delivered before the refills are answered", delivered[queue], 4 * HEAD_BLOCKS, EXACT);
     judge("refill requests outstanding as the head region frees", u_engine.refill_peak, want, EXACT);
     finish_case(4000);
