@@ -1577,7 +1577,8 @@ DRAIN_RETRY arrives in 64 consecutive cycles.
      - 8B + 24 flits of queue 5 without credit, then credits while refills
        go unanswered
      - 2B blocks in the head region, 8B flits delivered, then one refill
-       request for each committed block up to 2B
+       request for each committed block up to 3B while T lends and 2B when
+       it does not, at most 12
    * - ``refill_queues``
      - 8 flits into each of queues 8 to 11 in that order with one block of
        each committed, then both blocks, then 8 flits into each of queues 12

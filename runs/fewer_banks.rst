@@ -69,12 +69,13 @@ functional tests pass at both counts. The rates do not:
    Bar                                                     500        750
    ======================================================= ========== ==========
 
-At two banks T and H hold 16 slots each and T never lends. Lane 0 frees a
+At two banks T and H hold 16 slots each, and on be033e7 T did not lend. Lane 0 frees a
 drained block 33 cycles after the decision of its fourth flit, so the 4
 blocks of T turn over in 36 cycles at best (444 per 1000 cycles by the
 Design Plan's arithmetic), and 4 blocks of H cover less than the refill round
 trip of lane 0. The lane bench, whose engine model answers at once, does not
-see this. Meeting 500 in the NIU needs T to lend to H at fewer banks.
+see this. Meeting 500 in the NIU needed T to lend to H at fewer banks
+(section Lending at two and three banks).
 
 Review
 ------
@@ -236,3 +237,106 @@ before the lane sets its error output.
 The four-bank figures of the whole-NIU runs were not measured, and the
 Design Plan's tables of lane bench cases and self-test breaks do not list
 the two new cases.
+
+Lending at two and three banks
+------------------------------
+
+Commit 173ca67 lets T lend half of itself to H at two and three banks as at
+four. The lane bench then failed one case at two banks:
+
+.. code-block:: text
+
+   lane-bench: banks 2 refill_head: refill requests outstanding as the head region frees = 6, expected 4, FAIL
+
+The case expected one refill request for each committed block up to the 2B
+blocks of H. While T lends, the refill writer goes on from the end of H into
+the B blocks of the lent half, so the lane keeps up to 3B requests
+outstanding, and never more than 12 (Design Plan, Lending of the tail region
+and Refill). ``refill_head`` now works out whether T lends once the queue
+gets its credits, from the flits accepted and the blocks drained, and
+expects the committed blocks up to 3B with a loan and 2B without, at most 12.
+In this case T lends at every bank count. The queue has 6 committed blocks,
+so the loan shows only at two banks, where it reads 6 against 6. At three and
+four banks the count stays 6.
+
+No other case expects a count that the loan changes. ``drain_pair``,
+``drain_limit``, ``drain_rate`` and ``refill_queues`` give no core credit, so
+T never gets the credit it needs to lend. The other cases check order, ring
+changes, retries or rates, which do not depend on the size of H.
+``refill_rings`` still holds its refills until min(12, 4B) are requested,
+which holds whether or not each queue's T lends. The comments in the
+top-level testbench and in ``scripts/system_banks.sh`` now give the real
+reason why the lending runs are left out at fewer banks: they count blocks
+and slots at four-bank sizes.
+
+The lane bench figures before are from ``make lane-bench`` on 590cedb and
+after from ``make lane-bench`` on f65d464. The whole-NIU figures before are
+from ``make system-banks`` on 35c98f9, and after from ``make
+system-banks`` on 3917d29, whose sources for this bench are those of
+f65d464. The two-bank ``test=workload`` and ``test=interleave`` figures on
+35c98f9 were not recorded above, so they were measured again on that commit
+with the same script (they repeat be033e7's). Where the earlier record
+gives only a range, the range is shown.
+
+.. table:: Flits per 1000 cycles, before and after the loan, against 500 at two banks and 750 at three
+
+   ========================================================== ========== ========== ========== ==========
+   Figure                                                     2 banks,   2 banks,   3 banks,   3 banks,
+                                                              before     after      before     after
+   ========================================================== ========== ========== ========== ==========
+   lane bench ``drain_rate``                                  500        500        750        750
+   lane bench ``refill_rate``                                 500        500        750        750
+   lane bench ``drain_rings_rate``                            500        500        500        500
+   lane bench ``refill_rings_rate``                           500        500        545        500
+   ``test=workload``, ejection                                422        400        582        549
+   ``test=workload``, reinjection of the slowest lane         348        500        563        750
+   ``test=interleave``, ejection                              497        497        497        497
+   ``test=interleave``, reinjection                           500        500        500        499
+   ``memory_rate_ring2`` and ``memory_rate_ring43``           354, 400   500, 500   564 to 654 750, 750
+   ``memory_rate_ring0`` and ``memory_rate_ring41``           350, 399   500, 500   564 to 654 750, 750
+   ``memory_rate_ring16`` and ``memory_rate_ring32``          366, 392   500, 500   591, 619   750, 750
+   ``interleave_eject_laneN``, lanes 0 to 3                   500 each   500 each   499 to 500 500 each
+   ``memory_reinject``, lanes 0, 1, 2 and 3                   346, 371,  500 each   559, 612,  750 each
+                                                              404, 420              661, 688
+   ``memory_reinject``, lane 0 with L = 8                     305        461        502        750
+   ``memory_reinject``, lane 0 with L = 11                    not run    not run    502        691
+   ``two_lane_reinject``, lanes 1 and 2                       400, 400   500, 500   620, 660   750, 750
+   ``two_lane_reinject``, ejection                            444        444        666        666
+   ``single_queue_reinject``                                  364        364        600        600
+   ========================================================== ========== ========== ========== ==========
+
+``bypass_latency_cycles`` reads 4 against 5 in every ``test=workload`` run.
+At four banks the lane bench reads 1000 in all four rate cases, as before.
+
+These figures still miss their bars:
+
+* Two banks: ``test=workload`` ejection 400, interleaved ejection 497, lane
+  0 from memory with L = 8 at 461, ejection beside two lanes from memory at
+  444, and one queue spilling and reinjecting at 364.
+* Three banks: ``test=workload`` ejection 549, interleaved ejection 497 and
+  reinjection 499, every lane spilling alone at 500, lane 0 from memory with
+  L = 11 at 691, ejection beside two lanes from memory at 666, one queue
+  spilling and reinjecting at 600, and the lane bench's
+  ``drain_rings_rate`` and ``refill_rings_rate`` at 500.
+
+The misses of ejection and of a single queue are those that the Design Plan
+derives in Staging and rates (T keeps its own 8B slots while it spills, and
+blocks of different rings go at one in 8 cycles at three banks). The lane
+bench's ``refill_rings_rate`` at three banks fell from 545 to 500, the rate
+that the Design Plan gives for refills that alternate between queues. The
+cause of the earlier 545 was not analysed.
+
+Every functional run passes. ``make lane-bench`` on f65d464 passes every
+case at two and four banks and every case but ``drain_rings_rate`` and
+``refill_rings_rate`` at three. In ``make system-banks`` on 3917d29 every
+run at both counts ends without an error other than a rate bar, and
+``test=ordering``, ``axi``, ``ring_full``, ``core_reset``, ``cfg_reset``,
+``reg_sweep``, ``credits``, ``transmit`` and ``random`` with seeds 1 to 4
+pass. ``make lane-bench-selftest`` on f65d464 passes, each break failing
+exactly its own cases on its own errors. ``make system-banks-selftest`` on
+f65d464 passes: two-bank lanes beside a four-bank engine fail
+``test=ring_full`` and ``test=random,seed=1`` with wrong payloads.
+
+No run checks the counts of blocks and laps of a loan at two or three banks,
+because the lending runs of the top-level testbench keep their four-bank
+sizes.
