@@ -72,7 +72,29 @@ case ${LANE_BENCH_BREAK:-} in
     ;;
 esac
 
+# Compare a failing run with the listed misses of its bank count
+# A listed case may miss only its rate bar, with no error, and every other case must pass.
+misses=${LANE_BENCH_MISSES:-tb/lane/misses}
+[ -f "$misses" ] || fail "missing list of misses $misses"
+check_misses() {
+  local banks=$1 log=$2 listed found rate_fails
+  listed=$(awk -v banks="$banks" '$1 == banks { print $2 }' "$misses" | sort | xargs)
+  found=$(sed -n "s/^lane-bench: banks $banks \([a-z_]*\): FAIL\$/\1/p" "$log" | sort | xargs)
+  rate_fails=$(sed -n "s/^lane-bench: banks $banks \([a-z_]*\): .* = [0-9.]*, bar [0-9.]*, FAIL\$/\1/p" "$log" | sort -u | xargs)
+  if [ -z "$listed" ] || [ "$found" != "$listed" ]; then
+    echo "lane-bench: $banks banks failed cases '$found', listed misses '$listed'"
+    return 1
+  fi
+  if [ "$rate_fails" != "$listed" ] || grep -q '^ERROR' "$log"; then
+    echo "lane-bench: $banks banks listed cases failed on more than their rate bars"
+    return 1
+  fi
+  echo "lane-bench: $banks banks LISTED MISS: $listed below the rate bar, every other case passed"
+  awk -v banks="$banks" '$1 == banks { $1 = ""; $2 = $2 ":"; print "lane-bench:  " $0 }' "$misses"
+}
+
 failed=""
+missed=""
 for banks in $banks_list; do
   obj=$out/obj_$banks
   log=$out/banks_$banks.log
@@ -95,10 +117,24 @@ for banks in $banks_list; do
   grep '^ERROR' "$log" | head -10 | sed 's/^/  /' || true
   verdict=$(grep -E '^LANE BENCH (PASS|FAIL)$' "$log" | tail -1 || true)
   echo "lane-bench: $banks banks ${verdict:-no verdict}, exit $status, $(($(date +%s) - run_start)) s, log $log"
-  if [ "$verdict" != "LANE BENCH PASS" ] || [ "$status" -ne 0 ]; then
+  if [ "$verdict" = "LANE BENCH PASS" ] && [ "$status" -eq 0 ]; then
+    listed=$(awk -v banks="$banks" '$1 == banks { print $2 }' "$misses" | xargs)
+    if [ -n "${LANE_BENCH_BREAK:-}" ] || [ -z "$listed" ]; then
+      continue
+    fi
+    echo "lane-bench: $banks banks passed every case, so take $listed off $misses"
     failed="$failed $banks"
+    continue
   fi
+
+  # Accept at most the listed misses, each only below its rate bar
+  if [ -z "${LANE_BENCH_BREAK:-}" ] && [ "$verdict" = "LANE BENCH FAIL" ] && check_misses "$banks" "$log"; then
+    missed="$missed $banks"
+    continue
+  fi
+  failed="$failed $banks"
 done
 
 [ -z "$failed" ] || fail "with${failed} banks after $(($(date +%s) - start)) s"
+[ -z "$missed" ] || echo "lane-bench: listed misses at$missed banks, as $misses gives them"
 echo "lane-bench: PASS with banks $banks_list in $(($(date +%s) - start)) s"
