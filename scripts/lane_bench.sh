@@ -51,13 +51,13 @@ case ${LANE_BENCH_BREAK:-} in
     plusargs="+four_bank_offset"
     echo "lane-bench: self-test, the engine model expects drain beats at the four-bank offset"
     ;;
-  ring)
-    plusargs="+ring_blind_go"
-    echo "lane-bench: self-test, the engine model paces every DRAIN_GO as if for one ring"
+  go_window)
+    plusargs="+no_go_window"
+    echo "lane-bench: self-test, the engine model sends DRAIN_GOs without the limit of 3 in 16 cycles"
     ;;
-  refill_ring)
-    plusargs="+ring_blind_beat"
-    echo "lane-bench: self-test, the engine model paces every refill beat as if for one ring"
+  beat_window)
+    plusargs="+no_beat_window"
+    echo "lane-bench: self-test, the engine model sends refill beats without the limit of 3 in 8 cycles"
     ;;
   youngest)
     plusargs="+expect_youngest_block"
@@ -68,7 +68,7 @@ case ${LANE_BENCH_BREAK:-} in
     echo "lane-bench: self-test, the engine model expects no request within 200 cycles of a DRAIN_RETRY"
     ;;
   *)
-    fail "LANE_BENCH_BREAK ${LANE_BENCH_BREAK} is not offset, ring, refill_ring, youngest or wait"
+    fail "LANE_BENCH_BREAK ${LANE_BENCH_BREAK} is not offset, go_window, beat_window, youngest or wait"
     ;;
 esac
 

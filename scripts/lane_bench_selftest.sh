@@ -46,25 +46,28 @@ check_errors offset '
   /^ERROR/ { if ($0 ~ /engine model: drain beat [01] of ring [0-9]+ in cycle [0-9]+, expected [0-9]+$/ \
                  && $(NF - 2) + 0 == $NF + 4) matched++; else other++ }'
 
-# Accept the lane's error output as the first error of a case or round, then the stale flits that follow it
+# Accept the lane's error output as the first error of a case or round, then the stale flits and the late or
+# missing drain beats that follow it
 # A round ends at its progress line, so each round that goes wrong must show the lane's own check first.
-ring_errors='
+window_errors='
   /^\[cycle [0-9]+\] banks [0-9] [a-z_]+: (from reset|delay [0-9]+:)/ { first = 1 }
   /^ERROR/ { if (first && $0 !~ /: lane error output set$/) other++
              else if ($0 ~ /: lane error output set$/ \
                       || $0 ~ /engine model: ring [0-9]+ block [0-9]+ flit [0-9]+ (belongs to queue [0-9]+|has seq [0-9]+(,| after))/ \
+                      || $0 ~ /engine model: drain beat ([01] of ring [0-9]+ in cycle [0-9]+, expected [0-9]+|of ring [0-9]+, expected ring [0-9]+)$/ \
                       || $0 ~ /: queue [0-9]+ received seq [0-9]+, expected seq [0-9]+$/) matched++
              else other++
              first = 0 }'
 
-# Pace the DRAIN_GOs of different rings at three banks as if for one ring, so the lane finds a block still unread
-# after its eighth cycle and sets its error output
-run_break ring 3 "drain_rings refill_queues refill_rings drain_rings_rate refill_rings_rate"
-check_errors ring "$ring_errors"
+# Send the DRAIN_GOs of three banks 5 cycles apart without the limit of 3 in 16, so the lane finds a block still
+# unread after its eighth cycle and sets its error output
+run_break go_window 3 "drain_limit drain_rate drain_rings refill_head refill_rate refill_rings drain_rings_rate refill_rings_rate"
+check_errors go_window "$window_errors"
 
-# Pace the refill beats of different rings at three banks as if for one ring, so a beat finds no free writer entry
-run_break refill_ring 3 "refill_rings drain_rings_rate refill_rings_rate"
-check_errors refill_ring "$ring_errors"
+# Send the refill beats of three banks 2 cycles apart without the limit of 3 in 8, so a beat finds no free writer
+# entry
+run_break beat_window 3 "drain_rate drain_rings refill_head refill_queues refill_rate refill_rings drain_rings_rate refill_rings_rate"
+check_errors beat_window "$window_errors"
 
 # Expect the youngest block after a DRAIN_RETRY, so the first block drained after it is 4 flits early
 run_break youngest 4 "drain_retry drain_retry_both"

@@ -463,53 +463,59 @@ module niu_engine_drain #(
   assign axi_wdata  = out_data;
   assign axi_wlast  = out_last;
 
-  // Pace the GOs to a three-bank lane by ring
-  // Consecutive blocks of one queue lie in consecutive slots, which the lane's reader takes at 3 flits in
-  // 4 cycles. A GO for the ring of the lane's last GO may therefore follow it after 5 cycles, but never after
-  // three gaps of 5 in a row, so that a lane gets at most 3 GOs in any 16 cycles. A GO for another ring waits
-  // the 8 cycles of the one-block spacing. lane_wait reads 8 - k in the k-th cycle after a GO, down to 0. At
-  // other bank counts the name of this block is a constant and the spacing stays as it is.
+  // Pace the GOs to a three-bank lane as for one ring
+  // The lane requests its blocks in bank order, each starting in the bank after the one before, as consecutive
+  // blocks of one queue do, and its reader takes them at 3 flits in 4 cycles. A GO may therefore follow the
+  // lane's last GO after 5 cycles, but never after three gaps of 5 in a row, so that a lane gets at most 3 GOs
+  // in any 16 cycles. A retried request takes its place out of that order, so the next 7 answers to the lane,
+  // which cover every request that the lane sent before it saw the retry, wait the 8 cycles of the one-block
+  // spacing. lane_wait reads 8 - k in the k-th cycle after a GO, down to 0. At other bank counts the name of
+  // this block is a constant and the spacing stays as it is.
   generate
     if (STAGING_BANKS == 3) begin : pace
       genvar     paced;
-      wire [15:0] last_queue;
+      wire [11:0] after_retry;
       wire [7:0]  quick;
       wire [2:0]  wait_left;
-      wire        same_ring;
+      wire        in_order;
       wire        quick_gap;
       wire        quick_run;
       wire        open;
 
       assign wait_left = lane_wait[go_lane];
-      assign same_ring = last_queue[go_lane*4 +: 4] == answer_head[37:34];
+      assign in_order  = after_retry[go_lane*3 +: 3] == 3'd0;
       assign quick_gap = wait_left == 3'd3;
       assign quick_run = quick[go_lane*2 +: 2] == 2'd2;
-      assign open      = (wait_left == 3'd0) || (same_ring && (wait_left <= 3'd3) && !(quick_gap && quick_run));
+      assign open      = (wait_left == 3'd0) || (in_order && (wait_left <= 3'd3) && !(quick_gap && quick_run));
 
-      // Count the gaps of exactly 5 cycles that end at each lane's last GO
+      // Count the gaps of exactly 5 cycles that end at each lane's last GO, and the answers left to space after a retry
       for (paced = 0; paced < 4; paced = paced + 1) begin : lane_pace
-        reg  [3:0] ring_queue;
+        reg  [2:0] retry_left;
         reg  [1:0] run;
         wire       this_go;
+        wire       this_retry;
 
-        assign this_go = send_go && (go_lane == paced);
+        assign this_go    = send_go && (go_lane == paced);
+        assign this_retry = send_retry && (go_lane == paced);
 
         always @(posedge clk) begin
           if (!rst_n) begin
-            run <= 2'd0;
-          end else if (this_go) begin
-            run <= !quick_gap ? 2'd0 : (quick_run ? 2'd2 : run + 2'd1);
+            run        <= 2'd0;
+            retry_left <= 3'd0;
+          end else begin
+            if (this_go) begin
+              run <= !quick_gap ? 2'd0 : (quick_run ? 2'd2 : run + 2'd1);
+            end
+            if (this_retry) begin
+              retry_left <= 3'd7;
+            end else if (this_go && (retry_left != 3'd0)) begin
+              retry_left <= retry_left - 3'd1;
+            end
           end
         end
 
-        always @(posedge clk) begin
-          if (this_go) begin
-            ring_queue <= answer_head[37:34];
-          end
-        end
-
-        assign last_queue[paced*4 +: 4] = ring_queue;
-        assign quick[paced*2 +: 2]      = run;
+        assign after_retry[paced*3 +: 3] = retry_left;
+        assign quick[paced*2 +: 2]       = run;
       end
     end else begin : pace
       localparam open = 1'b0;

@@ -252,21 +252,18 @@ module niu_engine_refill #(
         assign lane_open[spaced] = (lane_wait[spaced] == 2'd0);
       end
     end else if (STAGING_BANKS == 3) begin : ring_spacing
-      // Open a three-bank lane by the ring of its next beat
-      // The flits of consecutive beats of one ring lie in consecutive slots, which the lane's writer takes at
-      // 3 flits in 4 cycles, so those beats may be read 2 cycles apart. A beat of another ring waits 6 cycles
-      // after the lane's last beat, by which time the writer holds nothing, and no lane gets more than 3 beats
-      // in any 8 cycles. A pick is read a cycle later at the earliest, so the pick looks at the grants of the
-      // last 6 cycles: none in the last 4 for another ring, and at most 2 in all.
+      // Open a three-bank lane for up to 3 beats in any 8 cycles
+      // The lane requests its refill blocks in bank order, each starting in the bank after the one before, as
+      // consecutive blocks of one queue do, and its writer takes their flits at 3 in 4 cycles. Its beats may
+      // therefore be read 2 cycles apart, whatever their rings. A block out of that order is requested only
+      // once every beat before it has reached the lane. A pick is read a cycle later at the earliest, so the
+      // pick looks at the grants of the last 6 cycles, at most 2 of them.
       for (spaced = 0; spaced < 4; spaced = spaced + 1) begin : lane_pace
         reg  [5:0] granted;
-        reg  [3:0] last_queue;
         wire       grant_here;
-        wire [3:0] next_queue;
         wire [2:0] recent;
 
         assign grant_here = refill_read_grant & (offer_lane == spaced);
-        assign next_queue = slot_queue[(spaced * 16 + deliver_pointer[spaced]) * 4 +: 4];
         assign recent     = {2'd0, granted[0]} + {2'd0, granted[1]} + {2'd0, granted[2]} +
                             {2'd0, granted[3]} + {2'd0, granted[4]} + {2'd0, granted[5]};
 
@@ -278,13 +275,7 @@ module niu_engine_refill #(
           end
         end
 
-        always @(posedge clk) begin
-          if (grant_here) begin
-            last_queue <= offer_ring[3:0];
-          end
-        end
-
-        assign lane_open[spaced] = (recent <= 3'd2) && ((next_queue == last_queue) || (granted[3:0] == 4'd0));
+        assign lane_open[spaced] = recent <= 3'd2;
       end
     end else begin : every_other
       assign lane_open = 4'b1111;

@@ -314,7 +314,7 @@ module niu_lane_control #(
   wire        nominee_issued;
 
   assign drain_limit_ok = drain_outstanding != 4'd8;
-  assign drain_choice   = round_robin(drain_ready, drain_pointer);
+  assign drain_choice   = round_robin((STAGING_BANKS == 3) ? (drain_ready & pair.drain_fit) : drain_ready, drain_pointer);
 
   // Check the nominee against the spill writer, so no flit of its block is still pending
   assign nominee_count   = tail_count_all[nominee*6 +: 6];
@@ -342,7 +342,7 @@ module niu_lane_control #(
   assign nominee_least = ev_free[nominee] ? 6'd12 : 6'd8;
   assign nominee_check = hold_clear[nominee] && !ev_retry[nominee] &&
                          (nominee_count >= nominee_least) && (nominee_count >= nominee_claimed + 6'd4) &&
-                         (nominee_pending == 4'd0);
+                         ((STAGING_BANKS == 3) ? ((nominee_pending == 4'd0) && pair.nominee_fit) : (nominee_pending == 4'd0));
 
   // Hold back on any retry for the nominee, whether or not it is expected
   assign nominee_retry = msg_here && (refill_msg_kind == 2'd1) && (msg_queue == nominee);
@@ -375,7 +375,7 @@ module niu_lane_control #(
   // so a queue whose core takes nothing never holds back the other queues of the lane.
   assign refill_outstanding = refill_alloc - refill_land;
   assign refill_room        = refill_outstanding < REFILL_LIMIT;
-  assign refill_choice      = round_robin(refill_candidate, refill_pointer);
+  assign refill_choice      = round_robin((STAGING_BANKS == 3) ? (refill_candidate & pair.refill_fit) : refill_candidate, refill_pointer);
   assign refill_fits        = |(refill_pick_hot & head_fits);
   assign refill_want        = refill_pick_valid && refill_room && refill_fits;
   assign refill_queue       = refill_pick;
@@ -904,11 +904,82 @@ module niu_lane_control #(
           back_queue <= msg_queue;
         end
       end
+
+      // Keep the lane's drain blocks and refill blocks each in bank order
+      // The engine paces every DRAIN_GO and refill beat of this lane as if all were of one ring, so each block
+      // must start in the bank after the first bank of the block requested before it, as the next block of one
+      // queue does. A block that breaks the order is requested only with nothing of its kind outstanding and
+      // 8 cycles after the last GO or beat came in, so that its own GO or beat follows the last one by more
+      // than the spacing for blocks out of order, however fast the engine answers. After a DRAIN_RETRY the
+      // order starts again in the same way, because the GOs that follow a retry move blocks one place earlier
+      // in the retried queue.
+      reg  [1:0]  drain_bank;
+      reg         drain_restart;
+      reg  [2:0]  drain_quiet;
+      reg  [1:0]  refill_bank;
+      reg  [2:0]  refill_quiet;
+      wire [2:0]  drain_quiet_after;
+      wire [31:0] drain_first_all;
+      wire [31:0] refill_first_all;
+      wire [1:0]  nominee_first;
+      wire [1:0]  drain_bank_after;
+      wire [3:0]  drain_outstanding_after;
+      wire        drain_open_after;
+      wire        drain_restart_after;
+      wire        refill_open;
+      wire [15:0] drain_fit;
+      wire        nominee_fit;
+      wire [15:0] refill_fit;
+
+      for (q = 0; q < 16; q = q + 1) begin : first_bank
+        assign drain_first_all[q*2 +: 2]  = bank_of(tail_add(tail_read_all[q*5 +: 5], claimed_all[q*6 +: 6],
+                                                             tail_half_all[q]), q[3:0]);
+        assign refill_first_all[q*2 +: 2] = bank_of(refill_place_all[q*6 +: 5], q[3:0]);
+        assign drain_fit[q]  = drain_open_after || (!drain_restart_after && (ev_claim[q] || (drain_first_all[q*2 +: 2] == drain_bank_after)));
+        assign refill_fit[q] = refill_open || (refill_first_all[q*2 +: 2] == refill_bank);
+      end
+
+      // Judge the candidates against the order as it stands after this cycle's request and answers
+      // The block after the one requested in this cycle continues the order, so its queue stays a candidate.
+      assign nominee_first           = bank_of(nominee_block, nominee);
+      assign drain_bank_after        = drain_issue ? ((nominee_first == 2'd2) ? 2'd0 : nominee_first + 2'd1) : drain_bank;
+      assign drain_outstanding_after = drain_outstanding + {3'd0, drain_issue} - {3'd0, msg_go || msg_retry};
+      assign drain_quiet_after       = (msg_go || msg_retry) ? 3'd0 : drain_quiet + {2'd0, drain_quiet != 3'd7};
+      assign drain_open_after        = (drain_outstanding_after == 4'd0) && (drain_quiet_after == 3'd7);
+      assign drain_restart_after     = msg_retry || (drain_restart && !drain_issue);
+      assign nominee_fit             = ((drain_outstanding == 4'd0) && (drain_quiet == 3'd7)) ||
+                                       (!drain_restart && (nominee_first == drain_bank));
+      assign refill_open             = (refill_arrive == refill_alloc) && (refill_quiet == 3'd7);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          drain_bank    <= 2'd0;
+          drain_restart <= 1'b0;
+          drain_quiet   <= 3'd7;
+          refill_bank   <= 2'd0;
+          refill_quiet  <= 3'd7;
+        end else begin
+          drain_bank   <= drain_bank_after;
+          drain_quiet  <= drain_quiet_after;
+          refill_quiet <= beat_accept ? 3'd0 : refill_quiet + {2'd0, refill_quiet != 3'd7};
+          if (msg_retry) begin
+            drain_restart <= 1'b1;
+          end else if (drain_issue) begin
+            drain_restart <= 1'b0;
+          end
+          if (refill_issue) begin
+            refill_bank <= (refill_first_all[refill_queue*2 +: 2] == 2'd2) ? 2'd0 : refill_first_all[refill_queue*2 +: 2] + 2'd1;
+          end
+        end
+      end
     end else begin : pair
       localparam [15:0] in_reader   = 16'd0;
       localparam [15:0] free        = 16'd0;
       localparam [95:0] claimed_all = 96'd0;
       localparam [4:0]  start_slot  = 5'd0;
+      localparam [15:0] drain_fit   = 16'hffff;
+      localparam        nominee_fit = 1'b1;
+      localparam [15:0] refill_fit  = 16'hffff;
     end
   endgenerate
 

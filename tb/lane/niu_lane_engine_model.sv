@@ -37,21 +37,22 @@ module niu_lane_engine_model #(
 
   // Pacing for the bank count
   // A DRAIN_GO sent in cycle c is in the lane's refill input register in c+1, so the expected offsets of beat 0
-  // (g+6 with four banks, g+10 with fewer) are one cycle longer here. With three banks a DRAIN_GO or a refill
-  // beat for the ring of the one before it may follow sooner, but no lane gets more than 3 of them in any
-  // 16 or 8 cycles.
+  // (g+6 with four banks, g+10 with fewer) are one cycle longer here. A three-bank lane keeps its blocks in bank
+  // order, so its DRAIN_GOs may follow 5 cycles apart and its refill beats 2, but no more than 3 of them in any
+  // 16 or 8 cycles. The 7 DRAIN_GOs after a DRAIN_RETRY keep the spacing of 8.
   localparam bit FEWER_BANKS = STAGING_BANKS < 4;
   localparam bit THREE_BANKS = STAGING_BANKS == 3;
   localparam int GO_SPACING = FEWER_BANKS ? 8 : 4;
-  localparam int GO_SPACING_RING = THREE_BANKS ? 5 : GO_SPACING;
+  localparam int GO_SPACING_ORDER = THREE_BANKS ? 5 : GO_SPACING;
   localparam int GO_WINDOW = 16;
+  localparam int GOS_AFTER_RETRY = 7;
   localparam int BEAT_SPACING = (STAGING_BANKS == 2) ? 4 : 2;
-  localparam int BEAT_SPACING_OTHER = THREE_BANKS ? 6 : BEAT_SPACING;
   localparam int BEAT_WINDOW = 8;
   localparam int PLAN_GO_TO_BEAT = FEWER_BANKS ? 11 : 7;
   int go_to_beat;
-  bit go_ring_blind;
-  bit beat_ring_blind;
+  bit go_windowless;
+  bit beat_windowless;
+  int go_after_retry;
   int retry_wait;
   bit expect_youngest;
 
@@ -133,6 +134,7 @@ module niu_lane_engine_model #(
     beat_times.delete();
     last_go_ring = -1;
     last_beat_ring = -1;
+    go_after_retry = 0;
     go_ring_changes = 0;
     beat_ring_changes = 0;
     least_go_gap_same = -1;
@@ -169,8 +171,8 @@ module niu_lane_engine_model #(
     errors = 0;
     go_to_beat = PLAN_GO_TO_BEAT;
     if (THREE_BANKS) begin
-      $display("lane-bench: engine model at %0d banks: DRAIN_GOs %0d cycles apart, %0d for one ring, at most 3 in %0d, refill beats %0d apart, %0d for one ring, at most 3 in %0d, drain beat 0 in g+%0d",
-               STAGING_BANKS, GO_SPACING, GO_SPACING_RING, GO_WINDOW, BEAT_SPACING_OTHER, BEAT_SPACING, BEAT_WINDOW,
+      $display("lane-bench: engine model at %0d banks: DRAIN_GOs %0d cycles apart, %0d for the %0d after a DRAIN_RETRY, at most 3 in %0d, refill beats %0d apart, at most 3 in %0d, drain beat 0 in g+%0d",
+               STAGING_BANKS, GO_SPACING_ORDER, GO_SPACING, GOS_AFTER_RETRY, GO_WINDOW, BEAT_SPACING, BEAT_WINDOW,
                PLAN_GO_TO_BEAT - 1);
     end else begin
       $display("lane-bench: engine model at %0d banks: DRAIN_GOs %0d cycles apart, refill beats %0d apart, drain beat 0 in g+%0d",
@@ -183,15 +185,15 @@ module niu_lane_engine_model #(
       $display("lane-bench: engine model expects drain beat 0 in g+%0d, the four-bank offset", go_to_beat - 1);
     end
 
-    // Pace every DRAIN_GO, or every refill beat, of three banks as if it were for the ring before it, to show that
-    // the lane fails when the engine ignores the ring
-    go_ring_blind = $test$plusargs("ring_blind_go");
-    if (go_ring_blind) begin
-      $display("lane-bench: engine model paces every DRAIN_GO by the spacing for one ring");
+    // Drop the limit of 3 DRAIN_GOs in 16 cycles, or of 3 refill beats in 8, at three banks, to show that the lane
+    // fails when the engine sends faster than its reader or writer can take
+    go_windowless = $test$plusargs("no_go_window");
+    if (go_windowless) begin
+      $display("lane-bench: engine model sends DRAIN_GOs without the limit of 3 in %0d cycles", GO_WINDOW);
     end
-    beat_ring_blind = $test$plusargs("ring_blind_beat");
-    if (beat_ring_blind) begin
-      $display("lane-bench: engine model paces every refill beat by the spacing for one ring");
+    beat_windowless = $test$plusargs("no_beat_window");
+    if (beat_windowless) begin
+      $display("lane-bench: engine model sends refill beats without the limit of 3 in %0d cycles", BEAT_WINDOW);
     end
 
     // Expect the youngest requested block after a DRAIN_RETRY, to show that the oldest-block check fails
@@ -347,17 +349,17 @@ module niu_lane_engine_model #(
   endfunction
 
   // Check the spacing of a DRAIN_GO or refill beat against the ones sent before it
-  function automatic bit paced(int unsigned times [$], int ring, int last_ring, int spacing_ring, int spacing,
-                               int window, bit blind);
+  function automatic bit paced(int unsigned times [$], bit in_order, int spacing_order, int spacing, int window,
+                               bit windowless);
     int gap;
     if (times.size() == 0) begin
       return 1;
     end
-    gap = (ring == last_ring || blind) ? spacing_ring : spacing;
+    gap = in_order ? spacing_order : spacing;
     if (cycle < times[$] + gap) begin
       return 0;
     end
-    return !THREE_BANKS || times.size() < 3 || cycle >= times[times.size() - 3] + window;
+    return !THREE_BANKS || windowless || times.size() < 3 || cycle >= times[times.size() - 3] + window;
   endfunction
 
   // Keep the least gap and the changes of ring since reset
@@ -407,6 +409,7 @@ module niu_lane_engine_model #(
         retry_open[ring] = 1;
         retry_block[ring] = 1;
         retry_gap[ring] = -1;
+        go_after_retry = GOS_AFTER_RETRY;
         refill_msg_valid = 1;
         refill_msg_kind = MSG_RETRY;
         refill_msg_ring = ring[5:0];
@@ -414,8 +417,11 @@ module niu_lane_engine_model #(
       end
 
       // Grant the request
-      if (paced(go_times, ring, last_go_ring, GO_SPACING_RING, GO_SPACING, GO_WINDOW, go_ring_blind)) begin
+      if (paced(go_times, go_after_retry == 0, GO_SPACING_ORDER, GO_SPACING, GO_WINDOW, go_windowless)) begin
         void'(drain_waiting.pop_front());
+        if (go_after_retry > 0) begin
+          go_after_retry--;
+        end
         refill_msg_valid = 1;
         refill_msg_kind = MSG_GO;
         refill_msg_ring = ring[5:0];
@@ -455,7 +461,7 @@ module niu_lane_engine_model #(
     ring = request.ring;
     due = request.cycle + refill_delay + (refill_beat == 1 ? BEAT_SPACING : 0);
     if (cycle < due ||
-        !paced(beat_times, ring, last_beat_ring, BEAT_SPACING, BEAT_SPACING_OTHER, BEAT_WINDOW, beat_ring_blind)) begin
+        !paced(beat_times, 1, BEAT_SPACING, BEAT_SPACING, BEAT_WINDOW, beat_windowless)) begin
       return;
     end
     refill_beat_valid = 1;

@@ -575,10 +575,10 @@ module niu_lane_tb #(
   endtask
 
   // Drain two blocks of each of queues 0, 1 and 2, with the DRAIN_GOs as close as the pacing allows
-  // At three banks the second block of queue 0 starts in the same bank as the first block of queue 1, and so
-  // on, so a DRAIN_GO for the next ring at the spacing for one ring finds that bank still being read. Each
-  // round starts from reset and holds the answers 0 to 3 cycles longer, so that the DRAIN_GOs meet every
-  // phase of the bank rotation.
+  // At three banks the second block of queue 0 starts in the same bank as the first block of queue 1, so the
+  // lane must ask for queue 2 before queue 1 to keep its blocks in bank order, and the DRAIN_GOs then follow
+  // 5 cycles apart across the rings. Each round starts from reset and holds the answers 0 to 3 cycles longer,
+  // so that the DRAIN_GOs meet every phase of the bank rotation.
   task automatic run_drain_rings();
     int right_rounds;
     right_rounds = 0;
@@ -730,7 +730,9 @@ module niu_lane_tb #(
   // Refill queues 0 and 1 side by side, so that refill beats of the two rings follow each other
   // Both queues build a memory backlog behind cores without credits. Their head regions are then freed with
   // the refills held back, and the held requests are answered 0 to 3 cycles later in each round, so that the
-  // first beat meets every phase of the bank rotation.
+  // first beat meets every phase of the bank rotation. The lane takes the queues in turn, so at least half
+  // the blocks follow a beat of the other ring. At three banks it keeps its blocks in bank order, and the next
+  // blocks of the two queues start in one bank only once in three blocks, so a third of them do.
   task automatic run_refill_rings();
     int want;
     int waited;
@@ -780,12 +782,13 @@ module niu_lane_tb #(
       changes = u_engine.beat_ring_changes - start_changes;
       progress($sformatf("delay %0d: %0d blocks refilled after the hold, %0d of them after a beat of the other ring, beats at least %0d cycles apart for one ring and %0d for another",
                          delay, blocks, changes, u_engine.least_beat_gap_same, u_engine.least_beat_gap_other));
-      if (blocks > 0 && 2 * changes >= blocks) begin
+      if (blocks > 0 && ((STAGING_BANKS == 3) ? 3 * changes >= blocks : 2 * changes >= blocks)) begin
         right_rounds++;
       end
     end
     progress($sformatf("%0d refill beats took the entry written in their own cycle", same_cycle_beats));
-    judge("rounds in which at least half the blocks refilled after the hold follow a beat of the other ring",
+    judge((STAGING_BANKS == 3) ? "rounds in which at least a third of the blocks refilled after the hold follow a beat of the other ring" :
+                                 "rounds in which at least half the blocks refilled after the hold follow a beat of the other ring",
           right_rounds, ROTATION_PHASES, EXACT);
     finish_case(4000);
   endtask
