@@ -335,18 +335,32 @@ each cycle its reader takes a pending flit of either granted block in the
 bank that it owns, from the older block when that one has a flit there. It
 reports the blocks in grant order, so T frees them in order, and a queue
 with both blocks in the reader has 8 of its flits claimed and its next block
-starting 8 slots past its read pointer. The engine paces such a lane by
-ring:
+starting 8 slots past its read pointer.
 
-* A DRAIN_GO for the ring of the lane's previous DRAIN_GO may follow it
-  after 5 cycles.
-* A DRAIN_GO for another ring waits 8 cycles.
+Such a lane also keeps its drain requests in bank order. The first slot of
+a block lies in bank (s + q) mod 3, and each request must ask for a block
+whose first bank follows that of the lane's previous drain request, as the
+next block of one queue does. Queues are nominated round robin among those
+whose next block fits. A block out of order is requested only when no drain
+request of the lane is outstanding and its last DRAIN_GO or DRAIN_RETRY came
+in at least 8 cycles before, so its own DRAIN_GO follows the last one by 8
+cycles at the least, however fast the engine answers. After a DRAIN_RETRY the
+next request waits for the same condition, whatever its bank. The engine
+then paces the lane as if all its blocks were of one ring:
+
+* A DRAIN_GO may follow the lane's previous DRAIN_GO after 5 cycles.
 * No lane gets more than 3 DRAIN_GOs in any 16 cycles, so three gaps of 5
   cycles never come in a row.
+* Each of the 7 DRAIN_GOs that follow a DRAIN_RETRY to the lane waits 8
+  cycles after the one before it.
 
-Staging and rates shows that every block is then read in cycles g+1 to g+8
-and that two block buffers still suffice. A block with a flit still unread
-after cycle g+8 sets the lane's error output.
+The last rule is needed because the DRAIN_GOs that follow a DRAIN_RETRY move
+blocks of the retried queue one block earlier than their requests assumed
+(see below), and it covers every request that the lane made before it saw
+the DRAIN_RETRY, because at most 8 are outstanding. Staging and rates shows
+that every block is then read in cycles g+1 to g+8 and that two block
+buffers still suffice. A block with a flit still unread after cycle g+8 sets
+the lane's error output.
 
 A DRAIN_GO always moves the oldest block of T, and a DRAIN_RETRY withdraws
 the youngest request of its queue, so a queue whose first request is retried
@@ -380,12 +394,20 @@ beat to any lane in any two consecutive cycles, because the lane stores a
 beat as two flits at one flit per cycle. With fewer than four banks the
 refill writer owns each bank once in 4 cycles, and the two flits of a beat
 lie in two different banks. With two banks the engine therefore sends at
-most one beat to the lane in any 4 consecutive cycles. A lane with three
-banks keeps its writer, and the engine paces its beats by ring instead:
+most one beat to the lane in any 4 consecutive cycles.
 
-* A beat of the ring of the lane's previous beat may follow it after 2
-  cycles.
-* A beat of another ring waits 6 cycles.
+A lane with three banks keeps its writer and keeps its refill requests in
+bank order, as it does its drain requests. Each request must ask for a block
+of H whose first bank follows that of the lane's previous refill request,
+and queues are picked round robin among those whose next block fits. A
+block out of order is requested only when every beat requested before it
+has come in, the last one at least 8 cycles before. The next blocks of H and
+of its lent half follow the bank order of their queue whether or not the
+writer enters the lent half, so the test made at the pick still holds at the
+request. The engine paces the beats to such a lane as if all were of one
+ring:
+
+* A beat may follow the lane's previous beat after 2 cycles.
 * No lane gets more than 3 beats in any 8 cycles.
 
 Staging and rates shows that the writer's 4 entries then always have room
@@ -480,8 +502,8 @@ With fewer than four banks the lane's own part is 10 cycles, so beat 0 arrives
 lane 0, and the map holds 23 cycles. A GO is issued only when both arrival
 cycles are free, the write data buffer can take the block with every granted
 beat still in flight, and the last GO to that lane was at least 4 cycles
-earlier, or 8 with two banks, or as the ring rules of the section Drain
-allow with three. The granted address waits in a tag table
+earlier, or 8 with two banks, or as the rules of the section Drain allow
+with three. The granted address waits in a tag table
 until beat 0 arrives, and AW and W then leave in arrival order. Blocks of
 different lanes can arrive out of grant order, and AXI4 needs W in AW order,
 so the address is not issued at the grant. No burst interleaves. A write
@@ -1122,18 +1144,25 @@ once, as in the lane bench, it drains and reinjects from memory at 500.
 A lane with three banks keeps the request rules of four banks, and its T and H
 hold 24 slots each, and H 36 during a loan. A block of four flits puts two of
 its flits in one of the three banks, which DR and RW each own once in 4
-cycles, so a single block can take 8 cycles to read or write, and blocks of
-several queues that start in one bank go no faster than one in 8 cycles.
-Blocks of one queue go faster. Consecutive DRAIN_GOs of one ring move
-consecutive slots of T, because a DRAIN_GO moves the oldest block of its queue
-and no flit is read from T directly while a block of the queue is in memory.
-Consecutive refill beats of one ring fill consecutive slots of H in the same
-way. The slots of one queue run through the banks in ascending order, as DR,
-RW and RR visit them, also across the lent half and across the wrap of an own
-half of 12 slots, which start on multiples of 3, so 3 blocks of one queue hold
-exactly 4 flits of each bank. The engine sees the ring of every DRAIN_GO and
-beat and paces by it (sections Drain and Refill). The bounds below count the
+cycles, so a single block can take 8 cycles to read or write, and blocks
+that all start in one bank go no faster than one in 8 cycles. Blocks of one
+queue go faster. Consecutive DRAIN_GOs of one ring move consecutive slots of
+T, because a DRAIN_GO moves the oldest block of its queue and no flit is read
+from T directly while a block of the queue is in memory. Consecutive refill
+beats of one ring fill consecutive slots of H in the same way. The slots of
+one queue run through the banks in ascending order, as DR, RW and RR visit
+them, also across the lent half and across the wrap of an own half of 12
+slots, which start on multiples of 3, so 3 blocks of one queue hold exactly 4
 flits of each bank.
+
+The lane gives blocks of different queues the same property by the bank
+order of its requests (sections Drain and Refill). Each block then starts in
+the bank after the first bank of the block before it, so its four flits take
+the banks that the next four slots of one queue would take, and any run of
+DRAIN_GOs or refill beats to the lane holds the flits of each bank that a
+run of one ring would hold. The engine paces by that order without knowing
+the bank of any block. The bounds below count the flits of each bank and
+hold for every run in bank order.
 
 The drain reader visits each bank once in every 4 cycles and takes the flits
 of one bank in grant order, one a visit, so the k-th flit of a bank is read
@@ -1144,8 +1173,12 @@ m consecutive blocks of one ring hold 4m consecutive slots, at most
 exceeds that span by more than 8, so every block is read by the 8th cycle
 after its own DRAIN_GO. Any block of a run at gaps of 5, 5 and 6 cycles can
 need all 8, depending on the phase of the rotation and the bank in which
-the run starts. A DRAIN_GO for another ring comes 8 cycles after the last
-one, when the reader is empty. The DRAIN_GO two before
+the run starts. A block out of order comes 8 cycles or more after the last
+DRAIN_GO, when the reader is empty, and so does each of the DRAIN_GOs that
+follow a DRAIN_RETRY. A DRAIN_RETRY for the older of two requests of a queue
+makes the DRAIN_GO of the younger one move the older block, which starts one
+bank before the block that the request assumed, so a run that crosses a
+DRAIN_RETRY is not in bank order. The DRAIN_GO two before
 any DRAIN_GO is at least 10 cycles earlier, so at most two blocks are ever
 in the reader, and a new block takes the buffer whose beat 1 leaves in the
 cycle of its DRAIN_GO.
@@ -1163,31 +1196,25 @@ counts as free (section Staging regions). Counted on the registered entries
 alone, a beat could find only one free entry, as the third beat of a run at
 gaps of 2 cycles does in some phases. In the lane bench's ``refill_rate``
 case at three banks 1,574 beats find room only by that entry (make
-lane-bench on baeb140). A beat of another ring comes 6 cycles after the
-last one, when the writer holds nothing after that cycle's write.
+lane-bench on baeb140). A beat out of order comes 8 cycles or more after
+the last one, when the writer holds nothing after that cycle's write.
 
 Driven by an engine that answers at once, as in the lane bench, a
-three-bank lane reinjects from memory at 750 and drains one queue at
-exactly 3 blocks in every 16 cycles, so ``refill_rate`` and ``drain_rate``
-both read 750 against the bar of 750 (make lane-bench on baeb140). Neither
-rate can go higher, because the engine cannot see what the other requesters
-of the lane do, and with all four busy each one has exactly its own 3 bank
-slots in 4 cycles.
+three-bank lane reinjects from memory at 750 and drains at exactly 3 blocks
+in every 16 cycles, for one queue and for queues that take turns, so
+``refill_rate``, ``drain_rate``, ``refill_rings_rate`` and
+``drain_rings_rate`` read 750 against the bar of 750 (make lane-bench on
+9700d0c). None of them can go higher, because the engine cannot see what the
+other requesters of the lane do, and with all four busy each one has exactly
+its own 3 bank slots in 4 cycles.
 
-Blocks of different rings stay at one in 8 cycles, 500 per 1,000, and no
-pacing rule of the engine can do better for every traffic. A block of four
-flits has two of them in the bank of its first slot, (s + q) mod 3. If every
-block that the engine grants starts in the same bank, that bank must be read
-twice per block, and DR owns it once in 4 cycles, so only one block in 8
-cycles can be guaranteed unless the engine knows the bank. For a drain block
-it cannot know it, because the drain request carries only the ring and a
-direct read from T moves the first slot by one. Consecutive refill blocks of
-one ring start in consecutive banks, since H and its lent half hold 6 and 3
-blocks, so the engine could follow the bank of each refill block by counting
-the refill requests of each ring from reset. A rule built on that would
-still need a model of the writer's entries and of the lane's rotation phase
-in the engine, and it is not made. Drains and refills that alternate between
-queues of one three-bank lane therefore run at 500, against the bar of 750.
+The bank order costs the lane little where queues take turns by blocks. The
+next block of queue q starts in bank (s + q) mod 3, so queues whose next
+blocks lie in different banks can follow each other, and a queue that fits
+once keeps fitting for its following blocks. Where no queue fits, the lane
+waits for its outstanding requests, about one round trip of the chains. Two
+queues refilled side by side change queue once in every three blocks, where
+they alternated before.
 
 A block of T is freed in the cycle after the drain reader reads its last
 flit, all four slots at once. With an idle engine, lane 0 frees a block 29
@@ -1291,9 +1318,9 @@ its T turn over in 36 cycles, and one queue spilling into lane 0 reads
 cycles after the decision of its fourth flit (5 to 8 cycles of reads), the 6
 blocks of T turn over in 33 to 36 cycles, and the queue reads 667 to 727.
 Lanes 1 to 3 are 3n cycles faster on the two chains. Spills that alternate
-between queues of lane 0 reach the bar with two banks, because each queue's
-T then has time to turn over, and stay at 500 with three banks, as blocks of
-different rings.
+between queues of lane 0 reach the drain reader's limit of B/4, because each
+queue's T then has time to turn over, at three banks with their blocks in
+bank order.
 
 One queue that spills and reinjects from memory at once never lends, so H
 keeps 8B slots and its next block in the same slots is picked at best
@@ -1305,22 +1332,25 @@ where a queue owns 32 slots in all, so no sharing of a queue's own region
 reaches it.
 
 The whole NIU at fewer banks reads as follows (make system-banks on
-173ca67). Every functional run passes at both counts. Ejection in
+9700d0c). Every functional run passes at both counts. Ejection in
 ``test=workload`` spills one queue of lane 0 while queue 9 of the same lane
-reinjects from memory, so it stays below the single-queue bound above, and
-the interleaved runs alternate four queues, which at three banks are paced
-as blocks of different rings. With two banks the interleaved ejection is
-held at the drain reader's exact limit of one block in 8 cycles, so every
-cycle that the engine loses to another operation is lost for good.
+reinjects from memory, so it stays below the single-queue bound above. The
+interleaved ejection alternates four queues of lane 0, which the drain
+reader takes at its limit of B/4, one DRAIN_GO in every 8 cycles with two
+banks and 3 in every 16 with three. The run counts the flits accepted at the
+mesh port over 2,000 cycles, and the flits that the lane and the top hold at
+the two ends of that span differ by a few, so the figure reads just below
+the limit.
 
 =================================================== ========== ==========
 Figure, flits per 1,000 cycles                       2 banks    3 banks
 =================================================== ========== ==========
-``test=workload``, ejection                          400        549
+``test=workload``, ejection                          400        500
 ``test=workload``, reinjection of the slowest lane   500        750
-``test=interleave``, ejection                        497        497
-``test=interleave``, reinjection                     500        499
+``test=interleave``, ejection                        497        749
+``test=interleave``, reinjection                     500        750
 ``test=interleave``, two lanes from memory           500        750
+``test=interleave``, every lane spilling alone       500        750
 Bar                                                  500        750
 =================================================== ========== ==========
 
@@ -1528,10 +1558,12 @@ The ring cases (``drain_rings`` and ``refill_rings``) run 4 rounds from
 reset, and each round holds the engine's answers 0 to 3 cycles longer, so
 that the first DRAIN_GO or refill beat meets every phase of the bank
 rotation. In ``drain_rings`` the second block of queue 0 and the first of
-queue 1 start in the same bank at three banks, as do the second of queue 1
-and the first of queue 2, which makes each change of ring the tightest case
-for the drain reader. In ``refill_rings`` the lane requests the refills of
-the two queues mostly by turns and sometimes two of one queue in a row, so
+queue 1 start in the same bank at three banks, so the lane must ask for
+queue 2 before queue 1 to keep its blocks in bank order, and the DRAIN_GOs
+of different rings then follow each other at the least spacing. In
+``refill_rings`` the lane requests the refills of the two queues mostly by
+turns and sometimes two of one queue in a row, and at three banks by runs of
+three blocks of one queue between the changes that the bank order allows, so
 refill beats of one ring and of another follow each other at their least
 spacing.
 
@@ -1562,7 +1594,7 @@ DRAIN_RETRY arrives in 64 consecutive cycles.
      - 8 flits into each of queues 1, 3, 5, 7, 9 and 11 in that order, no
        answer, then answers
      - 8 requests outstanding, 12 in all, requested for queues 1, 1, 3, 3,
-       5, 5, 7, 7, 9, 11, 9, 11
+       5, 5, 7, 7, 9, 11, 9, 11, or 9, 9, 11, 11 at the end at three banks
    * - ``drain_rate``
      - every flit of queue 2 spills, each request answered 2 cycles later
      - B/4 of a flit per cycle at the least (Staging and rates)
@@ -1570,9 +1602,9 @@ DRAIN_RETRY arrives in 64 consecutive cycles.
      - 8 flits into each of queues 0, 1 and 2 in that order without core
        credit, answers held until all 6 drain requests are in, then
        credits, in 4 rounds
-     - in each round requests for queues 0, 0, 1, 1, 2, 2, 6 blocks
-       drained and refilled in order with 2 changes of ring between
-       DRAIN_GOs
+     - in each round requests for queues 0, 0, 1, 1, 2, 2, or 0, 0, 2, 2,
+       1, 1 at three banks, 6 blocks drained and refilled in order with 2
+       changes of ring between DRAIN_GOs
    * - ``refill_head``
      - 8B + 24 flits of queue 5 without credit, then credits while refills
        go unanswered
@@ -1583,8 +1615,9 @@ DRAIN_RETRY arrives in 64 consecutive cycles.
      - 8 flits into each of queues 8 to 11 in that order with one block of
        each committed, then both blocks, then 8 flits into each of queues 12
        to 14, refills unanswered
-     - drain requests for queues 8, 8, 9, 9 and so on to 14, 14, then 4,
-       8 and 12 refill requests outstanding
+     - drain requests for queues 8, 8, 9, 9 and so on to 14, 14, at three
+       banks with 10 before 9 and 14 before 13, then 4, 8 and 12 refill
+       requests outstanding
    * - ``refill_rate``
      - a memory backlog of 1100B + 100 flits of queue 3, then every credit
        returned
@@ -1594,7 +1627,8 @@ DRAIN_RETRY arrives in 64 consecutive cycles.
        credit, then credits with refills held until min(12, 4B) are
        requested, in 4 rounds
      - in each round every flit delivered in order, and at least half the
-       blocks refilled after the hold follow a beat of the other ring
+       blocks refilled after the hold follow a beat of the other ring, a
+       third at three banks
    * - ``drain_retry``
      - 8 flits into queue 7 without core credit, DRAIN_RETRY for the first
        request and DRAIN_GO for the second, then 4 more flits and every
@@ -1611,8 +1645,8 @@ DRAIN_RETRY arrives in 64 consecutive cycles.
 ``make lane-bench-selftest`` runs the bench with one rule of the model
 broken, selected by ``LANE_BENCH_BREAK``, and fails unless exactly the listed
 cases fail and every error is the one that the broken rule causes. For the
-two ring breaks the first error of every case or round that goes wrong must
-be the lane's error output. The stale flits that the lane then sends to
+two window breaks the first error of every case or round that goes wrong
+must be the lane's error output. The stale flits that the lane then sends to
 memory or to the core may follow it.
 
 .. list-table:: Lane bench self-test
@@ -1627,18 +1661,22 @@ memory or to the core may follow it.
      - 2
      - drain beats at the four-bank offset, so every beat is 4 cycles late
      - every case, ``drain_pair`` by the drains answered as the case ends
-   * - ``ring``
+   * - ``go_window``
      - 3
-     - every DRAIN_GO at the spacing for one ring, so a block of another
-       ring still has a flit unread after cycle g+8 and the lane sets its
+     - DRAIN_GOs 5 cycles apart without the limit of 3 in 16 cycles, so a
+       block still has a flit unread after cycle g+8 and the lane sets its
        error output
-     - ``drain_rings``, ``refill_queues``, ``refill_rings``
-   * - ``refill_ring``
+     - ``drain_limit``, ``drain_rate``, ``drain_rings``, ``refill_head``,
+       ``refill_rate``, ``refill_rings``, ``drain_rings_rate``,
+       ``refill_rings_rate``
+   * - ``beat_window``
      - 3
-     - every refill beat at the spacing for one ring, so a beat of another
-       ring finds fewer than two free writer entries and the lane sets its
+     - refill beats 2 cycles apart without the limit of 3 in 8 cycles, so a
+       beat finds fewer than two free writer entries and the lane sets its
        error output
-     - ``refill_rings``
+     - ``drain_rate``, ``drain_rings``, ``refill_head``, ``refill_queues``,
+       ``refill_rate``, ``refill_rings``, ``drain_rings_rate``,
+       ``refill_rings_rate``
    * - ``youngest``
      - 4
      - the youngest requested block after a DRAIN_RETRY, so the first block

@@ -340,3 +340,138 @@ f65d464 passes: two-bank lanes beside a four-bank engine fail
 No run checks the counts of blocks and laps of a loan at two or three banks,
 because the lending runs of the top-level testbench keep their four-bank
 sizes.
+
+Bank order at three banks
+-------------------------
+
+After the loan, a three-bank lane still drained and refilled blocks of
+different queues at one in 8 cycles. The engine model of the lane bench was
+given a monitor of every DRAIN_GO and refill beat (in a copy of the bench,
+not committed), and ``drain_rings_rate`` and ``refill_rings_rate`` on
+111a038 showed where the cycles went:
+
+.. code-block:: text
+
+   drain_rings_rate  400 DRAIN_GOs in 3,200 cycles, gaps of 8 cycles: 399, each a change of ring
+   refill_rings_rate 800 beats in 3,200 cycles, gaps of 2 cycles: 400 (within a block), 6 cycles: 399 (change of ring)
+
+Every change of ring cost the one-block spacing, because the engine could
+not know in which bank the next block starts. A block of four flits holds two
+flits of the bank of its first slot, so blocks that all start in one bank
+cannot go faster than one in 8 cycles.
+
+Commit 9700d0c makes the lane keep its drain requests, and its refill
+requests, in bank order: each block starts in the bank after the first bank
+of the block requested before it, as the next block of one queue does. A
+queue whose next block does not fit waits, and a block out of order is
+requested only when nothing of its kind is outstanding and the last DRAIN_GO
+or beat came in at least 8 cycles before, as is the first drain request after
+a DRAIN_RETRY. The engine then paces a three-bank lane as it paced one ring,
+DRAIN_GOs 5 cycles apart and at most 3 in 16 cycles, refill beats 2 cycles
+apart and at most 3 in 8, and it spaces the 7 DRAIN_GOs that follow a
+DRAIN_RETRY by 8 cycles, because those can move blocks of the retried queue
+out of order. The Design Plan states the rules in Drain and Refill and the
+bounds in Staging and rates. All of it is generated only at three banks.
+The same monitor on the RTL of 9700d0c then read:
+
+.. code-block:: text
+
+   drain_rings_rate  600 DRAIN_GOs in 3,200 cycles, gaps of 5 cycles: 400, 6 cycles: 199
+   refill_rings_rate 1200 beats in 3,200 cycles, gaps of 2 cycles: 800, 4 cycles: 399
+
+The lane bench's engine model follows the new rule. Its self-test breaks
+``ring`` and ``refill_ring``, which paced every ring as one, no longer break
+a rule, so they are replaced by ``go_window`` and ``beat_window``, which drop
+the limits of 3 DRAIN_GOs in 16 cycles and 3 beats in 8. In ``refill_rings``
+at three banks the bank order lets the lane change queue once in every three
+blocks, so the case now expects a third of the blocks after a beat of the
+other ring there, and half at two and four banks as before.
+
+The figures before are from ``make lane-bench`` on f65d464 and ``make
+system-banks`` on 3917d29, whose sources for both benches are those of
+111a038, and the figures after are from ``make lane-bench`` and ``make
+system-banks`` on 9700d0c. Two banks do not change, because every part of
+the mend is generated only at three banks.
+
+.. table:: Flits per 1000 cycles, before and after the bank order, against 500 at two banks and 750 at three
+
+   ========================================================== ========== ========== ========== ==========
+   Figure                                                     2 banks,   2 banks,   3 banks,   3 banks,
+                                                              before     after      before     after
+   ========================================================== ========== ========== ========== ==========
+   lane bench ``drain_rings_rate``                            500        500        500        750
+   lane bench ``refill_rings_rate``                           500        500        500        750
+   ``test=workload``, ejection                                400        400        549        500
+   ``test=workload``, reinjection of the slowest lane         500        500        750        750
+   ``test=interleave``, ejection                              497        497        497        749
+   ``test=interleave``, reinjection                           500        500        499        750
+   ``interleave_eject_laneN``, lanes 0 to 3                   500 each   500 each   500 each   750 each
+   ``memory_reinject``, lanes 0 to 3                          500 each   500 each   750 each   750 each
+   ``memory_reinject``, lane 0 with L = 8                     461        461        750        750
+   ``memory_reinject``, lane 0 with L = 11                    not run    not run    691        691
+   ``two_lane_reinject``, lanes 1 and 2                       500, 500   500, 500   750, 750   750, 750
+   ``two_lane_reinject``, ejection                            444        444        666        666
+   ``single_queue_reinject``                                  364        364        600        600
+   ========================================================== ========== ========== ========== ==========
+
+The ejection of ``test=workload`` at three banks fell from 549 to 500. A
+monitor of lane 0 on 9700d0c shows six DRAIN_GOs at gaps of 5, 5, 6, 5 and 5
+cycles and then a pause of 22, so six blocks take 48 cycles, against a less
+regular pattern on 111a038. In the pause the nominee check holds the next
+drain request of queue 3 for up to 10 cycles, because a flit of the block is
+still pending in SW, and SW writes the lowest-numbered entry of a bank
+first, so that flit waits behind younger ones of its bank. The refill beats
+of queue 9 now come at gaps of 2, 3 and 3 cycles where they came at 2, 2 and
+4, which changes the banks that SW finds open. A trial in which SW
+writes the oldest flit of a bank first at fewer banks read 600 at three banks
+and left every two-bank figure as it was (``test=workload``,
+``two_lane_reinject``, ``interleave`` and ``single_queue_reinject``, with
+every functional run of the list passing). It is not committed, because its
+extra generate block moves the numbering of Yosys's internal names in the
+four-bank lane netlist, which must stay byte-identical, even though the
+four-bank logic does not change.
+
+These figures still miss their bars:
+
+* Interleaved ejection, 497 at two banks and 749 at three. A monitor on
+  9700d0c at two banks shows lane 0 getting a DRAIN_GO every 8 cycles for
+  the whole span of 2,000 cycles, 250 of 250, which is the drain reader's
+  own limit, with 997 spill decisions and 994 flits accepted at the mesh
+  port. The shortfall is what the lane and the top hold at the ends of the
+  span, and no pacing can go above B/4, the share of the banks that the
+  drain reader owns.
+* Ejection of one queue into lane 0 (``test=workload`` and
+  ``two_lane_reinject``). T keeps its own 8B slots while it spills, and it
+  cannot lend while its core takes nothing. At two banks the
+  DRAIN_GOs to lane 0 in ``two_lane_reinject`` come at gaps of 8, 8, 8 and
+  12 cycles, 36 cycles for the 4 blocks of T (444), and in
+  ``test=workload`` at 8, 8, 8 and 16 (400), as the Design Plan derives in
+  Staging and rates. Meeting the bar needs T to grow past 8B slots while it
+  spills, or a drain round trip of at most 29 cycles for lane 0, and the
+  drain reader's limit of B/4 would still leave no margin. Neither was
+  attempted.
+* ``single_queue_reinject``. A queue that spills and reinjects at once needs
+  about 24 slots for each of T and H at two banks, where it owns 32 in all
+  (Design Plan, Staging and rates). Only more staging per queue, that is
+  more or larger banks, would meet it.
+* ``memory_reinject`` of lane 0 with L = 8 at two banks and L = 11 at three.
+  H holds at most 12B slots with the loan, which covers lane 0's refill
+  round trip of 35 + L cycles only for an L2 that answers within about 5
+  and 8 cycles. A larger H would take T's own half, and a spill into that
+  queue would then stop the lane input until the lap closes.
+
+``make lane-bench`` on 9700d0c passes every case at two, three and four
+banks, and ``make lane-bench-selftest`` passes, each break failing exactly
+its own cases. In ``make system-banks`` on 9700d0c every run at both counts
+ends without an error other than a rate bar, so the target fails only on
+the misses above. ``make whitebox`` passes its 28 runs with the two misses
+listed in signoff/pending, and sign-off's ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` groups pass for the lane and the engine (the
+runs of ``make ci``). ``make synth`` on 9700d0c gives lane, engine and top
+netlists byte-identical to the four-bank references.
+
+The change of pacing was not put to a design review, and the review record
+still describes the pacing by ring that it replaces. No gate-level run,
+mutant or coverage check was made at three banks, the three-bank lane and
+engine were not synthesized, and only ``make system-banks`` checks the
+engine's new pacing.
