@@ -252,9 +252,9 @@ levels leave these items open, and they bear on integration:
   so the base revision's period leaves 41.6 ps more on each, unchecked.
 * A lane built with two staging banks reaches 500 flits per 1,000 cycles at
   most, and less in the whole NIU. A lane built with three drains and
-  refills the blocks of one queue at 750 and those of different queues at
-  500, and reads 497 to 654 in the whole NIU (Accentor-NIU Design Plan,
-  Staging and rates). The delivered lane has four.
+  refills at 750, for the blocks of one queue and of different queues, and
+  reads 500 to 750 in the whole NIU (Accentor-NIU Design Plan, Staging and
+  rates). The delivered lane has four.
 * No release is made yet. Every stage of ``make signoff`` was run from an
   empty build folder, but in separate commands and in parallel, not as one
   ``make signoff``.

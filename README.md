@@ -58,8 +58,9 @@ build that checks the refill chain and reaches every case of the lending
 review, LR1 to LR12, a lane bench at two, three and four banks and a run of
 the whole NIU at two and three banks. A two-bank lane meets its rates in
 the lane bench but not in the whole NIU. A three-bank lane on its own
-reaches 750 against 750 for the blocks of one queue and 500 for blocks of
-different queues, and misses 750 in the whole NIU (row fewer_banks). The design is not released (see Open items).
+reaches 750 against 750, also for blocks of different queues, which it
+requests in bank order, and misses 750 in some runs of the whole NIU (row
+fewer_banks). The design is not released (see Open items).
 
 RTL freeze is declared (Design Plan, RTL freeze). Later RTL changes need a
 reason from a report, a review finding or a failing test. Six have
@@ -107,7 +108,7 @@ top on the partitions' abstracts, are estimates.
 | Two lanes reinjecting from memory, nothing spilling, reads in order and in any order | at least 1000 flits per 1000 cycles each | 1000 on rings 2, 43, 0 and 41 (940 and 944 on rings 2 and 43 before the AR queue held 8 reads) | `test=interleave` |
 | Refill of a queue beside a queue of the same core whose core takes nothing | every flit delivered in order | 104 of 104 in 170 cycles (4 of 104 before the refill pick passed a queue that does not fit) | `test=ring_full` |
 | One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | every case passes at two, three and four banks: drain and reinjection from memory 500, 750 and 1000 against 500, 750 and 1000 (three banks read 500 and 500 on 5d66372, before the two-block reader, and every case failed at two and three banks on a0d10a4, before the fewer-bank mend) | `make lane-bench` on 96218dd |
-| The whole NIU at two and three staging banks | every flit in order; rates at 250B | every functional run passes; two banks: ejection 422, slowest lane's reinjection 348, two lanes from memory 350 to 400 against 500 (be033e7); three banks: ejection 582, slowest lane's reinjection 563, interleaved 497 and 500, two lanes from memory 564 to 654 against 750 (2253342), listed open | `make system-banks` on be033e7 and 2253342 |
+| The whole NIU at two and three staging banks | every flit in order; rates at 250B | every functional run passes; two banks: ejection 400, slowest lane's reinjection 500, interleaved 497 and 500, every lane spilling alone 500 against 500; three banks: ejection 500, slowest lane's reinjection 750, interleaved 749 and 750, every lane spilling alone 750 against 750; the other misses in row fewer_banks, listed open | `make system-banks` on 9700d0c |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
 | One queue spilling and reinjecting from memory at once; two lanes reinjecting while the cluster spills | 1000 flits per 1000 cycles | 800; ejection 963 and the two lanes 745 and 773, listed open | `make whitebox` |
 | Mutants caught | 85% of all, 70% of control | engine 90.0% and 100% (SO47); lane 90.0% and 75.0% (SO48); top 86.7% and 80% (SO49) | SO47, SO48, SO49 |
@@ -206,8 +207,8 @@ so leaves the top's B0 revision open (SB31). A lane with two
 staging banks meets its rates in the lane bench but misses them in the
 whole NIU, because its head and tail regions of 16 slots do not cover lane
 0's chain round trips. A lane with three banks on its own reaches 750 for
-the blocks of one queue and 500 for blocks of different queues, and reads
-497 to 654 against 750 in the whole NIU (row fewer_banks). Through both levels (D39 with D38 and D37) the spread of
+blocks of one queue and of different queues, and reads 500 to 750 against
+750 in the whole NIU (row fewer_banks). Through both levels (D39 with D38 and D37) the spread of
 clock arrivals reads 166.8 ps at SS and 124.8 ps at FF against 100 ps, and
 setup at 1000 ps misses at SS by up to 37.6 ps at the top's core transmit
 inputs (17.2 ps in the B0 revision), which count from the flat mean
