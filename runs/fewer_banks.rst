@@ -465,9 +465,11 @@ banks, and ``make lane-bench-selftest`` passes, each break failing exactly
 its own cases. In ``make system-banks`` on 9700d0c every run at both counts
 ends without an error other than a rate bar, so the target fails only on
 the misses above. ``make whitebox`` passes its 28 runs with the two misses
-listed in signoff/pending, and sign-off's ``lock``, ``design``, ``bench``,
-``coverage`` and ``mutants`` groups pass for the lane and the engine (the
-runs of ``make ci``). ``make synth`` on 9700d0c gives lane, engine and top
+listed in signoff/pending, ``make system-banks-selftest`` passes (two-bank
+lanes beside a four-bank engine fail with wrong payloads), and sign-off's
+``design``, ``bench``, ``coverage`` and ``mutants`` groups pass for the
+lane, the engine and the top (the function runs of ``make ci``, ``lock``
+not applicable). ``make synth`` on 9700d0c gives lane, engine and top
 netlists byte-identical to the four-bank references.
 
 The change of pacing was not put to a design review, and the review record
