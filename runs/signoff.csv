@@ -51,18 +51,18 @@ niu_lane,bench_memory_rate_ring2_flits_per_kcycle,1000
 niu_lane,bench_memory_rate_ring41_flits_per_kcycle,1000
 niu_lane,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_lane,bench_reinject_flits_per_kcycle,1000
-niu_lane,cell_area_um2,6232.72
+niu_lane,cell_area_um2,6237.32
 niu_lane,core_area_um2,16682.1
 niu_lane,die_area_um2,17294
 niu_lane,excepted_endpoints,0
 niu_lane,exceptions,2
-niu_lane,hold_slack_ns,0.000548
+niu_lane,hold_slack_ns,0.002924
 niu_lane,period_ns,1.0416
-niu_lane,power_mw,50.2221
-niu_lane,setup_slack_ns,0.042291
+niu_lane,power_mw,50.206
+niu_lane,setup_slack_ns,0.041712
 niu_lane,synth_cells,40277
 niu_lane,timed_endpoints,28076
-niu_lane,wire_length_um,390209
+niu_lane,wire_length_um,389424
 niu_lane_b0,bench_bypass_latency_cycles,4
 niu_lane_b0,bench_eject_flits_per_kcycle,1000
 niu_lane_b0,bench_interleave_eject_flits_per_kcycle,1000
@@ -72,19 +72,19 @@ niu_lane_b0,bench_memory_rate_ring2_flits_per_kcycle,1000
 niu_lane_b0,bench_memory_rate_ring41_flits_per_kcycle,1000
 niu_lane_b0,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_lane_b0,bench_reinject_flits_per_kcycle,1000
-niu_lane_b0,cell_area_um2,6232.72
+niu_lane_b0,cell_area_um2,6237.32
 niu_lane_b0,core_area_um2,16682.1
 niu_lane_b0,die_area_um2,17294
-niu_lane_b0,eco_changed_share,0.0019316
+niu_lane_b0,eco_changed_share,0.00213832
 niu_lane_b0,excepted_endpoints,0
 niu_lane_b0,exceptions,2
-niu_lane_b0,hold_slack_ns,0.000548
+niu_lane_b0,hold_slack_ns,0.002924
 niu_lane_b0,period_ns,1
-niu_lane_b0,power_mw,51.4533
-niu_lane_b0,setup_slack_ns,0.020022
+niu_lane_b0,power_mw,51.4364
+niu_lane_b0,setup_slack_ns,0.02003
 niu_lane_b0,synth_cells,40277
 niu_lane_b0,timed_endpoints,28076
-niu_lane_b0,wire_length_um,390209
+niu_lane_b0,wire_length_um,389424
 niu_top,bench_bypass_latency_cycles,4
 niu_top,bench_eject_flits_per_kcycle,1000
 niu_top,bench_interleave_eject_flits_per_kcycle,1000
@@ -94,19 +94,19 @@ niu_top,bench_memory_rate_ring2_flits_per_kcycle,1000
 niu_top,bench_memory_rate_ring41_flits_per_kcycle,1000
 niu_top,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_top,bench_reinject_flits_per_kcycle,1000
-niu_top,cell_area_um2,4064.74
+niu_top,cell_area_um2,4070.18
 niu_top,core_area_um2,97081.2
 niu_top,die_area_um2,98514.7
 niu_top,excepted_endpoints,312
 niu_top,exceptions,10
-niu_top,hold_slack_ns,0.005463
+niu_top,hold_slack_ns,0.006022
 niu_top,max_delays_ns,1
 niu_top,period_ns,1.0416
-niu_top,power_mw,251.393
-niu_top,setup_slack_ns,0.043216
+niu_top,power_mw,251.57
+niu_top,setup_slack_ns,0.041656
 niu_top,synth_cells,16516
 niu_top,timed_endpoints,30688
-niu_top,wire_length_um,399058
+niu_top,wire_length_um,406821
 niu_top_b0,bench_bypass_latency_cycles,4
 niu_top_b0,bench_eject_flits_per_kcycle,1000
 niu_top_b0,bench_interleave_eject_flits_per_kcycle,1000
@@ -116,16 +116,17 @@ niu_top_b0,bench_memory_rate_ring2_flits_per_kcycle,1000
 niu_top_b0,bench_memory_rate_ring41_flits_per_kcycle,1000
 niu_top_b0,bench_memory_rate_ring43_flits_per_kcycle,1000
 niu_top_b0,bench_reinject_flits_per_kcycle,1000
-niu_top_b0,cell_area_um2,4064.74
+niu_top_b0,cell_area_um2,4070.18
 niu_top_b0,core_area_um2,97081.2
 niu_top_b0,die_area_um2,98514.7
-niu_top_b0,eco_changed_share,0.00065822
+niu_top_b0,eco_changed_share,0.00241813
 niu_top_b0,excepted_endpoints,312
 niu_top_b0,exceptions,10
-niu_top_b0,hold_slack_ns,0.005463
+niu_top_b0,hold_slack_ns,0.006022
 niu_top_b0,max_delays_ns,1
 niu_top_b0,period_ns,1
-niu_top_b0,setup_slack_ns,0.021628
+niu_top_b0,power_mw,258.165
+niu_top_b0,setup_slack_ns,0.020409
 niu_top_b0,synth_cells,16516
 niu_top_b0,timed_endpoints,30688
-niu_top_b0,wire_length_um,399058
+niu_top_b0,wire_length_um,406821
