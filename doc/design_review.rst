@@ -610,11 +610,15 @@ of the rotation, the refill writer and the drain and refill loops.
 Review of the three-bank reader and pacing
 ==========================================
 
-A lane with three staging banks now reads two granted drain blocks at once,
-and the engine paces such a lane by ring: a DRAIN_GO of the previous ring
-may follow after 5 cycles and one of another ring after 8, at most 3 in any
-16 cycles, and refill beats of one ring may follow after 2 cycles and of
-another after 6, at most 3 in any 8. One reviewer who had no part in the
+A lane with three staging banks reads two granted drain blocks at once.
+In the revision reviewed here the engine paced such a lane by ring: a
+DRAIN_GO of the previous ring could follow after 5 cycles and one of
+another ring after 8, at most 3 in any 16 cycles, and refill beats of one
+ring after 2 cycles and of another after 6, at most 3 in any 8. The lane
+now requests its blocks in bank order, and the engine paces every
+DRAIN_GO and beat as this review's one-ring case, with 8 cycles between
+the seven DRAIN_GOs after a DRAIN_RETRY (Design Plan, Drain and Refill). That change has not been reviewed. It is covered only by the lane
+bench and ``make system-banks``. One reviewer who had no part in the
 change, given only the requirements and the changed plan, worked cases
 through it with exhaustive searches over the bank rotation, the block
 start banks and every GO and beat pattern that the pacing allows. The

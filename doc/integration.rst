@@ -226,38 +226,30 @@ An earlier round that also sized and buffered routed its changed nets and
 What is not signed off
 ======================
 
-Every level was built from the delivered RTL by one flow from an empty
-build folder (runs D37, D38 and D39). The engine and the lane are signed
-off in the base revision (runs SO47 and SO48), and so is the top, laid
-out on their views (SO49). In the B0 revision the engine is signed off
-(SB26). The lane's B0 revision misses one check, and the top's B0 revision
-stays open on it (SB29, SB31). The project's own checks through both
-levels leave these items open, and they bear on integration:
+Every level was built from the delivered RTL by one ``make signoff`` of a
+clean checkout, and every level is signed off in the base revision (runs
+SO52, SO53 and SO54) and in the B0 revision (SB34, SB35 and SB36). The
+project's own checks through both levels leave these items open, and they
+bear on integration:
 
-* In the lane's B0 revision one port register, ``rx_flit[0]_reg``, stands
-  50.3 ps after the mean clock arrival at SS, against 5% of the 1000 ps
-  period. The base revision allows 52.1 ps and passes. The B0 revision
-  keeps the base's clock tree, so the mend lies in the lane's base layout.
-
-* Clock insertion through both levels reads at most 575.6 ps at SS and
-  379.7 ps at FF, within 600 ps, but the spread reads 166.8 ps at SS and
-  124.8 ps at FF against 100 ps, between the top's core transmit entries,
-  which lead as input port registers for their hold, and the lanes'
-  decision registers (flat timing of run D39 with D38 and D37). The block
-  is therefore not yet a sink with the skew stated above.
-* Timed flat at 1000 ps, the top's core transmit entry clock gates miss
-  setup at SS by up to 37.6 ps in the base layout and 17.2 ps in the B0
-  revision, where the input budgets count from the flat mean arrival. No
-  path into a partition misses. Flat timing has been run at 1000 ps only,
-  so the base revision's period leaves 41.6 ps more on each, unchecked.
+* Clock insertion through both levels reads at most 555.0 ps at SS and
+  369.1 ps at FF, within 600 ps, but the spread reads 130.4 ps at SS and
+  106.4 ps at FF against 100 ps, between the top's core transmit entries
+  and held heads, which lead as input port registers for their hold, and
+  the lanes' decision registers (flat timing of run D44 with D43 and D42).
+  The block is therefore not yet a sink with the skew stated above.
+* Timed flat at 1000 ps, the top's AW output gate and core transmit entry
+  clock gates miss setup at SS by up to 31.2 ps in the base layout and
+  9.9 ps in the B0 revision, where the input budgets count from the flat
+  mean arrival. No path into a partition misses. Flat timing has been run
+  at 1000 ps only, so the base revision's period leaves 41.6 ps more on
+  each, unchecked.
 * A lane built with two staging banks reaches 500 flits per 1,000 cycles at
   most, and less in the whole NIU. A lane built with three drains and
   refills at 750, for the blocks of one queue and of different queues, and
   reads 500 to 750 in the whole NIU (Accentor-NIU Design Plan, Staging and
   rates). The delivered lane has four.
-* No release is made yet. Every stage of ``make signoff`` was run from an
-  empty build folder, but in separate commands and in parallel, not as one
-  ``make signoff``.
+* No release is made yet, because of the items above.
 
 Every timing figure that rests on the SRAMs' typical-only views is an
 estimate.

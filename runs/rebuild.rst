@@ -175,6 +175,117 @@ gated clocks to its decision registers (135.1 to 304.4 ps at K86). The
 strip count of T54 reads 82.5% at the first side channel's mouth and
 70.2% in the south channel (T51: 74.8% and 68.6%).
 
-What was not run: one ``make signoff`` from start to end. Its stages were
-run as separate commands, two or three side by side, on the flow as
-committed, and ``make signoff``'s own sequence was only read.
+In that build the stages of ``make signoff`` were run as separate
+commands, two or three side by side, on the flow as committed.
+
+Port registers of the rebuilt lane, and one make signoff
+---------------------------------------------------------
+
+The lane's clock tree clocks the decision registers and the receive
+output registers at its north end last. On D38, at SS with the sign-off
+parasitics, its 6,311 registers stood from 29.4 ps before to 71.6 ps after
+their mean of 281.8 ps, with ``rx_flit[0]_reg`` at +50.3 ps and
+``dec_queue[2]_reg`` at +71.6 ps. The timing ECO already speeds the
+topmost clock buffer of a branch whose registers all stand late by more
+than a goal, but the lane had no goal. Trials of the ECO on R60's routed
+database with the goal at 40 ps (X50) and 30 ps (X51) gave:
+
+============================== ========== ========== ==========
+Registers at SS about the mean D38        X50 (40)   X51 (30)
+============================== ========== ========== ==========
+Earliest (ps)                  -29.4      -29.1      -28.1
+``rx_flit[0]_reg`` (ps)        +50.3      +43.6      +32.3
+Latest, ``dec_queue[2]_reg``   +71.6      +55.9      +44.8
+============================== ========== ========== ==========
+
+The lane's flow now sets the goal to 30 ps. Both trials ended with the
+same setup and hold as the ECO without a goal.
+
+``make signoff`` from an empty build folder on 31e6ffa, which carries the
+goal, built the engine as in E16 to D37 and a lane whose ECO moved 39
+clock buffers and sped 10 capture clock buffers of hold misses (X52, D40).
+The lane's sign-off then failed at FF on hold alone, in both modes::
+
+  fail hold/func/FF: -0.071 ps, scan_in[2] to dr_word[5]_reg/SI
+
+The flow had read +1.1 ps on the same path, timing both corners in one
+session, while sign-off times FF alone. The lane's hold ECO stage now
+holds its input port paths to 5 ps at FF with a delay cell at the load
+(``flow/blocks/niu_lane/hold.tcl``), as the top's stage does at 10 ps. On
+D40 it put one cell at ``scan_in[2]``'s load and routed 10 nets again
+(H4, D41: -0.6 ps of setup at 1000 ps and +21.5 ps of hold). The lane's B0
+sign-off of that run also found the pending row ``niu_lane_b0:clocks``
+with nothing failing under it, so the row was removed. That run was
+stopped in the top's detailed route.
+
+``make signoff`` was then run once, as one command, on a clean clone of
+934fbfd into an empty build folder, from 14:35 to 18:48 (4 hours 13 minutes). Its
+lane took another course than D40 from the placement on: the placed
+database differs although every stage figure up to the clock tree is the
+same, and the global route reads -55.3 ps against -81.3 ps (G104, G101).
+Its ECO moved 4 clock buffers (X54), and the hold ECO put one delay cell
+at an input port load (H5). On D43 the registers stand from 25.0 ps
+before to 41.7 ps after their mean of 277.0 ps, ``rx_flit[0]_reg`` at
++26.3 ps. The top on the new lane's views needed 21 detailed route passes
+to reach no violation (R66), and its timing ECO took setup from -61.6 ps
+to +0.1 ps at 1000 ps with 64 swaps and clock buffer moves (X55). Its hold
+ECO put 24 delay cells on input port nets in two rounds (H6).
+
+=============================== ============ ============ ============
+Sign-off                        Engine D42   Lane D43     Top D44
+=============================== ============ ============ ============
+Base at 1041.6 ps               SO52 PASS    SO53 PASS    SO54 PASS
+Setup (ps)                      +42.1        +41.7        +41.7
+Hold at FF (ps)                 +5.6         +2.9         +6.0
+Port registers from mean (ps)   25.1         31.9         41.1
+Static IR drop, VDD and VSS     0.66%, 0.78% 0.51%, 0.48% 1.39%, 1.17%
+B0 at 1000 ps                   SB34 PASS    SB35 PASS    SB36 PASS
+B0 setup (ps)                   +15.6        +20.0        +20.4
+B0 cells changed                54 (0.21%)   102 (0.21%)  59 (0.24%)
+=============================== ============ ============ ============
+
+Every level and revision gives SIGNOFF PASS. Of the 41 steps, the five
+that fail are the strip count and the four flat timing runs, each on a
+pending row:
+
+=================================== ========================================
+Steps of the run                     Outcome
+=================================== ========================================
+Flows of the three levels            pass (partitions 14:35 to 15:56 side
+                                     by side, top 15:56 to 17:25)
+Sign-off, six levels and revisions   SIGNOFF PASS (SO52 to SO54, SB34 to
+                                     SB36)
+B0 rounds, three levels              pass (B28, B29, B30)
+Scan shift, six databases            pass, every chain (4, 4 and 25)
+DR12, six databases                  pass (one failing endpoint on D44 at
+                                     1000 ps, 11 cells against 731)
+Strip usage, its self-test           pass
+Strip count                          FAIL, 82.5% at the first channel's
+                                     mouth (row strip_count)
+Strip count self-test                pass
+Flat timing at SS and FF, both       FAIL on spread at both corners and on
+revisions                            setup at SS (rows flat_timing and
+                                     clock_insertion)
+Flat timing self-test                pass
+X check, white-box bench, scan,      pass, with each self-test
+SDC constants
+=================================== ========================================
+
+Flat timing of D44 with D43 and D42 at 1000 ps reads setup -31.2 ps at
+SS (tns -0.51 ns) at the AW output gate and the core transmit entry gates
+of core 2, hold +21.7 ps and +3.5 ps, the latest clock arrival 555.0 ps
+and a spread of 130.4 ps at SS and 106.4 ps at FF, against -37.6 ps (tns
+-0.38 ns), 575.6 ps, 166.8 ps and 124.8 ps on D39 with D38 and D37. Each
+lane's own registers now spread over 70.3 ps. On the B0 revisions setup
+reads -9.9 ps at SS (tns -0.09 ns), against -17.2 ps. The total negative
+slack of the base at SS is the one figure that is worse than before.
+
+What differs from a release run: the record check of every sign-off ran
+with ``--record``, so it compared nothing and wrote each run's figures to
+``runs/signoff.csv``, and the lock check is not applicable in a clone with
+no lock beside it (the three limit files were compared with the lock by
+``signoff run --only lock`` in the project's own checkout, and pass).
+Commits after 934fbfd change the three-bank lane and engine logic, tests
+and documents only. The four-bank netlists of all three levels that
+synthesis maps from the RTL at 28e34fe are byte-identical to those of the
+run, so its databases stand for that RTL too.
