@@ -128,14 +128,17 @@ if {!$no_spef} {
 
 # Read the functional constraints with the tree built
 # They come after the parasitics, since the port budgets count from the
-# register nearest the mean clock arrival that they pick when read.
+# register nearest the mean clock arrival that they pick when read. The
+# flow's build target of 1000 ps is dropped first, so that each revision
+# is timed at its own period (1041.6 ps for the base).
 set ::clock_tree_built 1
+unset -nocomplain ::core_clk_period
 progress "reading $sdc_file"
 if {[catch {read_sdc_strict $sdc_file} message]} {
   stop "constraints: $message"
 }
 set_propagated_clock [all_clocks]
-progress "constraints read"
+progress "constraints read, core_clk period [format %.1f [get_property [get_clocks core_clk] period]] ps"
 
 # Derate the typical-only memories
 # The partitions' constraints give every macro 10% instead of the 5% on
