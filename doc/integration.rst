@@ -238,12 +238,12 @@ bear on integration:
   and held heads, which lead as input port registers for their hold, and
   the lanes' decision registers (flat timing of run D44 with D43 and D42).
   The block is therefore not yet a sink with the skew stated above.
-* Timed flat at 1000 ps, the top's AW output gate and core transmit entry
-  clock gates miss setup at SS by up to 31.2 ps in the base layout and
-  9.9 ps in the B0 revision, where the input budgets count from the flat
-  mean arrival. No path into a partition misses. Flat timing has been run
-  at 1000 ps only, so the base revision's period leaves 41.6 ps more on
-  each, unchecked.
+* Timed flat at 1000 ps, the B0 revision's AW output gate and core
+  transmit entry clock gates miss setup at SS by up to 9.9 ps, where the
+  input budgets count from the flat mean arrival. No path into a partition
+  misses. The base layout, timed flat at its own 1041.6 ps, meets setup
+  with 10.4 ps to spare at SS (flat timing of B30 with B29 and B28, and of
+  D44 with D43 and D42).
 * A lane built with two staging banks reaches 500 flits per 1,000 cycles at
   most, and less in the whole NIU. A lane built with three drains and
   refills at 750, for the blocks of one queue and of different queues, and

@@ -280,6 +280,26 @@ lane's own registers now spread over 70.3 ps. On the B0 revisions setup
 reads -9.9 ps at SS (tns -0.09 ns), against -17.2 ps. The total negative
 slack of the base at SS is the one figure that is worse than before.
 
+That figure timed the base revision 41.6 ps beyond its own period. The flat
+timing script reads the flow's settings, whose build target of 1000 ps set
+the period before the base's constraints could set 1041.6 ps. Since 95695a8
+the script drops the build target before it reads the constraints and logs
+the period it reads. ``make flat-timing`` at 95695a8, on the databases and
+extractions of this run, gives:
+
+=================================== =========== =========== ===========
+Figure                              Base, SS    Base, FF    B0, SS
+=================================== =========== =========== ===========
+Period read                         1041.6 ps   1041.6 ps   1000.0 ps
+Setup, worst                        +10.4 ps    +230.6 ps   -9.9 ps
+Setup, total negative               0           0           -0.09 ns
+Hold, worst                         +21.7 ps    +3.5 ps     +21.7 ps
+Spread of clock arrivals            130.4 ps    106.4 ps    130.4 ps
+=================================== =========== =========== ===========
+
+The B0 revision at FF reads +191.3 ps and +3.5 ps, as in the run. Each
+corner still fails on the spread, and the B0 revision at SS on setup.
+
 What differs from a release run: the record check of every sign-off ran
 with ``--record``, so it compared nothing and wrote each run's figures to
 ``runs/signoff.csv``, and the lock check is not applicable in a clone with

@@ -205,10 +205,11 @@ Later commits change the fewer-bank logic, tests and documents only, and
 the four-bank netlists that synthesis maps from the committed RTL are
 byte-identical to those of that run. Five of its 41 steps fail, each on a
 pending row. Through both levels (D44 with D43 and D42) the spread of
-clock arrivals reads 130.4 ps at SS and 106.4 ps at FF against 100 ps, and
-setup at 1000 ps misses at SS by up to 31.2 ps at the top's AW output
-gate and core transmit entry gates (9.9 ps in the B0 revision), which
-count from the flat mean arrival (`make flat-timing`). No path into a
+clock arrivals reads 130.4 ps at SS and 106.4 ps at FF against 100 ps.
+The base meets setup flat at its own period (+10.4 ps at SS), and the B0
+revision misses at SS by up to 9.9 ps at the top's AW output gate and core
+transmit entry gates, which count from the flat mean arrival (`make
+flat-timing` at 95695a8 on that run's databases). No path into a
 partition misses flat, since the top's flow repairs those paths with 45 ps
 more setup uncertainty. The strip count reads 82.5% at the first side
 channel's mouth against 70% (T56), although the top's global route has no
