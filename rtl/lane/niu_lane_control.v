@@ -502,8 +502,8 @@ module niu_lane_control #(
   assign beat_slot_high = {fifo_slot[refill_arrive][5:2], beat_half, 1'b1};
 
   assign rw_alloc     = beat_accept;
-  assign rw_alloc_tag = refill_arrive[2:0];
-  assign rw_land_tag  = refill_land[2:0];
+  assign rw_alloc_tag = (STAGING_BANKS == 4) ? refill_arrive[2:0] : {refill_arrive[1:0], beat_half};
+  assign rw_land_tag  = (STAGING_BANKS == 4) ? refill_land[2:0] : {refill_land[1:0], early.first_landed};
   assign rw_bank_low  = bank_of(beat_slot[4:0], arrive_queue);
   assign rw_bank_high = bank_of(beat_slot_high[4:0], arrive_queue);
   assign rw_word_low  = word_of(arrive_queue, beat_slot[5], beat_slot[4:0]);
@@ -512,7 +512,7 @@ module niu_lane_control #(
   // Land a block once both beats are in and the refill writer holds none of its flits
   generate
     for (e = 0; e < 4; e = e + 1) begin : land_check
-      assign land_hit[e] = rw_valid[e] && (rw_tag[e*3 +: 3] == refill_land[2:0]);
+      assign land_hit[e] = rw_valid[e] && ((STAGING_BANKS == 4) ? (rw_tag[e*3 +: 3] == refill_land[2:0]) : (rw_tag[e*3+1 +: 2] == refill_land[1:0]));
     end
   endgenerate
 
@@ -756,7 +756,7 @@ module niu_lane_control #(
           head_laps <= head_laps + {1'b0, ev_refill_request[q] && block_lent} -
                        {1'b0, ev_pick_head[q] && (head_read == 6'd31 + REGION[6:1])};
           head_reserved <= head_reserved + (ev_refill_request[q] ? 6'd4 : 6'd0) - {5'd0, ev_pick_head[q]};
-          head_landed   <= head_landed + (ev_land[q] ? 6'd4 : 6'd0) - {5'd0, ev_pick_head[q]};
+          head_landed   <= head_landed + ((STAGING_BANKS == 4) ? (ev_land[q] ? 6'd4 : 6'd0) : early.land_step[q*6 +: 6]) - {5'd0, ev_pick_head[q]};
 
           if (ev_retry[q]) begin
             hold <= 2'd2;
@@ -790,7 +790,7 @@ module niu_lane_control #(
 
       assign credit_next    = ev_credit[q] || (picked ? (credit > 7'd1) : (credit != 7'd0));
       assign direct_next    = (direct == 7'd0) || ((direct == 7'd1) && eq_out_valid && (eq_out_queue == q));
-      assign landed_next    = ev_land[q] || (ev_pick_head[q] ? (head_landed > 6'd1) : (head_landed != 6'd0));
+      assign landed_next    = ((STAGING_BANKS == 4) ? ev_land[q] : (early.land_step[q*6 +: 6] != 6'd0)) || (ev_pick_head[q] ? (head_landed > 6'd1) : (head_landed != 6'd0));
       assign head_bank_next = ev_pick_head[q] ? (bank_of(head_after[4:0], q) == phase_next) :
                                                 (bank_of(head_read[4:0], q) == phase_next);
       assign tail_bank_next = ev_pick_tail[q] ? (bank_of(tail_after, q) == phase_next) :
@@ -980,6 +980,46 @@ module niu_lane_control #(
       localparam [15:0] drain_fit   = 16'hffff;
       localparam        nominee_fit = 1'b1;
       localparam [15:0] refill_fit  = 16'hffff;
+    end
+  endgenerate
+
+  // Land the first beat of a block on its own with fewer banks
+  // The second beat follows the first by 2 to 4 cycles there, and the reader takes the flits of a block in
+  // slot order, so the first two slots are released for reading once the first beat is written. The
+  // refill writer's tags then name the block by two bits and the beat by the third. Two bits suffice,
+  // because a block lands within a few cycles of its second beat, long before four more blocks come in.
+  generate
+    if (STAGING_BANKS != 4) begin : early
+      reg         first_landed;
+      wire        first_in;
+      wire [3:0]  first_hit;
+      wire        first_now;
+      wire [95:0] land_step;
+
+      for (e = 0; e < 4; e = e + 1) begin : first_check
+        assign first_hit[e] = rw_valid[e] && (rw_tag[e*3 +: 3] == {refill_land[1:0], 1'b0});
+      end
+
+      assign first_in  = (refill_land != refill_arrive) || beat_half;
+      assign first_now = !first_landed && first_in && (first_hit == 4'd0);
+
+      for (q = 0; q < 16; q = q + 1) begin : step
+        assign land_step[q*6 +: 6] = (ev_land[q] && !first_landed) ? 6'd4 :
+                                     ((ev_land[q] || first_now) && (land_queue == q)) ? 6'd2 : 6'd0;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          first_landed <= 1'b0;
+        end else if (land_now) begin
+          first_landed <= 1'b0;
+        end else if (first_now) begin
+          first_landed <= 1'b1;
+        end
+      end
+    end else begin : early
+      localparam        first_landed = 1'b0;
+      localparam [95:0] land_step    = 96'd0;
     end
   endgenerate
 

@@ -97,7 +97,10 @@ module niu_lane_staging #(
 
   assign sw_valid_list = sw_valid;
   assign sw_write_list = sw_write;
-  assign rw_valid_list = rw_valid;
+  // Report a refill entry written in this cycle as empty with fewer banks
+  // Its block then lands a cycle sooner, which can catch the reader's bank a whole rotation earlier. The
+  // reader picks a landed flit in the next cycle at the earliest and reads it in the cycle after.
+  assign rw_valid_list = (STAGING_BANKS == 4) ? rw_valid : (rw_valid & ~rw_write);
 
   // Find the banks that the writers own this cycle
   assign sw_own_bank   = phase;
