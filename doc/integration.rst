@@ -247,7 +247,7 @@ bear on integration:
 * A lane built with two staging banks reaches 500 flits per 1,000 cycles at
   most, and less in the whole NIU. A lane built with three drains and
   refills at 750, for the blocks of one queue and of different queues, and
-  reads 500 to 750 in the whole NIU (Accentor-NIU Design Plan, Staging and
+  reads 545 to 750 in the whole NIU (Accentor-NIU Design Plan, Staging and
   rates). The delivered lane has four.
 * No release is made yet, because of the items above.
 

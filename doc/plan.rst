@@ -280,7 +280,8 @@ The requesters use their banks as follows:
 * RW keeps up to 4 flits (two beats) and writes any one whose bank it owns,
   from the cycle after the beat is in the refill input register. When two
   of its flits want the same bank, it writes the one of the block that
-  lands next. A beat takes two free entries, counting an entry that RW
+  lands next, and with fewer banks the one of the half block that lands
+  next (section Refill). A beat takes two free entries, counting an entry that RW
   writes in that cycle as free, as for SW. A beat that finds fewer sets the
   lane's error output.
 * RR reads sequential slots, which the rotation serves at one per cycle once
@@ -388,6 +389,20 @@ block. A
 lane keeps at most 12 refill requests outstanding, and a request stays
 outstanding until its block has landed in H. A block counts as being in memory
 from its drain request until its refill has landed in H.
+
+A block lands in H once both of its beats are in and RW holds none of its
+flits, and the reinjection sequencer can then pick its flits. With fewer
+than four banks the block is also released by halves, because its second
+beat comes 2 to 4 cycles after the first and the sequencer reads H in slot
+order. Its first two flits can be picked once the first beat is in and RW
+holds neither of them, and the last two once the block has landed. Such a
+lane also counts a flit that RW writes in a cycle as written in that cycle,
+because the sequencer picks it in the next cycle at the earliest and reads
+it one cycle after the pick. The RW of such a lane tags each flit with the
+beat and the two low bits of the block's place in request order, which is
+enough because a block lands within a few cycles of its second beat. With four
+banks a block is released whole, in the cycle after its last flit is
+written.
 
 The engine returns each block as two beats on the refill bus, at most one
 beat to any lane in any two consecutive cycles, because the lane stores a
@@ -1300,15 +1315,36 @@ sizes of the section Lending of the tail region. Reinjection from memory
 runs through a loan, so H holds 12B slots, and the sequencer comes back to a
 block's first slot 12B - 3 picks after the pick that freed it, 42 cycles
 with two banks and 44 with three. The refill round trip must then be at
-most 41 and 43 cycles. Lane 0's is 35 + L by the refill table and up to 2
-cycles more with two banks, where the second beat follows the first by 4
-cycles, so lane 0 keeps the bar for an L2 that answers within about 5
-cycles with two banks and about 8 with three. A loan cannot give H more
-than 12B slots. With two banks T keeps 8 slots for the two blocks of a
+most 41 and 43 cycles. The first eight rows of the refill table do not
+depend on the bank count, and the engine's pacing of beats adds up to a
+cycle to them, so lane 0 holds a block's first beat in its refill input
+register 25 + L to 26 + L cycles after the request. The rest depends on
+the bank count:
+
+* With two banks the sequencer picks the block's first flit 6 cycles after
+  that beat, because the block is released by halves (section Refill). The
+  second beat, 4 cycles behind the first, is written while the first two
+  flits are read. The round trip is then 31 + L to 32 + L cycles, and lane
+  0 keeps 500 for an L2 that answers within 9 cycles. Beyond that it reads
+  480 with L = 10 and 461 with L = 11 and 12. The figure falls in steps,
+  because the beats to a two-bank lane keep a grid of 4 cycles.
+* With three banks the engine sends at most 3 beats in any 8 cycles, which
+  is just the rate of the sequencer. The sequencer therefore follows the
+  beats, and each pause costs it up to 3 more cycles to meet the bank of
+  its next slot, so the first flit is picked about 10 cycles after the first
+  beat and releasing a block by halves gains nothing. The round trip is 46
+  to 47 cycles with L = 11, and lane 0 keeps 750 for an L2 that answers
+  within 9 cycles. It reads 720 with L = 10 and 691 with L = 11, about
+  33/(37 + L) flits per cycle.
+
+The cycle counts and the figures for L other than 8 and 11 come from a
+monitor of lane 0 in a copy of the top-level testbench on the RTL of
+04815a0. Reaching 750 with L = 11 needs about 2 cycles less in the loop,
+and these would have to come from the lane's request register, the chains,
+the engine or the top, whose logic four banks share. A loan cannot give H
+more than 12B slots. With two banks T keeps 8 slots for the two blocks of a
 drain, and with three the lent part must be a multiple of 12 slots to keep
-the bank order. Beyond those latencies lane 0 reads about 21/(38 + L) flits
-per cycle with two banks and 33/(37 + L) with three, about 460 per 1,000
-with L = 8 and about 690 with L = 11. Lane n is 3n cycles faster.
+the bank order. Lane n is 3n cycles faster.
 
 Spills keep T at its own 8B slots, because T lends only while it is quiet.
 With two banks lane 0 frees a drained block 33 cycles after the decision of
@@ -1322,17 +1358,22 @@ between queues of lane 0 reach the drain reader's limit of B/4, because each
 queue's T then has time to turn over, at three banks with their blocks in
 bank order.
 
-One queue that spills and reinjects from memory at once never lends, so H
-keeps 8B slots and its next block in the same slots is picked at best
-1 + (37 + L) + 3 cycles after the block before it with two banks. That
-limits the queue to 16/(41 + L) flits per cycle, 380 per 1,000 with L = 1,
-and to 24/(40 + L) with three banks, 585. Meeting B/4 here would need T and
-H to cover their round trips together, about 24 slots each with two banks,
-where a queue owns 32 slots in all, so no sharing of a queue's own region
-reaches it.
+One queue that spills and reinjects from memory at once never lends, so T
+and H keep 8B slots each, 16B in all. A slot of T is held from the spill
+decision until the drain reader frees its block, about 33 cycles with
+two banks and 30 to 33 with three after the decision of the block's fourth
+flit. A slot of H is held from the pick that frees it until the pick of
+its next flit, about 33 + L cycles with two banks and 36 + L with three for
+the block's first flit. Both add 1.5 flit times on average for the other flits
+of the block. At a rate of r flits per cycle and L = 1 the queue therefore
+needs about 67r + 3 slots with two banks and about 68r + 3 with three,
+against the 32 and 48 that it owns. That allows at most about 430 and 660
+flits per 1,000 cycles, whatever the division between T and H, so only
+more staging for each queue would meet B/4. ``test=single_queue_reinject``
+reads 400 and 600 (make system-banks on 04815a0).
 
 The whole NIU at fewer banks reads as follows (make system-banks on
-9700d0c). Every functional run passes at both counts. Ejection in
+04815a0). Every functional run passes at both counts. Ejection in
 ``test=workload`` spills one queue of lane 0 while queue 9 of the same lane
 reinjects from memory, so it stays below the single-queue bound above. The
 interleaved ejection alternates four queues of lane 0, which the drain
@@ -1345,7 +1386,7 @@ the limit.
 =================================================== ========== ==========
 Figure, flits per 1,000 cycles                       2 banks    3 banks
 =================================================== ========== ==========
-``test=workload``, ejection                          400        500
+``test=workload``, ejection                          400        545
 ``test=workload``, reinjection of the slowest lane   500        750
 ``test=interleave``, ejection                        497        749
 ``test=interleave``, reinjection                     500        750

@@ -477,3 +477,150 @@ still describes the pacing by ring that it replaces. No gate-level run,
 mutant or coverage check was made at three banks, the three-bank lane and
 engine were not synthesized, and only ``make system-banks`` checks the
 engine's new pacing.
+
+Refill landing by halves
+------------------------
+
+Lane 0 reinjecting from memory with a slow L2 read 461 against 500 at two
+banks with the L2 answering after 8 cycles, and 691 against 750 at three
+banks after 11 (make system-banks on 9700d0c, whose RTL is that of
+69773a0). A monitor of lane 0's refills of queue 9, added to a copy of the
+top-level testbench and not committed, timed every block from the pick that
+freed its slots to the pick of its first new flit. On 69773a0 at two banks
+with L = 8 the blocks read alike:
+
+.. code-block:: text
+
+   free->issue 1 out 2 eng 7 push 5 ar 2 r 8 ebeat 6 lbeat 4 acc1 4 land 5 pick 1 | rt 44
+
+Each field counts the cycles from the step before it, the first from the
+pick that freed the block. The steps are the request, lane 0's drain
+output register, the engine's pin register, the AR queue, the AXI
+handshake, the first R beat, the engine's refill output register, lane 0's
+refill input register, the second beat there, the landing and the pick,
+and rt counts from the request to the pick. The round trip of 43
+to 44 cycles is longer than the 41 that H of 24 slots covers. Ten of those
+cycles come after the first beat reaches lane 0. The block landed only
+once both beats were written, the second beat comes 4 cycles after the
+first at two banks, and the landing check counted a flit as written only
+in the cycle after RW wrote it.
+
+Commit 04815a0 releases a block by halves with fewer banks. Its first two
+flits can be picked once the first beat is in and RW holds neither of
+them, and RW reports an entry as empty in the cycle in which it writes
+it. RW's tags then name the beat and two bits of the block's place in
+request order, and RW prefers the half that becomes readable next. Every
+change stands inside a select on the bank count, so four banks elaborate
+exactly the logic they had. The same monitor on 04815a0:
+
+.. code-block:: text
+
+   free->issue 1 out 2 eng 7 push 5 ar 2 r 8 ebeat 6 lbeat 4 acc1 4 land 4 pick -2 | rt 40
+
+The first flit is now picked 2 cycles before the block lands, and the
+round trip of 39 to 40 cycles fits. The early landing alone, with the
+landing check still on the registered entries, changed nothing, because
+the first beat's flits were written in the cycle in which the second beat
+came in, so the check never saw the first half written on its own.
+
+Three banks did not move, 691 with L = 11 on both commits. The monitor on
+04815a0 reads:
+
+.. code-block:: text
+
+   free->issue 1 out 2 eng 7 push 5 ar 2 r 11 ebeat 6 lbeat 4 acc1 2 land 6 pick 2 | rt 47
+
+The engine sends a three-bank lane at most 3 beats in any 8 cycles, the
+sequencer's own rate, so the sequencer follows the beats and picks a
+block's first flit about 10 cycles after its first beat. A cycle trace
+shows it reading at 3 flits in 4 cycles for about 45 cycles and then
+waiting 4 cycles for the second half of a block whose beats came 4 cycles
+apart, after which it waits for the bank of its next slot. Two further
+trials were made on the monitored copy and are not committed:
+
+* The refill request issued in the cycle of the pick that frees its block,
+  with the queue picked for refill two picks ahead, changed no figure at
+  either count, because the beats then waited the saved cycle in the
+  engine's pacing. The four-bank lane netlist stayed byte-identical. It was
+  left out because it gained nothing.
+* With that request also sent straight to the drain output register when
+  the request register is empty and the chain slot is free, three banks
+  read 750 with L = 9, 10 and 11 and 691 with L = 12, two banks 500 with L
+  = 8 to 11, and one queue spilling and reinjecting 416 and 600, with every
+  functional run of the list of ``make system-banks`` passing at both
+  counts. The bypass needs two new outputs of the lane's control unit. With
+  them ``make synth`` at four banks gives 40,014 cells against the
+  reference's 40,283, also with both
+  outputs tied to 0 at four banks and left unconnected in the lane, so the
+  four-bank netlist is no longer byte-identical. It was left out.
+
+The figures before are from ``make system-banks`` on 9700d0c and after
+from ``make system-banks`` on 04815a0. Every figure of that run not shown
+here is unchanged.
+
+.. table:: Flits per 1000 cycles, before and after the landing by halves, against 500 at two banks and 750 at three
+
+   ========================================================== ========== ========== ========== ==========
+   Figure                                                     2 banks,   2 banks,   3 banks,   3 banks,
+                                                              9700d0c    04815a0    9700d0c    04815a0
+   ========================================================== ========== ========== ========== ==========
+   ``memory_reinject``, lane 0 with L = 8                     461        500        750        750
+   ``memory_reinject``, lane 0 with L = 11                    not run    not run    691        691
+   ``single_queue_reinject``                                  364        400        600        600
+   ``test=workload``, ejection                                400        400        500        545
+   ``two_lane_reinject``, ejection                            444        444        666        666
+   ``test=interleave``, ejection                              497        497        749        749
+   ========================================================== ========== ========== ========== ==========
+
+The monitored copy ran ``test=memory_reinject +lane=0`` with each L2
+latency on the RTL of 69773a0 and of 04815a0. L = 5 and 6 read 500 at two
+banks on both.
+
+.. table:: Lane 0 from memory in the monitored copy, flits per 1000 cycles, by L
+
+   ======================== ====== ====== ====== ====== ====== ======
+   RTL and bank count       L = 7  L = 8  L = 9  L = 10 L = 11 L = 12
+   ======================== ====== ====== ====== ====== ====== ======
+   69773a0, 2 banks         461    461    461    461    428    428
+   04815a0, 2 banks         500    500    500    480    461    461
+   69773a0, 3 banks         750    750    750    720    691    691
+   04815a0, 3 banks         750    750    750    720    691    691
+   ======================== ====== ====== ====== ====== ====== ======
+
+The ejection of ``test=workload`` at three banks rose from 500 to 545. Its
+queue 9 reinjects from memory beside the spilling queue 3, so the refill
+writer's flits now meet the spill writer in other cycles. The cause was
+not analysed further.
+
+These figures still miss their bars:
+
+* Lane 0 from memory with L = 11 at three banks, 691. The loop needs about
+  2 cycles less, which only the lane's request register, the chains, the
+  engine or the top could give, and the trial above that took a cycle from
+  the request register moved the four-bank lane netlist.
+* ``single_queue_reinject``, 400 and 600. T and H of one queue together
+  need about 67r + 3 slots at two banks and 68r + 3 at three, against 32
+  and 48, which allows about 430 and 660 at best, whatever their division
+  (Design Plan, Staging and rates).
+* The misses on the spill side stand as before: ``test=workload`` ejection
+  400 and 545, ``two_lane_reinject`` ejection 444 and 666, and interleaved
+  ejection 497 and 749.
+
+``make lane-bench`` on 04815a0 passes every case at two, three and four
+banks, and ``make lane-bench-selftest`` passes, each break failing its own
+cases on its own check. In ``make system-banks`` on 04815a0 every run at
+both counts ends without an error other than a rate bar, so the target
+fails only on the misses above. ``make system-banks-selftest`` passes
+(two-bank lanes beside a four-bank engine fail with wrong payloads), and
+``make whitebox`` passes its 28 runs with the two misses listed in
+signoff/pending. Sign-off's ``design``, ``bench``, ``coverage`` and
+``mutants`` groups pass for the lane, the engine and the top (the function
+runs of ``make ci``, ``lock`` not applicable), and ``make synth`` gives
+lane, engine and top netlists byte-identical to the four-bank references.
+
+The landing by halves was not put to a design review. No run checks the
+halves or the two-bit tags directly. The runs of ``make system-banks``
+check the order and payload of every flit and the lanes' error outputs,
+which a beat without room in RW would set. No gate-level run, mutant or coverage
+check was made at two or three banks, and no two- or three-bank lane was
+synthesized.
