@@ -59,6 +59,18 @@ case ${LANE_BENCH_BREAK:-} in
     plusargs="+no_beat_window"
     echo "lane-bench: self-test, the engine model sends refill beats without the limit of 3 in 8 cycles"
     ;;
+  fast_window)
+    plusargs="+no_fast_window"
+    echo "lane-bench: self-test, the engine model sends fast DRAIN_GOs without the limit of 3 in 16 cycles"
+    ;;
+  refill_hold)
+    plusargs="+no_refill_hold"
+    echo "lane-bench: self-test, the engine model sends refill beats within 8 cycles of a fast DRAIN_GO"
+    ;;
+  idle)
+    plusargs="+always_idle"
+    echo "lane-bench: self-test, the engine model sends fast DRAIN_GOs while the lane refills"
+    ;;
   youngest)
     plusargs="+expect_youngest_block"
     echo "lane-bench: self-test, the engine model expects the youngest block after a DRAIN_RETRY"
@@ -68,7 +80,7 @@ case ${LANE_BENCH_BREAK:-} in
     echo "lane-bench: self-test, the engine model expects no request within 200 cycles of a DRAIN_RETRY"
     ;;
   *)
-    fail "LANE_BENCH_BREAK ${LANE_BENCH_BREAK} is not offset, go_window, beat_window, youngest or wait"
+    fail "LANE_BENCH_BREAK ${LANE_BENCH_BREAK} is not offset, go_window, beat_window, fast_window, refill_hold, idle, youngest or wait"
     ;;
 esac
 

@@ -59,15 +59,47 @@ window_errors='
              else other++
              first = 0 }'
 
-# Send the DRAIN_GOs of three banks 5 cycles apart without the limit of 3 in 16, so the lane finds a block still
-# unread after its eighth cycle and sets its error output
-run_break go_window 3 "drain_limit drain_rate drain_rings refill_head refill_rate refill_rings drain_rings_rate refill_rings_rate"
+# Send the DRAIN_GOs of three banks to a lane that refills 5 cycles apart without the limit of 3 in 16, so the
+# lane finds a block still unread after its eighth cycle and sets its error output
+run_break go_window 3 "refill_rings drain_rings_rate refill_rings_rate"
 check_errors go_window "$window_errors"
 
 # Send the refill beats of three banks 2 cycles apart without the limit of 3 in 8, so a beat finds no free writer
 # entry
-run_break beat_window 3 "drain_rate drain_rings refill_head refill_queues refill_rate refill_rings drain_rings_rate refill_rings_rate"
+run_break beat_window 3 "drain_limit drain_rate drain_rings refill_head refill_queues refill_rate refill_rings drain_rings_rate refill_rings_rate"
 check_errors beat_window "$window_errors"
+
+# Send the fast DRAIN_GOs of two banks 5 cycles apart without the limit of 3 in 16, more than the reader takes
+# in its own and the refill writer's bank slots
+run_break fast_window 2 "drain_rate refill_rate refill_rings drain_rings_rate refill_rings_rate"
+check_errors fast_window "$window_errors"
+
+# Send refill beats within 8 cycles of a fast DRAIN_GO, which the model's own check reports
+# At two banks the writer then takes bank slots that the reader counts on, and the lane's error output follows.
+# The model prints only its first 20 errors, so a later round may show the lane's error output first.
+hold_errors='
+  /^\[cycle [0-9]+\] banks [0-9] [a-z_]+: (from reset|delay [0-9]+:)/ { first = 1 }
+  /^ERROR/ { if ($0 ~ /engine model: refill beat of ring [0-9]+ [0-9]+ cycles after a fast DRAIN_GO, expected at least 8$/ \
+                 && $(NF - 9) + 0 < 8) matched++
+             else if (first && $0 !~ /: lane error output set$/) other++
+             else if ($0 ~ /: lane error output set$/ \
+                      || $0 ~ /engine model: ring [0-9]+ block [0-9]+ flit [0-9]+ (belongs to queue [0-9]+|has seq [0-9]+(,| after))/ \
+                      || $0 ~ /engine model: drain beat ([01] of ring [0-9]+ in cycle [0-9]+, expected [0-9]+|of ring [0-9]+, expected ring [0-9]+)$/ \
+                      || $0 ~ /: queue [0-9]+ received seq [0-9]+, expected seq [0-9]+$/) matched++
+             else other++
+             first = 0 }'
+for banks in 2 3; do
+  run_break refill_hold $banks "drain_limit drain_rate drain_rings refill_head refill_rate refill_rings drain_rings_rate refill_rings_rate"
+  check_errors refill_hold "$hold_errors"
+done
+
+# Take the lane as idle while it refills, so the model's check of every fast DRAIN_GO fails
+for banks in 2 3; do
+  run_break idle $banks "drain_limit drain_rate drain_rings refill_head refill_queues refill_rate refill_rings drain_rings_rate refill_rings_rate"
+  check_errors idle '
+  /^ERROR/ { if ($0 ~ /engine model: fast DRAIN_GO of ring [0-9]+ with [0-9]+ refill requests outstanding$/ \
+                 && $(NF - 3) + 0 > 0) matched++; else other++ }'
+done
 
 # Expect the youngest block after a DRAIN_RETRY, so the first block drained after it is 4 flits early
 run_break youngest 4 "drain_retry drain_retry_both"

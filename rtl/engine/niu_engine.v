@@ -249,7 +249,8 @@ module niu_engine #(
     .axi_bresp          (axi_bresp),
     .write_error_valid  (write_error_valid),
     .write_error_ring   (write_error_ring),
-    .status_write_error (status_write_error)
+    .status_write_error (status_write_error),
+    .refill_idle        ((STAGING_BANKS < 4) ? watch.idle : 4'd0)
   );
 
   // Read and deliver refills
@@ -311,7 +312,8 @@ module niu_engine #(
     .r_write             (r_write),
     .r_write_entry       (r_write_entry),
     .r_write_data        (r_write_data),
-    .refill_read_request (refill_read_request),
+    .refill_read_request ((STAGING_BANKS < 4) ? (refill_read_request & ~watch.held[refill_read_entry[6:5]])
+                                              : refill_read_request),
     .refill_read_entry   (refill_read_entry),
     .refill_read_grant   (refill_read_grant),
     .w_read_request      (w_read_request),
@@ -319,5 +321,61 @@ module niu_engine #(
     .w_read_grant        (w_read_grant),
     .read_data           (buffer_read_data)
   );
+
+  // Watch the refills of each lane with fewer banks
+  // A lane counts as idle from the eighth cycle after the grant of its last refill beat, by which its writer
+  // has stored that beat, while no refill of it is issued. A GO sent to an idle lane lets its reader take the
+  // refill writer's bank slots, so the lane's next beat is granted no sooner than 7 cycles after the GO is
+  // chosen and reaches the writer after the reader is done with the block. The hold stops the shared offer
+  // register only when a beat of the lane comes up within those cycles.
+  generate
+    if (STAGING_BANKS < 4) begin : watch
+      genvar     watched;
+      wire [3:0] idle;
+      wire [3:0] held;
+
+      for (watched = 0; watched < 4; watched = watched + 1) begin : lane_watch
+        reg  [3:0] refills;
+        reg  [2:0] settle;
+        reg        was_idle;
+        reg  [2:0] hold_left;
+        wire       issued;
+        wire       completed;
+        wire       fast_go;
+
+        assign issued    = ar_push && (push_ring[5:4] == watched);
+        assign completed = complete_valid && (complete_ring[5:4] == watched);
+        assign fast_go   = refill_msg_valid && (refill_msg_kind == 2'd0) && (refill_msg_ring[5:4] == watched) && was_idle;
+
+        always @(posedge core_clk) begin
+          if (!reset_q) begin
+            refills   <= 4'd0;
+            settle    <= 3'd0;
+            was_idle  <= 1'b0;
+            hold_left <= 3'd0;
+          end else begin
+            refills  <= refills + {3'd0, issued} - {3'd0, completed};
+            was_idle <= idle[watched];
+            if (completed) begin
+              settle <= 3'd7;
+            end else if (settle != 3'd0) begin
+              settle <= settle - 3'd1;
+            end
+            if (fast_go) begin
+              hold_left <= 3'd5;
+            end else if (hold_left != 3'd0) begin
+              hold_left <= hold_left - 3'd1;
+            end
+          end
+        end
+
+        assign idle[watched] = (refills == 4'd0) && (settle == 3'd0);
+        assign held[watched] = fast_go || (hold_left != 3'd0);
+      end
+    end else begin : watch
+      localparam [3:0] idle = 4'd0;
+      localparam [3:0] held = 4'd0;
+    end
+  endgenerate
 
 endmodule

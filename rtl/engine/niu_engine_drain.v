@@ -44,7 +44,9 @@ module niu_engine_drain #(
 
   output wire         write_error_valid,
   output wire [5:0]   write_error_ring,
-  output reg          status_write_error
+  output reg          status_write_error,
+
+  input  wire [3:0]   refill_idle
 );
 
   // A beat reserved at index j of the arrival map is in the engine's chain input register j cycles from now.
@@ -215,7 +217,7 @@ module niu_engine_drain #(
   end
 
   // Keep room in the AW queue for every address still waiting for its beats
-  assign lane_quiet = (STAGING_BANKS == 3) ? pace.open : (lane_wait[go_lane] == {GAP_WIDTH{1'b0}});
+  assign lane_quiet = (STAGING_BANKS < 4) ? pace.open : (lane_wait[go_lane] == {GAP_WIDTH{1'b0}});
   assign w_room     = (w_count <= W_ENTRIES - 2);
   assign aw_room    = ({1'b0, aw_count} + {1'b0, tags_used} < AW_DEPTH);
   assign go_ready   = lane_quiet & slots_free & w_room & aw_room & ~&tag_busy;
@@ -463,35 +465,47 @@ module niu_engine_drain #(
   assign axi_wdata  = out_data;
   assign axi_wlast  = out_last;
 
-  // Pace the GOs to a three-bank lane as for one ring
-  // The lane requests its blocks in bank order, each starting in the bank after the one before, as consecutive
-  // blocks of one queue do, and its reader takes them at 3 flits in 4 cycles. A GO may therefore follow the
-  // lane's last GO after 5 cycles, but never after three gaps of 5 in a row, so that a lane gets at most 3 GOs
-  // in any 16 cycles. A retried request takes its place out of that order, so the next 7 answers to the lane,
-  // which cover every request that the lane sent before it saw the retry, wait the 8 cycles of the one-block
-  // spacing. lane_wait reads 8 - k in the k-th cycle after a GO, down to 0. At other bank counts the name of
-  // this block is a constant and the spacing stays as it is.
+  // Pace the GOs to a lane with fewer banks
+  // A three-bank lane requests its blocks in bank order, each starting in the bank after the one before, as
+  // consecutive blocks of one queue do, and its reader takes them at 3 flits in 4 cycles. A GO may therefore
+  // follow the lane's last GO after 5 cycles, but never after three gaps of 5 in a row, so that a lane gets at
+  // most 3 GOs in any 16 cycles. A retried request takes its place out of that order, so the next 7 answers to
+  // the lane, which cover every request that the lane sent before it saw the retry, wait the 8 cycles of the
+  // one-block spacing. lane_wait reads 8 - k in the k-th cycle after a GO, down to 0.
+  //
+  // While a lane has no refill in the engine, its reader also takes the refill writer's bank slots, and its
+  // GOs may come faster: with two banks 5 cycles after a GO of that kind and at most 3 in any 16 cycles, with
+  // three 5 cycles apart in bank order without the limit of 3 in 16. The engine holds the lane's refill beats
+  // back after such a GO until the reader is done with the block.
   generate
-    if (STAGING_BANKS == 3) begin : pace
+    if (STAGING_BANKS < 4) begin : pace
       genvar     paced;
       wire [11:0] after_retry;
       wire [7:0]  quick;
+      wire [3:0]  quick_kind;
       wire [2:0]  wait_left;
       wire        in_order;
       wire        quick_gap;
       wire        quick_run;
+      wire        fast;
+      wire        fast_open;
       wire        open;
 
       assign wait_left = lane_wait[go_lane];
       assign in_order  = after_retry[go_lane*3 +: 3] == 3'd0;
       assign quick_gap = wait_left == 3'd3;
       assign quick_run = quick[go_lane*2 +: 2] == 2'd2;
-      assign open      = (wait_left == 3'd0) || (in_order && (wait_left <= 3'd3) && !(quick_gap && quick_run));
+      assign fast      = refill_idle[go_lane];
+      assign fast_open = (STAGING_BANKS == 3) ? (in_order && (fast || !(quick_gap && quick_run)))
+                                              : (fast && quick_kind[go_lane] && !(quick_gap && quick_run));
+      assign open      = (wait_left == 3'd0) || ((wait_left <= 3'd3) && fast_open);
 
-      // Count the gaps of exactly 5 cycles that end at each lane's last GO, and the answers left to space after a retry
+      // Count the gaps of exactly 5 cycles that end at each lane's last GO and the answers left to space after
+      // a retry, and note whether the last GO came while the lane had no refill
       for (paced = 0; paced < 4; paced = paced + 1) begin : lane_pace
         reg  [2:0] retry_left;
         reg  [1:0] run;
+        reg        last_fast;
         wire       this_go;
         wire       this_retry;
 
@@ -501,10 +515,12 @@ module niu_engine_drain #(
         always @(posedge clk) begin
           if (!rst_n) begin
             run        <= 2'd0;
+            last_fast  <= 1'b0;
             retry_left <= 3'd0;
           end else begin
             if (this_go) begin
-              run <= !quick_gap ? 2'd0 : (quick_run ? 2'd2 : run + 2'd1);
+              run       <= !quick_gap ? 2'd0 : (quick_run ? 2'd2 : run + 2'd1);
+              last_fast <= fast;
             end
             if (this_retry) begin
               retry_left <= 3'd7;
@@ -516,6 +532,7 @@ module niu_engine_drain #(
 
         assign after_retry[paced*3 +: 3] = retry_left;
         assign quick[paced*2 +: 2]       = run;
+        assign quick_kind[paced]         = last_fast;
       end
     end else begin : pace
       localparam open = 1'b0;

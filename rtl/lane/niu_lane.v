@@ -251,6 +251,7 @@ module niu_lane #(
   wire [7:0]                   rw_word_low;
   wire [7:0]                   rw_word_high;
   wire                         rw_overflow;
+  wire                         rw_writing;
   wire [1:0]                   rr_bank;
   wire [7:0]                   rr_word;
   wire                         rr_done;
@@ -375,6 +376,7 @@ module niu_lane #(
     .rw_valid_list  (rw_valid),
     .rw_tag_list    (rw_tag),
     .rw_overflow    (rw_overflow),
+    .rw_writing     (rw_writing),
     .rr_valid       (rr_valid),
     .rr_bank        (rr_bank),
     .rr_word        (rr_word),
@@ -402,6 +404,7 @@ module niu_lane #(
     .reading_queue  (drain_reading_queue),
     .read_done      (drain_read_done),
     .go             (drain_go),
+    .rw_writing     (rw_writing),
     .read_valid     (dr_valid),
     .read_bank      (dr_bank),
     .read_word      (dr_word),

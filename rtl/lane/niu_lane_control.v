@@ -318,7 +318,7 @@ module niu_lane_control #(
 
   // Check the nominee against the spill writer, so no flit of its block is still pending
   assign nominee_count   = tail_count_all[nominee*6 +: 6];
-  assign nominee_claimed = (STAGING_BANKS == 3) ? pair.claimed_all[nominee*6 +: 6] : {requested_all[nominee*4 +: 4], 2'b00} + {3'd0, in_drain[nominee], 2'b00};
+  assign nominee_claimed = (STAGING_BANKS < 4) ? pair.claimed_all[nominee*6 +: 6] : {requested_all[nominee*4 +: 4], 2'b00} + {3'd0, in_drain[nominee], 2'b00};
   assign nominee_half    = tail_half_all[nominee];
   assign nominee_block   = tail_add(tail_read_all[nominee*5 +: 5], nominee_claimed, nominee_half);
 
@@ -454,7 +454,7 @@ module niu_lane_control #(
   assign go_start    = msg_go && drain_accept && drain_room;
   assign start_queue = msg_queue;
   assign start_half  = tail_half_all[start_queue];
-  assign start_slot  = (STAGING_BANKS == 3) ? pair.start_slot : tail_add(tail_read_all[msg_queue*5 +: 5], {3'd0, in_drain[msg_queue], 2'b00}, start_half);
+  assign start_slot  = (STAGING_BANKS < 4) ? pair.start_slot : tail_add(tail_read_all[msg_queue*5 +: 5], {3'd0, in_drain[msg_queue], 2'b00}, start_half);
 
   assign drain_start       = go_start;
   assign drain_start_queue = start_queue;
@@ -471,8 +471,8 @@ module niu_lane_control #(
   endgenerate
 
   // Free tail space once the block is read
-  assign ev_free  = (STAGING_BANKS == 3) ? pair.free : drain_read_done ? (16'd1 << drain_reading_queue) : 16'd0;
-  assign in_drain = (STAGING_BANKS == 3) ? pair.in_reader : drain_reading ? (16'd1 << drain_reading_queue) : 16'd0;
+  assign ev_free  = (STAGING_BANKS < 4) ? pair.free : drain_read_done ? (16'd1 << drain_reading_queue) : 16'd0;
+  assign in_drain = (STAGING_BANKS < 4) ? pair.in_reader : drain_reading ? (16'd1 << drain_reading_queue) : 16'd0;
 
   // Outstanding refills, in request order
   reg  [3:0] fifo_queue [0:15];
@@ -829,7 +829,7 @@ module niu_lane_control #(
       assign hold_clear[q]        = hold == 2'd0;
 
       // Drain once a full unrequested block sits behind at least one more block
-      assign tail_claimed        = (STAGING_BANKS == 3) ? pair.claimed_all[q*6 +: 6] :
+      assign tail_claimed        = (STAGING_BANKS < 4) ? pair.claimed_all[q*6 +: 6] :
                                    {requested, 2'b00} + {3'd0, in_drain[q], 2'b00};
       assign drain_candidate[q]  = hold_clear[q] && (tail_count >= 6'd8) && (tail_count >= tail_claimed + 6'd4);
       assign refill_candidate[q] = (committed != 16'd0) && head_nearly;
@@ -844,13 +844,13 @@ module niu_lane_control #(
     end
   endgenerate
 
-  // Follow the blocks in the two-block reader of three banks
+  // Follow the blocks in the two-block reader of fewer banks
   // The reader reports its blocks in the order they were granted, so the front one frees T first. A queue
   // can have both blocks in the reader, which then claim 8 of its flits, and its next block starts 8 slots
-  // past its read pointer. At other bank counts the names of this block are constants, and the selects
-  // above keep the one-block rules.
+  // past its read pointer. At four banks the names of this block are constants, and the selects above keep
+  // the one-block rules.
   generate
-    if (STAGING_BANKS == 3) begin : pair
+    if (STAGING_BANKS < 4) begin : pair
       reg  [1:0]  job_valid;
       reg  [3:0]  front_queue;
       reg  [3:0]  back_queue;
@@ -906,6 +906,7 @@ module niu_lane_control #(
       end
 
       // Keep the lane's drain blocks and refill blocks each in bank order
+      // Only a three-bank lane selects these, since every block of two banks holds two flits of each bank.
       // The engine paces every DRAIN_GO and refill beat of this lane as if all were of one ring, so each block
       // must start in the bank after the first bank of the block requested before it, as the next block of one
       // queue does. A block that breaks the order is requested only with nothing of its kind outstanding and

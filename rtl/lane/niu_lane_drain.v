@@ -18,6 +18,7 @@ module niu_lane_drain #(
   output wire                         read_done,
 
   input  wire                         go,
+  input  wire                         rw_writing,
 
   output wire                         read_valid,
   output wire [1:0]                   read_bank,
@@ -31,10 +32,7 @@ module niu_lane_drain #(
   output wire                         error_event
 );
 
-  // With fewer than four banks the reader owns a bank in only B of every 4 cycles, so a block takes up to
-  // 8 cycles to read and its beats leave 4 cycles later than with four.
   localparam [2:0] BANK_COUNT = STAGING_BANKS;
-  localparam       LATE       = (STAGING_BANKS < 4) ? 4 : 0;
 
   genvar i;
   integer k;
@@ -45,7 +43,7 @@ module niu_lane_drain #(
   wire         target;
   wire [1:0]   start_select;
 
-  assign room         = (STAGING_BANKS == 3) ? pair.room : !(&used);
+  assign room         = (STAGING_BANKS < 4) ? pair.room : !(&used);
   assign target       = used[0];
   assign start_select = start ? (target ? 2'b10 : 2'b01) : 2'b00;
 
@@ -83,11 +81,11 @@ module niu_lane_drain #(
     endcase
   end
 
-  assign read_valid = (STAGING_BANKS == 3) ? pair.read_valid : |match;
-  assign read_bank  = (STAGING_BANKS == 3) ? pair.read_bank : own_bank;
-  assign read_word  = (STAGING_BANKS == 3) ? pair.read_word : job_word[read_index*8 +: 8];
-  assign read_done  = (STAGING_BANKS == 3) ? pair.read_done : reading && ((job_done | read_now) == 4'b1111);
-  assign accept     = (STAGING_BANKS == 3) ? pair.accept : !reading || read_done;
+  assign read_valid = (STAGING_BANKS < 4) ? pair.read_valid : |match;
+  assign read_bank  = (STAGING_BANKS < 4) ? pair.read_bank : own_bank;
+  assign read_word  = (STAGING_BANKS < 4) ? pair.read_word : job_word[read_index*8 +: 8];
+  assign read_done  = (STAGING_BANKS < 4) ? pair.read_done : reading && ((job_done | read_now) == 4'b1111);
+  assign accept     = (STAGING_BANKS < 4) ? pair.accept : !reading || read_done;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -130,26 +128,26 @@ module niu_lane_drain #(
   assign emit_select = start_select;
   assign emit_buffer = emit_select[1];
   assign go_bad      = go && (!start || !room || !accept);
-  assign error_event = (STAGING_BANKS == 3) ? pair.error_event : go_bad;
+  assign error_event = (STAGING_BANKS < 4) ? pair.error_event : go_bad;
 
-  // Time beat 0 for the fifth cycle after DRAIN_GO and beat 1 for the sixth, or four cycles later with fewer banks
-  reg  [5+LATE:0] schedule_valid;
-  reg  [5+LATE:0] schedule_buffer;
+  // Time beat 0 for the fifth cycle after DRAIN_GO and beat 1 for the sixth
+  reg  [5:0]      schedule_valid;
+  reg  [5:0]      schedule_buffer;
   wire [1:0]      release_select;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      schedule_valid <= {(6+LATE){1'b0}};
+      schedule_valid <= {6{1'b0}};
     end else begin
-      schedule_valid <= {schedule_valid[4+LATE:0], emit_select != 2'b00};
+      schedule_valid <= {schedule_valid[4:0], emit_select != 2'b00};
     end
   end
 
   always @(posedge clk) begin
-    schedule_buffer <= {schedule_buffer[4+LATE:0], emit_buffer};
+    schedule_buffer <= {schedule_buffer[4:0], emit_buffer};
   end
 
-  assign release_select = schedule_valid[5+LATE] ? (schedule_buffer[5+LATE] ? 2'b10 : 2'b01) : 2'b00;
+  assign release_select = schedule_valid[5] ? (schedule_buffer[5] ? 2'b10 : 2'b01) : 2'b00;
 
   // Update buffer state
   always @(posedge clk) begin
@@ -233,24 +231,26 @@ module niu_lane_drain #(
   wire [127:0] older;
   wire [127:0] newer;
 
-  assign beat_valid  = (STAGING_BANKS == 3) ? pair.beat_valid : schedule_valid[4+LATE] || schedule_valid[5+LATE];
-  assign beat_last   = (STAGING_BANKS == 3) ? pair.beat_last : schedule_valid[5+LATE];
-  assign beat_buffer = schedule_valid[5+LATE] ? schedule_buffer[5+LATE] : schedule_buffer[4+LATE];
-  assign beat_queue  = (STAGING_BANKS == 3) ? pair.beat_queue : buffer_queue[beat_buffer];
+  assign beat_valid  = (STAGING_BANKS < 4) ? pair.beat_valid : schedule_valid[4] || schedule_valid[5];
+  assign beat_last   = (STAGING_BANKS < 4) ? pair.beat_last : schedule_valid[5];
+  assign beat_buffer = schedule_valid[5] ? schedule_buffer[5] : schedule_buffer[4];
+  assign beat_queue  = (STAGING_BANKS < 4) ? pair.beat_queue : buffer_queue[beat_buffer];
   assign late_low    = capture_valid && (capture_buffer == beat_buffer) && (capture_index == 2'd0);
   assign late_high   = capture_valid && (capture_buffer == beat_buffer) && (capture_index == 2'd1);
-  assign older       = schedule_valid[5+LATE] ? flit[{beat_buffer, 2'd2}] : (late_low ? live : flit[{beat_buffer, 2'd0}]);
-  assign newer       = schedule_valid[5+LATE] ? flit[{beat_buffer, 2'd3}] : (late_high ? live : flit[{beat_buffer, 2'd1}]);
-  assign beat_data   = (STAGING_BANKS == 3) ? pair.beat_data : {newer, older};
+  assign older       = schedule_valid[5] ? flit[{beat_buffer, 2'd2}] : (late_low ? live : flit[{beat_buffer, 2'd0}]);
+  assign newer       = schedule_valid[5] ? flit[{beat_buffer, 2'd3}] : (late_high ? live : flit[{beat_buffer, 2'd1}]);
+  assign beat_data   = (STAGING_BANKS < 4) ? pair.beat_data : {newer, older};
 
-  // Read two blocks at once with three banks
-  // A block of three banks holds two flits of one bank, which the reader owns once in 4 cycles. The pair
-  // reader takes any pending flit of either granted block in the bank that it owns, the older block first,
-  // so that the engine can send the GOs of one queue 5 cycles apart. The one-block reader above is kept as it
-  // is and its outputs select this block by a constant, so the netlists of two and four banks do not change,
-  // and at those counts the names of this block are constants.
+  // Read two blocks at once with fewer banks
+  // With fewer than four banks the reader owns a bank in only B of every 4 cycles, and a block holds two flits
+  // of one bank at least, so a block takes up to 8 cycles to read and its beats leave 4 cycles later than with
+  // four. The pair reader takes a pending flit of either granted block in the bank that it owns, and also in
+  // the refill writer's bank whenever the writer has nothing to write there, so that the engine can send GOs 5
+  // cycles apart. The one-block reader above is kept for four banks, and its outputs select this block by a
+  // constant, so that the four-bank netlist does not change. At four banks the names of this block are
+  // constants.
   generate
-    if (STAGING_BANKS == 3) begin : pair
+    if (STAGING_BANKS < 4) begin : pair
       wire         accept;
       wire         room;
       wire         read_done;
@@ -275,19 +275,45 @@ module niu_lane_drain #(
       reg          back_buffer;
       wire [3:0]   front_match;
       wire [3:0]   back_match;
+      wire [3:0]   front_spare;
+      wire [3:0]   back_spare;
+      wire [1:0]   spare_bank;
+      wire         spare_open;
+      reg  [1:0]   choice;
       wire         from_back;
+      wire         from_spare;
       wire [3:0]   match;
       reg  [1:0]   read_index;
       wire [3:0]   read_now;
 
-      // Read a flit of the own bank, from the front block when it has one
+      // Find the pending flits in the own bank and in the writer's bank when the writer leaves it idle
+      assign spare_bank = phase + 2'd2;
+      assign spare_open = ({1'b0, spare_bank} < BANK_COUNT) && !rw_writing;
+
       for (i = 0; i < 4; i = i + 1) begin : job_match
         assign front_match[i] = job_valid[0] && !front_done[i] && own_exists && (front_bank[i*2 +: 2] == own_bank);
         assign back_match[i]  = job_valid[1] && !back_done[i] && own_exists && (back_bank[i*2 +: 2] == own_bank);
+        assign front_spare[i] = job_valid[0] && !front_done[i] && spare_open && (front_bank[i*2 +: 2] == spare_bank);
+        assign back_spare[i]  = job_valid[1] && !back_done[i] && spare_open && (back_bank[i*2 +: 2] == spare_bank);
       end
 
-      assign from_back = front_match == 4'd0;
-      assign match     = from_back ? back_match : front_match;
+      // Choose the block and the bank
+      // With three banks the own bank goes first, so that a spare slot never takes the place of an own one and
+      // the one-bank bound still holds whenever the writer is busy. With two banks the front block goes first,
+      // because the own bank first can starve the front block of its last flit.
+      always @(*) begin
+        if (front_match != 4'd0) begin
+          choice = 2'd0;
+        end else if (STAGING_BANKS == 3) begin
+          choice = (back_match != 4'd0) ? 2'd1 : ((front_spare != 4'd0) ? 2'd2 : 2'd3);
+        end else begin
+          choice = (front_spare != 4'd0) ? 2'd2 : ((back_match != 4'd0) ? 2'd1 : 2'd3);
+        end
+      end
+
+      assign from_back  = choice[0];
+      assign from_spare = choice[1];
+      assign match      = from_spare ? (from_back ? back_spare : front_spare) : (from_back ? back_match : front_match);
 
       always @(*) begin
         casez (match)
@@ -300,7 +326,7 @@ module niu_lane_drain #(
 
       assign read_now   = (match != 4'd0) ? (4'd1 << read_index) : 4'd0;
       assign read_valid = match != 4'd0;
-      assign read_bank  = own_bank;
+      assign read_bank  = from_spare ? spare_bank : own_bank;
       assign read_word  = from_back ? back_word[read_index*8 +: 8] : front_word[read_index*8 +: 8];
 
       // Report the blocks in the order they were granted
@@ -432,7 +458,7 @@ module niu_lane_drain #(
       always @(posedge clk) begin
         captured_index  <= read_index;
         captured_buffer <= from_back ? back_buffer : front_buffer;
-        captured_bank   <= own_bank;
+        captured_bank   <= read_bank;
       end
 
       assign arriving = bank_data[captured_bank*128 +: 128];
@@ -478,7 +504,8 @@ module niu_lane_drain #(
 
       // Check each DRAIN_GO against the reader, and each block against its beat 0
       // A block still being read when its beat 0 leaves would send stale flits to memory. This happens only
-      // when the engine spaces the GOs of different rings more closely than the reader can take.
+      // when the engine spaces the GOs more closely than the reader can take, or sends refill beats into the
+      // cycles in which it counts on the writer's bank.
       wire unread;
 
       assign unread      = due_valid[8] && ((job_valid[0] && (front_buffer == beat_from)) ||

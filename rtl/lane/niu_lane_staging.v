@@ -30,6 +30,7 @@ module niu_lane_staging #(
   output wire [3:0]                   rw_valid_list,
   output wire [11:0]                  rw_tag_list,
   output wire                         rw_overflow,
+  output wire                         rw_writing,
 
   input  wire                         rr_valid,
   input  wire [1:0]                   rr_bank,
@@ -121,6 +122,7 @@ module niu_lane_staging #(
   assign rw_write[2]  = rw_choice[2] && !(|rw_choice[1:0]);
   assign rw_write[3]  = rw_choice[3] && !(|rw_choice[2:0]);
   assign rw_write_any = |rw_match;
+  assign rw_writing   = rw_write_any;
 
   always @(*) begin
     rw_write_data = 128'd0;

@@ -40,10 +40,19 @@ module niu_lane_engine_model #(
   // (g+6 with four banks, g+10 with fewer) are one cycle longer here. A three-bank lane keeps its blocks in bank
   // order, so its DRAIN_GOs may follow 5 cycles apart and its refill beats 2, but no more than 3 of them in any
   // 16 or 8 cycles. The 7 DRAIN_GOs after a DRAIN_RETRY keep the spacing of 8.
+  //
+  // With fewer banks a lane with no refill outstanding, whose last refill beat was sent 7 cycles before or
+  // earlier, is idle, and its drain reader also takes the refill writer's bank slots. A DRAIN_GO sent while the
+  // lane is idle is fast: with two banks the next fast DRAIN_GO may follow it after 5 cycles, at most 3 in
+  // any 16, and with three the limit of 3 in 16 is dropped for it. No refill beat is sent within 8 cycles
+  // of a fast DRAIN_GO.
   localparam bit FEWER_BANKS = STAGING_BANKS < 4;
   localparam bit THREE_BANKS = STAGING_BANKS == 3;
   localparam int GO_SPACING = FEWER_BANKS ? 8 : 4;
   localparam int GO_SPACING_ORDER = THREE_BANKS ? 5 : GO_SPACING;
+  localparam int GO_SPACING_FAST = 5;
+  localparam int IDLE_AFTER_BEAT = 7;
+  localparam int HOLD_AFTER_GO = 8;
   localparam int GO_WINDOW = 16;
   localparam int GOS_AFTER_RETRY = 7;
   localparam int BEAT_SPACING = (STAGING_BANKS == 2) ? 4 : 2;
@@ -52,6 +61,9 @@ module niu_lane_engine_model #(
   int go_to_beat;
   bit go_windowless;
   bit beat_windowless;
+  bit fast_windowless;
+  bit hold_off;
+  bit idle_always;
   int go_after_retry;
   int retry_wait;
   bit expect_youngest;
@@ -79,6 +91,11 @@ module niu_lane_engine_model #(
   int unsigned beat_times [$];
   int last_go_ring;
   int last_beat_ring;
+  bit last_go_fast;
+  int unsigned last_fast_go;
+  int unsigned last_beat;
+  bit beat_sent;
+  bit fast_sent;
 
   // Pacing met since reset
   // A gap of -1 means that no such pair has been sent.
@@ -134,6 +151,11 @@ module niu_lane_engine_model #(
     beat_times.delete();
     last_go_ring = -1;
     last_beat_ring = -1;
+    last_go_fast = 0;
+    last_fast_go = 0;
+    last_beat = 0;
+    beat_sent = 0;
+    fast_sent = 0;
     go_after_retry = 0;
     go_ring_changes = 0;
     beat_ring_changes = 0;
@@ -171,9 +193,12 @@ module niu_lane_engine_model #(
     errors = 0;
     go_to_beat = PLAN_GO_TO_BEAT;
     if (THREE_BANKS) begin
-      $display("lane-bench: engine model at %0d banks: DRAIN_GOs %0d cycles apart, %0d for the %0d after a DRAIN_RETRY, at most 3 in %0d, refill beats %0d apart, at most 3 in %0d, drain beat 0 in g+%0d",
+      $display("lane-bench: engine model at %0d banks: DRAIN_GOs %0d cycles apart, %0d for the %0d after a DRAIN_RETRY, at most 3 in %0d unless the lane is idle, refill beats %0d apart, at most 3 in %0d, drain beat 0 in g+%0d",
                STAGING_BANKS, GO_SPACING_ORDER, GO_SPACING, GOS_AFTER_RETRY, GO_WINDOW, BEAT_SPACING, BEAT_WINDOW,
                PLAN_GO_TO_BEAT - 1);
+    end else if (FEWER_BANKS) begin
+      $display("lane-bench: engine model at %0d banks: DRAIN_GOs %0d cycles apart, %0d while the lane is idle, at most 3 in %0d, refill beats %0d apart, drain beat 0 in g+%0d",
+               STAGING_BANKS, GO_SPACING, GO_SPACING_FAST, GO_WINDOW, BEAT_SPACING, PLAN_GO_TO_BEAT - 1);
     end else begin
       $display("lane-bench: engine model at %0d banks: DRAIN_GOs %0d cycles apart, refill beats %0d apart, drain beat 0 in g+%0d",
                STAGING_BANKS, GO_SPACING, BEAT_SPACING, PLAN_GO_TO_BEAT - 1);
@@ -194,6 +219,20 @@ module niu_lane_engine_model #(
     beat_windowless = $test$plusargs("no_beat_window");
     if (beat_windowless) begin
       $display("lane-bench: engine model sends refill beats without the limit of 3 in %0d cycles", BEAT_WINDOW);
+    end
+
+    // Break the rules of the idle lane, to show that the lane or the model's own checks fail
+    fast_windowless = $test$plusargs("no_fast_window");
+    if (fast_windowless) begin
+      $display("lane-bench: engine model sends fast DRAIN_GOs without the limit of 3 in %0d cycles", GO_WINDOW);
+    end
+    hold_off = $test$plusargs("no_refill_hold");
+    if (hold_off) begin
+      $display("lane-bench: engine model sends refill beats within %0d cycles of a fast DRAIN_GO", HOLD_AFTER_GO);
+    end
+    idle_always = $test$plusargs("always_idle");
+    if (idle_always) begin
+      $display("lane-bench: engine model takes the lane as idle while it refills");
     end
 
     // Expect the youngest requested block after a DRAIN_RETRY, to show that the oldest-block check fails
@@ -350,7 +389,7 @@ module niu_lane_engine_model #(
 
   // Check the spacing of a DRAIN_GO or refill beat against the ones sent before it
   function automatic bit paced(int unsigned times [$], bit in_order, int spacing_order, int spacing, int window,
-                               bit windowless);
+                               bit windowed);
     int gap;
     if (times.size() == 0) begin
       return 1;
@@ -359,7 +398,39 @@ module niu_lane_engine_model #(
     if (cycle < times[$] + gap) begin
       return 0;
     end
-    return !THREE_BANKS || windowless || times.size() < 3 || cycle >= times[times.size() - 3] + window;
+    return !windowed || times.size() < 3 || cycle >= times[times.size() - 3] + window;
+  endfunction
+
+  // Find whether the lane is idle: no refill outstanding and no refill beat in the last cycles
+  function automatic bit really_idle();
+    return FEWER_BANKS && refill_waiting.size() == 0 && (!beat_sent || cycle >= last_beat + IDLE_AFTER_BEAT);
+  endfunction
+
+  function automatic bit lane_idle();
+    return FEWER_BANKS && (idle_always || really_idle());
+  endfunction
+
+  // Space a DRAIN_GO by the rule of the bank count and of the lane's state
+  function automatic bit go_paced(bit idle);
+    bit in_order;
+    in_order = go_after_retry == 0;
+    if (STAGING_BANKS == 2 && idle && last_go_fast) begin
+      return paced(go_times, 1, GO_SPACING_FAST, GO_SPACING_FAST, GO_WINDOW, !fast_windowless);
+    end
+    if (THREE_BANKS && idle) begin
+      return paced(go_times, in_order, GO_SPACING_ORDER, GO_SPACING, GO_WINDOW, 0);
+    end
+    return paced(go_times, in_order, GO_SPACING_ORDER, GO_SPACING, GO_WINDOW, THREE_BANKS && !go_windowless);
+  endfunction
+
+  // Check that only an idle lane gets a DRAIN_GO sooner than the rule of a busy lane allows
+  function automatic void check_go(int ring);
+    if (!FEWER_BANKS || really_idle()) begin
+      return;
+    end
+    if (!paced(go_times, go_after_retry == 0, GO_SPACING_ORDER, GO_SPACING, GO_WINDOW, THREE_BANKS && !go_windowless)) begin
+      fail($sformatf("fast DRAIN_GO of ring %0d with %0d refill requests outstanding", ring, refill_waiting.size()));
+    end
   endfunction
 
   // Keep the least gap and the changes of ring since reset
@@ -394,6 +465,7 @@ module niu_lane_engine_model #(
   function automatic void send_message();
     event_t beat;
     int ring;
+    bit idle;
     refill_msg_valid = 0;
     refill_msg_kind = 2'($urandom);
     refill_msg_ring = 6'($urandom);
@@ -417,10 +489,17 @@ module niu_lane_engine_model #(
       end
 
       // Grant the request
-      if (paced(go_times, go_after_retry == 0, GO_SPACING_ORDER, GO_SPACING, GO_WINDOW, go_windowless)) begin
+      idle = lane_idle();
+      if (go_paced(idle)) begin
+        check_go(ring);
         void'(drain_waiting.pop_front());
         if (go_after_retry > 0) begin
           go_after_retry--;
+        end
+        last_go_fast = idle;
+        if (idle) begin
+          last_fast_go = cycle;
+          fast_sent = 1;
         end
         refill_msg_valid = 1;
         refill_msg_kind = MSG_GO;
@@ -461,9 +540,18 @@ module niu_lane_engine_model #(
     ring = request.ring;
     due = request.cycle + refill_delay + (refill_beat == 1 ? BEAT_SPACING : 0);
     if (cycle < due ||
-        !paced(beat_times, 1, BEAT_SPACING, BEAT_SPACING, BEAT_WINDOW, beat_windowless)) begin
+        !paced(beat_times, 1, BEAT_SPACING, BEAT_SPACING, BEAT_WINDOW, THREE_BANKS && !beat_windowless)) begin
       return;
     end
+    if (fast_sent && cycle < last_fast_go + HOLD_AFTER_GO) begin
+      if (!hold_off) begin
+        return;
+      end
+      fail($sformatf("refill beat of ring %0d %0d cycles after a fast DRAIN_GO, expected at least %0d", ring,
+                     cycle - last_fast_go, HOLD_AFTER_GO));
+    end
+    last_beat = cycle;
+    beat_sent = 1;
     refill_beat_valid = 1;
     refill_beat_ring = ring[5:0];
     refill_beat_data = ring_data[ring][refill_beat];
