@@ -244,11 +244,13 @@ bear on integration:
   misses. The base layout, timed flat at its own 1041.6 ps, meets setup
   with 10.4 ps to spare at SS (flat timing of B30 with B29 and B28, and of
   D44 with D43 and D42).
-* A lane built with two staging banks reaches 500 flits per 1,000 cycles at
-  most, and less in the whole NIU. A lane built with three drains and
-  refills at 750, for the blocks of one queue and of different queues, and
-  reads 500 to 750 in the whole NIU (Accentor-NIU Design Plan, Staging and
-  rates). The delivered lane has four.
+* A lane built with two staging banks refills at 500 flits per 1,000 cycles
+  at most, and drains at 750 while it refills nothing. A lane built with
+  three refills at 750 and drains at 800 while it refills nothing, for the
+  blocks of one queue and of different queues. In the whole NIU both miss
+  their bars where one queue of lane 0 spills, or spills and reinjects, and
+  where lane 0 reinjects from a slow L2 (Accentor-NIU Design Plan, Staging
+  and rates). The delivered lane has four.
 * No release is made yet, because of the items above.
 
 Every timing figure that rests on the SRAMs' typical-only views is an

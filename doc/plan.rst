@@ -326,16 +326,18 @@ cycles, and a block, which holds two flits of one bank at least, can take 8
 cycles to read, since every window of 8 cycles holds each bank twice. Such a
 lane reads the block in cycles g+1 to g+8 and presents beat 0 in g+10 and
 beat 1 in g+11. The engine, built with the same ``STAGING_BANKS``, reserves
-its chain slots 4 cycles later than with four banks. With two banks it sends
-its DRAIN_GOs at least 8 cycles apart, and the lane still needs only two
-block buffers.
+its chain slots 4 cycles later than with four banks.
 
-A lane with three banks keeps this offset but reads two blocks at once. In
-each cycle its reader takes a pending flit of either granted block in the
-bank that it owns, from the older block when that one has a flit there. It
-reports the blocks in grant order, so T frees them in order, and a queue
-with both blocks in the reader has 8 of its flits claimed and its next block
-starting 8 slots past its read pointer.
+Such a lane reads two blocks at once. In each cycle its reader takes one
+pending flit of either granted block, in the bank that it owns or in the
+bank of the refill writer when the writer has no flit for it. With three
+banks it takes a flit of its own bank first, from the older block first,
+and a flit of the writer's bank only when its own bank has none, so that a
+slot of the writer never takes the place of one of its own. With two banks
+it takes a flit of the older block first, in its own bank before the
+writer's. It reports the blocks in grant order, so T frees them in order,
+and a queue with both blocks in the reader has 8 of its flits claimed and
+its next block starting 8 slots past its read pointer.
 
 Such a lane also keeps its drain requests in bank order. The first slot of
 a block lies in bank (s + q) mod 3, and each request must ask for a block
@@ -357,10 +359,30 @@ then paces the lane as if all its blocks were of one ring:
 The last rule is needed because the DRAIN_GOs that follow a DRAIN_RETRY move
 blocks of the retried queue one block earlier than their requests assumed
 (see below), and it covers every request that the lane made before it saw
-the DRAIN_RETRY, because at most 8 are outstanding. Staging and rates shows
-that every block is then read in cycles g+1 to g+8 and that two block
-buffers still suffice. A block with a flit still unread after cycle g+8 sets
-the lane's error output.
+the DRAIN_RETRY, because at most 8 are outstanding.
+
+The engine sends its DRAIN_GOs to a two-bank lane at least 8 cycles apart.
+It paces a lane of either count faster while the lane is idle, that is,
+while no refill read of the lane has been issued and not yet delivered, and
+the last refill beat of the lane was granted at least 8 cycles before the
+cycle in which the DRAIN_GO is chosen. A DRAIN_GO chosen while the lane is
+idle is fast:
+
+* With two banks a fast DRAIN_GO may follow a fast one after 5 cycles, and
+  the lane gets no more than 3 DRAIN_GOs in any 16 cycles. A DRAIN_GO that
+  follows one that was not fast waits 8 cycles.
+* With three banks a fast DRAIN_GO may follow the last DRAIN_GO after 5
+  cycles without the limit of 3 in 16. The limit still counts it for the
+  DRAIN_GOs that are not fast, and the 7 DRAIN_GOs after a DRAIN_RETRY
+  still wait 8 cycles each.
+
+The engine grants no refill beat of the lane in the 6 cycles after the one
+in which it chose a fast DRAIN_GO, so the lane's next beat reaches the
+refill writer after cycle g+8 of that DRAIN_GO. The refill writer then has
+nothing to write from cycle g+1 to g+8 of every fast DRAIN_GO, and the
+reader has the writer's bank slots. Staging and rates shows that every block
+is read in cycles g+1 to g+8 and that two block buffers still suffice. A
+block with a flit still unread after cycle g+8 sets the lane's error output.
 
 A DRAIN_GO always moves the oldest block of T, and a DRAIN_RETRY withdraws
 the youngest request of its queue, so a queue whose first request is retried
@@ -411,8 +433,9 @@ ring:
 * No lane gets more than 3 beats in any 8 cycles.
 
 Staging and rates shows that the writer's 4 entries then always have room
-for a beat. A beat is sent only into space that the lane reserved, so the
-refill bus never stalls.
+for a beat. The engine also holds a lane's beats back for 6 cycles after a
+fast DRAIN_GO (section Drain). A beat is sent only into space that the lane
+reserved, so the refill bus never stalls.
 
 The refill bus is a registered chain through the lanes, the reverse of the
 drain chain: the engine's refill output register feeds ``u_lane3``, which
@@ -502,8 +525,13 @@ With fewer than four banks the lane's own part is 10 cycles, so beat 0 arrives
 lane 0, and the map holds 23 cycles. A GO is issued only when both arrival
 cycles are free, the write data buffer can take the block with every granted
 beat still in flight, and the last GO to that lane was at least 4 cycles
-earlier, or 8 with two banks, or as the rules of the section Drain allow
-with three. The granted address waits in a tag table
+earlier, or as the rules of the section Drain allow with fewer banks. For
+those rules the engine counts the refill reads of each lane from their entry
+into the AR queue to the grant of their second beat, and it keeps the
+lane's refill beats from the reorder buffer's read port while the hold after
+a fast GO lasts. A held beat waits in the offer register, which the other
+lanes share, so a beat of the lane that comes up within those 6 cycles also
+holds the other lanes' beats back. The granted address waits in a tag table
 until beat 0 arrives, and AW and W then leave in arrival order. Blocks of
 different lanes can arrive out of grant order, and AXI4 needs W in AW order,
 so the address is not issued at the grant. No burst interleaves. A write
@@ -1139,7 +1167,9 @@ A lane with two banks keeps the request rules of four banks, and the
 engine's pacing (one DRAIN_GO in 8 cycles and one refill beat in 4 to each
 lane, sections Drain and Refill) matches what its drain reader and refill
 writer can take in their own bank slots. Driven by an engine that answers at
-once, as in the lane bench, it drains and reinjects from memory at 500.
+once, as in the lane bench, it reinjects from memory at 500, and it drains
+at 750 while it has no refill in flight, when the reader also takes the
+writer's bank slots (make lane-bench on c4e9183).
 
 A lane with three banks keeps the request rules of four banks, and its T and H
 hold 24 slots each, and H 36 during a loan. A block of four flits puts two of
@@ -1199,14 +1229,52 @@ case at three banks 1,574 beats find room only by that entry (make
 lane-bench on baeb140). A beat out of order comes 8 cycles or more after
 the last one, when the writer holds nothing after that cycle's write.
 
+While a lane is idle (section Drain) its drain reader also has the refill
+writer's bank slots. In phase t of the rotation the reader owns bank t + 1
+and the writer bank t + 2, where those are below B. With three banks the
+reader then has a bank in every cycle: bank 1 or 2 in phase 0, bank 2 in
+phase 1, bank 0 in phase 2 and bank 0 or 1 in phase 3, 4 reads in 4 cycles
+against the 4 flits in 5 cycles of the fast spacing. Taking its own bank
+first keeps every own slot in use wherever the own-slot reader above would
+use it, so the bounds above still hold for DRAIN_GOs that are not fast,
+whatever the writer does. With two banks the reader has bank 1 in phase 0,
+none in phase 1, bank 0 in phase 2 and either bank in phase 3, 3 reads in 4
+cycles, which is exactly what 3 DRAIN_GOs in 16 cycles ask for, so it must
+not leave a read unused while a flit of its banks waits. Taking the older
+block first in either bank does this, and the reader then needs the 8
+cycles after a DRAIN_GO that was not fast before it can take fast ones.
+
+These bounds were checked by an enumeration of the reader's states, cycle
+by cycle, over every spacing, phase and first bank that the rules allow,
+with the writer's slots free from g+1 to g+8 of every fast DRAIN_GO and free
+or taken at will in every other cycle. Every block is read by cycle g+8
+(7,710 states with two banks, 17,428 with three), and two DRAIN_GOs with one
+between them are at least 10 cycles apart, so two block buffers suffice.
+With two banks, fast DRAIN_GOs without the limit of 3 in 16 or 5 cycles
+after one that was not fast leave a flit unread, and so does taking the
+own bank first.
+
+The idle rule leaves the writer empty before g+1. The lane's last beat was
+granted 8 cycles or more before the fast DRAIN_GO was chosen, leaves the
+engine's refill output register 2 cycles after its grant, takes the same
+path to the lane as the DRAIN_GO and is written within 6 cycles of its
+arrival. The hold then keeps the next beat out until the reads are done: a
+beat granted 7 cycles after the DRAIN_GO was chosen reaches the writer in
+cycle g+9. A lane that refills is never idle, so it keeps the pacing of a
+busy lane for drain and refill alike, and the hold delays a lane's refill by
+at most 6 cycles when its first refill read after a quiet spell comes up
+just behind a fast DRAIN_GO.
+
 Driven by an engine that answers at once, as in the lane bench, a
-three-bank lane reinjects from memory at 750 and drains at exactly 3 blocks
-in every 16 cycles, for one queue and for queues that take turns, so
-``refill_rate``, ``drain_rate``, ``refill_rings_rate`` and
-``drain_rings_rate`` read 750 against the bar of 750 (make lane-bench on
-9700d0c). None of them can go higher, because the engine cannot see what the
-other requesters of the lane do, and with all four busy each one has exactly
-its own 3 bank slots in 4 cycles.
+three-bank lane reinjects from memory at 750, and it drains at one block in
+5 cycles while it has no refill in flight, for one queue and for queues that
+take turns, so ``refill_rate`` and ``refill_rings_rate`` read 750 and
+``drain_rate`` and ``drain_rings_rate`` 800 against the bar of 750 (make
+lane-bench on c4e9183). Reinjection cannot go higher, because the engine
+cannot see what the other requesters of the lane do, and with all four busy
+each one has exactly its own 3 bank slots in 4 cycles. Drain goes higher
+only while the writer is idle, which the engine knows from the refills that
+it sends.
 
 The bank order costs the lane little where queues take turns by blocks. The
 next block of queue q starts in bank (s + q) mod 3, so queues whose next
@@ -1317,10 +1385,17 @@ its T turn over in 36 cycles, and one queue spilling into lane 0 reads
 16/36, 444 per 1,000 cycles. With three banks lane 0 frees a block 30 to 33
 cycles after the decision of its fourth flit (5 to 8 cycles of reads), the 6
 blocks of T turn over in 33 to 36 cycles, and the queue reads 667 to 727.
-Lanes 1 to 3 are 3n cycles faster on the two chains. Spills that alternate
-between queues of lane 0 reach the drain reader's limit of B/4, because each
-queue's T then has time to turn over, at three banks with their blocks in
-bank order.
+While lane 0 refills nothing its reader also takes the writer's bank slots
+and reads a block in 4 to 6 cycles with two banks and 4 or 5 with three, so
+T turns over in 32 to 34 cycles, and the queue reads 470 to 500 with two
+banks and 727 to 750 with three. Even a block read in 4 cycles leaves T of
+8B slots exactly at B/4, so one queue spilling into lane 0 meets the bar
+only if T can grow past its own slots. Lanes 1 to 3 are 3n cycles faster on
+the two chains. Spills that alternate between queues of lane 0 reach the
+drain reader's limit, because each queue's T then has time to turn over:
+B/4 while the lane refills, and one block in 5 cycles with three banks and
+3 blocks in 16 with two while it refills nothing (750 per 1,000 cycles with
+two banks and 800 with three).
 
 One queue that spills and reinjects from memory at once never lends, so H
 keeps 8B slots and its next block in the same slots is picked at best
@@ -1332,25 +1407,26 @@ where a queue owns 32 slots in all, so no sharing of a queue's own region
 reaches it.
 
 The whole NIU at fewer banks reads as follows (make system-banks on
-9700d0c). Every functional run passes at both counts. Ejection in
+c4e9183). Every functional run passes at both counts. Ejection in
 ``test=workload`` spills one queue of lane 0 while queue 9 of the same lane
-reinjects from memory, so it stays below the single-queue bound above. The
-interleaved ejection alternates four queues of lane 0, which the drain
-reader takes at its limit of B/4, one DRAIN_GO in every 8 cycles with two
-banks and 3 in every 16 with three. The run counts the flits accepted at the
+reinjects from memory, so lane 0 is never idle and the ejection stays below
+the single-queue bound above. The interleaved ejection alternates four
+queues of lane 0, which refills nothing then, so the drain reader takes
+them at the idle lane's limit, 3 DRAIN_GOs in every 16 cycles with two banks
+and one in every 5 with three. The run counts the flits accepted at the
 mesh port over 2,000 cycles, and the flits that the lane and the top hold at
-the two ends of that span differ by a few, so the figure reads just below
-the limit.
+the two ends of that span differ by a few, so the figure can read a few
+flits below the limit.
 
 =================================================== ========== ==========
 Figure, flits per 1,000 cycles                       2 banks    3 banks
 =================================================== ========== ==========
 ``test=workload``, ejection                          400        500
 ``test=workload``, reinjection of the slowest lane   500        750
-``test=interleave``, ejection                        497        749
+``test=interleave``, ejection                        746        800
 ``test=interleave``, reinjection                     500        750
 ``test=interleave``, two lanes from memory           500        750
-``test=interleave``, every lane spilling alone       500        750
+``test=interleave``, every lane spilling alone       750        799 to 800
 Bar                                                  500        750
 =================================================== ========== ==========
 
@@ -1539,7 +1615,11 @@ count). The model answers a drain request with DRAIN_GO 2 cycles after it,
 sends COMMIT 4 cycles after the second drain beat, and returns the first
 beat of a refill 2 cycles after its request and the second as soon as the
 beat spacing allows. It spaces DRAIN_GOs and refill beats to the lane as the
-engine does for that bank count (sections Drain and Refill). It checks that
+engine does for that bank count (sections Drain and Refill), and it takes
+the lane as idle while no refill request is outstanding and its last refill
+beat was sent 7 cycles before or earlier. It checks that no DRAIN_GO comes
+sooner than a busy lane allows unless the lane is idle, that no refill beat
+follows a fast DRAIN_GO within 8 cycles, that
 drain beats follow their DRAIN_GO by the fixed offset of the section Drain
 for that bank count, that refill requests ask only for committed blocks,
 that no more than 8 drain and 12 refill requests are outstanding, and that
@@ -1645,9 +1725,10 @@ DRAIN_RETRY arrives in 64 consecutive cycles.
 ``make lane-bench-selftest`` runs the bench with one rule of the model
 broken, selected by ``LANE_BENCH_BREAK``, and fails unless exactly the listed
 cases fail and every error is the one that the broken rule causes. For the
-two window breaks the first error of every case or round that goes wrong
-must be the lane's error output. The stale flits that the lane then sends to
-memory or to the core may follow it.
+three window breaks the first error of every case or round that goes wrong
+must be the lane's error output, and for ``refill_hold`` the model's own
+check or the lane's error output. The stale flits that the lane then sends
+to memory or to the core may follow it.
 
 .. list-table:: Lane bench self-test
    :header-rows: 1
@@ -1663,20 +1744,37 @@ memory or to the core may follow it.
      - every case, ``drain_pair`` by the drains answered as the case ends
    * - ``go_window``
      - 3
-     - DRAIN_GOs 5 cycles apart without the limit of 3 in 16 cycles, so a
-       block still has a flit unread after cycle g+8 and the lane sets its
-       error output
-     - ``drain_limit``, ``drain_rate``, ``drain_rings``, ``refill_head``,
-       ``refill_rate``, ``refill_rings``, ``drain_rings_rate``,
-       ``refill_rings_rate``
+     - DRAIN_GOs 5 cycles apart without the limit of 3 in 16 cycles while
+       the lane refills, so a block still has a flit unread after cycle g+8
+       and the lane sets its error output
+     - ``refill_rings``, ``drain_rings_rate``, ``refill_rings_rate``
    * - ``beat_window``
      - 3
      - refill beats 2 cycles apart without the limit of 3 in 8 cycles, so a
        beat finds fewer than two free writer entries and the lane sets its
        error output
-     - ``drain_rate``, ``drain_rings``, ``refill_head``, ``refill_queues``,
+     - ``drain_limit``, ``drain_rate``, ``drain_rings``, ``refill_head``,
+       ``refill_queues``, ``refill_rate``, ``refill_rings``,
+       ``drain_rings_rate``, ``refill_rings_rate``
+   * - ``fast_window``
+     - 2
+     - fast DRAIN_GOs 5 cycles apart without the limit of 3 in 16 cycles,
+       more than the reader takes in its own and the writer's bank slots
+     - ``drain_rate``, ``refill_rate``, ``refill_rings``,
+       ``drain_rings_rate``, ``refill_rings_rate``
+   * - ``refill_hold``
+     - 2, 3
+     - refill beats within 8 cycles of a fast DRAIN_GO, which the model's
+       check reports, and at two banks the lane's error output follows
+     - ``drain_limit``, ``drain_rate``, ``drain_rings``, ``refill_head``,
        ``refill_rate``, ``refill_rings``, ``drain_rings_rate``,
        ``refill_rings_rate``
+   * - ``idle``
+     - 2, 3
+     - the lane idle while it refills, which the model's check of every
+       fast DRAIN_GO reports
+     - every case but ``drain_pair``, ``drain_retry`` and
+       ``drain_retry_both``
    * - ``youngest``
      - 4
      - the youngest requested block after a DRAIN_RETRY, so the first block

@@ -477,3 +477,108 @@ still describes the pacing by ring that it replaces. No gate-level run,
 mutant or coverage check was made at three banks, the three-bank lane and
 engine were not synthesized, and only ``make system-banks`` checks the
 engine's new pacing.
+
+Fast drain of an idle lane
+--------------------------
+
+With fewer banks a lane drained at B/4 even when it did nothing else. In
+``test=interleave`` lane 0 only spills, and in ``test=two_lane_reinject``
+it only spills into queue 3, so its refill writer and reinjection reader
+sit idle, yet the engine paced its DRAIN_GOs for the drain reader's own
+bank slots. The engine model of the lane bench was given a monitor of the
+gaps between DRAIN_GOs (in a copy of the bench, not committed), and
+``drain_rate`` over its span of 3,200 cycles read:
+
+.. code-block:: text
+
+   7278a23, 2 banks  400 DRAIN_GOs, gap 8: 399
+   7278a23, 3 banks  600 DRAIN_GOs, gap 5: 399, gap 6: 200
+   c4e9183, 2 banks  600 DRAIN_GOs, gap 5: 399, gap 6: 200
+   c4e9183, 3 banks  640 DRAIN_GOs, gap 5: 639
+
+On 7278a23 every DRAIN_GO came at the own-slot spacing, and in the whole
+NIU the interleaved ejection got 250 of 250 possible DRAIN_GOs at two banks
+(the monitor of the previous section), so it could not rise above the bar.
+
+Commit c4e9183 lets the drain reader of a lane with fewer banks also read
+in the refill writer's bank slots when the writer has nothing to write,
+which gives it 3 reads in 4 cycles with two banks and one in every cycle
+with three. The engine knows when the writer is idle, because it sends the
+refill beats: a lane is idle while it has no refill read issued and not
+yet delivered and its last beat was granted 8 or more cycles earlier. A
+DRAIN_GO chosen then is fast. With two banks fast DRAIN_GOs follow each
+other after 5 cycles with at most 3 in 16 cycles, and with three they
+follow after 5 cycles without that limit. For the 6 cycles after a fast
+DRAIN_GO the engine keeps the lane's refill beats from the reorder buffer's
+read port, so no beat reaches the writer before the reader is done. The
+two-bank lane now uses the two-block reader of three banks and its
+tracking in the control unit, and at two banks the reader takes the older
+block first in either bank, because taking its own bank first starves the
+front block. The read bound of g+8 was checked by an enumeration of the
+reader's states under every spacing, phase and first bank that the rules
+allow (Design Plan, Staging and rates), not by a run. Everything new is
+elaborated only at fewer banks, the one port added between the lane's
+staging and drain units is left unread at four banks, the one input added
+to the engine's drain unit is tied to 0 there, and ``make synth`` on c4e9183 gives lane, engine and top
+netlists byte-identical to the four-bank references. Two earlier forms of
+the engine change, with the refill counts and the hold inside the drain
+unit on three new ports, or with the hold on a new port of the refill
+unit, changed the four-bank engine netlist although the four-bank logic
+was the same, and were dropped.
+
+The engine model of the lane bench follows the new rule and checks it: a
+DRAIN_GO faster than a busy lane allows while the lane is not idle, and a
+refill beat within 8 cycles of a fast DRAIN_GO, are errors. ``make
+lane-bench-selftest`` on c4e9183 shows both checks failing under the new
+breaks ``idle`` and ``refill_hold`` at two and three banks, and the lane's
+error output under ``fast_window`` at two banks. ``go_window`` now fails
+only the three cases that drain while the lane refills, since an idle
+three-bank lane may take GOs without the limit, and ``beat_window`` also
+fails ``drain_limit``, whose refills at the end of the case now meet the
+unlimited beats.
+
+The figures before are from ``make system-banks`` and ``make lane-bench``
+on 9700d0c (the previous section), whose RTL is that of 69773a0 and
+7278a23, and after from ``make system-banks`` and ``make lane-bench`` on
+c4e9183.
+
+.. table:: Flits per 1000 cycles, before and after the fast drain, against 500 at two banks and 750 at three
+
+   ========================================================== ========== ========== ========== ==========
+   Figure                                                     2 banks,   2 banks,   3 banks,   3 banks,
+                                                              before     after      before     after
+   ========================================================== ========== ========== ========== ==========
+   lane bench ``drain_rate``                                  500        750        750        800
+   lane bench ``drain_rings_rate``                            500        750        750        800
+   lane bench ``refill_rate``, ``refill_rings_rate``          500, 500   500, 500   750, 750   750, 750
+   ``test=interleave``, ejection                              497        746        749        800
+   ``test=interleave``, reinjection                           500        500        750        750
+   ``interleave_eject_laneN``, lanes 0 to 3                   500 each   750 each   750 each   799 to 800
+   ``two_lane_reinject``, ejection                            444        471        666        750
+   ``two_lane_reinject``, lanes 1 and 2                       500, 500   500, 500   750, 750   750, 750
+   ``test=workload``, ejection                                400        400        500        500
+   ``test=workload``, reinjection of the slowest lane         500        500        750        750
+   ``memory_reinject``, lanes 0 to 3                          500 each   500 each   750 each   750 each
+   ``memory_reinject``, lane 0 with L = 8                     461        461        750        750
+   ``memory_reinject``, lane 0 with L = 11                    not run    not run    691        691
+   ``single_queue_reinject``                                  364        364        600        600
+   ========================================================== ========== ========== ========== ==========
+
+These figures still miss their bars:
+
+* ``two_lane_reinject`` ejection at two banks, 471, and at three banks
+  exactly 750, no margin. With the reads of an idle lane T of 8B slots turns
+  over in 32 to 34 cycles in lane 0, which is B/4 at best, so a queue
+  spilling alone needs T to grow past its own slots (Design Plan, Staging
+  and rates).
+* ``test=workload`` ejection, 400 and 500. Queue 9 of lane 0 refills all
+  through the span, so lane 0 is never idle and keeps the pacing of a busy
+  lane.
+* ``single_queue_reinject`` (364 and 600) and ``memory_reinject`` of lane 0
+  with L = 8 at two banks (461) and L = 11 at three (691), for the reasons
+  given above. Both refill, so the fast drain does not apply.
+
+``make lane-bench`` on c4e9183 passes every case at two, three and four
+banks and ``make lane-bench-selftest`` passes. In ``make system-banks`` on
+c4e9183 every run at both counts ends without an error other than a rate
+bar, so the target fails only on the misses above.

@@ -59,7 +59,8 @@ the whole NIU at two and three banks. A two-bank lane meets its rates in
 the lane bench and misses them in some runs of the whole NIU. A three-bank lane on its own
 reaches 750 against 750, also for blocks of different queues, which it
 requests in bank order, and misses 750 in some runs of the whole NIU (row
-fewer_banks). The design is not released (see Open items).
+fewer_banks). A lane of either count that refills nothing drains faster
+than its bar. The design is not released (see Open items).
 
 RTL freeze is declared (Design Plan, RTL freeze). Later RTL changes need a
 reason from a report, a review finding or a failing test. Six have
@@ -106,8 +107,8 @@ top on the partitions' abstracts, are estimates.
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
 | Two lanes reinjecting from memory, nothing spilling, reads in order and in any order | at least 1000 flits per 1000 cycles each | 1000 on rings 2, 43, 0 and 41 (940 and 944 on rings 2 and 43 before the AR queue held 8 reads) | `test=interleave` |
 | Refill of a queue beside a queue of the same core whose core takes nothing | every flit delivered in order | 104 of 104 in 170 cycles (4 of 104 before the refill pick passed a queue that does not fit) | `test=ring_full` |
-| One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | every case passes at two, three and four banks: drain and reinjection from memory 500, 750 and 1000 against 500, 750 and 1000, for blocks of one queue and of different queues (at three banks blocks of different queues read 500 and 500 on 111a038, before the lane requested them in bank order) | `make lane-bench` on 9700d0c |
-| The whole NIU at two and three staging banks | every flit in order; rates at 250B | every functional run passes; two banks: ejection 400, slowest lane's reinjection 500, interleaved 497 and 500, every lane spilling alone 500 against 500; three banks: ejection 500, slowest lane's reinjection 750, interleaved 749 and 750, every lane spilling alone 750 against 750; the other misses in row fewer_banks, listed open | `make system-banks` on 9700d0c |
+| One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | every case passes at two, three and four banks: reinjection from memory 500, 750 and 1000 and drain 750, 800 and 1000 against 500, 750 and 1000, for blocks of one queue and of different queues (a lane that refills nothing drains faster than B/4, since its reader also takes the refill writer's bank slots) | `make lane-bench` on c4e9183 |
+| The whole NIU at two and three staging banks | every flit in order; rates at 250B | every functional run passes; two banks: ejection 400, slowest lane's reinjection 500, interleaved 746 and 500, every lane spilling alone 750 against 500; three banks: ejection 500, slowest lane's reinjection 750, interleaved 800 and 750, every lane spilling alone 799 to 800 against 750; the other misses in row fewer_banks, listed open | `make system-banks` on c4e9183 |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
 | One queue spilling and reinjecting from memory at once; two lanes reinjecting while the cluster spills | 1000 flits per 1000 cycles | 800; ejection 963 and the two lanes 745 and 773, listed open | `make whitebox` |
 | Mutants caught | 85% of all, 70% of control | engine 90.0% and 100% (SO52); lane 86.7% and 70.0% (SO53); top 86.7% and 75.0% (SO54) | SO52, SO53, SO54 |
