@@ -624,7 +624,11 @@ through it with exhaustive searches over the bank rotation, the block
 start banks and every GO and beat pattern that the pacing allows. The
 searches found every block read by g+8, at most two blocks in the reader
 and the writer's 4 entries sufficient, and each rejected a pacing one step
-tighter.
+tighter. The later, faster pacing of a lane that refills nothing, in which
+the drain reader also takes the refill writer's bank slots and the engine
+holds the lane's refill beats back after each such DRAIN_GO (Design Plan,
+Drain), has not been reviewed either, and only the lane bench and ``make
+system-banks`` cover it.
 
 .. list-table::
    :header-rows: 1

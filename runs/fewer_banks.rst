@@ -579,6 +579,18 @@ These figures still miss their bars:
   given above. Both refill, so the fast drain does not apply.
 
 ``make lane-bench`` on c4e9183 passes every case at two, three and four
-banks and ``make lane-bench-selftest`` passes. In ``make system-banks`` on
-c4e9183 every run at both counts ends without an error other than a rate
-bar, so the target fails only on the misses above.
+banks and ``make lane-bench-selftest`` passes, each break failing exactly
+its own cases. In ``make system-banks`` on c4e9183 every run at both counts
+ends without an error other than a rate bar, so the target fails only on
+the misses above. ``make system-banks-selftest`` passes (two-bank lanes
+beside a four-bank engine fail with wrong payloads), ``make whitebox``
+passes its 28 runs with the two misses listed in signoff/pending, and
+sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` groups pass
+for the lane, the engine and the top (the function runs of ``make ci``,
+``lock`` not applicable), all on c4e9183. ``make synth`` on c4e9183 gives
+lane, engine and top netlists byte-identical to the four-bank references.
+
+The change of pacing was not put to a design review. No gate-level run,
+mutant or coverage check was made at two or three banks, the fewer-bank
+lane and engine were not synthesized, and the read bound rests on the
+enumeration and the benches, not on a formal proof of the RTL.
