@@ -590,7 +590,11 @@ for the lane, the engine and the top (the function runs of ``make ci``,
 ``lock`` not applicable), all on c4e9183. ``make synth`` on c4e9183 gives
 lane, engine and top netlists byte-identical to the four-bank references.
 
+``make synth`` with ``STAGING_BANKS`` of 2 and 3 on c4e9183 maps the lane
+to 38,725 and 42,973 cells and the engine to 20,859 and 21,065, with no
+problem found by the synthesis check, and no timing was run on them.
+
 The change of pacing was not put to a design review. No gate-level run,
-mutant or coverage check was made at two or three banks, the fewer-bank
-lane and engine were not synthesized, and the read bound rests on the
-enumeration and the benches, not on a formal proof of the RTL.
+mutant or coverage check was made at two or three banks, and the read
+bound rests on the enumeration and the benches, not on a formal proof of
+the RTL.
