@@ -10,6 +10,10 @@ module niu_lane_tb #(
   localparam int LENT_BLOCKS = STAGING_BANKS;
   localparam int HALF_SLOTS = 4 * STAGING_BANKS;
   localparam int LEND_THRESHOLD = 2 * STAGING_BANKS;
+
+  // Head blocks that a queue refills while its core takes nothing
+  // With two banks T borrows the lower half of H from such a queue, which keeps the B blocks of its upper half.
+  localparam int KEPT_BLOCKS = (STAGING_BANKS == 2) ? STAGING_BANKS : HEAD_BLOCKS;
   localparam int REFILL_LIMIT = 12;
   localparam int DRAIN_LIMIT = 8;
   localparam int RETRY_PHASES = 64;
@@ -637,12 +641,13 @@ module niu_lane_tb #(
     tail_flits = accepted[queue] - 4 * u_engine.written[ring];
     progress($sformatf("head region filled by %0d blocks, %0d committed blocks in memory, %0d flits in the tail region",
                        u_engine.refilled_blocks, waiting, tail_flits));
-    judge("blocks refilled into the head region of a queue without credits", u_engine.refilled_blocks, HEAD_BLOCKS,
+    judge("blocks refilled into the head region of a queue without credits", u_engine.refilled_blocks, KEPT_BLOCKS,
           EXACT);
 
     // Decide whether T lends its other half once the queue has credits
     // Without credits no flit is read from T, so its read pointer stands 4 slots on for every drained block. A
-    // loan lets the writer go on from the end of H into the B blocks of the lent half.
+    // loan lets the writer go on from the end of H into the B blocks of the lent half. With two banks H first takes
+    // back the half that T borrowed, which the credits allow because T then holds fewer flits than a drain needs.
     tail_position = (4 * u_engine.written[ring]) % HALF_SLOTS;
     lends = tail_flits < LEND_THRESHOLD && tail_position + tail_flits < HALF_SLOTS && u_engine.drain_outstanding() == 0
             && waiting > 0;
@@ -660,7 +665,7 @@ module niu_lane_tb #(
     step(600);
     want = waiting < room ? waiting : room;
     want = want < REFILL_LIMIT ? want : REFILL_LIMIT;
-    judge("flits delivered before the refills are answered", delivered[queue], 4 * HEAD_BLOCKS, EXACT);
+    judge("flits delivered before the refills are answered", delivered[queue], 4 * KEPT_BLOCKS, EXACT);
     judge("refill requests outstanding as the head region frees", u_engine.refill_peak, want, EXACT);
     finish_case(4000);
   endtask
