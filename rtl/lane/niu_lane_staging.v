@@ -207,10 +207,10 @@ module niu_lane_staging #(
         assign want[i] = sw_valid[i] && (sw_bank[i] == j);
       end
 
-      assign sw_first[j*4 + 0] = want[0];
-      assign sw_first[j*4 + 1] = want[1] && !want[0];
-      assign sw_first[j*4 + 2] = want[2] && !(|want[1:0]);
-      assign sw_first[j*4 + 3] = want[3] && !(|want[2:0]);
+      assign sw_first[j*4 + 0] = (STAGING_BANKS == 4) ? want[0] : age.first[j*4 + 0];
+      assign sw_first[j*4 + 1] = (STAGING_BANKS == 4) ? (want[1] && !want[0]) : age.first[j*4 + 1];
+      assign sw_first[j*4 + 2] = (STAGING_BANKS == 4) ? (want[2] && !(|want[1:0])) : age.first[j*4 + 2];
+      assign sw_first[j*4 + 3] = (STAGING_BANKS == 4) ? (want[3] && !(|want[2:0])) : age.first[j*4 + 3];
       assign sw_pick[j*4 +: 4] = sw_bank_open[j] ? sw_first[j*4 +: 4] : 4'd0;
     end
   endgenerate
@@ -344,6 +344,41 @@ module niu_lane_staging #(
         .write_data (write_data),
         .read_data  (bank_data[j*128 +: 128])
       );
+    end
+  endgenerate
+
+  // Write the oldest spill entry of a bank first with fewer banks
+  // A bank comes round only B times in 4 cycles there, so a flit that waits behind younger ones of its bank
+  // holds back the drain request of its block. older[4i + k] is set while entry i was loaded before entry k.
+  generate
+    if (STAGING_BANKS != 4) begin : age
+      reg  [15:0] older;
+      wire [15:0] first;
+
+      for (i = 0; i < 4; i = i + 1) begin : entry
+        for (j = 0; j < 4; j = j + 1) begin : other
+          always @(posedge clk) begin
+            if (!rst_n) begin
+              older[i*4 + j] <= 1'b0;
+            end else if (sw_load[i]) begin
+              older[i*4 + j] <= 1'b0;
+            end else if (sw_load[j]) begin
+              older[i*4 + j] <= 1'b1;
+            end
+          end
+        end
+      end
+
+      for (j = 0; j < 4; j = j + 1) begin : bank
+        wire [3:0] want;
+
+        for (i = 0; i < 4; i = i + 1) begin : entry
+          assign want[i]         = sw_valid[i] && (sw_bank[i] == j);
+          assign first[j*4 + i] = want[i] && ((want & {older[12 + i], older[8 + i], older[4 + i], older[i]}) == 4'd0);
+        end
+      end
+    end else begin : age
+      localparam [15:0] first = 16'd0;
     end
   endgenerate
 
