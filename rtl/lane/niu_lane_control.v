@@ -94,25 +94,25 @@ module niu_lane_control #(
     end
   endfunction
 
-  // Add a step to a tail slot, in its own half while T lends (1) or in 12B slots while it borrows (2 or 3)
+  // Add a step to a tail slot, staying in the own half of T while the other half is lent
   function automatic [4:0] tail_add;
     input [4:0] slot;
     input [5:0] step;
-    input [(STAGING_BANKS == 2) ? 1 : 0:0] half;
+    input       half;
     reg   [4:0] sum;
     begin
       sum      = slot_add(slot, step);
-      tail_add = (STAGING_BANKS == 4) ? {half ? slot[4] : sum[4], sum[3:0]} : (STAGING_BANKS == 2) ? ((half > 1) ? ((({1'b0, slot} + step) >= (REGION[5:0] + {1'b0, HALF})) ? slot + step[4:0] - REGION[4:0] - HALF : slot + step[4:0]) : half[0] ? sum - ((sum >= HALF) ? HALF : 5'd0) + ((slot >= HALF) ? HALF : 5'd0) : sum) : half ? sum - ((sum >= HALF) ? HALF : 5'd0) + ((slot >= HALF) ? HALF : 5'd0) : sum;
+      tail_add = (STAGING_BANKS == 4) ? {half ? slot[4] : sum[4], sum[3:0]} : half ? sum - ((sum >= HALF) ? HALF : 5'd0) + ((slot >= HALF) ? HALF : 5'd0) : sum;
     end
   endfunction
 
-  // Step a head slot, into the lent half of T (1), within the upper half of H (2) or to that half (3)
+  // Step a head slot, passing through the lent half of T only when the writer went there
   function automatic [5:0] head_step;
     input [5:0] slot;
-    input [(STAGING_BANKS == 2) ? 1 : 0:0] link;
+    input       link;
     begin
-      if ((STAGING_BANKS == 2) ? ((slot == REGION[5:0] - 6'd1) || (link == 3)) : (slot == REGION[5:0] - 6'd1)) begin
-        head_step = (STAGING_BANKS == 2) ? ((link > 1) ? {1'b0, HALF} : link[0] ? 6'd32 : 6'd0) : link ? 6'd32 : 6'd0;
+      if (slot == REGION[5:0] - 6'd1) begin
+        head_step = link ? 6'd32 : 6'd0;
       end else if (slot == 6'd31 + REGION[6:1]) begin
         head_step = 6'd0;
       end else begin
@@ -130,7 +130,7 @@ module niu_lane_control #(
     end
   endfunction
 
-  // Map a slot of a queue to its bank and word, with the rotation of T above the tail flag at two banks
+  // Map a slot of a queue to its bank and word
   function automatic [1:0] bank_of;
     input [4:0] slot;
     input [3:0] queue;
@@ -145,12 +145,12 @@ module niu_lane_control #(
 
   function automatic [7:0] word_of;
     input [3:0] queue;
-    input [(STAGING_BANKS == 2) ? 2 : 0:0] tail;
+    input       tail;
     input [4:0] slot;
     reg   [4:0] row;
     begin
-      row     = (STAGING_BANKS == 2) ? ((tail[0] ? {3'd0, slot[4:3]} : 5'd2) + ({2'd0, tail} >> 1)) : slot / {2'd0, BANK_COUNT};
-      word_of = (STAGING_BANKS == 2) ? {queue, (((!tail[0] && slot[3]) ? 2'd3 : (row[2:0] >= 3'd3) ? row[1:0] + 2'd1 : row[1:0]) ^ 2'b10), slot[2:1]} : {queue, tail, row[2:0]};
+      row     = slot / {2'd0, BANK_COUNT};
+      word_of = {queue, tail, row[2:0]};
     end
   endfunction
 
@@ -983,6 +983,55 @@ module niu_lane_control #(
     end
   endgenerate
 
+  // Add a step to a tail slot at two banks, in its own half while T lends (mode 1) or in 12B slots while it
+  // borrows the lower half of H (mode 2)
+  function automatic [4:0] borrow_tail_add;
+    input [4:0] slot;
+    input [5:0] step;
+    input [1:0] mode;
+    reg   [6:0] sum;
+    begin
+      sum = {2'b00, slot} + {1'b0, step};
+      if (mode[1]) begin
+        borrow_tail_add = (sum >= REGION + {2'b00, HALF}) ? slot + step[4:0] - REGION[4:0] - HALF : slot + step[4:0];
+      end else begin
+        borrow_tail_add = tail_add(slot, step, mode[0]);
+      end
+    end
+  endfunction
+
+  // Step a head slot at two banks, into the lent half of T (mode 1), within the upper half of H (mode 2) or to
+  // the start of that half (mode 3)
+  function automatic [5:0] borrow_head_step;
+    input [5:0] slot;
+    input [1:0] mode;
+    begin
+      if (mode == 2'd3) begin
+        borrow_head_step = {1'b0, HALF};
+      end else if (mode[1] && (slot == REGION[5:0] - 6'd1)) begin
+        borrow_head_step = {1'b0, HALF};
+      end else begin
+        borrow_head_step = head_step(slot, mode[0]);
+      end
+    end
+  endfunction
+
+  // Map a slot to its word at two banks, with the three parts of T placed by the rotation of the queue
+  // Part p of T lies in area (p + rotation) mod 3: the lower and upper halves of T and the lower half of H.
+  function automatic [7:0] borrow_word_of;
+    input [3:0] queue;
+    input [1:0] rotation;
+    input       tail;
+    input [4:0] slot;
+    reg   [2:0] part;
+    reg   [1:0] area;
+    begin
+      part = (tail ? {1'b0, slot[4:3]} : 3'd2) + {1'b0, rotation};
+      area = (!tail && slot[3]) ? 2'd3 : (part >= 3'd3) ? part[1:0] + 2'd1 : part[1:0];
+      borrow_word_of = {queue, !area[1], area[0], slot[2:1]};
+    end
+  endfunction
+
   // Lend the lower half of H to T at two banks while H is idle and the core takes nothing
   // T then runs as a ring of 12B slots in three parts of 4B and H as a ring of 4B slots in its upper half. At the
   // return the two parts that hold T become its own region, so the rotation moves on and the pointers of T step
@@ -1012,26 +1061,26 @@ module niu_lane_control #(
       wire        nominee_clear;
 
       // Place the words of every requester with the rotation of its queue
-      assign pick_word      = word_of(pick_queue, {rotation[pick_queue*2 +: 2], pick_place[5]}, pick_place[4:0]);
-      assign alloc_word     = word_of(dec_queue, {rotation[dec_queue*2 +: 2], 1'b1}, sw_alloc_slot);
-      assign beat_word_low  = word_of(arrive_queue, {rotation[arrive_queue*2 +: 2], beat_slot[5]}, beat_slot[4:0]);
-      assign beat_word_high = word_of(arrive_queue, {rotation[arrive_queue*2 +: 2], beat_slot_high[5]}, beat_slot_high[4:0]);
+      assign pick_word      = borrow_word_of(pick_queue, rotation[pick_queue*2 +: 2], pick_place[5], pick_place[4:0]);
+      assign alloc_word     = borrow_word_of(dec_queue, rotation[dec_queue*2 +: 2], 1'b1, sw_alloc_slot);
+      assign beat_word_low  = borrow_word_of(arrive_queue, rotation[arrive_queue*2 +: 2], beat_slot[5], beat_slot[4:0]);
+      assign beat_word_high = borrow_word_of(arrive_queue, rotation[arrive_queue*2 +: 2], beat_slot_high[5], beat_slot_high[4:0]);
 
       // Locate drain blocks in the ring of 12B slots of a borrowing queue
       wire [4:0] start_first;
 
-      assign start_first = tail_add(tail_read_all[msg_queue*5 +: 5], {3'd0, in_drain[msg_queue], 2'b00},
+      assign start_first = borrow_tail_add(tail_read_all[msg_queue*5 +: 5], {3'd0, in_drain[msg_queue], 2'b00},
                                     {tail_wide[start_queue], start_half});
 
       for (e = 0; e < 4; e = e + 1) begin : start_flits
         localparam [5:0] OFFSET = e;
 
-        assign start_word[e*8 +: 8] = word_of(start_queue, {rotation[start_queue*2 +: 2], 1'b1},
-                                              tail_add(start_first, OFFSET, {tail_wide[start_queue], start_half}));
+        assign start_word[e*8 +: 8] = borrow_word_of(start_queue, rotation[start_queue*2 +: 2], 1'b1,
+                                                     borrow_tail_add(start_first, OFFSET, {tail_wide[start_queue], start_half}));
       end
 
       // Check the nominee against the spill writer in the same ring
-      assign nominee_block = tail_add(tail_read_all[nominee*5 +: 5], nominee_claimed, {tail_wide[nominee], nominee_half});
+      assign nominee_block = borrow_tail_add(tail_read_all[nominee*5 +: 5], nominee_claimed, {tail_wide[nominee], nominee_half});
       assign nominee_clear = pending == 4'd0;
 
       for (e = 0; e < 4; e = e + 1) begin : nominee_entry
@@ -1084,14 +1133,14 @@ module niu_lane_control #(
                               (wide_shift[q*6 +: 6] == 6'd0);
 
         // Step the pointers in the mode of the next cycle, T renamed at a return and H sent to its upper half at a loan
-        assign read_next[q*5 +: 5]  = tail_add(tail_read, queue_state[q].tail_step + wide_shift[q*6 +: 6],
+        assign read_next[q*5 +: 5]  = borrow_tail_add(tail_read, queue_state[q].tail_step + wide_shift[q*6 +: 6],
                                                {tail_wide[q] || wide_start[q], queue_state[q].half_next});
-        assign write_next[q*5 +: 5] = tail_add(tail_write_all[q*5 +: 5], {5'd0, ev_spill[q]} + wide_shift[q*6 +: 6],
+        assign write_next[q*5 +: 5] = borrow_tail_add(tail_write_all[q*5 +: 5], {5'd0, ev_spill[q]} + wide_shift[q*6 +: 6],
                                                {tail_wide[q] || wide_start[q], queue_state[q].half_next});
-        assign head_next[q*6 +: 6]  = head_step(queue_state[q].head_read, {wide_start[q] || wide_next[q],
+        assign head_next[q*6 +: 6]  = borrow_head_step(queue_state[q].head_read, {wide_start[q] || wide_next[q],
                                                 wide_start[q] || (queue_state[q].head_laps != 2'd0)});
-        assign head_after[q*6 +: 6] = head_step(queue_state[q].head_read, {tail_wide[q], queue_state[q].head_laps != 2'd0});
-        assign tail_after[q*5 +: 5] = tail_add(tail_read, 6'd1, {tail_wide[q], tail_half_all[q]});
+        assign head_after[q*6 +: 6] = borrow_head_step(queue_state[q].head_read, {tail_wide[q], queue_state[q].head_laps != 2'd0});
+        assign tail_after[q*5 +: 5] = borrow_tail_add(tail_read, 6'd1, {tail_wide[q], tail_half_all[q]});
 
         always @(posedge clk) begin
           if (!rst_n) begin
