@@ -153,7 +153,10 @@ which receives spills. Slot s of queue q lies in bank (s + q) mod B at word 16q
 + (s div B), so consecutive slots fall in consecutive banks. Each region is a
 circular buffer of whole blocks, and T holds 2B blocks. T can lend one of its
 two halves to H, as described below. Spills never write into H, so each queue
-keeps its own refill reserve of 8B slots.
+keeps its own refill reserve of 8B slots. With two banks T can also borrow
+the lower half of H while its queue has nothing in memory and no core
+credit (section Loan of the head region), and the reserve is then the 4B
+slots of the upper half.
 
 The oldest flits of a queue are in H, then in its memory ring M, then in T.
 Because every queue owns its head region, which is its refill reserve, a
@@ -269,6 +272,10 @@ The requesters use their banks as follows:
 
 * SW keeps up to 4 pending spilled flits. Each carries its assigned slot, and
   SW writes any one whose bank it owns, so writes can complete out of order.
+  With four banks it writes the lowest-numbered of those entries. With fewer
+  banks it writes the one that it took first, because a bank comes round
+  only B times in 4 cycles, and a flit that waited behind younger flits of
+  its bank would hold back the drain request of its block.
   A flit that finds no free entry, counting an entry that SW writes in its
   own bank in that cycle, waits in the decision register.
 * DR reads the four flits of a block in any order. A block covers four
@@ -292,6 +299,46 @@ The requesters use their banks as follows:
 A reader that wants a slot still pending in SW waits for the write. A slot of
 T counts as written once no SW entry holds it. There is no written flag for
 each slot, so the slots of a returned half need no clearing.
+
+Loan of the head region
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With two banks T of 16 slots covers lane 0's drain round trip only at about
+B/4 (section Staging and rates), so a queue that spills while its core takes
+nothing borrows the lower half of its own H. T then runs as a ring of 12B
+slots (24) in three parts of 4B, and H keeps its upper half as a ring of 4B
+slots. The three areas are the lower and upper halves of T and the lower
+half of H. Part p of T lies in area (p + r) mod 3, where r is a rotation of
+two bits for each queue, reset to 0. A slot keeps its bank, (s + q) mod B,
+and its word within the area.
+
+T borrows in the first cycle in which all of these hold:
+
+* T has not lent a half and does not borrow already.
+* H holds no flit and no reserved slot, and no lap of a loan is open.
+* The queue has no committed block in memory and no core credit.
+* T holds at least the threshold of 2B flits, and its flits lie in its own
+  region without wrapping.
+
+In that cycle the pointers of T step in the new mode, and the next refill
+of H goes to the start of its upper half. While T borrows, spills fill up
+to 12B flits, drains go on as before, and H refills only its upper half.
+
+T gives the half back in the first cycle in which all of these hold:
+
+* The queue has a core credit and a committed block.
+* The reserved slots of H end exactly where its next refill block starts.
+* The flits of T from the start of the part that holds its read pointer
+  fit in 8B - 2 slots, so two parts hold them.
+* The read pointer lies in the first part, or SW holds no flit of the
+  queue.
+
+The two parts that hold T then become its own region. The rotation moves on
+by the part of the read pointer, and the pointers of T step back by the
+start of that part, so no flit moves. SW's entries keep their old slot
+numbers, which is why a return with the read pointer in a later part waits
+for SW to hold no flit of the queue, and why the return takes no spill in
+its cycle. ``core_rst_n`` ends every borrow and clears the rotations.
 
 Drain
 -----
