@@ -745,3 +745,61 @@ The change of pacing was not put to a design review. No gate-level run,
 mutant or coverage check was made at two or three banks, and the read
 bound rests on the enumeration and the benches, not on a formal proof of
 the RTL.
+
+Loan of the head region and the spill writer's order
+====================================================
+
+With two banks a queue that spills into lane 0 while its core takes nothing
+turned its T of 16 slots over in about 36 cycles, which is 444 flits per
+1,000 cycles, because T keeps its own 8B slots while it spills. Its H stands
+empty in that case, so commit 6329b59 lets T borrow the lower half of H
+(Design Plan, Loan of the head region). T then runs as a ring of 24 slots
+in three parts that rotate through the two halves of T and the lower half
+of H. Commit b4eebd0 moves the loan's ring and word arithmetic into
+functions of their own that only two banks elaborate, so that the text
+that four banks elaborate is as before.
+
+At three banks the last flit of a block could wait in the spill writer
+behind younger flits of its bank, because the writer took the
+lowest-numbered entry, and the nominee check then held the block's drain
+request. Commit 6276b87 makes a writer with fewer banks take the oldest
+entry of its bank first.
+
+The three changes were made beside the refill landing by halves and the
+fast drain of an idle lane, and merged with them in 1a673e6, where the two
+generate blocks that both branches added to the same place in the control
+unit were kept one after the other. The figures below come from ``make
+system-banks`` on 7278a23 (none of these changes), on b4eebd0 (the loan and
+the writer's order alone) and on 1a673e6 (all of them).
+
+.. table:: Flits per 1000 cycles by ``make system-banks``, against 500 at two banks and 750 at three
+
+   ========================================== ======= ======= ======= ======= ======= =======
+   Figure                                     2 banks 2 banks 2 banks 3 banks 3 banks 3 banks
+                                              7278a23 b4eebd0 1a673e6 7278a23 b4eebd0 1a673e6
+   ========================================== ======= ======= ======= ======= ======= =======
+   ``test=workload``, ejection                400     500     500     500     600     600
+   ``test=workload``, reinjection             500     500     500     750     750     750
+   ``test=interleave``, ejection              497     497     750     749     749     800
+   ``test=interleave``, reinjection           500     500     500     750     750     750
+   ``memory_reinject``, lanes 0 to 3          500     500     500     750     750     750
+   ``memory_reinject``, lane 0 with L = 8     461     461     500     750     750     750
+   ``memory_reinject``, lane 0 with L = 11    not run not run not run 691     691     691
+   ``two_lane_reinject``, ejection            444     500     700     666     666     749
+   ``two_lane_reinject``, lanes 1 and 2       500     500     500     750     750     750
+   ``single_queue_reinject``                  364     364     400     600     600     600
+   ========================================== ======= ======= ======= ======= ======= =======
+
+On 1a673e6 every functional run passes at both counts, ``make lane-bench``
+passes every case at two, three and four banks, and ``make
+lane-bench-selftest``, ``make system-banks-selftest`` and ``make whitebox``
+with its self-test pass (28 runs, the two misses of signoff/pending
+listed). Sign-off's ``design``, ``bench``, ``coverage`` and ``mutants``
+groups pass for the lane, the engine and the top, with ``lock`` not
+applicable in that checkout. ``make synth`` gives lane, engine and top
+netlists byte-identical to those of 7278a23.
+
+At two banks only ``single_queue_reinject`` misses its bar, 400 against
+500. At three banks ``test=workload`` ejection reads 600, ``two_lane_reinject``
+ejection 749, ``single_queue_reinject`` 600 and lane 0 with L = 11 691,
+against 750.
