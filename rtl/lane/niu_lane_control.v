@@ -832,7 +832,7 @@ module niu_lane_control #(
       assign tail_claimed        = (STAGING_BANKS < 4) ? pair.claimed_all[q*6 +: 6] :
                                    {requested, 2'b00} + {3'd0, in_drain[q], 2'b00};
       assign drain_candidate[q]  = hold_clear[q] && (tail_count >= 6'd8) && (tail_count >= tail_claimed + 6'd4);
-      assign refill_candidate[q] = (committed != 16'd0) && head_nearly;
+      assign refill_candidate[q] = (committed != 16'd0) && ((STAGING_BANKS == 3) ? (head_nearly || second_lap.nearly[q]) : head_nearly);
       assign head_fits[q]        = head_free;
 
       assign tail_read_all[q*5 +: 5]     = tail_read;
@@ -1021,6 +1021,24 @@ module niu_lane_control #(
     end else begin : early
       localparam        first_landed = 1'b0;
       localparam [95:0] land_step    = 96'd0;
+    end
+  endgenerate
+
+  // Nominate the queue for a second lap one pick early with three banks
+  // The writer enters the lent half for a second lap only once H holds at most 12B - 4 flits and reserved
+  // slots, and that test alone would nominate the queue a cycle after the pick that frees the block. The
+  // nomination takes 12B - 3 instead, as for the blocks of H, and the request still waits for 12B - 4.
+  generate
+    if (STAGING_BANKS == 3) begin : second_lap
+      wire [15:0] nearly;
+
+      for (q = 0; q < 16; q = q + 1) begin : queue
+        assign nearly[q] = queue_state[q].tail_half && !queue_state[q].tail_busy &&
+                           (queue_state[q].head_block == HOME_BLOCKS) && (queue_state[q].head_laps == 2'd1) &&
+                           (queue_state[q].head_reserved <= REGION[5:0] + REGION[6:1] - 6'd3);
+      end
+    end else begin : second_lap
+      localparam [15:0] nearly = 16'd0;
     end
   endgenerate
 
