@@ -412,6 +412,15 @@ lane keeps at most 12 refill requests outstanding, and a request stays
 outstanding until its block has landed in H. A block counts as being in memory
 from its drain request until its refill has landed in H.
 
+The queue is picked a cycle ahead of its request, once a single pick of the
+reinjection sequencer would free its next block, so the request can follow
+the pick that frees the block in the next cycle. With three banks this also
+holds for the request that opens a second lap through the lent half. Its
+queue is picked when H holds at most 12B - 3 flits and reserved slots, and
+the request itself still needs 12B - 4 (section Lending of the tail region).
+With two and four banks the pick waits for 12B - 4, so that request comes a
+cycle later.
+
 A block lands in H once both of its beats are in and RW holds none of its
 flits, and the reinjection sequencer can then pick its flits. With fewer
 than four banks the block is also released by halves, because its second
@@ -1398,21 +1407,26 @@ the bank count:
   because the beats to a two-bank lane keep a grid of 4 cycles.
 * With three banks the engine sends at most 3 beats in any 8 cycles, which
   is just the rate of the sequencer. The sequencer therefore follows the
-  beats, and each pause costs it up to 3 more cycles to meet the bank of
-  its next slot, so the first flit is picked about 10 cycles after the first
-  beat and releasing a block by halves gains nothing. The round trip is 46
-  to 47 cycles with L = 11, and lane 0 keeps 750 for an L2 that answers
-  within 9 cycles. It reads 720 with L = 10 and 691 with L = 11, about
-  33/(37 + L) flits per cycle.
+  beats and has no landed flits to spare. A flit that lands a cycle after
+  the phase in which the sequencer reads its bank costs it a whole rotation
+  of 4 cycles, and the pause comes back one lap later through the request
+  that it delays. At 750 the 36 slots of H turn over in exactly 48 cycles,
+  so every block must be requested in the cycle after the pick that frees
+  it, including the block that opens a second lap through the lent half
+  (section Refill). Lane 0 then picks the first flit of every block 43
+  cycles after its request with L = 11, 7 cycles after the block's first
+  beat reaches it, and keeps 750 for an L2 that answers within 11 cycles.
+  It reads 691 with L = 12.
 
-The cycle counts and the figures for L other than 8 and 11 come from a
+The two-bank cycle counts and figures for L other than 8 come from a
 monitor of lane 0 in a copy of the top-level testbench on the RTL of
-04815a0. Reaching 750 with L = 11 needs about 2 cycles less in the loop,
-and these would have to come from the lane's request register, the chains,
-the engine or the top, whose logic four banks share. A loan cannot give H
-more than 12B slots. With two banks T keeps 8 slots for the two blocks of a
-drain, and with three the lent part must be a multiple of 12 slots to keep
-the bank order. Lane n is 3n cycles faster.
+04815a0. The three-bank cycle counts come from the same monitor on the RTL
+of 1a673e6 with the change of 21e259c. The three-bank figures come from
+``make system-banks`` on 21e259c, whose bench was also run by hand with
+``+read_cycles`` of 9, 10 and 12. A loan cannot give H more than 12B
+slots. With two banks T keeps 8 slots for the two blocks of a drain, and
+with three the lent part must be a multiple of 12 slots to keep the bank
+order. Lane n is 3n cycles faster.
 
 Spills keep T at its own 8B slots, because T lends only while it is quiet.
 With two banks lane 0 frees a drained block 33 cycles after the decision of
