@@ -153,10 +153,10 @@ which receives spills. Slot s of queue q lies in bank (s + q) mod B at word 16q
 + (s div B), so consecutive slots fall in consecutive banks. Each region is a
 circular buffer of whole blocks, and T holds 2B blocks. T can lend one of its
 two halves to H, as described below. Spills never write into H, so each queue
-keeps its own refill reserve of 8B slots. With two banks T can also borrow
-the lower half of H while its queue has nothing in memory and no core
-credit (section Loan of the head region), and the reserve is then the 4B
-slots of the upper half.
+keeps its own refill reserve of 8B slots. With two or three banks H can
+lend its lower half to T while the core of the queue takes nothing, and its
+upper half of 4B slots is then the reserve (section Loan of the lower half
+of H).
 
 The oldest flits of a queue are in H, then in its memory ring M, then in T.
 Because every queue owns its head region, which is its refill reserve, a
@@ -300,45 +300,86 @@ A reader that wants a slot still pending in SW waits for the write. A slot of
 T counts as written once no SW entry holds it. There is no written flag for
 each slot, so the slots of a returned half need no clearing.
 
-Loan of the head region
-~~~~~~~~~~~~~~~~~~~~~~~
+Loan of the lower half of H
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With two banks T of 16 slots covers lane 0's drain round trip only at about
-B/4 (section Staging and rates), so a queue that spills while its core takes
-nothing borrows the lower half of its own H. T then runs as a ring of 12B
-slots (24) in three parts of 4B, and H keeps its upper half as a ring of 4B
-slots. The three areas are the lower and upper halves of T and the lower
-half of H. Part p of T lies in area (p + r) mod 3, where r is a rotation of
-two bits for each queue, reset to 0. A slot keeps its bank, (s + q) mod B,
-and its word within the area.
+With two or three banks H can in turn lend its lower half of 4B slots to T
+while the core of the queue takes nothing. T then works as a ring of 12B
+slots in three parts of 4B, so a queue that spills into a stalled core holds
+12B flits in staging. H works meanwhile as a ring of 4B slots in its upper
+half and refills only there. Four banks have no such loan.
 
-T borrows in the first cycle in which all of these hold:
+=============================================== ======= =======
+Item                                             B = 2   B = 3
+=============================================== ======= =======
+Part of the ring, slots (4B)                     8       12
+T during the loan, slots (12B)                   24      36
+H during the loan, slots (4B)                    8       12
+Loan threshold, flits (2B)                       4       6
+Return limit, offset in the part plus flits      14      22
+=============================================== ======= =======
 
-* T has not lent a half and does not borrow already.
-* H holds no flit and no reserved slot, and no lap of a loan is open.
-* The queue has no committed block in memory and no core credit.
-* T holds at least the threshold of 2B flits, and its flits lie in its own
-  region without wrapping.
+H lends its lower half in the first cycle in which all of these hold:
 
-In that cycle the pointers of T step in the new mode, and the next refill
-of H goes to the start of its upper half. While T borrows, spills fill up
-to 12B flits, drains go on as before, and H refills only its upper half.
+* T lends no half, and no lap of H is open.
+* H holds no flit and no reserved slot.
+* The queue has no committed block waiting for refill and no core credit.
+* T holds at least the threshold of flits, and the read pointer of T plus
+  its flit count is below 8B, so its flits do not wrap.
+* With three banks, T of no other queue of the lane holds a flit.
+
+The last rule keeps three-bank loans to a queue that spills alone. Queues
+that spill by turns each turn their own T over in time, and loans among them
+only move flits from one queue's staging to another's while the mesh input
+waits on the fullest one (section Staging and rates).
+
+In the cycle of the loan the reader and the writer of H move to slot 4B,
+the first slot of its upper half, and the pointers of T step in the ring of 12B slots from
+the next cycle on. Parts 0 and 1 of the ring are the two halves of T and
+part 2 is the lower half of H. Spills, drains and direct reads of T go on as
+without the loan, with a spill held in the decision register once T holds
+12B flits.
 
 T gives the half back in the first cycle in which all of these hold:
 
-* The queue has a core credit and a committed block.
-* The reserved slots of H end exactly where its next refill block starts.
-* The flits of T from the start of the part that holds its read pointer
-  fit in 8B - 2 slots, so two parts hold them.
-* The read pointer lies in the first part, or SW holds no flit of the
-  queue.
+* The queue has a core credit and a committed block, or, with three banks,
+  a core credit and no block requested for drain, in memory or in H.
+* The reserved slots of H end exactly at the block that its writer fills
+  next.
+* The flits of T, counted from the start of the part that holds its read
+  pointer, fit in that part and the next with 2 slots to spare.
+* When the read pointer is not in part 0, the spill writer holds no flit of
+  the queue.
 
-The two parts that hold T then become its own region. The rotation moves on
-by the part of the read pointer, and the pointers of T step back by the
-start of that part, so no flit moves. SW's entries keep their old slot
-numbers, which is why a return with the read pointer in a later part waits
-for SW to hold no flit of the queue, and why the return takes no spill in
-its cycle. ``core_rst_n`` ends every borrow and clears the rotations.
+No flit moves at the return. The two parts that hold T become its own region
+and the third becomes the lower half of H. Each queue keeps a rotation r of 0
+to 2, and part p of the ring lies in area (p + r) mod 3 of the areas below,
+whatever the mode. At the return r moves on by the part of the read pointer,
+and the pointers of T step back by 4B slots for each part. Such a return
+takes no spill in its cycle, because the spill writer's entries keep the
+slot numbers that they were given. A slot at offset o in its part lies in
+row o div B of its area and in bank (s + q) mod B, where s is its slot
+number, as without a loan, because every part starts on a multiple of B.
+
+==== ============================== ==================================
+Area Words of queue q                Holds at r = 0
+==== ============================== ==================================
+0    16q + 8 to 16q + 11            lower half of T
+1    16q + 12 to 16q + 15           upper half of T
+2    16q to 16q + 3                 lower half of H
+3    16q + 4 to 16q + 7             upper half of H, never rotated
+==== ============================== ==================================
+
+With three banks the ring of T has 36 slots, and the slot fields of the
+lane have 5 bits. Slots 32 to 35 are therefore kept as 24 less, with a flag
+for each of the read and write pointers of T. Because 24 is a multiple of 3,
+the kept number still gives the bank. A spill writer entry holds the kept
+number alone, so the check of a drain nominee counts an entry of 8 to 11 as
+either slot, and a direct read of T waits for an entry of the same kept
+number. Either can only delay a request or a read until the entry is
+written.
+
+``core_rst_n`` ends the loan and sets the rotation to 0.
 
 Drain
 -----
@@ -1243,7 +1284,8 @@ at 750 while it has no refill in flight, when the reader also takes the
 writer's bank slots (make lane-bench on c4e9183).
 
 A lane with three banks keeps the request rules of four banks, and its T and H
-hold 24 slots each, and H 36 during a loan. A block of four flits puts two of
+hold 24 slots each, H 36 while T lends it a half and T 36 while it borrows
+the lower half of H. A block of four flits puts two of
 its flits in one of the three banks, which DR and RW each own once in 4
 cycles, so a single block can take 8 cycles to read or write, and blocks
 that all start in one bank go no faster than one in 8 cycles. Blocks of one
@@ -1475,24 +1517,37 @@ slots. With two banks T keeps 8 slots for the two blocks of a drain, and
 with three the lent part must be a multiple of 12 slots to keep the bank
 order. Lane n is 3n cycles faster.
 
-Spills keep T at its own 8B slots, because T lends only while it is quiet.
-With two banks lane 0 frees a drained block 33 cycles after the decision of
-its fourth flit (the drain table with 8 cycles of reads), so the 4 blocks of
-its T turn over in 36 cycles, and one queue spilling into lane 0 reads
-16/36, 444 per 1,000 cycles. With three banks lane 0 frees a block 30 to 33
-cycles after the decision of its fourth flit (5 to 8 cycles of reads), the 6
-blocks of T turn over in 33 to 36 cycles, and the queue reads 667 to 727.
-While lane 0 refills nothing its reader also takes the writer's bank slots
-and reads a block in 4 to 6 cycles with two banks and 4 or 5 with three, so
-T turns over in 32 to 34 cycles, and the queue reads 470 to 500 with two
-banks and 727 to 750 with three. Even a block read in 4 cycles leaves T of
-8B slots exactly at B/4, so one queue spilling into lane 0 meets the bar
-only if T can grow past its own slots. Lanes 1 to 3 are 3n cycles faster on
-the two chains. Spills that alternate between queues of lane 0 reach the
-drain reader's limit, because each queue's T then has time to turn over:
-B/4 while the lane refills, and one block in 5 cycles with three banks and
-3 blocks in 16 with two while it refills nothing (750 per 1,000 cycles with
-two banks and 800 with three).
+T of its own 8B slots cannot hold one queue that spills into a stalled
+core at B/4. With two banks lane 0 frees a drained block 33 cycles after the
+decision of its fourth flit (the drain table with 8 cycles of reads), so the
+4 blocks of T turn over in 36 cycles, 16/36 or 444 per 1,000 cycles. With
+three banks lane 0 frees a block 30 to 33 cycles after the decision of its
+fourth flit (5 to 8 cycles of reads), and the 6 blocks of T turn over in 33
+to 36 cycles, 667 to 727. While lane 0 refills nothing its reader also takes
+the writer's bank slots and reads a block in 4 to 6 cycles with two banks
+and 4 or 5 with three, so T turns over in 32 to 34 cycles, 470 to 500 with
+two banks and 727 to 750 with three. Even a block read in 4 cycles leaves T
+of 8B slots exactly at B/4.
+
+Such a queue therefore borrows the lower half of H (section Loan of the
+lower half of H), and T holds 12B slots, 24 with two banks and 36 with
+three. The same turnover then allows 24/36 and 36/33 of a flit per cycle, so
+the pacing of the DRAIN_GOs bounds the queue: B/4 while the lane refills
+(one DRAIN_GO in 8 cycles with two banks, 3 in 16 with three), and while it
+refills nothing 3 blocks in 16 cycles with two banks and one in 5 with
+three, 750 and 800 per 1,000 cycles. At three banks lane 0 then gets a
+DRAIN_GO after every 5 or 6 cycles, with T full between them, and a queue
+that spills while another queue of the lane reinjects from memory runs at
+exactly 3 DRAIN_GOs in 16 cycles. Its ejection over the 5,000 cycles of
+``test=workload`` counts 937 or 938 blocks, depending on the phase of the
+span, and reads 749 or 750. Lanes 1 to 3 are 3n cycles faster on the two
+chains. Spills that alternate between queues of lane 0 reach the same
+limits without a loan, because each queue's T then has time to turn over,
+and a three-bank lane lends only to a queue that spills alone. The input
+takes the flits of the queues by turns and waits on a queue whose T is
+full, so loans of different sizes among the queues would only move flits
+from one T to another, and ``test=interleave`` read up to 11 flits in 1,000
+cycles less with them.
 
 One queue that spills and reinjects from memory at once never lends, so T
 and H keep 8B slots each, 16B in all. A slot of T is held from the spill
@@ -1790,9 +1845,11 @@ DRAIN_RETRY arrives in 64 consecutive cycles.
    * - ``refill_head``
      - 8B + 24 flits of queue 5 without credit, then credits while refills
        go unanswered
-     - 2B blocks in the head region, 8B flits delivered, then one refill
-       request for each committed block up to 3B while T lends and 2B when
-       it does not, at most 12
+     - 2B blocks in the head region with four banks and B with fewer, which
+       keep only the upper half of H while T borrows the lower one, 4 flits
+       delivered for each of those blocks, then one refill request for each
+       committed block up to 3B while T lends and 2B when it does not, at
+       most 12
    * - ``refill_queues``
      - 8 flits into each of queues 8 to 11 in that order with one block of
        each committed, then both blocks, then 8 flits into each of queues 12
@@ -1849,7 +1906,8 @@ to memory or to the core may follow it.
      - DRAIN_GOs 5 cycles apart without the limit of 3 in 16 cycles while
        the lane refills, so a block still has a flit unread after cycle g+8
        and the lane sets its error output
-     - ``refill_rings``, ``drain_rings_rate``, ``refill_rings_rate``
+     - ``drain_rate``, ``refill_rings``, ``drain_rings_rate``,
+       ``refill_rings_rate``
    * - ``beat_window``
      - 3
      - refill beats 2 cycles apart without the limit of 3 in 8 cycles, so a

@@ -61,7 +61,7 @@ window_errors='
 
 # Send the DRAIN_GOs of three banks to a lane that refills 5 cycles apart without the limit of 3 in 16, so the
 # lane finds a block still unread after its eighth cycle and sets its error output
-run_break go_window 3 "refill_rings drain_rings_rate refill_rings_rate"
+run_break go_window 3 "drain_rate refill_rings drain_rings_rate refill_rings_rate"
 check_errors go_window "$window_errors"
 
 # Send the refill beats of three banks 2 cycles apart without the limit of 3 in 8, so a beat finds no free writer

@@ -246,7 +246,7 @@ module niu_lane_control #(
   assign sw_alloc      = go_spill;
   assign sw_alloc_slot = tail_write_all[dec_queue*5 +: 5];
   assign sw_alloc_bank = write_bank_all[dec_queue*2 +: 2];
-  assign sw_alloc_word = (STAGING_BANKS == 2) ? borrow.alloc_word : word_of(dec_queue, 1'b1, sw_alloc_slot);
+  assign sw_alloc_word = (STAGING_BANKS < 4) ? borrow.alloc_word : word_of(dec_queue, 1'b1, sw_alloc_slot);
 
   assign ev_spill         = go_spill ? (16'd1 << dec_queue) : 16'd0;
   assign ev_direct        = go_direct ? (16'd1 << dec_queue) : 16'd0;
@@ -342,7 +342,7 @@ module niu_lane_control #(
   assign nominee_least = ev_free[nominee] ? 6'd12 : 6'd8;
   assign nominee_check = hold_clear[nominee] && !ev_retry[nominee] &&
                          (nominee_count >= nominee_least) && (nominee_count >= nominee_claimed + 6'd4) &&
-                         ((STAGING_BANKS == 3) ? ((nominee_pending == 4'd0) && pair.nominee_fit) : (STAGING_BANKS == 2) ? borrow.nominee_clear : (nominee_pending == 4'd0));
+                         ((STAGING_BANKS == 3) ? (borrow.nominee_clear && pair.nominee_fit) : (STAGING_BANKS == 2) ? borrow.nominee_clear : (nominee_pending == 4'd0));
 
   // Hold back on any retry for the nominee, whether or not it is expected
   assign nominee_retry = msg_here && (refill_msg_kind == 2'd1) && (msg_queue == nominee);
@@ -466,7 +466,7 @@ module niu_lane_control #(
 
       assign slot                       = tail_add(start_slot, OFFSET, start_half);
       assign drain_start_bank[e*2 +: 2] = bank_of(slot, start_queue);
-      assign drain_start_word[e*8 +: 8] = (STAGING_BANKS == 2) ? borrow.start_word[e*8 +: 8] : word_of(start_queue, 1'b1, slot);
+      assign drain_start_word[e*8 +: 8] = (STAGING_BANKS < 4) ? borrow.start_word[e*8 +: 8] : word_of(start_queue, 1'b1, slot);
     end
   endgenerate
 
@@ -506,8 +506,8 @@ module niu_lane_control #(
   assign rw_land_tag  = (STAGING_BANKS == 4) ? refill_land[2:0] : {refill_land[1:0], early.first_landed};
   assign rw_bank_low  = bank_of(beat_slot[4:0], arrive_queue);
   assign rw_bank_high = bank_of(beat_slot_high[4:0], arrive_queue);
-  assign rw_word_low  = (STAGING_BANKS == 2) ? borrow.beat_word_low : word_of(arrive_queue, beat_slot[5], beat_slot[4:0]);
-  assign rw_word_high = (STAGING_BANKS == 2) ? borrow.beat_word_high : word_of(arrive_queue, beat_slot_high[5], beat_slot_high[4:0]);
+  assign rw_word_low  = (STAGING_BANKS < 4) ? borrow.beat_word_low : word_of(arrive_queue, beat_slot[5], beat_slot[4:0]);
+  assign rw_word_high = (STAGING_BANKS < 4) ? borrow.beat_word_high : word_of(arrive_queue, beat_slot_high[5], beat_slot_high[4:0]);
 
   // Land a block once both beats are in and the refill writer holds none of its flits
   generate
@@ -608,7 +608,7 @@ module niu_lane_control #(
 
   always @(posedge clk) begin
     rr_bank       <= phase;
-    rr_word       <= (STAGING_BANKS == 2) ? borrow.pick_word : word_of(pick_queue, pick_place[5], pick_place[4:0]);
+    rr_word       <= (STAGING_BANKS < 4) ? borrow.pick_word : word_of(pick_queue, pick_place[5], pick_place[4:0]);
     rr_queue      <= pick_queue;
     rr_done_bank  <= rr_bank;
     rr_done_queue <= rr_queue;
@@ -667,7 +667,7 @@ module niu_lane_control #(
 
       assign tail_busy   = tail_count >= {1'b0, REGION[6:2]};
       assign tail_clear  = (STAGING_BANKS == 4) ? (({2'b00, tail_read[3:0]} + tail_count) < 6'd16) : (({1'b0, tail_read - ((tail_read >= HALF) ? HALF : 5'd0)} + tail_count) < {1'b0, HALF});
-      assign lend_start  = LEND && ((STAGING_BANKS == 2) ? !borrow.tail_wide[q] : 1'b1) && !tail_half && tail_clear && (committed != 16'd0) && (credit != 7'd0) &&
+      assign lend_start  = LEND && ((STAGING_BANKS < 4) ? !borrow.tail_wide[q] : 1'b1) && !tail_half && tail_clear && (committed != 16'd0) && (credit != 7'd0) &&
                            (tail_count < {1'b0, REGION[6:2]}) && (requested == 4'd0) && !in_drain[q];
       assign lend_end    = tail_half && tail_clear && tail_busy && (head_laps == 2'd0);
       assign half_next   = lend_start || (tail_half && !lend_end);
@@ -685,14 +685,14 @@ module niu_lane_control #(
                            ((head_laps == 2'd0) ? ((head_reserved != 6'd0) && (head_read != REGION[5:0] - 6'd1)) :
                                                   ((head_laps == 2'd1) && (head_reserved <= REGION[5:0] + REGION[6:1] - 6'd4)));
       assign block_lent  = (head_block == HOME_BLOCKS) && lend_open;
-      assign block_next  = ((head_block == HOME_BLOCKS) && !lend_open) ? ((STAGING_BANKS == 2) ? (borrow.wide_next[q] ? {1'b0, BANK_COUNT} : 4'd0) : 4'd0) : head_block;
+      assign block_next  = ((head_block == HOME_BLOCKS) && !lend_open) ? ((STAGING_BANKS < 4) ? (borrow.wide_next[q] ? {1'b0, BANK_COUNT} : 4'd0) : 4'd0) : head_block;
 
       // Check that the next head block is free, in a ring of 48 slots while a lap through the lent half is open
       assign head_free   = block_lent ||
-                           ((head_laps == 2'd0) && (head_reserved <= ((STAGING_BANKS == 2) ? (borrow.tail_wide[q] ? {1'b0, HALF} : REGION[5:0]) : REGION[5:0]) - 6'd4)) ||
+                           ((head_laps == 2'd0) && (head_reserved <= ((STAGING_BANKS < 4) ? (borrow.tail_wide[q] ? {1'b0, HALF} : REGION[5:0]) : REGION[5:0]) - 6'd4)) ||
                            ((head_laps != 2'd0) && (head_block != HOME_BLOCKS) && (head_reserved <= REGION[5:0] + REGION[6:1] - 6'd4));
       assign head_nearly = block_lent ||
-                           ((head_laps == 2'd0) && (head_reserved <= ((STAGING_BANKS == 2) ? (borrow.tail_wide[q] ? {1'b0, HALF} : REGION[5:0]) : REGION[5:0]) - 6'd3)) ||
+                           ((head_laps == 2'd0) && (head_reserved <= ((STAGING_BANKS < 4) ? (borrow.tail_wide[q] ? {1'b0, HALF} : REGION[5:0]) : REGION[5:0]) - 6'd3)) ||
                            ((head_laps != 2'd0) && (head_block != HOME_BLOCKS) && (head_reserved <= REGION[5:0] + REGION[6:1] - 6'd3));
 
       assign refill_place_all[q*6 +: 6] = head_place((STAGING_BANKS == 4) ? {block_next, 2'b00} : (block_next < HOME_BLOCKS) ? {block_next, 2'b00} : 6'd32 + {block_next - HOME_BLOCKS, 2'b00}, (STAGING_BANKS == 4) ? tail_read[4] : tail_read >= HALF);
@@ -736,22 +736,22 @@ module niu_lane_control #(
           direct <= direct_new;
           credit <= ev_direct[q] ? credit_taken : credit_kept;
 
-          tail_read  <= (STAGING_BANKS == 2) ? borrow.read_next[q*5 +: 5] : tail_add(tail_read, tail_step, half_next);
+          tail_read  <= (STAGING_BANKS < 4) ? borrow.read_next[q*5 +: 5] : tail_add(tail_read, tail_step, half_next);
           tail_count <= ev_spill[q] ? tail_added : tail_kept;
           tail_half  <= half_next;
-          if ((STAGING_BANKS == 2) ? (ev_spill[q] || borrow.wide_end[q]) : ev_spill[q]) begin
-            tail_write <= (STAGING_BANKS == 2) ? borrow.write_next[q*5 +: 5] : tail_add(tail_write, 6'd1, half_next);
+          if ((STAGING_BANKS < 4) ? (ev_spill[q] || borrow.wide_end[q]) : ev_spill[q]) begin
+            tail_write <= (STAGING_BANKS < 4) ? borrow.write_next[q*5 +: 5] : tail_add(tail_write, 6'd1, half_next);
           end
 
           requested <= requested + {3'd0, ev_claim[q]} - {3'd0, ev_go[q] || ev_retry[q]};
           gone      <= gone + {15'd0, ev_go[q]} - {15'd0, ev_commit[q]};
           committed <= committed + {15'd0, ev_commit[q]} - {15'd0, ev_refill_request[q]};
 
-          if ((STAGING_BANKS == 2) ? (ev_pick_head[q] || borrow.wide_start[q]) : ev_pick_head[q]) begin
-            head_read <= (STAGING_BANKS == 2) ? borrow.head_next[q*6 +: 6] : head_step(head_read, head_laps != 2'd0);
+          if ((STAGING_BANKS < 4) ? (ev_pick_head[q] || borrow.wide_start[q]) : ev_pick_head[q]) begin
+            head_read <= (STAGING_BANKS < 4) ? borrow.head_next[q*6 +: 6] : head_step(head_read, head_laps != 2'd0);
           end
-          if ((STAGING_BANKS == 2) ? (ev_refill_request[q] || borrow.wide_start[q]) : ev_refill_request[q]) begin
-            head_block <= ((STAGING_BANKS == 2) ? borrow.wide_start[q] : 1'b0) ? {1'b0, BANK_COUNT} : (block_next == HOME_BLOCKS + {1'b0, BANK_COUNT} - 4'd1) ? 4'd0 : block_next + 4'd1;
+          if ((STAGING_BANKS < 4) ? (ev_refill_request[q] || borrow.wide_start[q]) : ev_refill_request[q]) begin
+            head_block <= ((STAGING_BANKS < 4) ? borrow.wide_start[q] : 1'b0) ? {1'b0, BANK_COUNT} : (block_next == HOME_BLOCKS + {1'b0, BANK_COUNT} - 4'd1) ? 4'd0 : block_next + 4'd1;
           end
           head_laps <= head_laps + {1'b0, ev_refill_request[q] && block_lent} -
                        {1'b0, ev_pick_head[q] && (head_read == 6'd31 + REGION[6:1])};
@@ -784,8 +784,8 @@ module niu_lane_control #(
       wire       tail_direct_next;
       wire       head_next;
 
-      assign head_after = (STAGING_BANKS == 2) ? borrow.head_after[q*6 +: 6] : head_step(head_read, head_laps != 2'd0);
-      assign tail_after = (STAGING_BANKS == 2) ? borrow.tail_after[q*5 +: 5] : tail_add(tail_read, 6'd1, tail_half);
+      assign head_after = (STAGING_BANKS < 4) ? borrow.head_after[q*6 +: 6] : head_step(head_read, head_laps != 2'd0);
+      assign tail_after = (STAGING_BANKS < 4) ? borrow.tail_after[q*5 +: 5] : tail_add(tail_read, 6'd1, tail_half);
       assign picked     = ev_pick_head[q] || ev_pick_tail[q];
 
       assign credit_next    = ev_credit[q] || (picked ? (credit > 7'd1) : (credit != 7'd0));
@@ -823,7 +823,7 @@ module niu_lane_control #(
       assign spilled_zero[q]      = spilled == 18'd0;
       assign spilled_one[q]       = spilled == 18'd1;
       assign credit_nonzero[q]    = credit != 7'd0;
-      assign tail_room[q]         = (STAGING_BANKS == 2) ? borrow.tail_room[q] : (tail_count != (tail_half ? REGION[6:1] : REGION[5:0]));
+      assign tail_room[q]         = (STAGING_BANKS < 4) ? borrow.tail_room[q] : (tail_count != (tail_half ? REGION[6:1] : REGION[5:0]));
       assign requested_nonzero[q] = requested != 4'd0;
       assign gone_nonzero[q]      = gone != 16'd0;
       assign hold_clear[q]        = hold == 2'd0;
@@ -977,6 +977,7 @@ module niu_lane_control #(
       localparam [15:0] in_reader   = 16'd0;
       localparam [15:0] free        = 16'd0;
       localparam [95:0] claimed_all = 96'd0;
+      localparam [5:0]  start_step  = 6'd0;
       localparam [4:0]  start_slot  = 5'd0;
       localparam [15:0] drain_fit   = 16'hffff;
       localparam        nominee_fit = 1'b1;
@@ -1042,25 +1043,25 @@ module niu_lane_control #(
     end
   endgenerate
 
-  // Add a step to a tail slot at two banks, in its own half while T lends (mode 1) or in 12B slots while it
-  // borrows the lower half of H (mode 2)
-  function automatic [4:0] borrow_tail_add;
-    input [4:0] slot;
+  // Add a step to a tail slot with fewer banks, in its own half while T lends (mode 1) or in the ring of 12B
+  // slots while it borrows the lower half of H (mode 2)
+  function automatic [5:0] borrow_tail_add;
+    input [5:0] slot;
     input [5:0] step;
     input [1:0] mode;
     reg   [6:0] sum;
     begin
-      sum = {2'b00, slot} + {1'b0, step};
+      sum = {1'b0, slot} + {1'b0, step};
       if (mode[1]) begin
-        borrow_tail_add = (sum >= REGION + {2'b00, HALF}) ? slot + step[4:0] - REGION[4:0] - HALF : slot + step[4:0];
+        borrow_tail_add = (sum >= REGION + {2'b00, HALF}) ? sum[5:0] - REGION[5:0] - {1'b0, HALF} : sum[5:0];
       end else begin
-        borrow_tail_add = tail_add(slot, step, mode[0]);
+        borrow_tail_add = {1'b0, tail_add(slot[4:0], step, mode[0])};
       end
     end
   endfunction
 
-  // Step a head slot at two banks, into the lent half of T (mode 1), within the upper half of H (mode 2) or to
-  // the start of that half (mode 3)
+  // Step a head slot with fewer banks, into the lent half of T (mode 1), within the upper half of H (mode 2) or
+  // to the start of that half (mode 3)
   function automatic [5:0] borrow_head_step;
     input [5:0] slot;
     input [1:0] mode;
@@ -1075,31 +1076,60 @@ module niu_lane_control #(
     end
   endfunction
 
-  // Map a slot to its word at two banks, with the three parts of T placed by the rotation of the queue
+  // Map a slot to its word with fewer banks, with the three parts of T placed by the rotation of the queue
   // Part p of T lies in area (p + rotation) mod 3: the lower and upper halves of T and the lower half of H.
   function automatic [7:0] borrow_word_of;
     input [3:0] queue;
     input [1:0] rotation;
     input       tail;
-    input [4:0] slot;
-    reg   [2:0] part;
+    input [5:0] slot;
+    reg   [1:0] part;
+    reg   [5:0] offset;
+    reg   [5:0] row;
+    reg   [2:0] turn;
     reg   [1:0] area;
     begin
-      part = (tail ? {1'b0, slot[4:3]} : 3'd2) + {1'b0, rotation};
-      area = (!tail && slot[3]) ? 2'd3 : (part >= 3'd3) ? part[1:0] + 2'd1 : part[1:0];
-      borrow_word_of = {queue, !area[1], area[0], slot[2:1]};
+      part   = !tail ? 2'd2 : (slot >= REGION[5:0]) ? 2'd2 : (slot >= {1'b0, HALF}) ? 2'd1 : 2'd0;
+      offset = !tail ? ((slot >= {1'b0, HALF}) ? slot - {1'b0, HALF} : slot) :
+               (part == 2'd2) ? slot - REGION[5:0] : (part == 2'd1) ? slot - {1'b0, HALF} : slot;
+      row    = offset / {3'd0, BANK_COUNT};
+      turn   = {1'b0, part} + {1'b0, rotation};
+      area   = (!tail && (slot >= {1'b0, HALF})) ? 2'd3 : (turn >= 3'd3) ? turn[1:0] + 2'd1 : turn[1:0];
+      borrow_word_of = {queue, !area[1], area[0], row[1:0]};
     end
   endfunction
 
-  // Lend the lower half of H to T at two banks while H is idle and the core takes nothing
+  // Widen a tail slot, kept in five bits as REGION less from slot 32 on
+  // Only the ring of 36 slots of three banks reaches slot 32. REGION is a multiple of the bank count, so the kept
+  // number still gives the bank, and a spill writer entry that holds it may stand for either slot.
+  function automatic [5:0] borrow_wide;
+    input [4:0] slot;
+    input       high;
+    begin
+      borrow_wide = high ? {1'b0, slot} + REGION[5:0] : {1'b0, slot};
+    end
+  endfunction
+
+  function automatic [4:0] borrow_kept;
+    input [5:0] slot;
+    begin
+      borrow_kept = slot[5] ? slot[4:0] - REGION[4:0] : slot[4:0];
+    end
+  endfunction
+
+  // Lend the lower half of H to T with fewer banks while H is idle and the core takes nothing
   // T then runs as a ring of 12B slots in three parts of 4B and H as a ring of 4B slots in its upper half. At the
   // return the two parts that hold T become its own region, so the rotation moves on and the pointers of T step
   // back by the first of them. Such a return waits for the spill writer to hold no flit of the queue and takes no
   // spill in its cycle, because the writer's entries keep the old slot numbers.
   generate
-    if (STAGING_BANKS == 2) begin : borrow
+    if (STAGING_BANKS < 4) begin : borrow
       reg  [15:0] tail_wide;
       reg  [31:0] rotation;
+      reg  [15:0] read_high;
+      reg  [15:0] write_high;
+      wire [95:0] read_wide;
+      wire [95:0] write_wide;
       wire [15:0] wide_start;
       wire [15:0] wide_end;
       wire [15:0] wide_next;
@@ -1115,21 +1145,23 @@ module niu_lane_control #(
       wire [7:0]  beat_word_low;
       wire [7:0]  beat_word_high;
       wire [31:0] start_word;
-      wire [4:0]  nominee_block;
+      wire [5:0]  nominee_block;
       wire [3:0]  pending;
       wire        nominee_clear;
+      wire [15:0] tail_used;
 
       // Place the words of every requester with the rotation of its queue
-      assign pick_word      = borrow_word_of(pick_queue, rotation[pick_queue*2 +: 2], pick_place[5], pick_place[4:0]);
-      assign alloc_word     = borrow_word_of(dec_queue, rotation[dec_queue*2 +: 2], 1'b1, sw_alloc_slot);
-      assign beat_word_low  = borrow_word_of(arrive_queue, rotation[arrive_queue*2 +: 2], beat_slot[5], beat_slot[4:0]);
-      assign beat_word_high = borrow_word_of(arrive_queue, rotation[arrive_queue*2 +: 2], beat_slot_high[5], beat_slot_high[4:0]);
+      // A tail slot picked by the reinjection sequencer is a direct read of T, since T lends no half while it borrows.
+      assign pick_word      = borrow_word_of(pick_queue, rotation[pick_queue*2 +: 2], pick_place[5],
+                                             borrow_wide(pick_place[4:0], pick_place[5] && read_high[pick_queue]));
+      assign alloc_word     = borrow_word_of(dec_queue, rotation[dec_queue*2 +: 2], 1'b1, write_wide[dec_queue*6 +: 6]);
+      assign beat_word_low  = borrow_word_of(arrive_queue, rotation[arrive_queue*2 +: 2], beat_slot[5], {1'b0, beat_slot[4:0]});
+      assign beat_word_high = borrow_word_of(arrive_queue, rotation[arrive_queue*2 +: 2], beat_slot_high[5], {1'b0, beat_slot_high[4:0]});
 
       // Locate drain blocks in the ring of 12B slots of a borrowing queue
-      wire [4:0] start_first;
+      wire [5:0] start_first;
 
-      assign start_first = borrow_tail_add(tail_read_all[msg_queue*5 +: 5], {3'd0, in_drain[msg_queue], 2'b00},
-                                    {tail_wide[start_queue], start_half});
+      assign start_first = borrow_tail_add(read_wide[msg_queue*6 +: 6], pair.start_step, {tail_wide[start_queue], start_half});
 
       for (e = 0; e < 4; e = e + 1) begin : start_flits
         localparam [5:0] OFFSET = e;
@@ -1139,49 +1171,74 @@ module niu_lane_control #(
       end
 
       // Check the nominee against the spill writer in the same ring
-      assign nominee_block = borrow_tail_add(tail_read_all[nominee*5 +: 5], nominee_claimed, {tail_wide[nominee], nominee_half});
+      // An entry kept as slot 8 to 11 may hold slot 32 to 35 of a three-bank ring, so both are checked.
+      assign nominee_block = borrow_tail_add(read_wide[nominee*6 +: 6], nominee_claimed, {tail_wide[nominee], nominee_half});
       assign nominee_clear = pending == 4'd0;
 
       for (e = 0; e < 4; e = e + 1) begin : nominee_entry
         wire [4:0] slot;
+        wire [5:0] other;
+        wire       twin;
         wire [5:0] distance;
+        wire [5:0] other_distance;
 
-        assign slot     = sw_slot[e*5 +: 5];
-        assign distance = nominee_half ? {1'b0, (slot >= nominee_block) ? slot - nominee_block : slot - nominee_block + HALF} :
-                          (slot >= nominee_block) ? {1'b0, slot} - {1'b0, nominee_block} :
-                          {1'b0, slot} + (tail_wide[nominee] ? REGION[5:0] + {1'b0, HALF} : REGION[5:0]) - {1'b0, nominee_block};
-        assign pending[e] = sw_valid[e] && (sw_queue[e*4 +: 4] == nominee) && (distance < 6'd4);
+        assign slot           = sw_slot[e*5 +: 5];
+        assign other          = {1'b0, slot} + REGION[5:0];
+        assign twin           = tail_wide[nominee] && other[5] && (other < REGION[5:0] + {1'b0, HALF});
+        assign distance       = nominee_half ? {1'b0, (slot >= nominee_block[4:0]) ? slot - nominee_block[4:0] : slot - nominee_block[4:0] + HALF} :
+                                ({1'b0, slot} >= nominee_block) ? {1'b0, slot} - nominee_block :
+                                {1'b0, slot} + (tail_wide[nominee] ? REGION[5:0] + {1'b0, HALF} : REGION[5:0]) - nominee_block;
+        assign other_distance = (other >= nominee_block) ? other - nominee_block : other + REGION[5:0] + {1'b0, HALF} - nominee_block;
+        assign pending[e]     = sw_valid[e] && (sw_queue[e*4 +: 4] == nominee) && ((distance < 6'd4) || (twin && (other_distance < 6'd4)));
+      end
+
+      // Lend to one spilling queue alone at three banks
+      // Queues that spill by turns each turn their T over in time there, and loans among them only shift flits from
+      // one queue's staging to another's while the input waits on the fullest one.
+      for (q = 0; q < 16; q = q + 1) begin : used
+        assign tail_used[q] = tail_count_all[q*6 +: 6] != 6'd0;
       end
 
       for (q = 0; q < 16; q = q + 1) begin : queue
-        wire [4:0] tail_read;
+        wire [5:0] tail_read;
         wire [5:0] tail_count;
+        wire [5:0] read_step;
+        wire [5:0] write_step;
         wire [1:0] part;
         wire [4:0] offset;
         wire       writer_idle;
         wire       head_aligned;
         wire       tail_fits;
+        wire       memory_clear;
         wire [2:0] rotation_sum;
 
-        assign tail_read  = tail_read_all[q*5 +: 5];
-        assign tail_count = tail_count_all[q*6 +: 6];
+        assign read_wide[q*6 +: 6]  = borrow_wide(tail_read_all[q*5 +: 5], read_high[q]);
+        assign write_wide[q*6 +: 6] = borrow_wide(tail_write_all[q*5 +: 5], write_high[q]);
+        assign tail_read            = read_wide[q*6 +: 6];
+        assign tail_count           = tail_count_all[q*6 +: 6];
 
         // Lend once T holds the threshold in its own region without wrapping
         assign wide_start[q] = !tail_wide[q] && !tail_half_all[q] && (queue_state[q].head_laps == 2'd0) &&
                                (queue_state[q].head_reserved == 6'd0) && (queue_state[q].committed == 16'd0) &&
                                (queue_state[q].credit == 7'd0) && queue_state[q].tail_busy &&
-                               (({1'b0, tail_read} + tail_count) < REGION[5:0]);
+                               ((tail_read + tail_count) < REGION[5:0]) &&
+                               ((STAGING_BANKS == 2) || ((tail_used & ~(16'd1 << q)) == 16'd0));
 
         // Find the part of the read pointer and whether T fits in it and the next part
-        assign part         = ({1'b0, tail_read} >= REGION[5:0]) ? 2'd2 : (tail_read >= HALF) ? 2'd1 : 2'd0;
-        assign offset       = tail_read - ((part == 2'd2) ? REGION[4:0] : (part == 2'd1) ? HALF : 5'd0);
+        assign part         = (tail_read >= REGION[5:0]) ? 2'd2 : (tail_read >= {1'b0, HALF}) ? 2'd1 : 2'd0;
+        assign offset       = tail_read[4:0] - ((part == 2'd2) ? REGION[4:0] : (part == 2'd1) ? HALF : 5'd0);
         assign tail_fits    = ({1'b0, offset} + tail_count) <= REGION[5:0] - 6'd2;
         assign writer_idle  = (sw_valid & {sw_queue[15:12] == q, sw_queue[11:8] == q, sw_queue[7:4] == q, sw_queue[3:0] == q}) == 4'd0;
         assign head_aligned = ({1'b0, queue_state[q].head_read} + {1'b0, queue_state[q].head_reserved}) ==
                               ((queue_state[q].head_block == HOME_BLOCKS) ? REGION : {1'b0, queue_state[q].head_block, 2'b00});
 
         // Return once the queue wants refills and both regions fit
-        assign wide_end[q]   = tail_wide[q] && (queue_state[q].credit != 7'd0) && (queue_state[q].committed != 16'd0) &&
+        // At three banks a queue whose flits have all come back from memory also returns, so that a loan does not
+        // outlast its backlog.
+        assign memory_clear  = (queue_state[q].committed == 16'd0) && (queue_state[q].gone == 16'd0) &&
+                               (queue_state[q].requested == 4'd0) && (queue_state[q].head_reserved == 6'd0);
+        assign wide_end[q]   = tail_wide[q] && (queue_state[q].credit != 7'd0) &&
+                               ((queue_state[q].committed != 16'd0) || ((STAGING_BANKS == 3) && memory_clear)) &&
                                head_aligned && tail_fits && ((part == 2'd0) || writer_idle);
         assign wide_next[q]  = wide_start[q] || (tail_wide[q] && !wide_end[q]);
         assign wide_shift[q*6 +: 6] = !wide_end[q] ? 6'd0 : (part == 2'd1) ? REGION[5:0] : (part == 2'd2) ? {1'b0, HALF} : 6'd0;
@@ -1192,21 +1249,30 @@ module niu_lane_control #(
                               (wide_shift[q*6 +: 6] == 6'd0);
 
         // Step the pointers in the mode of the next cycle, T renamed at a return and H sent to its upper half at a loan
-        assign read_next[q*5 +: 5]  = borrow_tail_add(tail_read, queue_state[q].tail_step + wide_shift[q*6 +: 6],
-                                               {tail_wide[q] || wide_start[q], queue_state[q].half_next});
-        assign write_next[q*5 +: 5] = borrow_tail_add(tail_write_all[q*5 +: 5], {5'd0, ev_spill[q]} + wide_shift[q*6 +: 6],
-                                               {tail_wide[q] || wide_start[q], queue_state[q].half_next});
+        assign read_step  = borrow_tail_add(tail_read, queue_state[q].tail_step + wide_shift[q*6 +: 6],
+                                            {tail_wide[q] || wide_start[q], queue_state[q].half_next});
+        assign write_step = borrow_tail_add(write_wide[q*6 +: 6], {5'd0, ev_spill[q]} + wide_shift[q*6 +: 6],
+                                            {tail_wide[q] || wide_start[q], queue_state[q].half_next});
+
+        assign read_next[q*5 +: 5]  = borrow_kept(read_step);
+        assign write_next[q*5 +: 5] = borrow_kept(write_step);
         assign head_next[q*6 +: 6]  = borrow_head_step(queue_state[q].head_read, {wide_start[q] || wide_next[q],
-                                                wide_start[q] || (queue_state[q].head_laps != 2'd0)});
+                                                       wide_start[q] || (queue_state[q].head_laps != 2'd0)});
         assign head_after[q*6 +: 6] = borrow_head_step(queue_state[q].head_read, {tail_wide[q], queue_state[q].head_laps != 2'd0});
-        assign tail_after[q*5 +: 5] = borrow_tail_add(tail_read, 6'd1, {tail_wide[q], tail_half_all[q]});
+        assign tail_after[q*5 +: 5] = borrow_kept(borrow_tail_add(tail_read, 6'd1, {tail_wide[q], tail_half_all[q]}));
 
         always @(posedge clk) begin
           if (!rst_n) begin
             tail_wide[q]       <= 1'b0;
             rotation[q*2 +: 2] <= 2'd0;
+            read_high[q]       <= 1'b0;
+            write_high[q]      <= 1'b0;
           end else begin
             tail_wide[q] <= wide_next[q];
+            read_high[q] <= read_step[5];
+            if (ev_spill[q] || wide_end[q]) begin
+              write_high[q] <= write_step[5];
+            end
             if (wide_end[q]) begin
               rotation[q*2 +: 2] <= (rotation_sum >= 3'd3) ? rotation_sum[1:0] + 2'd1 : rotation_sum[1:0];
             end

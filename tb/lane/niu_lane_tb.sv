@@ -12,8 +12,8 @@ module niu_lane_tb #(
   localparam int LEND_THRESHOLD = 2 * STAGING_BANKS;
 
   // Head blocks that a queue refills while its core takes nothing
-  // With two banks T borrows the lower half of H from such a queue, which keeps the B blocks of its upper half.
-  localparam int KEPT_BLOCKS = (STAGING_BANKS == 2) ? STAGING_BANKS : HEAD_BLOCKS;
+  // With fewer banks T borrows the lower half of H from such a queue, which keeps the B blocks of its upper half.
+  localparam int KEPT_BLOCKS = (STAGING_BANKS < 4) ? STAGING_BANKS : HEAD_BLOCKS;
   localparam int REFILL_LIMIT = 12;
   localparam int DRAIN_LIMIT = 8;
   localparam int RETRY_PHASES = 64;
@@ -646,7 +646,7 @@ module niu_lane_tb #(
 
     // Decide whether T lends its other half once the queue has credits
     // Without credits no flit is read from T, so its read pointer stands 4 slots on for every drained block. A
-    // loan lets the writer go on from the end of H into the B blocks of the lent half. With two banks H first takes
+    // loan lets the writer go on from the end of H into the B blocks of the lent half. With fewer banks H first takes
     // back the half that T borrowed, which the credits allow because T then holds fewer flits than a drain needs.
     tail_position = (4 * u_engine.written[ring]) % HALF_SLOTS;
     lends = tail_flits < LEND_THRESHOLD && tail_position + tail_flits < HALF_SLOTS && u_engine.drain_outstanding() == 0
