@@ -1281,7 +1281,7 @@ lane, sections Drain and Refill) matches what its drain reader and refill
 writer can take in their own bank slots. Driven by an engine that answers at
 once, as in the lane bench, it reinjects from memory at 500, and it drains
 at 750 while it has no refill in flight, when the reader also takes the
-writer's bank slots (make lane-bench on c4e9183).
+writer's bank slots (make lane-bench on ded54a4).
 
 A lane with three banks keeps the request rules of four banks, and its T and H
 hold 24 slots each, H 36 while T lends it a half and T 36 while it borrows
@@ -1383,7 +1383,7 @@ three-bank lane reinjects from memory at 750, and it drains at one block in
 5 cycles while it has no refill in flight, for one queue and for queues that
 take turns, so ``refill_rate`` and ``refill_rings_rate`` read 750 and
 ``drain_rate`` and ``drain_rings_rate`` 800 against the bar of 750 (make
-lane-bench on c4e9183). Reinjection cannot go higher, because the engine
+lane-bench on ded54a4). Reinjection cannot go higher, because the engine
 cannot see what the other requesters of the lane do, and with all four busy
 each one has exactly its own 3 bank slots in 4 cycles. Drain goes higher
 only while the writer is idle, which the engine knows from the refills that
@@ -1561,31 +1561,37 @@ needs about 67r + 3 slots with two banks and about 68r + 3 with three,
 against the 32 and 48 that it owns. That allows at most about 430 and 660
 flits per 1,000 cycles, whatever the division between T and H, so only
 more staging for each queue would meet B/4. ``test=single_queue_reinject``
-reads 400 and 600 (make system-banks on 04815a0).
+reads 400 and 600 (make system-banks on ded54a4).
 
 The whole NIU at fewer banks reads as follows (make system-banks on
-c4e9183). Every functional run passes at both counts. Ejection in
-``test=workload`` spills one queue of lane 0 while queue 9 of the same lane
-reinjects from memory, so lane 0 is never idle and the ejection stays below
-the single-queue bound above. The interleaved ejection alternates four
-queues of lane 0, which refills nothing then, so the drain reader takes
-them at the idle lane's limit, 3 DRAIN_GOs in every 16 cycles with two banks
-and one in every 5 with three. The run counts the flits accepted at the
-mesh port over 2,000 cycles, and the flits that the lane and the top hold at
-the two ends of that span differ by a few, so the figure can read a few
-flits below the limit.
+ded54a4). Every functional run passes at both counts. In
+``test=workload`` every ejected flit spills into queue 3 of lane 0 while
+queue 9 of the same lane reinjects from memory, so queue 3 borrows the lower
+half of H and its drain runs at the pacing of a lane that refills. With three
+banks that pacing is exactly the bar, and the figure reads 749 or 750 by the
+phase of the span. The interleaved ejection alternates four queues of each
+lane, which refills nothing then, so the drain reader takes them at the idle
+lane's limit, 3 DRAIN_GOs in every 16 cycles with two banks and one in every
+5 with three. The run counts the flits accepted at the mesh port over 2,000
+cycles, and the flits that the lane and the top hold at the two ends of that
+span differ by a few, so the figure can read a few flits below the limit.
 
-=================================================== ========== ==========
-Figure, flits per 1,000 cycles                       2 banks    3 banks
-=================================================== ========== ==========
-``test=workload``, ejection                          400        545
-``test=workload``, reinjection of the slowest lane   500        750
-``test=interleave``, ejection                        746        800
-``test=interleave``, reinjection                     500        750
-``test=interleave``, two lanes from memory           500        750
-``test=interleave``, every lane spilling alone       750        799 to 800
-Bar                                                  500        750
-=================================================== ========== ==========
+========================================================== ========== ==========
+Figure, flits per 1,000 cycles                              2 banks    3 banks
+========================================================== ========== ==========
+``test=workload``, ejection                                 500        749
+``test=workload``, reinjection of the slowest lane          500        750
+``test=interleave``, ejection                               750        800
+``test=interleave``, reinjection                            500        750
+``test=interleave``, two lanes from memory                  500        750
+``test=interleave``, every lane spilling alone              750        799 to 800
+``memory_reinject``, each lane alone                        500        750
+``memory_reinject``, lane 0 with L = 8 (two banks) or 11    500        750
+``two_lane_reinject``, ejection                             700        800
+``two_lane_reinject``, lanes 1 and 2                        500        750
+``single_queue_reinject``                                   400        600
+Bar                                                         500        750
+========================================================== ========== ==========
 
 The refill bus and the AXI read channel carry one beat, two flits, per cycle
 for the cluster. A drained block costs the descriptor pipeline one of its
