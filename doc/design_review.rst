@@ -628,7 +628,11 @@ tighter. The later, faster pacing of a lane that refills nothing, in which
 the drain reader also takes the refill writer's bank slots and the engine
 holds the lane's refill beats back after each such DRAIN_GO (Design Plan,
 Drain), has not been reviewed either, and only the lane bench and ``make
-system-banks`` cover it.
+system-banks`` cover it. The same holds for the later changes of lanes with
+two and three banks: the loan of the lower half of H to T and the spill
+writer's oldest-first order (Design Plan, Loan of the lower half of H and
+Staging regions), the landing of a refill block by halves and the earlier
+pick of the queue for a second lap (Design Plan, Refill).
 
 .. list-table::
    :header-rows: 1

@@ -246,11 +246,13 @@ bear on integration:
   D44 with D43 and D42).
 * A lane built with two staging banks refills at 500 flits per 1,000 cycles
   at most, and drains at 750 while it refills nothing. A lane built with
-  three refills at 750 and drains at 800 while it refills nothing, for the
-  blocks of one queue and of different queues. In the whole NIU both miss
-  their bars where one queue of lane 0 spills, or spills and reinjects, and
-  where lane 0 reinjects from a slow L2 (Accentor-NIU Design Plan, Staging
-  and rates). The delivered lane has four.
+  three refills at 750 and drains at 800 while it refills nothing. In the
+  whole NIU both meet their bars of 500 and 750, also for lane 0 with an L2
+  that answers after 8 and 11 cycles, except where one queue spills and
+  reinjects from memory at once (400 and 600), and at three banks where
+  one queue spills into a lane that also refills (749). Software that
+  builds the NIU with fewer banks should expect those rates (Accentor-NIU
+  Design Plan, Staging and rates). The delivered lane has four.
 * No release is made yet, because of the items above.
 
 Every timing figure that rests on the SRAMs' typical-only views is an

@@ -55,19 +55,19 @@ base database, so no wire is routed again (`eco/`, `make b0`).
 The testbench passes with its mutant and coverage checks, with a white-box
 build that checks the refill chain and reaches every case of the lending
 review, LR1 to LR12, a lane bench at two, three and four banks and a run of
-the whole NIU at two and three banks. A two-bank lane meets its rates in
-the lane bench and misses them in some runs of the whole NIU. A three-bank lane on its own
-reaches 750 against 750, also for blocks of different queues, which it
-requests in bank order, and misses 750 in some runs of the whole NIU (row
-fewer_banks). A lane of either count that refills nothing drains faster
-than its bar. The design is not released (see Open items).
+the whole NIU at two and three banks. Lanes with two and three banks meet
+their rates in the lane bench and in every run of the whole NIU but two: one
+queue spilling and reinjecting from memory at once, which its own staging
+slots cannot carry at either count, and at three banks one queue spilling
+into a lane that also refills, which reads one flit short of 750 (row
+fewer_banks). The design is not released (see Open items).
 
 RTL freeze is declared (Design Plan, RTL freeze). Later RTL changes need a
 reason from a report, a review finding or a failing test. Six have
 followed. Three mend faults that failing tests found: the refill pick
-(`test=ring_full`), the AR queue depth (`test=interleave`) and the request
-rules of lanes with fewer staging banks (`make lane-bench`), which leave
-the four-bank function unchanged. Three serve the top's global route: the
+(`test=ring_full`), the AR queue depth (`test=interleave`) and the rules
+of lanes with fewer staging banks (`make lane-bench`, `make
+system-banks`), which leave the four-bank netlists unchanged. Three serve the top's global route: the
 transmit heads meet in a chain of merge stages, one beside each buffer,
 each popped head is held in a register beside its buffer, and the refill
 bus runs through the lanes as a chain, all with the same protocol at the
@@ -107,8 +107,8 @@ top on the partitions' abstracts, are estimates.
 | Interleaved queues, ejection and reinjection | at least 1000 each | 1000 and 1000 | `test=interleave` |
 | Two lanes reinjecting from memory, nothing spilling, reads in order and in any order | at least 1000 flits per 1000 cycles each | 1000 on rings 2, 43, 0 and 41 (940 and 944 on rings 2 and 43 before the AR queue held 8 reads) | `test=interleave` |
 | Refill of a queue beside a queue of the same core whose core takes nothing | every flit delivered in order | 104 of 104 in 170 cycles (4 of 104 before the refill pick passed a queue that does not fit) | `test=ring_full` |
-| One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | every case passes at two, three and four banks: reinjection from memory 500, 750 and 1000 and drain 750, 800 and 1000 against 500, 750 and 1000, for blocks of one queue and of different queues (a lane that refills nothing drains faster than B/4, since its reader also takes the refill writer's bank slots) | `make lane-bench` on c4e9183 |
-| The whole NIU at two and three staging banks | every flit in order; rates at 250B | every functional run passes; two banks: ejection 400, slowest lane's reinjection 500, interleaved 746 and 500, every lane spilling alone 750 against 500; three banks: ejection 500, slowest lane's reinjection 750, interleaved 800 and 750, every lane spilling alone 799 to 800 against 750; the other misses in row fewer_banks, listed open | `make system-banks` on c4e9183 |
+| One lane at two and three staging banks: drain and refill requests outstanding, drain and reinjection at B/4 of a flit per cycle | the lane bench cases (Design Plan, Lane bench) | every case passes at two, three and four banks: reinjection from memory 500, 750 and 1000 and drain 750, 800 and 1000 against 500, 750 and 1000, for blocks of one queue and of different queues (a lane that refills nothing drains faster than B/4, since its reader also takes the refill writer's bank slots) | `make lane-bench` on ded54a4 |
+| The whole NIU at two and three staging banks | every flit in order; rates at 250B | every functional run passes; two banks: ejection 500, every lane's reinjection 500 (lane 0 with the L2 at 8 cycles too), interleaved 750 and 500, ejection beside two reinjecting lanes 700; three banks: ejection 749, every lane's reinjection 750 (lane 0 with the L2 at 11 cycles too), interleaved 800 and 750, ejection beside two reinjecting lanes 800; one queue spilling and reinjecting at once 400 and 600; the misses listed open (row fewer_banks) | `make system-banks` on ded54a4 |
 | Bypass latency, mesh port to core port | at most 5 cycles | 4 | `test=workload` |
 | One queue spilling and reinjecting from memory at once; two lanes reinjecting while the cluster spills | 1000 flits per 1000 cycles | 800; ejection 963 and the two lanes 745 and 773, listed open | `make whitebox` |
 | Mutants caught | 85% of all, 70% of control | engine 90.0% and 100% (SO52); lane 86.7% and 70.0% (SO53); top 86.7% and 75.0% (SO54) | SO52, SO53, SO54 |
@@ -214,12 +214,11 @@ flat-timing` at 95695a8 on that run's databases). No path into a
 partition misses flat, since the top's flow repairs those paths with 45 ps
 more setup uncertainty. The strip count reads 82.5% at the first side
 channel's mouth against 70% (T56), although the top's global route has no
-overflow and its detailed route no violation. A lane with two staging
-banks meets its rates in the lane bench, and a lane with three reaches 750
-on its own for blocks of one queue and of different queues. In the whole
-NIU some runs still miss 500 at two banks and 750 at three, where one
-queue spills into lane 0, one queue spills and reinjects at once, or lane
-0 reinjects from an L2 slower than 9 cycles (row fewer_banks).
+overflow and its detailed route no violation. A lane with two or three
+staging banks meets its rates in the lane bench and in the whole NIU,
+except where one queue spills and reinjects from memory at once (400 and
+600) and, at three banks, where one queue spills into a lane that also
+refills (749), both against 500 and 750 (row fewer_banks).
 Two throughput limits that the review of the bus plan found stay open,
 and no release is made yet. The global router stopped once with GRT-0183
 (a 3D maze search that found no path) on the top of an earlier checkout
